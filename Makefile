@@ -1,0 +1,39 @@
+# Escalante-SVU build. `make test` is what CI runs; `make signoff` rebuilds everything and runs the full sign-off.
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: help test cases model-test function mutants model signoff clean
+
+help:
+	@echo "make test          model tests, bench and lock, flow through placement, early sign-off, floorplan check"
+	@echo "make cases         regenerate test images and expected results from tests/cases/*.S"
+	@echo "make model         Murphi models of the verification protocol and pipeline (outside CI)"
+	@echo "make synth | floorplan | place | check-floorplan | early"
+	@echo "make signoff       full sign-off from a clean checkout (hours, outside CI)"
+
+include flow/flow.mk
+
+# test programs
+cases:
+	$(PYTHON) model/generate_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# sign-off's function checks on the sources
+function:
+	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+test:
+	bash scripts/test_all.sh
+
+signoff:
+	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*

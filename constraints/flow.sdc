@@ -1,0 +1,22 @@
+# The flow copies this file into its results folder, so the shared files are found through
+# CONSTRAINTS_DIR there.
+set constraints_dir [file dirname [info script]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+    set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+
+# Placement and repair work on the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join $constraints_dir functional.sdc]
+
+# scan_en is left free, so that the shift paths get hold repair on the functional trees.
+# It switches between shift and capture with a whole shift cycle to settle.
+set_input_delay -clock clk_core 0.0 [get_ports scan_en]
+set_max_delay 20.0 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# bist_en goes through a synchronizer.
+set_input_delay -clock clk_core 0.0 [get_ports bist_en]
+set_max_delay 7.14 -from [get_ports bist_en]
+set_false_path -hold -from [get_ports bist_en]

@@ -1,0 +1,14 @@
+# Repair buffers join the supplies before the database is written.
+global_connect
+
+# Placed timing at the slow corner, with the flow's derates and uncertainty, for the RTL owners.
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/place_worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/place_hold_paths.rpt
+report_worst_slack -max -digits 3 > $reports/place_slack.rpt
+report_tns -digits 3 >> $reports/place_slack.rpt
+report_worst_slack -min -digits 3 >> $reports/place_slack.rpt
+check_setup -verbose > $reports/place_check_setup.rpt

@@ -1,0 +1,384 @@
+module cpu
+  import escalante_pkg::*;
+(
+  input  logic                      clk_execute,
+  input  logic                      clk_memory,
+  input  logic                      clk_hold,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      fetch_valid,
+  input  logic [31:0]               fetch_pc,
+  input  logic [31:0]               fetch_instr,
+  input  logic                      fetch_poison,
+  input  logic                      fetch_range_error,
+  output logic                      decode_ready,
+  output logic                      redirect_valid,
+  output logic [31:0]               redirect_pc,
+  output logic                      fetch_stop,
+
+  output logic                      load_valid,
+  output logic [WORD_ADDR_BITS-1:0] load_addr,
+  input  logic                      load_resp_valid,
+  input  logic                      load_hit,
+  input  logic [31:0]               load_data,
+  input  logic                      load_poison,
+  input  logic                      load_fatal,
+  input  logic                      load_miss_pending,
+
+  output logic                      drain_valid,
+  input  logic                      drain_ready,
+  output logic [WORD_ADDR_BITS-1:0] drain_addr,
+  output logic [31:0]               drain_data,
+  output logic [3:0]                drain_be,
+  input  logic                      drain_done,
+  input  logic                      drain_poison,
+  input  logic                      dcache_fatal,
+  input  logic                      dcache_init_done,
+
+  output logic                      halted,
+  output logic                      alarm,
+  output logic [3:0]                halt_cause,
+  output logic [31:0]               halt_pc,
+  output logic                      retire_event,
+  output logic                      store_event,
+  output logic                      replay_event,
+  input  logic [2:0]                inject_target,
+  input  logic [31:0]               inject_mask,
+  output logic                      inject_done,
+
+  input  bist_bus_t                 hold_bist,
+  output logic                      hold_bist_fail
+);
+
+  // issue
+  logic                      issue;
+  operation_t                issued;
+  logic [31:0]               issued_rs1;
+  logic [31:0]               issued_rs2;
+  logic [4:0]                issued_rs1_bypass;
+  logic [4:0]                issued_rs2_bypass;
+  logic                      kill_decode;
+  logic                      withhold;
+  logic                      issue_blocked;
+  logic                      repeat_needs_cycle;
+  logic [4:0]                producer_writes;
+  logic [4:0]                producer_is_load;
+  logic [4:0]                producer_rd [5];
+
+  // execute
+  logic                      x_valid;
+  logic                      x_writes_rd;
+  logic                      x_is_load;
+  logic [4:0]                x_rd;
+  logic                      x_is_store;
+  logic                      x_squash;
+  logic                      x_halting;
+  stage_t                    x_stage;
+  logic [WORD_ADDR_BITS-1:0] x_word_address;
+  logic [31:0]               x_store_data;
+  logic                      x_lookup;
+  logic                      queue_write;
+  queue_entry_t              queue_record;
+  logic                      hold_allocate;
+  logic [WORD_ADDR_BITS-1:0] hold_address;
+  logic [3:0]                hold_byte_enable;
+  logic [31:0]               bypass_value [5];
+
+  // memory stages
+  stage_t                    stages [5];
+  logic                      retry;
+  logic                      retry_miss;
+  logic                      retry_drain;
+  logic                      match_valid;
+  logic [WORD_ADDR_BITS-1:0] match_address;
+  logic [3:0]                match_byte_enable;
+  logic                      store_write;
+  hold_index_t               store_index;
+  logic [63:0]               store_row;
+  logic                      forward;
+  logic [3:0]                forward_bytes;
+  logic                      wait_drain;
+  logic [ROW_ENABLE_LOW-1:0] held_row;
+
+  // queue and repeat
+  logic                      queue_pending;
+  queue_entry_t              queue_head_entry;
+  queue_pointer_t            queue_head;
+  queue_pointer_t            queue_tail;
+  logic                      queue_nearly_full;
+  logic                      repeat_fire;
+  logic                      repeat_free;
+  repeat_result_t            repeat_result;
+
+  // hold buffer
+  hold_index_t               hold_tail;
+  logic [HOLD_INDEX_BITS:0]  hold_count;
+  logic                      hold_empty;
+  logic                      drain_fatal;
+
+  // commit
+  logic                      write_enable;
+  logic [4:0]                write_address;
+  logic [31:0]               write_data;
+  logic                      store_commit;
+  logic [3:0]                kill;
+  logic                      stop;
+  logic                      flush;
+  logic [31:0]               flush_pc;
+  queue_pointer_t            flush_queue_pointer;
+  logic                      hold_rewind;
+  hold_index_t               hold_rewind_tail;
+  logic                      retry_waiting;
+
+  // producers for bypass and load hazards: X, M1, M2, M3, M4
+  assign producer_writes[0] = x_writes_rd;
+  assign producer_is_load[0] = x_is_load;
+  assign producer_rd[0] = x_rd;
+
+  for (genvar stage = 1; stage < 5; stage++) begin : producer
+    assign producer_writes[stage] = stages[stage-1].valid && stages[stage-1].writes_rd;
+    assign producer_is_load[stage] = stages[stage-1].is_load;
+    assign producer_rd[stage] = stages[stage-1].rd;
+  end
+
+  for (genvar stage = 0; stage < 5; stage++) begin : bypass
+    assign bypass_value[stage] = stages[stage].result;
+  end
+
+  // a load or store still without its repeat in M2 or later takes the next cycle from issue
+  logic [3:1] waiting_repeat;
+
+  for (genvar stage = 1; stage < 4; stage++) begin : waiting
+    assign waiting_repeat[stage] = stages[stage].valid
+                                && (stages[stage].is_load || stages[stage].is_store)
+                                && !stages[stage].fired;
+  end
+
+  // the repeat firing now serves the oldest of them
+  assign repeat_needs_cycle = (waiting_repeat != 3'd0 && !repeat_free)
+                           || (waiting_repeat[3] && waiting_repeat[2])
+                           || (waiting_repeat[3] && waiting_repeat[1])
+                           || (waiting_repeat[2] && waiting_repeat[1]);
+
+  // a taken jump or a halting instruction in X squashes what issued behind it, one cycle later
+  assign kill_decode = stop || flush || x_squash;
+
+  assign withhold = !dcache_init_done
+                 || issue_blocked
+                 || retry_waiting
+                 || repeat_needs_cycle;
+
+  // nothing issues behind an instruction that will halt, unless a flush removes it
+  always_ff @(posedge clk_execute or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_blocked <= 1'b0;
+    end else if (flush) begin
+      issue_blocked <= 1'b0;
+    end else if (x_halting) begin
+      issue_blocked <= 1'b1;
+    end
+  end
+
+  issue_stage u_issue (
+    .clk               (clk_execute),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .fetch_valid       (fetch_valid),
+    .fetch_pc          (fetch_pc),
+    .fetch_instr       (fetch_instr),
+    .fetch_poison      (fetch_poison),
+    .fetch_range_error (fetch_range_error),
+    .decode_ready      (decode_ready),
+    .drop_fetch        (redirect_valid),
+    .kill              (kill_decode),
+    .withhold          (withhold),
+    .memory_blocked    (queue_nearly_full),
+    .store_blocked     (hold_count >= (HOLD_INDEX_BITS + 1)'(HOLD_DEPTH - 1)),
+    .fence_blocked     (!hold_empty || x_is_store),
+    .producer_writes   (producer_writes),
+    .producer_is_load  (producer_is_load),
+    .producer_rd       (producer_rd),
+    .write_enable      (write_enable),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .issue             (issue),
+    .operation         (issued),
+    .rs1_value         (issued_rs1),
+    .rs2_value         (issued_rs2),
+    .rs1_bypass        (issued_rs1_bypass),
+    .rs2_bypass        (issued_rs2_bypass)
+  );
+
+  execute u_execute (
+    .clk               (clk_execute),
+    .rst_n             (rst_n),
+    .issue             (issue),
+    .issued            (issued),
+    .issued_rs1        (issued_rs1),
+    .issued_rs2        (issued_rs2),
+    .issued_rs1_bypass (issued_rs1_bypass),
+    .issued_rs2_bypass (issued_rs2_bypass),
+    .bypass_value      (bypass_value),
+    .kill              (stop || flush),
+    .flush             (flush),
+    .flush_pc          (flush_pc),
+    .queue_tail        (queue_tail),
+    .hold_tail         (hold_tail),
+    .x_valid           (x_valid),
+    .x_writes_rd       (x_writes_rd),
+    .x_is_load         (x_is_load),
+    .x_rd              (x_rd),
+    .x_is_store        (x_is_store),
+    .squash            (x_squash),
+    .halting           (x_halting),
+    .next_stage        (x_stage),
+    .next_word_address (x_word_address),
+    .next_store_data   (x_store_data),
+    .next_lookup       (x_lookup),
+    .queue_write       (queue_write),
+    .queue_record      (queue_record),
+    .hold_allocate     (hold_allocate),
+    .hold_address      (hold_address),
+    .hold_byte_enable  (hold_byte_enable),
+    .redirect_valid    (redirect_valid),
+    .redirect_pc       (redirect_pc)
+  );
+
+  reexecution_queue u_queue (
+    .clk            (clk_memory),
+    .rst_n          (rst_n),
+    .write          (queue_write),
+    .record         (queue_record),
+    .advance        (repeat_fire),
+    .rewind         (flush),
+    .rewind_pointer (flush_queue_pointer),
+    .pending        (queue_pending),
+    .head_entry     (queue_head_entry),
+    .head           (queue_head),
+    .tail           (queue_tail),
+    .nearly_full    (queue_nearly_full)
+  );
+
+  repeat_unit u_repeat (
+    .clk           (clk_memory),
+    .rst_n         (rst_n),
+    .pending       (queue_pending),
+    .head_entry    (queue_head_entry),
+    .head          (queue_head),
+    .x_busy        (x_valid && !x_squash),
+    .halted        (halted),
+    .flush         (flush),
+    .inject_target (inject_target),
+    .inject_mask   (inject_mask),
+    .inject_done   (inject_done),
+    .free_cycle    (repeat_free),
+    .fire          (repeat_fire),
+    .result        (repeat_result)
+  );
+
+  load_store_unit u_load_store (
+    .clk               (clk_memory),
+    .rst_n             (rst_n),
+    .x_stage           (x_stage),
+    .x_word_address    (x_word_address),
+    .x_store_data      (x_store_data),
+    .x_lookup          (x_lookup),
+    .kill              (kill),
+    .repeat_fire       (repeat_fire),
+    .repeat_pointer    (queue_head),
+    .repeat_agree      (repeat_result.valid && repeat_result.agree),
+    .agree_pointer     (repeat_result.queue_pointer),
+    .load_valid        (load_valid),
+    .load_addr         (load_addr),
+    .load_resp_valid   (load_resp_valid),
+    .load_hit          (load_hit),
+    .load_data         (load_data),
+    .load_poison       (load_poison),
+    .load_fatal        (load_fatal),
+    .match_valid       (match_valid),
+    .match_address     (match_address),
+    .match_byte_enable (match_byte_enable),
+    .store_write       (store_write),
+    .store_index       (store_index),
+    .store_row         (store_row),
+    .forward           (forward),
+    .forward_bytes     (forward_bytes),
+    .wait_drain        (wait_drain),
+    .held_row          (held_row),
+    .stages            (stages),
+    .retry             (retry),
+    .retry_miss        (retry_miss),
+    .retry_drain       (retry_drain)
+  );
+
+  hold_buffer u_hold (
+    .clk                  (clk_hold),
+    .rst_n                (rst_n),
+    .allocate             (hold_allocate),
+    .allocate_address     (hold_address),
+    .allocate_byte_enable (hold_byte_enable),
+    .tail                 (hold_tail),
+    .rewind               (hold_rewind),
+    .rewind_tail          (hold_rewind_tail),
+    .commit               (store_commit),
+    .match_valid          (match_valid),
+    .match_address        (match_address),
+    .match_byte_enable    (match_byte_enable),
+    .store_write          (store_write),
+    .store_index          (store_index),
+    .store_row            (store_row),
+    .forward              (forward),
+    .forward_bytes        (forward_bytes),
+    .wait_drain           (wait_drain),
+    .held_row             (held_row),
+    .drain_valid          (drain_valid),
+    .drain_ready          (drain_ready),
+    .drain_addr           (drain_addr),
+    .drain_data           (drain_data),
+    .drain_be             (drain_be),
+    .drain_done           (drain_done),
+    .drain_fatal          (drain_fatal),
+    .count                (hold_count),
+    .empty                (hold_empty),
+    .bist                 (hold_bist),
+    .bist_fail            (hold_bist_fail)
+  );
+
+  commit_control u_commit (
+    .clk                 (clk_memory),
+    .rst_n               (rst_n),
+    .stages              (stages),
+    .repeat_result       (repeat_result),
+    .retry               (retry),
+    .retry_miss          (retry_miss),
+    .retry_drain         (retry_drain),
+    .load_miss_pending   (load_miss_pending),
+    .hold_empty          (hold_empty),
+    .dcache_fatal        (dcache_fatal),
+    .drain_fatal         (drain_fatal),
+    .drain_poison        (drain_poison),
+    .write_enable        (write_enable),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .store_commit        (store_commit),
+    .kill                (kill),
+    .stop                (stop),
+    .flush               (flush),
+    .flush_pc            (flush_pc),
+    .flush_queue_pointer (flush_queue_pointer),
+    .hold_rewind         (hold_rewind),
+    .hold_rewind_tail    (hold_rewind_tail),
+    .retry_waiting       (retry_waiting),
+    .halted              (halted),
+    .alarm               (alarm),
+    .halt_cause          (halt_cause),
+    .halt_pc             (halt_pc),
+    .retire_event        (retire_event),
+    .store_event         (store_event),
+    .replay_event        (replay_event)
+  );
+
+  assign fetch_stop = halted;
+
+endmodule

@@ -1,0 +1,5 @@
+(* blackbox *)
+module dose_monitor (
+  output logic por_n
+);
+endmodule

@@ -1,0 +1,411 @@
+module drain_pipeline
+  import escalante_pkg::WORD_ADDR_BITS;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      enable,
+
+  // hold buffer side
+  input  logic                      drain_valid,
+  output logic                      drain_ready,
+  input  logic [WORD_ADDR_BITS-1:0] drain_addr,
+  input  logic [31:0]               drain_data,
+  input  logic [3:0]                drain_be,
+  output logic                      drain_done,
+  output logic                      drain_poison,
+  output logic                      fatal,
+
+  // port use by others in this cycle
+  input  logic                      load_go,
+  input  logic                      load_column,
+  input  logic                      fill_busy,
+
+  // lookup: tag row, and both ways' word when the old word is needed
+  output logic                      lookup_request,
+  output logic                      lookup_go,
+  output logic                      lookup_read_data,
+  output logic [7:0]                lookup_set,
+  output logic                      lookup_column,
+
+  // write of the merged word, and of the tag half when the line turns dirty
+  output logic                      write_request,
+  output logic                      write_request_tag,
+  output logic                      write_go,
+  output logic [1:0]                write_macro,
+  output logic [7:0]                write_set,
+  output logic [47:0]               write_row,
+  output logic                      write_tag,
+  output logic [31:0]               write_tag_half,
+
+  // decoded rows read two cycles earlier
+  input  logic [1:0][11:0]          read_entry,
+  input  logic [1:0]                read_entry_uncorrectable,
+  input  logic [3:0][31:0]          read_word,
+  input  logic [3:0]                read_word_uncorrectable,
+  input  logic [3:0]                read_word_poison,
+
+  // allocation
+  output logic                      fill_request,
+  output logic [16:0]               fill_line,
+  output logic                      fill_refetch,
+  output logic                      fill_way,
+  output logic                      busy
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int WRITE_DEPTH = 4;
+
+  // accepted drains, in order
+  logic [WORD_ADDR_BITS-1:0]                  queue_addr [QUEUE_DEPTH];
+  logic [31:0]                                queue_data [QUEUE_DEPTH];
+  logic [3:0]                                 queue_be [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]                     queue_clk;
+  logic [2:0]                                 head;
+  logic [2:0]                                 issue;
+  logic [2:0]                                 tail;
+  logic                                       accept;
+  logic                                       reload;
+
+  assign drain_ready = enable && ((tail - head) != 3'd4);
+  assign accept = drain_valid & drain_ready;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : slots
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && (tail[1:0] == entry[1:0])),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[entry])
+    );
+
+    logic [WORD_ADDR_BITS+35:0] stored;
+
+    always_ff @(posedge queue_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {drain_addr, drain_data, drain_be};
+      end
+    end
+
+    assign queue_addr[entry] = stored[WORD_ADDR_BITS+35:36];
+    assign queue_data[entry] = stored[35:4];
+    assign queue_be[entry] = stored[3:0];
+  end
+
+  // stage registers: s1 is the macro access, s2 the check and merge
+  logic                      s1_valid;
+  logic [WORD_ADDR_BITS-1:0] s1_addr;
+  logic [31:0]               s1_data;
+  logic [3:0]                s1_be;
+  logic                      s1_forward;
+  logic [31:0]               s1_forward_word;
+  logic                      s2_valid;
+  logic [WORD_ADDR_BITS-1:0] s2_addr;
+  logic [31:0]               s2_data;
+  logic [3:0]                s2_be;
+  logic                      s2_forward;
+  logic [31:0]               s2_forward_word;
+
+  // write queue
+  logic [WRITE_DEPTH-1:0][WORD_ADDR_BITS-1:0] write_addr;
+  logic [WRITE_DEPTH-1:0]                     write_way;
+  logic [WRITE_DEPTH-1:0][31:0]               write_word;
+  logic [WRITE_DEPTH-1:0]                     write_dirty;
+  logic [WRITE_DEPTH-1:0]                     write_age;
+  logic [2:0]                                 write_head;
+  logic [2:0]                                 write_tail;
+  logic [2:0]                                 write_count;
+  logic [WRITE_DEPTH-1:0]                     write_valid;
+
+  assign write_count = write_tail - write_head;
+
+  // lookup candidate
+  logic [WORD_ADDR_BITS-1:0] lookup_addr;
+  logic [31:0]               lookup_data;
+  logic [3:0]                lookup_be;
+  logic                      lookup_pending;
+  logic                      lookup_full;
+  logic                      s1_same;
+  logic                      s2_same;
+  logic                      write_same;
+  logic [31:0]               write_same_word;
+  logic                      room;
+
+  assign lookup_pending = issue != tail && !reload;
+  assign lookup_full = lookup_be == 4'hf;
+  assign s1_same = s1_valid && s1_addr == lookup_addr;
+  assign s2_same = s2_valid && s2_addr == lookup_addr;
+
+  // queued writes to the same word; the youngest of them gives the old word
+  logic [WRITE_DEPTH-1:0] write_hit;
+
+  always_comb begin
+    for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+      write_hit[slot] = write_valid[slot] && write_addr[slot] == lookup_addr;
+    end
+  end
+
+  assign write_same = |write_hit;
+
+  always_comb begin
+    logic [1:0] slot;
+    write_same_word = '0;
+    for (int age = 0; age < WRITE_DEPTH; age++) begin
+      slot = write_head[1:0] + 2'(age);
+      if (write_hit[slot]) begin
+        write_same_word = write_word[slot];
+      end
+    end
+  end
+
+  // a partial word whose word is still in flight takes the youngest in-flight copy instead of the macro
+  assign lookup_read_data = !lookup_full && !s1_same && !s2_same && !write_same;
+  assign lookup_set = lookup_addr[8:1];
+  assign lookup_column = lookup_addr[0];
+
+  // every drain past the lookup must find a free write slot even while loads hold the port
+  assign room = (3'(s1_valid) + 3'(s2_valid) + write_count) < 3'(WRITE_DEPTH);
+
+  // write stage
+  logic [WORD_ADDR_BITS-1:0] head_addr;
+  logic [6:0]                head_check;
+  logic [11:0]               head_entry;
+  logic [5:0]                head_entry_check;
+  logic                      write_stall;
+
+  assign head_addr = write_addr[write_head[1:0]];
+  assign write_stall = load_go && (load_column == head_addr[0] || write_dirty[write_head[1:0]]);
+  assign write_request = write_count != 3'd0;
+  assign write_request_tag = write_dirty[write_head[1:0]];
+  assign write_go = write_request && !write_stall;
+  assign write_macro = {write_way[write_head[1:0]], head_addr[0]};
+  assign write_set = head_addr[8:1];
+  assign write_tag = write_go && write_dirty[write_head[1:0]];
+  assign head_entry = {write_age[write_head[1:0]], 1'b1, 1'b1, head_addr[17:9]};
+
+  secded_encode #(.DATA_BITS(32)) u_word_encode (
+    .data  (write_word[write_head[1:0]]),
+    .check (head_check)
+  );
+
+  secded_encode #(.DATA_BITS(12)) u_entry_encode (
+    .data  (head_entry),
+    .check (head_entry_check)
+  );
+
+  assign write_row = {6'b0, 3'b000, head_check, write_word[write_head[1:0]]};
+  assign write_tag_half = {14'b0, head_entry_check, head_entry};
+
+  assign lookup_request = lookup_pending && enable && !fill_busy && room;
+  assign lookup_go = lookup_request && !load_go
+                     && !write_tag
+                     && !(lookup_read_data && write_go && head_addr[0] == lookup_column);
+
+  // check and merge
+  logic        hit0;
+  logic        hit1;
+  logic        hit;
+  logic        way;
+  logic [1:0]  old_index;
+  logic        old_from_macro;
+  logic [31:0] way0_word;
+  logic [31:0] way1_word;
+  logic [31:0] old_word;
+  logic        old_uncorrectable;
+  logic        old_poison;
+  logic        line_age;
+  logic        line_dirty;
+  logic [31:0] merged;
+  logic        tag_bad;
+  logic        miss;
+  logic        refetch;
+  logic        bad_dirty;
+  logic        poisoned;
+  logic        settled;
+  logic        push;
+  logic        squash;
+
+  assign hit0 = read_entry[0][9] && read_entry[0][8:0] == s2_addr[17:9];
+  assign hit1 = read_entry[1][9] && read_entry[1][8:0] == s2_addr[17:9];
+  assign hit = hit0 | hit1;
+  assign way = !hit0;
+  assign old_index = {way, s2_addr[0]};
+  assign old_from_macro = (s2_be != 4'hf) && !s2_forward;
+  // the column picks both ways' words early, the late way select comes last
+  assign way0_word = read_word[{1'b0, s2_addr[0]}];
+  assign way1_word = read_word[{1'b1, s2_addr[0]}];
+  assign old_word = s2_forward ? s2_forward_word : (way ? way1_word : way0_word);
+  assign old_uncorrectable = old_from_macro && read_word_uncorrectable[old_index];
+  assign old_poison = old_from_macro && read_word_poison[old_index];
+  assign line_dirty = way ? read_entry[1][10] : read_entry[0][10];
+  assign line_age = way ? read_entry[1][11] : read_entry[0][11];
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      merged[byte_index*8 +: 8] = s2_be[byte_index] ? s2_data[byte_index*8 +: 8] : old_word[byte_index*8 +: 8];
+    end
+  end
+
+  assign tag_bad = s2_valid && (|read_entry_uncorrectable);
+  assign miss = s2_valid && !tag_bad && !hit;
+  // a poisoned merge is reported on its own drain_done, so it waits until older writes are out
+  assign settled = write_count == 3'd0;
+  assign poisoned = s2_valid && !tag_bad && hit && old_poison && settled;
+  assign bad_dirty = s2_valid && !tag_bad && hit && !old_poison && old_uncorrectable && line_dirty;
+  assign refetch = s2_valid && !tag_bad && hit && !old_poison && old_uncorrectable && !line_dirty;
+  assign push = s2_valid && !tag_bad && hit && !old_poison && !old_uncorrectable;
+  assign squash = s2_valid && !push;
+
+  // old word for the drain entering s1: the merge leaving s2 is younger than any queued write
+  // no term waits for push, because a drain behind one that does not push is squashed
+  logic        enter_forward;
+  logic [31:0] enter_forward_word;
+
+  assign enter_forward = s2_same || write_same;
+  assign enter_forward_word = s2_same ? merged : write_same_word;
+
+  assign fill_request = (miss | refetch) && !fill_busy;
+  assign fill_line = s2_addr[17:1];
+  assign fill_refetch = refetch;
+  assign fill_way = way;
+  assign fatal = tag_bad | bad_dirty;
+
+  // the candidate for the next lookup is kept in flops, so that the queue read is off the port arbitration path
+  // after a squash it is read again from the queue in the next cycle, which keeps squash off the wide multiplexer
+  logic [2:0]                 following;
+  logic [WORD_ADDR_BITS+35:0] stay_entry;
+  logic [WORD_ADDR_BITS+35:0] following_entry;
+  logic [WORD_ADDR_BITS+35:0] issue_entry;
+
+  assign following = issue + 3'd1;
+  assign stay_entry = (accept && tail == issue) ? {drain_addr, drain_data, drain_be} : {lookup_addr, lookup_data, lookup_be};
+  assign following_entry = (accept && tail == following) ? {drain_addr, drain_data, drain_be}
+                                                         : {queue_addr[following[1:0]], queue_data[following[1:0]], queue_be[following[1:0]]};
+  assign issue_entry = (accept && tail == issue) ? {drain_addr, drain_data, drain_be}
+                                                 : {queue_addr[issue[1:0]], queue_data[issue[1:0]], queue_be[issue[1:0]]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload <= 1'b0;
+      lookup_addr <= '0;
+      lookup_data <= '0;
+      lookup_be <= '0;
+    end else begin
+      reload <= squash;
+      if (reload) begin
+        {lookup_addr, lookup_data, lookup_be} <= issue_entry;
+      end else if (lookup_go) begin
+        {lookup_addr, lookup_data, lookup_be} <= following_entry;
+      end else begin
+        {lookup_addr, lookup_data, lookup_be} <= stay_entry;
+      end
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 3'd0;
+      issue <= 3'd0;
+      tail <= 3'd0;
+    end else begin
+      if (accept) begin
+        tail <= tail + 3'd1;
+      end
+      if (push) begin
+        head <= head + 3'd1;
+      end
+      if (squash) begin
+        issue <= head;
+      end else if (lookup_go) begin
+        issue <= issue + 3'd1;
+      end
+    end
+  end
+
+  // stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_addr <= '0;
+      s1_data <= '0;
+      s1_be <= '0;
+      s1_forward <= 1'b0;
+      s1_forward_word <= '0;
+      s2_valid <= 1'b0;
+      s2_addr <= '0;
+      s2_data <= '0;
+      s2_be <= '0;
+      s2_forward <= 1'b0;
+      s2_forward_word <= '0;
+    end else begin
+      s1_valid <= lookup_go && !squash;
+      s1_addr <= lookup_addr;
+      s1_data <= lookup_data;
+      s1_be <= lookup_be;
+      s1_forward <= enter_forward;
+      s1_forward_word <= enter_forward_word;
+      s2_valid <= s1_valid && !squash;
+      s2_addr <= s1_addr;
+      s2_data <= s1_data;
+      s2_be <= s1_be;
+      if (s2_valid && s2_addr == s1_addr) begin
+        s2_forward <= 1'b1;
+        s2_forward_word <= merged;
+      end else begin
+        s2_forward <= s1_forward;
+        s2_forward_word <= s1_forward_word;
+      end
+    end
+  end
+
+  // write queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_head <= 3'd0;
+      write_tail <= 3'd0;
+      write_valid <= '0;
+      write_addr <= '0;
+      write_way <= '0;
+      write_word <= '0;
+      write_dirty <= '0;
+      write_age <= '0;
+    end else begin
+      for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+        if (push && write_tail[1:0] == 2'(slot)) begin
+          write_valid[slot] <= 1'b1;
+        end else if (write_go && write_head[1:0] == 2'(slot)) begin
+          write_valid[slot] <= 1'b0;
+        end
+      end
+      if (push) begin
+        write_tail <= write_tail + 3'd1;
+      end
+      // the tail slot is free whenever s2 holds a drain, so it is written before push is known
+      if (s2_valid) begin
+        write_addr[write_tail[1:0]] <= s2_addr;
+        write_way[write_tail[1:0]] <= way;
+        write_word[write_tail[1:0]] <= merged;
+        write_dirty[write_tail[1:0]] <= !line_dirty;
+        write_age[write_tail[1:0]] <= line_age;
+      end
+      if (write_go) begin
+        write_head <= write_head + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_done <= 1'b0;
+      drain_poison <= 1'b0;
+    end else begin
+      drain_done <= write_go | poisoned;
+      drain_poison <= poisoned;
+    end
+  end
+
+  assign busy = s1_valid | s2_valid | (write_count != 3'd0);
+
+endmodule

@@ -1,0 +1,174 @@
+module issue_stage
+  import escalante_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        fetch_valid,
+  input  logic [31:0] fetch_pc,
+  input  logic [31:0] fetch_instr,
+  input  logic        fetch_poison,
+  input  logic        fetch_range_error,
+  output logic        decode_ready,
+  input  logic        drop_fetch,
+  input  logic        kill,
+
+  input  logic        withhold,
+  input  logic        memory_blocked,
+  input  logic        store_blocked,
+  input  logic        fence_blocked,
+
+  // producers in X, M1, M2, M3 and M4
+  input  logic [4:0]  producer_writes,
+  input  logic [4:0]  producer_is_load,
+  input  logic [4:0]  producer_rd [5],
+
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [31:0] write_data,
+
+  output logic        issue,
+  output operation_t  operation,
+  output logic [31:0] rs1_value,
+  output logic [31:0] rs2_value,
+  output logic [4:0]  rs1_bypass,
+  output logic [4:0]  rs2_bypass
+);
+
+  typedef struct packed {
+    logic [31:0] pc;
+    logic [31:0] instr;
+    logic        poison;
+    logic        range_error;
+  } fetched_t;
+
+  decoded_t   decoded;
+  fetched_t   buffer [2];
+  logic [1:0] count;
+  fetched_t   incoming;
+  logic       push;
+  logic       load_hazard;
+  logic [31:0] read_a;
+  logic [31:0] read_b;
+
+  // two-entry buffer, so decode_ready comes from a flop
+  assign decode_ready = count != 2'd2;
+  assign push = fetch_valid && decode_ready && !drop_fetch && !kill;
+  assign incoming = '{pc: fetch_pc, instr: fetch_instr, poison: fetch_poison, range_error: fetch_range_error};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      buffer[0] <= '0;
+      buffer[1] <= '0;
+    end else if (kill) begin
+      count <= 2'd0;
+    end else begin
+      case ({push, issue})
+        2'b10: begin
+          if (count == 2'd0) begin
+            buffer[0] <= incoming;
+          end else begin
+            buffer[1] <= incoming;
+          end
+          count <= count + 2'd1;
+        end
+        2'b01: begin
+          buffer[0] <= buffer[1];
+          count <= count - 2'd1;
+        end
+        2'b11: begin
+          if (count == 2'd1) begin
+            buffer[0] <= incoming;
+          end else begin
+            buffer[0] <= buffer[1];
+            buffer[1] <= incoming;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  decode u_decode (
+    .pc          (buffer[0].pc),
+    .instr       (buffer[0].instr),
+    .poison      (buffer[0].poison),
+    .range_error (buffer[0].range_error),
+    .decoded     (decoded)
+  );
+
+  register_file u_register_file (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .read_address_a (decoded.rs1),
+    .read_address_b (decoded.rs2),
+    .read_data_a    (read_a),
+    .read_data_b    (read_b),
+    .write_enable   (write_enable),
+    .write_address  (write_address),
+    .write_data     (write_data)
+  );
+
+  // write-through from the committing instruction
+  assign rs1_value = (write_enable && write_address == decoded.rs1) ? write_data : read_a;
+  assign rs2_value = (write_enable && write_address == decoded.rs2) ? write_data : read_b;
+
+  // a load result is usable only from W, so a load in X to M3 holds its consumers here
+  always_comb begin
+    load_hazard = 1'b0;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (producer_writes[stage] && producer_is_load[stage]) begin
+        if (decoded.uses_rs1 && producer_rd[stage] == decoded.rs1) begin
+          load_hazard = 1'b1;
+        end
+        if (decoded.uses_rs2 && producer_rd[stage] == decoded.rs2) begin
+          load_hazard = 1'b1;
+        end
+      end
+    end
+  end
+
+  // bypass selects for X, one-hot over M1 to W, youngest first
+  always_comb begin
+    rs1_bypass = 5'd0;
+    rs2_bypass = 5'd0;
+    for (int stage = 4; stage >= 0; stage--) begin
+      if (producer_writes[stage] && producer_rd[stage] == decoded.rs1) begin
+        rs1_bypass = 5'd1 << stage;
+      end
+      if (producer_writes[stage] && producer_rd[stage] == decoded.rs2) begin
+        rs2_bypass = 5'd1 << stage;
+      end
+    end
+  end
+
+  assign operation = '{
+    pc: decoded.pc,
+    imm: decoded.imm,
+    rd: decoded.rd,
+    writes_rd: decoded.writes_rd,
+    alu_op: decoded.alu_op,
+    operand_a: decoded.operand_a,
+    operand_b_imm: decoded.operand_b_imm,
+    is_branch: decoded.is_branch,
+    is_jal: decoded.is_jal,
+    is_jalr: decoded.is_jalr,
+    is_load: decoded.is_load,
+    is_store: decoded.is_store,
+    funct3: decoded.funct3,
+    cause: decoded.cause
+  };
+
+  assign issue = count != 2'd0
+              && !kill
+              && !withhold
+              && !load_hazard
+              && !((decoded.is_load || decoded.is_store) && memory_blocked)
+              && !(decoded.is_store && store_blocked)
+              && !(decoded.is_fence && fence_blocked);
+
+endmodule

@@ -1,0 +1,118 @@
+module repeat_unit
+  import escalante_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           pending,
+  input  queue_entry_t   head_entry,
+  input  queue_pointer_t head,
+  input  logic           x_busy,
+  input  logic           halted,
+  input  logic           flush,
+
+  input  logic [2:0]     inject_target,
+  input  logic [31:0]    inject_mask,
+  output logic           inject_done,
+
+  output logic           free_cycle,
+  output logic           fire,
+  output repeat_result_t result
+);
+
+  typedef struct packed {
+    logic           valid;
+    logic [31:0]    address;
+    logic [3:0]     byte_enable;
+    logic [31:0]    store_data;
+    logic           low_bits_zero;
+    logic           is_store;
+    logic [31:0]    first_address;
+    logic [3:0]     first_byte_enable;
+    logic [31:0]    first_store_data;
+    logic [31:0]    pc;
+    hold_index_t    hold_tail;
+    queue_pointer_t queue_pointer;
+  } computed_t;
+
+  logic [33:0] base;
+  logic [33:0] offset;
+  logic [33:0] sum;
+  logic [33:2] shifted_rs2;
+  logic [31:0] address;
+  logic        inject_used;
+  logic        inject_address;
+  logic        inject_data;
+  computed_t   computed;
+  logic        agree;
+
+  // the repeat takes the cycles in which X holds no new instruction
+  assign free_cycle = pending && !x_busy && !halted;
+  assign fire = free_cycle && !flush;
+
+  // operands shifted left two bits through a wider adder
+  assign base = {head_entry.rs1_value, 2'b00};
+  assign offset = {{20{head_entry.offset[11]}}, head_entry.offset, 2'b00};
+
+  prefix_adder #(.WIDTH(34)) u_adder (
+    .a        (base),
+    .b        (offset),
+    .carry_in (1'b0),
+    .sum      (sum)
+  );
+
+  assign shifted_rs2 = head_entry.rs2_value;
+
+  // one-shot faults on the repeat
+  assign inject_address = inject_target == INJECT_REPEAT_ADDR && !inject_used;
+  assign inject_data = inject_target == INJECT_REPEAT_DATA && !inject_used && head_entry.is_store;
+
+  assign address = sum[33:2] ^ (inject_address ? inject_mask : 32'd0);
+
+  // first cycle: address, byte enables and store data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      computed <= '0;
+      inject_used <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      computed.valid <= fire;
+      computed.address <= address;
+      computed.byte_enable <= byte_enable_of(head_entry.size, address[1:0]);
+      computed.store_data <= store_lanes(head_entry.size, address[1:0], shifted_rs2) ^ (inject_data ? inject_mask : 32'd0);
+      computed.low_bits_zero <= sum[1:0] == 2'b00;
+      computed.is_store <= head_entry.is_store;
+      computed.first_address <= head_entry.address;
+      computed.first_byte_enable <= head_entry.byte_enable;
+      computed.first_store_data <= head_entry.store_data;
+      computed.pc <= head_entry.pc;
+      computed.hold_tail <= head_entry.hold_tail;
+      computed.queue_pointer <= head;
+      inject_done <= fire && (inject_address || inject_data);
+      if (inject_target == INJECT_NONE) begin
+        inject_used <= 1'b0;
+      end else if (fire && (inject_address || inject_data)) begin
+        inject_used <= 1'b1;
+      end
+    end
+  end
+
+  // second cycle: compare with the first execution
+  assign agree = computed.low_bits_zero
+              && computed.address == computed.first_address
+              && computed.byte_enable == computed.first_byte_enable
+              && (!computed.is_store || computed.store_data == computed.first_store_data);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result.valid <= computed.valid && !flush;
+      result.agree <= agree;
+      result.queue_pointer <= computed.queue_pointer;
+      result.pc <= computed.pc;
+      result.hold_tail <= computed.hold_tail;
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+include = ["signoff/escalante.limits.toml", "signoff/power_$variant.toml"]
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/escalante/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/escalante/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/escalante/base/6_final.gds"
+
+# corners: the kit's, with the pad ring's Liberty beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# the analog group's block in the northeast corner, a black box here
+[[macro]]
+name = "dose_monitor"
+lef = "rtl/views/dose_monitor/dose_monitor.lef"
+lib = { slow = "rtl/views/dose_monitor/dose_monitor_slow.lib", typical = "rtl/views/dose_monitor/dose_monitor_typ.lib", fast = "rtl/views/dose_monitor/dose_monitor_fast.lib" }
+model = ["tb/dose_monitor_control_pkg.sv", "tb/models/dose_monitor_model.sv"]

@@ -1,0 +1,4 @@
+# functional power: forwarded store streams, instruction fetch and full-rate scrubbing
+[power]
+workload = "test=workload"
+mode = "func"

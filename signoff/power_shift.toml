@@ -1,0 +1,4 @@
+# shift power: every chain shifting random data, about half the flops toggling each shift cycle
+[power]
+workload = "test=shift"
+mode = "shift"

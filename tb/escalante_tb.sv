@@ -1,0 +1,946 @@
+module escalante_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bench_pkg::*;
+
+  // pads
+  logic clk_core;
+  logic rst_n;
+  wire clk_test;
+  wire spi_sclk;
+  wire spi_cs_n;
+  wire spi_mosi;
+  wire spi_miso;
+  wire alarm;
+  wire mem_clk;
+  wire mem_cs_n;
+  wire mem_we_n;
+  wire [17:0] mem_addr;
+  wire [31:0] mem_dq;
+  wire [6:0] mem_ecc;
+  wire test_mode;
+  wire scan_en;
+  wire bist_en;
+  wire bist_done;
+  wire bist_fail;
+
+  logic memory_active;
+  logic memory_quiet;
+
+  escalante dut (
+    .clk_core (clk_core),
+    .clk_test (clk_test),
+    .rst_n (rst_n),
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .alarm (alarm),
+    .mem_clk (mem_clk),
+    .mem_cs_n (mem_cs_n),
+    .mem_we_n (mem_we_n),
+    .mem_addr (mem_addr),
+    .mem_dq (mem_dq),
+    .mem_ecc (mem_ecc),
+    .test_mode (test_mode),
+    .scan_en (scan_en),
+    .bist_en (bist_en),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail)
+  );
+
+  memory_model memory (
+    .mem_clk (mem_clk),
+    .mem_cs_n (mem_cs_n),
+    .mem_we_n (mem_we_n),
+    .mem_addr (mem_addr),
+    .mem_dq (mem_dq),
+    .mem_ecc (mem_ecc),
+    .active (memory_active),
+    .quiet (memory_quiet)
+  );
+
+  spi_host spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  tester test (
+    .clk_test (clk_test),
+    .test_mode (test_mode),
+    .scan_en (scan_en),
+    .bist_en (bist_en),
+    .mem_clk (mem_clk),
+    .mem_dq (mem_dq),
+    .mem_ecc (mem_ecc)
+  );
+
+  real period_ns;
+  string test_name;
+
+  // core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.14;
+    memory.core_period_ns = period_ns;
+    clk_core = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // no bus transfer while the bus domain is in reset
+  logic bus_reset_check;
+  always @(negedge mem_cs_n) begin
+    if (bus_reset_check && (!rst_n || dose_monitor_control_pkg::force_por))
+      fail("mem_cs_n asserted while rst_n or por_n holds the chip in reset");
+  end
+
+  // watchdog
+  realtime watchdog_ns;
+  initial begin
+    watchdog_ns = 2_000_000.0;
+    #(1.0);
+    while ($realtime < watchdog_ns)
+      #(1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+  end
+
+  // program loading and results
+  logic [31:0] expected [8192];
+
+  task automatic release_reset();
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (16) @(negedge clk_core);
+    memory_quiet = 1'b0;
+  endtask
+
+  task automatic start_program(input string name, input bit random_memory = 1'b0);
+    memory_quiet = 1'b1;
+    rst_n = 1'b0;
+    #(50.0);
+    memory.load({"tests/cases/", name, ".hex"}, random_memory);
+    #(50.0);
+    release_reset();
+    note($sformatf("program %s started", name));
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [31:0] value);
+    spi.read_register(address, value);
+  endtask
+
+  task automatic write_register(input logic [6:0] address, input logic [31:0] value);
+    spi.write_register(address, value);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] value, input string what);
+    logic [31:0] seen;
+    read_register(address, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, seen, value));
+  endtask
+
+  task automatic sample_counters();
+    write_register(REG_CONTROL, CONTROL_SAMPLE);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
+  endtask
+
+  task automatic wait_halted(input realtime timeout_ns);
+    logic [31:0] status;
+    realtime limit_ns;
+    limit_ns = $realtime + timeout_ns;
+    do begin
+      if ($realtime > limit_ns)
+        fail($sformatf("program did not halt within %0.0f ns", timeout_ns));
+      read_status(status);
+    end while (!status[STATUS_HALTED]);
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] status;
+    realtime limit_ns;
+    limit_ns = $realtime + 20_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail("STATUS.INIT_DONE not set within 20 us of reset");
+      read_status(status);
+    end while (!status[STATUS_INIT_DONE]);
+  endtask
+
+  // an injection is applied when INJECT_CTRL has returned to 0
+  task automatic wait_injected(input realtime timeout_ns, input string what);
+    logic [31:0] control;
+    realtime limit_ns;
+    limit_ns = $realtime + timeout_ns;
+    do begin
+      if ($realtime > limit_ns)
+        fail($sformatf("injection %s not applied within %0.0f ns", what, timeout_ns));
+      read_register(REG_INJECT_CTRL, control);
+    end while (control != 0);
+  endtask
+
+  task automatic inject(input logic [31:0] target, input logic [31:0] mask);
+    write_register(REG_INJECT_MASK, mask);
+    write_register(REG_INJECT_CTRL, target);
+  endtask
+
+  task automatic read_counter(input logic [6:0] address, output logic [31:0] value);
+    read_register(address, value);
+  endtask
+
+  // halt cause, halt PC, counters, alarm and signature against NAME.expect
+  localparam int CHECK_PC = 1;
+  localparam int CHECK_COUNTS = 2;
+  localparam int CHECK_SIGNATURE = 4;
+  localparam int CHECK_ALL = 7;
+
+  task automatic check_program(input string name, input int checks = CHECK_ALL);
+    logic [31:0] status;
+    logic [31:0] value;
+    int cause;
+    int count;
+    int base;
+    for (int i = 0; i < 8192; i++)
+      expected[i] = 32'hxxxx_xxxx;
+    $readmemh({"tests/cases/", name, ".expect"}, expected);
+    cause = int'(expected[0]);
+
+    read_status(status);
+    if (!status[STATUS_HALTED])
+      fail($sformatf("%s: STATUS.HALTED is 0", name));
+    if (status[STATUS_ALARM] !== (cause >= 10))
+      fail($sformatf("%s: STATUS.ALARM is %b for cause %0d", name, status[STATUS_ALARM], cause));
+    if (alarm !== (cause >= 10))
+      fail($sformatf("%s: alarm pin is %b for cause %0d", name, alarm, cause));
+    expect_register(REG_HALT_CAUSE, expected[0], {name, " halt cause"});
+    if ((checks & CHECK_PC) != 0)
+      expect_register(REG_HALT_PC, expected[1], {name, " halt PC"});
+
+    if ((checks & CHECK_COUNTS) != 0) begin
+      sample_counters();
+      if (expected[2] != 32'hFFFF_FFFF)
+        expect_register(REG_RETIRED, expected[2], {name, " RETIRED"});
+      if (expected[3] != 32'hFFFF_FFFF)
+        expect_register(REG_STORES, expected[3], {name, " STORES"});
+    end
+
+    if ((checks & CHECK_SIGNATURE) != 0) begin
+      count = int'(expected[4]);
+      base = int'(expected[5]);
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] corrected;
+        if (decode(memory.peek_code(base + i), corrected) != CODE_CLEAN)
+          fail($sformatf("%s: signature word 0x%05h has invalid check bits", name, base + i));
+        if (memory.peek(base + i) !== expected[6 + i])
+          fail($sformatf("%s: signature word %0d (0x%05h) is 0x%08h, expected 0x%08h",
+                         name, i, base + i, memory.peek(base + i), expected[6 + i]));
+      end
+    end
+    note($sformatf("program %s checked: cause %0d, %0d signature words", name, cause, int'(expected[4])));
+  endtask
+
+  task automatic run_program(input string name, input realtime timeout_ns, input bit random_memory = 1'b0);
+    start_program(name, random_memory);
+    wait_halted(timeout_ns);
+    check_program(name);
+  endtask
+
+  function automatic bit program_exists(input string name);
+    int handle;
+    handle = $fopen({"tests/cases/", name, ".expect"}, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic wait_read(input int word, input realtime timeout_ns, input string what);
+    realtime limit_ns;
+    limit_ns = $realtime + timeout_ns;
+    while (memory.read_time(word) < 0.0) begin
+      if ($realtime > limit_ns)
+        fail($sformatf("%s: no bus read of word 0x%05h within %0.0f ns", what, word, timeout_ns));
+      #(20.0);
+    end
+  endtask
+
+  // reset pulses
+  task automatic pulse_rst_n(input realtime hold_ns);
+    memory_quiet = 1'b1;
+    rst_n = 1'b0;
+    #(2.0);
+    if (mem_cs_n !== 1'b1)
+      fail("mem_cs_n still asserted 2 ns after rst_n fell");
+    #(hold_ns - 2.0);
+    release_reset();
+  endtask
+
+  task automatic pulse_por(input realtime hold_ns);
+    memory_quiet = 1'b1;
+    dose_monitor_control_pkg::force_por = 1'b1;
+    #(2.0);
+    if (mem_cs_n !== 1'b1)
+      fail("mem_cs_n still asserted 2 ns after por_n fell");
+    #(hold_ns - 2.0);
+    @(negedge clk_core);
+    dose_monitor_control_pkg::force_por = 1'b0;
+    repeat (16) @(negedge clk_core);
+    memory_quiet = 1'b0;
+  endtask
+
+  // wait for a read on the bus, then for a random part of a bus cycle, so a reset cuts a transfer
+  task automatic wait_mid_transfer(input realtime timeout_ns);
+    realtime limit_ns;
+    limit_ns = $realtime + timeout_ns;
+    while (mem_cs_n !== 1'b0) begin
+      if ($realtime > limit_ns)
+        fail("no bus traffic to reset into");
+      #(1.0);
+    end
+    #(real'($urandom_range(27, 1)));
+  endtask
+
+  // workload: cycles per verified store from the counters, inside each marked stream
+  task automatic measure_stream(input string stream, input int start_marker, input int end_marker, output real interval);
+    logic [31:0] cycles_first;
+    logic [31:0] stores_first;
+    logic [31:0] cycles_second;
+    logic [31:0] stores_second;
+    realtime first_sample_ns;
+    realtime second_sample_ns;
+    int transactions_first;
+    int transactions_second;
+
+    wait_read(start_marker, 2_000_000.0, {stream, " stream start marker"});
+    #(800.0);
+    spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
+    transactions_first = memory.transactions;
+    first_sample_ns = $realtime;
+    spi.finish_write();
+    read_counter(REG_CYCLES, cycles_first);
+    read_counter(REG_STORES, stores_first);
+    spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
+    transactions_second = memory.transactions;
+    second_sample_ns = $realtime;
+    spi.finish_write();
+    read_counter(REG_CYCLES, cycles_second);
+    read_counter(REG_STORES, stores_second);
+
+    wait_read(end_marker, 200_000.0, {stream, " stream end marker"});
+    if (memory.read_time(end_marker) < second_sample_ns + 20.0 * period_ns)
+      fail($sformatf("%s stream ended before the second SAMPLE took effect", stream));
+    if (stores_second - stores_first < 100)
+      fail($sformatf("%s stream: only %0d verified stores between the samples", stream, stores_second - stores_first));
+    if (transactions_second != transactions_first) begin
+      $display("%s stream: start marker read at %0.3f ns, samples at %0.3f and %0.3f ns", stream,
+               memory.read_time(start_marker), first_sample_ns, second_sample_ns);
+      memory.print_transfers(first_sample_ns, second_sample_ns);
+      fail($sformatf("R13: %0d bus transfers inside the measured %s stream, which should stay in the data cache",
+                     transactions_second - transactions_first, stream));
+    end
+    interval = real'(cycles_second - cycles_first) / real'(stores_second - stores_first);
+    $display("%s stream: %0d cycles for %0d verified stores, %0.3f cycles per store",
+             stream, cycles_second - cycles_first, stores_second - stores_first, interval);
+  endtask
+
+  task automatic run_workload();
+    real word_interval;
+    real half_interval;
+    real byte_interval;
+    real worst;
+    watchdog_ns = 3_000_000.0;
+    start_program("workload");
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    measure_stream("word", 32'h138C, 32'h139C, word_interval);
+    measure_stream("halfword", 32'h13AC, 32'h13BC, half_interval);
+    measure_stream("byte", 32'h13CC, 32'h13DC, byte_interval);
+    wait_halted(1_000_000.0);
+    check_program("workload");
+
+    worst = word_interval;
+    if (half_interval > worst)
+      worst = half_interval;
+    if (byte_interval > worst)
+      worst = byte_interval;
+    $display("FIGURE store_interval %0.3f", worst);
+    if (half_interval > 1.05 * word_interval || byte_interval > 1.05 * word_interval)
+      fail($sformatf("R5: partial-word streams drain slower than word streams (%0.3f, %0.3f against %0.3f)",
+                     half_interval, byte_interval, word_interval));
+    $display("R5 passed: halfword and byte streams commit as fast as word streams");
+    $display("R13 passed: no bus transfer inside the measured streams");
+  endtask
+
+  // memory bus
+  task automatic run_bus();
+    watchdog_ns = 3_000_000.0;
+    bus_reset_check = 1'b1;
+    run_program("bus", 2_000_000.0, 1'b1);
+    if (memory.read_to_write == 0)
+      fail("R1: the bus program gave no write after a read");
+    $display("R1 passed: %0d writes after reads, %0d at the minimum gap, never two drivers on mem_dq/mem_ecc",
+             memory.read_to_write, memory.tight_turnarounds);
+    $display("review case 4 passed: read data held past the capturing edge, no write in the following bus cycle");
+    $display("review case 1 passed: never-written memory with random check bits, full-word stores, no halt");
+    if (program_exists("poison")) begin
+      run_program("poison", 500_000.0, 1'b1);
+      $display("review case 1 passed: a load of a never-written uncorrectable word halts with cause 12");
+    end
+  endtask
+
+  // halt causes
+  task automatic run_halts();
+    string names [$];
+    watchdog_ns = 2_000_000.0;
+    names = '{"halt_ecall", "halt_ebreak", "halt_illegal", "halt_fetch_misaligned", "halt_branch_misaligned",
+              "halt_load_misaligned", "halt_store_misaligned", "halt_fetch_range", "halt_load_range",
+              "halt_store_range", "fence"};
+    foreach (names[i])
+      run_program(names[i], 200_000.0);
+    $display("halt causes 1 to 9, halt PC and FENCE with held stores passed");
+  endtask
+
+  task automatic run_isa();
+    watchdog_ns = 2_000_000.0;
+    run_program("isa", 1_500_000.0);
+  endtask
+
+  // loads against held stores
+  function automatic real marked_cycles(input int start_marker, input int end_marker, input string block);
+    if (memory.read_time(start_marker) < 0.0 || memory.read_time(end_marker) < 0.0)
+      fail($sformatf("%s block: marker line not fetched", block));
+    return (memory.read_time(end_marker) - memory.read_time(start_marker)) / period_ns;
+  endfunction
+
+  // A load that takes its bytes from one held store has the latency of a cached load, so each
+  // forwarding block may exceed its control block only by marker jitter and a small allowance.
+  task automatic compare_blocks(input string pair, input int forward_start, input int control_start,
+                                input string finding);
+    real forward_cycles;
+    real control_cycles;
+    real limit;
+    forward_cycles = marked_cycles(forward_start, forward_start + 16, {pair, " forwarding"});
+    control_cycles = marked_cycles(control_start, control_start + 16, {pair, " control"});
+    limit = control_cycles + 16.0 + 128.0 / 8.0;
+    $display("%s: forwarding block %0.1f cycles, control block %0.1f cycles", pair, forward_cycles, control_cycles);
+    if (forward_cycles > limit)
+      fail($sformatf("%s: %s forwarding block takes %0.1f cycles against %0.1f for its control", finding, pair,
+                     forward_cycles, control_cycles));
+  endtask
+
+  task automatic run_forward();
+    watchdog_ns = 3_000_000.0;
+    run_program("forward", 1_500_000.0);
+    $display("review case 2 passed: byte stores alternating between two words keep every byte");
+    run_program("forward_timing", 1_500_000.0);
+    compare_blocks("sw;lw", 32'h1F0C, 32'h1F2C, "R2");
+    compare_blocks("sb;lbu of another byte", 32'h1F4C, 32'h1F6C, "R4");
+    compare_blocks("sw;sw;lw", 32'h1F8C, 32'h1FAC, "R2");
+    $display("R2 passed: loads take unverified held stores without waiting for their repeat");
+    $display("R4 passed: a byte store and a load of another byte of its word do not wait for a drain");
+  endtask
+
+  // register port
+  task automatic run_spi();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] cycles_first;
+    logic [31:0] cycles_second;
+    logic [31:0] retired_first;
+    logic [31:0] retired_second;
+    realtime first_sample_ns;
+    realtime second_sample_ns;
+    real expected_cycles;
+    watchdog_ns = 3_000_000.0;
+    start_program("traffic");
+
+    // reset values
+    expect_register(REG_ID, CHIP_ID, "ID");
+    expect_register(REG_HALT_CAUSE, 32'h0, "HALT_CAUSE after reset");
+    expect_register(REG_HALT_PC, 32'h0, "HALT_PC after reset");
+    expect_register(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, "SCRUB_INTERVAL after reset");
+    expect_register(REG_CYCLES, 32'h0, "CYCLES before the first SAMPLE");
+    expect_register(REG_RETIRED, 32'h0, "RETIRED before the first SAMPLE");
+    expect_register(REG_STORES, 32'h0, "STORES before the first SAMPLE");
+    expect_register(REG_REPLAYS, 32'h0, "REPLAYS before the first SAMPLE");
+    expect_register(REG_CORRECTIONS, 32'h0, "CORRECTIONS before the first SAMPLE");
+    expect_register(REG_INJECT_CTRL, 32'h0, "INJECT_CTRL after reset");
+    expect_register(REG_INJECT_MASK, 32'h0, "INJECT_MASK after reset");
+    expect_register(REG_BIST_RESULT, 32'h0, "BIST_RESULT after reset");
+    read_status(status);
+    if (status[STATUS_HALTED] || status[STATUS_ALARM] || status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL]
+        || status[STATUS_BIST_ACTIVE] || status[STATUS_INJECT_PENDING])
+      fail($sformatf("STATUS 0x%08h after reset", status));
+
+    // read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, CHIP_ID, "ID after a write");
+    write_register(REG_HALT_CAUSE, 32'h5);
+    expect_register(REG_HALT_CAUSE, 32'h0, "HALT_CAUSE after a write");
+
+    // read and write
+    write_register(REG_SCRUB_INTERVAL, 32'h0000_1234);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_1234, "SCRUB_INTERVAL");
+    write_register(REG_INJECT_MASK, 32'hA5A5_5A5A);
+    expect_register(REG_INJECT_MASK, 32'hA5A5_5A5A, "INJECT_MASK");
+    write_register(REG_INJECT_MASK, 32'h0);
+
+    // counters are copied together by SAMPLE and hold until the next one
+    spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
+    first_sample_ns = $realtime;
+    spi.finish_write();
+    read_counter(REG_CYCLES, cycles_first);
+    read_counter(REG_RETIRED, retired_first);
+    expect_register(REG_CYCLES, cycles_first, "CYCLES without a new SAMPLE");
+    spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
+    second_sample_ns = $realtime;
+    spi.finish_write();
+    read_counter(REG_CYCLES, cycles_second);
+    read_counter(REG_RETIRED, retired_second);
+    expected_cycles = (second_sample_ns - first_sample_ns) / period_ns;
+    if (real'(cycles_second - cycles_first) < expected_cycles - 3.0
+        || real'(cycles_second - cycles_first) > expected_cycles + 3.0)
+      fail($sformatf("CYCLES advanced by %0d between samples %0.1f core periods apart",
+                     cycles_second - cycles_first, expected_cycles));
+    if (retired_second <= retired_first)
+      fail("RETIRED did not advance while the program runs");
+
+    // review case 3: spi_cs_n rises 10 ns after the last rising edge of a write
+    spi.write_register_early_cs(REG_SCRUB_INTERVAL, 32'h0000_0077, 10.0);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_0077, "SCRUB_INTERVAL written with spi_cs_n rising 10 ns after edge 39");
+    spi.write_register_early_cs(REG_INJECT_MASK, 32'h0F0F_0000, 10.0);
+    expect_register(REG_INJECT_MASK, 32'h0F0F_0000, "INJECT_MASK written with spi_cs_n rising 10 ns after edge 39");
+    write_register(REG_INJECT_MASK, 32'h0);
+    $display("review case 3 passed: a write survives spi_cs_n rising 10 ns after its last edge");
+
+    // an incomplete write changes nothing
+    spi.abort_frame(1'b1, REG_SCRUB_INTERVAL, 32'h0000_5555, 20);
+    spi.abort_frame(1'b1, REG_SCRUB_INTERVAL, 32'h0000_5555, 39);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_0077, "SCRUB_INTERVAL after incomplete writes");
+
+    // one-shot injection with an empty mask changes no data
+    inject(INJECT_ICACHE_DATA, 32'h0);
+    wait_injected(200_000.0, "icache data, empty mask");
+    read_status(status);
+    if (status[STATUS_INJECT_PENDING])
+      fail("STATUS.INJECT_PENDING still set after INJECT_CTRL returned to 0");
+
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+  endtask
+
+  // resets, each alone in mid-traffic
+  task automatic check_first_frame_after(input string reset_name);
+    logic [31:0] value;
+    spi.read_register(REG_ID, value);
+    if (value !== CHIP_ID)
+      fail($sformatf("R6: first SPI frame after %s release reads ID 0x%08h", reset_name, value));
+  endtask
+
+  task automatic reset_chip_domain(input string reset_name);
+    logic [31:0] value;
+
+    // a frame begun during the reset and still running after it is ignored
+    wait_mid_transfer(100_000.0);
+    fork
+      begin
+        if (reset_name == "rst_n")
+          pulse_rst_n(400.0);
+        else
+          pulse_por(400.0);
+      end
+      begin
+        #(20.0);
+        spi.write_register(REG_SCRUB_INTERVAL, 32'h0000_1111);
+      end
+    join
+    expect_register(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, {"R6: SCRUB_INTERVAL after a frame begun in ", reset_name});
+
+    // the first frame starts as the reset ends
+    memory.forget_reads();
+    memory_quiet = 1'b1;
+    if (reset_name == "rst_n")
+      rst_n = 1'b0;
+    else
+      dose_monitor_control_pkg::force_por = 1'b1;
+    #(100.0);
+    @(negedge clk_core);
+    fork
+      begin
+        if (reset_name == "rst_n")
+          rst_n = 1'b1;
+        else
+          dose_monitor_control_pkg::force_por = 1'b0;
+        repeat (16) @(negedge clk_core);
+        memory_quiet = 1'b0;
+      end
+      begin
+        // the register block leaves reset on the second or third core edge after the pad
+        #(3.0 * period_ns + 1.0);
+        check_first_frame_after(reset_name);
+      end
+    join
+    write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
+    wait_read(0, 50_000.0, {"fetch from PC 0 after ", reset_name});
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+    $display("%s alone in mid-traffic passed: frame begun in reset ignored, first frame and fetch after it served",
+             reset_name);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    realtime reset_ns;
+    watchdog_ns = 6_000_000.0;
+    bus_reset_check = 1'b1;
+
+    start_program("traffic");
+    write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
+    #(3000.0);
+    reset_chip_domain("rst_n");
+
+    start_program("traffic");
+    #(3000.0);
+    reset_chip_domain("por_n");
+
+    // soft reset: the core domain restarts, the register port keeps its contents
+    start_program("traffic");
+    write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
+    #(3000.0);
+    spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
+    wait_mid_transfer(100_000.0);
+    memory.forget_reads();
+    reset_ns = $realtime;
+    spi.finish_write();
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_0042, "SCRUB_INTERVAL after a soft reset");
+    sample_counters();
+    read_counter(REG_CYCLES, value);
+    if (real'(value) > ($realtime - reset_ns) / period_ns + 4.0)
+      fail($sformatf("CYCLES is %0d after a soft reset %0.0f ns ago", value, $realtime - reset_ns));
+    wait_read(0, 50_000.0, "fetch from PC 0 after the soft reset");
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+    $display("soft reset alone in mid-traffic passed: core restarted, register port kept its contents");
+
+    // spi_cs_n: an aborted frame changes nothing and the next frame is served from its first edge
+    start_program("traffic");
+    write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
+    spi.abort_frame(1'b1, REG_SCRUB_INTERVAL, 32'h0000_1111, 21);
+    check_first_frame_after("spi_cs_n");
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_0042, "SCRUB_INTERVAL after an aborted frame");
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+    $display("spi_cs_n alone in mid-frame passed: aborted write dropped, next frame served");
+    $display("R6 passed: frames begun in reset ignored, first frame after each reset decoded from edge 0");
+    $display("R8 passed: first fetch and access after each reset served from initialized caches");
+  endtask
+
+  // memory BIST
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] value;
+    int transactions_held;
+    realtime limit_ns;
+    watchdog_ns = 6_000_000.0;
+    bus_reset_check = 1'b1;
+
+    // full March in mid-traffic
+    start_program("traffic");
+    #(3000.0);
+    wait_mid_transfer(100_000.0);
+    memory.forget_reads();
+    test.bist_en = 1'b1;
+    limit_ns = $realtime + 3_000_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail("bist_done not set within 3 ms");
+      read_status(status);
+    end while (!bist_done && !status[STATUS_BIST_ACTIVE]);
+    transactions_held = memory.transactions;
+    while (!bist_done) begin
+      if ($realtime > limit_ns)
+        fail("bist_done not set within 3 ms");
+      #(100.0);
+    end
+    if (memory.transactions > transactions_held + 2)
+      fail("bus transfers while BIST holds the core in reset");
+    if (bist_fail !== 1'b0)
+      fail("bist_fail set on a fault-free chip");
+    expect_register(REG_BIST_RESULT, 32'h0001_0000, "BIST_RESULT after a passing March");
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS 0x%08h after a passing March", status));
+    wait_read(0, 100_000.0, "fetch from PC 0 after BIST");
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+    test.bist_en = 1'b0;
+    $display("BIST passed on every macro, started in mid-traffic; core restarted after it");
+
+    // bist_en dropped in mid-March
+    start_program("traffic");
+    #(3000.0);
+    wait_mid_transfer(100_000.0);
+    test.bist_en = 1'b1;
+    limit_ns = $realtime + 100_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail("STATUS.BIST_ACTIVE not seen after bist_en rose");
+      read_status(status);
+    end while (!status[STATUS_BIST_ACTIVE]);
+    #(1000.0);
+    if (bist_done)
+      fail("March finished too soon to drop bist_en in mid-March");
+    memory.forget_reads();
+    test.bist_en = 1'b0;
+    wait_read(0, 100_000.0, "fetch from PC 0 after BIST was dropped");
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+    $display("R10 passed: bist_en raised in mid-traffic and dropped in mid-March, core resumed cleanly");
+  endtask
+
+  // repeat faults, alarm, cache check-bit faults
+  task automatic expect_counter(input logic [6:0] address, input logic [31:0] value, input string what);
+    sample_counters();
+    expect_register(address, value, what);
+  endtask
+
+  task automatic expect_alarm_halt(input int cause, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (!status[STATUS_HALTED] || !status[STATUS_ALARM])
+      fail($sformatf("%s: STATUS 0x%08h, expected halted with the alarm", what, status));
+    if (alarm !== 1'b1)
+      fail($sformatf("%s: alarm pin low", what));
+    expect_register(REG_HALT_CAUSE, cause, what);
+  endtask
+
+  task automatic run_faults();
+    logic [31:0] status;
+    watchdog_ns = 6_000_000.0;
+
+    // each repeat fault replays, and the program ends as without faults
+    start_program("faults");
+    inject(INJECT_REPEAT_ADDRESS, 32'h0000_0040);
+    wait_injected(200_000.0, "repeat address");
+    inject(INJECT_REPEAT_DATA, 32'h0000_0001);
+    wait_injected(200_000.0, "repeat store data");
+    inject(INJECT_REPEAT_ADDRESS, 32'h0010_0000);
+    wait_injected(200_000.0, "repeat address beyond 1 MiB");
+    inject(INJECT_REPEAT_ADDRESS, 32'h0000_0002);
+    wait_injected(200_000.0, "misaligned repeat address");
+    wait_halted(2_000_000.0);
+    check_program("faults");
+    expect_counter(REG_REPLAYS, 32'd4, "REPLAYS after four repeat faults");
+    $display("R7 passed: repeat faults on loads and stores replay, with no commit and no false halt cause");
+
+    // a second fault on the replayed instance raises the alarm
+    search_alarm();
+
+    // a double error in a data-cache tag halts whatever the dirty bit reads
+    start_program("tagfault");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    inject(INJECT_DCACHE_TAG, 32'h0000_0183);
+    wait_halted(500_000.0);
+    expect_alarm_halt(CAUSE_CACHE_FATAL, "double error in a data-cache tag");
+    $display("R9 passed: a double error in a data-cache tag halts with cause 11 and the alarm");
+
+    // scrubber read-modify-write against drains, under single errors in both data-cache macros
+    start_program("traffic");
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    wait_init_done();
+    for (int round = 0; round < 12; round++) begin
+      read_status(status);
+      if (status[STATUS_HALTED])
+        break;
+      if (round % 2 == 0)
+        inject(INJECT_DCACHE_DATA, 32'h1 << (round % 7));
+      else
+        inject(INJECT_DCACHE_TAG, 32'h1 << (round % 14));
+      wait_injected(200_000.0, "data-cache single error");
+    end
+    wait_halted(2_000_000.0);
+    check_program("traffic");
+    $display("R3 stress passed: no store lost with the scrubber at full rate and single errors injected under drains");
+  endtask
+
+  // The window between the first fault and the replayed repeat is a few cycles wide, so the second
+  // injection's last SPI edge is placed by bisection over restarts of the same program.
+  localparam int OUTCOME_ALARM = 0;
+  localparam int OUTCOME_EARLY = 1;
+  localparam int OUTCOME_LATE = 2;
+
+  task automatic alarm_attempt(input realtime delay_ns, output int outcome);
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime start_ns;
+    wait_halted(200_000.0);
+    memory.load("tests/cases/alarm.hex", 1'b0);
+    write_register(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS);
+    @(posedge mem_clk);
+    #(1.0);
+    spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
+    spi.finish_write();
+    start_ns = spi.last_rise_ns;
+    spi.begin_write(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS);
+    if ($realtime > start_ns + delay_ns)
+      fail("alarm search: second injection frame too slow for the requested delay");
+    #(start_ns + delay_ns - $realtime);
+    spi.finish_write();
+    #(1000.0);
+    read_status(status);
+    if (status[STATUS_HALTED] && status[STATUS_ALARM]) begin
+      outcome = OUTCOME_ALARM;
+      return;
+    end
+    wait_halted(200_000.0);
+    sample_counters();
+    read_counter(REG_REPLAYS, value);
+    read_register(REG_INJECT_CTRL, status);
+    if (value == 0)
+      fail("alarm search: the first injection gave no replay");
+    outcome = value == 1 && status == 0 ? OUTCOME_EARLY : OUTCOME_LATE;
+  endtask
+
+  task automatic search_alarm();
+    realtime early_ns;
+    realtime late_ns;
+    realtime delay_ns;
+    int outcome;
+    start_program("alarm");
+    write_register(REG_INJECT_MASK, 32'h0000_0040);
+    early_ns = 1700.0;
+    late_ns = early_ns;
+    outcome = OUTCOME_EARLY;
+    while (outcome == OUTCOME_EARLY) begin
+      late_ns += 500.0;
+      if (late_ns > 20_000.0)
+        fail("alarm search: the second injection never came after the first");
+      alarm_attempt(late_ns, outcome);
+      if (outcome == OUTCOME_EARLY)
+        early_ns = late_ns;
+    end
+    while (outcome != OUTCOME_ALARM && late_ns - early_ns > 0.5) begin
+      delay_ns = (early_ns + late_ns) / 2.0;
+      alarm_attempt(delay_ns, outcome);
+      if (outcome == OUTCOME_LATE)
+        late_ns = delay_ns;
+      else if (outcome == OUTCOME_EARLY)
+        early_ns = delay_ns;
+    end
+    if (outcome != OUTCOME_ALARM)
+      fail($sformatf("alarm search: no delay puts the second fault on the replayed instance (boundary at %0.1f ns)", early_ns));
+    expect_alarm_halt(CAUSE_REPEAT_MISMATCH, "repeat mismatch on the replayed instance");
+    expect_register(REG_HALT_PC, 32'h0000_0008, "halt PC after a repeat mismatch on the replayed instance");
+    $display("repeat mismatch after a replay passed: cause 10, halt PC of the load and the alarm pin");
+  endtask
+
+  // scrubber over both caches
+  task automatic run_scrub();
+    logic [31:0] value;
+    realtime limit_ns;
+    watchdog_ns = 6_000_000.0;
+    if (!program_exists("scrub")) begin
+      start_program("traffic");
+      write_register(REG_SCRUB_INTERVAL, 32'h1);
+      wait_halted(2_000_000.0);
+      check_program("traffic");
+      $display("scrubber at full rate over a running program passed (no injected errors)");
+      return;
+    end
+    start_program("scrub");
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    wait_init_done();
+    inject(INJECT_ICACHE_DATA, 32'h0000_0001);
+    wait_injected(200_000.0, "icache data single error");
+    inject(INJECT_ICACHE_TAG, 32'h0000_0002);
+    wait_injected(200_000.0, "icache tag single error");
+    inject(INJECT_DCACHE_DATA, 32'h0000_0004);
+    wait_injected(200_000.0, "dcache data single error");
+    inject(INJECT_DCACHE_TAG, 32'h0000_0108);
+    wait_injected(200_000.0, "dcache tag single error");
+    inject(INJECT_DCACHE_DATA, 32'h0000_0003);
+    wait_injected(200_000.0, "dcache data double error");
+    inject(INJECT_ICACHE_DATA, 32'h0000_0003);
+    wait_injected(200_000.0, "icache data double error");
+    wait_halted(1_000_000.0);
+    check_program("scrub");
+
+    // the scrubber keeps walking after the halt
+    limit_ns = $realtime + 300_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail($sformatf("scrubber counted %0d corrections for four single errors", value));
+      sample_counters();
+      read_counter(REG_CORRECTIONS, value);
+    end while (value < 4);
+    if (value > 5)
+      fail($sformatf("CORRECTIONS is %0d after four single errors", value));
+    $display("scrubber passed: four single errors corrected and counted, double errors in a clean data line and an instruction line refetched");
+  endtask
+
+  // scan shift at the pads
+  task automatic run_shift();
+    watchdog_ns = 200_000.0;
+    memory_active = 1'b0;
+    rst_n = 1'b0;
+    test.enter_shift();
+    #(200.0);
+    @(negedge clk_test);
+    rst_n = 1'b1;
+    #(400.0);
+    test.start_checks();
+    #(4000.0);
+
+    // nothing observable restarts in mid-shift
+    spi.write_register(REG_CONTROL, CONTROL_SOFT_RESET);
+    spi.write_register(REG_INJECT_CTRL, INJECT_DCACHE_DATA);
+    spi.abort_frame(1'b1, REG_CONTROL, CONTROL_SOFT_RESET, 12);
+    dose_monitor_control_pkg::force_por = 1'b1;
+    #(200.0);
+    dose_monitor_control_pkg::force_por = 1'b0;
+    #(4000.0);
+    if (test.shift_edges < 200)
+      fail($sformatf("only %0d shift clock edges seen on mem_clk", test.shift_edges));
+    test.leave_shift();
+    $display("shift passed: mem_clk carries 25 MHz shift_clk0 through SPI frames, soft reset and por_n; scan inputs undriven");
+    $display("R11 passed at the pads: no restart of the shift clocks in mid-shift");
+    $display("review case 5 passed: shift_clk0 on mem_clk, rising with clk_test");
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    memory_active = 1'b1;
+    memory_quiet = 1'b1;
+    bus_reset_check = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "isa";
+    note($sformatf("run %s, core period %0.3f ns", test_name, period_ns));
+    #(200.0);
+    case (test_name)
+      "workload": run_workload();
+      "shift": run_shift();
+      "isa": run_isa();
+      "forward": run_forward();
+      "bus": run_bus();
+      "faults": run_faults();
+      "resets": run_resets();
+      "bist": run_bist();
+      "spi": run_spi();
+      "halts": run_halts();
+      "scrub": run_scrub();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
