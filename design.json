@@ -20,9 +20,11 @@
     "rtl/escalante.sv",
     "rtl/execute.sv",
     "rtl/fetch.sv",
+    "rtl/highest_index.sv",
     "rtl/hold_buffer.sv",
     "rtl/issue_stage.sv",
     "rtl/load_store_unit.sv",
+    "rtl/prefix_adder.sv",
     "rtl/reexecution_queue.sv",
     "rtl/register_file.sv",
     "rtl/repeat_unit.sv",

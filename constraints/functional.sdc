@@ -22,8 +22,8 @@ source [file join [file dirname [info script]] common.sdc]
 
 # The first flop of each chain keeps its scan input checks whatever scan_en is, because the
 # cell's Liberty puts no condition on them. Outside shift that input is not selected, so the
-# memory data pads that load the chains are cut from it here.
-set_false_path -through [get_pins u_scan_in_buffer_*/X]
+# chain inputs are held constant here, which keeps the memory data pads off them.
+set_case_analysis 0 [get_pins u_scan_in_buffer_*/X]
 
 # memory bus
 set bus_outputs [get_ports {mem_addr[*] mem_cs_n mem_we_n mem_dq[*] mem_ecc[*]}]

@@ -49,9 +49,9 @@ scripts are named by what they check.
      - faults (single error injected, drain to the same word in the cycle after
        the scrub read)
    * - R4
-     - ``sb x5,0(x10); lbu x6,1(x10)``: with byte enables only in the macro the
-       load matches by word, takes the partial path and waits about ten cycles
-       for a drain.
+     - In ``sb x5,0(x10); lbu x6,1(x10)``, with byte enables only in the macro,
+       the load matches by word, takes the partial path and waits about ten
+       cycles for a drain.
      - high
      - Each held entry keeps a copy of its byte enables in flops. Loads match per
        byte and merge one entry's bytes over the cache word, and only two or more
@@ -86,7 +86,7 @@ scripts are named by what they check.
      - faults (address fault on a load's repeat followed by ALU instructions:
        replay, no commit, no halt)
    * - R8
-     - The cache macros power up with random bits. 88 of 128 random words are
+     - The cache macros power up with random bits. 88 of every 128 random words are
        uncorrectable and tags read as valid and dirty, so a fault-free chip
        raises the alarm or writes garbage to memory.
      - high
@@ -107,9 +107,10 @@ scripts are named by what they check.
        row 0 in the next cycle, which the SRAM datasheets forbid in the cycle
        before or after ``A_BIST_EN`` changes. The same happens at exit.
      - high
-     - ``bist_en`` is synchronized. The controller holds the core in reset, idles
-       a cycle, raises ``A_BIST_EN``, idles, runs, idles, lowers it, idles and
-       releases the core.
+     - ``bist_en`` is synchronized. The controller holds the core in reset,
+       raises ``A_BIST_EN`` a cycle later, idles a cycle, runs, idles five
+       cycles, lowers it and releases the core, whose reset leaves two cycles
+       later.
      - bist (``bist_en`` raised in mid-traffic, dropped in mid-March), BIST
        passing on the final netlist in sign-off
    * - R11

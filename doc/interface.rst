@@ -4,8 +4,8 @@ Escalante-SVU interface
 Escalante-SVU is reached through a ring of 91 pads: a 35 MHz external memory bus
 with a forwarded clock, an SPI register port, clock and reset inputs, the alarm
 output and the test pins. This document gives what is seen at those pads and
-registers, and the outcome wherever two requests meet on one address or resource.
-The internal design is in the Escalante-SVU specification.
+registers, and the outcome wherever two requests meet on one address or
+resource. The internal design is in the Escalante-SVU specification.
 
 Pads
 ----
@@ -32,7 +32,7 @@ mode (``test_mode`` = 0).
      - ``sg13g2_IOPadIn``
      - north
      - core clock, 140 MHz
-     - not used
+     - held low
      - running
    * - ``clk_test``
      - in
@@ -53,7 +53,7 @@ mode (``test_mode`` = 0).
      - ``sg13g2_IOPadIn``
      - north
      - SPI clock, at most 25 MHz, low between frames
-     - not used
+     - held low
      - low
    * - ``spi_cs_n``
      - in
@@ -89,7 +89,7 @@ mode (``test_mode`` = 0).
      - north
      - memory bus clock, ``clk_core`` divided by 4 (35 MHz)
      - ``shift_clk0`` (25 MHz)
-     - 0
+     - running, 0 while ``por_n`` is low
    * - ``mem_cs_n``
      - out
      - ``sg13g2_IOPadOut16mA``
@@ -238,13 +238,13 @@ memory outputs, held after the edge             at least 0 ns
 
 A read places ``mem_cs_n`` = 0, ``mem_we_n`` = 1 and ``mem_addr`` in cycle k.
 The memory samples them at edge k+1 and drives ``mem_dq`` and ``mem_ecc`` during
-cycle k+1, and the chip captures them at edge k+2. Reads can follow each other in
-consecutive cycles.
+cycle k+1, and the chip captures them at edge k+2. Reads can follow each other
+in consecutive cycles.
 
 A write places ``mem_cs_n`` = 0, ``mem_we_n`` = 0, ``mem_addr``, ``mem_dq`` and
 ``mem_ecc`` in cycle k, and the memory writes at edge k+1. The chip drives
-``mem_dq`` and ``mem_ecc`` only in write cycles. A read may follow a write in the
-next cycle.
+``mem_dq`` and ``mem_ecc`` only in write cycles, and it leaves at least one idle
+cycle after a write before its next transaction.
 
 In a cycle without a transfer ``mem_cs_n`` and ``mem_we_n`` are 1 and
 ``mem_addr`` is not defined.
@@ -252,12 +252,12 @@ In a cycle without a transfer ``mem_cs_n`` and ``mem_we_n`` are 1 and
 Turnaround
 ~~~~~~~~~~
 
-The memory holds read data up to edge k+2 of a read issued in cycle k, where the
-chip captures it, and may take up to 14 ns after that edge to release
-``mem_dq``. A write therefore never follows a read directly. After a read whose data
-occupies cycle k+1, cycle k+2 is idle with the chip's drivers off, and no write
-drives before cycle k+3. From the chip's side there are two cycles without a
-command between the read and the write, and the chip's drivers are off through
+The memory holds read data up to edge k+2 of a read issued in cycle k, where
+the chip captures it, and may take up to 14 ns after that edge to release
+``mem_dq``. A write therefore never follows a read directly. After a read whose
+data occupies cycle k+1, cycle k+2 is idle with the chip's drivers off, and no
+write drives before cycle k+3. From the chip's side there are two cycles without
+a command between the read and the write, and the chip's drivers are off through
 both.
 
 ============  =================  ========================  =====================
@@ -273,7 +273,9 @@ Transactions
 ~~~~~~~~~~~~
 
 The bus carries one transaction at a time, in the words of one line in
-increasing address order.
+increasing address order and in consecutive bus cycles. A read transaction ends
+when its last word has been captured, so the first cycle of the next transaction
+is at least four cycles after the last read address.
 
 ====================================  =====  ====================================
 Transaction                           Words  Addresses
@@ -298,17 +300,17 @@ it is stored, so an uncorrectable word returns to memory unchanged.
 SEC-DED code
 ------------
 
-The caches, the hold buffer, the external memory, the testbench and the reference
-model all use one extended Hamming code. For k data bits, r is the smallest
-integer with 2^r >= k + r + 1, and the code has r + 1 check bits (k = 32 gives 7,
-k = 18 gives 6).
+The caches, the hold buffer, the external memory, the testbench and the
+reference model all use one extended Hamming code. For k data bits, r is the
+smallest integer with 2^r >= k + r + 1, and the code has r + 1 check bits (k =
+32 gives 7, k = 12 and k = 22 give 6, k = 9 gives 5).
 
 Code positions run from 1 to k + r. Check bit c[i], for i < r, sits at position
 2^i. The data bits d[0] to d[k-1] fill the remaining positions in increasing
 order (d[0] at 3, d[1] at 5, d[2] at 6, d[3] at 7, d[4] at 9). Check bit c[i] is
-the XOR of the data bits whose position has bit i set. The last check bit c[r] is
-the XOR of every data bit and of c[0] to c[r-1], so a whole code word has even
-parity.
+the XOR of the data bits whose position has bit i set. The last check bit c[r]
+is the XOR of every data bit and of c[0] to c[r-1], so a whole code word has
+even parity.
 
 For 32-bit words each check bit below is the parity of the data word ANDed with
 its mask.
@@ -325,9 +327,18 @@ c[5]     32        ``0xFC000000``   26 to 31
 c[6]     overall   all bits         every data bit and c[0] to c[5]
 =======  ========  ===============  =================================================
 
-For 18-bit word addresses the masks of c[0] to c[4] are ``0x2AD5B``,
-``0x3366D``, ``0x3C78E``, ``0x007F0`` and ``0x3F800``, and c[5] is the overall
-parity.
+The narrower words use the same construction. A held store's word address is
+d[17:0] and its byte enables d[21:18]. Their masks are:
+
+==========================  ==  ============  ============================================
+Word                        k   Check bits    Masks of c[0] to c[r-1]
+==========================  ==  ============  ============================================
+held store byte enables     22  6             ``0x2AAD5B``, ``0x33366D``, ``0x03C78E``,
+and word address                              ``0x3C07F0``, ``0x3FF800``
+data cache tag entry        12  6             ``0xD5B``, ``0x66D``, ``0x78E``, ``0x7F0``,
+                                              ``0x800``
+instruction cache tag       9   5             ``0x15B``, ``0x06D``, ``0x18E``, ``0x1F0``
+==========================  ==  ============  ============================================
 
 A few 32-bit words and their check bits c[6:0]:
 
@@ -374,7 +385,8 @@ a load whose repeat agrees and that takes any      halt, cause 12, when the load
 byte from the cache word                           commits
 a load that takes every byte from held stores      no effect
 a load on a wrong path, or one that replays        no effect
-a partial store drained into the word              halt, cause 12
+a partial store drained into the word              halt, cause 12, the store is
+                                                   not written
 a full-word store drained into the word            word replaced, poison cleared
 an instruction word that commits                   halt, cause 12
 an instruction word that is fetched and flushed    no effect
@@ -387,11 +399,12 @@ scrubber read of the row                           row left unchanged, unless it
 Halt causes
 -----------
 
-A halt stops fetch and issue. The halting instruction does not retire, and
-``HALT_CAUSE`` and ``HALT_PC`` hold its code and PC. Causes 10, 11 and 12 also
-raise the ``alarm`` pin, which stays at 1 until the core domain is reset. The
-causes of a load or store are taken only after its repeat agrees, so a faulty
-first execution replays instead of halting. The reset PC is ``0x00000000``.
+A halt stops fetch and issue until the core domain is reset. The halting
+instruction does not retire, and ``HALT_CAUSE`` and ``HALT_PC`` hold its code
+and PC. Causes 10, 11 and 12 also raise the ``alarm`` pin, which stays at 1
+until the core domain is reset. The causes of a load or store are taken only
+after its repeat agrees, so a faulty first execution replays instead of
+halting. The reset PC is ``0x00000000``.
 
 ====  =====================================================================  =====
 Code  Cause                                                                  Alarm
@@ -399,7 +412,8 @@ Code  Cause                                                                  Ala
 0     running                                                                no
 1     ECALL                                                                  no
 2     EBREAK                                                                 no
-3     illegal instruction                                                    no
+3     illegal instruction, including FENCE.I, CSR instructions and every     no
+      SYSTEM encoding other than ECALL and EBREAK
 4     jump or taken branch to a target that is not a multiple of 4           no
 5     misaligned load                                                        no
 6     misaligned store                                                       no
@@ -413,9 +427,19 @@ Code  Cause                                                                  Ala
       partial store
 ====  =====================================================================  =====
 
-Causes 11 and 12 can be found outside the commit of an instruction, by a drain,
-a write-back or the scrubber. ``HALT_PC`` then holds the PC of the oldest
-instruction that has not committed.
+A poisoned instruction word halts with cause 12 whatever it decodes to, and a
+misaligned access at or above 1 MiB halts with cause 5 or 6.
+
+Causes 11 and 12 can also be found outside the commit of an instruction: by a
+drain (an uncorrectable held store, or a partial store into a poisoned word), by
+a line allocation or write-back, or by the scrubber. The core then halts at
+once, and ``HALT_PC`` holds the PC of the last instruction that committed, or 0
+if none has.
+
+Stores that committed before a halt keep draining into the data cache after it,
+and stores behind the halting instruction never reach the cache. A halt found by
+the data cache or by a held store stops the draining as well, and the failing
+row is left as found.
 
 SPI register port
 -----------------
@@ -424,9 +448,10 @@ Frame
 ~~~~~
 
 The host lowers ``spi_cs_n``, runs ``spi_sclk`` (low when idle) and raises
-``spi_cs_n`` at the end of the frame. Data is sent MSB first. The host changes
-``spi_mosi`` after falling edges of ``spi_sclk`` and the chip samples it on
-rising edges. Rising edges are numbered from 0 within a frame.
+``spi_cs_n`` at the end of the frame. Data is sent MSB first. The chip samples
+``spi_mosi`` on rising edges of ``spi_sclk``, and the host changes it between 0
+and 16 ns after the rising edge that sampled the previous bit. The first bit is
+set up before edge 0. Rising edges are numbered from 0 within a frame.
 
 ==========  =========================================================
 Edges       Content
@@ -437,23 +462,31 @@ Edges       Content
 16 to 47    read: the host samples data bits 31 to 0
 ==========  =========================================================
 
-In a read the chip drives bit 31 on ``spi_miso`` just after edge 15, bit 30
-just after edge 16 and so on, bit 0 just after edge 46. ``spi_miso`` changes only
-just after rising edges and is 0 outside the data of a read. A write takes effect
-after edge 39, and the core domain sees it within 4 core cycles of the
-synchronized request. ``spi_cs_n`` may rise at any time after edge 39 (a write)
-or edge 47 (a read) without losing the access. Edges beyond the end of an access
-are ignored until ``spi_cs_n`` rises.
+In a read the chip drives bit 31 on ``spi_miso`` just after edge 15, bit 30 just
+after edge 16 and so on, bit 0 just after edge 46. ``spi_miso`` changes only
+just after rising edges and is 0 outside the data of a read. A read is requested
+at edge 7, and one that the core has not answered by edge 15 returns 0. A write
+is requested at edge 39 and the register changes about five core cycles later.
+``spi_cs_n`` may rise at any time after edge 39 (a write) or edge 47 (a read)
+without losing the access. Edges beyond the end of an access are ignored until
+``spi_cs_n`` rises.
+
+The port holds one request at a time. A write completed before the core has
+answered the previous request is dropped, which cannot happen at the host timing
+below. ``spi_cs_n`` is also sampled by the core clock through a synchronizer,
+because the register block accepts requests only after it has seen ``spi_cs_n``
+high once after a reset.
 
 =====================================================  ======================
 Host timing                                            Value
 =====================================================  ======================
 ``spi_sclk`` period                                    at least 40 ns
-``spi_mosi``, ``spi_cs_n`` change after the launching  0 to 16 ns
-edge
-``spi_miso`` valid before the next rising edge         20 ns (chip budget)
-``spi_cs_n`` low before edge 0                         at least 20 ns
+``spi_mosi``, ``spi_cs_n`` change after a rising edge  0 to 16 ns
+``spi_miso`` valid after the rising edge that changes  at most 20 ns (chip)
+it
+``spi_cs_n`` low before edge 0                         at least 24 ns
 ``spi_cs_n`` high between frames                       at least 40 ns
+first frame after ``rst_n`` and ``por_n`` are high     at least 100 ns
 =====================================================  ======================
 
 A read in a frame that follows a write returns the written value.
@@ -488,7 +521,7 @@ core domain and read their reset values while the core domain is in reset
      - ``CONTROL``
      - write, pulses
      - 0
-     - see below
+     - see below, reads 0
      - 
    * - 0x02
      - ``STATUS``
@@ -531,13 +564,13 @@ core domain and read their reset values while the core domain is in reset
      - ``STORES``
      - read, sampled
      - 0
-     - stores whose repeat agreed
+     - stores committed
      - core
    * - 0x0B
      - ``REPLAYS``
      - read, sampled
      - 0
-     - replays
+     - replays after a repeat disagreed (retries of loads are not counted)
      - core
    * - 0x0C
      - ``CORRECTIONS``
@@ -599,30 +632,33 @@ Bits 3 to 6 come from the register block and the BIST controller and are not
 cleared by a reset of the core domain.
 
 ``INJECT_CTRL`` targets. Writing a nonzero target arms one fault. The register
-returns to 0 when the fault has been applied, and ``INJECT_MASK`` keeps its
-value.
+returns to 0 in the cycle after the fault has been applied, and ``INJECT_MASK``
+keeps its value. Initialization writes and the zero rows that invalidate an
+instruction cache line never take a fault, so a fault armed during
+initialization waits for the first write after it.
 
 ======  ===============================  ==========================================
 Target  Fault                            ``INJECT_MASK`` use
 ======  ===============================  ==========================================
 0       none                             
-1       address of the next repeat of a  bits 31:0 XOR the repeat's address
-        load or store
-2       store data of the next repeat    bits 31:0 XOR the repeat's store data
-        of a store
+1       address of the next repeat of a  bits 31:0 XOR the repeat's address,
+        load or store                    before its byte enables are derived
+2       store data of the next repeat    bits 31:0 XOR the repeat's aligned store
+        of a store                       data
 3       instruction cache data check     bits 6:0 XOR the check bits of the next
-        bits                             write to an instruction data macro
-4       instruction cache tag check      bits 6:0 XOR the check bits of the next
-        bits                             write to the instruction tag macro
+        bits                             fill word or scrub correction written to
+                                         an instruction data macro
+4       instruction cache tag check      bits 4:0 XOR the check bits of the next
+        bits                             tag written by a fill or a scrub
+                                         correction
 5       data cache data check bits       bits 6:0 XOR the check bits of the next
-                                         write to a data cache data macro
-6       data cache tag check bits        bits 6:0 (way 0) and 13:7 (way 1) XOR
-                                         the check bits of the next write to the
-                                         data cache tag macro
+                                         write to a data cache data macro (drain,
+                                         fill or scrub), of both if two are
+                                         written in one cycle
+6       data cache tag check bits        bits 5:0 (way 0) and 12:7 (way 1) XOR
+                                         the check bits of the next tag macro
+                                         write, in the half that it writes
 ======  ===============================  ==========================================
-
-The next write can be an initialization write if the fault is armed while the
-caches initialize.
 
 ``BIST_RESULT`` fields. A fail flag is 1 when the macro failed in the last run.
 
@@ -643,33 +679,49 @@ Bit    Macro
 Memory BIST
 -----------
 
-``bist_en`` is asynchronous and is synchronized into the core clock. When it
-rises the BIST controller clears ``bist_done``, ``bist_fail`` and
-``BIST_RESULT``, holds the core domain in reset, keeps every macro disabled for
-one cycle, enables the macros' BIST ports, waits one more cycle and runs a
-March C- test on all eleven macros at the core clock. When the test ends, or when
-``bist_en`` falls first, it waits one cycle, disables the BIST ports, waits
-another cycle and releases the core domain, which then initializes the caches.
-This keeps every macro free of accesses in the cycle before and the cycle after
-its BIST enable changes, as the IHP SG13G2 SRAM datasheets require in their
-operation tables.
+``bist_en`` is asynchronous and is synchronized into the core clock. A run
+follows the steps below, counted in core cycles from the cycle in which the
+synchronized ``bist_en`` is first seen high.
+
+=====================  ===========================================================
+Cycle                  Action
+=====================  ===========================================================
+0                      core domain put in reset, fail flags, ``bist_done`` and
+                       ``bist_fail`` cleared
+1                      BIST ports enabled (``A_BIST_EN`` high), no access
+2                      no access
+3 to 2562              March C- on all eleven macros, one operation a cycle over
+                       rows 0 to 255
+then 5 cycles          no access, last compares
+next                   BIST ports disabled and the core domain released, which
+                       leaves reset two cycles later and initializes the caches
+=====================  ===========================================================
+
+The March C- elements are w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and
+r0 up. The 64x64 hold-buffer macro takes part only for rows 0 to 63. A complete
+run holds the core domain in reset for 2,569 core cycles. The macros see no
+access in the cycle before and the cycle after their BIST enable changes, as the
+IHP SG13G2 SRAM datasheets require in their operation tables.
+
+If ``bist_en`` falls during a run, the controller stops issuing operations and
+leaves through the same idle cycles, about 9 core cycles after the pin falls.
 
 ``bist_done`` rises only when the March test completes, together with
-``bist_fail`` if any macro failed. A run ended early by ``bist_en`` leaves
-``bist_done`` and ``bist_fail`` at 0, and ``BIST_RESULT`` keeps the fail flags
-seen so far. The results hold until
-the next run or ``rst_n`` or ``por_n``. Another run needs ``bist_en`` to fall and
-rise again.
+``bist_fail`` if any macro failed. A run ended early leaves ``bist_done`` and
+``bist_fail`` at 0, and ``BIST_RESULT`` keeps the fail flags seen so far. The
+results hold until the next run or ``rst_n`` or ``por_n``. Another run needs
+``bist_en`` to fall and rise again.
 
 Test mode
 ---------
 
 When ``test_mode`` is 1 the test controller divides ``clk_test`` into four
-25 MHz shift clocks, ``shift_clk0`` to ``shift_clk3``, whose rising edges are
-10 ns apart in that order. Scan group g runs on ``shift_clk<g>``. The mem_clk pad
-carries ``shift_clk0``, so the tester sees the phase of the groups: group g
-samples its scan inputs and ``scan_en`` on the rising edge 10g ns after a rising
-edge of ``mem_clk``, and its scan outputs change after that edge.
+25 MHz shift clocks, ``shift_clk0`` to ``shift_clk3``, with an even duty cycle
+and rising edges 10 ns apart in that order. Scan group g runs on
+``shift_clk<g>``. The ``mem_clk`` pad carries ``shift_clk0``, so the tester sees
+the phase of the groups. Group g samples its scan inputs and ``scan_en`` on the
+rising edge 10g ns after a rising edge of ``mem_clk``, and its scan outputs
+change after that edge.
 
 =====  =====  ==================  ====================
 Group  Chain  Scan input          Scan output
@@ -682,19 +734,39 @@ Group  Chain  Scan input          Scan output
 
 ``scan_en`` must hold one value from the group 0 edge to the group 3 edge of a
 shift period, so it changes only in the 10 ns between a group 3 edge and the
-next group 0 edge. The phase of the shift clocks is set when the test
-controller leaves reset, which is released through its own ``clk_test``
-synchronizer even in test mode. Every other asynchronous reset comes straight
-from the ``rst_n`` pad when ``test_mode`` is 1, bypassing the synchronizers, the
-soft reset, ``spi_cs_n`` and ``por_n``, so nothing resets in the middle of a
-shift. ``rst_n`` stays high while patterns are shifted.
+next group 0 edge. The scan pads are timed against their own group's rising
+edge, and every other pin against ``shift_clk0`` as seen on ``mem_clk``.
+
+==================================================  ===================================
+Tester timing                                       Value
+==================================================  ===================================
+scan input changes after its group's rising edge    0 to 5 ns
+scan output strobed after its group's rising edge   20 ns
+other inputs change after the ``mem_clk`` edge      0 to 5 ns
+``clk_core``, ``spi_sclk``                          held low
+==================================================  ===================================
+
+The test controller is released through its own ``clk_test`` synchronizer, also
+in test mode, so the shift clocks start on a known ``clk_test`` edge. While
+``rst_n`` is low, ``shift_clk0`` (and so ``mem_clk``) and ``shift_clk1`` are
+high and ``shift_clk2`` and ``shift_clk3`` are low. The controller leaves reset
+on the second rising ``clk_test`` edge after ``rst_n`` rises. ``shift_clk2``
+and ``shift_clk3`` then rise on the third and fourth edges, and ``shift_clk0``
+first rises on the fifth, so groups 2 and 3 see one rising edge before the
+first rising edge of ``mem_clk``.
+
+Every other asynchronous reset comes straight from the ``rst_n`` pad when
+``test_mode`` is 1, bypassing the synchronizers, the soft reset, ``spi_cs_n``,
+the BIST controller and ``por_n``, so nothing resets in the middle of a shift.
+``rst_n`` stays high while patterns are shifted.
 
 Resets
 ------
 
 ``rst_n`` and the dose monitor's ``por_n`` are combined and synchronized
 separately into each clock domain. Every reset is asserted asynchronously and
-released on the clock of its domain.
+released on the clock of its domain, on the second rising edge after its
+sources have ended.
 
 .. list-table::
    :header-rows: 1
@@ -706,17 +778,22 @@ released on the clock of its domain.
      - Released
    * - register block (``clk_core``)
      - ``rst_n`` or ``por_n`` low
-     - SPI registers, BIST controller, clock divider
-     - on ``clk_core`` after both are high
+     - SPI registers, BIST controller, macro output registers
+     - on ``clk_core``
    * - core domain (``clk_core``)
-     - the register block reset, ``SOFT_RESET``, a BIST run
+     - the register block reset, ``SOFT_RESET`` (for 3 cycles), a BIST run
      - pipeline, fetch, both caches, scrubber, core side of the bus interface,
-       counters
-     - on ``clk_core``, then 256 cycles of cache initialization
+       counters and their sampled copies
+     - on ``clk_core``, then the caches initialize (``INIT_DONE`` 257 cycles
+       after the release)
+   * - bus clock divider (``clk_core``)
+     - ``por_n`` low
+     - the divide-by-4 counter, so ``mem_clk`` runs while ``rst_n`` is low
+     - on ``clk_core``
    * - memory bus domain (``mem_clk``)
      - ``rst_n`` or ``por_n`` low
      - bus boundary registers and pad controls
-     - on the divided clock after both are high
+     - on the divided clock
    * - test domain (``clk_test``)
      - ``rst_n`` or ``por_n`` low (``rst_n`` alone in test mode)
      - test controller and shift clocks
@@ -736,36 +813,39 @@ each reset alone is as follows.
 ``rst_n`` or ``por_n``
    Every domain is reset. Dirty data cache lines are lost and memory keeps what
    was last written back. A frame begun while either is low is ignored entirely,
-   even if the reset ends before ``spi_cs_n`` rises. An SPI write that completes
-   before the register block has left reset is dropped, and a read then returns 0.
+   even if the reset ends before ``spi_cs_n`` rises, so its write is dropped and
+   its read returns 0. The register block accepts requests only after it has seen
+   ``spi_cs_n`` high following the reset.
 
 Soft reset (``SOFT_RESET``)
    Only the core domain is reset. Dirty lines are discarded, the halt state and
    the counters clear and the ``alarm`` pin returns to 0. The register block keeps
    ``SCRUB_INTERVAL``, the fault registers and the BIST results, and SPI accesses
-   are served throughout. The bus boundary registers finish the bus cycle in
-   progress and then go idle. A write-back cut by the reset can leave one word of
-   the line written. Data of a read that returns after the reset is discarded. No
-   bus transfer starts before the caches have initialized, which is longer than
-   the two idle cycles that a write needs after a read.
+   are served throughout. The transaction on the memory bus is dropped at once:
+   the bus cycle in progress completes and the next one is idle, so a write-back
+   can be cut after its first word and the remaining words of a fill are not
+   delivered. After the core side leaves reset it takes no request until it has
+   seen four bus clock edges, which covers a read that was on the bus when the
+   reset came.
 
 Memory bus domain
    It is reset only with ``rst_n`` or ``por_n``, but its release follows the
-   divided clock and can come later than that of the core domain. The bus
-   interface takes no request from the caches until both its sides are out of
-   reset.
+   divided clock and comes later than that of the core domain. The same wait for
+   four bus clock edges keeps the bus interface closed to the caches until its
+   bus side is out of reset.
 
 Test domain
    In functional mode a reset of the test controller has no effect on the
-   design. In test mode it stops the shift clocks, and its release sets their
-   phase, which the tester reads on ``mem_clk``.
+   design. In test mode it stops the shift clocks in the state given under Test
+   mode, and its release sets their phase, which the tester reads on
+   ``mem_clk``.
 
 ``spi_cs_n``
    Raising ``spi_cs_n`` resets only the bit counter and the frame state. A
    completed write stays in the holding flops, reset only by ``rst_n`` and
    ``por_n``, until the core domain has taken it, so ``spi_cs_n`` can rise just
    after edge 39. An access cut short by ``spi_cs_n`` rising before edge 39 (a
-   write) has no effect.
+   write) or edge 7 (a read) has no effect.
 
 Requests that meet
 ------------------
@@ -784,42 +864,65 @@ load's bytes
 none                                     takes the cache word
 one store, for some or all bytes         takes that store's bytes, merged over the
                                          cache word
-two or more different stores             waits until the older of them have
-                                         drained, then reads the cache again
+two or more different stores             flushed, and issued again when the hold
+                                         buffer is empty
 =======================================  =========================================
 
-A load that hits, or takes bytes from one held store over a hit, has its data
-within 5 cycles of its address register. A store is held until its write has reached the data cache macro,
-so a load never falls between a store that has left the hold buffer and its
-write. If the store that a load took bytes from later disagrees, the load is
-flushed with it and replayed.
+A load that needs a byte of a cache word that missed is flushed and issued again
+when its line is in the cache, while a load whose bytes all come from one held
+store completes even when the cache misses. Neither of these retries counts as a
+replay. A load that hits, or takes bytes from one held store over a hit, has its
+data within 5 cycles of its address register. A store is held until its write
+has reached the data cache macro, so a load never falls between a store that has
+left the hold buffer and its write. If the store that a load took bytes from
+later disagrees, the load is flushed with it and replayed.
 
 Drains
 ~~~~~~
 
-Verified stores drain in program order. A partial-word drain compares its word
-with every drain still in flight and merges over the copy of the youngest one to
-the same word, so byte stores that alternate between words keep every byte.
+Verified stores drain in program order, and a store stays in the hold buffer
+until its write has reached the data cache macro. A partial-word drain whose
+word is still being written by an older drain takes the old word from the
+youngest such drain instead of the macro, so byte stores that alternate between
+two words keep every byte. A drain that misses is repeated after the allocation
+of its line, and every younger drain in flight is repeated with it. Older drains
+already merged finish first.
 
 Data cache port
 ~~~~~~~~~~~~~~~
 
-=================================================  ===============================
-Requests in the same cycle                          Outcome
-=================================================  ===============================
-load and drain                                     the load goes first
-load or drain and scrubber access                  the scrubber waits
-drain write and scrubber write-back to one row     the scrubber's write-back is
-read earlier by the scrubber                       cancelled, and the row is
-                                                   corrected on the next pass
-line fill write and scrubber write-back to one     as above
-row
-load and scrubber read of one row                  order free
-=================================================  ===============================
+The data cache macros serve, in order of priority within a cycle:
+initialization, loads, a line allocation (which runs alone), drain writes,
+drain lookups and the scrubber.
 
-A scrubber read-modify-write is atomic on its row. Any other write to the row
-after the scrubber's read cancels its write-back. The same rule holds on the
-instruction cache macros against fill writes.
+=================================================  ===================================
+Requests that meet                                 Outcome
+=================================================  ===================================
+load and drain                                     the load goes first, and a drain
+                                                   write waits only where it needs the
+                                                   macro that the load reads
+load during a line allocation                      answered as a miss, presented again
+                                                   when the allocation has ended
+drain miss and load miss in the same cycle         the drain's line is allocated
+                                                   first
+load or drain and scrubber access                  the scrubber waits
+scrubber write-back and any other write to that    the write-back is cancelled, and the
+row, or to the tag row of its set, after the       row is corrected on the next pass
+scrubber's read
+scrubber write of a tag row and a drain in flight  the scrubber waits until no drain is
+or an allocation                                   in flight and no allocation runs
+load and scrubber read of one row                  order free
+=================================================  ===================================
+
+Instruction cache port
+~~~~~~~~~~~~~~~~~~~~~~
+
+The instruction cache macros serve, in order of priority: initialization, a
+scrubber write-back, a fill write, a fetch read and a scrubber read. Fetch makes
+no read while a fill is in progress, so a partly written line is never used. A
+redirect during a fill lets the fill complete, and fetch then reads the line of
+the new PC. A scrubber write-back or invalidation is cancelled if a fill wrote
+the same row of any of the five macros after the scrubber's read.
 
 Bus clients
 ~~~~~~~~~~~
@@ -828,17 +931,18 @@ One transaction uses the bus at a time. When the instruction cache and the data
 cache both wait, the data cache goes first (fixed priority). A dirty victim is
 written back before the fill of the line that replaces it. A write that follows
 any read leaves at least the two idle cycles given under Turnaround, so an
-instruction fill followed by a write-back shows four reads, the data cycle of the
-last read, at least two idle cycles and then two writes.
+instruction fill followed by a write-back shows four reads, the data cycle of
+the last read, at least two idle cycles and then two writes.
 
 SPI and the core
 ~~~~~~~~~~~~~~~~
 
 The register block is not reset by a soft reset or a BIST run, so SPI reads and
 writes are served during both. ``INJECT_CTRL`` then stays armed until its fault
-is applied after the core domain leaves reset. If the core applies a fault in the same cycle as a host write
-to ``INJECT_CTRL``, the host's value is kept. ``SAMPLE`` during a core reset
-copies zeros.
+is applied after the core domain leaves reset. If the core applies a fault in
+the same cycle as a host write to ``INJECT_CTRL``, the host's value is kept.
+``SAMPLE`` during a core reset has no effect, because the sampled copies are
+held at 0 with the counters.
 
 BIST
 ~~~~

@@ -33,7 +33,9 @@ Module                   Content                                             Gro
                          initialization
 ``bist_controller``      March C- on every macro, BIST enable sequence       3
 ``test_controller``      shift clocks from ``clk_test``                      none
-``escalante``            top, pad ring, clock multiplexers, reset tree       
+``clock_reset``          clock multiplexers, bus clock divider, reset        none
+                         synchronizers
+``escalante``            top, pad ring, pad control in test mode             none
 =======================  ==================================================  =====
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only through
@@ -66,17 +68,46 @@ M4      held store decoded and merged, alignment, sign extension
 W       commit to the register file
 ======  ================================================================
 
-Fetch runs sequentially without prediction. A taken branch or jump redirects
-fetch from X, and the instructions behind it in F1 to D are dropped. Sequential
-fetch reads the four data macros of a line once into a line buffer and serves
-the next three instructions from it, which leaves the instruction cache macros
-free for the scrubber on three cycles in four. An instruction with an address at
-or above 1 MiB is marked and fetch stops behind it until a redirect.
+Fetch runs sequentially without prediction. It keeps two line buffers, the
+current line and the next one, each read once from all five instruction cache
+macros together and held corrected with the poison flag of each word. The next
+line is read while the current one is in F3, so straight-line code that hits
+gets one instruction a cycle while the macros are used one cycle in four, and
+the scrubber can use the other three. A next line that misses is filled only
+when the PC reaches it.
 
-Issue withholds a new instruction from X in three cases: the re-execution queue
-is full, the instruction in W waits for its repeat, or a load waits for held
-stores to drain. A cycle in which no instruction enters X is free for the repeat
-unit.
+A taken branch or jump redirects fetch from X, and the instructions behind it in
+F1 to D are dropped. The target line is read in the cycle after the redirect,
+and if it hits, the target instruction leaves F3 four cycles after the redirect.
+A PC at or above 1 MiB is passed on once, marked, without a macro read, and
+fetch stops behind it until the next redirect.
+
+Only D stalls. X, M1 to M4 and W advance every cycle, and an instruction that
+cannot finish is removed and issued again rather than held, so the fixed-latency
+answers of the data cache and the hold-buffer macro always meet the load that
+asked for them. D keeps a two-entry buffer. ALU results are bypassed from M1 to
+W into X, and the register file writes through from the committing instruction.
+A load's result is usable only from W, so an instruction that reads it waits in
+D while the load is in X to M3.
+
+Issue withholds a new instruction from X while:
+
+- the data cache is not yet initialized
+- an instruction that will halt has issued, until a flush removes it
+- a retried load waits for its line or for the hold buffer to empty
+- a source register is written by a load in X to M3
+- six or more queue entries are in use, or, for a store, the held entries and
+  the stores in X and M1 reach ``HOLD_DEPTH`` - 1, so the hold buffer is never
+  full and equal pointers always mean empty
+- the instruction is a FENCE, and the hold buffer is not empty or a store is in
+  X or M1
+- a load or store in M2 to M4 has not yet had its repeat, and the repeat does
+  not take this cycle for the oldest of them.
+
+A cycle in which no instruction enters X is free for the repeat unit. The X
+stage holds the longest paths (the bypass multiplexer into the ALU adder or
+shifter, the address adder and the branch compare), so its adders are written
+as Kogge-Stone trees.
 
 Verification by shifted re-execution
 ------------------------------------
@@ -84,80 +115,182 @@ Verification by shifted re-execution
 First execution
 ~~~~~~~~~~~~~~~
 
-The first execution (E1) of a load or store uses the ALU's 32-bit adder in X. At
-E1 the instruction enters the 8-entry re-execution queue in program order, with
-its operands (rs1, rs2, immediate, funct3), its PC, the address, byte enables and
-store data that E1 produced, and, for a store, its hold-buffer index. A store's
-E1 also writes the hold-buffer tail.
+The first execution (E1) of a load or store uses the address adder in X. At the
+end of M1 the instruction enters the 8-entry re-execution queue in program
+order. The record is written from the M1 registers, which keeps the X adders'
+outputs off the queue's write fan-out.
+
+=======================================  ======  ==============================================
+Field                                    Bits    Use
+=======================================  ======  ==============================================
+rs1 and rs2 values                       64      operands of the repeat, after bypass
+offset                                   12      immediate of the load or store
+size                                     2       funct3 bits 1:0 (the sign plays no part in the
+                                                 address, byte enables or store data)
+store                                    1       data is compared for stores only
+PC                                       32      restart address, and ``HALT_PC`` of a replay
+address, byte enables, store data        68      results of E1
+hold tail                                5       the store's own entry, or the tail that a load
+                                                 saw, for the rewind
+=======================================  ======  ==============================================
+
+Every store takes a hold-buffer entry in M1, whatever its address, and writes
+its row in M2. A misaligned or out-of-range store keeps its entry until it
+halts, which keeps the address checks off the allocation path.
 
 Repeat
 ~~~~~~
 
-The repeat unit sits beside X with its own 34-bit adder. It takes the queue head,
-adds rs1 and the immediate each shifted left two bits, and takes bits 33:2 of the
-sum as the address. Every carry of the repeat passes through adder bits two
+The repeat unit takes the queue head from a register of its own and adds rs1 and
+the immediate, each shifted left two bits, in a 34-bit adder. Bits 33:2 of the
+sum are the address. Every carry of the repeat passes through adder bits two
 places above those of E1, so a fault in one adder bit gives different results in
 the two executions. Byte enables and aligned store data are derived from that
-address and from rs2 shifted left two bits. The repeat then compares address,
-byte enables and, for a store, data with the record of E1.
+address and from rs2 shifted left two bits. In the next cycle the repeat
+compares address, byte enables and, for a store, data with the record of E1, and
+the outcome is registered, so it is known two cycles after the repeat fired.
 
-The repeat runs in any cycle in which no new instruction enters X, so every load
-and store costs two issue cycles and a stalled pipeline never blocks a repeat.
-Repeats leave the queue in order.
+The repeat fires in any cycle in which X holds no valid instruction. Issue
+leaves such a cycle whenever an access in M2 or later has not yet had its
+repeat, so every repeat fires by M3 and its outcome reaches the access by W.
+Every load and store therefore costs two issue cycles, and a stream of stores
+issues three stores and then leaves three cycles for their repeats.
 
 Commit
 ~~~~~~
 
 An instruction commits in W only when it and every older load and store have
-agreed. A store that agrees has no older unverified access and becomes drainable
-at once. The causes of a load or store (misaligned, out of range) are taken only
-after its repeat agrees, and every halt is taken when the halting instruction
-reaches commit, except the cache errors described under Errors.
+agreed. Repeats leave the queue in order, so an access in W has either agreed,
+disagreed or, as a safety net that no test has reached, is retried from W. A
+store becomes drainable when it commits, not when its repeat agrees, because an
+older instruction that halts (ECALL, an illegal instruction, a poisoned load) is
+known to halt only in W, and a store behind it must never reach memory. The
+causes of a load or store (misaligned, out of range) are taken only after its
+repeat agrees.
 
-Replay
-~~~~~~
+Halts
+~~~~~
 
-A disagreement replays. Every younger instruction is flushed, the queue and the
-hold-buffer tail are rewound to the failing instruction, and fetch restarts at
-its PC. If the replayed instance disagrees again, the core halts with cause 10
-and raises the alarm. Nothing has committed past an unverified access, so a
-replay never repeats committed work.
+Causes 1 to 3 and a fetch error (causes 7 and 12) are found in D, cause 4 and
+the misaligned causes in X, and the range causes in M1. Causes 1 to 4 and the
+fetch causes block issue behind the instruction at once. The load and store
+causes do not, because nothing younger can commit before the access halts in W.
+A halt is taken in W, or at once for the errors found by a drain or the data
+cache, and it kills every stage, stops fetch and blocks issue until the core
+domain is reset. The hold-buffer tail is rewound to the halting instruction, so
+stores that have not committed are dropped, while committed stores keep
+draining. The drain stops for good at an uncorrectable held store, and the data
+cache stops by itself after an error that it finds.
+
+Replay and retry
+~~~~~~~~~~~~~~~~
+
+A flush removes the failing instruction and everything younger, including D,
+rewinds the queue to the failing instruction and the hold-buffer tail to the
+tail that it saw in M1, and redirects fetch to its PC. The oldest cause in a
+cycle wins.
+
+=======================================  ==========  ===============================  ========
+Cause                                    Found in    Issue waits for                  Counted
+=======================================  ==========  ===============================  ========
+repeat disagrees (replay)                M2 to W     nothing                          REPLAYS
+load missed on a word it needs           M4          its line to be filled            no
+load has two or more older writers       M4          the hold buffer to be empty      no
+access reached W without an outcome      W           nothing                          no
+=======================================  ==========  ===============================  ========
+
+A load whose bytes all come from one held store completes even when the cache
+missed, so a forward never waits for a fill. A load that has to wait for drains
+waits for the whole hold buffer to empty. After its flush every held entry is
+older than the load and committed, so this is the same as waiting for its older
+writers, and it keeps the load off the data cache port while the drains run. The
+first disagreement arms a flag, and the next repeat outcome belongs to the
+replayed instance, because nothing older is in flight after the restart. If it
+disagrees too, the core halts with cause 10 and the alarm. An agreeing outcome
+clears the flag. Nothing has committed past an unverified access, so a replay
+never repeats committed work.
 
 Hold buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold buffer has ``HOLD_DEPTH`` entries (32). Each entry keeps its word
-address and a copy of its byte enables in flops, and its data, check bits, byte
-enables and the check bits of its address in row ``index`` of the 64x64 macro.
-Entries are allocated at the tail by E1 and freed at the head when their drain
-has written the data cache macro.
+address and byte enables in flops, and its row in the 64x64 macro.
 
-A load compares its word address and bytes with every held entry in M1,
-verified or not, and registers the match bits. In M2 it selects, for each of its
-bytes, the youngest older entry that writes the byte, from the registered match
-bits only. The hold-buffer macro row of the selected entry is read in M3 and
-merged over the cache word in M4. A load that has to wait for drains leaves
-the data cache port to them and is presented again when the older writers have
-drained. The outcome for each set of writers is given
-in the Escalante-SVU interface, section Loads and held stores. Taking bytes from
-an unverified entry is safe because the load cannot commit before that store
-agrees, and a disagreement flushes the load.
+=====  ==================================================================
+Bits   Content
+=====  ==================================================================
+31:0   store data, aligned to its byte lanes
+38:32  check bits of the data (k = 32)
+42:39  byte enables
+48:43  check bits over the byte enables and word address (k = 22)
+63:49  zero
+=====  ==================================================================
+
+The macro port is given in M2, first to the E1 write of a store in M2, then to
+the read of a load in M2, then to a drain read when a committed entry waits and
+the drain queue has room. A store write and a load read never meet, because M2
+holds one instruction. A load in M2 reads the youngest matching row whether or
+not it forwards, which costs drain slots only in code that mixes loads and
+stores.
+
+In M1 a load compares its word address and byte enables with every occupied
+entry, verified or not, and registers four match bits per entry with the entry's
+position relative to the tail. In M2 a priority tree finds the youngest entry
+with any match, from the registered bits only. If that entry writes every byte
+that any matching entry writes, the load forwards its bytes over the cache word
+in M4. Otherwise the load has two or more writers and is retried. The outcome
+for each set of writers is given in the Escalante-SVU interface, section Loads
+and held stores. Taking bytes from an unverified entry is safe because the load
+cannot commit before that store agrees, and a disagreement flushes the load. A
+load at or above 1 MiB looks up the cache and the hold buffer at its wrapped
+address, and the result is dropped when it halts.
 
 Drain
 ~~~~~
 
-Verified entries drain in order. The drain reads the entry's row, checks the
-address flops against the stored address check bits, looks up the tag and writes
-the data cache. A full-word drain writes the word with new check bits. A partial
-drain reads the cache word, corrects it, merges its bytes and writes the word
-with new check bits. A miss allocates the line first, writing back a dirty victim
-before the fill.
+Committed entries drain in order. The hold buffer reads the entry's row and
+address flops, checks both against the stored check bits in the following cycles
+and queues the store in a four-entry queue in front of the data cache, so up to
+four drain reads are in flight. The data cache keeps up to four accepted drains
+in a queue of its own and processes them in four steps:
 
-A partial drain can be in flight while earlier drains to the same word have not
-yet written it. Each partial drain therefore compares its word with every drain
-still in flight and merges over the copy of the youngest one to the same word,
-instead of the word read from the macro. Reads of the next entry overlap the
-write of the last, so byte and halfword streams drain as fast as word streams.
+=====  ======================================================================
+Step   Work
+=====  ======================================================================
+L      tag row read, and both ways' word for a partial store that has no older
+       drain to the same word in flight
+S1     macro access
+S2     tag decode and compare, old word decode and way select, byte merge, the
+       merged word enters the write queue
+W      check bits encoded, word written, and the tag half rewritten with the
+       dirty bit when the line was clean
+=====  ======================================================================
+
+The entry is freed in the cycle after its word has been written. A full-word
+drain needs no old word. A partial drain whose word has an older drain still in
+S1, S2 or the write queue does not read the macro but takes the old word from
+the youngest of them, so byte stores that alternate between two words lose no
+byte. The write queue holds four words, and a drain leaves L only while S1, S2
+and the queue together hold at most three, so a drain past S2 always finds a
+slot even while loads hold the port.
+
+A drain that misses, or that finds an uncorrectable old word in a clean line,
+is repeated from the queue after the line has been allocated, and every younger
+drain in the pipeline is repeated with it. Older drains in the write queue
+finish first. A partial drain into a poisoned word is not written and halts the
+core with cause 12.
+
+Line allocation
+~~~~~~~~~~~~~~~
+
+One allocation runs at a time, and a request from a drain goes before one from a
+load in the same cycle. The allocation waits until no drain is in S1, S2 or the
+write queue, reads the tag row again, because the line may have changed since
+the miss, and then fills the victim way, writing back a dirty victim first.
+Write-back words are sent corrected and with new check bits, except a poisoned
+word, which is sent as stored. The tag half (valid, clean, new age) is written
+after both fill words. Loads see a miss for the whole allocation and are
+presented again when it has ended.
 
 Memory system
 -------------
@@ -172,38 +305,119 @@ organisation        4 KB, direct-mapped, 16-byte lines,          4 KB, two-way, 
                     256 lines                                    8-byte lines, 256 sets
 byte address        tag 19:12, index 11:4, word 3:2              tag 19:11, index 10:3, word 2
 data macros         word n of each line in macro n               way w, word n in macro 2w+n, row = set
-tag macro           256x32: tag, valid, check bits               256x64: both ways' tag, valid, dirty, check
-                                                                 bits
+tag macro           256x32, one tag a row                        256x64, way w in bits 32w+31 to 32w
+replacement         none                                         an invalid way first, else first in, first
+                                                                 out within the set
 ==================  ===========================================  ==============================================
 
-Every cache data macro row holds one word: data in bits 31:0, its check bits in
-bits 38:32, three copies of the poison bit in bits 41:39, and zero in bits
-47:42. Rows are always written whole, so the data macros' bit masks are tied
-high. Only the data cache tag macro, whose row holds both ways, uses its mask.
+Every cache data macro row holds one word. Rows are always written whole, so the
+data macros' bit masks are tied high. Only the data cache tag macro, whose row
+holds both ways, uses its mask, and it writes one way's half at a time except
+during initialization and a scrub correction of the whole row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Row
+     - Bits
+     - Content
+   * - data (256x48)
+     - 31:0
+     - data word
+   * -
+     - 38:32
+     - check bits (39,32)
+   * -
+     - 41:39
+     - poison, three copies, read by majority
+   * -
+     - 47:42
+     - zero
+   * - instruction tag (256x32)
+     - 7:0
+     - tag (PC bits 19:12)
+   * -
+     - 8
+     - valid
+   * -
+     - 13:9
+     - check bits over bits 8:0 (k = 9)
+   * -
+     - 31:14
+     - zero
+   * - data tag, each way (256x64)
+     - 8:0
+     - tag (byte address bits 19:11)
+   * -
+     - 9
+     - valid
+   * -
+     - 10
+     - dirty
+   * -
+     - 11
+     - age
+   * -
+     - 17:12
+     - check bits over bits 11:0 (k = 12)
+   * -
+     - 31:18
+     - zero
+
+The data cache fills an invalid way first, way 0 before way 1. When both are
+valid the victim is the way named by the XOR of the two age bits. A fill of way
+0 writes its age as the inverse of way 1's and a fill of way 1 copies way 0's,
+so the next victim in that set is always the other way. The age bits change only
+on a fill, so hits write nothing. Two misses to new lines of one set therefore
+evict both old lines, which the test programs use to push their results to
+memory.
 
 SEC-DED
 ~~~~~~~
 
 Data words in the caches, in the hold buffer and in external memory carry the
 (39,32) extended Hamming code defined in the Escalante-SVU interface, section
-SEC-DED code. The word address of a held store carries the same code over 18
-bits (6 check bits), and each tag entry carries its own. A single error is
-corrected on every read.
+SEC-DED code. The same construction protects the byte enables and word address
+of a held store (22 bits, 6 check bits), each instruction cache tag with its
+valid bit (9 bits, 5 check bits) and each data cache way's tag entry (12 bits,
+6 check bits).
 
 Errors
 ~~~~~~
 
+A single error is corrected where it is read, in the line buffer, in a load's
+data or in a write-back word, and is written back to the macro only by the
+scrubber.
+
 ======================================================  ===========================================
 Uncorrectable error in                                  Outcome
 ======================================================  ===========================================
-an instruction cache line (data or tag)                 the line is invalidated and refetched
-a data cache word in a line whose tag decodes as clean  the line is refetched
-a data cache word in a dirty line                       halt, cause 11, alarm
+an instruction cache tag, or a word that is not         the line misses and is filled again
+poisoned
+a data cache word that is not poisoned, in a clean      the line is filled again into the same way
+line
+a data cache word that is not poisoned, in a dirty      halt, cause 11, alarm
+line
 a data cache tag                                        halt, cause 11, alarm, whatever the dirty
                                                         bit reads
+a dirty victim word that is not poisoned                halt, cause 11, alarm, before anything of
+                                                        the write-back reaches the bus
 a held store (data or address)                          halt, cause 11, alarm
 a word read from external memory                        stored with poison set, see below
 ======================================================  ===========================================
+
+An error that a load finds is reported with its data and halts only when the
+load commits, because the load may still be flushed. An error found by a drain,
+an allocation or the scrubber stops the data cache at once. It then accepts
+and issues no more drains and starts no allocation, while loads are still
+answered.
+A word that was uncorrectable when its instruction line was refilled, and is
+uncorrectable again in the first read after the refill, is taken to have a
+permanent fault. The line is then used as it is, and that word is delivered as
+poisoned, so it halts the core (cause 12) only if it commits. Any other
+uncorrectable word in the line still causes a refill. The scrubber invalidates
+such a row on every pass.
 
 Poison
 ~~~~~~
@@ -215,54 +429,91 @@ store miss fills its line first, so halting on a bad fill word would stop the
 first store to the stack and leave software no way to clear memory.
 
 A fill word that cannot be corrected is therefore stored unchanged, with all
-three poison bits set. The poison bit is read as the majority of its copies, so
-one upset does not change it. A poisoned word halts the core (cause 12) only
-when a verified load takes a byte from it, a partial drain merges into it, or an
-instruction fetched from it commits. A full-word drain replaces the word and
-clears its poison. A write-back sends the stored data and check bits unchanged,
-so the word stays uncorrectable in memory and is poisoned again at the next fill.
-The scrubber leaves a poisoned row unchanged, except that it rewrites the three
-poison copies when they disagree.
+three poison bits set, in either cache. The poison bit is read as the majority
+of its copies, so one upset does not change it. A poisoned word halts the core
+(cause 12) only when a verified load takes a byte from it, a partial drain
+merges into it, or an instruction fetched from it commits. A full-word drain
+replaces the word and clears its poison. A write-back sends the stored data and
+check bits unchanged, so the word stays uncorrectable in memory and is poisoned
+again at the next fill.
 
 Initialization
 ~~~~~~~~~~~~~~
 
 The macros power up with arbitrary contents. After ``por_n``, ``rst_n``, a soft
-reset or a BIST run, fetch and the scrubber wait while every row of the ten cache
-macros is written with zero data, correct check bits, clear poison and invalid
-tags. The ten macros are written together, one row a cycle, in 256 cycles.
-Dirty lines are discarded. The hold-buffer macro needs no initialization,
-because no entry is read before E1 has written it.
+reset or a BIST run, fetch and the scrubber wait while every row of the ten
+cache macros is written with zeros. An all-zero row is a valid code word, clear
+of poison, and an all-zero tag is an invalid line. Each cache writes its five
+macros together, one row a cycle. The instruction cache is ready 256 cycles
+after the core domain leaves reset and the data cache, which keeps its macros
+disabled for one more cycle, after 257. Dirty lines are discarded. The
+hold-buffer macro needs no initialization, because no entry is read before E1
+has written it.
 
 Scrubber
 ~~~~~~~~
 
-The scrubber reads every row of the ten cache macros in turn, the five of the
-instruction cache and then the five of the data cache, row 0 to 255 in each, one
-access every ``SCRUB_INTERVAL`` core cycles when the macro's port is free. It
-writes back a corrected word and counts the correction. An uncorrectable word in
-a dirty line, or an uncorrectable data cache tag, halts with cause 11 and the
-alarm. An uncorrectable word in a clean data cache line, or any uncorrectable row
-of the instruction cache, invalidates its line, which is refetched when next
-used. A read-modify-write is atomic on its row: the write-back is
-cancelled if any other write reached the row after the scrubber's read, and the
-row is corrected on the next pass.
+The scrubber walks the five instruction cache macros and then the five data
+cache macros, rows 0 to 255 of each, and starts again. It waits for both caches
+to initialize. With ``SCRUB_INTERVAL`` = N it issues a request N cycles after
+the previous one was accepted, and 0 stops it after the access in flight. One
+access is in flight at a time, and it uses the macro port only in cycles that
+nobody else needs. A data cache row is read together with the tag row of its
+set, to learn whether its line is dirty.
 
-A pass over all ten macros takes 2,560 accesses, so with the reset value of
-``SCRUB_INTERVAL`` (256) it takes at least 655,360 core cycles (4.7 ms).
+=======================================================  ====================================  =========
+Row read                                                 Action                                Counted
+=======================================================  ====================================  =========
+single error in a word or tag that is not poisoned       corrected row written back            yes
+poison copies that disagree                              copies rewritten to their majority    yes
+poisoned word                                            none                                  no
+uncorrectable instruction cache word or tag              line invalidated                      no
+uncorrectable data cache word, clean line                line invalidated, filled again on     no
+                                                         its next use
+uncorrectable data cache word, dirty line                halt, cause 11, alarm                 no
+uncorrectable data cache tag, either half                halt, cause 11, alarm                 no
+=======================================================  ====================================  =========
+
+A read-modify-write is atomic on its row. The write-back is cancelled if any
+other write reached the row, or the tag row of its set, after the scrubber's
+read, and the row is handled on the next pass. A write of a data cache tag row
+waits until no drain is in flight and no allocation runs, because a drain
+between its lookup and its write would otherwise rewrite a half that the
+scrubber had just invalidated. After a halt the walk stops, so the failing row
+is left as found.
+
+An access takes four to six cycles, so at full rate a pass over the 2,560 rows
+takes roughly 10,000 to 15,000 cycles. With the reset value of
+``SCRUB_INTERVAL`` (256) a pass takes at least 655,360 core cycles (4.7 ms).
 
 Bus interface
 ~~~~~~~~~~~~~
 
 The bus runs at one quarter of the core clock with the clock forwarded on
 ``mem_clk``. Its boundary registers are clocked by the divided clock
-``mem_clk_div`` and launch every bus output just after a rising edge. The core
-side queues one transaction at a time from two clients, the instruction cache
-(4-word fills) and the data cache (2-word fills and write-backs), and returns
-each word raw to its client, which corrects it. The data cache goes first when
-both wait. After a read, the next write waits for two bus cycles without a
-command, with the chip's drivers off, because the memory may drive its last read
-word until 14 ns after the chip has captured it.
+``mem_clk_div``, which rises with a ``clk_core`` edge, and launch every bus
+output just after a rising edge. The core side finds each bus edge itself. A
+flop on the bus clock toggles at every edge, and two ``clk_core`` flops sample
+it. In the core cycle one cycle after a bus edge (the step) the core side takes
+requests, delivers read data and advances. Every ``clk_core`` register that the
+boundary registers sample changes only at the end of the step, so they always
+see stable values.
+
+The core side serves one transaction at a time from two clients, the instruction
+cache (4-word fills) and the data cache (2-word fills and write-backs), and the
+data cache goes first when both wait. A request is taken in a step, and its
+first bus cycle starts at the next bus edge. Each read word is returned raw to
+its client two core cycles after the edge that captures it, and the client
+corrects it. A read transaction ends when its last word has been delivered and a
+write-back when its last write cycle has begun. The next request is taken at the
+following step, so a write begins at least four bus cycles after the last read
+address, leaving two idle cycles with the drivers off after the read data, as
+the Escalante-SVU interface requires in its section Turnaround.
+
+After the core side leaves reset it waits for four bus edges before taking a
+request. The first edge may be seen falsely as the toggle is sampled fresh, and
+the rest cover a read that was on the bus when the core side was reset and keep
+the port closed while the bus side is still in reset.
 
 Clocks, resets and modes
 ------------------------
@@ -285,45 +536,72 @@ SDC clock                  Source                                        Period 
 ``shift_clk3``             20 and 30 ns
 =========================  ============================================  ========  =========================================
 
-The divider is a two-bit counter on ``clk_core`` with a 50% duty cycle. The test
-controller makes the four shift clocks from a ring of four flops on
-``clk_test``, each output through its own buffer cell so that the SDC can define
-the clock there. Each scan group has its own clock multiplexer for each
-functional domain it contains, selecting ``shift_clk<g>`` when ``test_mode`` is
-1. Group 0 has three (``clk_core``, ``mem_clk_div``, ``spi_sclk``) and groups 1
-to 3 one each. One more multiplexer puts ``shift_clk0`` on the ``mem_clk`` pad
-in test mode. Clock gates (``sg13g2_slgcp_1``) are enabled through their test
-input by ``scan_en``.
+The divider is a two-bit counter on ``clk_core`` with an even duty cycle, so
+``mem_clk_div`` rises with a ``clk_core`` edge. It is reset by ``por_n`` alone,
+through its own synchronizer, so ``mem_clk`` keeps running while ``rst_n`` is
+low and the bus domain is reset on its own clock edges. The test controller
+makes the four shift clocks from a ring of four flops on ``clk_test``, reset to
+1100 and rotating toward higher indices, so ``shift_clk<g>`` rises 10g ns after
+``shift_clk0``. The ring is not scanned.
+
+Each scan group has its own clock multiplexer (``sg13g2_mux2_2``, select on
+``test_mode``) for each functional domain it contains. Group 0 has three
+(``clk_core``, ``mem_clk_div``, ``spi_sclk``) and groups 1 to 3 one each. One
+more multiplexer puts ``shift_clk0`` on the ``mem_clk`` pad in test mode. Clock
+gates (``sg13g2_slgcp_1``) are enabled through their test input by ``scan_en``.
+The clocks are defined on these root cells:
+
+===========================  =====================================================
+Clock                        Root cell output
+===========================  =====================================================
+``clk_core`` group g         ``u_clock_reset.u_core_clock_mux_<g>.u_mux/X``
+``mem_clk_div``              ``u_clock_reset.u_mem_clk_buffer/X``
+bus clock, group 0           ``u_clock_reset.u_bus_clock_mux.u_mux/X``
+``mem_clk`` pad              ``u_clock_reset.u_mem_clk_mux.u_mux/X``
+``spi_sclk``, group 0        ``u_clock_reset.u_spi_clock_mux.u_mux/X``
+``shift_clk<g>``             ``u_test_controller.u_shift_buffer_<g>/X``
+===========================  =====================================================
 
 Resets
 ~~~~~~
 
 ``rst_n`` and ``por_n`` are combined and synchronized into each domain, asserted
-at once and released on the domain's clock.
+at once and released on the second edge of the domain's clock.
 
 ================  ===================  =================================================================
 Reset             Clock                Source
 ================  ===================  =================================================================
 ``rst_sys_n``     ``clk_core``         ``rst_n`` and ``por_n``
-``rst_cpu_n``     ``clk_core``         ``rst_sys_n``, soft reset and the BIST controller's hold
+``rst_cpu_n``     ``clk_core``         ``rst_sys_n``, soft reset (3 cycles) and the BIST controller
+divider           ``clk_core``         ``por_n``
 ``rst_bus_n``     ``mem_clk_div``      ``rst_n`` and ``por_n``
-``rst_test_n``    ``clk_test``         ``rst_n`` and ``por_n`` (``rst_n`` alone in test mode)
+test controller   ``clk_test``         ``rst_n`` and ``por_n`` (``rst_n`` alone in test mode)
 SPI frame         ``spi_sclk``         ``rst_n`` or ``por_n`` low or ``spi_cs_n`` high, no synchronizer
 SPI holding       ``spi_sclk``         ``rst_n`` and ``por_n``, no synchronizer
 ================  ===================  =================================================================
 
-The SPI domain has no synchronizer because ``spi_sclk`` runs only inside a frame.
-Its frame reset is released by ``spi_cs_n`` falling, and its recovery is timed
-against the first ``spi_sclk`` edge. A completed write is kept in holding flops
-outside the frame reset, and its request toggle is synchronized into
-``clk_core``, so ``spi_cs_n`` can rise as soon as the last bit is in.
+``rst_sys_n`` resets the SPI registers, the BIST controller and the macro
+wrappers' output and compare flops, which reach the wrappers in the BIST bundle
+because BIST uses them while the core domain is in reset. ``rst_cpu_n`` resets
+the pipeline, fetch, the data cache, the scrubber, the core side of the bus
+interface and the event counters with their sampled copies.
 
-When ``test_mode`` is 1 every asynchronous reset except that of the test
-controller comes straight from the ``rst_n`` pad, bypassing the synchronizers,
-the soft reset, ``spi_cs_n`` and ``por_n``, so nothing resets in the middle of a
-shift. The test controller keeps its ``clk_test`` synchronizer in test mode,
-so that the shift clocks start on a known ``clk_test`` edge, and the phase is
-shown on ``mem_clk``.
+The SPI domain has no synchronizer because ``spi_sclk`` runs only inside a
+frame. Its frame reset is released by ``spi_cs_n`` falling, and its recovery is
+timed against the first ``spi_sclk`` edge. A completed write is kept in holding
+flops outside the frame reset, and its request toggle is synchronized into
+``clk_core``, so ``spi_cs_n`` can rise as soon as the last bit is in. As
+``rst_n`` and ``por_n`` both go high, the two SPI resets are released for one
+core cycle and asserted for one more, so that every SPI flop has seen a reset
+edge before the core first samples the request. Without this pulse a simulation
+from random flop values decoded the first frame wrongly.
+
+When ``test_mode`` is 1 every asynchronous reset, including the flops of every
+reset synchronizer, comes straight from the ``rst_n`` pad through a multiplexer,
+bypassing the synchronizers, the soft reset, the BIST controller, ``spi_cs_n``
+and ``por_n``, so nothing resets in the middle of a shift. The test controller
+alone keeps its ``clk_test`` synchronizer in test mode, so that the shift clocks
+start on a known ``clk_test`` edge, and the phase is shown on ``mem_clk``.
 
 What each reset alone does at the ports is given in the Escalante-SVU
 interface, section Resets.
@@ -331,17 +609,22 @@ interface, section Resets.
 BIST
 ~~~~
 
-``bist_en`` is synchronized into ``clk_core``. The BIST controller then holds the
-core domain in reset, keeps ``A_MEN`` and ``A_BIST_MEN`` low for a cycle, raises
-``A_BIST_EN``, waits a cycle and runs March C- on all eleven macros at the core
-clock through their BIST ports. At the end, or when ``bist_en`` falls, it idles
-a cycle, lowers ``A_BIST_EN``, idles another and releases the core, which then
-initializes the caches. The macros see no access in the cycle before and the
-cycle after ``A_BIST_EN`` changes, as the IHP SG13G2 SRAM datasheets require in
-their operation tables. The BIST bundle (address, background bit, read, write,
-compare and clear) is broadcast to all eleven wrappers, and each wrapper compares
-its registered output with the background and keeps a sticky fail flag. The
-64x64 macro is tested over all 64 rows.
+``bist_en`` is synchronized into the group 3 core clock. The BIST controller
+then puts the core domain in reset, raises ``A_BIST_EN`` on every macro in the
+next cycle, waits a cycle and runs March C- on all eleven macros in parallel
+through their BIST ports, one operation a cycle over rows 0 to 255. At the end,
+or when ``bist_en`` falls, it waits five idle cycles for the last compares,
+lowers ``A_BIST_EN`` and releases the core domain in the same cycle. The core
+reset takes two more cycles to leave through its synchronizer, so the macros see
+at least two idle edges after ``A_BIST_EN`` falls and at least one before it
+rises, as the IHP SG13G2 SRAM datasheets require in their operation tables. A
+complete run takes 2,569 core cycles.
+
+The BIST bundle (address, background bit, read, write, compare, clear and the
+wrappers' reset) is broadcast to all eleven wrappers. Each wrapper compares its
+registered output with the background two cycles after the read and keeps a
+sticky fail flag. The 64x64 wrapper disables its macro for addresses 64 to 255,
+so each of its rows is tested once per March element.
 
 Test
 ----
@@ -350,21 +633,24 @@ Scan is full. Eight chains, two per group, are equal within 5%. Group g's chains
 scan in on ``mem_dq[2g]`` and ``mem_dq[2g+1]`` and out on ``mem_dq[8+2g]`` and
 ``mem_dq[9+2g]``. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain
 passes from one clock tree to another. The test controller's flops are not
-scanned, and no chain ends on the first stage of a synchronizer.
+scanned, and no chain ends on the first stage of a synchronizer. Chain c starts
+at the output of ``u_scan_in_buffer_<c>``, behind the pad of ``mem_dq[c]``, and
+ends at input A1 of ``u_scan_out_mux_<c>``, which drives ``mem_dq[8+c]`` in test
+mode.
 
-The four groups spread shift current over time: each group shifts on its own
+The four groups spread shift current over time. Each group shifts on its own
 clock, 10 ns after the one before, so at most a quarter of the flops switch at
 one edge. Each group holds about a quarter of the flops and one region of the
 floorplan, so its shift tree stays compact.
 
-=====  ==========================================================  ============================  ===========
-Group  Units                                                       Region                        Flops
-=====  ==========================================================  ============================  ===========
-0      fetch, instruction cache, scrubber, SPI, bus interface      west and north                about 1,325
-1      decode, register file, execute                              centre                        about 1,325
-2      re-execution queue, repeat unit, load/store stages, commit  centre, toward the southeast  about 1,325
-3      hold-buffer flops, data cache, BIST                         south and east                about 1,325
-=====  ==========================================================  ============================  ===========
+=====  ==========================================================  ============================
+Group  Units                                                       Region
+=====  ==========================================================  ============================
+0      fetch, instruction cache, scrubber, SPI, bus interface      west and north
+1      decode, register file, execute                              centre
+2      re-execution queue, repeat unit, load/store stages, commit  centre, toward the southeast
+3      hold-buffer flops, data cache, BIST                         south and east
+=====  ==========================================================  ============================
 
 After the first synthesis the groups are balanced to 5% by moving whole register
 banks across a group boundary.
@@ -396,11 +682,14 @@ each 256x48 (596.48 by 118.78 um), 49,489 um2 for the 256x32, 93,181 um2 for
 the 256x64 and 50,489 um2 for the 64x64 (784.48 by 64.36 um).
 
 The die is set by the pad ring. The south side carries the most pads, 24 of
-80 um (1,920 um), and the ring keeps 320 um at each end of a side for the 180 um
-corner cell and the clearance before the first pad, so the die is 2.56 mm
-square. Inside the 180 um pads this leaves 2.20 mm, which holds the 1.73 mm core
-with 0.23 mm on each side for the core ring and the routing to the pads. The die
-is pad-limited.
+80 um (1,920 um). Each end of a side adds 320 um: the 180 um corner cell and the
+140 um outside the pad row that the bond pads (70 um) and the seal ring offset
+(70 um) take. The die must therefore be at least 2.56 mm square, and the area
+inside the pads is then 1.92 mm across, which holds the 1.73 mm core with 94 um
+on each side for the core ring and the routing to the pads. The die is
+pad-limited. The floorplan rounds these up to a 2.60 mm die and a core of
+1,757.76 by 1,757.70 um, placed on the row and site grid, which leaves about
+100 um between the pads and the core.
 
 Placement
 ~~~~~~~~~
@@ -422,17 +711,23 @@ controller
 =====================================  ==============================================================
 
 Each pair of data macros is 2 x 118.78 um plus the 130 um channel, 368 um deep,
-and two macros long (1,193 um). The instruction cache columns therefore take
-368 um of the west edge over 1,193 um of its 1,732 um, and the data cache rows
-368 um of the south edge over 1,193 um, leaving the southwest corner to the bus
-interface. The turned hold-buffer macro (64 by 784 um) fits on the east edge
-between the data cache rows and the reserved corner, which starts 1,212 um above
-the south edge. The cache datapaths (SEC-DED, way select, BIST compare) sit in
-the channels. Macro halos are at least 20 um, and channels hold no logic that
-does not connect to their macros.
+and two macros long (1,193 um). The instruction cache columns sit at the north
+end of the west edge, with the instruction cache tags beside them on the north
+edge, and the data cache rows are flush with the east end of the south edge.
+Each takes 1,193 um of a core side of about 1,750 um, which leaves the southwest
+corner to the bus interface. The turned hold-buffer macro (64 by 784 um) fits on
+the east edge between the data cache rows and the reserved corner, which starts
+about 1,230 um above the south edge. The cache datapaths (SEC-DED, way select,
+BIST compare) sit in the channels. Macro halos are at least 20 um, and channels
+hold no logic that does not connect to their macros.
+
+The dose monitor's black box (200 by 200 um) is placed at the northwest of the
+reserved corner, where its supply pins reach the north part of the core ring and
+``por_n`` leaves the corner within 10 um. No signal routes through the rest of
+the corner, except ``por_n`` in a 20 um gap below the black box.
 
 The loop of hold-buffer match, youngest older select and verification update
-does not cross the corner: the match is registered in M1, the select in M2 reads
+does not cross the corner. The match is registered in M1, the select in M2 reads
 registered match bits only, and loads take unverified entries, so the
 verification update is not in the select path. The hold-buffer flops sit between
 the pipeline and the data cache, with the hold macro below the corner.
@@ -444,9 +739,10 @@ Core power enters at five VDD/VSS pad pairs, one each on the south, west and
 east sides and two on the north side west of the corner, into a core ring on
 TopMetal1 and TopMetal2. The grid is Metal1 rails under TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps, with Metal5 straps crossing the macros' Metal4
-pins (TopMetal1 for the turned macros). Signals route up to Metal5. The dose
-monitor gets no straps and connects at its own pins. Decap is placed before
-detailed routing, and the GDS gets fill and a seal ring.
+pins (TopMetal1 for the turned macros). Signals route up to Metal5. The
+reserved corner gets no grid, except one pair of TopMetal1 straps that lands on
+the dose monitor's own supply pins and carries them up to the core ring. Decap
+is placed before detailed routing, and the GDS gets fill and a seal ring.
 
 The static IR drop limit is 2% per rail at 1.25 times peak power. Drop is linear
 in current, so the limit at the peak window itself is 2/1.25 = 1.6%. It applies
@@ -461,8 +757,8 @@ Each group clock multiplexer is placed at the root of its group's tree. The four
 paths cross every group boundary. In shift each group's tree is held to 0.6 ns
 on its own. Within group 0 a chain crosses between the trees of its three
 functional domains, which all carry ``shift_clk0`` in test mode, and a lockup
-latch at each crossing covers the skew between them. The macro clock pins are leaves of the group 0 and group 3
-trees.
+latch at each crossing covers the skew between them. The macro clock pins are
+leaves of the group 0 and group 3 trees.
 
 Sizes and margins
 -----------------
@@ -487,7 +783,12 @@ test controller, clock multiplexers, resets    200
 total (estimate)                               32,000
 =============================================  ======
 
-About 5,300 of these are flip-flops, which gives eight chains of about 660.
+The plan counted about 5,300 flip-flops, which would give eight chains of
+about 660. The RTL holds more: the cpu alone has about 5,200 (the register file
+992, the queue 8 x 184 with a 184-bit head register, the hold-buffer entries
+32 x 22, the rest in the pipeline registers and the drain queue), so the chains
+are longer and groups 1 and 2 hold more than a quarter of the flops before
+balancing.
 Each hold-buffer entry costs about 170 cells, so ``HOLD_DEPTH`` moves the total
 by about 2,700 cells across its allowed range of 16 to 48. It is set after the
 first synthesis to come nearest to 32,000 cells.
@@ -508,20 +809,20 @@ Load latency
 ~~~~~~~~~~~~
 
 A load's address register is loaded at the end of X. The macros are addressed in
-M1, read in M2, corrected in M3 and merged in M4, so the data is in the M4 result
-register four cycles after the address register, one cycle inside the five-cycle
-bound. A load that forwards from one held store takes the same four cycles,
-because the hold-buffer macro is read in M3 in parallel with the correction. An
-assertion in the RTL checks the bound on every load that neither misses nor
-waits for a drain.
+M1, read in M2, corrected in M3 and merged in M4, so the data is in the M4
+result register four cycles after the address register, one cycle inside the
+five-cycle bound. A load that forwards from one held store takes the same four
+cycles, because the hold-buffer macro row is read in M3 in parallel with the
+correction. A concurrent assertion in the load/store unit checks the bound on
+every load result written to the M4 result register.
 
 Bus bandwidth
 ~~~~~~~~~~~~~
 
 A bus cycle is four core cycles and carries one word, 140 Mbyte/s. An
-instruction fill sends four reads in consecutive bus cycles, and its last word is
-captured five bus cycles (20 core cycles) after the first read was launched. A
-data fill behind a write-back takes two writes and two reads. A write that
+instruction fill sends four reads in consecutive bus cycles, and its last word
+is captured five bus cycles (20 core cycles) after the first read was launched.
+A data fill behind a write-back takes two writes and two reads. A write that
 follows a read waits at least two bus cycles after the read data, so a stream of
 stores that misses on every line needs one write-back and one fill per 8-byte
 line, at least six bus cycles per line. That is at least 12 core cycles per word
@@ -531,23 +832,28 @@ data cache.
 Store throughput
 ~~~~~~~~~~~~~~~~
 
-Each store takes two issue cycles, its E1 and its repeat, so a stream commits
-at most one store every two cycles. The hold-buffer macro has one port, and a
-stream that stays in the data cache uses it fully:
+Each store takes two issue cycles, its E1 and its repeat, so a stream commits at
+most one store every two cycles. Issue sends three stores and leaves three
+cycles for their repeats, and the hold-buffer macro port is then fully used:
 
-=============  =================  =====================  ========================
-Cycle          X                  Hold-buffer port       Data cache port
-=============  =================  =====================  ========================
-even           E1 of store n      E1 write of store n    write of an earlier drain
-odd            repeat             drain read of entry m  read for a partial drain
-=============  =================  =====================  ========================
+=====  ==============  ======================  ==================================
+Cycle  X               M2 (hold-buffer port)   Repeat
+=====  ==============  ======================  ==================================
+0      store n         drain read              (none)
+1      store n+1       drain read              (none)
+2      store n+2       E1 write of store n     (none)
+3      (none)          E1 write of store n+1   store n
+4      (none)          E1 write of store n+2   store n+1
+5      (none)          drain read              store n+2
+=====  ==============  ======================  ==================================
 
-E1 writes take the port first, load reads second, and drains use the remaining
-cycles. A partial drain needs a read and a write of the data cache word, but a
-drain to the word just written, or to any word still in flight, merges over that
-copy without a read, so byte and halfword streams keep the same rate. The
-workload run measures the worst of word, halfword and byte streams from the SPI
-counters (``store_interval``, goal at most 2.0 cycles per store).
+Three E1 writes and three drain reads share every six cycles, so draining keeps
+pace with issue as long as no loads take the port. A full-word drain needs one
+data cache write. A partial drain also needs a read of the old word, but a drain
+to a word that an older drain is still writing merges over that copy without a
+read, so byte and halfword streams keep the same rate. The workload run measures
+the worst of word, halfword and byte streams from the SPI counters
+(``store_interval``, goal at most 2.0 cycles per store).
 
 Hold-fix budget
 ~~~~~~~~~~~~~~~

@@ -12,8 +12,9 @@ DOSE_MONITOR_DIR = $(PROJECT_DIR)/rtl/views/dose_monitor
 
 # sources
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/escalante_pkg.sv \
-    $(filter-out %/escalante_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(RTL_DIR)/escalante_pkg.sv \
+    $(filter-out %/escalante_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_BLACKBOXES = dose_monitor
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
@@ -30,7 +31,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
-# synthesis: map for the slow corner, with the area script, which maps for delay here
+# Synthesis maps for the slow corner. ABC's area script gives the faster logic on this kit.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7140
@@ -47,14 +48,15 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
 export DIE_AREA = 0 0 2600 2600
 export CORE_AREA = 421.44 423.36 2179.2 2181.06
 export CORNER_FRACTION = 0.30
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_HALO = 20
-export MACRO_PLACE_HALO = 20 20
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/monitor_supply.tcl
 export DONT_BUFFER_PORTS = 1
 export TIE_SEPARATION = 5
 
@@ -65,7 +67,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100

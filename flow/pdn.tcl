@@ -34,16 +34,23 @@ odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
   [expr {$pins_x1 - $clearance}] $corner_y [expr {$pins_x2 + $clearance}] [[$monitor getBBox] yMin]
 
 # core: ring, Metal1 rails, TopMetal1 and TopMetal2 straps
+# The TopMetal1 straps are offset so that the dose monitor's pin column falls midway
+# between two of them. Each monitor pin then gets a strap of its own width, centred on it.
+set pitch 75.6
+set column_centre [microns [expr {($pins_x1 + $pins_x2) / 2 - [$core xMin]}]]
+set strap_offset [expr {fmod($column_centre - $pitch / 4, $pitch / 2)}]
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width [microns [$vss_pin dx]] \
-  -spacing [microns [expr {$pins_x2 - $pins_x1 - [$vss_pin dx] - [$vdd_pin dx]}]] \
-  -offset [microns [expr {$pins_x1 - [$core xMin]}]] -pitch [microns [$core dx]] -number_of_straps 1 \
-  -starts_with [expr {[$vss_pin xMin] < [$vdd_pin xMin] ? "GROUND" : "POWER"}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $pitch -offset $strap_offset \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch $pitch -offset 13.6 -extend_to_core_ring
+foreach net {VDD VSS} pin [list $vdd_pin $vss_pin] {
+  add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width [microns [$pin dx]] \
+    -offset [microns [expr {([$pin xMin] + [$pin xMax]) / 2 - [$core xMin]}]] \
+    -pitch [microns [$core dx]] -number_of_straps 1 -extend_to_core_ring
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -204,10 +204,10 @@ proc scan::stitch {scan_in scan_out} {
 
     set position 0
     for {set chain 0} {$chain < $chains_per_group} {incr chain} {
-      set target [expr {($chain + 1) * $total / $chains_per_group}]
+      set length [expr {($chain + 1) * $total / $chains_per_group - $chain * $total / $chains_per_group}]
+      set last [expr {$chain == $chains_per_group - 1}]
       set flops {}
-      while { $position < [llength $ordered] && ([llength $flops] < $target - $chain * $total / $chains_per_group
-              || $chain == $chains_per_group - 1) } {
+      while { $position < [llength $ordered] && ([llength $flops] < $length || $last) } {
         lappend flops {*}[lindex $ordered $position 3]
         incr position
       }
@@ -246,7 +246,8 @@ proc scan::stitch {scan_in scan_out} {
         scan::attach $out_iterm $tail
       }
       puts $report "chain $group $chain [llength $flops] $lockups [lmap inst $flops {$inst getName}]"
-      utl::info FLW 12 "scan: group $group chain $chain has [llength $flops] flops and $lockups lockup latches"
+      utl::info FLW 12 \
+        "scan: group $group chain $chain has [llength $flops] flops and $lockups lockup latches"
     }
   }
   close $report

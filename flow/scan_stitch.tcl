@@ -36,4 +36,20 @@ foreach group {0 1 2 3} {
   lappend scan_out $outs
 }
 
+# Chains are ordered by location. The flow skips this global placement when every port is
+# placed, as the pad ring's bond pads make them, so it is run here in that case.
+set placed 0
+set cells 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE" } {
+    incr cells
+    if { [$inst isPlaced] } {
+      incr placed
+    }
+  }
+}
+if { $placed < $cells / 2 } {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
 scan::stitch $scan_in $scan_out

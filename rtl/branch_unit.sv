@@ -5,21 +5,13 @@ module branch_unit (
   output logic        taken
 );
 
-  logic [32:0] difference;
-  logic        equal;
-  logic        less_signed;
-  logic        less_unsigned;
+  logic equal;
+  logic less_signed;
+  logic less_unsigned;
 
-  prefix_adder #(.WIDTH(33)) u_compare (
-    .a        ({1'b0, a}),
-    .b        ({1'b1, ~b}),
-    .carry_in (1'b1),
-    .sum      (difference)
-  );
-
-  assign equal = difference[31:0] == 32'd0;
-  assign less_unsigned = difference[32];
-  assign less_signed = (a[31] ^ b[31]) ? a[31] : difference[31];
+  assign equal = a == b;
+  assign less_signed = $signed(a) < $signed(b);
+  assign less_unsigned = a < b;
 
   always_comb begin
     case (funct3)

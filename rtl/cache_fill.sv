@@ -274,7 +274,8 @@ module cache_fill
     end
   end
 
-  // victim words: corrected, except that a poisoned word leaves unchanged
+  // victim words
+  // a poisoned victim word goes out unchanged
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       victim_keep <= '0;

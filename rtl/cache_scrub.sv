@@ -149,12 +149,7 @@ module cache_scrub (
   always_comb begin
     write_macros = 5'b00000;
     if (state == WRITE && !clobbered && !hit_by_other) begin
-      case (action)
-        WORD: write_macros = 5'b00001 << column;
-        TAG_ROW: write_macros = 5'b10000;
-        INVALIDATE: write_macros = 5'b10000;
-        default: write_macros = 5'b00000;
-      endcase
+      write_macros = (action == WORD) ? (5'b00001 << column) : 5'b10000;
     end
   end
 

@@ -4,8 +4,10 @@ module commit_control
   input  logic           clk,
   input  logic           rst_n,
 
-  // M1, M2, M3, M4 and W
-  input  stage_t         stages [5],
+  input  restart_t       m2,
+  input  restart_t       m3,
+  input  restart_t       m4,
+  input  retire_t        w,
   input  repeat_result_t repeat_result,
   input  logic           retry,
   input  logic           retry_miss,
@@ -22,9 +24,10 @@ module commit_control
   output logic [31:0]    write_data,
   output logic           store_commit,
 
+  // kills of M1, M2, M3 and M4
   output logic [3:0]     kill,
-  output logic           stop,
   output logic           flush,
+  output logic           discard,
   output logic [31:0]    flush_pc,
   output queue_pointer_t flush_queue_pointer,
   output logic           hold_rewind,
@@ -43,9 +46,16 @@ module commit_control
   logic        mismatch;
   logic        w_memory;
   logic        w_verified;
-  logic [4:0]  located;
-  logic [4:0]  trigger;
-  logic [2:0]  point;
+  logic        located_m2;
+  logic        located_m3;
+  logic        located_m4;
+  logic        located_w;
+  logic        retry_w;
+  logic [3:0]  trigger;
+  logic [2:0]  reach;
+  logic [31:0]    failing_pc;
+  queue_pointer_t failing_queue_pointer;
+  hold_index_t    failing_hold_tail;
   logic        any_trigger;
   logic        replay;
   logic        replay_armed;
@@ -53,87 +63,103 @@ module commit_control
   logic        w_halt;
   logic        alarm_halt;
   logic        halt_now;
+  logic        stop;
   logic        commit;
   logic        wait_miss;
   logic        wait_drain;
   logic [31:0] last_commit_pc;
   halt_cause_t async_cause;
 
+  function automatic logic owns_result(input logic valid, input logic memory, input queue_pointer_t pointer,
+                                       input queue_pointer_t result_pointer);
+    return valid && memory && pointer == result_pointer;
+  endfunction
+
   assign mismatch = repeat_result.valid && !repeat_result.agree;
-  assign w_memory = stages[4].is_load || stages[4].is_store;
-  assign w_verified = stages[4].verified
-                   || (repeat_result.valid && repeat_result.agree && repeat_result.queue_pointer == stages[4].queue_pointer);
+  assign w_memory = w.is_load || w.is_store;
+  assign w_verified = w.verified
+                   || (repeat_result.valid && repeat_result.agree && repeat_result.queue_pointer == w.queue_pointer);
 
-  // find the disagreeing instruction, a load to retry, or an unverified access in W
+  // flush sources, none in M1 because it has no queue entry yet
+  assign located_m2 = mismatch && owns_result(m2.valid, m2.memory, m2.queue_pointer, repeat_result.queue_pointer);
+  assign located_m3 = mismatch && owns_result(m3.valid, m3.memory, m3.queue_pointer, repeat_result.queue_pointer);
+  assign located_m4 = mismatch && owns_result(m4.valid, m4.memory, m4.queue_pointer, repeat_result.queue_pointer);
+  assign located_w = mismatch && owns_result(w.valid, w_memory, w.queue_pointer, repeat_result.queue_pointer);
+  assign retry_w = w.valid && w_memory && !w_verified;
+
+  assign trigger = {located_w || retry_w, located_m4 || retry, located_m3, located_m2};
+  assign any_trigger = trigger != 4'd0;
+
+  // the oldest one wins, and it kills its own stage and every younger one
   always_comb begin
-    for (int stage = 0; stage < 5; stage++) begin
-      located[stage] = mismatch
-                    && stages[stage].valid
-                    && (stages[stage].is_load || stages[stage].is_store)
-                    && stages[stage].queue_pointer == repeat_result.queue_pointer;
+    if (trigger[3]) begin
+      failing_pc = w.pc;
+      failing_queue_pointer = w.queue_pointer;
+      failing_hold_tail = w.hold_tail;
+      replay = located_w;
+    end else if (trigger[2]) begin
+      failing_pc = m4.pc;
+      failing_queue_pointer = m4.queue_pointer;
+      failing_hold_tail = m4.hold_tail;
+      replay = located_m4;
+    end else if (trigger[1]) begin
+      failing_pc = m3.pc;
+      failing_queue_pointer = m3.queue_pointer;
+      failing_hold_tail = m3.hold_tail;
+      replay = located_m3;
+    end else begin
+      failing_pc = m2.pc;
+      failing_queue_pointer = m2.queue_pointer;
+      failing_hold_tail = m2.hold_tail;
+      replay = located_m2;
     end
-    trigger = located;
-    trigger[3] = located[3] || retry;
-    trigger[4] = located[4] || (stages[4].valid && w_memory && !w_verified);
   end
 
-  // the oldest one wins
-  always_comb begin
-    point = 3'd0;
-    for (int stage = 0; stage < 5; stage++) begin
-      if (trigger[stage]) begin
-        point = 3'(stage);
-      end
-    end
-  end
-
-  assign any_trigger = trigger != 5'd0;
-  assign replay = any_trigger && located[point];
+  assign reach = {|trigger[3:2], |trigger[3:1], any_trigger};
 
   // halts
   assign async_halt = dcache_fatal || drain_fatal || drain_poison;
-  assign w_halt = stages[4].valid && stages[4].cause != CAUSE_NONE && (!w_memory || w_verified);
-  assign alarm_halt = replay && replay_armed;
+  assign w_halt = w.valid && w.cause != CAUSE_NONE && (!w_memory || w_verified);
+  assign alarm_halt = any_trigger && replay && replay_armed;
   assign halt_now = !halted && (async_halt || w_halt || alarm_halt);
   assign stop = halted || halt_now;
 
   assign flush = !stop && any_trigger;
-  // a replay restarts from the queue record, a retry from the stage
-  assign flush_pc = replay ? repeat_result.pc : stages[point].pc;
-  assign flush_queue_pointer = replay ? repeat_result.queue_pointer : stages[point].queue_pointer;
+
+  // stop or flush, without the replay select, since an alarm halt needs a trigger anyway
+  assign discard = halted || async_halt || w_halt || any_trigger;
+
+  // a replay and a retry both restart from the stage, which holds the failing access either way
+  assign flush_pc = failing_pc;
+  assign flush_queue_pointer = failing_queue_pointer;
 
   // a halt also gives back the entries of the halting instruction and everything younger
   assign hold_rewind = flush || (halt_now && (w_halt || alarm_halt));
 
-  always_comb begin
-    if (w_halt) begin
-      hold_rewind_tail = stages[4].hold_tail;
-    end else if (replay) begin
-      hold_rewind_tail = repeat_result.hold_tail;
-    end else begin
-      hold_rewind_tail = stages[point].hold_tail;
-    end
-  end
+  assign hold_rewind_tail = w_halt ? w.hold_tail : failing_hold_tail;
 
-  always_comb begin
-    for (int stage = 0; stage < 4; stage++) begin
-      kill[stage] = stop || (any_trigger && 3'(stage) <= point);
-    end
-  end
+  assign kill = {{3{stop}} | reach[2:0], discard};
 
   // commit
   assign commit = !halted
                && !async_halt
-               && stages[4].valid
-               && stages[4].cause == CAUSE_NONE
+               && w.valid
+               && w.cause == CAUSE_NONE
                && (!w_memory || w_verified);
 
-  assign write_enable = commit && stages[4].writes_rd;
-  assign write_address = stages[4].rd;
-  assign write_data = stages[4].result;
-  assign store_commit = commit && stages[4].is_store;
+  assign write_enable = commit && w.writes_rd;
+  assign write_address = w.rd;
+  assign write_data = w.result;
+  assign store_commit = commit && w.is_store;
 
-  assign async_cause = drain_poison && !(dcache_fatal || drain_fatal) ? CAUSE_POISON : CAUSE_UNCORRECTABLE;
+  always_comb begin
+    if (dcache_fatal || drain_fatal) begin
+      async_cause = CAUSE_UNCORRECTABLE;
+    end else begin
+      async_cause = CAUSE_POISON;
+    end
+  end
+
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,22 +180,22 @@ module commit_control
       replay_event <= flush && replay;
 
       if (commit) begin
-        last_commit_pc <= stages[4].pc;
+        last_commit_pc <= w.pc;
       end
 
       if (halt_now) begin
         halted <= 1'b1;
         if (w_halt) begin
-          halt_cause <= stages[4].cause;
-          halt_pc <= stages[4].pc;
-          alarm <= stages[4].cause >= CAUSE_REPEAT_MISMATCH;
+          halt_cause <= w.cause;
+          halt_pc <= w.pc;
+          alarm <= w.cause >= CAUSE_REPEAT_MISMATCH;
         end else if (async_halt) begin
           halt_cause <= async_cause;
           halt_pc <= last_commit_pc;
           alarm <= 1'b1;
         end else begin
           halt_cause <= CAUSE_REPEAT_MISMATCH;
-          halt_pc <= repeat_result.pc;
+          halt_pc <= failing_pc;
           alarm <= 1'b1;
         end
       end
@@ -182,7 +208,7 @@ module commit_control
       end
 
       // a retried load waits for its line or for the older held stores
-      if (flush && !replay && point == 3'd3) begin
+      if (flush && !replay && !trigger[3] && trigger[2]) begin
         wait_miss <= retry_miss;
         wait_drain <= retry_drain;
       end else begin

@@ -62,6 +62,9 @@ module cpu
   logic                      withhold;
   logic                      issue_blocked;
   logic                      repeat_needs_cycle;
+  logic [1:0]                stores_in_flight;
+  logic                      store_blocked;
+  logic [2:0]                waiting_repeat;
   logic [4:0]                producer_writes;
   logic [4:0]                producer_is_load;
   logic [4:0]                producer_rd [5];
@@ -76,17 +79,30 @@ module cpu
   logic                      x_halting;
   stage_t                    x_stage;
   logic [WORD_ADDR_BITS-1:0] x_word_address;
+  logic [31:20]              x_high_address;
   logic [31:0]               x_store_data;
   logic                      x_lookup;
+  logic [31:0]               x_rs1;
+  logic [31:0]               x_rs2;
+  logic [11:0]               x_offset;
+  logic                      queue_record_valid;
   logic                      queue_write;
   queue_entry_t              queue_record;
+  logic                      hold_allocate_valid;
   logic                      hold_allocate;
   logic [WORD_ADDR_BITS-1:0] hold_address;
   logic [3:0]                hold_byte_enable;
   logic [31:0]               bypass_value [5];
+  logic [3:0]                memory_writes;
+  logic [3:0]                memory_is_load;
+  logic [4:0]                memory_rd [4];
 
   // memory stages
-  stage_t                    stages [5];
+  logic                      m1_is_store;
+  restart_t                  m2_restart;
+  restart_t                  m3_restart;
+  restart_t                  m4_restart;
+  retire_t                   w_stage;
   logic                      retry;
   logic                      retry_miss;
   logic                      retry_drain;
@@ -103,7 +119,9 @@ module cpu
 
   // queue and repeat
   logic                      queue_pending;
-  queue_entry_t              queue_head_entry;
+  queue_operands_t           queue_head_operands;
+  logic [QUEUE_INDEX_BITS-1:0] queue_check_index;
+  queue_results_t            queue_check_results;
   queue_pointer_t            queue_head;
   queue_pointer_t            queue_tail;
   logic                      queue_nearly_full;
@@ -123,8 +141,8 @@ module cpu
   logic [31:0]               write_data;
   logic                      store_commit;
   logic [3:0]                kill;
-  logic                      stop;
   logic                      flush;
+  logic                      discard;
   logic [31:0]               flush_pc;
   queue_pointer_t            flush_queue_pointer;
   logic                      hold_rewind;
@@ -136,40 +154,34 @@ module cpu
   assign producer_is_load[0] = x_is_load;
   assign producer_rd[0] = x_rd;
 
-  for (genvar stage = 1; stage < 5; stage++) begin : producer
-    assign producer_writes[stage] = stages[stage-1].valid && stages[stage-1].writes_rd;
-    assign producer_is_load[stage] = stages[stage-1].is_load;
-    assign producer_rd[stage] = stages[stage-1].rd;
-  end
+  assign producer_writes[4:1] = memory_writes;
+  assign producer_is_load[4:1] = memory_is_load;
+  assign producer_rd[1] = memory_rd[0];
+  assign producer_rd[2] = memory_rd[1];
+  assign producer_rd[3] = memory_rd[2];
+  assign producer_rd[4] = memory_rd[3];
 
-  for (genvar stage = 0; stage < 5; stage++) begin : bypass
-    assign bypass_value[stage] = stages[stage].result;
-  end
-
-  // a load or store still without its repeat in M2 or later takes the next cycle from issue
-  logic [3:1] waiting_repeat;
-
-  for (genvar stage = 1; stage < 4; stage++) begin : waiting
-    assign waiting_repeat[stage] = stages[stage].valid
-                                && (stages[stage].is_load || stages[stage].is_store)
-                                && !stages[stage].fired;
-  end
-
-  // the repeat firing now serves the oldest of them
+  // a load or store in M2 or later without its repeat takes the next cycle from issue,
+  // unless the repeat firing now serves the only one
   assign repeat_needs_cycle = (waiting_repeat != 3'd0 && !repeat_free)
-                           || (waiting_repeat[3] && waiting_repeat[2])
-                           || (waiting_repeat[3] && waiting_repeat[1])
-                           || (waiting_repeat[2] && waiting_repeat[1]);
+                           || (waiting_repeat[2] && waiting_repeat[1])
+                           || (waiting_repeat[2] && waiting_repeat[0])
+                           || (waiting_repeat[1] && waiting_repeat[0]);
+
+  // stores in X and M1 have no entry yet, and the buffer never fills, so equal pointers mean empty
+  assign stores_in_flight = {1'b0, x_is_store} + {1'b0, m1_is_store};
+  assign store_blocked = hold_count + (HOLD_INDEX_BITS + 1)'(stores_in_flight)
+                      >= (HOLD_INDEX_BITS + 1)'(HOLD_DEPTH - 1);
 
   // a taken jump or a halting instruction in X squashes what issued behind it, one cycle later
-  assign kill_decode = stop || flush || x_squash;
+  assign kill_decode = discard || x_squash;
 
   assign withhold = !dcache_init_done
                  || issue_blocked
                  || retry_waiting
                  || repeat_needs_cycle;
 
-  // nothing issues behind an instruction that will halt, unless a flush removes it
+  // nothing issues behind an instruction that will halt until a flush removes it, and the squash covers the first cycle
   always_ff @(posedge clk_execute or negedge rst_n) begin
     if (!rst_n) begin
       issue_blocked <= 1'b0;
@@ -194,8 +206,8 @@ module cpu
     .kill              (kill_decode),
     .withhold          (withhold),
     .memory_blocked    (queue_nearly_full),
-    .store_blocked     (hold_count >= (HOLD_INDEX_BITS + 1)'(HOLD_DEPTH - 1)),
-    .fence_blocked     (!hold_empty || x_is_store),
+    .store_blocked     (store_blocked),
+    .fence_blocked     (!hold_empty || x_is_store || m1_is_store),
     .producer_writes   (producer_writes),
     .producer_is_load  (producer_is_load),
     .producer_rd       (producer_rd),
@@ -220,11 +232,9 @@ module cpu
     .issued_rs1_bypass (issued_rs1_bypass),
     .issued_rs2_bypass (issued_rs2_bypass),
     .bypass_value      (bypass_value),
-    .kill              (stop || flush),
+    .kill              (discard),
     .flush             (flush),
     .flush_pc          (flush_pc),
-    .queue_tail        (queue_tail),
-    .hold_tail         (hold_tail),
     .x_valid           (x_valid),
     .x_writes_rd       (x_writes_rd),
     .x_is_load         (x_is_load),
@@ -234,13 +244,12 @@ module cpu
     .halting           (x_halting),
     .next_stage        (x_stage),
     .next_word_address (x_word_address),
+    .next_high_address (x_high_address),
     .next_store_data   (x_store_data),
     .next_lookup       (x_lookup),
-    .queue_write       (queue_write),
-    .queue_record      (queue_record),
-    .hold_allocate     (hold_allocate),
-    .hold_address      (hold_address),
-    .hold_byte_enable  (hold_byte_enable),
+    .next_rs1          (x_rs1),
+    .next_rs2          (x_rs2),
+    .next_offset       (x_offset),
     .redirect_valid    (redirect_valid),
     .redirect_pc       (redirect_pc)
   );
@@ -248,13 +257,16 @@ module cpu
   reexecution_queue u_queue (
     .clk            (clk_memory),
     .rst_n          (rst_n),
+    .record_valid   (queue_record_valid),
     .write          (queue_write),
     .record         (queue_record),
     .advance        (repeat_fire),
     .rewind         (flush),
     .rewind_pointer (flush_queue_pointer),
+    .check_index    (queue_check_index),
+    .check_results  (queue_check_results),
     .pending        (queue_pending),
-    .head_entry     (queue_head_entry),
+    .head_operands  (queue_head_operands),
     .head           (queue_head),
     .tail           (queue_tail),
     .nearly_full    (queue_nearly_full)
@@ -264,8 +276,10 @@ module cpu
     .clk           (clk_memory),
     .rst_n         (rst_n),
     .pending       (queue_pending),
-    .head_entry    (queue_head_entry),
+    .head_operands (queue_head_operands),
     .head          (queue_head),
+    .check_index   (queue_check_index),
+    .check_results (queue_check_results),
     .x_busy        (x_valid && !x_squash),
     .halted        (halted),
     .flush         (flush),
@@ -278,43 +292,68 @@ module cpu
   );
 
   load_store_unit u_load_store (
-    .clk               (clk_memory),
-    .rst_n             (rst_n),
-    .x_stage           (x_stage),
-    .x_word_address    (x_word_address),
-    .x_store_data      (x_store_data),
-    .x_lookup          (x_lookup),
-    .kill              (kill),
-    .repeat_fire       (repeat_fire),
-    .repeat_pointer    (queue_head),
-    .repeat_agree      (repeat_result.valid && repeat_result.agree),
-    .agree_pointer     (repeat_result.queue_pointer),
-    .load_valid        (load_valid),
-    .load_addr         (load_addr),
-    .load_resp_valid   (load_resp_valid),
-    .load_hit          (load_hit),
-    .load_data         (load_data),
-    .load_poison       (load_poison),
-    .load_fatal        (load_fatal),
-    .match_valid       (match_valid),
-    .match_address     (match_address),
-    .match_byte_enable (match_byte_enable),
-    .store_write       (store_write),
-    .store_index       (store_index),
-    .store_row         (store_row),
-    .forward           (forward),
-    .forward_bytes     (forward_bytes),
-    .wait_drain        (wait_drain),
-    .held_row          (held_row),
-    .stages            (stages),
-    .retry             (retry),
-    .retry_miss        (retry_miss),
-    .retry_drain       (retry_drain)
+    .clk                 (clk_memory),
+    .rst_n               (rst_n),
+    .x_stage             (x_stage),
+    .x_word_address      (x_word_address),
+    .x_high_address      (x_high_address),
+    .x_store_data        (x_store_data),
+    .x_lookup            (x_lookup),
+    .x_rs1               (x_rs1),
+    .x_rs2               (x_rs2),
+    .x_offset            (x_offset),
+    .queue_record_valid  (queue_record_valid),
+    .queue_write         (queue_write),
+    .queue_record        (queue_record),
+    .queue_tail          (queue_tail),
+    .hold_allocate_valid (hold_allocate_valid),
+    .hold_allocate       (hold_allocate),
+    .hold_address        (hold_address),
+    .hold_byte_enable    (hold_byte_enable),
+    .hold_tail           (hold_tail),
+    .kill                (kill),
+    .repeat_fire         (repeat_fire),
+    .repeat_pointer      (queue_head),
+    .repeat_agree        (repeat_result.valid && repeat_result.agree),
+    .agree_pointer       (repeat_result.queue_pointer),
+    .load_valid          (load_valid),
+    .load_addr           (load_addr),
+    .load_resp_valid     (load_resp_valid),
+    .load_hit            (load_hit),
+    .load_data           (load_data),
+    .load_poison         (load_poison),
+    .load_fatal          (load_fatal),
+    .match_valid         (match_valid),
+    .match_address       (match_address),
+    .match_byte_enable   (match_byte_enable),
+    .store_write         (store_write),
+    .store_index         (store_index),
+    .store_row           (store_row),
+    .forward             (forward),
+    .forward_bytes       (forward_bytes),
+    .wait_drain          (wait_drain),
+    .held_row            (held_row),
+    .producer_writes     (memory_writes),
+    .producer_is_load    (memory_is_load),
+    .producer_rd         (memory_rd),
+    .stage_result        (bypass_value),
+    .m1_is_store         (m1_is_store),
+    .waiting_repeat      (waiting_repeat),
+    .m2_restart          (m2_restart),
+    .m3_restart          (m3_restart),
+    .m4_restart          (m4_restart),
+    .w                   (w_stage),
+    .retry               (retry),
+    .retry_miss          (retry_miss),
+    .retry_drain         (retry_drain)
   );
 
+  // the entry address flops run on the execute clock, which puts them in that scan group to balance the groups
   hold_buffer u_hold (
     .clk                  (clk_hold),
+    .clk_entries          (clk_execute),
     .rst_n                (rst_n),
+    .allocate_valid       (hold_allocate_valid),
     .allocate             (hold_allocate),
     .allocate_address     (hold_address),
     .allocate_byte_enable (hold_byte_enable),
@@ -348,7 +387,10 @@ module cpu
   commit_control u_commit (
     .clk                 (clk_memory),
     .rst_n               (rst_n),
-    .stages              (stages),
+    .m2                  (m2_restart),
+    .m3                  (m3_restart),
+    .m4                  (m4_restart),
+    .w                   (w_stage),
     .repeat_result       (repeat_result),
     .retry               (retry),
     .retry_miss          (retry_miss),
@@ -363,8 +405,8 @@ module cpu
     .write_data          (write_data),
     .store_commit        (store_commit),
     .kill                (kill),
-    .stop                (stop),
     .flush               (flush),
+    .discard             (discard),
     .flush_pc            (flush_pc),
     .flush_queue_pointer (flush_queue_pointer),
     .hold_rewind         (hold_rewind),

@@ -58,7 +58,8 @@ module data_cache
   output logic [4:0]                bist_fail
 );
 
-  // initialization writes zeros to every row of the five macros: a valid code word, no poison and invalid tags
+  // initialization
+  // an all-zero row is a valid code word with no poison and invalid tags
   // the macros stay disabled while in reset, because bist runs with the core held in reset
   logic [7:0] init_row;
   logic       initializing;
@@ -80,7 +81,7 @@ module data_cache
     end
   end
 
-  // macro outputs, decoded once for every user
+  // shared decoders
   logic [3:0][47:0] data_dout;
   logic [63:0]      tag_dout;
   logic [3:0][31:0] read_word;
@@ -125,7 +126,7 @@ module data_cache
     );
   end
 
-  // halt state: nothing more is written once an error has stopped the cpu
+  // halt state
   logic drain_fatal;
   logic fill_fatal;
   logic poison_stop;
@@ -148,7 +149,7 @@ module data_cache
 
   assign stopped = dcache_fatal | poison_stop;
 
-  // load lookup: m1 address to the macros, m2 access, m3 check
+  // load lookup
   logic                      load_go;
   logic                      m2_valid;
   logic                      m2_go;
@@ -285,7 +286,8 @@ module data_cache
     .busy                     (drain_busy)
   );
 
-  // line allocation: a drain's request goes first, a load that loses retries after load_miss_pending falls
+  // line allocation
+  // a drain's request goes first, and a load that loses retries after load_miss_pending falls
   logic        fill_request;
   logic        fill_lookup;
   logic [7:0]  fill_set;
@@ -379,7 +381,8 @@ module data_cache
     .read_word_poison_split   (read_word_poison_split)
   );
 
-  // port use, by priority: initialization, loads, allocation, drain writes, drain lookups, scrub
+  // port use
+  // the priority is initialization, loads, allocation, drain writes, drain lookups, scrub
   // the scrub and the address multiplexers look at the drain's requests, which come from flops, rather than at
   // its grants, so that the load does not ripple through the whole arbitration
   logic [4:0] load_read;

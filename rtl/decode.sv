@@ -55,7 +55,13 @@ module decode
       3'b010: register_op = ALU_SLT;
       3'b011: register_op = ALU_SLTU;
       3'b100: register_op = ALU_XOR;
-      3'b101: register_op = funct7[5] ? ALU_SRA : ALU_SRL;
+      3'b101: begin
+        if (funct7[5]) begin
+          register_op = ALU_SRA;
+        end else begin
+          register_op = ALU_SRL;
+        end
+      end
       3'b110: register_op = ALU_OR;
       default: register_op = ALU_AND;
     endcase

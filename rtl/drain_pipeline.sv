@@ -93,7 +93,7 @@ module drain_pipeline
     assign queue_be[entry] = stored[3:0];
   end
 
-  // stage registers: s1 is the macro access, s2 the check and merge
+  // stage registers
   logic                      s1_valid;
   logic [WORD_ADDR_BITS-1:0] s1_addr;
   logic [31:0]               s1_data;
@@ -107,18 +107,14 @@ module drain_pipeline
   logic                      s2_forward;
   logic [31:0]               s2_forward_word;
 
-  // write queue
+  // write queue, oldest in slot 0; entries move down when the oldest is written
   logic [WRITE_DEPTH-1:0][WORD_ADDR_BITS-1:0] write_addr;
   logic [WRITE_DEPTH-1:0]                     write_way;
   logic [WRITE_DEPTH-1:0][31:0]               write_word;
   logic [WRITE_DEPTH-1:0]                     write_dirty;
   logic [WRITE_DEPTH-1:0]                     write_age;
-  logic [2:0]                                 write_head;
-  logic [2:0]                                 write_tail;
-  logic [2:0]                                 write_count;
   logic [WRITE_DEPTH-1:0]                     write_valid;
-
-  assign write_count = write_tail - write_head;
+  logic [2:0]                                 write_count;
 
   // lookup candidate
   logic [WORD_ADDR_BITS-1:0] lookup_addr;
@@ -137,7 +133,7 @@ module drain_pipeline
   assign s1_same = s1_valid && s1_addr == lookup_addr;
   assign s2_same = s2_valid && s2_addr == lookup_addr;
 
-  // queued writes to the same word; the youngest of them gives the old word
+  // queued writes to the same word
   logic [WRITE_DEPTH-1:0] write_hit;
 
   always_comb begin
@@ -149,10 +145,8 @@ module drain_pipeline
   assign write_same = |write_hit;
 
   always_comb begin
-    logic [1:0] slot;
     write_same_word = '0;
-    for (int age = 0; age < WRITE_DEPTH; age++) begin
-      slot = write_head[1:0] + 2'(age);
+    for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
       if (write_hit[slot]) begin
         write_same_word = write_word[slot];
       end
@@ -174,18 +168,18 @@ module drain_pipeline
   logic [5:0]                head_entry_check;
   logic                      write_stall;
 
-  assign head_addr = write_addr[write_head[1:0]];
-  assign write_stall = load_go && (load_column == head_addr[0] || write_dirty[write_head[1:0]]);
-  assign write_request = write_count != 3'd0;
-  assign write_request_tag = write_dirty[write_head[1:0]];
+  assign head_addr = write_addr[0];
+  assign write_stall = load_go && (load_column == head_addr[0] || write_dirty[0]);
+  assign write_request = write_valid[0];
+  assign write_request_tag = write_dirty[0];
   assign write_go = write_request && !write_stall;
-  assign write_macro = {write_way[write_head[1:0]], head_addr[0]};
+  assign write_macro = {write_way[0], head_addr[0]};
   assign write_set = head_addr[8:1];
-  assign write_tag = write_go && write_dirty[write_head[1:0]];
-  assign head_entry = {write_age[write_head[1:0]], 1'b1, 1'b1, head_addr[17:9]};
+  assign write_tag = write_go && write_dirty[0];
+  assign head_entry = {write_age[0], 1'b1, 1'b1, head_addr[17:9]};
 
   secded_encode #(.DATA_BITS(32)) u_word_encode (
-    .data  (write_word[write_head[1:0]]),
+    .data  (write_word[0]),
     .check (head_check)
   );
 
@@ -194,7 +188,7 @@ module drain_pipeline
     .check (head_entry_check)
   );
 
-  assign write_row = {6'b0, 3'b000, head_check, write_word[write_head[1:0]]};
+  assign write_row = {6'b0, 3'b000, head_check, write_word[0]};
   assign write_tag_half = {14'b0, head_entry_check, head_entry};
 
   assign lookup_request = lookup_pending && enable && !fill_busy && room;
@@ -361,11 +355,21 @@ module drain_pipeline
   end
 
   // write queue
+  // the first slot that is free after this cycle's move is written whenever s2 holds a drain, before push is known
+  logic [WRITE_DEPTH-1:0] last;
+  logic [WRITE_DEPTH-1:0] first_free;
+
+  always_comb begin
+    for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+      last[slot] = write_valid[slot] && (slot == WRITE_DEPTH - 1 || !write_valid[(slot + 1) % WRITE_DEPTH]);
+      first_free[slot] = !write_valid[slot] && (slot == 0 || write_valid[(slot + WRITE_DEPTH - 1) % WRITE_DEPTH]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_head <= 3'd0;
-      write_tail <= 3'd0;
       write_valid <= '0;
+      write_count <= 3'd0;
       write_addr <= '0;
       write_way <= '0;
       write_word <= '0;
@@ -373,25 +377,42 @@ module drain_pipeline
       write_age <= '0;
     end else begin
       for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
-        if (push && write_tail[1:0] == 2'(slot)) begin
-          write_valid[slot] <= 1'b1;
-        end else if (write_go && write_head[1:0] == 2'(slot)) begin
-          write_valid[slot] <= 1'b0;
+        if (write_go) begin
+          if (slot < WRITE_DEPTH - 1) begin
+            write_valid[slot] <= write_valid[slot + 1] || (push && last[slot]);
+          end else begin
+            write_valid[slot] <= push && last[slot];
+          end
+          if (s2_valid && last[slot]) begin
+            write_addr[slot] <= s2_addr;
+            write_way[slot] <= way;
+            write_word[slot] <= merged;
+            write_dirty[slot] <= !line_dirty;
+            write_age[slot] <= line_age;
+          end else if (slot < WRITE_DEPTH - 1) begin
+            write_addr[slot] <= write_addr[slot + 1];
+            write_way[slot] <= write_way[slot + 1];
+            write_word[slot] <= write_word[slot + 1];
+            write_dirty[slot] <= write_dirty[slot + 1];
+            write_age[slot] <= write_age[slot + 1];
+          end
+        end else begin
+          if (push && first_free[slot]) begin
+            write_valid[slot] <= 1'b1;
+          end
+          if (s2_valid && first_free[slot]) begin
+            write_addr[slot] <= s2_addr;
+            write_way[slot] <= way;
+            write_word[slot] <= merged;
+            write_dirty[slot] <= !line_dirty;
+            write_age[slot] <= line_age;
+          end
         end
       end
-      if (push) begin
-        write_tail <= write_tail + 3'd1;
-      end
-      // the tail slot is free whenever s2 holds a drain, so it is written before push is known
-      if (s2_valid) begin
-        write_addr[write_tail[1:0]] <= s2_addr;
-        write_way[write_tail[1:0]] <= way;
-        write_word[write_tail[1:0]] <= merged;
-        write_dirty[write_tail[1:0]] <= !line_dirty;
-        write_age[write_tail[1:0]] <= line_age;
-      end
-      if (write_go) begin
-        write_head <= write_head + 3'd1;
+      if (push && !write_go) begin
+        write_count <= write_count + 3'd1;
+      end else if (write_go && !push) begin
+        write_count <= write_count - 3'd1;
       end
     end
   end

@@ -156,7 +156,7 @@ package escalante_pkg;
     halt_cause_t cause;
   } operation_t;
 
-  // one instruction in M1 to W
+  // one instruction in M1 to M4
   typedef struct packed {
     logic           valid;
     logic [31:0]    pc;
@@ -176,6 +176,30 @@ package escalante_pkg;
     logic           verified;
   } stage_t;
 
+  // what a flush needs of an instruction in M2 to M4
+  typedef struct packed {
+    logic           valid;
+    logic           memory;
+    queue_pointer_t queue_pointer;
+    logic [31:0]    pc;
+    hold_index_t    hold_tail;
+  } restart_t;
+
+  // the instruction in W
+  typedef struct packed {
+    logic           valid;
+    logic [31:0]    pc;
+    logic [4:0]     rd;
+    logic           writes_rd;
+    logic [31:0]    result;
+    logic           is_load;
+    logic           is_store;
+    halt_cause_t    cause;
+    queue_pointer_t queue_pointer;
+    hold_index_t    hold_tail;
+    logic           verified;
+  } retire_t;
+
   // first execution of a load or store, kept until its repeat
   typedef struct packed {
     logic [31:0] rs1_value;
@@ -183,20 +207,24 @@ package escalante_pkg;
     logic [11:0] offset;
     logic [1:0]  size;
     logic        is_store;
-    logic [31:0] pc;
+  } queue_operands_t;
+
+  typedef struct packed {
     logic [31:0] address;
     logic [3:0]  byte_enable;
     logic [31:0] store_data;
-    hold_index_t hold_tail;
+  } queue_results_t;
+
+  typedef struct packed {
+    queue_operands_t operands;
+    queue_results_t  results;
   } queue_entry_t;
 
-  // repeat outcome, one cycle after the repeat
+  // repeat outcome, two cycles after the repeat fires
   typedef struct packed {
     logic           valid;
     logic           agree;
     queue_pointer_t queue_pointer;
-    logic [31:0]    pc;
-    hold_index_t    hold_tail;
   } repeat_result_t;
 
   function automatic logic [3:0] byte_enable_of(input logic [1:0] size, input logic [1:0] offset);

@@ -17,8 +17,6 @@ module execute
   input  logic                      kill,
   input  logic                      flush,
   input  logic [31:0]               flush_pc,
-  input  queue_pointer_t            queue_tail,
-  input  hold_index_t               hold_tail,
 
   output logic                      x_valid,
   output logic                      x_writes_rd,
@@ -30,15 +28,12 @@ module execute
 
   output stage_t                    next_stage,
   output logic [WORD_ADDR_BITS-1:0] next_word_address,
+  output logic [31:20]              next_high_address,
   output logic [31:0]               next_store_data,
   output logic                      next_lookup,
-
-  output logic                      queue_write,
-  output queue_entry_t              queue_record,
-
-  output logic                      hold_allocate,
-  output logic [WORD_ADDR_BITS-1:0] hold_address,
-  output logic [3:0]                hold_byte_enable,
+  output logic [31:0]               next_rs1,
+  output logic [31:0]               next_rs2,
+  output logic [11:0]               next_offset,
 
   output logic                      redirect_valid,
   output logic [31:0]               redirect_pc
@@ -63,7 +58,6 @@ module execute
   logic        memory;
   logic        bad_target;
   logic        memory_misaligned;
-  logic        memory_range;
   halt_cause_t cause;
   logic        live;
 
@@ -86,17 +80,13 @@ module execute
     end
   end
 
-  // bypass
+  // bypass, an and-or over one-hot selects
   always_comb begin
-    rs1 = rs1_register;
-    rs2 = rs2_register;
+    rs1 = rs1_bypass == 5'd0 ? rs1_register : 32'd0;
+    rs2 = rs2_bypass == 5'd0 ? rs2_register : 32'd0;
     for (int stage = 0; stage < 5; stage++) begin
-      if (rs1_bypass[stage]) begin
-        rs1 = bypass_value[stage];
-      end
-      if (rs2_bypass[stage]) begin
-        rs2 = bypass_value[stage];
-      end
+      rs1 = rs1 | (rs1_bypass[stage] ? bypass_value[stage] : 32'd0);
+      rs2 = rs2 | (rs2_bypass[stage] ? bypass_value[stage] : 32'd0);
     end
   end
 
@@ -144,28 +134,26 @@ module execute
   assign target = instruction.is_jalr ? {address[31:1], 1'b0} : jump_base;
   assign taken = instruction.is_jal || instruction.is_jalr || (instruction.is_branch && branch_taken);
 
-  // halt causes found here
+  // halt causes known in X, the range check follows in M1 to keep it off the adder path
   assign memory = instruction.is_load || instruction.is_store;
   assign bad_target = taken && target[1];
   assign memory_misaligned = memory && misaligned(instruction.funct3[1:0], address[1:0]);
-  assign memory_range = memory && address[31:20] != 12'd0;
 
   always_comb begin
     if (instruction.cause != CAUSE_NONE) begin
       cause = instruction.cause;
     end else if (bad_target) begin
       cause = CAUSE_FETCH_MISALIGNED;
+    end else if (memory_misaligned && instruction.is_store) begin
+      cause = CAUSE_STORE_MISALIGNED;
     end else if (memory_misaligned) begin
-      cause = instruction.is_store ? CAUSE_STORE_MISALIGNED : CAUSE_LOAD_MISALIGNED;
-    end else if (memory_range) begin
-      cause = instruction.is_store ? CAUSE_STORE_RANGE : CAUSE_LOAD_RANGE;
+      cause = CAUSE_LOAD_MISALIGNED;
     end else begin
       cause = CAUSE_NONE;
     end
   end
 
   assign live = x_valid && !kill && !squash;
-  assign halting = live && cause != CAUSE_NONE;
 
   assign x_writes_rd = x_valid && instruction.writes_rd;
   assign x_is_load = instruction.is_load;
@@ -185,51 +173,39 @@ module execute
     next_stage.funct3 = instruction.funct3;
     next_stage.byte_offset = address[1:0];
     next_stage.byte_enable = byte_enable_of(instruction.funct3[1:0], address[1:0]);
-    next_stage.access_ok = memory && !memory_misaligned && !memory_range && instruction.cause == CAUSE_NONE;
+    next_stage.access_ok = memory && !memory_misaligned && instruction.cause == CAUSE_NONE;
     next_stage.cause = cause;
-    next_stage.queue_pointer = queue_tail;
-    next_stage.hold_tail = hold_tail;
   end
 
   assign next_word_address = address[WORD_ADDR_BITS+1:2];
+  assign next_high_address = address[31:20];
   assign next_store_data = store_lanes(instruction.funct3[1:0], address[1:0], rs2);
   assign next_lookup = live && instruction.is_load && next_stage.access_ok;
 
-  // first execution record
-  assign queue_write = live && memory;
-  assign queue_record = '{
-    rs1_value: rs1,
-    rs2_value: rs2,
-    offset: instruction.imm[11:0],
-    size: instruction.funct3[1:0],
-    is_store: instruction.is_store,
-    pc: instruction.pc,
-    address: address,
-    byte_enable: next_stage.byte_enable,
-    store_data: next_store_data,
-    hold_tail: hold_tail
-  };
+  // operands kept for the repeat
+  assign next_rs1 = rs1;
+  assign next_rs2 = rs2;
+  assign next_offset = instruction.imm[11:0];
 
-  // every store takes an entry, so allocation waits for no address check; a bad one halts before it commits
-  assign hold_allocate = live && instruction.is_store;
-  assign hold_address = next_word_address;
-  assign hold_byte_enable = next_stage.byte_enable;
-
-  // redirect, registered towards fetch; a flush from an older instruction wins
+  // registered redirect, where a flush from an older instruction wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       redirect_valid <= 1'b0;
       redirect_pc <= 32'd0;
       squash <= 1'b0;
+      halting <= 1'b0;
     end else begin
       if (flush) begin
         redirect_valid <= 1'b1;
         redirect_pc <= flush_pc;
       end else begin
-        redirect_valid <= live && taken && cause == CAUSE_NONE;
+        redirect_valid <= live && taken && !target[1] && instruction.cause == CAUSE_NONE;
         redirect_pc <= target;
       end
-      squash <= live && (taken || cause != CAUSE_NONE);
+      squash <= live && (taken || instruction.cause != CAUSE_NONE);
+
+      // a bad access does not stop issue, since nothing behind it can commit before it halts
+      halting <= live && (instruction.cause != CAUSE_NONE || bad_target);
     end
   end
 

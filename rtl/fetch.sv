@@ -84,6 +84,8 @@ module fetch
   logic [15:0]           next_line;
   logic                  pc_out_of_range;
   logic                  stopped_q;
+  logic                  pc_load;
+  logic                  clk_pc;
   logic                  kill;
   logic                  output_free;
   logic                  have_instruction;
@@ -133,6 +135,10 @@ module fetch
   logic [3:0]            word_single;
   logic [3:0]            word_uncorrectable;
   logic [3:0]            word_poison;
+  logic [3:0]            word_delivered_poison;
+  logic                  line_broken;
+  logic [3:0]            refetched_words_q;
+  logic [3:0]            failed_again;
   logic [3:0]            word_poison_mixed;
   logic [8:0]            tag_corrected;
   logic                  tag_single;
@@ -196,7 +202,7 @@ module fetch
   logic                  scrub_fix_data;
   logic                  scrub_fix_tag;
   logic                  scrub_invalidate;
-  logic                  scrub_write_now;
+  logic                  scrub_claim;
   logic                  scrub_done_q;
   logic                  scrub_corrected_q;
 
@@ -266,7 +272,15 @@ module fetch
 
   assign expected_tag = read_next_f3_q ? next_line[15:8] : line[15:8];
   assign line_hit = !tag_uncorrectable && tag_corrected[TAG_BITS] && tag_corrected[TAG_BITS-1:0] == expected_tag;
-  assign line_good = line_hit && !(|(word_uncorrectable & ~word_poison));
+
+  // A word that is uncorrectable again in the first read after its line was refetched for it has a permanent fault.
+  // It is delivered as poisoned instead of being refetched once more, so that fetch cannot loop on it.
+  assign failed_again = word_uncorrectable & ~word_poison & refetched_words_q
+                      & {4{!read_next_f3_q && fill_line_q == line}};
+  assign line_broken = |(word_uncorrectable & ~word_poison & ~failed_again);
+  assign line_good = line_hit && !line_broken;
+  assign word_delivered_poison = word_poison | failed_again;
+
   assign arrive_current = read_f3_q && !read_next_f3_q;
   assign arrive_next = read_f3_q && read_next_f3_q;
 
@@ -284,22 +298,39 @@ module fetch
       instruction_poison = current_poison_q[pc_q[3:2]];
     end else begin
       instruction = word_corrected[pc_q[3:2]];
-      instruction_poison = word_poison[pc_q[3:2]];
+      instruction_poison = word_delivered_poison[pc_q[3:2]];
+    end
+  end
+
+  // The pc register is clock gated so that the F3 line check reaches a single enable pin instead of thirty
+  // multiplexers.
+  assign pc_load = (redirect_valid && !fetch_stop) || advance;
+
+  clock_gate u_pc_gate (
+    .clk         (clk),
+    .enable      (pc_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pc)
+  );
+
+  always_ff @(posedge clk_pc or negedge rst_n) begin
+    if (!rst_n) begin
+      pc_q <= 30'd0;
+    end else if (redirect_valid) begin
+      pc_q <= redirect_pc[31:2];
+    end else begin
+      pc_q <= pc_q + 30'd1;
     end
   end
 
   // after a range error or a halt, fetch waits for a redirect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pc_q <= 30'd0;
       stopped_q <= 1'b0;
     end else if (redirect_valid && !fetch_stop) begin
-      pc_q <= redirect_pc[31:2];
       stopped_q <= 1'b0;
     end else if (fetch_stop || emit_range_error) begin
       stopped_q <= 1'b1;
-    end else if (advance) begin
-      pc_q <= pc_q + 30'd1;
     end
   end
 
@@ -381,7 +412,7 @@ module fetch
       current_poison_q <= 4'd0;
     end else if (current_from_line) begin
       current_word_q <= word_corrected;
-      current_poison_q <= word_poison;
+      current_poison_q <= word_delivered_poison;
     end else begin
       current_word_q <= next_word_q;
       current_poison_q <= next_poison_q;
@@ -401,7 +432,7 @@ module fetch
       next_poison_q <= 4'd0;
     end else begin
       next_word_q <= word_corrected;
-      next_poison_q <= word_poison;
+      next_poison_q <= word_delivered_poison;
     end
   end
 
@@ -417,7 +448,7 @@ module fetch
     read_now = 1'b0;
     read_for_next = 1'b0;
     read_row = line[7:0];
-    if (!init_active_q && !fill_active_q && !scrub_write_now) begin
+    if (!init_active_q && !fill_active_q && !scrub_claim) begin
       if (redirect_read) begin
         read_now = 1'b1;
         read_row = redirect_pc[11:4];
@@ -459,7 +490,7 @@ module fetch
     .uncorrectable (fill_uncorrectable)
   );
 
-  assign encode_data = scrub_fix_data ? scrub_word_q[31:0] : fill_word_q[31:0];
+  assign encode_data = scrub_f4_q && scrub_fix_data_q ? scrub_word_q[31:0] : fill_word_q[31:0];
 
   secded_encode #(.DATA_BITS(32)) u_encode (
     .data  (encode_data),
@@ -476,7 +507,7 @@ module fetch
                                   : {6'd0, 3'b000, encode_check, fill_word_q[31:0]};
 
   assign fill_start = arrive_current && !line_good && !kill;
-  assign fill_write_now = fill_word_pending_q && !scrub_write_now && !init_active_q;
+  assign fill_write_now = fill_word_pending_q && !scrub_claim && !init_active_q;
   assign fill_last_word = fill_count_q == 2'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -489,12 +520,17 @@ module fetch
       fill_word_q <= 39'd0;
       fill_poison_q <= 1'b0;
       fill_count_q <= 2'd0;
+      refetched_words_q <= 4'd0;
     end else begin
+      if (arrive_current) begin
+        refetched_words_q <= 4'd0;
+      end
       if (fill_start) begin
         fill_active_q <= 1'b1;
         fill_line_q <= line;
         fill_request_q <= 1'b1;
         fill_count_q <= 2'd0;
+        refetched_words_q <= line_hit ? (word_uncorrectable & ~word_poison) : 4'd0;
       end
       if (fill_request_q && ifill_req_ready) begin
         fill_request_q <= 1'b0;
@@ -521,7 +557,7 @@ module fetch
   // scrub
   assign scrub_ready = !init_active_q && !scrub_busy_q;
   assign scrub_accept = scrub_valid && scrub_ready;
-  assign scrub_read_now = scrub_read_pending_q && !init_active_q && !scrub_write_now && !fill_write_now && !read_now;
+  assign scrub_read_now = scrub_read_pending_q && !init_active_q && !scrub_claim && !fill_write_now && !read_now;
 
   // F3 check of the row read
   assign scrub_dout = 39'(data_dout[scrub_macro_q[1:0]]);
@@ -538,12 +574,14 @@ module fetch
   assign scrub_data_invalidate = !scrub_poison && scrub_uncorrectable;
 
   // F4 write-back, cancelled by any write to the row since the read
+  // The port is claimed from registered state alone, so the row compare stays off the other users' enables. A
+  // cancelled write-back leaves the port idle for that cycle.
+  assign scrub_claim = scrub_f4_q && (scrub_fix_data_q || scrub_fix_tag_q || scrub_invalidate_q);
   assign scrub_row_written = (|data_wen_q || tag_wen_q) && port_addr_q == scrub_row_q;
   assign scrub_cancel = scrub_cancel_q || scrub_row_written;
   assign scrub_fix_data = scrub_f4_q && scrub_fix_data_q && !scrub_cancel;
   assign scrub_fix_tag = scrub_f4_q && scrub_fix_tag_q && !scrub_cancel;
   assign scrub_invalidate = scrub_f4_q && scrub_invalidate_q && !scrub_cancel;
-  assign scrub_write_now = scrub_fix_data || scrub_fix_tag || scrub_invalidate;
 
   secded_encode #(.DATA_BITS(TAG_BITS + 1)) u_scrub_tag_encode (
     .data  (scrub_word_q[TAG_BITS:0]),
@@ -663,7 +701,7 @@ module fetch
       tag_wen = 1'b1;
       data_din = 48'd0;
       tag_din = 32'd0;
-    end else if (scrub_write_now) begin
+    end else if (scrub_claim) begin
       port_addr = scrub_row_q;
       if (scrub_fix_data) begin
         data_wen[scrub_macro_q[1:0]] = 1'b1;
@@ -681,7 +719,7 @@ module fetch
         if (inject_tag_now) begin
           tag_din[13:9] = tag_din[13:9] ^ inject_mask[4:0];
         end
-      end else begin
+      end else if (scrub_invalidate) begin
         if (!scrub_macro_q[2]) begin
           data_wen[scrub_macro_q[1:0]] = 1'b1;
           data_din = 48'd0;

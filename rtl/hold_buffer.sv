@@ -2,9 +2,11 @@ module hold_buffer
   import escalante_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      clk_entries,
   input  logic                      rst_n,
 
-  // allocation at the end of X
+  // allocation in M1
+  input  logic                      allocate_valid,
   input  logic                      allocate,
   input  logic [WORD_ADDR_BITS-1:0] allocate_address,
   input  logic [3:0]                allocate_byte_enable,
@@ -53,6 +55,12 @@ module hold_buffer
     logic [31:0]               data;
   } drain_item_t;
 
+  typedef struct packed {
+    logic        valid;
+    logic        fatal;
+    drain_item_t item;
+  } checked_t;
+
   logic [WORD_ADDR_BITS-1:0] addresses [HOLD_DEPTH];
   logic [3:0]                enables [HOLD_DEPTH];
   hold_index_t               head;
@@ -63,15 +71,17 @@ module hold_buffer
   logic [HOLD_DEPTH-1:0]     occupied;
 
   logic [3:0]                match_bytes [HOLD_DEPTH];
-  hold_index_t               match_tail;
   logic                      match_pending;
 
   logic [HOLD_DEPTH-1:0]     writers;
   logic [HOLD_DEPTH-1:0]     below_tail;
   logic [HOLD_DEPTH-1:0]     newer;
-  logic [HOLD_DEPTH-1:0]     candidates;
-  logic [HOLD_DEPTH-1:0]     reach;
-  logic [HOLD_DEPTH-1:0]     youngest;
+  logic                      newer_found;
+  hold_index_t               newer_index;
+  logic [3:0]                newer_bytes;
+  logic                      unused_writer_found;
+  hold_index_t               writer_index;
+  logic [3:0]                writer_bytes;
   hold_index_t               youngest_index;
   logic [3:0]                youngest_bytes;
   logic [3:0]                any_bytes;
@@ -81,10 +91,11 @@ module hold_buffer
   logic                      unused_data_single;
   logic                      unused_tag_single;
   logic                      drain_read;
+  logic [2:0]                in_flight;
   logic                      read_first;
   logic                      read_second;
-  hold_index_t               index_first;
-  hold_index_t               index_second;
+  logic [WORD_ADDR_BITS-1:0] address_first;
+  logic [WORD_ADDR_BITS-1:0] address_second;
   logic                      stopped;
   logic                      macro_enable;
   logic                      macro_write;
@@ -92,25 +103,23 @@ module hold_buffer
   hold_index_t               macro_address;
 
   drain_item_t               queue_items [DRAIN_SLOTS];
+  drain_item_t               queue_head;
   logic [2:0]                queue_count;
-  drain_item_t               arriving;
+  checked_t                  checked;
   logic                      push;
   logic                      pop;
   logic [31:0]               checked_data;
   logic                      data_uncorrectable;
   logic [HOLD_TAG_BITS-1:0]  checked_tag;
   logic                      tag_uncorrectable;
-  logic [WORD_ADDR_BITS-1:0] drain_entry_address;
 
   logic [HOLD_INDEX_BITS:0]  younger;
   logic [HOLD_INDEX_BITS:0]  freed;
 
-  // occupancy from the pointers
+  // occupancy from the pointers, the buffer never being full
   always_comb begin
     for (int index = 0; index < HOLD_DEPTH; index++) begin
-      if (count == (HOLD_INDEX_BITS + 1)'(HOLD_DEPTH)) begin
-        occupied[index] = 1'b1;
-      end else if (head <= tail) begin
+      if (head <= tail) begin
         occupied[index] = hold_index_t'(index) >= head && hold_index_t'(index) < tail;
       end else begin
         occupied[index] = hold_index_t'(index) >= head || hold_index_t'(index) < tail;
@@ -119,6 +128,11 @@ module hold_buffer
   end
 
   assign empty = count == '0;
+
+  // issue keeps one entry free, so equal pointers always mean empty
+  // each check is made one edge after it starts, because from a random start the synchronized reset
+  // only acts at the first edge, and the state before it is not judged
+  never_full: assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> count < (HOLD_INDEX_BITS + 1)'(HOLD_DEPTH));
 
   // pointers
   assign freed = {{HOLD_INDEX_BITS{1'b0}}, drain_done};
@@ -167,26 +181,26 @@ module hold_buffer
     end
   end
 
-  // address and byte-enable flops of each entry
-  always_ff @(posedge clk or negedge rst_n) begin
+  // entry address and byte-enable flops, where the free entry at the tail may take a store that is being killed
+  always_ff @(posedge clk_entries or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < HOLD_DEPTH; index++) begin
         addresses[index] <= '0;
         enables[index] <= 4'd0;
       end
-    end else if (allocate) begin
+    end else if (allocate_valid) begin
       addresses[tail] <= allocate_address;
       enables[tail] <= allocate_byte_enable;
     end
   end
 
-  // per-byte match of the load in M1, registered
+  // per-byte match of the load in M1, registered with the entry's side of the tail
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < HOLD_DEPTH; index++) begin
         match_bytes[index] <= 4'd0;
       end
-      match_tail <= '0;
+      below_tail <= '0;
       match_pending <= 1'b0;
     end else begin
       for (int index = 0; index < HOLD_DEPTH; index++) begin
@@ -195,64 +209,65 @@ module hold_buffer
         end else begin
           match_bytes[index] <= 4'd0;
         end
+        below_tail[index] <= hold_index_t'(index) < tail;
       end
-      match_tail <= tail;
       match_pending <= match_valid;
     end
   end
 
-  // youngest older writer from the registered match bits only
+  // youngest older writer from the registered match bits only, where the entries below the tail
+  // are the newer ones once the tail has wrapped
   always_comb begin
+    any_bytes = 4'd0;
     for (int index = 0; index < HOLD_DEPTH; index++) begin
       writers[index] = match_bytes[index] != 4'd0;
-      below_tail[index] = hold_index_t'(index) < match_tail;
+      any_bytes = any_bytes | match_bytes[index];
     end
   end
 
   assign newer = writers & below_tail;
-  assign candidates = newer != '0 ? newer : writers;
 
-  // reach[i] is set when a candidate sits at i or above
-  always_comb begin
-    reach = candidates;
-    for (int step = 1; step < HOLD_DEPTH; step = step * 2) begin
-      reach = reach | (reach >> step);
-    end
-  end
+  highest_index #(.WIDTH(HOLD_DEPTH), .INDEX_BITS(HOLD_INDEX_BITS), .DATA_BITS(4)) u_newer (
+    .bits     (newer),
+    .data     (match_bytes),
+    .found    (newer_found),
+    .index    (newer_index),
+    .selected (newer_bytes)
+  );
 
-  assign youngest = candidates & ~(reach >> 1);
+  highest_index #(.WIDTH(HOLD_DEPTH), .INDEX_BITS(HOLD_INDEX_BITS), .DATA_BITS(4)) u_any (
+    .bits     (writers),
+    .data     (match_bytes),
+    .found    (unused_writer_found),
+    .index    (writer_index),
+    .selected (writer_bytes)
+  );
 
-  always_comb begin
-    youngest_index = '0;
-    youngest_bytes = 4'd0;
-    any_bytes = 4'd0;
-    for (int index = 0; index < HOLD_DEPTH; index++) begin
-      youngest_index = youngest_index | (youngest[index] ? hold_index_t'(index) : '0);
-      youngest_bytes = youngest_bytes | (youngest[index] ? match_bytes[index] : 4'd0);
-      any_bytes = any_bytes | match_bytes[index];
-    end
-  end
+  assign youngest_index = newer_found ? newer_index : writer_index;
+  assign youngest_bytes = newer_found ? newer_bytes : writer_bytes;
 
   // one writer merges, two or more wait for the drain
   assign forward = match_pending && any_bytes != 4'd0 && any_bytes == youngest_bytes;
   assign wait_drain = match_pending && any_bytes != youngest_bytes;
   assign forward_bytes = youngest_bytes;
 
-  // macro port: first-execution writes, then load reads, then drains; a load in M2 keeps the port whether it forwards or not
+  // macro port priority is first-execution write, load read, drain, and a load in M2 reads
+  // even when it does not forward
+  assign in_flight = queue_count + {2'b00, read_first} + {2'b00, read_second} + {2'b00, checked.valid};
   assign drain_read = !store_write
                    && !match_pending
                    && !stopped
                    && ready_count != '0
-                   && queue_count + {2'b00, read_first} + {2'b00, read_second} < 3'(DRAIN_SLOTS);
+                   && in_flight < 3'(DRAIN_SLOTS);
 
   assign macro_write = store_write;
-  assign macro_read = forward || drain_read;
+  assign macro_read = match_pending || drain_read;
   assign macro_enable = macro_write || macro_read;
 
   always_comb begin
     if (store_write) begin
       macro_address = store_index;
-    end else if (forward) begin
+    end else if (match_pending) begin
       macro_address = youngest_index;
     end else begin
       macro_address = drain_pointer;
@@ -271,24 +286,22 @@ module hold_buffer
     .bist_fail (bist_fail)
   );
 
-  // drain reads land two cycles later
+  // a drain read lands two cycles later, and its address flops are read when it issues
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_first <= 1'b0;
       read_second <= 1'b0;
-      index_first <= '0;
-      index_second <= '0;
+      address_first <= '0;
+      address_second <= '0;
     end else begin
       read_first <= drain_read;
       read_second <= read_first;
-      index_first <= drain_pointer;
-      index_second <= index_first;
+      address_first <= addresses[drain_pointer];
+      address_second <= address_first;
     end
   end
 
-  // check the row against the address flops
-  assign drain_entry_address = addresses[index_second];
-
+  // check the row against the address flops, then queue it for the data cache
   secded_decode #(.DATA_BITS(32)) u_data_decode (
     .data          (row[31:0]),
     .check         (row[ROW_CHECK_LOW +: DATA_CHECK_BITS]),
@@ -298,23 +311,26 @@ module hold_buffer
   );
 
   secded_decode #(.DATA_BITS(HOLD_TAG_BITS)) u_tag_decode (
-    .data          ({row[ROW_ENABLE_LOW +: 4], drain_entry_address}),
+    .data          ({row[ROW_ENABLE_LOW +: 4], address_second}),
     .check         (row[ROW_TAG_CHECK_LOW +: HOLD_TAG_CHECK_BITS]),
     .corrected     (checked_tag),
     .single_error  (unused_tag_single),
     .uncorrectable (tag_uncorrectable)
   );
 
-  assign held_row = row[ROW_ENABLE_LOW-1:0];
-  assign unused_spare = row[63:ROW_USED_BITS];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checked <= '0;
+    end else begin
+      checked.valid <= read_second && !stopped;
+      checked.fatal <= data_uncorrectable || tag_uncorrectable;
+      checked.item.address <= checked_tag[WORD_ADDR_BITS-1:0];
+      checked.item.byte_enable <= checked_tag[HOLD_TAG_BITS-1:WORD_ADDR_BITS];
+      checked.item.data <= checked_data;
+    end
+  end
 
-  assign arriving = '{
-    address: checked_tag[WORD_ADDR_BITS-1:0],
-    byte_enable: checked_tag[HOLD_TAG_BITS-1:WORD_ADDR_BITS],
-    data: checked_data
-  };
-
-  assign push = read_second && !stopped && !data_uncorrectable && !tag_uncorrectable;
+  assign push = checked.valid && !checked.fatal && !stopped;
   assign pop = drain_valid && drain_ready;
 
   // an uncorrectable held store stops the drain for good
@@ -323,12 +339,15 @@ module hold_buffer
       stopped <= 1'b0;
       drain_fatal <= 1'b0;
     end else begin
-      drain_fatal <= read_second && !stopped && (data_uncorrectable || tag_uncorrectable);
-      if (read_second && (data_uncorrectable || tag_uncorrectable)) begin
+      drain_fatal <= checked.valid && checked.fatal && !stopped;
+      if (checked.valid && checked.fatal) begin
         stopped <= 1'b1;
       end
     end
   end
+
+  assign held_row = row[ROW_ENABLE_LOW-1:0];
+  assign unused_spare = row[63:ROW_USED_BITS];
 
   // drain port queue, deep enough for every read in flight
   always_ff @(posedge clk or negedge rst_n) begin
@@ -343,7 +362,7 @@ module hold_buffer
           queue_items[slot] <= queue_items[slot+1];
         end
         if (push && 3'(slot) == queue_count - {2'b00, pop}) begin
-          queue_items[slot] <= arriving;
+          queue_items[slot] <= checked.item;
         end
       end
       queue_count <= queue_count + {2'b00, push} - {2'b00, pop};
@@ -351,8 +370,9 @@ module hold_buffer
   end
 
   assign drain_valid = queue_count != '0;
-  assign drain_addr = queue_items[0].address;
-  assign drain_be = queue_items[0].byte_enable;
-  assign drain_data = queue_items[0].data;
+  assign queue_head = queue_items[0];
+  assign drain_addr = queue_head.address;
+  assign drain_be = queue_head.byte_enable;
+  assign drain_data = queue_head.data;
 
 endmodule

@@ -45,46 +45,71 @@ module issue_stage
 
   decoded_t   decoded;
   fetched_t   buffer [2];
+  fetched_t   oldest;
   logic [1:0] count;
+  logic       running;
   fetched_t   incoming;
+  logic       arriving;
   logic       push;
+  logic       ready;
   logic       load_hazard;
   logic [31:0] read_a;
   logic [31:0] read_b;
 
-  // two-entry buffer, so decode_ready comes from a flop
-  assign decode_ready = count != 2'd2;
-  assign push = fetch_valid && decode_ready && !drop_fetch && !kill;
-  assign incoming = '{pc: fetch_pc, instr: fetch_instr, poison: fetch_poison, range_error: fetch_range_error};
+  // two-entry buffer, so decode_ready comes from flops and stays low in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  assign decode_ready = running && count != 2'd2;
+  assign arriving = fetch_valid && decode_ready && !drop_fetch;
+  assign push = arriving && !kill;
+  always_comb begin
+    incoming.pc = fetch_pc;
+    incoming.instr = fetch_instr;
+    incoming.poison = fetch_poison;
+    incoming.range_error = fetch_range_error;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-      buffer[0] <= '0;
-      buffer[1] <= '0;
     end else if (kill) begin
       count <= 2'd0;
     end else begin
       case ({push, issue})
+        2'b10: count <= count + 2'd1;
+        2'b01: count <= count - 2'd1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // the entries move without the kill, which empties the buffer anyway, to keep the flush off their enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer[0] <= '0;
+      buffer[1] <= '0;
+    end else begin
+      case ({arriving, ready})
         2'b10: begin
           if (count == 2'd0) begin
             buffer[0] <= incoming;
           end else begin
             buffer[1] <= incoming;
           end
-          count <= count + 2'd1;
         end
         2'b01: begin
           buffer[0] <= buffer[1];
-          count <= count - 2'd1;
         end
+        // the buffer is never full when it takes an instruction, so it holds exactly one here
         2'b11: begin
-          if (count == 2'd1) begin
-            buffer[0] <= incoming;
-          end else begin
-            buffer[0] <= buffer[1];
-            buffer[1] <= incoming;
-          end
+          buffer[0] <= incoming;
         end
         default: begin
         end
@@ -92,11 +117,13 @@ module issue_stage
     end
   end
 
+  assign oldest = buffer[0];
+
   decode u_decode (
-    .pc          (buffer[0].pc),
-    .instr       (buffer[0].instr),
-    .poison      (buffer[0].poison),
-    .range_error (buffer[0].range_error),
+    .pc          (oldest.pc),
+    .instr       (oldest.instr),
+    .poison      (oldest.poison),
+    .range_error (oldest.range_error),
     .decoded     (decoded)
   );
 
@@ -146,29 +173,30 @@ module issue_stage
     end
   end
 
-  assign operation = '{
-    pc: decoded.pc,
-    imm: decoded.imm,
-    rd: decoded.rd,
-    writes_rd: decoded.writes_rd,
-    alu_op: decoded.alu_op,
-    operand_a: decoded.operand_a,
-    operand_b_imm: decoded.operand_b_imm,
-    is_branch: decoded.is_branch,
-    is_jal: decoded.is_jal,
-    is_jalr: decoded.is_jalr,
-    is_load: decoded.is_load,
-    is_store: decoded.is_store,
-    funct3: decoded.funct3,
-    cause: decoded.cause
-  };
+  always_comb begin
+    operation.pc = decoded.pc;
+    operation.imm = decoded.imm;
+    operation.rd = decoded.rd;
+    operation.writes_rd = decoded.writes_rd;
+    operation.alu_op = decoded.alu_op;
+    operation.operand_a = decoded.operand_a;
+    operation.operand_b_imm = decoded.operand_b_imm;
+    operation.is_branch = decoded.is_branch;
+    operation.is_jal = decoded.is_jal;
+    operation.is_jalr = decoded.is_jalr;
+    operation.is_load = decoded.is_load;
+    operation.is_store = decoded.is_store;
+    operation.funct3 = decoded.funct3;
+    operation.cause = decoded.cause;
+  end
 
-  assign issue = count != 2'd0
-              && !kill
+  assign ready = count != 2'd0
               && !withhold
               && !load_hazard
               && !((decoded.is_load || decoded.is_store) && memory_blocked)
               && !(decoded.is_store && store_blocked)
               && !(decoded.is_fence && fence_blocked);
+
+  assign issue = ready && !kill;
 
 endmodule

@@ -6,8 +6,23 @@ module load_store_unit
 
   input  stage_t                    x_stage,
   input  logic [WORD_ADDR_BITS-1:0] x_word_address,
+  input  logic [31:20]              x_high_address,
   input  logic [31:0]               x_store_data,
   input  logic                      x_lookup,
+  input  logic [31:0]               x_rs1,
+  input  logic [31:0]               x_rs2,
+  input  logic [11:0]               x_offset,
+
+  // first execution record and hold-buffer entry, both taken in M1
+  output logic                      queue_record_valid,
+  output logic                      queue_write,
+  output queue_entry_t              queue_record,
+  input  queue_pointer_t            queue_tail,
+  output logic                      hold_allocate_valid,
+  output logic                      hold_allocate,
+  output logic [WORD_ADDR_BITS-1:0] hold_address,
+  output logic [3:0]                hold_byte_enable,
+  input  hold_index_t               hold_tail,
 
   // kills of M1, M2, M3 and M4
   input  logic [3:0]                kill,
@@ -39,7 +54,17 @@ module load_store_unit
   input  logic                      wait_drain,
   input  logic [ROW_ENABLE_LOW-1:0] held_row,
 
-  output stage_t                    stages [5],
+  // M1 to M4 as producers, results of M1 to W
+  output logic [3:0]                producer_writes,
+  output logic [3:0]                producer_is_load,
+  output logic [4:0]                producer_rd [4],
+  output logic [31:0]               stage_result [5],
+  output logic                      m1_is_store,
+  output logic [2:0]                waiting_repeat,
+  output restart_t                  m2_restart,
+  output restart_t                  m3_restart,
+  output restart_t                  m4_restart,
+  output retire_t                   w,
   output logic                      retry,
   output logic                      retry_miss,
   output logic                      retry_drain
@@ -49,20 +74,31 @@ module load_store_unit
   stage_t                    m2;
   stage_t                    m3;
   stage_t                    m4;
-  stage_t                    w;
   logic [WORD_ADDR_BITS-1:0] m1_word_address;
+  logic [31:20]              m1_high_address;
+  logic                      m1_range_error;
+  halt_cause_t               range_cause;
   logic [31:0]               m1_store_data;
   logic                      m1_lookup;
+  logic [31:0]               m1_rs1;
+  logic [31:0]               m1_rs2;
+  logic [11:0]               m1_offset;
   logic [63:0]               m2_row;
   logic                      m2_lookup;
   logic                      m3_lookup;
   logic                      m3_forward;
   logic [3:0]                m3_forward_bytes;
   logic                      m3_wait_drain;
+  logic                      m3_cache_used;
+  logic                      m3_checked;
   logic                      m4_lookup;
   logic                      m4_forward;
   logic [3:0]                m4_forward_bytes;
   logic                      m4_wait_drain;
+  logic                      m4_cache_used;
+  logic                      m4_drain_retry;
+  logic                      m4_miss_retry;
+  logic [4:0]                unused_m4_checked;
   logic                      w_lookup;
 
   logic [DATA_CHECK_BITS-1:0]     data_check;
@@ -70,12 +106,14 @@ module load_store_unit
   logic [31:0]                    held_data;
   logic                           held_uncorrectable;
   logic [31:0]                    merged;
-  logic [31:0]                    shifted;
+  logic [7:0]                     low_byte;
+  logic [15:0]                    low_half;
   logic [31:0]                    load_result;
   logic                           cache_used;
   logic                           completed;
-  stage_t                         m4_out;
+  retire_t                        retiring;
   logic                           unused_single_error;
+  logic [QUEUE_POINTER_BITS:0]    m1_tag;
 
   // repeat progress follows the instruction through the stages
   function automatic stage_t progress(input stage_t stage, input logic fire, input queue_pointer_t fire_pointer,
@@ -96,13 +134,21 @@ module load_store_unit
     if (!rst_n) begin
       m1 <= '0;
       m1_word_address <= '0;
+      m1_high_address <= '0;
       m1_store_data <= 32'd0;
       m1_lookup <= 1'b0;
+      m1_rs1 <= 32'd0;
+      m1_rs2 <= 32'd0;
+      m1_offset <= 12'd0;
     end else begin
       m1 <= x_stage;
       m1_word_address <= x_word_address;
+      m1_high_address <= x_high_address;
       m1_store_data <= x_store_data;
       m1_lookup <= x_lookup;
+      m1_rs1 <= x_rs1;
+      m1_rs2 <= x_rs2;
+      m1_offset <= x_offset;
     end
   end
 
@@ -111,6 +157,37 @@ module load_store_unit
   assign match_valid = m1_lookup;
   assign match_address = m1_word_address;
   assign match_byte_enable = m1.byte_enable;
+
+  // every load and store enters the queue, and every store takes a hold entry, whatever its address
+  assign queue_record_valid = m1.valid && (m1.is_load || m1.is_store);
+  assign queue_write = queue_record_valid && !kill[0];
+
+  always_comb begin
+    queue_record.operands.rs1_value = m1_rs1;
+    queue_record.operands.rs2_value = m1_rs2;
+    queue_record.operands.offset = m1_offset;
+    queue_record.operands.size = m1.funct3[1:0];
+    queue_record.operands.is_store = m1.is_store;
+    queue_record.results.address = {m1_high_address, m1_word_address, m1.byte_offset};
+    queue_record.results.byte_enable = m1.byte_enable;
+    queue_record.results.store_data = m1_store_data;
+  end
+
+  assign hold_allocate_valid = m1.valid && m1.is_store;
+  assign hold_allocate = hold_allocate_valid && !kill[0];
+  assign hold_address = m1_word_address;
+  assign hold_byte_enable = m1.byte_enable;
+
+  // a load at or above 1 MiB still looks up the cache at its wrapped address, and the result is dropped when it halts
+  assign m1_range_error = m1.access_ok && m1_high_address != 12'd0;
+
+  always_comb begin
+    if (m1.is_store) begin
+      range_cause = CAUSE_STORE_RANGE;
+    end else begin
+      range_cause = CAUSE_LOAD_RANGE;
+    end
+  end
 
   // check bits of the held row
   secded_encode #(.DATA_BITS(32)) u_data_check (
@@ -130,8 +207,14 @@ module load_store_unit
       m2_row <= 64'd0;
       m2_lookup <= 1'b0;
     end else begin
-      m2 <= progress(m1, repeat_fire, repeat_pointer, repeat_agree, agree_pointer);
+      m2 <= m1;
       m2.valid <= m1.valid && !kill[0];
+      m2.queue_pointer <= queue_tail;
+      m2.hold_tail <= hold_tail;
+      if (m1_range_error) begin
+        m2.access_ok <= 1'b0;
+        m2.cause <= range_cause;
+      end
       m2_row <= {{(64 - ROW_USED_BITS){1'b0}}, tag_check, m1.byte_enable, data_check, m1_store_data};
       m2_lookup <= m1_lookup && !kill[0];
     end
@@ -160,6 +243,10 @@ module load_store_unit
     end
   end
 
+  // the retry decision is prepared in M3, leaving only the cache response for M4
+  assign m3_cache_used = (m3.byte_enable & ~(m3_forward ? m3_forward_bytes : 4'd0)) != 4'd0;
+  assign m3_checked = m3.valid && !kill[2] && m3_lookup && m3.access_ok;
+
   // M4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,6 +255,9 @@ module load_store_unit
       m4_forward <= 1'b0;
       m4_forward_bytes <= 4'd0;
       m4_wait_drain <= 1'b0;
+      m4_cache_used <= 1'b0;
+      m4_drain_retry <= 1'b0;
+      m4_miss_retry <= 1'b0;
     end else begin
       m4 <= progress(m3, repeat_fire, repeat_pointer, repeat_agree, agree_pointer);
       m4.valid <= m3.valid && !kill[2];
@@ -175,6 +265,9 @@ module load_store_unit
       m4_forward <= m3_forward;
       m4_forward_bytes <= m3_forward_bytes;
       m4_wait_drain <= m3_wait_drain;
+      m4_cache_used <= m3_cache_used;
+      m4_drain_retry <= m3_checked && m3_wait_drain;
+      m4_miss_retry <= m3_checked && m3_cache_used;
     end
   end
 
@@ -197,37 +290,53 @@ module load_store_unit
     end
   end
 
-  // alignment and extension
-  assign shifted = merged >> {m4.byte_offset, 3'b000};
-
+  // alignment and extension, where a load that completes is always aligned
   always_comb begin
-    case (m4.funct3)
-      3'b000: load_result = {{24{shifted[7]}}, shifted[7:0]};
-      3'b001: load_result = {{16{shifted[15]}}, shifted[15:0]};
-      3'b100: load_result = {24'd0, shifted[7:0]};
-      3'b101: load_result = {16'd0, shifted[15:0]};
-      default: load_result = shifted;
+    case (m4.byte_offset)
+      2'd1: low_byte = merged[15:8];
+      2'd2: low_byte = merged[23:16];
+      2'd3: low_byte = merged[31:24];
+      default: low_byte = merged[7:0];
     endcase
   end
 
-  // a miss or a second older writer sends the load back to fetch
-  assign retry_drain = m4_wait_drain;
-  assign retry_miss = !(load_resp_valid && load_hit);
-  assign retry = m4.valid && m4_lookup && (m4_wait_drain || !(load_resp_valid && (load_hit || load_fatal)));
-  assign completed = m4_lookup && !retry;
-  assign cache_used = (m4.byte_enable & ~(m4_forward ? m4_forward_bytes : 4'd0)) != 4'd0;
+  assign low_half = m4.byte_offset[1] ? merged[31:16] : merged[15:0];
 
   always_comb begin
-    m4_out = progress(m4, repeat_fire, repeat_pointer, repeat_agree, agree_pointer);
-    m4_out.valid = m4.valid && !kill[3];
-    if (completed) begin
-      m4_out.result = load_result;
-      if (m4.cause == CAUSE_NONE) begin
-        if (load_fatal || (m4_forward && held_uncorrectable)) begin
-          m4_out.cause = CAUSE_UNCORRECTABLE;
-        end else if (load_poison && cache_used) begin
-          m4_out.cause = CAUSE_POISON;
-        end
+    case (m4.funct3)
+      3'b000: load_result = {{24{low_byte[7]}}, low_byte};
+      3'b001: load_result = {{16{low_half[15]}}, low_half};
+      3'b100: load_result = {24'd0, low_byte};
+      3'b101: load_result = {16'd0, low_half};
+      default: load_result = merged;
+    endcase
+  end
+
+  // a second older writer, or a miss on a word the load needs, sends the load back to fetch
+  assign cache_used = m4_cache_used;
+  assign unused_m4_checked = {m4.byte_enable, m4.access_ok};
+  assign retry_drain = m4_wait_drain;
+  assign retry_miss = cache_used && !(load_resp_valid && (load_hit || load_fatal));
+  assign retry = m4_drain_retry || (m4_miss_retry && !(load_resp_valid && (load_hit || load_fatal)));
+  assign completed = m4_lookup && !retry;
+
+  always_comb begin
+    retiring.valid = m4.valid && !kill[3];
+    retiring.pc = m4.pc;
+    retiring.rd = m4.rd;
+    retiring.writes_rd = m4.writes_rd;
+    retiring.result = completed ? load_result : m4.result;
+    retiring.is_load = m4.is_load;
+    retiring.is_store = m4.is_store;
+    retiring.cause = m4.cause;
+    retiring.queue_pointer = m4.queue_pointer;
+    retiring.hold_tail = m4.hold_tail;
+    retiring.verified = m4.verified || (repeat_agree && m4.queue_pointer == agree_pointer);
+    if (completed && m4.cause == CAUSE_NONE) begin
+      if ((load_resp_valid && load_fatal) || (m4_forward && held_uncorrectable)) begin
+        retiring.cause = CAUSE_UNCORRECTABLE;
+      end else if (load_resp_valid && load_poison && cache_used) begin
+        retiring.cause = CAUSE_POISON;
       end
     end
   end
@@ -238,23 +347,56 @@ module load_store_unit
       w <= '0;
       w_lookup <= 1'b0;
     end else begin
-      w <= m4_out;
+      w <= retiring;
       w_lookup <= completed && !kill[3];
     end
   end
 
-  assign stages[0] = m1;
-  assign stages[1] = m2;
-  assign stages[2] = m3;
-  assign stages[3] = m4;
-  assign stages[4] = w;
+  // views of the stages for issue and commit
+  assign producer_writes[0] = m1.valid && m1.writes_rd;
+  assign producer_writes[1] = m2.valid && m2.writes_rd;
+  assign producer_writes[2] = m3.valid && m3.writes_rd;
+  assign producer_writes[3] = m4.valid && m4.writes_rd;
+  assign producer_is_load = {m4.is_load, m3.is_load, m2.is_load, m1.is_load};
+  assign producer_rd[0] = m1.rd;
+  assign producer_rd[1] = m2.rd;
+  assign producer_rd[2] = m3.rd;
+  assign producer_rd[3] = m4.rd;
+  assign stage_result[0] = m1.result;
+  assign stage_result[1] = m2.result;
+  assign stage_result[2] = m3.result;
+  assign stage_result[3] = m4.result;
+  assign stage_result[4] = w.result;
+  assign m1_is_store = m1.valid && m1.is_store;
 
-  // load data reaches the result register at most five cycles after the address register
-  logic [QUEUE_POINTER_BITS:0] m1_tag;
+  // an access whose repeat has not fired yet
+  assign waiting_repeat[0] = m2.valid && (m2.is_load || m2.is_store) && !m2.fired;
+  assign waiting_repeat[1] = m3.valid && (m3.is_load || m3.is_store) && !m3.fired;
+  assign waiting_repeat[2] = m4.valid && (m4.is_load || m4.is_store) && !m4.fired;
 
-  assign m1_tag = {m1_lookup, m1.queue_pointer};
+  always_comb begin
+    m2_restart.valid = m2.valid;
+    m2_restart.memory = m2.is_load || m2.is_store;
+    m2_restart.queue_pointer = m2.queue_pointer;
+    m2_restart.pc = m2.pc;
+    m2_restart.hold_tail = m2.hold_tail;
+    m3_restart.valid = m3.valid;
+    m3_restart.memory = m3.is_load || m3.is_store;
+    m3_restart.queue_pointer = m3.queue_pointer;
+    m3_restart.pc = m3.pc;
+    m3_restart.hold_tail = m3.hold_tail;
+    m4_restart.valid = m4.valid;
+    m4_restart.memory = m4.is_load || m4.is_store;
+    m4_restart.queue_pointer = m4.queue_pointer;
+    m4_restart.pc = m4.pc;
+    m4_restart.hold_tail = m4.hold_tail;
+  end
 
-  load_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  // load data reaches the result register at most five cycles after the address register,
+  // checked one edge after each start so that the state before the first reset is not judged
+  assign m1_tag = {m1_lookup, queue_tail};
+
+  load_latency: assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=>
     !w_lookup || $past(m1_tag, 4) == {1'b1, w.queue_pointer} || $past(m1_tag, 5) == {1'b1, w.queue_pointer});
 
 endmodule

@@ -5,8 +5,10 @@ module repeat_unit
   input  logic           rst_n,
 
   input  logic           pending,
-  input  queue_entry_t   head_entry,
+  input  queue_operands_t head_operands,
   input  queue_pointer_t head,
+  output logic [QUEUE_INDEX_BITS-1:0] check_index,
+  input  queue_results_t check_results,
   input  logic           x_busy,
   input  logic           halted,
   input  logic           flush,
@@ -27,11 +29,6 @@ module repeat_unit
     logic [31:0]    store_data;
     logic           low_bits_zero;
     logic           is_store;
-    logic [31:0]    first_address;
-    logic [3:0]     first_byte_enable;
-    logic [31:0]    first_store_data;
-    logic [31:0]    pc;
-    hold_index_t    hold_tail;
     queue_pointer_t queue_pointer;
   } computed_t;
 
@@ -51,8 +48,8 @@ module repeat_unit
   assign fire = free_cycle && !flush;
 
   // operands shifted left two bits through a wider adder
-  assign base = {head_entry.rs1_value, 2'b00};
-  assign offset = {{20{head_entry.offset[11]}}, head_entry.offset, 2'b00};
+  assign base = {head_operands.rs1_value, 2'b00};
+  assign offset = {{20{head_operands.offset[11]}}, head_operands.offset, 2'b00};
 
   prefix_adder #(.WIDTH(34)) u_adder (
     .a        (base),
@@ -61,15 +58,15 @@ module repeat_unit
     .sum      (sum)
   );
 
-  assign shifted_rs2 = head_entry.rs2_value;
+  assign shifted_rs2 = head_operands.rs2_value;
 
   // one-shot faults on the repeat
   assign inject_address = inject_target == INJECT_REPEAT_ADDR && !inject_used;
-  assign inject_data = inject_target == INJECT_REPEAT_DATA && !inject_used && head_entry.is_store;
+  assign inject_data = inject_target == INJECT_REPEAT_DATA && !inject_used && head_operands.is_store;
 
   assign address = sum[33:2] ^ (inject_address ? inject_mask : 32'd0);
 
-  // first cycle: address, byte enables and store data
+  // first cycle computes address, byte enables and store lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       computed <= '0;
@@ -78,15 +75,11 @@ module repeat_unit
     end else begin
       computed.valid <= fire;
       computed.address <= address;
-      computed.byte_enable <= byte_enable_of(head_entry.size, address[1:0]);
-      computed.store_data <= store_lanes(head_entry.size, address[1:0], shifted_rs2) ^ (inject_data ? inject_mask : 32'd0);
+      computed.byte_enable <= byte_enable_of(head_operands.size, address[1:0]);
+      computed.store_data <= store_lanes(head_operands.size, address[1:0], shifted_rs2)
+                           ^ (inject_data ? inject_mask : 32'd0);
       computed.low_bits_zero <= sum[1:0] == 2'b00;
-      computed.is_store <= head_entry.is_store;
-      computed.first_address <= head_entry.address;
-      computed.first_byte_enable <= head_entry.byte_enable;
-      computed.first_store_data <= head_entry.store_data;
-      computed.pc <= head_entry.pc;
-      computed.hold_tail <= head_entry.hold_tail;
+      computed.is_store <= head_operands.is_store;
       computed.queue_pointer <= head;
       inject_done <= fire && (inject_address || inject_data);
       if (inject_target == INJECT_NONE) begin
@@ -97,11 +90,13 @@ module repeat_unit
     end
   end
 
-  // second cycle: compare with the first execution
+  // second cycle compares with the first execution, whose record stays in its slot until the tail comes round
+  assign check_index = computed.queue_pointer[QUEUE_INDEX_BITS-1:0];
+
   assign agree = computed.low_bits_zero
-              && computed.address == computed.first_address
-              && computed.byte_enable == computed.first_byte_enable
-              && (!computed.is_store || computed.store_data == computed.first_store_data);
+              && computed.address == check_results.address
+              && computed.byte_enable == check_results.byte_enable
+              && (!computed.is_store || computed.store_data == check_results.store_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,8 +105,6 @@ module repeat_unit
       result.valid <= computed.valid && !flush;
       result.agree <= agree;
       result.queue_pointer <= computed.queue_pointer;
-      result.pc <= computed.pc;
-      result.hold_tail <= computed.hold_tail;
     end
   end
 

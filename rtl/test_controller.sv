@@ -21,7 +21,7 @@ module test_controller (
     end
   end
 
-  // phase ring, 1100 rotating
+  // phase ring, bits 0 and 1 start high and the pattern moves up a bit each cycle
   always_ff @(posedge clk_test or negedge rst_test_n) begin
     if (!rst_test_n) begin
       phase_q <= 4'b0011;

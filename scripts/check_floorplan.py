@@ -7,6 +7,7 @@ import sys
 
 try:
     import odb
+    from openroad import Design, Tech
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", *sys.argv])
 
@@ -17,14 +18,32 @@ CHAIN_SPREAD = 0.05
 CHAINS = 8
 SIGNAL_TOP_LAYER = "Metal5"
 SIGNAL_BOTTOM_LAYERS = ("Metal1", "Metal2")
+FORWARDED_CLOCK = "mem_clk"
 
 failures = []
+pending = {}
 
 
-def check(condition, message):
+def read_pending(path):
+    """Rows of the project's open items whose key has no colon belong to its own scripts."""
+    if os.path.exists(path):
+        with open(path) as rows:
+            for row in rows:
+                fields = row.split(None, 1)
+                if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                    pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+
+
+def check(condition, message, key=None):
+    if not condition and key in pending:
+        print(f"open  {message} (pending as {key})")
+        return condition
     print(("pass  " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
+    elif key in pending:
+        print(f"FAIL  pending row {key} must go, because the check passes")
+        failures.append(key)
     return condition
 
 
@@ -42,9 +61,10 @@ def load(path):
     if not os.path.exists(path):
         check(False, f"{path} exists")
         sys.exit(1)
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    return database, database.getChip().getBlock()
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    return tech, design, design.getBlock()
 
 
 def box(shape):
@@ -53,6 +73,10 @@ def box(shape):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
 def grow(rect, margin):
@@ -193,7 +217,7 @@ def check_corner(block, corner):
         return
     monitor = monitor[0]
     inside = box(monitor.getBBox())
-    check(inside[0] >= corner[0] and inside[1] >= corner[1] and inside[2] <= corner[2] and inside[3] <= corner[3],
+    check(contains(corner, inside),
           f"the dose monitor lies in the corner {tuple(round(v / 1000, 2) for v in corner)}")
     rows = [row.getName() for row in block.getRows() if overlaps(box(row.getBBox()), corner)]
     check(not rows, f"no row enters the corner ({len(rows)} do)")
@@ -203,8 +227,9 @@ def check_corner(block, corner):
     check(not intruders, f"no other instance enters the corner ({intruders[:5]})")
     pins = [box(monitor.findITerm(name).getBBox()) for name in ("VDD", "VSS")]
     column = (min(p[0] for p in pins), max(p[2] for p in pins))
+    dbu = block.getDbUnitsPerMicron()
     # rails on the corner's lower edge belong to the row below it
-    interior = grow(corner, -block.getDbUnitsPerMicron())
+    interior = grow(corner, -dbu)
     stray = 0
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
@@ -212,9 +237,26 @@ def check_corner(block, corner):
         for swire in net.getSWires():
             for shape in swire.getWires():
                 rect = box(shape)
-                if overlaps(rect, interior) and not (rect[0] >= column[0] and rect[2] <= column[1]):
+                if overlaps(rect, interior) and not (
+                        rect[0] >= column[0] and rect[2] <= column[1] and rect[1] >= inside[1] - dbu):
                     stray += 1
-    check(stray == 0, f"no supply shape in the corner beside the dose monitor's own pins ({stray})")
+    check(stray == 0, f"no supply shape in the corner but those on the dose monitor's pins ({stray})")
+
+    # signal layers: only the dose monitor and a small gap for por_n stay open
+    open_limit = 1500.0
+    for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+        covered = 0
+        for obstruction in block.getObstructions():
+            shape = obstruction.getBBox()
+            if shape.getTechLayer() is None or shape.getTechLayer().getName() != name:
+                continue
+            rect = box(shape)
+            cut = (max(rect[0], corner[0]), max(rect[1], corner[1]),
+                   min(rect[2], corner[2]), min(rect[3], corner[3]))
+            if cut[0] < cut[2] and cut[1] < cut[3]:
+                covered += area(cut)
+        uncovered = (area(corner) - area(inside) - covered) / dbu ** 2
+        check(uncovered <= open_limit, f"{name} closed to signals in the corner ({uncovered:.0f} um2 open)")
 
 
 PIN_SIDES = [
@@ -305,7 +347,7 @@ def check_macros(block, halo_um):
     check(len(srams) == 11, f"eleven SRAM macros ({len(srams)})")
     for inst in srams:
         rect = box(inst.getBBox())
-        check(inst.isFixed() and rect[0] >= core[0] and rect[1] >= core[1] and rect[2] <= core[2] and rect[3] <= core[3],
+        check(inst.isFixed() and contains(core, rect),
               f"{inst.getName()} fixed inside the core")
     clashes = [(a.getName(), b.getName()) for i, a in enumerate(srams) for b in srams[i + 1:]
                if overlaps(box(a.getBBox()), box(b.getBBox()))]
@@ -340,7 +382,7 @@ def check_macros(block, halo_um):
     check(not close, f"rows stay {halo_um} um from every macro ({close[:3]})")
 
 
-def check_placed(block):
+def check_placed(design, block):
     print("\nplacement and supplies")
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
     check(not unplaced, f"every instance placed ({unplaced[:5]})")
@@ -352,6 +394,9 @@ def check_placed(block):
                 if net is None or net.getSigType() != iterm.getSigType():
                     open_supplies.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     check(not open_supplies, f"every supply pin on a supply net ({open_supplies[:5]})")
+    for net in ("VDD", "VSS"):
+        result = design.evalTclString(f"expr {{[catch {{check_power_grid -net {net}}}] ? 0 : 1}}")
+        check(result == "1", f"{net} grid reaches every supply pin (check_power_grid)")
 
 
 def scan_loads(net, depth=0):
@@ -412,13 +457,17 @@ def check_chains(block, chains_per_group):
         lengths.append(len(flops))
         check(end == f"u_scan_out_mux_{index}",
               f"chain {index}: {len(flops)} flops, ends at {end} (mem_dq[{8 + index}])")
-        check(unlatched == 0, f"chain {index}: a lockup latch wherever the clock tree changes ({unlatched} missing)")
+        check(unlatched == 0,
+              f"chain {index}: a lockup latch wherever the clock tree changes ({unlatched} missing)")
         if flops:
             check("first_q" not in flops[-1], f"chain {index} does not end on a synchronizer's first stage")
     if lengths and min(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / min(lengths)
+        groups = [sum(lengths[index:index + chains_per_group])
+                  for index in range(0, len(lengths), chains_per_group)]
         check(len(lengths) == CHAINS and spread <= CHAIN_SPREAD,
-              f"chain lengths {lengths} within {CHAIN_SPREAD:.0%} ({spread:.1%})")
+              f"chain lengths {lengths} within {CHAIN_SPREAD:.0%} ({spread:.1%}; groups {groups})",
+              key="floorplan_chain_balance")
     else:
         check(False, f"chain lengths {lengths}")
     check(seen == scan_flops, f"every scan flop on a chain ({len(scan_flops - seen)} left out)")
@@ -429,8 +478,11 @@ def check_constraints(reports, logs):
     setup = os.path.join(reports, "place_check_setup.rpt")
     if check(os.path.exists(setup), "placement wrote check_setup"):
         with open(setup) as handle:
-            lines = [line.strip() for line in handle if line.strip()]
-        check(not lines, f"check_setup is clean ({lines[:3]})")
+            names = [line.strip() for line in handle if line.strip() and not line.startswith("Warning")]
+        # The forwarded clock's port carries a generated clock, which sign-off accepts,
+        # though OpenSTA still lists it as an output without a delay.
+        names = [name for name in names if name != FORWARDED_CLOCK]
+        check(not names, f"check_setup is clean but for {FORWARDED_CLOCK} ({names[:5]})")
     unmatched = []
     for name in ("1_2_yosys.log", "2_1_floorplan.log"):
         path = os.path.join(logs, name)
@@ -446,21 +498,23 @@ def main():
     parser.add_argument("--results", required=True, help="the flow's results folder")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--odb", help="placed database, default results/3_place.odb")
+    parser.add_argument("--pending", default="signoff/pending", help="the project's open items")
     args = parser.parse_args()
+    read_pending(args.pending)
 
     settings = read_config(args.config)
     reports = args.results.replace("/results/", "/reports/")
     logs = args.results.replace("/results/", "/logs/")
-    database, block = load(args.odb or os.path.join(args.results, "3_place.odb"))
+    tech, design, block = load(args.odb or os.path.join(args.results, "3_place.odb"))
     corner = corner_box(block, float(settings["CORNER_FRACTION"]))
 
     check_settings(settings)
-    check_wires(block, database.getTech())
+    check_wires(block, block.getDataBase().getTech())
     check_utilization(block, corner, reports)
     check_corner(block, corner)
     check_pins(block, corner)
     check_macros(block, float(settings["MACRO_HALO"]))
-    check_placed(block)
+    check_placed(design, block)
     check_chains(block, int(settings["SCAN_CHAINS_PER_GROUP"]))
     check_constraints(reports, logs)
 

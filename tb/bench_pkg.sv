@@ -57,7 +57,7 @@ package bench_pkg;
     $display("%0.3f ns: %s", $realtime, message);
   endfunction
 
-  // (39,32) extended Hamming code: check bit i at position 2**i, data in the other positions
+  // (39,32) extended Hamming code with check bit i at position 2**i and data in the other positions
   function automatic logic [6:0] check_bits(input logic [31:0] data);
     logic [38:0] code;
     logic [6:0] check;

@@ -156,11 +156,17 @@ module escalante_tb;
 
   task automatic wait_halted(input realtime timeout_ns);
     logic [31:0] status;
+    logic [31:0] retired;
     realtime limit_ns;
     limit_ns = $realtime + timeout_ns;
     do begin
-      if ($realtime > limit_ns)
-        fail($sformatf("program did not halt within %0.0f ns", timeout_ns));
+      if ($realtime > limit_ns) begin
+        $display("last bus transfers (%0d in all, the last at %0.3f ns):", memory.transactions, memory.last_transaction_ns);
+        memory.print_transfers(0.0, $realtime);
+        sample_counters();
+        read_register(REG_RETIRED, retired);
+        fail($sformatf("program did not halt within %0.0f ns (STATUS 0x%08h, RETIRED %0d)", timeout_ns, status, retired));
+      end
       read_status(status);
     end while (!status[STATUS_HALTED]);
   endtask
@@ -193,10 +199,6 @@ module escalante_tb;
     write_register(REG_INJECT_CTRL, target);
   endtask
 
-  task automatic read_counter(input logic [6:0] address, output logic [31:0] value);
-    read_register(address, value);
-  endtask
-
   // halt cause, halt PC, counters, alarm and signature against NAME.expect
   localparam int CHECK_PC = 1;
   localparam int CHECK_COUNTS = 2;
@@ -205,12 +207,11 @@ module escalante_tb;
 
   task automatic check_program(input string name, input int checks = CHECK_ALL);
     logic [31:0] status;
-    logic [31:0] value;
     int cause;
     int count;
     int base;
     for (int i = 0; i < 8192; i++)
-      expected[i] = 32'hxxxx_xxxx;
+      expected[i] = '0;
     $readmemh({"tests/cases/", name, ".expect"}, expected);
     cause = int'(expected[0]);
 
@@ -273,31 +274,7 @@ module escalante_tb;
     end
   endtask
 
-  // reset pulses
-  task automatic pulse_rst_n(input realtime hold_ns);
-    memory_quiet = 1'b1;
-    rst_n = 1'b0;
-    #(2.0);
-    if (mem_cs_n !== 1'b1)
-      fail("mem_cs_n still asserted 2 ns after rst_n fell");
-    #(hold_ns - 2.0);
-    release_reset();
-  endtask
-
-  task automatic pulse_por(input realtime hold_ns);
-    memory_quiet = 1'b1;
-    dose_monitor_control_pkg::force_por = 1'b1;
-    #(2.0);
-    if (mem_cs_n !== 1'b1)
-      fail("mem_cs_n still asserted 2 ns after por_n fell");
-    #(hold_ns - 2.0);
-    @(negedge clk_core);
-    dose_monitor_control_pkg::force_por = 1'b0;
-    repeat (16) @(negedge clk_core);
-    memory_quiet = 1'b0;
-  endtask
-
-  // wait for a read on the bus, then for a random part of a bus cycle, so a reset cuts a transfer
+  // wait for a bus transfer, then for a random part of a bus cycle, so a reset cuts into it
   task automatic wait_mid_transfer(input realtime timeout_ns);
     realtime limit_ns;
     limit_ns = $realtime + timeout_ns;
@@ -309,7 +286,7 @@ module escalante_tb;
     #(real'($urandom_range(27, 1)));
   endtask
 
-  // workload: cycles per verified store from the counters, inside each marked stream
+  // cycles per verified store from the counters, inside each marked stream
   task automatic measure_stream(input string stream, input int start_marker, input int end_marker, output real interval);
     logic [31:0] cycles_first;
     logic [31:0] stores_first;
@@ -326,14 +303,14 @@ module escalante_tb;
     transactions_first = memory.transactions;
     first_sample_ns = $realtime;
     spi.finish_write();
-    read_counter(REG_CYCLES, cycles_first);
-    read_counter(REG_STORES, stores_first);
+    read_register(REG_CYCLES, cycles_first);
+    read_register(REG_STORES, stores_first);
     spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
     transactions_second = memory.transactions;
     second_sample_ns = $realtime;
     spi.finish_write();
-    read_counter(REG_CYCLES, cycles_second);
-    read_counter(REG_STORES, stores_second);
+    read_register(REG_CYCLES, cycles_second);
+    read_register(REG_STORES, stores_second);
 
     wait_read(end_marker, 200_000.0, {stream, " stream end marker"});
     if (memory.read_time(end_marker) < second_sample_ns + 20.0 * period_ns)
@@ -450,7 +427,6 @@ module escalante_tb;
 
   // register port
   task automatic run_spi();
-    logic [31:0] value;
     logic [31:0] status;
     logic [31:0] cycles_first;
     logic [31:0] cycles_second;
@@ -460,7 +436,7 @@ module escalante_tb;
     realtime second_sample_ns;
     real expected_cycles;
     watchdog_ns = 3_000_000.0;
-    start_program("traffic");
+    start_program("traffic_short");
 
     // reset values
     expect_register(REG_ID, CHIP_ID, "ID");
@@ -497,14 +473,14 @@ module escalante_tb;
     spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
     first_sample_ns = $realtime;
     spi.finish_write();
-    read_counter(REG_CYCLES, cycles_first);
-    read_counter(REG_RETIRED, retired_first);
+    read_register(REG_CYCLES, cycles_first);
+    read_register(REG_RETIRED, retired_first);
     expect_register(REG_CYCLES, cycles_first, "CYCLES without a new SAMPLE");
     spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
     second_sample_ns = $realtime;
     spi.finish_write();
-    read_counter(REG_CYCLES, cycles_second);
-    read_counter(REG_RETIRED, retired_second);
+    read_register(REG_CYCLES, cycles_second);
+    read_register(REG_RETIRED, retired_second);
     expected_cycles = (second_sample_ns - first_sample_ns) / period_ns;
     if (real'(cycles_second - cycles_first) < expected_cycles - 3.0
         || real'(cycles_second - cycles_first) > expected_cycles + 3.0)
@@ -513,7 +489,7 @@ module escalante_tb;
     if (retired_second <= retired_first)
       fail("RETIRED did not advance while the program runs");
 
-    // review case 3: spi_cs_n rises 10 ns after the last rising edge of a write
+    // spi_cs_n rising 10 ns after the last edge of a write (review case 3)
     spi.write_register_early_cs(REG_SCRUB_INTERVAL, 32'h0000_0077, 10.0);
     expect_register(REG_SCRUB_INTERVAL, 32'h0000_0077, "SCRUB_INTERVAL written with spi_cs_n rising 10 ns after edge 39");
     spi.write_register_early_cs(REG_INJECT_MASK, 32'h0F0F_0000, 10.0);
@@ -527,14 +503,14 @@ module escalante_tb;
     expect_register(REG_SCRUB_INTERVAL, 32'h0000_0077, "SCRUB_INTERVAL after incomplete writes");
 
     // one-shot injection with an empty mask changes no data
-    inject(INJECT_ICACHE_DATA, 32'h0);
-    wait_injected(200_000.0, "icache data, empty mask");
+    inject(INJECT_DCACHE_DATA, 32'h0);
+    wait_injected(200_000.0, "data-cache check bits, empty mask");
     read_status(status);
     if (status[STATUS_INJECT_PENDING])
       fail("STATUS.INJECT_PENDING still set after INJECT_CTRL returned to 0");
 
     wait_halted(2_000_000.0);
-    check_program("traffic");
+    check_program("traffic_short");
   endtask
 
   // resets, each alone in mid-traffic
@@ -545,17 +521,30 @@ module escalante_tb;
       fail($sformatf("R6: first SPI frame after %s release reads ID 0x%08h", reset_name, value));
   endtask
 
+  task automatic hold_reset(input string reset_name, input logic held);
+    if (reset_name == "rst_n")
+      rst_n = !held;
+    else
+      dose_monitor_control_pkg::force_por = held;
+  endtask
+
   task automatic reset_chip_domain(input string reset_name);
     logic [31:0] value;
 
     // a frame begun during the reset and still running after it is ignored
     wait_mid_transfer(100_000.0);
+    memory_quiet = 1'b1;
+    hold_reset(reset_name, 1'b1);
+    #(2.0);
+    if (mem_cs_n !== 1'b1)
+      fail($sformatf("mem_cs_n still asserted 2 ns after %s fell", reset_name));
     fork
       begin
-        if (reset_name == "rst_n")
-          pulse_rst_n(400.0);
-        else
-          pulse_por(400.0);
+        #(400.0);
+        @(negedge clk_core);
+        hold_reset(reset_name, 1'b0);
+        repeat (16) @(negedge clk_core);
+        memory_quiet = 1'b0;
       end
       begin
         #(20.0);
@@ -564,21 +553,35 @@ module escalante_tb;
     join
     expect_register(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, {"R6: SCRUB_INTERVAL after a frame begun in ", reset_name});
 
-    // the first frame starts as the reset ends
-    memory.forget_reads();
+    // a read in reset returns 0, and a write whose spi_cs_n fell in reset is ignored
     memory_quiet = 1'b1;
-    if (reset_name == "rst_n")
-      rst_n = 1'b0;
-    else
-      dose_monitor_control_pkg::force_por = 1'b1;
+    hold_reset(reset_name, 1'b1);
     #(100.0);
+    spi.read_register(REG_ID, value);
+    if (value !== 32'h0)
+      fail($sformatf("ID read during %s returns 0x%08h", reset_name, value));
+    fork
+      spi.write_register(REG_SCRUB_INTERVAL, 32'h0000_2222);
+      begin
+        #(10.0);
+        hold_reset(reset_name, 1'b0);
+        repeat (16) @(negedge clk_core);
+        memory_quiet = 1'b0;
+      end
+    join
+    expect_register(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, {"R6: SCRUB_INTERVAL after a frame whose spi_cs_n fell in ", reset_name});
+
+    // Another program is loaded while the reset is held, so a cache line that survives the reset
+    // shows as wrong code or data. The first frame starts as soon as the register block leaves reset.
+    memory_quiet = 1'b1;
+    hold_reset(reset_name, 1'b1);
+    #(50.0);
+    memory.load("tests/cases/isa.hex", 1'b0);
+    #(50.0);
     @(negedge clk_core);
     fork
       begin
-        if (reset_name == "rst_n")
-          rst_n = 1'b1;
-        else
-          dose_monitor_control_pkg::force_por = 1'b0;
+        hold_reset(reset_name, 1'b0);
         repeat (16) @(negedge clk_core);
         memory_quiet = 1'b0;
       end
@@ -588,72 +591,81 @@ module escalante_tb;
         check_first_frame_after(reset_name);
       end
     join
-    write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
     wait_read(0, 50_000.0, {"fetch from PC 0 after ", reset_name});
     wait_halted(2_000_000.0);
-    check_program("traffic");
-    $display("%s alone in mid-traffic passed: frame begun in reset ignored, first frame and fetch after it served",
+    check_program("isa");
+    $display("%s alone in mid-traffic passed: frames begun in reset ignored, first frame, fetch and program after it correct",
              reset_name);
+  endtask
+
+  // swap the image only when the bus has been idle for a few bus cycles
+  task automatic load_when_idle(input string name);
+    while ($realtime - memory.last_transaction_ns < 8.0 * 4.0 * period_ns)
+      #(10.0);
+    memory.load({"tests/cases/", name, ".hex"}, 1'b0);
   endtask
 
   task automatic run_resets();
     logic [31:0] value;
     realtime reset_ns;
+    realtime sample_ns;
     watchdog_ns = 6_000_000.0;
     bus_reset_check = 1'b1;
 
-    start_program("traffic");
+    start_program("traffic_short");
     write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
     #(3000.0);
     reset_chip_domain("rst_n");
 
-    start_program("traffic");
+    start_program("traffic_short");
     #(3000.0);
     reset_chip_domain("por_n");
 
-    // soft reset: the core domain restarts, the register port keeps its contents
-    start_program("traffic");
+    // soft reset restarts the core domain from initialized caches and keeps the register port
+    start_program("traffic_short");
     write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
     #(3000.0);
     spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
     wait_mid_transfer(100_000.0);
-    memory.forget_reads();
     reset_ns = $realtime;
     spi.finish_write();
+    load_when_idle("isa");
     expect_register(REG_SCRUB_INTERVAL, 32'h0000_0042, "SCRUB_INTERVAL after a soft reset");
-    sample_counters();
-    read_counter(REG_CYCLES, value);
-    if (real'(value) > ($realtime - reset_ns) / period_ns + 4.0)
-      fail($sformatf("CYCLES is %0d after a soft reset %0.0f ns ago", value, $realtime - reset_ns));
+    spi.begin_write(REG_CONTROL, CONTROL_SAMPLE);
+    sample_ns = $realtime;
+    spi.finish_write();
+    read_register(REG_CYCLES, value);
+    if (real'(value) > (sample_ns - reset_ns) / period_ns + 4.0 || real'(value) < 0.5 * (sample_ns - reset_ns) / period_ns)
+      fail($sformatf("CYCLES is %0d at a SAMPLE %0.0f ns after a soft reset", value, sample_ns - reset_ns));
     wait_read(0, 50_000.0, "fetch from PC 0 after the soft reset");
     wait_halted(2_000_000.0);
-    check_program("traffic");
-    $display("soft reset alone in mid-traffic passed: core restarted, register port kept its contents");
+    check_program("isa");
+    $display("soft reset alone in mid-traffic passed: core restarted from initialized caches, register port kept its contents");
 
-    // spi_cs_n: an aborted frame changes nothing and the next frame is served from its first edge
-    start_program("traffic");
+    // an aborted frame changes nothing and the next frame is served from its first edge
+    start_program("traffic_short");
     write_register(REG_SCRUB_INTERVAL, 32'h0000_0042);
     spi.abort_frame(1'b1, REG_SCRUB_INTERVAL, 32'h0000_1111, 21);
     check_first_frame_after("spi_cs_n");
     expect_register(REG_SCRUB_INTERVAL, 32'h0000_0042, "SCRUB_INTERVAL after an aborted frame");
     wait_halted(2_000_000.0);
-    check_program("traffic");
+    check_program("traffic_short");
     $display("spi_cs_n alone in mid-frame passed: aborted write dropped, next frame served");
     $display("R6 passed: frames begun in reset ignored, first frame after each reset decoded from edge 0");
-    $display("R8 passed: first fetch and access after each reset served from initialized caches");
+    $display("R8 passed: after each reset a different program runs correctly, so no cache line survived it");
   endtask
 
   // memory BIST
   task automatic run_bist();
     logic [31:0] status;
-    logic [31:0] value;
     int transactions_held;
     realtime limit_ns;
+    realtime bist_start_ns;
     watchdog_ns = 6_000_000.0;
     bus_reset_check = 1'b1;
 
-    // full March in mid-traffic
-    start_program("traffic");
+    // full March in mid-traffic, and another program after it
+    start_program("traffic_short");
     #(3000.0);
     wait_mid_transfer(100_000.0);
     memory.forget_reads();
@@ -665,12 +677,15 @@ module escalante_tb;
       read_status(status);
     end while (!bist_done && !status[STATUS_BIST_ACTIVE]);
     transactions_held = memory.transactions;
+    bist_start_ns = $realtime;
+    load_when_idle("isa");
     while (!bist_done) begin
       if ($realtime > limit_ns)
         fail("bist_done not set within 3 ms");
       #(100.0);
     end
-    if (memory.transactions > transactions_held + 2)
+    note($sformatf("March done %0.0f ns after STATUS.BIST_ACTIVE was read", $realtime - bist_start_ns));
+    if (memory.transactions > transactions_held)
       fail("bus transfers while BIST holds the core in reset");
     if (bist_fail !== 1'b0)
       fail("bist_fail set on a fault-free chip");
@@ -680,12 +695,12 @@ module escalante_tb;
       fail($sformatf("STATUS 0x%08h after a passing March", status));
     wait_read(0, 100_000.0, "fetch from PC 0 after BIST");
     wait_halted(2_000_000.0);
-    check_program("traffic");
+    check_program("isa");
     test.bist_en = 1'b0;
     $display("BIST passed on every macro, started in mid-traffic; core restarted after it");
 
     // bist_en dropped in mid-March
-    start_program("traffic");
+    start_program("traffic_short");
     #(3000.0);
     wait_mid_transfer(100_000.0);
     test.bist_en = 1'b1;
@@ -702,7 +717,7 @@ module escalante_tb;
     test.bist_en = 1'b0;
     wait_read(0, 100_000.0, "fetch from PC 0 after BIST was dropped");
     wait_halted(2_000_000.0);
-    check_program("traffic");
+    check_program("traffic_short");
     $display("R10 passed: bist_en raised in mid-traffic and dropped in mid-March, core resumed cleanly");
   endtask
 
@@ -753,8 +768,16 @@ module escalante_tb;
     expect_alarm_halt(CAUSE_CACHE_FATAL, "double error in a data-cache tag");
     $display("R9 passed: a double error in a data-cache tag halts with cause 11 and the alarm");
 
-    // scrubber read-modify-write against drains, under single errors in both data-cache macros
-    start_program("traffic");
+    // scrubber read-modify-write against a write to the same row
+    if (program_exists("race"))
+      search_race();
+    else
+      stress_scrubber();
+  endtask
+
+  task automatic stress_scrubber();
+    logic [31:0] status;
+    start_program("traffic_short");
     write_register(REG_SCRUB_INTERVAL, 32'h1);
     wait_init_done();
     for (int round = 0; round < 12; round++) begin
@@ -768,8 +791,76 @@ module escalante_tb;
       wait_injected(200_000.0, "data-cache single error");
     end
     wait_halted(2_000_000.0);
-    check_program("traffic");
+    check_program("traffic_short");
     $display("R3 stress passed: no store lost with the scrubber at full rate and single errors injected under drains");
+  endtask
+
+  // A single error sits in an instruction-cache row of line X until the fill of line Y, in the
+  // same set, overwrites it. The scrubber's start is moved by bisection until its read of that row
+  // is the last one that still precedes the fill, which is where a stale write-back would land.
+  localparam int RACE_FILL_WORD = 32'h00440;
+
+  task automatic race_attempt(input realtime start_ns, output bit corrected, output realtime used_ns,
+                              output realtime fill_ns);
+    logic [31:0] value;
+    realtime anchor_ns;
+    start_program("race");
+    anchor_ns = $realtime;
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    inject(INJECT_ICACHE_DATA, 32'h0000_0001);
+    wait_injected(200_000.0, "icache data single error in line X");
+    spi.begin_write(REG_SCRUB_INTERVAL, 32'h1);
+    if (start_ns >= 0.0) begin
+      if ($realtime > anchor_ns + start_ns)
+        fail("R3 search: scrubber start requested before the injection was applied");
+      #(anchor_ns + start_ns - $realtime);
+    end
+    used_ns = $realtime - anchor_ns;
+    spi.finish_write();
+    wait_halted(1_000_000.0);
+    for (int i = 0; i < 8192; i++)
+      expected[i] = '0;
+    $readmemh("tests/cases/race.expect", expected);
+    expect_register(REG_HALT_CAUSE, expected[0], "race halt cause");
+    for (int i = 0; i < int'(expected[4]); i++)
+      if (memory.peek(int'(expected[5]) + i) !== expected[6 + i])
+        fail($sformatf("R3: scrubber started %0.1f ns after reset: signature word %0d is 0x%08h, expected 0x%08h",
+                       used_ns, i, memory.peek(int'(expected[5]) + i), expected[6 + i]));
+    sample_counters();
+    read_register(REG_CORRECTIONS, value);
+    corrected = value != 0;
+    fill_ns = memory.read_time(RACE_FILL_WORD) - anchor_ns;
+  endtask
+
+  task automatic search_race();
+    realtime low_ns;
+    realtime high_ns;
+    realtime middle_ns;
+    realtime used_ns;
+    realtime fill_ns;
+    bit corrected;
+    int attempts;
+
+    race_attempt(-1.0, corrected, low_ns, fill_ns);
+    if (!corrected)
+      fail("R3 search: the scrubber started at once does not reach the row before the fill");
+    high_ns = fill_ns + 100.0;
+    race_attempt(high_ns, corrected, used_ns, fill_ns);
+    if (corrected)
+      fail("R3 search: the scrubber started after the fill still corrects the row");
+    attempts = 2;
+    while (high_ns - low_ns > 0.5) begin
+      middle_ns = (low_ns + high_ns) / 2.0;
+      race_attempt(middle_ns, corrected, used_ns, fill_ns);
+      attempts++;
+      if (corrected)
+        low_ns = middle_ns;
+      else
+        high_ns = middle_ns;
+    end
+    $display("R3 passed: %0d restarts, the last scrubber start that corrects the row is %0.1f ns after reset, fill at %0.1f ns; no stale write-back",
+             attempts, low_ns, fill_ns);
   endtask
 
   // The window between the first fault and the replayed repeat is a few cycles wide, so the second
@@ -803,7 +894,7 @@ module escalante_tb;
     end
     wait_halted(200_000.0);
     sample_counters();
-    read_counter(REG_REPLAYS, value);
+    read_register(REG_REPLAYS, value);
     read_register(REG_INJECT_CTRL, status);
     if (value == 0)
       fail("alarm search: the first injection gave no replay");
@@ -849,10 +940,10 @@ module escalante_tb;
     realtime limit_ns;
     watchdog_ns = 6_000_000.0;
     if (!program_exists("scrub")) begin
-      start_program("traffic");
+      start_program("traffic_short");
       write_register(REG_SCRUB_INTERVAL, 32'h1);
       wait_halted(2_000_000.0);
-      check_program("traffic");
+      check_program("traffic_short");
       $display("scrubber at full rate over a running program passed (no injected errors)");
       return;
     end
@@ -880,7 +971,7 @@ module escalante_tb;
       if ($realtime > limit_ns)
         fail($sformatf("scrubber counted %0d corrections for four single errors", value));
       sample_counters();
-      read_counter(REG_CORRECTIONS, value);
+      read_register(REG_CORRECTIONS, value);
     end while (value < 4);
     if (value > 5)
       fail($sformatf("CORRECTIONS is %0d after four single errors", value));

@@ -62,7 +62,6 @@ module memory_model (
   longint last_read_edge;
   longint last_write_edge;
   realtime last_rise_ns;
-  realtime last_fall_ns;
   int steady_edges;
 
   initial begin
@@ -73,7 +72,6 @@ module memory_model (
     last_read_edge = -100;
     last_write_edge = -100;
     last_rise_ns = 0.0;
-    last_fall_ns = 0.0;
     steady_edges = 0;
     reads = 0;
     writes = 0;
@@ -233,7 +231,6 @@ module memory_model (
       if (high_ns < 1.96 * core_period_ns || high_ns > 2.04 * core_period_ns)
         fail($sformatf("mem_clk high for %0.3f ns, expected half the bus period", high_ns));
     end
-    last_fall_ns = $realtime;
   end
 
   task automatic check_pads();

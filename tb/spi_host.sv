@@ -21,7 +21,7 @@ module spi_host (
   realtime last_rise_ns;
   int frames;
 
-  // a frame can be left open by the bench, for instance before its last edge
+  // open between begin_write and finish_write, with sclk low before edge 39
   logic frame_open;
 
   initial begin
@@ -48,7 +48,7 @@ module spi_host (
     #(HALF_PERIOD_NS);
   endtask
 
-  // rising edges numbered from 0 within the frame; the host changes mosi on falling edges
+  // rising edges are numbered from 0 within the frame, and mosi changes on falling edges
   task automatic run_edges(input int last_edge);
     while (edges_done <= last_edge && edges_done < frame_edges) begin
       if (frame_is_read && edges_done >= 8 && edges_done <= 15 && spi_miso !== 1'b0)
@@ -104,7 +104,7 @@ module spi_host (
     #(GAP_NS);
   endtask
 
-  // shift a write up to edge 38 and keep the frame open; finish_write gives edge 39
+  // shift a write up to edge 38 and leave the frame open for finish_write
   task automatic begin_write(input logic [6:0] address, input logic [31:0] data);
     open_frame(1'b1, address, data);
     run_edges(38);

@@ -21,7 +21,6 @@ module tester (
 
   realtime test_rise_ns;
   realtime shift_rise_ns;
-  realtime shift_phase_ns;
   int shift_edges;
   logic checking;
 
@@ -38,7 +37,6 @@ module tester (
     shift_edges = 0;
     test_rise_ns = 0.0;
     shift_rise_ns = 0.0;
-    shift_phase_ns = -1.0;
     forever begin
       #(TEST_PERIOD_NS / 2.0);
       clk_test = ~clk_test;
@@ -64,7 +62,6 @@ module tester (
   // mem_clk carries shift_clk0 in test mode: 25 MHz, high for 20 ns, rising with clk_test
   task automatic start_checks();
     shift_edges = 0;
-    shift_phase_ns = -1.0;
     checking = 1'b1;
   endtask
 

@@ -1,0 +1,26 @@
+Flow runs
+=========
+
+Runs of the flow through placement. Slack is at the slow corner with ideal clocks, 5%
+derates and 0.2 ns setup uncertainty. Hold is at the fast corner, also with ideal
+clocks, before any hold repair. Overflow is the share of routing tiles that global
+placement's own estimate finds overflowed. Utilization is cells and SRAMs over the L.
+
+===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
+Run  Design                          Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC  Utilization
+===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
+1    first top, core 1,732 um        placed      -19.53    -23,157    -0.46     10.6%     --   about 62%
+2    HOLD_DEPTH 32, core 1,757.8 um  placed      -13.46    -25,467    -0.46     14.3%     --   59.5%
+3    run 2, timing-driven placement  placed      -1.66     -263       -0.61     14.2%     --   60.8%
+4    newer RTL                       stitching   --        --         --        --        --   52.9%
+5    as 4, chains by location        placed      -1.26     -202       -0.46     14.2%     --   60.2%
+6    later RTL, 41,832 cells         placed      -1.15     -31        -0.50     14.3%     --   60.1%
+===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
+
+Run 1 utilization is estimated from the flow's design area, because its database was
+overwritten. Run 4 was stopped while its chains were being stitched before placement,
+and its utilization is the floorplan's. A global route of run 2's placement had no
+overflow. Each run has a record of its own: "First top through placement", "Core sized
+to 52% of the L", "Timing-driven placement" and "Chains by location, and the monitor's
+supply". "Flow bring-up: tool stops" lists the stops met on the way, and "Floorplan
+check on a damaged copy" shows the floorplan check failing.
