@@ -880,13 +880,13 @@ later disagrees, the load is flushed with it and replayed.
 Drains
 ~~~~~~
 
-Verified stores drain in program order, and a store stays in the hold buffer
-until its write has reached the data cache macro. A partial-word drain whose
-word is still being written by an older drain takes the old word from the
-youngest such drain instead of the macro, so byte stores that alternate between
-two words keep every byte. A drain that misses is repeated after the allocation
-of its line, and every younger drain in flight is repeated with it. Older drains
-already merged finish first.
+Committed stores drain and complete in program order, and a store stays in the
+hold buffer until its write has reached the data cache macro. A partial-word
+drain whose word is still being written by an older drain takes the old word
+from the youngest such drain instead of the macro, so byte stores that alternate
+between two words keep every byte. A drain that misses is repeated after the
+allocation of its line, and every younger drain in flight is repeated with it.
+Older drains already merged finish first.
 
 Data cache port
 ~~~~~~~~~~~~~~~

@@ -667,11 +667,11 @@ square. It is sized for 52% utilization, counting cells and macros over the area
 of the L.
 
 ==========================================  ==========================
-Item                                        Value
+Item (plan estimate)                        Value
 ==========================================  ==========================
 macros (eight 256x48, 256x32, 256x64,       0.760 mm2
 64x64)
-standard cells (estimate, 32,000 cells)     0.66 mm2
+standard cells (32,000 cells)               0.66 mm2
 area of the L at 52%                        2.73 mm2
 core square                                 1.73 mm
 reserved corner                             0.52 mm square
@@ -682,14 +682,18 @@ each 256x48 (596.48 by 118.78 um), 49,489 um2 for the 256x32, 93,181 um2 for
 the 256x64 and 50,489 um2 for the 64x64 (784.48 by 64.36 um).
 
 The die is set by the pad ring. The south side carries the most pads, 24 of
-80 um (1,920 um). Each end of a side adds 320 um: the 180 um corner cell and the
-140 um outside the pad row that the bond pads (70 um) and the seal ring offset
-(70 um) take. The die must therefore be at least 2.56 mm square, and the area
-inside the pads is then 1.92 mm across, which holds the 1.73 mm core with 94 um
-on each side for the core ring and the routing to the pads. The die is
-pad-limited. The floorplan rounds these up to a 2.60 mm die and a core of
-1,757.76 by 1,757.70 um, placed on the row and site grid, which leaves about
-100 um between the pads and the core.
+80 um (1,920 um). Each end of a side adds 320 um: the 180 um corner cell, the
+70 um bond pad and the 70 um seal ring offset. That gives 2,560 um, and another
+40 um leaves an I/O filler of 1 to 2 um between every pair of pads, because some
+of the kit's supply pads break its rules when they abut a neighbour. The die is
+therefore 2.60 mm square and pad-limited. The pad ring's inner edge is 320 um in
+from the die edge, so 1.96 mm remain inside it.
+
+The floorplan sizes the core from the synthesized cell area rather than the
+estimate. With 724,067 um2 of cells and 759,957 um2 of SRAMs the L needs
+2.81 mm2 at 52%, so the core square is 1,757.8 um on a side, and the centred core
+keeps 99 to 103 um from the pads, of which the core ring takes 28.5 um (run
+record "Core sized to 52% of the L").
 
 Placement
 ~~~~~~~~~
@@ -766,6 +770,9 @@ Sizes and margins
 Cell count
 ~~~~~~~~~~
 
+The plan estimated the cells by unit, with about 5,300 flip-flops, which would
+give eight chains of about 660:
+
 =============================================  ======
 Unit                                           Cells
 =============================================  ======
@@ -783,15 +790,25 @@ test controller, clock multiplexers, resets    200
 total (estimate)                               32,000
 =============================================  ======
 
-The plan counted about 5,300 flip-flops, which would give eight chains of
-about 660. The RTL holds more: the cpu alone has about 5,200 (the register file
-992, the queue 8 x 184 with a 184-bit head register, the hold-buffer entries
-32 x 22, the rest in the pipeline registers and the drain queue), so the chains
-are longer and groups 1 and 2 hold more than a quarter of the flops before
-balancing.
-Each hold-buffer entry costs about 170 cells, so ``HOLD_DEPTH`` moves the total
-by about 2,700 cells across its allowed range of 16 to 48. It is set after the
-first synthesis to come nearest to 32,000 cells.
+The first syntheses of the full RTL are well above this estimate: about 42,000
+logic cells and 8,100 to 8,300 scan flops with ``HOLD_DEPTH`` at 32, so the
+chains hold about 1,000 flops each rather than the planned 660. A hold-buffer
+entry costs about 180 cells and 28 flops, so no depth in the allowed range of 16
+to 48 reaches 32,000 cells:
+
+==========  ===========  ==========
+HOLD_DEPTH  Logic cells  Flip-flops
+==========  ===========  ==========
+16          40,008       7,692
+32          42,869       8,133
+48          45,864       8,574
+==========  ===========  ==========
+
+These counts are from the run records "Core sized to 52% of the L" and "Chains
+by location, and the monitor's supply". The cpu alone holds about 5,200 flops
+(the register file 992, the queue 8 x 184 with a 184-bit head register, the
+hold-buffer entries 32 x 22). In the second of those runs the groups held
+1,701, 1,321, 2,594 and 2,702 flops, before the balancing by register banks.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
@@ -863,10 +880,181 @@ controls) at the slow corner, 0.38 and 0.34 ns at the fast corner, while a
 flip-flop's clock-to-output is about 0.33 ns at the slow corner. Every macro
 input therefore needs about one delay cell (``sg13g2_dlygate4sd3_1``,
 16.3 um2). A cell on each of the about 2,350 macro inputs would cost 38,000 um2,
-5.8% of the cell area, against the 8% budget for cells added by hold repair.
-Masks of macros written whole are tied high, and each address and data net that
-a cache's four data macros share is driven by one register, so one delay cell
-serves the net. This leaves about 1,200 nets, 19,600 um2 or 3.0% of the cell
-area, and 5% for the short scan paths of shift at the fast corner. The hold-fix
+5.8% of the planned 0.66 mm2 of cells, against the 8% budget for cells added by
+hold repair. Masks of macros written whole are tied high, and each address and
+data net that a cache's four data macros share is driven by one register, so
+one delay cell serves the net. This leaves about 1,200 nets, 19,600 um2 or 3.0%
+of the planned cell area (2.7% of the 0.72 mm2 synthesized), and the rest of the
+budget for the short scan paths of shift at the fast corner. The hold-fix
 area counts only cells added by hold repair, found by instance name or cell
 type, and never the store hold buffer.
+
+Protocol models
+---------------
+
+The ordering, replay and forwarding rules of the re-execution queue and the hold
+buffer, and the drain seam to the data cache, are checked by two Murphi models in
+``model/murphi``. ``make model`` installs Rumur (Debian package ``rumur``) when it
+is missing, translates each model to C, compiles it with ``cc -O2 -mcx16`` and
+runs it on two threads with a limit of 300 s. The target fails on an error, on a
+state from which nothing can move, and on a run that does not end within the
+limit. It is not part of CI.
+
+Both models check the same four properties.
+
+===========  ===================================================================
+Property     Checked as
+===========  ===================================================================
+ownership    a held entry belongs to one store at a time, a store commits only
+             its own held entry, and a freed entry is never read, with the one
+             exception given under Findings and decisions
+data         a load's bytes at commit equal those of a reference memory that is
+             written when a store commits
+order        stores reach the data cache in the order in which they committed,
+             and a load or store commits only after its own repeat agreed
+progress     no work in flight stops for good, and no load is retried without end
+===========  ===================================================================
+
+Store data follows one rule in both models. In each run one store writes ones to
+its bytes and every other store writes zeros, over a memory that starts at zero.
+A load that takes a byte from the wrong store or from a stale word is caught in
+the run in which the right source is the store that writes ones, so two values
+per byte are enough. Any repeat may disagree, up to twice in a run. The first
+disagreement replays, and a second one on the replayed instance halts with the
+alarm. Idle fields are undefined, so that states differ only in what is still
+read.
+
+Message model
+~~~~~~~~~~~~~
+
+``verification_protocol.m`` treats the pipeline, the queue, the hold buffer, the
+data cache and external memory as agents whose steps interleave in any order.
+A load's first execution looks up the cache and matches the held entries in one
+step, as M1 does, and either takes its bytes or is retried, waiting for its line
+or for the hold buffer to empty. A store takes the hold tail, becomes drainable
+when it commits and is freed by ``drain_done``. The data cache takes drains in
+order and merges each over the youngest older drain to the same word still in
+flight, or else over the line. It writes them in order and answers each with
+``drain_done``. A drain that misses goes back to the cache's queue and starts an
+allocation, which waits until no drain is past its lookup, writes back a dirty
+victim, waits for the acknowledge and then for the fill data.
+
+A message that its receiver does not expect is an error: ``drain_done`` when the
+oldest entry has no drain outstanding, a commit of an entry that is not held, a
+rewind over a committed entry, and a write acknowledge or fill data that no
+allocation waits for. The memory system is also checked in every state. The
+external memory, overlaid with the cached line, the drains in flight and the
+committed entries in order, must equal the reference memory. A state from which
+no step is possible must be a finished run, and a load may be retried at most
+four times in a row.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``verification_pipeline.m`` has one rule, the clock edge, whose parameters are
+the inputs of the cycle: the instruction on offer, a disagreeing repeat, a cache
+miss and the data cache's timing. It keeps the registers of X, M1 to M4 and W,
+the queue with its pointers, the two stages of the repeat unit, the commit
+control flags and, for the hold buffer, the pointers, the address and byte-enable
+flops, the registered match bits, the macro rows and output registers, the drain
+read stages and the drain queue. Each cycle is computed as in the RTL: issue
+withholding, repeat firing, the oldest flush cause, kills, the hold rewind one
+cycle after the flush, macro port priority and the youngest-older select.
+
+The data cache is seen at its seams. A lookup hits on a flat copy of memory or
+misses, and a miss ends one or two cycles after it starts. A drain is accepted
+whenever the cache has room and written in the next cycle or the one after, with
+``drain_done`` a cycle later.
+
+Besides the common properties the model checks that no access reaches W without
+its repeat outcome, that a retried load never leaves M4, and that work in flight
+never goes 12 cycles without an issue, a commit or a cache write.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+Both models use the smallest sizes at which requests collide. The queue and hold
+buffer limits are the RTL's issue rules at the smaller depth.
+
+==========================  ==============================  ==============================
+Item                        Message model                   Pipeline model
+==========================  ==============================  ==============================
+words                       3 lines of one two-way set,     2
+                            stores to 2 of them
+bytes per word              2                               2
+program                     4 loads and stores              4 instructions: ALU, ``lbu``
+                                                            and ``lw`` of word 0, ``sb``
+                                                            and ``sw`` of word 0, ``sw``
+                                                            of word 1
+in flight                   2 instructions                  queue of 4, accesses stop at
+                                                            2 queued
+hold buffer                 2 entries                       3 entries, one kept free
+data cache                  2 drains, 1 allocation          2 accepted drains, 1 cycle
+                                                            of extra latency
+drain queue                 none                            2
+repeat faults               2                               2
+states                      4,942,233                       3,633,967
+rules fired                 15,232,838                      7,858,063
+run time, 2 threads         102 s                           123 s
+==========================  ==============================  ==============================
+
+Left out
+~~~~~~~~
+
+The message model has no timing. It leaves out halts other than the alarm,
+SEC-DED errors, poison and the refetch of clean lines, the scrubber, FENCE,
+misaligned and out-of-range accesses, and the instruction cache's share of the
+bus. Its lookup and merge are one step, so the squash of younger drains behind a
+miss is not exercised. Its runs start from an empty cache and have at most four
+accesses. A run of five accesses explored 12.1 million states in 577 s on one
+thread without an error.
+
+The pipeline model leaves out the inside of the data cache (allocation,
+write-back and the in-flight merge, which the message model covers), register
+dependencies with the load-use wait and the bypasses, branches, FENCE, halts
+other than the alarm, SEC-DED and fetch latency (a refetched instruction is
+offered in the first cycle after the flush). Its queue has four entries instead
+of 8, its hold buffer three instead of ``HOLD_DEPTH`` and its drain queue two
+instead of four.
+Loads use word 0 only. With two cycles of extra cache latency and loads of both
+words the model explored 9.7 million states in 342 s without an error but did
+not finish, and with loads of both words alone it took 250 s, too close to the
+limit, so both were cut.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A load can read a hold entry that has just been freed. When a load is in M1 in
+the cycle in which ``drain_done`` frees the entry that it matches, the match
+still sees the entry, and the macro read in M2 lands on a free entry. The row is
+still intact, because only a store younger than the load can take the entry
+again, and that store's first-execution write comes after the load's read. The
+model allows this one read, of that entry in that cycle, and its data check
+confirms the load's bytes. The bench case is a word store followed by a byte load
+of the same word, with the gap swept so that the load's M1 meets ``drain_done``,
+once with the line present and once evicted.
+
+The rewind takes the number of entries to drop from the distance between the
+rewind target and the tail, which is zero both for an empty and for a full ring.
+With an issue rule that let the buffer fill (a store withheld only at
+``HOLD_DEPTH`` minus two held entries), the model found a replay of the oldest of
+three held stores in a three-entry buffer that dropped nothing, after which the
+buffer stayed full and issue withheld stores for good. Issue now withholds a
+store when the held entries and the stores in X and M1 reach ``HOLD_DEPTH`` minus
+one, so one entry always stays free, equal pointers always mean an empty buffer
+and the rewind is exact at every depth. The model checks that one entry stays
+free.
+
+No access reached W without its repeat outcome, so the withholding rule of
+section Repeat keeps every outcome in time, and the retry from W remains a
+safety net only. A load can be retried several times in a row, because the
+allocation for an older drain may evict the line that the load's own miss
+brought in. No load needed more than four retries in a row.
+
+Rumur's liveness check was not used, because its fixpoint pass after the
+exploration took far longer than the exploration itself at these sizes. Progress
+is checked instead by the stuck-state check, the bound on retries and the
+12-cycle watch above. Both models bound the program and start empty, which
+keeps a run short. The message model keeps the hold buffer as a list with its
+oldest entry first, which may fill, while the pipeline model keeps the RTL's ring
+with one entry free.

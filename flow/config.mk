@@ -63,11 +63,11 @@ export TIE_SEPARATION = 5
 # scan
 export SCAN_CHAINS_PER_GROUP = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100

@@ -21,7 +21,7 @@ foreach row [$block getRows] {
   }
 }
 odb::dbBlockage_create $block $corner_x $corner_y $corner_x2 $corner_y2
-utl::info FLW 20 [format "corner kept out: (%.2f, %.2f) to (%.2f, %.2f) um" \
+utl::info FLW 120 [format "corner kept out: (%.2f, %.2f) to (%.2f, %.2f) um" \
   [microns $corner_x] [microns $corner_y] [microns $corner_x2] [microns $corner_y2]]
 
 # Utilization of the L by the synthesised cells and the SRAMs, before scan, which is what
@@ -42,7 +42,7 @@ set corner_area [expr {double($corner_x2 - $corner_x) * ($corner_y2 - $corner_y)
 set l_area [expr {double([$core dx]) * [$core dy] - $corner_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 set square [expr {pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
-utl::info FLW 22 [format "L %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+utl::info FLW 122 [format "L %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   [expr {$l_area / $square}] [expr {$cell_area / $square}] [expr {$macro_area / $square}] $utilization]
 set summary [open $::env(REPORTS_DIR)/floorplan_area.json w]
 puts $summary [format \

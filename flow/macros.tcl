@@ -27,8 +27,14 @@ proc macros_of {master patterns} {
 
 proc expect {names count what} {
   if { [llength $names] != $count } {
-    utl::error FLW 30 "expected $count $what macros, found [llength $names]: $names"
+    utl::error FLW 130 "expected $count $what macros, found [llength $names]: $names"
   }
+}
+
+# {width height} of a macro's upright outline in um
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
 # place_macro checks a turned macro against the core as if it were upright, so odb is used.
@@ -38,7 +44,7 @@ proc place {name x y orient} {
   $inst setOrient $orient
   $inst setLocation [expr {[dbu $x] / $grid * $grid}] [expr {[dbu $y] / $grid * $grid}]
   $inst setPlacementStatus FIRM
-  utl::info FLW 31 "$name ([[$inst getMaster] getName]) at ($x, $y) $orient"
+  utl::info FLW 131 [format "%s (%s) at (%.2f, %.2f) %s" $name [[$inst getMaster] getName] $x $y $orient]
 }
 
 set icache_data [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist {*fetch* *icache*}]
@@ -54,8 +60,7 @@ expect $dcache_tag 1 "data cache tag"
 expect $hold_data 1 "hold buffer"
 expect $dose_monitor 1 "dose monitor"
 
-set long 596.48
-set short 118.78
+lassign [size_of [lindex $icache_data 0]] long short
 set channel 130.0
 set halo $::env(MACRO_HALO)
 
@@ -81,19 +86,18 @@ foreach index {0 1 2 3} name $dcache_data {
 }
 
 # Data cache tags above the data rows, pins facing north toward the load/store stages.
-set tag_width 784.48
+set tag_width [lindex [size_of [lindex $dcache_tag 0]] 0]
 set tag_y [expr {[lindex $row_y 1] + $short + 2 * $halo}]
 place [lindex $dcache_tag 0] [expr {$row_x + ($long + $halo - $tag_width / 2)}] $tag_y MX
 
 # Hold buffer at the east edge below the corner, turned with its pins facing west.
-set hold_length 784.48
-set hold_depth 64.36
+lassign [size_of [lindex $hold_data 0]] hold_length hold_depth
 place [lindex $hold_data 0] [expr {$right - $hold_depth}] \
   [expr {$corner_y - 2 * $halo - $hold_length}] R270
 
 # Instruction cache tags on the north edge beside the data columns, pins facing south.
 place [lindex $icache_tag 0] [expr {[lindex $column_x 1] + $short + 2 * $halo}] \
-  [expr {$top - $short}] R0
+  [expr {$top - [lindex [size_of [lindex $icache_tag 0]] 1]}] R0
 
 # The dose monitor sits at the northwest of the corner. Its supply pins then reach the north
 # ring straight up, and por_n, at its southwest, leaves the corner within 10 um.

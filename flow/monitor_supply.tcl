@@ -25,9 +25,9 @@ foreach name {VDD VSS} {
     }
   }
   if { $strap == "" } {
-    utl::error FLW 40 "no $name strap above the dose monitor's pin"
+    utl::error FLW 140 "no $name strap above the dose monitor's pin"
   }
   odb::dbSBox_create [lindex [$net getSWires] 0] $layer [$pin xMin] [expr {[$pin yMax] - [dbu 1.0]}] \
     [$pin xMax] [expr {[$strap yMin] + [dbu 1.0]}] STRIPE
-  utl::info FLW 41 "$name pin of the dose monitor joined to its strap at [microns [$strap yMin]] um"
+  utl::info FLW 141 "$name pin of the dose monitor joined to its strap at [microns [$strap yMin]] um"
 }

@@ -17,14 +17,14 @@ set block [ord::get_db_block]
 proc signal_pad {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if { $bterm == "NULL" } {
-    utl::error FLW 1 "no port $port for the pad ring"
+    utl::error FLW 101 "no port $port for the pad ring"
   }
   foreach iterm [[$bterm getNet] getITerms] {
     if { [[$iterm getMTerm] getName] == "pad" } {
       return [[$iterm getInst] getName]
     }
   }
-  utl::error FLW 2 "port $port reaches no pad"
+  utl::error FLW 102 "port $port reaches no pad"
 }
 
 set supply_pads [dict create]
@@ -46,7 +46,7 @@ proc side_pads {side entries} {
       set kind [string range $entry 7 end]
       set list [dict get $supply_pads $kind]
       if { ![llength $list] } {
-        utl::error FLW 3 "too few sg13g2_IOPad$kind pads for the pin table"
+        utl::error FLW 103 "too few sg13g2_IOPad$kind pads for the pin table"
       }
       set index [lsearch -glob $list "*_${side}_*"]
       if { $index < 0 } {
@@ -89,7 +89,7 @@ place_pads -row IO_NORTH [side_pads north $north]
 
 dict for {kind left} $supply_pads {
   if { [llength $left] } {
-    utl::error FLW 4 "sg13g2_IOPad$kind pads left over: $left"
+    utl::error FLW 104 "sg13g2_IOPad$kind pads left over: $left"
   }
 }
 

@@ -14,4 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     utl::report "kept [$inst getName]"
   }
 }
-utl::info FLW 21 "$kept named buffers kept"
+utl::info FLW 121 "$kept named buffers kept"

@@ -16,7 +16,7 @@ proc scan::port_net {port} {
       return [$p2c getNet]
     }
   }
-  utl::error FLW 10 "port $port reaches no input pad"
+  utl::error FLW 110 "port $port reaches no input pad"
 }
 
 proc scan::driver {net} {
@@ -109,7 +109,7 @@ proc scan::swap {} {
     [$twin findITerm SCE] connect $scan_enable
     incr swapped
   }
-  utl::info FLW 11 "scan: $swapped registers swapped to scan flops, [llength $kept] kept off the chains"
+  utl::info FLW 111 "scan: $swapped registers swapped to scan flops, [llength $kept] kept off the chains"
   foreach name $kept {
     utl::report "  not scanned: $name"
   }
@@ -246,7 +246,7 @@ proc scan::stitch {scan_in scan_out} {
         scan::attach $out_iterm $tail
       }
       puts $report "chain $group $chain [llength $flops] $lockups [lmap inst $flops {$inst getName}]"
-      utl::info FLW 12 \
+      utl::info FLW 112 \
         "scan: group $group chain $chain has [llength $flops] flops and $lockups lockup latches"
     }
   }

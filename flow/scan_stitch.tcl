@@ -13,7 +13,7 @@ foreach group {0 1 2 3} {
     set buffer [$block findInst u_scan_in_buffer_$index]
     set mux [$block findInst u_scan_out_mux_$index]
     if { $buffer == "NULL" || $mux == "NULL" } {
-      utl::error FLW 13 "scan ends of chain $index are missing from the netlist"
+      utl::error FLW 113 "scan ends of chain $index are missing from the netlist"
     }
     lappend ins [[$buffer findITerm X] getNet]
     set tail [$mux findITerm A1]

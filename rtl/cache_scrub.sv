@@ -172,7 +172,8 @@ module cache_scrub (
   always_comb begin
     hit_by_other = 1'b0;
     for (int index = 0; index < 5; index++) begin
-      if (recent_write[index] && recent_write_row[index] == scrub_row_q && (index == 4 || index == 32'(column) && !target_tag)) begin
+      if (recent_write[index] && recent_write_row[index] == scrub_row_q
+          && (index == 4 || (index == 32'(column) && !target_tag))) begin
         hit_by_other = 1'b1;
       end
     end

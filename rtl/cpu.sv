@@ -348,7 +348,7 @@ module cpu
     .retry_drain         (retry_drain)
   );
 
-  // the entry address flops run on the execute clock, which puts them in that scan group to balance the groups
+  // the entry address flops use the execute clock to balance the scan groups
   hold_buffer u_hold (
     .clk                  (clk_hold),
     .clk_entries          (clk_execute),

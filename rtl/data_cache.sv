@@ -81,7 +81,7 @@ module data_cache
     end
   end
 
-  // shared decoders
+  // decoders for every reader
   logic [3:0][47:0] data_dout;
   logic [63:0]      tag_dout;
   logic [3:0][31:0] read_word;
@@ -420,7 +420,8 @@ module data_cache
   assign fill_claim = fill_read | fill_write;
   assign busy_claim = {5{initializing}} | load_read | fill_claim | drain_write_claim | lookup_claim;
   assign scrub_read_grant = (scrub_read_macros & busy_claim) == 5'b0;
-  assign scrub_write_grant = (scrub_write_macros & busy_claim) == 5'b0 && !(scrub_write_macros[4] && (drain_busy || fill_busy));
+  assign scrub_write_grant = (scrub_write_macros & busy_claim) == 5'b0
+                             && !(scrub_write_macros[4] && (drain_busy || fill_busy));
   assign scrub_read = scrub_read_grant ? scrub_read_macros : 5'b0;
   assign scrub_write = scrub_write_grant ? scrub_write_macros : 5'b0;
 

@@ -54,6 +54,7 @@ module drain_pipeline
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_INDEX_BITS = $clog2(QUEUE_DEPTH);
   localparam int WRITE_DEPTH = 4;
 
   // accepted drains, in order
@@ -61,19 +62,19 @@ module drain_pipeline
   logic [31:0]                                queue_data [QUEUE_DEPTH];
   logic [3:0]                                 queue_be [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]                     queue_clk;
-  logic [2:0]                                 head;
-  logic [2:0]                                 issue;
-  logic [2:0]                                 tail;
+  logic [QUEUE_INDEX_BITS:0]                  head;
+  logic [QUEUE_INDEX_BITS:0]                  issue;
+  logic [QUEUE_INDEX_BITS:0]                  tail;
   logic                                       accept;
   logic                                       reload;
 
-  assign drain_ready = enable && ((tail - head) != 3'd4);
+  assign drain_ready = enable && ((tail - head) != (QUEUE_INDEX_BITS + 1)'(QUEUE_DEPTH));
   assign accept = drain_valid & drain_ready;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : slots
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept && (tail[1:0] == entry[1:0])),
+      .enable      (accept && (tail[QUEUE_INDEX_BITS-1:0] == QUEUE_INDEX_BITS'(entry))),
       .test_enable (scan_en),
       .gated_clk   (queue_clk[entry])
     );
@@ -167,6 +168,7 @@ module drain_pipeline
   logic [11:0]               head_entry;
   logic [5:0]                head_entry_check;
   logic                      write_stall;
+  logic                      lookup_clear;
 
   assign head_addr = write_addr[0];
   assign write_stall = load_go && (load_column == head_addr[0] || write_dirty[0]);
@@ -191,10 +193,11 @@ module drain_pipeline
   assign write_row = {6'b0, 3'b000, head_check, write_word[0]};
   assign write_tag_half = {14'b0, head_entry_check, head_entry};
 
+  // a write that a load holds back needs no term here, because the same load holds back the lookup
   assign lookup_request = lookup_pending && enable && !fill_busy && room;
-  assign lookup_go = lookup_request && !load_go
-                     && !write_tag
-                     && !(lookup_read_data && write_go && head_addr[0] == lookup_column);
+  assign lookup_clear = !(write_request && write_request_tag)
+                        && !(lookup_read_data && write_request && head_addr[0] == lookup_column);
+  assign lookup_go = lookup_request && lookup_clear && !load_go;
 
   // check and merge
   logic        hit0;
@@ -267,17 +270,25 @@ module drain_pipeline
 
   // the candidate for the next lookup is kept in flops, so that the queue read is off the port arbitration path
   // after a squash it is read again from the queue in the next cycle, which keeps squash off the wide multiplexer
-  logic [2:0]                 following;
-  logic [WORD_ADDR_BITS+35:0] stay_entry;
-  logic [WORD_ADDR_BITS+35:0] following_entry;
-  logic [WORD_ADDR_BITS+35:0] issue_entry;
+  logic [QUEUE_INDEX_BITS:0]   following;
+  logic [QUEUE_INDEX_BITS-1:0] following_slot;
+  logic [QUEUE_INDEX_BITS-1:0] issue_slot;
+  logic [WORD_ADDR_BITS+35:0]  arriving_entry;
+  logic [WORD_ADDR_BITS+35:0]  stay_entry;
+  logic [WORD_ADDR_BITS+35:0]  following_stored;
+  logic [WORD_ADDR_BITS+35:0]  issue_stored;
+  logic [WORD_ADDR_BITS+35:0]  following_entry;
+  logic [WORD_ADDR_BITS+35:0]  issue_entry;
 
-  assign following = issue + 3'd1;
-  assign stay_entry = (accept && tail == issue) ? {drain_addr, drain_data, drain_be} : {lookup_addr, lookup_data, lookup_be};
-  assign following_entry = (accept && tail == following) ? {drain_addr, drain_data, drain_be}
-                                                         : {queue_addr[following[1:0]], queue_data[following[1:0]], queue_be[following[1:0]]};
-  assign issue_entry = (accept && tail == issue) ? {drain_addr, drain_data, drain_be}
-                                                 : {queue_addr[issue[1:0]], queue_data[issue[1:0]], queue_be[issue[1:0]]};
+  assign following = issue + 1'b1;
+  assign following_slot = following[QUEUE_INDEX_BITS-1:0];
+  assign issue_slot = issue[QUEUE_INDEX_BITS-1:0];
+  assign arriving_entry = {drain_addr, drain_data, drain_be};
+  assign stay_entry = (accept && tail == issue) ? arriving_entry : {lookup_addr, lookup_data, lookup_be};
+  assign following_stored = {queue_addr[following_slot], queue_data[following_slot], queue_be[following_slot]};
+  assign issue_stored = {queue_addr[issue_slot], queue_data[issue_slot], queue_be[issue_slot]};
+  assign following_entry = (accept && tail == following) ? arriving_entry : following_stored;
+  assign issue_entry = (accept && tail == issue) ? arriving_entry : issue_stored;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,20 +311,20 @@ module drain_pipeline
   // pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= 3'd0;
-      issue <= 3'd0;
-      tail <= 3'd0;
+      head <= '0;
+      issue <= '0;
+      tail <= '0;
     end else begin
       if (accept) begin
-        tail <= tail + 3'd1;
+        tail <= tail + 1'b1;
       end
       if (push) begin
-        head <= head + 3'd1;
+        head <= head + 1'b1;
       end
       if (squash) begin
         issue <= head;
       end else if (lookup_go) begin
-        issue <= issue + 3'd1;
+        issue <= issue + 1'b1;
       end
     end
   end

@@ -116,6 +116,9 @@ module hold_buffer
   logic [HOLD_INDEX_BITS:0]  younger;
   logic [HOLD_INDEX_BITS:0]  freed;
 
+  bist_bus_t                 bist_late;
+  logic [$bits(bist_bus_t)-2:0] bist_fields;
+
   // occupancy from the pointers, the buffer never being full
   always_comb begin
     for (int index = 0; index < HOLD_DEPTH; index++) begin
@@ -274,6 +277,19 @@ module hold_buffer
     end
   end
 
+  // the bist bundle is registered beside the macro, because the broadcast from the bist controller is too long
+  // for one cycle. this macro runs its test a cycle behind the others, which the controller's drain covers.
+  always_ff @(posedge clk or negedge bist.rst_n) begin
+    if (!bist.rst_n) begin
+      bist_fields <= '0;
+    end else begin
+      bist_fields <= bist[$bits(bist_bus_t)-1:1];
+    end
+  end
+
+  // rst_n is the last field and stays unregistered
+  assign bist_late = {bist_fields, bist.rst_n};
+
   sram_64x64 u_macro (
     .clk       (clk),
     .men       (macro_enable),
@@ -282,7 +298,7 @@ module hold_buffer
     .addr      (6'(macro_address)),
     .din       (store_row),
     .dout      (row),
-    .bist      (bist),
+    .bist      (bist_late),
     .bist_fail (bist_fail)
   );
 

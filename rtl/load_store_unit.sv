@@ -93,13 +93,19 @@ module load_store_unit
   logic                      m3_checked;
   logic                      m4_lookup;
   logic                      m4_forward;
-  logic [3:0]                m4_forward_bytes;
+  logic [3:0]                m4_held_lanes;
   logic                      m4_wait_drain;
   logic                      m4_cache_used;
   logic                      m4_drain_retry;
   logic                      m4_miss_retry;
-  logic [4:0]                unused_m4_checked;
-  logic                      w_lookup;
+  logic                      m3_result_load;
+  logic                      m4_take_word;
+  logic                      m4_take_half;
+  logic                      m4_take_byte;
+  logic                      m4_extend_half;
+  logic                      m4_extend_byte;
+  logic                      m4_take_alu;
+  logic [7:0]                unused_m4_checked;
 
   logic [DATA_CHECK_BITS-1:0]     data_check;
   logic [HOLD_TAG_CHECK_BITS-1:0] tag_check;
@@ -247,27 +253,42 @@ module load_store_unit
   assign m3_cache_used = (m3.byte_enable & ~(m3_forward ? m3_forward_bytes : 4'd0)) != 4'd0;
   assign m3_checked = m3.valid && !kill[2] && m3_lookup && m3.access_ok;
 
+  // the result select is one-hot from flops, because the held bytes arrive late in M4
+  assign m3_result_load = m3_lookup && !kill[2];
+
   // M4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m4 <= '0;
       m4_lookup <= 1'b0;
       m4_forward <= 1'b0;
-      m4_forward_bytes <= 4'd0;
+      m4_held_lanes <= 4'd0;
       m4_wait_drain <= 1'b0;
       m4_cache_used <= 1'b0;
       m4_drain_retry <= 1'b0;
       m4_miss_retry <= 1'b0;
+      m4_take_word <= 1'b0;
+      m4_take_half <= 1'b0;
+      m4_take_byte <= 1'b0;
+      m4_extend_half <= 1'b0;
+      m4_extend_byte <= 1'b0;
+      m4_take_alu <= 1'b0;
     end else begin
       m4 <= progress(m3, repeat_fire, repeat_pointer, repeat_agree, agree_pointer);
       m4.valid <= m3.valid && !kill[2];
       m4_lookup <= m3_lookup && !kill[2];
       m4_forward <= m3_forward;
-      m4_forward_bytes <= m3_forward_bytes;
+      m4_held_lanes <= m3_forward ? m3_forward_bytes : 4'd0;
       m4_wait_drain <= m3_wait_drain;
       m4_cache_used <= m3_cache_used;
       m4_drain_retry <= m3_checked && m3_wait_drain;
       m4_miss_retry <= m3_checked && m3_cache_used;
+      m4_take_word <= m3_result_load && m3.funct3[1:0] == 2'b10;
+      m4_take_half <= m3_result_load && m3.funct3[1:0] == 2'b01;
+      m4_take_byte <= m3_result_load && m3.funct3[1:0] == 2'b00;
+      m4_extend_half <= m3_result_load && m3.funct3 == 3'b001;
+      m4_extend_byte <= m3_result_load && m3.funct3 == 3'b000;
+      m4_take_alu <= !m3_result_load;
     end
   end
 
@@ -282,7 +303,7 @@ module load_store_unit
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (m4_forward && m4_forward_bytes[lane]) begin
+      if (m4_held_lanes[lane]) begin
         merged[lane*8 +: 8] = held_data[lane*8 +: 8];
       end else begin
         merged[lane*8 +: 8] = load_data[lane*8 +: 8];
@@ -302,19 +323,19 @@ module load_store_unit
 
   assign low_half = m4.byte_offset[1] ? merged[31:16] : merged[15:0];
 
+  // a retried load is killed in M4, so its result register may take the load data
   always_comb begin
-    case (m4.funct3)
-      3'b000: load_result = {{24{low_byte[7]}}, low_byte};
-      3'b001: load_result = {{16{low_half[15]}}, low_half};
-      3'b100: load_result = {24'd0, low_byte};
-      3'b101: load_result = {16'd0, low_half};
-      default: load_result = merged;
-    endcase
+    load_result = {32{m4_take_alu}} & m4.result;
+    load_result = load_result | ({32{m4_take_word}} & merged);
+    load_result[15:0] = load_result[15:0] | ({16{m4_take_half}} & low_half);
+    load_result[7:0] = load_result[7:0] | ({8{m4_take_byte}} & low_byte);
+    load_result[31:16] = load_result[31:16] | {16{m4_extend_half && low_half[15]}};
+    load_result[31:8] = load_result[31:8] | {24{m4_extend_byte && low_byte[7]}};
   end
 
   // a second older writer, or a miss on a word the load needs, sends the load back to fetch
   assign cache_used = m4_cache_used;
-  assign unused_m4_checked = {m4.byte_enable, m4.access_ok};
+  assign unused_m4_checked = {m4.byte_enable, m4.access_ok, m4.funct3};
   assign retry_drain = m4_wait_drain;
   assign retry_miss = cache_used && !(load_resp_valid && (load_hit || load_fatal));
   assign retry = m4_drain_retry || (m4_miss_retry && !(load_resp_valid && (load_hit || load_fatal)));
@@ -325,7 +346,7 @@ module load_store_unit
     retiring.pc = m4.pc;
     retiring.rd = m4.rd;
     retiring.writes_rd = m4.writes_rd;
-    retiring.result = completed ? load_result : m4.result;
+    retiring.result = load_result;
     retiring.is_load = m4.is_load;
     retiring.is_store = m4.is_store;
     retiring.cause = m4.cause;
@@ -345,10 +366,8 @@ module load_store_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w <= '0;
-      w_lookup <= 1'b0;
     end else begin
       w <= retiring;
-      w_lookup <= completed && !kill[3];
     end
   end
 
@@ -392,11 +411,11 @@ module load_store_unit
     m4_restart.hold_tail = m4.hold_tail;
   end
 
-  // load data reaches the result register at most five cycles after the address register,
-  // checked one edge after each start so that the state before the first reset is not judged
+  // load data reaches the result register at most five cycles after the address register
+  // the check is made one edge after the load completes in M4, so random state before the first reset is not judged
   assign m1_tag = {m1_lookup, queue_tail};
 
-  load_latency: assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=>
-    !w_lookup || $past(m1_tag, 4) == {1'b1, w.queue_pointer} || $past(m1_tag, 5) == {1'b1, w.queue_pointer});
+  load_latency: assert property (@(posedge clk) disable iff (!rst_n) completed && !kill[3] |=>
+    $past(m1_tag, 4) == {1'b1, w.queue_pointer} || $past(m1_tag, 5) == {1'b1, w.queue_pointer});
 
 endmodule

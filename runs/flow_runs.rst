@@ -15,12 +15,19 @@ Run  Design                          Stage       WNS (ns)  TNS (ns)   Hold      
 4    newer RTL                       stitching   --        --         --        --        --   52.9%
 5    as 4, chains by location        placed      -1.26     -202       -0.46     14.2%     --   60.2%
 6    later RTL, 41,832 cells         placed      -1.15     -31        -0.50     14.3%     --   60.1%
+7    rebalanced groups, 40,867       placed      -2.23     -32        -0.54     14.2%     --   58.3%
+8    committed RTL, 41,178 cells     placed      -2.06     -31        -0.65     14.3%     --   58.4%
+9    run 8, setup repair at the end  placed      -0.06     -0.23      -0.65     14.3%     --   58.4%
 ===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
 
 Run 1 utilization is estimated from the flow's design area, because its database was
 overwritten. Run 4 was stopped while its chains were being stitched before placement,
 and its utilization is the floorplan's. A global route of run 2's placement had no
-overflow. Each run has a record of its own: "First top through placement", "Core sized
-to 52% of the L", "Timing-driven placement" and "Chains by location, and the monitor's
-supply". "Flow bring-up: tool stops" lists the stops met on the way, and "Floorplan
-check on a damaged copy" shows the floorplan check failing.
+overflow.
+
+Each run has a record of its own: "First top through placement", "Core sized to 52% of
+the L", "Timing-driven placement", "Chains by location, and the monitor's supply" (run
+5) and "Full RTL through placement" (runs 8 and 9). Runs 6 and 7 placed later copies of
+the RTL with the same flow and decided nothing new. "Flow bring-up: tool stops" lists
+the stops met on the way, and "Floorplan check on a damaged copy" shows the floorplan
+check failing.

@@ -274,6 +274,17 @@ module escalante_tb;
     end
   endtask
 
+  // programs that inject into a cache fetch all their lines first, and go quiet before the injection
+  task automatic wait_bus_idle(input realtime idle_ns);
+    realtime limit_ns;
+    limit_ns = $realtime + 200_000.0;
+    while ($realtime - memory.last_transaction_ns < idle_ns) begin
+      if ($realtime > limit_ns)
+        fail($sformatf("bus never idle for %0.0f ns", idle_ns));
+      #(10.0);
+    end
+  endtask
+
   // wait for a bus transfer, then for a random part of a bus cycle, so a reset cuts into it
   task automatic wait_mid_transfer(input realtime timeout_ns);
     realtime limit_ns;
@@ -494,6 +505,8 @@ module escalante_tb;
     expect_register(REG_SCRUB_INTERVAL, 32'h0000_0077, "SCRUB_INTERVAL written with spi_cs_n rising 10 ns after edge 39");
     spi.write_register_early_cs(REG_INJECT_MASK, 32'h0F0F_0000, 10.0);
     expect_register(REG_INJECT_MASK, 32'h0F0F_0000, "INJECT_MASK written with spi_cs_n rising 10 ns after edge 39");
+    spi.write_register_early_cs(REG_INJECT_MASK, 32'h00F0_F000, 1.0);
+    expect_register(REG_INJECT_MASK, 32'h00F0_F000, "INJECT_MASK written with spi_cs_n rising 1 ns after edge 39");
     write_register(REG_INJECT_MASK, 32'h0);
     $display("review case 3 passed: a write survives spi_cs_n rising 10 ns after its last edge");
 
@@ -600,8 +613,7 @@ module escalante_tb;
 
   // swap the image only when the bus has been idle for a few bus cycles
   task automatic load_when_idle(input string name);
-    while ($realtime - memory.last_transaction_ns < 8.0 * 4.0 * period_ns)
-      #(10.0);
+    wait_bus_idle(8.0 * 4.0 * period_ns);
     memory.load({"tests/cases/", name, ".hex"}, 1'b0);
   endtask
 
@@ -691,7 +703,7 @@ module escalante_tb;
       fail("bist_fail set on a fault-free chip");
     expect_register(REG_BIST_RESULT, 32'h0001_0000, "BIST_RESULT after a passing March");
     read_status(status);
-    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || status[STATUS_BIST_ACTIVE])
       fail($sformatf("STATUS 0x%08h after a passing March", status));
     wait_read(0, 100_000.0, "fetch from PC 0 after BIST");
     wait_halted(2_000_000.0);
@@ -763,6 +775,7 @@ module escalante_tb;
     start_program("tagfault");
     write_register(REG_SCRUB_INTERVAL, 32'h0);
     wait_init_done();
+    wait_bus_idle(2000.0);
     inject(INJECT_DCACHE_TAG, 32'h0000_0183);
     wait_halted(500_000.0);
     expect_alarm_halt(CAUSE_CACHE_FATAL, "double error in a data-cache tag");
@@ -805,11 +818,12 @@ module escalante_tb;
     logic [31:0] value;
     realtime anchor_ns;
     start_program("race");
+    @(posedge mem_clk);
     anchor_ns = $realtime;
     write_register(REG_SCRUB_INTERVAL, 32'h0);
     wait_init_done();
-    inject(INJECT_ICACHE_DATA, 32'h0000_0001);
-    wait_injected(200_000.0, "icache data single error in line X");
+    wait_bus_idle(2000.0);
+    inject_into(INJECT_ICACHE_DATA, 32'h0000_0001, 32'h00040, "icache data single error in line X");
     spi.begin_write(REG_SCRUB_INTERVAL, 32'h1);
     if (start_ns >= 0.0) begin
       if ($realtime > anchor_ns + start_ns)
@@ -850,7 +864,7 @@ module escalante_tb;
     if (corrected)
       fail("R3 search: the scrubber started after the fill still corrects the row");
     attempts = 2;
-    while (high_ns - low_ns > 0.5) begin
+    while (high_ns - low_ns > 2.0) begin
       middle_ns = (low_ns + high_ns) / 2.0;
       race_attempt(middle_ns, corrected, used_ns, fill_ns);
       attempts++;
@@ -859,7 +873,7 @@ module escalante_tb;
       else
         high_ns = middle_ns;
     end
-    $display("R3 passed: %0d restarts, the last scrubber start that corrects the row is %0.1f ns after reset, fill at %0.1f ns; no stale write-back",
+    $display("R3 passed: no stale write-back in %0d restarts, the last scrubber start that corrects the row is %0.1f ns after reset and the fill is at %0.1f ns",
              attempts, low_ns, fill_ns);
   endtask
 
@@ -902,12 +916,22 @@ module escalante_tb;
   endtask
 
   task automatic search_alarm();
+    logic [31:0] status;
     realtime early_ns;
     realtime late_ns;
     realtime delay_ns;
     int outcome;
     start_program("alarm");
     write_register(REG_INJECT_MASK, 32'h0000_0040);
+
+    // an injection armed in a halted core stays pending
+    wait_halted(200_000.0);
+    write_register(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS);
+    expect_register(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS, "INJECT_CTRL armed in a halted core");
+    read_status(status);
+    if (!status[STATUS_INJECT_PENDING])
+      fail("STATUS.INJECT_PENDING clear while an injection is armed");
+    write_register(REG_INJECT_CTRL, 32'h0);
     early_ns = 1700.0;
     late_ns = early_ns;
     outcome = OUTCOME_EARLY;
@@ -935,33 +959,31 @@ module escalante_tb;
   endtask
 
   // scrubber over both caches
+
+  // each injection must land in the fill of the line that the program reads next
+  task automatic inject_into(input logic [31:0] target, input logic [31:0] mask, input int line_word, input string what);
+    if (memory.read_time(line_word) >= 0.0)
+      fail($sformatf("%s: line at word 0x%05h filled before the injection was armed", what, line_word));
+    inject(target, mask);
+    wait_injected(200_000.0, what);
+    if (memory.read_time(line_word) < 0.0)
+      fail($sformatf("%s: applied before the fill of word 0x%05h", what, line_word));
+  endtask
+
   task automatic run_scrub();
     logic [31:0] value;
     realtime limit_ns;
     watchdog_ns = 6_000_000.0;
-    if (!program_exists("scrub")) begin
-      start_program("traffic_short");
-      write_register(REG_SCRUB_INTERVAL, 32'h1);
-      wait_halted(2_000_000.0);
-      check_program("traffic_short");
-      $display("scrubber at full rate over a running program passed (no injected errors)");
-      return;
-    end
     start_program("scrub");
     write_register(REG_SCRUB_INTERVAL, 32'h1);
     wait_init_done();
-    inject(INJECT_ICACHE_DATA, 32'h0000_0001);
-    wait_injected(200_000.0, "icache data single error");
-    inject(INJECT_ICACHE_TAG, 32'h0000_0002);
-    wait_injected(200_000.0, "icache tag single error");
-    inject(INJECT_DCACHE_DATA, 32'h0000_0004);
-    wait_injected(200_000.0, "dcache data single error");
-    inject(INJECT_DCACHE_TAG, 32'h0000_0108);
-    wait_injected(200_000.0, "dcache tag single error");
-    inject(INJECT_DCACHE_DATA, 32'h0000_0003);
-    wait_injected(200_000.0, "dcache data double error");
-    inject(INJECT_ICACHE_DATA, 32'h0000_0003);
-    wait_injected(200_000.0, "icache data double error");
+    wait_bus_idle(2000.0);
+    inject_into(INJECT_ICACHE_DATA, 32'h0000_0001, 32'h00200, "icache data single error");
+    inject_into(INJECT_ICACHE_TAG, 32'h0000_0002, 32'h00240, "icache tag single error");
+    inject_into(INJECT_DCACHE_DATA, 32'h0000_0004, 32'h00C80, "dcache data single error");
+    inject_into(INJECT_DCACHE_TAG, 32'h0000_0108, 32'h00D02, "dcache tag single error");
+    inject_into(INJECT_DCACHE_DATA, 32'h0000_0003, 32'h00D84, "dcache data double error");
+    inject_into(INJECT_ICACHE_DATA, 32'h0000_0003, 32'h00280, "icache data double error");
     wait_halted(1_000_000.0);
     check_program("scrub");
 

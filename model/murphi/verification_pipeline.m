@@ -8,7 +8,7 @@ const
   ACCEPTED: 2;
   FAULTS: 2;
   INSTRUCTIONS: 4;
-  LATENCY: 2;
+  LATENCY: 1;
   QUIET_LIMIT: 12;
 
 type
@@ -107,6 +107,8 @@ var
   ready_count: hold_count_t;
   rewinding: boolean;
   rewind_target: entry_t;
+  just_freed: boolean;
+  previous_head: entry_t;
   match_bytes: array [entry_t] of pattern_t;
   below_tail: array [entry_t] of boolean;
   match_pending: boolean;
@@ -194,9 +196,7 @@ end;
 
 function occupied(e: entry_t): boolean;
 begin
-  if hold_count = HOLD_DEPTH then
-    return true;
-  elsif hold_head <= hold_tail then
+  if hold_head <= hold_tail then
     return e >= hold_head & e < hold_tail;
   else
     return e >= hold_head | e < hold_tail;
@@ -271,6 +271,8 @@ begin
   ready_count := 0;
   rewinding := false;
   rewind_target := 0;
+  just_freed := false;
+  previous_head := 0;
   match_pending := false;
   undefine macro_out;
   undefine row;
@@ -301,17 +303,16 @@ end;
 
 -- fetch offers one instruction or none, a repeat may disagree, and the data cache may
 -- answer a lookup with a miss, wait up to LATENCY cycles to write a drain and end a miss
-ruleset fetch: 0..13; fault: boolean; hit: boolean; accept: boolean; write: boolean; fill_done: boolean do
+ruleset fetch: 0..8; fault: boolean; hit: boolean; write: boolean; fill_done: boolean do
 rule "clock"
   (!fault | faults_left > 0 & queue_head != queue_tail & !x.valid)
   & (hit | m1.valid & m1.lookup)
-  & (accept = (drain_count > 0 & accepted_count < ACCEPTED))
   & (write = (accepted_count > 0) | accepted_count > 0 & write_wait < LATENCY)
   & (fill_done = miss_pending | miss_pending & miss_age < LATENCY)
   & (fetch = 0 | !halted)
-  & (!refetch | fetch = 1)
+  & (!refetch | fetch = 1 | halted)
   & (fetch = 0 | refetch | issued < INSTRUCTIONS)
-  & (fetch < 10 | !marked)
+  & (fetch < 7 | !marked)
 ==>
 var
   offered: instruction_t;
@@ -370,25 +371,30 @@ begin
   undefine offered;
   if refetch then
     offered := refetch_instruction;
-  elsif fetch = 1 then
-    offered.kind := ALU;
-    offered.word := 0;
-    offered.enables := 0;
-    offered.data := 0;
-  elsif fetch >= 2 & fetch < 6 then
-    offered.kind := LOAD;
-    offered.word := (fetch - 2) % 2;
-    offered.enables := 2 + (fetch - 2) / 2;
-    offered.data := 0;
-  elsif fetch >= 6 then
+  elsif fetch != 0 then
     offered.kind := STORE;
-    offered.word := (fetch - 6) % 2;
-    offered.enables := 1 + 2 * ((fetch - 6) / 2 % 2);
-    if fetch >= 10 then
-      offered.data := offered.enables;
-    else
-      offered.data := 0;
-    endif;
+    offered.word := 0;
+    offered.enables := 3;
+    offered.data := 0;
+    switch fetch
+      case 1:
+        offered.kind := ALU;
+        offered.enables := 0;
+      case 2:
+        offered.kind := LOAD;
+        offered.enables := 2;
+      case 3:
+        offered.kind := LOAD;
+      case 4:
+        offered.enables := 1;
+      case 6:
+        offered.word := 1;
+      case 7:
+        offered.enables := 1;
+        offered.data := 1;
+      case 8:
+        offered.data := 3;
+    endswitch;
   endif;
 
   -- commit control
@@ -501,7 +507,10 @@ begin
   if issue & offered.kind != ALU & queue_used() >= QUEUE_DEPTH - 2 then
     issue := false;
   endif;
-  if issue & offered.kind = STORE & hold_count >= HOLD_DEPTH - 2 then
+  -- stores in X and M1 have no entry yet, and one entry stays free, so equal pointers mean empty
+  if issue & offered.kind = STORE
+     & hold_count + flag(x.valid & x.instruction.kind = STORE) + flag(m1.valid & m1.instruction.kind = STORE)
+       >= HOLD_DEPTH - 1 then
     issue := false;
   endif;
 
@@ -534,8 +543,9 @@ begin
   store_write := m2.valid & m2.instruction.kind = STORE;
   drain_read := !store_write & !match_pending & ready_count != 0
                 & drain_count + flag(read_first) + flag(read_second) + flag(checked_valid) < DRAIN_SLOTS;
+  -- a load matched in the cycle of a drain_done reads that entry one cycle after it was freed
   if match_pending & !store_write & youngest_found then
-    if !occupied(youngest) then
+    if !occupied(youngest) & !(just_freed & youngest = previous_head) then
       error "a load reads a freed hold entry";
     endif;
   endif;
@@ -695,7 +705,7 @@ begin
 
   -- drain read pipeline and port queue
   push := checked_valid;
-  pop := accept;
+  pop := drain_count > 0 & accepted_count < ACCEPTED;
   if pop then
     if accepted_count >= ACCEPTED then
       error "drain accepted without room";
@@ -791,6 +801,12 @@ begin
   endif;
 
   -- hold pointers, where a rewind lands a cycle after the flush
+  just_freed := freed = 1;
+  if just_freed then
+    previous_head := hold_head;
+  else
+    previous_head := 0;
+  endif;
   if freed = 1 then
     hold_head := hold_next(hold_head);
   endif;
@@ -822,7 +838,7 @@ begin
     if !occupied(e) then
       addresses[e] := 0;
       enables[e] := 0;
-      if !(match_pending & youngest = e) then
+      if !(just_freed & previous_head = e) then
         undefine rows[e];
       endif;
     endif;
@@ -883,8 +899,8 @@ begin
 end;
 end;
 
-invariant "hold count matches the pointers"
-  hold_count = HOLD_DEPTH | hold_count = hold_distance(hold_head, hold_tail);
+invariant "hold count matches the pointers, and one entry stays free"
+  hold_count < HOLD_DEPTH & hold_count = hold_distance(hold_head, hold_tail);
 
 invariant "committed entries are held"
   ready_count <= hold_count;

@@ -373,6 +373,7 @@ begin
   s := operation_count;
   operation_count := operation_count + 1;
   issued := issued + 1;
+  retries := 0;
   operations[s].is_store := store;
   operations[s].word := w;
   for b: byte_t do

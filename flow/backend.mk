@@ -1,0 +1,31 @@
+# clock tree
+# IHP's Liberty limits every net to a fanout of 8, clocks included, so leaf clusters hold
+# at most 8 sinks. A group's flops spread over about 600 um of its region, so a buffer every
+# 100 um keeps the trunk slew near the leaves'.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+    -balance_levels -apply_ndr none
+
+# The port budgets count from the built tree, so timing repair after the tree runs in a hook
+# that reads the constraints again. The flow unsets SDC_FILE before then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export BACKEND_SDC = $(CONSTRAINTS_DIR)/flow.sdc
+export BACKEND_HOLD_MARGIN = 0.08
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_release.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# global route
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_macro_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_decap.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# fill cells only, since the decap went in before detailed routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
