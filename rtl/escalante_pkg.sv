@@ -1,7 +1,7 @@
 package escalante_pkg;
 
   // hold-buffer entries, 16 to 48 by the trial synthesis
-  parameter int HOLD_DEPTH = 32;
+  parameter int HOLD_DEPTH = 16;
   parameter int HOLD_INDEX_BITS = $clog2(HOLD_DEPTH);
 
   parameter int QUEUE_DEPTH = 8;
