@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $constraints_dir functional.sdc]
 
 # scan_en is left free, so that the shift paths get hold repair on the functional trees.
-# It switches between shift and capture with a whole shift cycle to settle.
+# It changes between shift and capture only, and is bound to half a shift cycle.
 set_input_delay -clock clk_core 0.0 [get_ports scan_en]
 set_max_delay 20.0 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

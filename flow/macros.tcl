@@ -90,10 +90,10 @@ set tag_width [lindex [size_of [lindex $dcache_tag 0]] 0]
 set tag_y [expr {[lindex $row_y 1] + $short + 2 * $halo}]
 place [lindex $dcache_tag 0] [expr {$row_x + ($long + $halo - $tag_width / 2)}] $tag_y MX
 
-# Hold buffer at the east edge below the corner, turned with its pins facing west.
+# Hold buffer at the east edge, a halo below the corner, turned with its pins facing west.
 lassign [size_of [lindex $hold_data 0]] hold_length hold_depth
 place [lindex $hold_data 0] [expr {$right - $hold_depth}] \
-  [expr {$corner_y - 2 * $halo - $hold_length}] R270
+  [expr {$corner_y - $halo - $hold_length}] R270
 
 # Instruction cache tags on the north edge beside the data columns, pins facing south.
 place [lindex $icache_tag 0] [expr {[lindex $column_x 1] + $short + 2 * $halo}] \

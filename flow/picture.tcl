@@ -1,3 +1,3 @@
-# Placed layout picture, written headless: openroad -no_init -exit flow/picture.tcl
+# placed layout, drawn without a display
 read_db $::env(PICTURE_ODB)
 save_image -width 1000 $::env(PICTURE_PNG)

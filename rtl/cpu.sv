@@ -273,7 +273,7 @@ module cpu
   );
 
   repeat_unit u_repeat (
-    .clk           (clk_memory),
+    .clk           (clk_execute),
     .rst_n         (rst_n),
     .pending       (queue_pending),
     .head_operands (queue_head_operands),
@@ -385,7 +385,7 @@ module cpu
   );
 
   commit_control u_commit (
-    .clk                 (clk_memory),
+    .clk                 (clk_execute),
     .rst_n               (rst_n),
     .m2                  (m2_restart),
     .m3                  (m3_restart),

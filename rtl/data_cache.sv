@@ -3,6 +3,7 @@ module data_cache
   import escalante_pkg::bist_bus_t;
 (
   input  logic                      clk,
+  input  logic                      clk_scrub,
   input  logic                      rst_n,
   input  logic                      scan_en,
 
@@ -350,7 +351,7 @@ module data_cache
   logic [4:0][7:0] macro_addr;
 
   cache_scrub u_scrub (
-    .clk                      (clk),
+    .clk                      (clk_scrub),
     .rst_n                    (rst_n),
     .enable                   (init_done),
     .scrub_valid              (scrub_valid),

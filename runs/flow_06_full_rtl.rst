@@ -24,6 +24,20 @@ The core stays at 1,757.8 um square, sized in "Core sized to 52% of the L". The
 cell count moved between 40,867 and 43,017 over the day's RTL, so the core has not
 been resized.
 
+A later copy of the RTL (run 11) was also synthesized with the package's ``HOLD_DEPTH``
+changed in a copy:
+
+==========  ===========  ==========
+HOLD_DEPTH  logic cells  flip-flops
+==========  ===========  ==========
+16          38,122       7,296
+32          41,171       7,738
+48          43,901       8,181
+==========  ===========  ==========
+
+At 16 the cells and SRAMs would fill about 50% of the L, still inside the floorplan
+check's 52 +/- 2%.
+
 Scan
 ----
 

@@ -18,6 +18,10 @@ Run  Design                          Stage       WNS (ns)  TNS (ns)   Hold      
 7    rebalanced groups, 40,867       placed      -2.23     -32        -0.54     14.2%     --   58.3%
 8    committed RTL, 41,178 cells     placed      -2.06     -31        -0.65     14.3%     --   58.4%
 9    run 8, setup repair at the end  placed      -0.06     -0.23      -0.65     14.3%     --   58.4%
+10   run 9 from an empty folder      placed      -0.06     -0.23      -0.65     14.3%     --   58.4%
+11   later RTL, 41,171 cells         placed      -0.04     -0.06      -0.53     14.2%     --   58.4%
+12   HOLD_DEPTH 16, 38,122 cells     placed      -0.009    -0.015     -0.51     14.2%     --   56.6%
+13   run 12 in a 1,727.5 um core     placed      -0.020    -0.020     -0.58     14.3%     --   58.5%
 ===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
 
 Run 1 utilization is estimated from the flow's design area, because its database was
@@ -27,7 +31,7 @@ overflow.
 
 Each run has a record of its own: "First top through placement", "Core sized to 52% of
 the L", "Timing-driven placement", "Chains by location, and the monitor's supply" (run
-5) and "Full RTL through placement" (runs 8 and 9). Runs 6 and 7 placed later copies of
-the RTL with the same flow and decided nothing new. "Flow bring-up: tool stops" lists
-the stops met on the way, and "Floorplan check on a damaged copy" shows the floorplan
-check failing.
+5), "Full RTL through placement" (runs 8 to 10) and "Core resized for HOLD_DEPTH 16"
+(runs 12 and 13). Runs 6, 7 and 11 placed other copies of the RTL with the same flow and
+decided nothing new. "Flow bring-up: tool stops" lists the stops met on the way, and
+"Floorplan check on a damaged copy" shows the floorplan check failing.

@@ -394,7 +394,7 @@ def check_placed(design, block):
                 if net is None or net.getSigType() != iterm.getSigType():
                     open_supplies.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     check(not open_supplies, f"every supply pin on a supply net ({open_supplies[:5]})")
-    for net in ("VDD", "VSS"):
+    for net in ("VDD", "VSS", "IOVDD", "IOVSS"):
         result = design.evalTclString(f"expr {{[catch {{check_power_grid -net {net}}}] ? 0 : 1}}")
         check(result == "1", f"{net} grid reaches every supply pin (check_power_grid)")
 
