@@ -567,7 +567,7 @@ module escalante
   assign macro_fail = {hold_bist_fail, dcache_bist_fail[4], icache_bist_fail[4], dcache_bist_fail[3:0], icache_bist_fail[3:0]};
 
   bist_controller u_bist_controller (
-    .clk        (clk_core_g[0]),
+    .clk        (clk_core_g[3]),
     .rst_n      (rst_sys_n),
     .bist_en    (bist_en_in),
     .macro_fail (macro_fail),

@@ -62,3 +62,26 @@ name = "dose_monitor"
 lef = "rtl/views/dose_monitor/dose_monitor.lef"
 lib = { slow = "rtl/views/dose_monitor/dose_monitor_slow.lib", typical = "rtl/views/dose_monitor/dose_monitor_typ.lib", fast = "rtl/views/dose_monitor/dose_monitor_fast.lib" }
 model = ["tb/dose_monitor_control_pkg.sv", "tb/models/dose_monitor_model.sv"]
+
+# board side of every pad: the output pads drive about 5 pF of board trace and memory pins
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5000.0
+
+# status outputs are sampled by the board on its copy of clk_core, with no budget of their own
+[[timing.port]]
+name = ["alarm", "bist_done", "bist_fail"]
+output_ns = [0.0, 0.0]
+modes = ["func", "bist"]
+
+# scan data on the memory pads, timed against the group shift clocks
+[[timing.port]]
+name = ["mem_dq*", "mem_ecc*", "spi_mosi", "spi_cs_n"]
+input_ns = [0.0, 5.0]
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = ["mem_dq*", "mem_ecc*", "mem_addr*", "mem_cs_n", "mem_we_n", "spi_miso", "alarm", "bist_done", "bist_fail"]
+output_ns = [0.0, 0.0]
+modes = ["shift", "capture"]
