@@ -4,16 +4,18 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test cases model-test function mutants model signoff clean
+.PHONY: help test cases model-test function signoff clean
 
 help:
-	@echo "make test          model tests, bench and lock, flow through placement, early sign-off, floorplan check"
+	@echo "make test          model tests, sign-off function checks, flow through placement, floorplan check, early sign-off"
 	@echo "make cases         regenerate test images and expected results from tests/cases/*.S"
 	@echo "make model         Murphi models of the verification protocol and pipeline (outside CI)"
 	@echo "make synth | floorplan | place | check-floorplan | early"
 	@echo "make signoff       full sign-off from a clean checkout (hours, outside CI)"
 
 include flow/flow.mk
+include model/murphi/model.mk
+include scripts/own_checks.mk
 
 # test programs
 cases:
@@ -24,10 +26,7 @@ model-test:
 
 # sign-off's function checks on the sources
 function:
-	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
-
-mutants:
-	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test:
 	bash scripts/test_all.sh

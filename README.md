@@ -1,0 +1,57 @@
+# Escalante-SVU
+
+Escalante-SVU is a radiation-tolerant RV32I controller in IHP SG13G2 at 140 MHz. Every load and
+store is executed twice, the second time from an eight-entry re-execution queue with its operands
+shifted left two bits through a 34-bit adder, and a store reaches the write-back data cache only
+when both executions agree. Caches, held stores and external memory carry a (39,32) SEC-DED code.
+The chip is one flat level: 91 pads, eleven SRAM macros and an L-shaped core whose northeast corner
+holds the analog group's dose monitor and power-on reset.
+
+<img src="runs/placed.png" width="400" alt="placed layout">
+
+The picture is the placed database of flow run 14 (commit 9acebe9): instruction-cache columns on the
+west edge, data-cache rows and tags in the south, the hold-buffer macro below the corner.
+
+The design is **not signed off**. The flow is complete through placement; clock tree, routing and
+the GDS are in progress, and `signoff/pending` lists every open item with its figure.
+
+## Targets
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner, placed, ideal clocks, 5% OCV, 0.2 ns uncertainty | 7.14 ns, WNS no worse than -0.36 ns at placement | WNS +0.021 ns, TNS 0 | flow run 14, 9acebe9 |
+| store stream | at most 2.0 cycles per verified store | 1.997 (worst of word, halfword and byte streams) | bench run workload, 9acebe9 |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run, 9acebe9 |
+| cells | about 32,000 (ceiling 64,000) | 38,122 logic cells at HOLD_DEPTH 16 | flow run 13, a498ec7 |
+| hold-buffer depth | 16 to 48 after trial synthesis | 16 (38,122 / 41,171 / 43,901 cells at 16 / 32 / 48) | flow run 13, a498ec7 |
+| starting utilization of the L | 52% | 51.9% at floorplan, 58.5% placed | flow run 14, 9acebe9 |
+| scan chains | eight, within 5% | 896 to 918 flops, 2.5% | flow run 14, 9acebe9 |
+| skew per domain and shift group | 0.6 ns | not measured yet (no clock tree on the committed flow) | |
+| hold-fix cell area | under 8% of cell area | not measured yet | |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | not measured yet | |
+| sign-off in every mode | SIGNOFF PASS | lock, design, bench and coverage pass; early sign-off passes on the placed database | 9acebe9 |
+
+## Use
+
+The project needs the IHP SG13G2 PDK (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
+its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout and the `signoff` command,
+which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make cases` | rewrites the test images and expected results in `tests/cases/` from their sources through the reference model |
+| `make model` | runs the Murphi models of the verification protocol and pipeline (outside CI; installs rumur from Debian's packages) |
+| `make synth`, `make floorplan`, `make place` | the flow stages; results in `build/flow/` |
+| `make check-floorplan`, `make early` | the floorplan and scan check, and the early sign-off on the placed database |
+| `make signoff` | the whole flow and the full sign-off from a clean checkout (hours, outside CI) |
+
+`build/` is a scratch folder. Every result is rebuilt from the committed files.
+
+## Documents
+
+- `doc/specification.rst`: the design, its pipeline, verification rules, memory system, clocks, modes, floorplan and the Murphi models.
+- `doc/interface.rst`: every pad and SPI register, bus timing, and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/`: the runs table and a record of each run that decided something.
