@@ -22,6 +22,7 @@ Run  Design                          Stage       WNS (ns)  TNS (ns)   Hold      
 11   later RTL, 41,171 cells         placed      -0.04     -0.06      -0.53     14.2%     --   58.4%
 12   HOLD_DEPTH 16, 38,122 cells     placed      -0.009    -0.015     -0.51     14.2%     --   56.6%
 13   run 12 in a 1,727.5 um core     placed      -0.020    -0.020     -0.58     14.3%     --   58.5%
+14   scan groups balanced            placed      +0.014    0          -0.57     14.2%     --   58.5%
 ===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
 
 Run 1 utilization is estimated from the flow's design area, because its database was

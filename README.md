@@ -19,7 +19,7 @@ the GDS are in progress, and `signoff/pending` lists every open item with its fi
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, placed, ideal clocks, 5% OCV, 0.2 ns uncertainty | 7.14 ns, WNS no worse than -0.36 ns at placement | WNS +0.021 ns, TNS 0 | flow run 14, 9acebe9 |
+| core clock, slow corner, placed, ideal clocks, 5% OCV, 0.2 ns uncertainty | 7.14 ns, WNS no worse than -0.36 ns at placement | WNS +0.014 ns, TNS 0 | flow run 14, 9acebe9 |
 | store stream | at most 2.0 cycles per verified store | 1.997 (worst of word, halfword and byte streams) | bench run workload, 9acebe9 |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run, 9acebe9 |
 | cells | about 32,000 (ceiling 64,000) | 38,122 logic cells at HOLD_DEPTH 16 | flow run 13, a498ec7 |
