@@ -31,6 +31,7 @@ spread      19.1%                       2.5%
 
 Placed timing stayed met: worst setup slack +0.014 ns at the slow corner, TNS 0, and hold
 -0.57 ns with ideal clocks before any hold repair. Early sign-off passed lock, sdc,
-constrained and exceptions on this database. The bench passed on the moved RTL before the
-last move; the clocks of the moved banks are one net in functional mode, so the function
-does not change. Skew per group was not measured, because this run has no clock tree.
+constrained and exceptions on this database. The bench on the first move passed every
+run but one new check of the bus run (a byte store into a poisoned word), which fails the
+same way on the RTL before the move. The moved banks' clocks come from one pad through
+muxes that select it in functional mode, so the function does not change. Skew per group was not measured, because this run has no clock tree.
