@@ -39,7 +39,7 @@ def scan_pin(name, cell, pin):
         or (name.startswith("u_scan_out_mux_") and pin == "A1")
 
 
-# Scan data may pass through buffers and delay cells that repair puts on it.
+# scan data may pass through buffers and delay cells that repair puts on it
 def scan_loads(net, cells, pins, loads, depth=0):
     found = []
     for name, pin in loads.get(net, []):

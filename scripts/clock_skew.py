@@ -21,10 +21,11 @@ def finish(passed, figure):
     sys.exit(0 if passed else 1)
 
 
-# One corner a session, because a generated clock's latency mixes corners in a session
-# that holds several.
+# one corner a session, because a generated clock's latency mixes corners in a session
+# that holds several
 def measure(odb, spef, mode, corner, work):
-    environment = dict(os.environ, SKEW_ODB=os.path.abspath(odb), SKEW_SPEF=spef or "", SKEW_MODE=mode,
+    environment = dict(os.environ, SKEW_ODB=os.path.abspath(odb), SKEW_MODE=mode, SKEW_WORK=os.path.abspath(work),
+                       SKEW_SPEF=os.path.abspath(spef.format(corner=corner)) if spef else "",
                        SKEW_CORNER=corner, SKEW_CLOCKS=" ".join(CLOCKS[mode]))
     log = os.path.join(work, f"skew_{mode}_{corner}.log")
     with open(log, "w") as output:
@@ -40,15 +41,37 @@ def measure(odb, spef, mode, corner, work):
 def main():
     parser = argparse.ArgumentParser(description="clock arrival spread at the registers per clock")
     parser.add_argument("odb", help="database after the clock tree")
-    parser.add_argument("--spef", help="parasitics; default extracted from the wires, or estimated if unrouted")
+    parser.add_argument("--spef", help="parasitics, {corner} standing for slow, typ or fast; "
+                        "default extracted from the wires, or estimated from placement if unrouted")
     parser.add_argument("--limit", type=float, default=LIMIT_NS, help="ns")
     parser.add_argument("--work", default="build/own_checks/skew")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
-    for path in [args.odb] + ([args.spef] if args.spef else []):
+    spefs = [args.spef.format(corner=corner) for corner in CORNERS] if args.spef else []
+    for path in [args.odb] + spefs:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             finish(False, f"{path} is missing or empty")
     os.makedirs(args.work, exist_ok=True)
+
+    # a routed database is extracted once for every corner and mode
+    if not args.spef:
+        spef = os.path.join(os.path.abspath(args.work), "extracted.spef")
+        if os.path.exists(spef):
+            os.remove(spef)
+        log = os.path.join(args.work, "extract.log")
+        environment = dict(os.environ, EXTRACT_ODB=os.path.abspath(args.odb), EXTRACT_SPEF=spef)
+        with open(log, "w") as output:
+            try:
+                subprocess.run(["openroad", "-no_init", "-exit", os.path.join(ROOT, "scripts", "extract_spef.tcl")],
+                               cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT, timeout=3600)
+            except subprocess.TimeoutExpired:
+                finish(False, f"extraction timed out, see {log}")
+        with open(log) as output:
+            text = output.read()
+        if "EXTRACT written" in text and os.path.exists(spef):
+            args.spef = spef
+        elif "EXTRACT unrouted" not in text:
+            finish(False, f"extraction failed, see {log}")
 
     jobs = [(mode, corner) for mode in CLOCKS for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:

@@ -94,7 +94,7 @@ module gate_bench;
   endfunction
 
   // group g shifts 10*g ns after shift_clk0, which mem_clk carries in test mode. each group's
-  // outputs are read and its inputs changed 5 ns after its own edge.
+  // outputs are read and its inputs changed 5 ns after its own edge
   task automatic shift_group(int group);
     for (int half = 0; half < 2; half++) begin
       int chain;

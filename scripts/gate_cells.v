@@ -26,8 +26,3 @@ module sg13g2_lgcp_1 (GCLK, GATE, CLK);
 
   assign GCLK = CLK & enable;
 endmodule
-
-// bond pads are physical only
-module bondpad_70x70 (pad);
-  inout pad;
-endmodule

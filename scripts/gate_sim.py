@@ -74,7 +74,8 @@ def main():
         if status != 0:
             finish(args.test, False, "yosys could not model the cells from Liberty")
 
-    sources = [os.path.join(ROOT, "scripts", "gate_cells.v"), cells, PAD_MODELS, args.sram_core]
+    sources = [os.path.join(ROOT, "scripts", "gate_cells.v"), os.path.join(ROOT, "scripts", "physical_cells.v"),
+               cells, PAD_MODELS, args.sram_core]
     sources += [os.path.join(SRAM_MODELS, f"{macro}.v") for macro in macros]
     sources += [os.path.join(ROOT, "tb", "dose_monitor_control_pkg.sv"),
                 os.path.join(ROOT, "tb", "models", "dose_monitor_model.sv"),
@@ -94,7 +95,8 @@ def main():
         if run(command, build + ".log", 3600) != 0 or not os.path.exists(binary):
             finish(args.test, False, f"verilator build failed, see {build}.log")
 
-    plusargs = [f"+test={args.test}"]
+    # flops and memories start from random values, as at power-up
+    plusargs = [f"+test={args.test}", "+verilator+rand+reset+2", "+verilator+seed+1"]
     if args.test == "shift":
         lengths = read_chain_lengths(args.chains or args.netlist)
         plusargs += [f"+length{index}={length}" for index, length in enumerate(lengths)]

@@ -12,8 +12,8 @@ except ImportError:
 
 LIMIT = 8.0
 
-# Hold repair names its buffers hold<N>. Delay cells count whatever placed them, because the
-# macros' input hold is met with one delay cell on each shared net. The store hold buffer
+# hold repair names its buffers hold<N>. delay cells count whatever placed them, because the
+# macros' input hold is met with one delay cell on each shared net. the store hold buffer
 # (u_cpu.u_hold) matches neither rule.
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")

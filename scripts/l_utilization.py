@@ -12,9 +12,10 @@ except ImportError:
 CORNER_FRACTION = 0.30
 START_TARGET = 52.0
 
-# Scan, placement repair, the clock tree and hold repair add 15 to 20% to the synthesised
-# cell area, which takes the 52% start to about 64%. The limit leaves 4 points on top for
-# the ECO cells and decap that come before routing.
+# of the 52% start, cells are about 24 points and macros 28. scan, placement repair and the
+# clock tree add about a third to the cells, and hold repair up to 8% more, which gives about
+# 63%. the limit leaves 5 points for antenna diodes and eco cells. decap and fillers are not
+# counted.
 LIMIT = 68.0
 
 

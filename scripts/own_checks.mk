@@ -1,10 +1,8 @@
-# The project's own checks. make signoff passes the final database, and the netlist is
-# written from it unless OWN_NETLIST names one.
 OWN_CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 OWN_WORK = build/own_checks
 OWN_ODB ?= build/flow/results/ihp-sg13g2/escalante/base/6_final.odb
 OWN_NETLIST ?= $(OWN_WORK)/netlist.v
-OWN_CHAINS ?=
+OWN_CHAINS ?= $(wildcard build/flow/results/ihp-sg13g2/escalante/base/scan_chains.txt)
 OWN_SPEF ?=
 OWN_PENDING ?= signoff/pending
 OWN_PYTHON ?= python3
@@ -12,6 +10,7 @@ OWN_CHECKS = scan-shift memory-bist chain-lengths four-state-reset l-utilization
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
+# the netlist is written from the database unless OWN_NETLIST names one
 $(OWN_WORK)/netlist.v: $(OWN_ODB)
 	@mkdir -p $(OWN_WORK)
 	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(OWN_WORK)/netlist.log 2>&1
@@ -26,9 +25,10 @@ memory-bist: $(OWN_NETLIST)
 chain-lengths: $(OWN_NETLIST)
 	$(OWN_PYTHON) scripts/chain_lengths.py $(OWN_NETLIST)
 
-# rtl
-four-state-reset:
+# rtl, then the netlist
+four-state-reset: $(OWN_NETLIST)
 	$(OWN_PYTHON) scripts/four_state.py --design design.json
+	$(OWN_PYTHON) scripts/four_state.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/four_state_netlist
 
 # database
 l-utilization:
@@ -40,13 +40,13 @@ clock-skew:
 hold-fix-area:
 	$(OWN_PYTHON) scripts/hold_fix_area.py $(OWN_ODB)
 
-# A check that misses fails the run unless signoff/pending has a row under its name (the
-# target's name with underscores). A row whose check passes must go, so that fails too.
+# a check that misses fails the run unless signoff/pending has a row under its name (the
+# target's name with underscores). a row whose check passes must go, so that fails too.
 own-checks:
 	@passed=0; failed=0; open=0; \
 	for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
-	  listed=$$(grep -s -c "^$$key[[:space:]]" $(OWN_PENDING) || true); \
+	  listed=$$(cat $(OWN_PENDING) 2>/dev/null | grep -c "^$$key[[:space:]]" || true); \
 	  if $(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) $$check; then \
 	    if [ "$$listed" -gt 0 ]; then echo "own-checks: $$key passes, so its pending row must go"; failed=$$((failed + 1)); \
 	    else passed=$$((passed + 1)); fi; \
@@ -56,9 +56,11 @@ own-checks:
 	echo "own-checks: $$passed passed, $$open open, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every check must fail on its bad input from tests/cases. The databases are copies of
-# OWN_PLACED_ODB, since the final one may not exist yet.
+# every check must fail on its bad input. the bad databases, the chain list one flop short and
+# the netlist with a stuck scan enable are made from the placed design, because the final one
+# may not exist yet.
 OWN_PLACED_ODB ?= build/flow/results/ihp-sg13g2/escalante/base/3_place.odb
+OWN_PLACED_CHAINS ?= $(dir $(OWN_PLACED_ODB))scan_chains.txt
 OWN_PLACED_NETLIST = $(OWN_WORK)/placed.v
 
 $(OWN_PLACED_NETLIST): $(OWN_PLACED_ODB)
@@ -71,11 +73,15 @@ own-checks-faults: $(OWN_PLACED_NETLIST)
 	  openroad -no_init -exit tests/cases/hold_fix_heavy.tcl > $(OWN_WORK)/faults/hold_heavy.log 2>&1
 	FILL_INPUT_ODB=$(OWN_PLACED_ODB) FILL_OUTPUT_ODB=$(OWN_WORK)/faults/l_overfilled.odb \
 	  openroad -no_init -exit tests/cases/l_overfilled.tcl > $(OWN_WORK)/faults/l_overfilled.log 2>&1
+	awk '$$1 == "chain" && $$2 == 1 && $$3 == 0 { $$4 = $$4 - 1 } { print }' $(OWN_PLACED_CHAINS) \
+	  > $(OWN_WORK)/faults/chains_one_short.txt
+	$(OWN_PYTHON) tests/cases/stuck_scan_enable.py $(OWN_PLACED_NETLIST) $(OWN_WORK)/faults/stuck_enable.v
 	@caught=0; missed=0; \
 	for command in \
-	  "scripts/gate_sim.py shift $(OWN_PLACED_NETLIST) --chains tests/cases/scan_chains_one_short.txt --work $(OWN_WORK)/faults/gate" \
+	  "scripts/gate_sim.py shift $(OWN_PLACED_NETLIST) --chains $(OWN_WORK)/faults/chains_one_short.txt --work $(OWN_WORK)/faults/gate" \
+	  "scripts/gate_sim.py shift $(OWN_WORK)/faults/stuck_enable.v --chains $(OWN_PLACED_CHAINS) --work $(OWN_WORK)/faults/gate" \
 	  "scripts/gate_sim.py bist $(OWN_PLACED_NETLIST) --sram-core tests/cases/sram_stuck_bit.v --work $(OWN_WORK)/faults/gate" \
-	  "scripts/chain_lengths.py tests/cases/scan_chains_one_short.txt" \
+	  "scripts/chain_lengths.py tests/cases/scan_chains_unbalanced.txt" \
 	  "scripts/four_state.py --patch tests/cases/four_state_alarm_unreset.patch --work $(OWN_WORK)/faults/four_state" \
 	  "scripts/l_utilization.py $(OWN_WORK)/faults/l_overfilled.odb" \
 	  "scripts/clock_skew.py $(OWN_PLACED_ODB) --work $(OWN_WORK)/faults/skew" \

@@ -1,0 +1,4 @@
+// bond pads carry no logic
+module bondpad_70x70 (pad);
+  inout pad;
+endmodule
