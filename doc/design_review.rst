@@ -93,8 +93,8 @@ scripts are named by what they check.
      - After ``por_n``, ``rst_n`` or a soft reset every cache row is written with
        zero data, correct check bits and an invalid tag before fetch and the
        scrubber start.
-     - resets (an access in the first cycle after each reset), every run on the
-       final netlist from random starts in sign-off
+     - resets (an access in the first cycle after each reset), four-state reset
+       simulation, every run on the final netlist from random starts in sign-off
    * - R9
      - A double error in a dirty line's tag clears its dirty bit. The line is
        refetched as clean and a committed store is lost without an alarm.
@@ -111,8 +111,8 @@ scripts are named by what they check.
        raises ``A_BIST_EN`` a cycle later, idles a cycle, runs, idles five
        cycles, lowers it and releases the core, whose reset leaves two cycles
        later.
-     - bist (``bist_en`` raised in mid-traffic, dropped in mid-March), BIST
-       passing on the final netlist in sign-off
+     - bist (``bist_en`` raised in mid-traffic, dropped in mid-March), memory
+       BIST simulation on the final netlist
    * - R11
      - In shift, a 1 shifted into the soft-reset bit, a 0 through a reset
        synchronizer or ``spi_cs_n`` idling high resets flops in mid-shift, so no

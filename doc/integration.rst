@@ -144,6 +144,9 @@ readable over SPI.
 Hand-off views
 --------------
 
+The views come from the routed database. Up to now the flow has been run
+through placement only, so none of them has been built yet.
+
 ==========  ==================================================================
 View        Content
 ==========  ==================================================================

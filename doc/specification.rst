@@ -29,8 +29,8 @@ Module                   Content                                             Gro
 ``cpu``                  decode, register file, ALU, branch, repeat unit,    1, 2, 3
                          re-execution queue, load/store stages, hold
                          buffer, commit, replay and halt
-``data_cache``           data cache, drain, read-modify-write, cache         3
-                         initialization
+``data_cache``           data cache, drain, read-modify-write, cache         3, scrub
+                         initialization                                      port 0
 ``bist_controller``      March C- on every macro, BIST enable sequence       3
 ``test_controller``      shift clocks from ``clk_test``                      none
 ``clock_reset``          clock multiplexers, bus clock divider, reset        none
@@ -118,7 +118,10 @@ First execution
 The first execution (E1) of a load or store uses the address adder in X. At the
 end of M1 the instruction enters the 8-entry re-execution queue in program
 order. The record is written from the M1 registers, which keeps the X adders'
-outputs off the queue's write fan-out.
+outputs off the queue's write fan-out. It is split into operands and results,
+one for each read port of the repeat, 147 bits in all. The PC and the hold-buffer
+tail stay with the instruction in its stage, because a replay restarts from the
+stage that holds the failing access.
 
 =======================================  ======  ==============================================
 Field                                    Bits    Use
@@ -128,10 +131,7 @@ offset                                   12      immediate of the load or store
 size                                     2       funct3 bits 1:0 (the sign plays no part in the
                                                  address, byte enables or store data)
 store                                    1       data is compared for stores only
-PC                                       32      restart address, and ``HALT_PC`` of a replay
 address, byte enables, store data        68      results of E1
-hold tail                                5       the store's own entry, or the tail that a load
-                                                 saw, for the rewind
 =======================================  ======  ==============================================
 
 Every store takes a hold-buffer entry in M1, whatever its address, and writes
@@ -141,14 +141,17 @@ halts, which keeps the address checks off the allocation path.
 Repeat
 ~~~~~~
 
-The repeat unit takes the queue head from a register of its own and adds rs1 and
-the immediate, each shifted left two bits, in a 34-bit adder. Bits 33:2 of the
+The repeat unit reads its operands straight from the queue's head slot and adds
+rs1 and the immediate, each shifted left two bits, in a 34-bit adder. Bits 33:2 of the
 sum are the address. Every carry of the repeat passes through adder bits two
 places above those of E1, so a fault in one adder bit gives different results in
 the two executions. Byte enables and aligned store data are derived from that
 address and from rs2 shifted left two bits. In the next cycle the repeat
-compares address, byte enables and, for a store, data with the record of E1, and
-the outcome is registered, so it is known two cycles after the repeat fired.
+compares address, byte enables and, for a store, data with the results of E1
+read from the slot it fired from, and the outcome is registered, so it is known
+two cycles after the repeat fired. That slot is not written again before the
+comparison, because the queue holds only accesses in M2 to W that have not been
+repeated and never fills (an assertion checks this).
 
 The repeat fires in any cycle in which X holds no valid instruction. Issue
 leaves such a cycle whenever an access in M2 or later has not yet had its
@@ -187,7 +190,8 @@ Replay and retry
 
 A flush removes the failing instruction and everything younger, including D,
 rewinds the queue to the failing instruction and the hold-buffer tail to the
-tail that it saw in M1, and redirects fetch to its PC. The oldest cause in a
+tail that it saw in M1, and redirects fetch to its PC, all taken from the stage
+that holds it. The oldest cause in a
 cycle wins.
 
 =======================================  ==========  ===============================  ========
@@ -213,7 +217,8 @@ never repeats committed work.
 Hold buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold buffer has ``HOLD_DEPTH`` entries (32). Each entry keeps its word
+The hold buffer has ``HOLD_DEPTH`` entries (16, the allowed depth that comes
+nearest to 32,000 cells). Each entry keeps its word
 address and byte enables in flops, and its row in the 64x64 macro.
 
 =====  ==================================================================
@@ -624,7 +629,10 @@ The BIST bundle (address, background bit, read, write, compare, clear and the
 wrappers' reset) is broadcast to all eleven wrappers. Each wrapper compares its
 registered output with the background two cycles after the read and keeps a
 sticky fail flag. The 64x64 wrapper disables its macro for addresses 64 to 255,
-so each of its rows is tested once per March element.
+so each of its rows is tested once per March element. The bundle of the
+hold-buffer macro is registered beside it, because the broadcast could not reach
+the east edge in one cycle, so that macro runs its March test one cycle behind
+the others. The five idle cycles at the end cover the delay.
 
 Test
 ----
@@ -646,14 +654,21 @@ floorplan, so its shift tree stays compact.
 =====  ==========================================================  ============================
 Group  Units                                                       Region
 =====  ==========================================================  ============================
-0      fetch, instruction cache, scrubber, SPI, bus interface      west and north
-1      decode, register file, execute                              centre
-2      re-execution queue, repeat unit, load/store stages, commit  centre, toward the southeast
-3      hold-buffer flops, data cache, BIST                         south and east
+0      fetch, instruction cache, scrubber, SPI, bus interface,     west and north
+       data cache scrub port
+1      D buffer, register file, execute, repeat unit, commit       centre
+       control, hold-buffer entry address and byte-enable flops
+2      M1 to W, re-execution queue                                 centre, toward the southeast
+3      hold-buffer match, select and drain, data cache, BIST       south and east
+       controller
 =====  ==========================================================  ============================
 
-After the first synthesis the groups are balanced to 5% by moving whole register
-banks across a group boundary.
+The groups are balanced to within 5% by moving whole register banks across a
+group boundary, which is why the hold buffer's entry flops, the repeat unit and
+commit control run on the group 1 clock, and the data cache's scrub port on the
+group 0 clock. These moves took the groups from 1,701, 1,673, 1,991 and 1,925
+flops (a spread of 19%) to 1,833, 1,827, 1,836 and 1,793 (2.5%), as the run
+record "Scan groups balanced" shows.
 
 Floorplan and clocking
 ----------------------
@@ -690,10 +705,12 @@ therefore 2.60 mm square and pad-limited. The pad ring's inner edge is 320 um in
 from the die edge, so 1.96 mm remain inside it.
 
 The floorplan sizes the core from the synthesized cell area rather than the
-estimate. With 724,067 um2 of cells and 759,957 um2 of SRAMs the L needs
-2.81 mm2 at 52%, so the core square is 1,757.8 um on a side, and the centred core
-keeps 99 to 103 um from the pads, of which the core ring takes 28.5 um (run
-record "Core sized to 52% of the L").
+estimate. With ``HOLD_DEPTH`` at 16 there are 649,029 um2 of cells and
+759,957 um2 of SRAMs, so 52% needs an L of 2.710 mm2 and a square core of
+1,725.6 um, rounded up to the row and site grid as 1,727.5 um. Centred on the
+die, it keeps 115 to 118 um from the pad ring, of which the core ring takes
+28.5 um, and the floorplan reports 51.9% of the L (run record "Core resized for
+HOLD_DEPTH 16").
 
 Placement
 ~~~~~~~~~
@@ -718,10 +735,10 @@ Each pair of data macros is 2 x 118.78 um plus the 130 um channel, 368 um deep,
 and two macros long (1,193 um). The instruction cache columns sit at the north
 end of the west edge, with the instruction cache tags beside them on the north
 edge, and the data cache rows are flush with the east end of the south edge.
-Each takes 1,193 um of a core side of about 1,750 um, which leaves the southwest
-corner to the bus interface. The turned hold-buffer macro (64 by 784 um) fits on
-the east edge between the data cache rows and the reserved corner, which starts
-about 1,230 um above the south edge. The cache datapaths (SEC-DED, way select,
+Each takes 1,193 um of the 1,727.5 um core side, which leaves the southwest
+corner to the bus interface. The turned hold-buffer macro (64 by 784 um) stands
+on the east edge one halo below the reserved corner, which starts 1,206 um above
+the south edge, and 34 um above the upper data cache row. The cache datapaths (SEC-DED, way select,
 BIST compare) sit in the channels. Macro halos are at least 20 um, and channels
 hold no logic that does not connect to their macros.
 
@@ -790,25 +807,20 @@ test controller, clock multiplexers, resets    200
 total (estimate)                               32,000
 =============================================  ======
 
-The first syntheses of the full RTL are well above this estimate: about 42,000
-logic cells and 8,100 to 8,300 scan flops with ``HOLD_DEPTH`` at 32, so the
-chains hold about 1,000 flops each rather than the planned 660. A hold-buffer
-entry costs about 180 cells and 28 flops, so no depth in the allowed range of 16
-to 48 reaches 32,000 cells:
+The syntheses of the full RTL are well above this estimate. The run record
+"Full RTL through placement" gives, for one copy of the RTL:
 
 ==========  ===========  ==========
 HOLD_DEPTH  Logic cells  Flip-flops
 ==========  ===========  ==========
-16          40,008       7,692
-32          42,869       8,133
-48          45,864       8,574
+16          38,122       7,296
+32          41,171       7,738
+48          43,901       8,181
 ==========  ===========  ==========
 
-These counts are from the run records "Core sized to 52% of the L" and "Chains
-by location, and the monitor's supply". The cpu alone holds about 5,200 flops
-(the register file 992, the queue 8 x 184 with a 184-bit head register, the
-hold-buffer entries 32 x 22). In the second of those runs the groups held
-1,701, 1,321, 2,594 and 2,702 flops, before the balancing by register banks.
+A hold-buffer entry costs about 180 cells and 28 flops, so no depth in the
+allowed range reaches 32,000 cells, and ``HOLD_DEPTH`` is set to 16, the nearest.
+The chains then hold about 900 flops each rather than the planned 660.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
@@ -887,7 +899,9 @@ one delay cell serves the net. This leaves about 1,200 nets, 19,600 um2 or 3.0%
 of the planned cell area (2.7% of the 0.72 mm2 synthesized), and the rest of the
 budget for the short scan paths of shift at the fast corner. The hold-fix
 area counts only cells added by hold repair, found by instance name or cell
-type, and never the store hold buffer.
+type, and never the store hold buffer. The first hold pass after a clock tree
+added 748 cells of 12,262 um2, 1.23% of the cell area (run 5 of the back-end
+runs table), on a database with ``HOLD_DEPTH`` at 32 and before routing.
 
 Protocol models
 ---------------
@@ -995,7 +1009,7 @@ drain queue                 none                            2
 repeat faults               2                               2
 states                      4,942,233                       3,633,967
 rules fired                 15,232,838                      7,858,063
-run time, 2 threads         102 s                           123 s
+run time, 2 threads         119 s                           110 s
 ==========================  ==============================  ==============================
 
 Left out
