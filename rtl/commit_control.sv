@@ -63,6 +63,8 @@ module commit_control
   logic        w_halt;
   logic        alarm_halt;
   logic        halt_now;
+  logic        late_alarm;
+  logic        take_async;
   logic        stop;
   logic        commit;
   logic        wait_miss;
@@ -124,6 +126,11 @@ module commit_control
   assign halt_now = !halted && (async_halt || w_halt || alarm_halt);
   assign stop = halted || halt_now;
 
+  // Committed stores keep draining after a halt without the alarm, and an error that a drain finds then
+  // still raises the alarm and replaces the cause, because the store is lost.
+  assign late_alarm = halted && !alarm && async_halt;
+  assign take_async = async_halt && (halted || !w_halt || w.cause < CAUSE_REPEAT_MISMATCH);
+
   assign flush = !stop && any_trigger;
 
   // stop or flush, without the replay select, since an alarm halt needs a trigger anyway
@@ -183,16 +190,16 @@ module commit_control
         last_commit_pc <= w.pc;
       end
 
-      if (halt_now) begin
+      if (halt_now || late_alarm) begin
         halted <= 1'b1;
-        if (w_halt) begin
-          halt_cause <= w.cause;
-          halt_pc <= w.pc;
-          alarm <= w.cause >= CAUSE_REPEAT_MISMATCH;
-        end else if (async_halt) begin
+        if (take_async) begin
           halt_cause <= async_cause;
           halt_pc <= last_commit_pc;
           alarm <= 1'b1;
+        end else if (w_halt) begin
+          halt_cause <= w.cause;
+          halt_pc <= w.pc;
+          alarm <= w.cause >= CAUSE_REPEAT_MISMATCH;
         end else begin
           halt_cause <= CAUSE_REPEAT_MISMATCH;
           halt_pc <= failing_pc;

@@ -206,6 +206,8 @@ module data_cache
   assign load_refetch = load_found && load_word_bad && !load_line_dirty;
   assign load_fill = (m3_go && !load_tag_bad && !(load_hit0 || load_hit1)) || load_refetch;
 
+  // load_data is loaded in every cycle, because an enable would add a mux after the late way select.
+  // The cpu uses it only with load_resp_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_resp_valid <= 1'b0;
@@ -216,9 +218,7 @@ module data_cache
     end else begin
       load_resp_valid <= m3_valid;
       load_hit <= load_found && !load_word_bad;
-      if (m3_valid) begin
-        load_data <= read_word[load_index];
-      end
+      load_data <= read_word[load_index];
       load_poison <= load_found && read_word_poison[load_index];
       load_fatal <= m3_go && (load_tag_bad || (load_found && load_word_bad && load_line_dirty));
     end
@@ -491,6 +491,22 @@ module data_cache
     end
   end
 
+  // The bist bundle is registered once for the five macros, because the broadcast from the bist controller
+  // is too long for one cycle. They run March C- a cycle behind the controller, which its drain covers.
+  logic [$bits(bist_bus_t)-2:0] bist_fields;
+  bist_bus_t                    bist_late;
+
+  always_ff @(posedge clk or negedge bist.rst_n) begin
+    if (!bist.rst_n) begin
+      bist_fields <= '0;
+    end else begin
+      bist_fields <= bist[$bits(bist_bus_t)-1:1];
+    end
+  end
+
+  // rst_n is the last field and stays unregistered
+  assign bist_late = {bist_fields, bist.rst_n};
+
   for (genvar macro = 0; macro < 4; macro++) begin : data_macros
     sram_256x48 u_data (
       .clk       (clk),
@@ -500,7 +516,7 @@ module data_cache
       .addr      (macro_addr[macro]),
       .din       (data_din[macro]),
       .dout      (data_dout[macro]),
-      .bist      (bist),
+      .bist      (bist_late),
       .bist_fail (bist_fail[macro])
     );
   end
@@ -557,7 +573,7 @@ module data_cache
     .din       (tag_din),
     .bm        (tag_bm),
     .dout      (tag_dout),
-    .bist      (bist),
+    .bist      (bist_late),
     .bist_fail (bist_fail[4])
   );
 

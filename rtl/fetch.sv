@@ -214,6 +214,23 @@ module fetch
   logic                  inject_tag_now;
   logic                  inject_done_q;
 
+  // memory bist
+  logic [$bits(bist_bus_t)-2:0] bist_fields_q;
+  bist_bus_t             bist_late;
+
+  // The bist bundle is registered once for the five macros, because the broadcast from the bist controller
+  // is too long for one cycle. They run March C- a cycle behind the controller, which its drain covers.
+  always_ff @(posedge clk or negedge bist.rst_n) begin
+    if (!bist.rst_n) begin
+      bist_fields_q <= '0;
+    end else begin
+      bist_fields_q <= bist[$bits(bist_bus_t)-1:1];
+    end
+  end
+
+  // rst_n is the last field and stays unregistered
+  assign bist_late = {bist_fields_q, bist.rst_n};
+
   // macros
   for (genvar n = 0; n < 4; n++) begin : data_macro
     sram_256x48 u_sram (
@@ -224,7 +241,7 @@ module fetch
       .addr      (port_addr_q),
       .din       (data_din_q),
       .dout      (data_dout[n]),
-      .bist      (bist),
+      .bist      (bist_late),
       .bist_fail (bist_fail[n])
     );
   end
@@ -237,7 +254,7 @@ module fetch
     .addr      (port_addr_q),
     .din       (tag_din_q),
     .dout      (tag_dout),
-    .bist      (bist),
+    .bist      (bist_late),
     .bist_fail (bist_fail[4])
   );
 
@@ -303,8 +320,9 @@ module fetch
   end
 
   // The pc register is clock gated so that the F3 line check reaches a single enable pin instead of thirty
-  // multiplexers.
-  assign pc_load = (redirect_valid && !fetch_stop) || advance;
+  // multiplexers. The gate is also open during reset, so that pc_q sees a clock edge while the reset is asserted
+  // when a simulation starts from random state with the reset already low.
+  assign pc_load = !rst_n || (redirect_valid && !fetch_stop) || advance;
 
   clock_gate u_pc_gate (
     .clk         (clk),

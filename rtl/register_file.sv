@@ -21,7 +21,9 @@ module register_file (
     logic        register_clock;
     logic [31:0] value;
 
-    assign selected = write_enable && write_address == 5'(index);
+    // the gate also opens during reset, so that every register sees a clock edge while the reset is asserted
+    // when a simulation starts from random state with the reset already low
+    assign selected = !rst_n || (write_enable && write_address == 5'(index));
 
     clock_gate u_gate (
       .clk         (clk),

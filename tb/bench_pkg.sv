@@ -48,9 +48,11 @@ package bench_pkg;
   localparam int CAUSE_MEMORY_FATAL = 12;
 
   // reporting
+  // $finish lets the calling process run on to the end of the time step, where it could print more
+  // checks and even BENCH PASS, so the run is stopped with $fatal instead
   function automatic void fail(string message);
     $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
-    $finish;
+    $fatal(1, "bench stopped at the first failure");
   endfunction
 
   function automatic void note(string message);

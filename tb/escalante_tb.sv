@@ -7,7 +7,8 @@ module escalante_tb;
 
   // pads
   logic clk_core;
-  logic rst_n;
+  // set before any process starts, so a random start never sees the chip out of reset
+  logic rst_n = 1'b0;
   wire clk_test;
   wire spi_sclk;
   wire spi_cs_n;
@@ -26,8 +27,8 @@ module escalante_tb;
   wire bist_done;
   wire bist_fail;
 
-  logic memory_active;
-  logic memory_quiet;
+  logic memory_active = 1'b1;
+  logic memory_quiet = 1'b1;
 
   escalante dut (
     .clk_core (clk_core),
@@ -95,7 +96,7 @@ module escalante_tb;
   end
 
   // no bus transfer while the bus domain is in reset
-  logic bus_reset_check;
+  logic bus_reset_check = 1'b0;
   always @(negedge mem_cs_n) begin
     if (bus_reset_check && (!rst_n || dose_monitor_control_pkg::force_por))
       fail("mem_cs_n asserted while rst_n or por_n holds the chip in reset");
@@ -121,11 +122,13 @@ module escalante_tb;
     memory_quiet = 1'b0;
   endtask
 
-  task automatic start_program(input string name, input bit random_memory = 1'b0);
+  task automatic start_program(input string name, input bit random_memory = 1'b0, input int spoiled_word = -1);
     memory_quiet = 1'b1;
     rst_n = 1'b0;
     #(50.0);
     memory.load({"tests/cases/", name, ".hex"}, random_memory);
+    if (spoiled_word >= 0)
+      memory.spoil(spoiled_word);
     #(50.0);
     release_reset();
     note($sformatf("program %s started", name));
@@ -374,14 +377,37 @@ module escalante_tb;
     run_program("bus", 2_000_000.0, 1'b1);
     if (memory.read_to_write == 0)
       fail("R1: the bus program gave no write after a read");
-    $display("R1 passed: %0d writes after reads, %0d at the minimum gap, never two drivers on mem_dq/mem_ecc",
-             memory.read_to_write, memory.tight_turnarounds);
+    $display("R1 passed: %0d reads and %0d writes, %0d writes after reads (%0d at the minimum gap), never two drivers on mem_dq/mem_ecc",
+             memory.reads, memory.writes, memory.read_to_write, memory.tight_turnarounds);
     $display("review case 4 passed: read data held past the capturing edge, no write in the following bus cycle");
     $display("review case 1 passed: never-written memory with random check bits, full-word stores, no halt");
     if (program_exists("poison")) begin
       run_program("poison", 500_000.0, 1'b1);
       $display("review case 1 passed: a load of a never-written uncorrectable word halts with cause 12");
+      poisoned_instruction();
     end
+    if (program_exists("poison_store"))
+      poisoned_partial_store();
+  endtask
+
+  // The sixth word of the poison program is an ALU instruction after five straight-line ones, so
+  // spoiling it in memory makes a poisoned instruction word that commits.
+  task automatic poisoned_instruction();
+    start_program("poison", 1'b1, 5);
+    wait_halted(500_000.0);
+    expect_alarm_halt(CAUSE_MEMORY_FATAL, "poisoned instruction word");
+    expect_register(REG_HALT_PC, 32'h0000_0014, "halt PC of a poisoned instruction word");
+    expect_counter(REG_RETIRED, 32'd5, "RETIRED before a poisoned instruction word");
+    $display("poisoned instruction word passed: cause 12 with the alarm at its own PC, nothing after it retired");
+  endtask
+
+  // Word 0 of the line at 0x400 is spoiled in memory, and a word store to word 1 makes the line
+  // dirty before the byte store to word 0 drains, so a dirty line must not turn cause 12 into 11.
+  task automatic poisoned_partial_store();
+    start_program("poison_store", 1'b0, 32'h100);
+    wait_halted(500_000.0);
+    expect_alarm_halt(CAUSE_MEMORY_FATAL, "byte store drained into a poisoned word of a dirty line");
+    $display("poisoned partial store passed: cause 12 with the alarm, not a cache error");
   endtask
 
   // halt causes
@@ -399,6 +425,8 @@ module escalante_tb;
   task automatic run_isa();
     watchdog_ns = 2_000_000.0;
     run_program("isa", 1_500_000.0);
+    run_program("carry", 500_000.0);
+    $display("address sums with long carries passed");
   endtask
 
   // loads against held stores
@@ -434,6 +462,34 @@ module escalante_tb;
     compare_blocks("sw;sw;lw", 32'h1F8C, 32'h1FAC, "R2");
     $display("R2 passed: loads take unverified held stores without waiting for their repeat");
     $display("R4 passed: a byte store and a load of another byte of its word do not wait for a drain");
+    if (program_exists("drain_mix")) begin
+      run_program("drain_mix", 500_000.0);
+      $display("drains against loads passed: stores of every width keep their bytes while loads hold the macros");
+    end
+    if (program_exists("model_cases"))
+      run_model_cases();
+  endtask
+
+  // The store data fault is armed once the burst's first line is read, when the hold buffer has filled
+  // behind its drain misses, so the rewind meets a full buffer.
+  localparam int BURST_FIRST_WORD = 32'h10000;
+  localparam int BURST_LAST_WORD = 32'h10000 + 4 * 66;
+
+  task automatic run_model_cases();
+    realtime armed_ns;
+    start_program("model_cases");
+    write_register(REG_INJECT_MASK, 32'h0000_0100);
+    wait_read(BURST_FIRST_WORD, 500_000.0, "first line of the store burst");
+    write_register(REG_INJECT_CTRL, INJECT_REPEAT_DATA);
+    armed_ns = $realtime;
+    wait_injected(50_000.0, "store data fault in the burst");
+    if (memory.read_time(BURST_LAST_WORD) >= 0.0 && memory.read_time(BURST_LAST_WORD) < armed_ns)
+      fail("M2: the store burst ended before the fault was armed");
+    wait_halted(1_000_000.0);
+    check_program("model_cases");
+    expect_counter(REG_REPLAYS, 32'd1, "REPLAYS after a fault in the store burst");
+    $display("M1 passed: loads of a word whose store drains in their M1 cycle, gaps 6 to 18, line present and evicted");
+    $display("M2 passed: a rewind with a full hold buffer drops only the flushed stores");
   endtask
 
   // register port
@@ -771,6 +827,9 @@ module escalante_tb;
     // a second fault on the replayed instance raises the alarm
     search_alarm();
 
+    if (program_exists("replays"))
+      replay_storm();
+
     // a double error in a data-cache tag halts whatever the dirty bit reads
     start_program("tagfault");
     write_register(REG_SCRUB_INTERVAL, 32'h0);
@@ -786,6 +845,28 @@ module escalante_tb;
       search_race();
     else
       stress_scrubber();
+  endtask
+
+  // More than 512 faults, one per frame, each applied long before the next frame ends, so the
+  // replay counter must match the frame count exactly.
+  localparam int STORM_FAULTS = 520;
+
+  task automatic replay_storm();
+    logic [31:0] status;
+    start_program("replays");
+    write_register(REG_INJECT_MASK, 32'h0000_0100);
+    wait_init_done();
+    #(4000.0);
+    for (int fault = 0; fault < STORM_FAULTS; fault++)
+      write_register(REG_INJECT_CTRL, fault % 2 == 0 ? INJECT_REPEAT_ADDRESS : INJECT_REPEAT_DATA);
+    wait_injected(20_000.0, "last fault of the replay storm");
+    read_status(status);
+    if (status[STATUS_HALTED])
+      fail("replay storm: the program halted before the last fault was applied");
+    wait_halted(2_000_000.0);
+    check_program("replays");
+    expect_counter(REG_REPLAYS, STORM_FAULTS, "REPLAYS after the replay storm");
+    $display("replay storm passed: %0d repeat faults, as many replays, program result unchanged", STORM_FAULTS);
   endtask
 
   task automatic stress_scrubber();
@@ -998,6 +1079,146 @@ module escalante_tb;
     if (value > 5)
       fail($sformatf("CORRECTIONS is %0d after four single errors", value));
     $display("scrubber passed: four single errors corrected and counted, double errors in a clean data line and an instruction line refetched");
+    if (program_exists("scrub_rate"))
+      scrub_rate();
+    if (program_exists("miscorrect"))
+      miscorrection();
+  endtask
+
+  // The walk reads row 4 of instruction data macro 0 as its fifth access, and each access is
+  // requested SCRUB_INTERVAL cycles after the last was accepted, so the correction of that row is
+  // counted between five and six intervals after the core's release. An interval above 1024 is
+  // used because the pacing counter must hold more than ten bits.
+  localparam int RATE_INTERVAL = 1100;
+  localparam int RATE_ROW_ACCESS = 4;
+  localparam int RATE_LINE_WORD = 32'h00010;
+
+  task automatic scrub_rate();
+    logic [31:0] corrections;
+    logic [31:0] cycles;
+    logic [31:0] cycles_before;
+    int earliest;
+    int latest;
+    start_program("scrub_rate");
+    write_register(REG_SCRUB_INTERVAL, RATE_INTERVAL);
+    write_register(REG_CONTROL, CONTROL_SOFT_RESET);
+    memory.forget_reads();
+    wait_init_done();
+    wait_bus_idle(2000.0);
+    inject_into(INJECT_ICACHE_DATA, 32'h0000_0001, RATE_LINE_WORD, "icache data single error in line L");
+
+    earliest = (RATE_ROW_ACCESS + 1) * RATE_INTERVAL;
+    latest = earliest + RATE_INTERVAL;
+    cycles_before = 0;
+    do begin
+      sample_counters();
+      read_register(REG_CORRECTIONS, corrections);
+      read_register(REG_CYCLES, cycles);
+      if (corrections == 0)
+        cycles_before = cycles;
+      if (cycles_before > latest)
+        fail($sformatf("scrub rate: row 4 not corrected by cycle %0d with SCRUB_INTERVAL %0d (expected by %0d)",
+                       cycles_before, RATE_INTERVAL, latest));
+    end while (corrections == 0);
+    if (cycles < earliest)
+      fail($sformatf("scrub rate: row 4 corrected by cycle %0d with SCRUB_INTERVAL %0d, five intervals are %0d cycles",
+                     cycles, RATE_INTERVAL, earliest));
+    if (corrections != 1)
+      fail($sformatf("scrub rate: %0d corrections for one single error", corrections));
+    note($sformatf("row 4 corrected between cycles %0d and %0d", cycles_before, cycles));
+
+    // a correction rewrites the data row alone, so line L still hits
+    memory.forget_reads();
+    wait_halted(1_000_000.0);
+    check_program("scrub_rate");
+    if (memory.read_time(RATE_LINE_WORD) >= 0.0)
+      fail("line L was fetched again after the scrubber corrected one of its words");
+    $display("scrub rate passed: SCRUB_INTERVAL %0d paces the walk, and a corrected instruction line still hits",
+             RATE_INTERVAL);
+  endtask
+
+  // A check-bit mask whose c[5:0] equal the code position of data bit i, with c[6] set to make the
+  // flips odd, reads as a single error at d[i]. Each of the 32 lines takes the mask of its own bit
+  // in word 0 (way 0 of an empty set, written first by the fill), so every data bit of the load
+  // path's correction is used once, and three more rows cover the other data macros. The
+  // scrubber is stopped until the loads are done, and must then write back every one of those
+  // rows, and word 1 of a filled line too if the fill wrote both words in one cycle.
+  localparam int MISCORRECT_LINES = 32;
+  localparam int MISCORRECT_FIRST_WORD = 32'h00100;
+  localparam int MISCORRECT_WAY1_WORD = 32'h00300;
+  localparam int MISCORRECT_ROWS = MISCORRECT_LINES + 3;
+
+  // signature order: the way 1 fill, way 0 word 1, way 1 word 1
+  localparam int MISCORRECT_EXTRA_BITS [3] = '{21, 7, 30};
+
+  function automatic int data_position(input int data_bit);
+    int seen;
+    seen = 0;
+    for (int position = 1; position <= 38; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (seen == data_bit)
+          return position;
+        seen++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] miscorrection_mask(input int data_bit);
+    logic [5:0] syndrome;
+    syndrome = 6'(data_position(data_bit));
+    return {25'd0, ~^syndrome, syndrome};
+  endfunction
+
+  task automatic miscorrection();
+    logic [31:0] seen;
+    logic [31:0] value;
+    realtime limit_ns;
+    start_program("miscorrect");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    wait_bus_idle(2000.0);
+    for (int line = 0; line < MISCORRECT_LINES; line++)
+      inject_into(INJECT_DCACHE_DATA, miscorrection_mask(line), MISCORRECT_FIRST_WORD + 2 * line,
+                  $sformatf("check bits read as an error at d[%0d]", line));
+
+    // the other macros: way 0 word 1 by a store, way 1 word 0 by a fill, way 1 word 1 by a store
+    inject(INJECT_DCACHE_DATA, miscorrection_mask(7));
+    wait_injected(100_000.0, "store to way 0 word 1");
+    inject_into(INJECT_DCACHE_DATA, miscorrection_mask(21), MISCORRECT_WAY1_WORD, "fill of way 1");
+    inject(INJECT_DCACHE_DATA, miscorrection_mask(30));
+    wait_injected(100_000.0, "store to way 1 word 1");
+    wait_halted(500_000.0);
+    check_program("miscorrect", CHECK_PC | CHECK_COUNTS);
+    for (int line = 0; line < MISCORRECT_LINES; line++) begin
+      seen = memory.peek(int'(expected[5]) + line);
+      if (seen !== (expected[6 + line] ^ (32'h1 << line)))
+        fail($sformatf("miscorrection: line %0d loads 0x%08h, expected 0x%08h with d[%0d] inverted",
+                       line, seen, expected[6 + line], line));
+    end
+    for (int extra = 0; extra < 3; extra++) begin
+      seen = memory.peek(int'(expected[5]) + MISCORRECT_LINES + extra);
+      if (seen !== (expected[6 + MISCORRECT_LINES + extra] ^ (32'h1 << MISCORRECT_EXTRA_BITS[extra])))
+        fail($sformatf("miscorrection: word %0d of the other macros loads 0x%08h, expected 0x%08h with d[%0d] inverted",
+                       extra, seen, expected[6 + MISCORRECT_LINES + extra], MISCORRECT_EXTRA_BITS[extra]));
+    end
+
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    limit_ns = $realtime + 300_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail($sformatf("miscorrection: the scrubber wrote back %0d of %0d data rows", value, MISCORRECT_ROWS));
+      #(10_000.0);
+      sample_counters();
+      read_register(REG_CORRECTIONS, value);
+    end while (value < MISCORRECT_ROWS);
+    #(150_000.0);
+    sample_counters();
+    read_register(REG_CORRECTIONS, value);
+    if (value > MISCORRECT_ROWS + MISCORRECT_LINES + 1)
+      fail($sformatf("miscorrection: %0d scrub corrections for at most %0d rows", value, MISCORRECT_ROWS + MISCORRECT_LINES + 1));
+    $display("decode of check-bit errors passed: each data bit taken as a single error, as the code table gives, and the rows written back by the scrubber (%0d)",
+             value);
   endtask
 
   // scan shift at the pads

@@ -50,7 +50,7 @@ module memory_model (
 
   // Two drivers on one pad resolve to the OR of their values in the simulator, and an undriven pad
   // reads 0, so any 1 that the memory does not drive comes from the chip.
-  logic        driving;
+  logic        driving = 1'b0;
   logic [38:0] drive_word;
   int          drive_sequence;
 
@@ -62,7 +62,7 @@ module memory_model (
   longint last_read_edge;
   longint last_write_edge;
   realtime last_rise_ns;
-  int steady_edges;
+  int steady_edges = 0;
 
   initial begin
     driving = 1'b0;
@@ -113,6 +113,11 @@ module memory_model (
       if (i >= 0 && log_time[i % LOG_DEPTH] >= from_ns && log_time[i % LOG_DEPTH] <= to_ns)
         $display("  %0.3f ns: %s word 0x%05h (byte 0x%05h)", log_time[i % LOG_DEPTH],
                  log_write[i % LOG_DEPTH] ? "write" : "read ", log_word[i % LOG_DEPTH], {log_word[i % LOG_DEPTH], 2'b00});
+  endfunction
+
+  // two data bits flipped, so the word reads as uncorrectable
+  function automatic void spoil(input int word);
+    words[word] = words[word] ^ 39'h00_0000_0003;
   endfunction
 
   function automatic logic [31:0] peek(input int word);

@@ -22,7 +22,7 @@ module spi_host (
   int frames;
 
   // open between begin_write and finish_write, with sclk low before edge 39
-  logic frame_open;
+  logic frame_open = 1'b0;
 
   initial begin
     spi_sclk = 1'b0;

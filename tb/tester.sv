@@ -22,7 +22,7 @@ module tester (
   realtime test_rise_ns;
   realtime shift_rise_ns;
   int shift_edges;
-  logic checking;
+  logic checking = 1'b0;
 
   assign mem_dq[7:0] = scan_drive ? scan_in : 8'bz;
 
