@@ -406,6 +406,12 @@ until the core domain is reset. The causes of a load or store are taken only
 after its repeat agrees, so a faulty first execution replays instead of
 halting. The reset PC is ``0x00000000``.
 
+Stores that committed before a halt still drain. If such a drain, or the data
+cache, then finds an uncorrectable word (cause 11) or a poisoned word under a
+partial store (cause 12) after a halt without the alarm, the new cause
+replaces ``HALT_CAUSE``, the alarm is raised, and ``HALT_PC`` holds the last
+committed instruction. An alarm halt is never replaced.
+
 ====  =====================================================================  =====
 Code  Cause                                                                  Alarm
 ====  =====================================================================  =====
