@@ -23,12 +23,16 @@ Run  Design                          Stage       WNS (ns)  TNS (ns)   Hold      
 12   HOLD_DEPTH 16, 38,122 cells     placed      -0.009    -0.015     -0.51     14.2%     --   56.6%
 13   run 12 in a 1,727.5 um core     placed      -0.020    -0.020     -0.58     14.3%     --   58.5%
 14   scan groups balanced            placed      +0.014    0          -0.57     14.2%     --   58.5%
+15   BIST bundle registered, CI      placed      +0.169    0          -0.62     14.2%     --   58.5%
 ===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
 
 Run 1 utilization is estimated from the flow's design area, because its database was
 overwritten. Run 4 was stopped while its chains were being stitched before placement,
 and its utilization is the floorplan's. A global route of run 2's placement had no
-overflow.
+overflow. Run 15 is the CI test command on a clean clone of commit 92719f0 (37,869 logic
+cells, 7,310 flip-flops, chains of 924, 924, 913, 914, 918, 918, 896 and 897 flops, 3.1%
+apart); its worst path is no longer the BIST data broadcast, which is now registered beside
+each cache's macros.
 
 Each run has a record of its own: "First top through placement", "Core sized to 52% of
 the L", "Timing-driven placement", "Chains by location, and the monitor's supply" (run

@@ -20,7 +20,7 @@ step() {
 }
 
 step "model tests" make --no-print-directory model-test
-step "lock, design, bench" make --no-print-directory function
+step "sign-off function checks" make --no-print-directory function
 step "flow through placement" make --no-print-directory place
 step "floorplan check" make --no-print-directory check-floorplan
 step "early sign-off" make --no-print-directory early

@@ -9,7 +9,7 @@ holds the analog group's dose monitor and power-on reset.
 
 <img src="runs/placed.png" width="400" alt="placed layout">
 
-The picture is the placed database of flow run 14 (commit 9acebe9): instruction-cache columns on the
+The picture is the placed database of flow run 15 (commit 92719f0): instruction-cache columns on the
 west edge, data-cache rows and tags in the south, the hold-buffer macro below the corner.
 
 The design is **not signed off**. The flow is complete through placement; clock tree, routing and
@@ -19,17 +19,17 @@ the GDS are in progress, and `signoff/pending` lists every open item with its fi
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, placed, ideal clocks, 5% OCV, 0.2 ns uncertainty | 7.14 ns, WNS no worse than -0.36 ns at placement | WNS +0.014 ns, TNS 0 | flow run 14, 9acebe9 |
-| store stream | at most 2.0 cycles per verified store | 1.997 (worst of word, halfword and byte streams) | bench run workload, 9acebe9 |
-| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run, 9acebe9 |
-| cells | about 32,000 (ceiling 64,000) | 38,122 logic cells at HOLD_DEPTH 16 | flow run 13, a498ec7 |
+| core clock, slow corner, placed, ideal clocks, 5% OCV, 0.2 ns uncertainty | 7.14 ns, WNS no worse than -0.36 ns at placement | WNS +0.169 ns, TNS 0 | flow run 15, 92719f0 |
+| store stream | at most 2.0 cycles per verified store | 1.997 (worst of word, halfword and byte streams) | bench run workload, 92719f0 |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run, 92719f0 |
+| cells | about 32,000 (ceiling 64,000) | 37,869 logic cells and 7,310 flip-flops at HOLD_DEPTH 16 (buffers, ties, pads and macros not counted) | flow run 15, 92719f0 |
 | hold-buffer depth | 16 to 48 after trial synthesis | 16 (38,122 / 41,171 / 43,901 cells at 16 / 32 / 48) | flow run 13, a498ec7 |
-| starting utilization of the L | 52% | 51.9% at floorplan, 58.5% placed | flow run 14, 9acebe9 |
-| scan chains | eight, within 5% | 896 to 918 flops, 2.5% | flow run 14, 9acebe9 |
+| starting utilization of the L | 52% | 51.9% at floorplan, 58.5% placed | flow run 15, 92719f0 |
+| scan chains | eight, within 5% | 896 to 924 flops, 3.1% | flow run 15, 92719f0 |
 | skew per domain and shift group | 0.6 ns | not measured yet (no clock tree on the committed flow) | |
 | hold-fix cell area | under 8% of cell area | not measured yet | |
 | static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | not measured yet | |
-| sign-off in every mode | SIGNOFF PASS | lock, design, bench and coverage pass; early sign-off passes on the placed database | 9acebe9 |
+| sign-off in every mode | SIGNOFF PASS | design, bench and coverage pass; mutants 25 of 30 (bar 26) and 16 of 20 (bar 14); early sign-off passes on the placed database | flow run 15, 92719f0 |
 
 ## Use
 
