@@ -4,16 +4,17 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test cases model-test function signoff clean
+.PHONY: help test cases model-test function clean
 
 help:
 	@echo "make test          model tests, sign-off function checks, flow through placement, floorplan check, early sign-off"
 	@echo "make cases         regenerate test images and expected results from tests/cases/*.S"
 	@echo "make model         Murphi models of the verification protocol and pipeline (outside CI)"
-	@echo "make synth | floorplan | place | check-floorplan | early"
+	@echo "make synth | floorplan | place | check-floorplan | early | cts | route | finish | views"
 	@echo "make signoff       full sign-off from a clean checkout (hours, outside CI)"
 
 include flow/flow.mk
+include flow/backend_targets.mk
 include model/murphi/model.mk
 include scripts/own_checks.mk
 
@@ -30,9 +31,6 @@ function:
 
 test:
 	bash scripts/test_all.sh
-
-signoff:
-	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,6 @@
 # clock tree
 # IHP's Liberty limits every net to a fanout of 8, clocks included, so leaf clusters hold
-# at most 8 sinks. A group's flops spread over about 600 um of its region, so a buffer every
-# 100 um keeps the trunk slew near the leaves'.
+# at most 8 sinks, and the trunks across the 1.76 mm core get a buffer every 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
@@ -18,14 +17,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_release.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # global route
-export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_macro_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
+
+# Repair at global route took 25 minutes of setup repair for 0.2 ns and then stalled in hold
+# repair, so timing is repaired after the tree with margin and not here.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_decap.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export DETAILED_ROUTE_END_ITERATION = 64
+# One round of antenna repair, because each round reruns the router's first passes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # fill cells only, since the decap went in before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

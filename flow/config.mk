@@ -76,3 +76,6 @@ export SKIP_REPORT_METRICS = 1
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/backend.mk

@@ -85,3 +85,9 @@ modes = ["shift", "capture"]
 name = ["mem_dq*", "mem_ecc*", "mem_addr*", "mem_cs_n", "mem_we_n", "spi_miso", "alarm", "bist_done", "bist_fail"]
 output_ns = [0.0, 0.0]
 modes = ["shift", "capture"]
+
+# The board load of 5 pF on every output is above the output and bidirectional pads' own Liberty
+# limit of 2.1 to 2.2 pF at the slow corner, while their delay tables reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_*_mem_*/pad", "u_pad_north_spi_miso/pad", "u_pad_north_alarm/pad", "u_pad_north_bist_done/pad", "u_pad_north_bist_fail/pad"]
+reason = "board load of 5 pF on the output and bidirectional pads, above their Liberty max_capacitance of 2.1 to 2.2 pF and inside their delay tables"

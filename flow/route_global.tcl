@@ -1,3 +1,15 @@
+# routing layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# layer adjustments
+# The flow applies FASTROUTE_TCL in the floorplan step only, so the adjustments are set here.
+# With the floorplan's 0.05 on every layer the detailed router's first pass left 36,000 shorts
+# on Metal2, which carries the cells' pin access. Global routing keeps room there instead.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
 # The SRAM and dose monitor LEFs carry no antenna values, so check_antennas passes nets that
 # break the rule in the GDS. A diode goes beside each macro input and beside each gate that
 # a macro drives, and the legalizer moves them out of the halos.

@@ -1,8 +1,0 @@
-# Metal2 carries most of the cell pin access, so global routing leaves room there for the
-# detailed router, which runs in about half the time than with a flat adjustment.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,35 @@
+Back-end runs
+=============
+
+Runs from the placed database of flow run 9 (41,178 synthesized cells) to the routed,
+sealed and filled GDS, each in ``build/backend/flow`` with 8 threads. Timing is taken in
+sessions that hold one corner each: setup at the slow corner, hold at the slow and the fast
+corner, with placement parasitics up to global routing and extracted ones after it. Area is
+the standard cells' (no fill, decap or pads), and hold-fix area counts the cells named
+``hold*`` that hold repair inserts.
+
+===  ========================  =========  ========  =============  =============  ========  =========  ==========  ==========
+Run  Stage                     WNS (ns)   TNS (ns)  Hold slow      Hold fast      Overflow  DRC        Area (um2)  Runtime
+===  ========================  =========  ========  =============  =============  ========  =========  ==========  ==========
+1    placed (flow run 9)       -0.06      -0.23     --             -0.65          --        --         881,013     --
+2    first tree                -11.34     -504      -13.10         --             --        --         --          4 min
+3    tree, clock fixes         -1.31      -87.1     -1.99          -0.95          --        --         --          2 min
+4    tree, repair              -1.28      -25.6     -0.50          -0.26          --        --         --          4 min
+5    hold pass, one corner     -1.09      -22.5     0.18           0.08           --        --         997,227     1.5 min
+6    global route, repair      -0.96      -44.8     -0.43          --             0         --         --          stopped
+7    global route              -1.10      -22.7     0.20           0.08           0         --         --          8 min
+8    detailed route, stopped   --         --        --             --             --        42,008     --          51 min
+===  ========================  =========  ========  =============  =============  ========  =========  ==========  ==========
+
+Run 2 is timed with both corners in one session, against ``mem_clk`` at 17.2 ns at its pad,
+which accounts for its WNS and hold figures. From run 4 on, the WNS is the bus input ``mem_dq`` to
+``u_bus_interface.read_word_q`` (-1.28 ns before the pass), a budget that repair cannot
+reach. The worst core path after run 4 is ``u_data_cache.u_scrub.state`` at -0.45 ns. Run
+6's figures are from global-route parasitics with both corners in one session. Run 5's
+hold-fix area is 748 cells and 12,262 um2, 1.23% of the cell area.
+
+Run 8's DRC figure is the router's own count after its second iteration. It was stopped in
+its third iteration, and no routed database exists yet.
+
+Records: "Clock tree from the group muxes" (runs 2 to 5), "Global route and its repair"
+(runs 6 and 7) and "Detailed route, first pass" (run 8).
