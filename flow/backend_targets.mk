@@ -8,7 +8,7 @@ SEALED_GDS = $(FLOW_RESULTS)/6_final_sealed.gds
 # clock tree and repair against the built tree, then hold with one corner at a time: 4_cts.odb
 cts: place
 	$(FLOW_MAKE) cts
-	for pass in fast:flow.sdc fast:shift.sdc slow:flow.sdc; do \
+	for pass in fast:flow.sdc fast:shift.sdc slow:flow.sdc slow:shift.sdc; do \
 	  HOLD_CORNER=$${pass%%:*} HOLD_SDC=$${pass#*:} RESULTS_DIR=$(FLOW_RESULTS) \
 	  CONSTRAINTS_DIR=$(abspath constraints) \
 	  openroad -no_init -no_splash -threads 8 -exit flow/cts_hold.tcl || exit 1; \

@@ -1,8 +1,8 @@
 # Hold repair with one corner loaded
 # With both corners in one session the fast corner takes the slow corner's latency up to the
 # bus clock divider, so the flow's repair chases about 2 ns of hold on the core to bus paths
-# that neither corner has alone. This pass runs once for each corner after the tree, and once
-# more at the fast corner with the shift constraints, whose trees are timed nowhere else.
+# that neither corner has alone. This pass runs for each corner after the tree, with the
+# functional constraints and again with the shift constraints, whose trees are timed nowhere else.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(HOLD_CORNER)
 set results $::env(RESULTS_DIR)
@@ -25,7 +25,7 @@ if { [info exists ::env(DONT_USE_CELLS)] } {
 }
 set_dont_use $dont_use
 repair_timing -hold -hold_margin 0.08 -verbose
-if { $corner == "slow" } {
+if { $corner == "slow" && $constraints == "flow.sdc" } {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 }
 detailed_placement

@@ -63,10 +63,11 @@ lef = "rtl/views/dose_monitor/dose_monitor.lef"
 lib = { slow = "rtl/views/dose_monitor/dose_monitor_slow.lib", typical = "rtl/views/dose_monitor/dose_monitor_typ.lib", fast = "rtl/views/dose_monitor/dose_monitor_fast.lib" }
 model = ["tb/dose_monitor_control_pkg.sv", "tb/models/dose_monitor_model.sv"]
 
-# board side of every pad: the output pads drive about 5 pF of board trace and memory pins
+# board side of every pad: about 5 pF of board trace and memory pins, driven by the memory or
+# the tester through output stages stronger than any core cell
 [[timing.port]]
 name = "*"
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_8"
 load_ff = 5000.0
 
 # status outputs are sampled by the board on its copy of clk_core, with no budget of their own
@@ -75,10 +76,11 @@ name = ["alarm", "bist_done", "bist_fail"]
 output_ns = [0.0, 0.0]
 modes = ["func", "bist"]
 
-# scan data on the memory pads, timed against the group shift clocks
+# scan data on the memory pads, timed against the group shift clocks; the tester drives the
+# scan inputs 2 ns after their group's edge and the other inputs 5 ns after shift_clk0
 [[timing.port]]
 name = ["mem_dq*", "mem_ecc*", "spi_mosi", "spi_cs_n"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 2.0]
 modes = ["shift", "capture"]
 
 [[timing.port]]
