@@ -66,11 +66,14 @@ set halo $::env(MACRO_HALO)
 
 # Instruction cache data: two columns of two at the west edge, turned so that the pins of
 # both columns face the channel between them. Word n is in macro n, words 0 and 1 west.
+# The supply vias of a turned macro close most of Metal5 above it, so the channel's wires
+# leave it at its south end or through a 60 um gap between the two macros of each column.
+set column_gap 60.0
 set column_x [list $left [expr {$left + $short + $channel}]]
 set column_orient {R90 R270}
 foreach index {0 1 2 3} name $icache_data {
   set column [expr {$index / 2}]
-  set y [expr {$top - ($index % 2 + 1) * $long - ($index % 2) * $halo}]
+  set y [expr {$top - ($index % 2 + 1) * $long - ($index % 2) * $column_gap}]
   place $name [lindex $column_x $column] $y [lindex $column_orient $column]
 }
 

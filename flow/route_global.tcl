@@ -5,10 +5,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The flow applies FASTROUTE_TCL in the floorplan step only, so the adjustments are set here.
 # With the floorplan's 0.05 on every layer the detailed router's first pass left 36,000 shorts
 # on Metal2, which carries the cells' pin access. Global routing keeps room there instead.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # The SRAM LEFs carry their pins' gate and diffusion areas and the dose monitor's output its
 # diffusion area, so the router's antenna check counts them and no diode is placed by hand.
