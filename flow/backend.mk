@@ -19,6 +19,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 
+# Global routing counts no Metal5 track over a turned SRAM, whose supply vias cover half of
+# Metal5 there, and leaves about 60 overflows above the instruction cache columns. The
+# detailed router uses the open tracks between the vias, so global routing goes on with them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Repair at global route took 25 minutes of setup repair for 0.2 ns and then stalled in hold
 # repair, so timing is repaired after the tree with margin and not here.
 export SKIP_INCREMENTAL_REPAIR = 1

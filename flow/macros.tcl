@@ -67,8 +67,9 @@ set halo $::env(MACRO_HALO)
 # Instruction cache data: two columns of two at the west edge, turned so that the pins of
 # both columns face the channel between them. Word n is in macro n, words 0 and 1 west.
 # The supply vias of a turned macro close most of Metal5 above it, so the channel's wires
-# leave it at its south end or through a 60 um gap between the two macros of each column.
-set column_gap 60.0
+# leave it at its south end or through a 40 um gap between the two macros of each column,
+# which holds no rows.
+set column_gap 40.0
 set column_x [list $left [expr {$left + $short + $channel}]]
 set column_orient {R90 R270}
 foreach index {0 1 2 3} name $icache_data {
