@@ -946,7 +946,8 @@ SPI and the core
 The register block is not reset by a soft reset or a BIST run, so SPI reads and
 writes are served during both. ``INJECT_CTRL`` then stays armed until its fault
 is applied after the core domain leaves reset. If the core applies a fault in
-the same cycle as a host write to ``INJECT_CTRL``, the host's value is kept.
+the same cycle as a host write to ``INJECT_CTRL``, the host's value is kept and
+armed, and it is applied to a later repeat.
 ``SAMPLE`` during a core reset has no effect, because the sampled copies are
 held at 0 with the counters.
 

@@ -7,17 +7,6 @@ foreach name $::held_clock_nets {
 # forwarded clock back on its pad
 [[$block findInst u_pad_north_mem_clk] findITerm c2p] connect [$block findNet $::forwarded_clock_net]
 
-# bus clock divider at the root of group 0's tree
-# Behind a whole register tree the divider put the bus registers 3.5 ns after the core
-# registers at the slow corner. Clocked from the group mux it starts the bus tree about
-# 2.5 ns earlier.
-set group_root [[[$block findInst u_clock_reset.u_core_clock_mux_0.u_mux] findITerm X] getNet]
-foreach name {{u_clock_reset.divider_q\[0\]$_DFF_PN0_} {u_clock_reset.divider_q\[1\]$_DFF_PN0_}} {
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $group_root
-}
-
 # The tree builder's latency balancing strings about 70 delay buffers (7 ns at the slow
 # corner) between the divider and the forwarded clock's mux, which only the pad reads.
 # They are taken out again, by name, since remove_buffers with no names strips every buffer.
@@ -116,6 +105,9 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12} {
 }
 utl::report "group mean latencies after $step buffers: $means"
 detailed_placement
+
+# branches of each clock and shift group brought to one arrival window
+source $::env(FLOW_DIR)/cts_balance.tcl
 
 # timing against the built tree
 # The SDC places port budgets at the mean clock arrival once the tree is built, so it is

@@ -25,6 +25,7 @@ module clock_reset (
   logic       spi_hold_source_n;
   logic       spi_frame_source_n;
   logic       rst_divider_n;
+  logic       clk_divider;
   logic [1:0] divider_q;
   logic       mem_clk_div;
   logic       spi_settle_q;
@@ -65,17 +66,26 @@ module clock_reset (
   );
 
   // memory bus clock, core clock divided by four
-  // the divider is reset by por_n alone, so the bus clock keeps running while rst_n is
-  // low and the bus domain is reset on its own clock edges
+  // The divider has a mux of its own, so its two flops get a short tree of their own ahead
+  // of group 0's registers in functional mode, while in shift mode their clock can be
+  // delayed to group 0's arrival. The divider is reset by por_n alone, so the bus clock
+  // keeps running while rst_n is low and the bus domain is reset on its own clock edges.
+  clock_mux u_divider_clock_mux (
+    .clk_functional (clk_core),
+    .clk_test       (shift_clk[0]),
+    .test_mode      (test_mode),
+    .clk_out        (clk_divider)
+  );
+
   reset_sync u_divider_reset (
-    .clk          (clk_core_g[0]),
+    .clk          (clk_divider),
     .rst_source_n (por_n),
     .test_mode    (test_mode),
     .test_rst_n   (rst_n),
     .rst_out_n    (rst_divider_n)
   );
 
-  always_ff @(posedge clk_core_g[0] or negedge rst_divider_n) begin
+  always_ff @(posedge clk_divider or negedge rst_divider_n) begin
     if (!rst_divider_n) begin
       divider_q <= 2'b00;
     end else begin

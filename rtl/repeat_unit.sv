@@ -82,7 +82,7 @@ module repeat_unit
       computed.is_store <= head_operands.is_store;
       computed.queue_pointer <= head;
       inject_done <= fire && (inject_address || inject_data);
-      if (inject_target == INJECT_NONE) begin
+      if (inject_target == INJECT_NONE || inject_done) begin
         inject_used <= 1'b0;
       end else if (fire && (inject_address || inject_data)) begin
         inject_used <= 1'b1;
