@@ -19,6 +19,8 @@ package bench_pkg;
   localparam logic [6:0] REG_INJECT_MASK = 7'h11;
   localparam logic [6:0] REG_BIST_RESULT = 7'h18;
 
+  localparam int HOLD_DEPTH = 16;
+
   localparam logic [31:0] CHIP_ID = 32'h45535655;
   localparam logic [31:0] SCRUB_INTERVAL_RESET = 32'h0000_0100;
 
@@ -46,6 +48,64 @@ package bench_pkg;
   localparam int CAUSE_REPEAT_MISMATCH = 10;
   localparam int CAUSE_CACHE_FATAL = 11;
   localparam int CAUSE_MEMORY_FATAL = 12;
+
+  // RV32I encodings for the short programs that the bench writes itself
+  localparam int ZERO = 0;
+  localparam int T1 = 6;
+  localparam int T2 = 7;
+  localparam int S0 = 8;
+  localparam int A0 = 10;
+  localparam int A1 = 11;
+  localparam int A2 = 12;
+  localparam int S2 = 18;
+  localparam int T3 = 28;
+  localparam int T5 = 30;
+
+  localparam logic [2:0] WIDTH_BYTE = 3'b000;
+  localparam logic [2:0] WIDTH_WORD = 3'b010;
+  localparam logic [2:0] WIDTH_HALF_UNSIGNED = 3'b101;
+  localparam logic [2:0] BRANCH_EQUAL = 3'b000;
+  localparam logic [2:0] BRANCH_NOT_EQUAL = 3'b001;
+  localparam logic [31:0] OP_FENCE = 32'h0FF0_000F;
+  localparam logic [31:0] OP_ECALL = 32'h0000_0073;
+
+  function automatic logic [31:0] op_lui(input int rd, input logic [19:0] upper);
+    return {upper, 5'(rd), 7'b0110111};
+  endfunction
+
+  function automatic logic [31:0] op_addi(input int rd, input int rs1, input int immediate);
+    return {12'(immediate), 5'(rs1), 3'b000, 5'(rd), 7'b0010011};
+  endfunction
+
+  function automatic logic [31:0] op_load(input logic [2:0] width, input int rd, input int rs1, input int offset);
+    return {12'(offset), 5'(rs1), width, 5'(rd), 7'b0000011};
+  endfunction
+
+  function automatic logic [31:0] op_store(input logic [2:0] width, input int rs2, input int rs1, input int offset);
+    logic [11:0] immediate;
+    immediate = 12'(offset);
+    return {immediate[11:5], 5'(rs2), 5'(rs1), width, immediate[4:0], 7'b0100011};
+  endfunction
+
+  function automatic logic [31:0] op_jal(input int rd, input int offset);
+    logic [20:0] immediate;
+    immediate = 21'(offset);
+    return {immediate[20], immediate[10:1], immediate[11], immediate[19:12], 5'(rd), 7'b1101111};
+  endfunction
+
+  function automatic logic [31:0] op_jalr(input int rd, input int rs1, input int offset);
+    return {12'(offset), 5'(rs1), 3'b000, 5'(rd), 7'b1100111};
+  endfunction
+
+  function automatic logic [31:0] op_add(input int rd, input int rs1, input int rs2);
+    return {7'b0, 5'(rs2), 5'(rs1), 3'b000, 5'(rd), 7'b0110011};
+  endfunction
+
+  function automatic logic [31:0] op_branch(input logic [2:0] condition, input int rs1, input int rs2, input int offset);
+    logic [12:0] immediate;
+    immediate = 13'(offset);
+    return {immediate[12], immediate[10:5], 5'(rs2), 5'(rs1), condition, immediate[4:1], immediate[11], 7'b1100011};
+  endfunction
 
   // reporting
   // $finish lets the calling process run on to the end of the time step, where it could print more

@@ -134,6 +134,22 @@ module escalante_tb;
     note($sformatf("program %s started", name));
   endtask
 
+  task automatic load_words_in_reset(input logic [31:0] image [$], input int spoiled_word = -1);
+    memory_quiet = 1'b1;
+    rst_n = 1'b0;
+    #(50.0);
+    memory.load_words(image);
+    if (spoiled_word >= 0)
+      memory.spoil(spoiled_word);
+    #(50.0);
+  endtask
+
+  task automatic start_words(input string name, input logic [31:0] image [$], input int spoiled_word = -1);
+    load_words_in_reset(image, spoiled_word);
+    release_reset();
+    note($sformatf("program %s started", name));
+  endtask
+
   task automatic read_register(input logic [6:0] address, output logic [31:0] value);
     spi.read_register(address, value);
   endtask
@@ -468,6 +484,98 @@ module escalante_tb;
     end
     if (program_exists("model_cases"))
       run_model_cases();
+    hold_buffer_full();
+    retry_waits_for_drains();
+  endtask
+
+  // A load whose two bytes come from two held stores sits behind eight stores that miss. Its retry
+  // must wait until all of them have drained, so the line that a jump on its value leads to is read
+  // only after the last of their lines. Taking the bytes once the older writer has drained would
+  // fetch that line among them. The block runs twice so that its code hits the second time, and
+  // the jump then leads to a line of its own.
+  localparam int WAIT_LOOP_PC = 32'h20;
+  localparam int WAIT_STORES_BEHIND = 8;
+  localparam int WAIT_SECOND_BASE = 32'h40000;
+  localparam int WAIT_TARGET = 32'h4200;
+  localparam int WAIT_SECOND_TARGET = WAIT_TARGET + 32'h100;
+
+  task automatic retry_waits_for_drains();
+    logic [31:0] image [$];
+    int back_pc;
+    int last_store_word;
+    image = '{op_lui(A0, 20'h8), op_addi(A0, A0, 32'h400), op_lui(A1, 20'h30), op_lui(A2, WAIT_SECOND_BASE >> 12),
+              op_addi(T2, ZERO, WAIT_TARGET >> 8), op_addi(S0, ZERO, 2), op_addi(S2, ZERO, 0), op_load(WIDTH_WORD, T3, A0, 0)};
+    image.push_back(op_store(WIDTH_WORD, ZERO, A1, 0));
+    image.push_back(op_store(WIDTH_WORD, ZERO, A1, 8));
+    image.push_back(op_store(WIDTH_BYTE, ZERO, A0, 0));
+    image.push_back(op_store(WIDTH_BYTE, T2, A0, 1));
+    for (int line = 0; line < WAIT_STORES_BEHIND; line++)
+      image.push_back(op_store(WIDTH_WORD, ZERO, A1, 16 + 8 * line));
+    image.push_back(op_load(WIDTH_HALF_UNSIGNED, T1, A0, 0));
+    image.push_back(op_add(T5, T1, S2));
+    image.push_back(op_jalr(ZERO, T5, 0));
+    back_pc = 4 * image.size();
+    image.push_back(OP_FENCE);
+    image.push_back(op_addi(S0, S0, -1));
+    image.push_back(op_addi(A1, A2, 0));
+    image.push_back(op_addi(S2, ZERO, WAIT_SECOND_TARGET - WAIT_TARGET));
+    image.push_back(op_branch(BRANCH_NOT_EQUAL, S0, ZERO, WAIT_LOOP_PC - 4 * image.size()));
+    image.push_back(OP_ECALL);
+    load_words_in_reset(image);
+    memory.poke(WAIT_TARGET >> 2, op_jal(ZERO, back_pc - WAIT_TARGET));
+    memory.poke(WAIT_SECOND_TARGET >> 2, op_jal(ZERO, back_pc - WAIT_SECOND_TARGET));
+    release_reset();
+    note("program retry_wait started");
+    wait_halted(200_000.0);
+    expect_register(REG_HALT_CAUSE, CAUSE_ECALL, "halt cause of the retried load block");
+    expect_register(REG_HALT_PC, 4 * (image.size() - 1), "halt PC of the retried load block");
+
+    last_store_word = (WAIT_SECOND_BASE + 16 + 8 * (WAIT_STORES_BEHIND - 1)) >> 2;
+    if (memory.read_time(last_store_word) < 0.0 || memory.read_time(WAIT_SECOND_TARGET >> 2) < 0.0)
+      fail("retried load: the last store line or the jump target was never read");
+    if (memory.read_time(WAIT_SECOND_TARGET >> 2) <= memory.read_time(last_store_word))
+      fail($sformatf("retried load went on %0.1f ns before the last older store's line was read",
+                     memory.read_time(last_store_word) - memory.read_time(WAIT_SECOND_TARGET >> 2)));
+    $display("retried load passed: a load with two writers is issued again only when the hold buffer is empty");
+  endtask
+
+  // The program runs its store block twice, the second time over fresh lines of which the fifth
+  // holds a word that is uncorrectable in memory. Four word stores that miss keep the drain busy,
+  // then the byte store into that word drains last and halts, so by then HOLD_DEPTH - 1 stores
+  // behind the four have committed and the next one must never issue.
+  localparam int FULL_MISSES = 4;
+  localparam int FULL_BEHIND = 20;
+  localparam int FULL_LOOP_PC = 32'h0C;
+  localparam int FULL_SPOILED_WORD = (32'h20000 + 8 * FULL_MISSES) >> 2;
+
+  function automatic void full_program(output logic [31:0] image [$]);
+    image = '{op_lui(A0, 20'h10), op_lui(A1, 20'h20), op_addi(S0, ZERO, 2)};
+    for (int line = 0; line < FULL_MISSES; line++)
+      image.push_back(op_store(WIDTH_WORD, ZERO, A0, 8 * line));
+    image.push_back(op_store(WIDTH_BYTE, ZERO, A0, 8 * FULL_MISSES));
+    for (int line = 1; line <= FULL_BEHIND; line++)
+      image.push_back(op_store(WIDTH_WORD, ZERO, A0, 8 * (FULL_MISSES + line)));
+    image.push_back(OP_FENCE);
+    image.push_back(op_addi(S0, S0, -1));
+    image.push_back(op_addi(A0, A1, 0));
+    image.push_back(op_branch(BRANCH_NOT_EQUAL, S0, ZERO, FULL_LOOP_PC - 4 * image.size()));
+    image.push_back(OP_ECALL);
+  endfunction
+
+  task automatic hold_buffer_full();
+    logic [31:0] image [$];
+    int block_stores;
+    int committed;
+    full_program(image);
+    start_words("hold_full", image, FULL_SPOILED_WORD);
+    wait_halted(200_000.0);
+    expect_alarm_halt(CAUSE_MEMORY_FATAL, "byte store drained into a poisoned word behind a full hold buffer");
+    block_stores = FULL_MISSES + 1 + FULL_BEHIND;
+    committed = FULL_MISSES + HOLD_DEPTH - 1;
+    expect_register(REG_HALT_PC, FULL_LOOP_PC + 4 * (committed - 1), "halt PC with a full hold buffer");
+    expect_counter(REG_STORES, block_stores + committed, "STORES with a full hold buffer");
+    expect_counter(REG_RETIRED, 3 + block_stores + 4 + committed, "RETIRED with a full hold buffer");
+    $display("hold buffer full passed: %0d stores held behind a stalled drain, the next one waits in D", HOLD_DEPTH - 1);
   endtask
 
   // The store data fault is armed once the burst's first line is read, when the hold buffer has filled
@@ -787,6 +895,105 @@ module escalante_tb;
     wait_halted(2_000_000.0);
     check_program("traffic_short");
     $display("R10 passed: bist_en raised in mid-traffic and dropped in mid-March, core resumed cleanly");
+
+    faulty_macros();
+    held_store_errors();
+  endtask
+
+  // stuck bits in every macro of one kind at a time
+  localparam int KIND_CACHE_DATA = 0;
+  localparam int KIND_INSTRUCTION_TAG = 1;
+  localparam int KIND_DATA_TAG = 2;
+  localparam int KIND_HOLD = 3;
+
+  localparam int KIND_DATA_BITS [4] = '{48, 32, 64, 64};
+  localparam int KIND_ADDRESS_BITS [4] = '{8, 8, 8, 6};
+  localparam logic [10:0] KIND_FLAGS [4] = '{11'h0FF, 11'h100, 11'h200, 11'h400};
+
+  task automatic set_macro_fault(input int kind, input logic [63:0] stuck_mask, input logic [63:0] stuck_value,
+                                 input logic [63:0] flip_mask);
+    sram_fault_control_pkg::stuck_mask = stuck_mask;
+    sram_fault_control_pkg::stuck_value = stuck_value;
+    sram_fault_control_pkg::flip_mask = flip_mask;
+    sram_fault_control_pkg::address_bits = KIND_ADDRESS_BITS[kind];
+    sram_fault_control_pkg::data_bits = KIND_DATA_BITS[kind];
+  endtask
+
+  task automatic clear_macro_fault();
+    sram_fault_control_pkg::data_bits = 0;
+    sram_fault_control_pkg::address_bits = 0;
+  endtask
+
+  task automatic wait_bist_done(input bit level, input realtime timeout_ns, input string what);
+    realtime limit_ns;
+    limit_ns = $realtime + timeout_ns;
+    while (bist_done !== level) begin
+      if ($realtime > limit_ns)
+        fail($sformatf("%s: bist_done not %b within %0.0f ns", what, level, timeout_ns));
+      #(5.0);
+    end
+  endtask
+
+  task automatic expect_bist_status(input bit done, input bit failed, input string what);
+    logic [31:0] status;
+    if (bist_done !== done || bist_fail !== failed)
+      fail($sformatf("%s: bist_done %b and bist_fail %b, expected %b and %b", what, bist_done, bist_fail, done, failed));
+    read_status(status);
+    if (status[STATUS_BIST_DONE] !== done || status[STATUS_BIST_FAIL] !== failed || status[STATUS_BIST_ACTIVE])
+      fail($sformatf("%s: STATUS 0x%08h", what, status));
+  endtask
+
+  // The fault is lifted as soon as bist_done rises, before the released core reads a macro.
+  task automatic faulty_march(input int kind, input logic [63:0] mask, input logic [63:0] value, input string what);
+    set_macro_fault(kind, mask, value, '0);
+    test.bist_en = 1'b1;
+    wait_bist_done(1'b0, 1000.0, what);
+    wait_bist_done(1'b1, 30_000.0, what);
+    clear_macro_fault();
+    expect_bist_status(1'b1, 1'b1, what);
+    expect_register(REG_BIST_RESULT, {15'd0, 1'b1, 5'd0, KIND_FLAGS[kind]}, {"BIST_RESULT, ", what});
+    test.bist_en = 1'b0;
+    #(100.0);
+  endtask
+
+  task automatic faulty_macros();
+    faulty_march(KIND_CACHE_DATA, 64'h0100_0000_0001, '0, "cache data macros with bits 40 and 0 stuck at 0");
+    faulty_march(KIND_INSTRUCTION_TAG, 64'h8, 64'h8, "instruction tag macro with bit 3 stuck at 1");
+    faulty_march(KIND_DATA_TAG, 64'h8000_0000_0000_0000, '0, "data tag macro with bit 63 stuck at 0");
+    faulty_march(KIND_HOLD, 64'h2_0000, 64'h2_0000, "hold-buffer macro with bit 17 stuck at 1");
+    $display("BIST with stuck bits passed: each macro kind fails the March, sets bist_fail and only its own BIST_RESULT flags");
+
+    // A stuck 1 fails the first r0 element, which ends about 770 cycles into the run, and the pin is
+    // dropped in the r1 element that follows.
+    set_macro_fault(KIND_INSTRUCTION_TAG, 64'h4000_0000, 64'h4000_0000, '0);
+    test.bist_en = 1'b1;
+    wait_bist_done(1'b0, 1000.0, "March stopped early");
+    #(800.0 * period_ns);
+    test.bist_en = 1'b0;
+    #(40.0 * period_ns);
+    clear_macro_fault();
+    expect_bist_status(1'b0, 1'b0, "March stopped early with a failing macro");
+    expect_register(REG_BIST_RESULT, {21'd0, KIND_FLAGS[KIND_INSTRUCTION_TAG]}, "BIST_RESULT of a March stopped early");
+
+    // a clean run clears what the last one found
+    test.bist_en = 1'b1;
+    wait_bist_done(1'b1, 30_000.0, "clean March after faulty ones");
+    expect_bist_status(1'b1, 1'b0, "clean March after faulty ones");
+    expect_register(REG_BIST_RESULT, 32'h0001_0000, "BIST_RESULT of a clean March after faulty ones");
+    test.bist_en = 1'b0;
+    $display("BIST stopped early passed: the flags seen so far are kept without done or fail, and the next run clears them");
+  endtask
+
+  // Two inverted data bits make every held row uncorrectable, so the first drain must halt.
+  task automatic held_store_errors();
+    logic [31:0] image [$];
+    full_program(image);
+    start_words("hold_full", image);
+    set_macro_fault(KIND_HOLD, '0, '0, 64'h0000_0210);
+    wait_halted(200_000.0);
+    clear_macro_fault();
+    expect_alarm_halt(CAUSE_CACHE_FATAL, "held store read with a double error");
+    $display("held store with a double error passed: cause 11 with the alarm");
   endtask
 
   // repeat faults, alarm, cache check-bit faults
@@ -1083,6 +1290,69 @@ module escalante_tb;
       scrub_rate();
     if (program_exists("miscorrect"))
       miscorrection();
+    scrub_under_loads();
+  endtask
+
+  // Single errors in four rows of way 0 word 0 are corrected while a loop loads word 0 of another
+  // line in every other cycle. The loads use the same macro at another row, so a write-back that
+  // waits for a free cycle sees the macro's output change under it. Each row is then clean, and
+  // the next pass must count nothing. A fill may take the error into both words, so a store to
+  // word 1 replaces that one before the scrubber starts.
+  localparam int LOADS_BASE = 32'h6000;
+  localparam int LOADS_ROWS = 4;
+  localparam int LOADS_ROW_STRIDE = 32'h200;
+  localparam int LOADS_DELAY = 400;
+
+  // longer than a pass at full rate with the loads running
+  localparam int LOADS_PASS_CYCLES = 24_000;
+
+  task automatic scrub_under_loads();
+    logic [31:0] image [$];
+    logic [31:0] status;
+    logic [31:0] corrections;
+    logic [31:0] cycles;
+    logic [31:0] first_cycles;
+    int loop_pc;
+    image = '{op_lui(A0, LOADS_BASE >> 12)};
+    for (int row = 0; row < LOADS_ROWS; row++) begin
+      image.push_back(op_addi(S0, ZERO, LOADS_DELAY));
+      image.push_back(op_addi(S0, S0, -1));
+      image.push_back(op_branch(BRANCH_NOT_EQUAL, S0, ZERO, -4));
+      image.push_back(op_load(WIDTH_WORD, T1, A0, row * LOADS_ROW_STRIDE));
+      image.push_back(op_store(WIDTH_WORD, T1, A0, row * LOADS_ROW_STRIDE + 4));
+    end
+    image.push_back(op_load(WIDTH_WORD, T2, A0, 8));
+    image.push_back(OP_FENCE);
+    loop_pc = 4 * image.size();
+    for (int load = 0; load < 16; load++)
+      image.push_back(op_load(WIDTH_WORD, load % 2 == 0 ? T1 : T2, A0, 8));
+    image.push_back(op_branch(BRANCH_EQUAL, ZERO, ZERO, loop_pc - 4 * image.size()));
+    start_words("scrub_loads", image);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    for (int row = 0; row < LOADS_ROWS; row++)
+      inject_into(INJECT_DCACHE_DATA, 32'h0000_0001, (LOADS_BASE + row * LOADS_ROW_STRIDE) >> 2,
+                  $sformatf("dcache data single error in row %0d", row * LOADS_ROW_STRIDE >> 3));
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+
+    do begin
+      sample_counters();
+      read_register(REG_CORRECTIONS, corrections);
+      read_register(REG_CYCLES, first_cycles);
+      if (first_cycles > 4 * LOADS_PASS_CYCLES)
+        fail($sformatf("scrub under loads: %0d of %0d single errors corrected", corrections, LOADS_ROWS));
+    end while (corrections < LOADS_ROWS);
+    do begin
+      sample_counters();
+      read_register(REG_CORRECTIONS, corrections);
+      read_register(REG_CYCLES, cycles);
+    end while (cycles - first_cycles < LOADS_PASS_CYCLES && corrections == LOADS_ROWS);
+    read_status(status);
+    if (status[STATUS_HALTED])
+      fail($sformatf("scrub under loads: the load loop halted (STATUS 0x%08h)", status));
+    if (corrections != LOADS_ROWS)
+      fail($sformatf("scrub under loads: CORRECTIONS is %0d for %0d single errors, %0d cycles after the last was counted",
+                     corrections, LOADS_ROWS, cycles - first_cycles));
+    $display("scrub under loads passed: write-backs delayed by loads correct their rows, and the next pass counts nothing");
   endtask
 
   // The walk reads row 4 of instruction data macro 0 as its fifth access, and each access is

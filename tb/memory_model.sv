@@ -108,6 +108,20 @@ module memory_model (
     first_read.delete();
   endtask
 
+  // a program that the bench builds, over valid random words
+  task automatic load_words(input logic [31:0] image [$]);
+    for (int i = 0; i < WORDS; i++)
+      words[i] = encode($urandom);
+    foreach (image[i])
+      words[i] = encode(image[i]);
+    image_words = image.size();
+    first_read.delete();
+  endtask
+
+  function automatic void poke(input int word, input logic [31:0] data);
+    words[word] = encode(data);
+  endfunction
+
   function automatic void print_transfers(input realtime from_ns, input realtime to_ns);
     for (int i = transactions - LOG_DEPTH; i < transactions; i++)
       if (i >= 0 && log_time[i % LOG_DEPTH] >= from_ns && log_time[i % LOG_DEPTH] <= to_ns)

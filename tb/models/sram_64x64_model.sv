@@ -1,0 +1,29 @@
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  wire          A_CLK,
+  input  wire          A_MEN,
+  input  wire          A_WEN,
+  input  wire          A_REN,
+  input  wire [5:0]    A_ADDR,
+  input  wire [63:0]   A_DIN,
+  input  wire          A_DLY,
+  output wire [63:0]   A_DOUT,
+  input  wire [63:0]   A_BM,
+  input  wire          A_BIST_CLK,
+  input  wire          A_BIST_EN,
+  input  wire          A_BIST_MEN,
+  input  wire          A_BIST_WEN,
+  input  wire          A_BIST_REN,
+  input  wire [5:0]    A_BIST_ADDR,
+  input  wire [63:0]   A_BIST_DIN,
+  input  wire [63:0]   A_BIST_BM
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  sram_macro_model #(
+    .DATA_BITS (64),
+    .ADDRESS_BITS (6)
+  ) u_model (.*);
+
+endmodule
