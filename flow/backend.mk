@@ -19,20 +19,19 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 
-# Global routing counts no Metal5 track over a turned SRAM, whose supply vias cover half of
-# Metal5 there, and leaves about 60 overflows above the instruction cache columns. The
-# detailed router uses the open tracks between the vias, so global routing goes on with them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Repair at global route took 25 minutes of setup repair for 0.2 ns and then stalled in hold
 # repair, so timing is repaired after the tree with margin and not here.
 export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair waits for the detailed route. At global route each round's incremental
+# reroute of the nets around its diodes ran for over 30 minutes against the overflow left
+# over the turned SRAMs.
+export SKIP_ANTENNA_REPAIR = 1
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_decap.tcl
-# One round of antenna repair, because each round reruns the router's first passes.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Two rounds of antenna repair at most, because each round reruns the router's first passes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # fill cells only, since the decap went in before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
