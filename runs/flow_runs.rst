@@ -24,6 +24,12 @@ Run  Design                          Stage       WNS (ns)  TNS (ns)   Hold      
 13   run 12 in a 1,727.5 um core     placed      -0.020    -0.020     -0.58     14.3%     --   58.5%
 14   scan groups balanced            placed      +0.014    0          -0.57     14.2%     --   58.5%
 15   BIST bundle registered, CI      placed      +0.169    0          -0.62     14.2%     --   58.5%
+16   run 15 again, back-end start    placed      --        --         --        --        --   58.5%
+17   60 um column gap                detailed    --        --         --        --        --   --
+18   40 um column gap                placed      --        --         --        --        --   58.5%
+21   divider clock mux (RTL)         placed      --        --         --        --        --   58.5%
+22   turned-macro straps, offset 10  floorplan   --        --         --        --        --   --
+23   straps at offset 0              placed      --        --         --        --        --   58.5%
 ===  ==============================  ==========  ========  =========  ========  ========  ===  ===========
 
 Run 1 utilization is estimated from the flow's design area, because its database was
@@ -33,6 +39,13 @@ overflow. Run 15 is the CI test command on a clean clone of commit 92719f0 (37,8
 cells, 7,310 flip-flops, chains of 924, 924, 913, 914, 918, 918, 896 and 897 flops, 3.1%
 apart); its worst path is no longer the BIST data broadcast, which is now registered beside
 each cache's macros.
+
+Runs 16 to 23 were taken on through the clock tree and routing, and their figures after
+placement are in the back-end runs table. Run 17 failed in the detailed placement
+improvement step (DPL-0033). Run 21's detailed route stopped at the flow's supply check
+(PSM-0069, the hold-buffer macro's VDDARRAY! pins without a strap), and run 22, with the
+straps 5 um further east, failed the same check run by hand on its floorplan. Runs 19 and 20 are route reruns of run 18's placement. The floorplan and scan
+check passes on run 23 (chains as in run 15).
 
 Each run has a record of its own: "First top through placement", "Core sized to 52% of
 the L", "Timing-driven placement", "Chains by location, and the monitor's supply" (run
