@@ -22,14 +22,15 @@ source [file join [file dirname [info script]] common.sdc]
 # Group g loads its chains from mem_dq[2g+1:2g] and unloads them on mem_dq[9+2g:8+2g], at its
 # own phase. The tester drives the loading pads 2 ns after the group's edge, because they also
 # feed the bus capture flops of group 0, which sample 10 ns after group 3. It strobes the
-# unloading pads half a shift cycle after the edge. The chip drives the unloading pads in test
-# mode, so they get no input delay.
+# unloading pads half a shift cycle after the edge. The chip itself drives the unloading pads
+# in test mode, and their input side, which also reaches the bus capture flops, gets the
+# loading pads' budget.
 foreach group {0 1 2 3} {
     set group_clock [at_mean_arrival shift_clk$group]
     set scan_in [get_ports [list "mem_dq\[[expr {2 * $group}]\]" "mem_dq\[[expr {2 * $group + 1}]\]"]]
     set scan_out [get_ports [list "mem_dq\[[expr {8 + 2 * $group}]\]" "mem_dq\[[expr {9 + 2 * $group}]\]"]]
-    set_input_delay {*}$group_clock -max 2.0 $scan_in
-    set_input_delay {*}$group_clock -min 0.0 $scan_in
+    set_input_delay {*}$group_clock -max 2.0 [concat $scan_in $scan_out]
+    set_input_delay {*}$group_clock -min 0.0 [concat $scan_in $scan_out]
     set_output_delay {*}$group_clock -max 20.0 [concat $scan_in $scan_out]
     set_output_delay {*}$group_clock -min 0.0 [concat $scan_in $scan_out]
 }

@@ -1,4 +1,3 @@
-DIE_SIZE = 2600,2600
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 VIEWS_DIR = $(abspath build/views)
 SEALED_GDS = $(FLOW_RESULTS)/6_final_sealed.gds
@@ -18,12 +17,16 @@ cts: place
 route: cts
 	$(FLOW_MAKE) route
 
-# final database, netlist and GDS, then pins, seal ring and fill on the GDS
+# final database, netlist and GDS, then seal ring and fill on the GDS
+# The dose monitor is a black box without GDS, so the merge must accept its empty cell as
+# well as the kit's SRAM placeholders. The SRAMs, pads and the monitor are kept clear by the
+# outlines that finish_keepouts.py reads from the final database.
 finish: route
-	$(FLOW_MAKE) finish
+	$(FLOW_MAKE) GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|dose_monitor' finish
+	openroad -python -no_init -no_splash -exit flow/finish_keepouts.py $(FLOW_RESULTS)/6_final.odb \
+	  $(FLOW_RESULTS)/6_final_keepouts.json
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/finish_gds.py \
-	  -rd die=$(DIE_SIZE) -rd fill_script=$(abspath flow/finish_fill_activ.drc) \
-	  -rd output=$(SEALED_GDS) $(FLOW_RESULTS)/6_final.gds
+	  -rd keepouts=$(FLOW_RESULTS)/6_final_keepouts.json -rd output=$(SEALED_GDS) $(FLOW_RESULTS)/6_final.gds
 
 # hand-off views, one session a corner
 views: finish

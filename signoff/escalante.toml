@@ -8,7 +8,7 @@ variant = "func"
 [files]
 synth = "build/flow/results/ihp-sg13g2/escalante/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/escalante/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/escalante/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/escalante/base/6_final_sealed.gds"
 
 # corners: the kit's, with the pad ring's Liberty beside the cells
 [[corner]]
