@@ -30,8 +30,10 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_decap.tcl
-# Two rounds of antenna repair at most, because each round reruns the router's first passes.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# No antenna repair after the detailed route. On flow run 23 the router reached 0 violations
+# in 25 minutes, and then its repair around 1,016 antenna diodes stalled at 335 shorts and
+# spacing violations, about 11 minutes an iteration on one thread.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # fill cells only, since the decap went in before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
