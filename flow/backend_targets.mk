@@ -5,13 +5,21 @@ SEALED_GDS = $(FLOW_RESULTS)/6_final_sealed.gds
 .PHONY: cts route finish views signoff-views signoff
 
 # clock tree and repair against the built tree, then hold with one corner at a time: 4_cts.odb
+# The hold passes edit 4_cts.odb in place, so a stamp keeps them from running again, and the
+# route from starting over, until the tree itself is rebuilt.
+HOLD_STAMP = $(FLOW_RESULTS)/4_cts_hold.done
+
 cts: place
 	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory FLOW_WORK=$(FLOW_WORK) $(HOLD_STAMP)
+
+$(HOLD_STAMP): $(FLOW_RESULTS)/4_1_cts.odb
 	for pass in fast:flow.sdc fast:shift.sdc slow:flow.sdc slow:shift.sdc; do \
 	  HOLD_CORNER=$${pass%%:*} HOLD_SDC=$${pass#*:} RESULTS_DIR=$(FLOW_RESULTS) \
 	  CONSTRAINTS_DIR=$(abspath constraints) \
 	  openroad -no_init -no_splash -threads 8 -exit flow/cts_hold.tcl || exit 1; \
 	done
+	touch $@
 
 # global and detailed route, antenna repair, decap and fill cells: 5_route.odb
 route: cts

@@ -33,3 +33,36 @@ its third iteration, and no routed database exists yet.
 
 Records: "Clock tree from the group muxes" (runs 2 to 5), "Global route and its repair"
 (runs 6 and 7) and "Detailed route, first pass" (run 8).
+
+Runs from the current floorplan
+-------------------------------
+
+Runs 9 to 15 start from flow runs 16 to 23 (the flow runs table) and run each stage in
+``build/flow`` or a copy of it with 8 threads. Slack is from the hold passes after the tree,
+one corner a session with placement parasitics: setup at the slow corner with the functional
+constraints, hold at both corners with the functional and the shift constraints (worst of
+the two). Overflow is global routing's total.
+
+===  ==============================  =========  ========  ==========  ==========  ========  =========  ==========
+Run  Stage reached                   WNS (ns)   TNS (ns)  Hold slow   Hold fast   Overflow  DRC        Runtime
+===  ==============================  =========  ========  ==========  ==========  ========  =========  ==========
+9    global route (flow run 16)      0.000      0         0.212       0.081       946       --         14 min GR
+10   detailed placement (run 17)     --         --        --          --          --        --         stopped
+11   global route (run 18)           -0.145     -0.166    0.257       0.080       64        --         6 min GR
+12   global route, antennas (18)     as 11      as 11     as 11       as 11       64        --         stopped
+13   detailed route (run 21)         -0.055     -0.055    0.194       0.080       48        --         stopped
+14   detailed route (run 23)         -0.224     -0.448    0.179       0.080       61        0, then    25 min DR
+                                                                                                       335
+15   detailed route (run 23)         as 14      as 14     as 14       as 14       61        0          --
+===  ==============================  =========  ========  ==========  ==========  ========  =========  ==========
+
+Run 9's global route failed (GRT-0116) and run 11's too, in the flow's later incremental
+route. Run 12 let global routing go on past the overflow and was stopped after 30 minutes of
+antenna repair at global route. Run 13's detailed route stopped at the flow's supply check
+(PSM-0069). Run 14 routed clean, then stalled in the repair around its antenna diodes, and
+run 15 is run 14's detailed route again without that repair. Run 13 was the first with the
+divider's own clock mux and the branch balancing, which took ``clk_core`` from 1.84 to 0.40 ns
+and shift group 0 from 1.65 to 0.29 ns at the slow corner with placement parasitics.
+
+Records: "Global route overflow at the instruction cache columns" (runs 9 to 12) and
+"Detailed route to a clean layout" (runs 14 and 15).
