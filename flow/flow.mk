@@ -24,5 +24,5 @@ early:
 	signoff run signoff/escalante.toml --early $(FLOW_RESULTS)/3_place.odb
 
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$(abspath runs/placed.png) \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(abspath runs/routed.png) \
 	openroad -no_init -exit flow/picture.tcl

@@ -1,3 +1,3 @@
-# placed layout, drawn without a display
+# layout, drawn without a display
 read_db $::env(PICTURE_ODB)
 save_image -width 1000 $::env(PICTURE_PNG)

@@ -101,3 +101,63 @@ modes = ["shift", "capture"]
 [[timing.macro_pin]]
 name = ["u_pad_*_mem_*/pad", "u_pad_north_spi_miso/pad", "u_pad_north_alarm/pad", "u_pad_north_bist_done/pad", "u_pad_north_bist_fail/pad"]
 reason = "board load of 5 pF on the output and bidirectional pads, above their Liberty max_capacitance of 2.1 to 2.2 pF and inside their delay tables"
+
+# lockup latches where a scan chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches between the clock trees that a scan chain crosses, added by the scan stitching"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_spi_registers.u_cs_sync.first_q"]
+reason = "spi_cs_n into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+to = ["u_bist_controller.u_enable_sync.first_q"]
+reason = "bist_en into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_request", "spi_acknowledge"]
+reason = "register request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spi_write_data", "spi_command"]
+to = ["u_spi_registers.data_q", "u_spi_registers.command_q"]
+reason = "held in spi_sclk flops through the frame and taken in clk_core when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spi_read_data"]
+to = ["spi_miso_out", "u_spi_port.shift_out"]
+reason = "held in clk_core flops through the frame and loaded in spi_sclk when the synchronized acknowledge toggle changes"
+
+# In test mode rst_n reaches every flop's reset straight from its pad, bypassing the
+# synchronizers. The tester holds it high from before the shift to after the capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test-mode reset bypass, held high by the tester through shift and capture"
+
+# The SPI domain has no synchronizer. Its resets are asserted and released while spi_sclk is
+# idle (spi_cs_n high, or the pins in reset), and the release by spi_cs_n falling is timed
+# against the first spi_sclk edge by the constraints' recovery check. The two clk_core flops
+# that pulse the SPI resets once after the pins leave reset only move that pulse by a cycle
+# if they go metastable.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_dose_monitor.por_n", "u_clock_reset.spi_settle_q", "u_clock_reset.spi_clear_n"]
+to = ["u_spi_port.*", "spi_miso_out", "spi_command", "spi_write_data", "spi_request", "u_clock_reset.spi_settle_q", "u_clock_reset.spi_clear_n"]
+reason = "SPI domain reset, changed only while spi_sclk is idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_dose_monitor.por_n"]
+reason = "resets asserted at once and released through each domain's two-flop reset synchronizer"
