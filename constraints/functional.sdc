@@ -35,16 +35,18 @@ set_input_delay {*}$bus_clock -max 14.0 $bus_inputs
 set_input_delay {*}$bus_clock -min 0.0 $bus_inputs
 
 # spi register port
-set spi_clock [at_mean_arrival spi_sclk]
+# The host and the board time these pins against the clock edge at its own pin, so the
+# budgets count from the pin and not from the registers' mean arrival.
+set spi_clock {-clock spi_sclk}
 set_input_delay {*}$spi_clock -max 16.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_clock -max 20.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
 # status outputs
-# The board samples alarm and the bist results with the clk_core it supplies. A whole cycle
-# goes to the pad and the board trace.
-set core_clock [at_mean_arrival clk_core]
+# The board samples alarm and the bist results with the clk_core it supplies, on the next edge
+# at the pin.
+set core_clock {-clock clk_core}
 set status_outputs [get_ports {alarm bist_done bist_fail}]
 set_output_delay {*}$core_clock -max 0.0 $status_outputs
 set_output_delay {*}$core_clock -min 0.0 $status_outputs

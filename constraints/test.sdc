@@ -26,7 +26,7 @@ source [file join [file dirname [info script]] common.sdc]
 # in test mode, and their input side, which also reaches the bus capture flops, gets the
 # loading pads' budget.
 foreach group {0 1 2 3} {
-    set group_clock [at_mean_arrival shift_clk$group]
+    set group_clock [list -clock shift_clk$group]
     set scan_in [get_ports [list "mem_dq\[[expr {2 * $group}]\]" "mem_dq\[[expr {2 * $group + 1}]\]"]]
     set scan_out [get_ports [list "mem_dq\[[expr {8 + 2 * $group}]\]" "mem_dq\[[expr {9 + 2 * $group}]\]"]]
     set_input_delay {*}$group_clock -max 2.0 [concat $scan_in $scan_out]
@@ -38,7 +38,7 @@ foreach group {0 1 2 3} {
 # other pins
 # The tester drives and strobes every other pin on the phase that mem_clk shows, which is
 # shift_clk0. Outputs launched by group 3 have 10 ns to that strobe, all of it for the pads.
-set tester_clock [at_mean_arrival shift_clk0]
+set tester_clock {-clock shift_clk0}
 set other_bits {}
 for {set bit 16} {$bit < 32} {incr bit} {
     lappend other_bits "mem_dq\[$bit\]"

@@ -71,12 +71,12 @@ lef = "rtl/views/dose_monitor/dose_monitor.lef"
 lib = { slow = "rtl/views/dose_monitor/dose_monitor_slow.lib", typical = "rtl/views/dose_monitor/dose_monitor_typ.lib", fast = "rtl/views/dose_monitor/dose_monitor_fast.lib" }
 model = ["tb/dose_monitor_control_pkg.sv", "tb/models/dose_monitor_model.sv"]
 
-# board side of every pad: about 5 pF of board trace and memory pins, driven by the memory or
-# the tester through output stages stronger than any core cell
+# board side of every pad: about 2 pF of board trace and a memory or tester pin, driven by
+# the memory or the tester through output stages stronger than any core cell
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_8"
-load_ff = 5000.0
+load_ff = 2000.0
 
 # status outputs are sampled by the board on its copy of clk_core, with no budget of their own
 [[timing.port]]
@@ -96,11 +96,18 @@ name = ["mem_dq*", "mem_ecc*", "mem_addr*", "mem_cs_n", "mem_we_n", "spi_miso", 
 output_ns = [0.0, 0.0]
 modes = ["shift", "capture"]
 
-# The board load of 5 pF on every output is above the output and bidirectional pads' own Liberty
-# limit of 2.1 to 2.2 pF at the slow corner, while their delay tables reach 10 to 30 pF.
+# The board load of 2 pF with the pad's own wire comes close to the output and bidirectional
+# pads' Liberty limit of 2.1 to 2.2 pF at the slow corner, while their delay tables reach 10
+# to 30 pF.
 [[timing.macro_pin]]
 name = ["u_pad_*_mem_*/pad", "u_pad_north_spi_miso/pad", "u_pad_north_alarm/pad", "u_pad_north_bist_done/pad", "u_pad_north_bist_fail/pad"]
-reason = "board load of 5 pF on the output and bidirectional pads, above their Liberty max_capacitance of 2.1 to 2.2 pF and inside their delay tables"
+reason = "board load of 2 pF on the output and bidirectional pads, close to their slow-corner Liberty max_capacitance of 2.1 to 2.2 pF and inside their delay tables"
+
+# scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace the plain ones at floorplan and the chains are stitched after global placement; in functional use scan_en and test_mode are 0"
 
 # lockup latches where a scan chain passes from one clock tree to the next
 [[allow]]
