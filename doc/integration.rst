@@ -87,7 +87,10 @@ Clock           Frequency                  Needed
 ==============  =========================  ===================================================
 
 Timing allows 0.2 ns of setup uncertainty and 50 ps of hold uncertainty on every
-clock, which must cover the jitter of the clock sources. ``mem_clk`` is an
+clock, which must cover the jitter of the clock sources. The pads are timed with
+about 2 pF of board load each and an outside driver at least as strong as a
+drive 8 core buffer. The SPI and status budgets count from the clock edge at its
+pin, and the memory bus budgets from the ``mem_clk`` pad. ``mem_clk`` is an
 output, ``clk_core`` divided by four, and is the reference for the external
 memory's timing. ``spi_miso`` is always driven, so the chip cannot share its
 MISO line with another SPI device without an external buffer.
@@ -144,8 +147,9 @@ readable over SPI.
 Hand-off views
 --------------
 
-The views come from the routed database. Up to now the flow has been run
-through placement only, so none of them has been built yet.
+The views come from the routed database (``make views``, into ``build/views``).
+They were first built from flow run 23, whose layout is not signed off: its open
+sign-off items are listed in ``signoff/pending``.
 
 ==========  ==================================================================
 View        Content
@@ -153,8 +157,8 @@ View        Content
 GDS         the whole die with pad ring, seal ring and fill, the corner holding
             the black box
 LEF         abstract of the die with its pads
-Liberty     timing model of the chip at the slow and fast corners
+Liberty     timing model of the chip at the slow, typical and fast corners
 netlist     final Verilog netlist with scan, pads and macros
-SPEF        extracted parasitics of the routed core
+SPEF        extracted parasitics of the routed core, one file a corner
 SDC         constraints for each mode (func, bist, shift, capture)
 ==========  ==================================================================

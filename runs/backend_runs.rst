@@ -64,5 +64,9 @@ run 15 is run 14's detailed route again without that repair. Run 13 was the firs
 divider's own clock mux and the branch balancing, which took ``clk_core`` from 1.84 to 0.40 ns
 and shift group 0 from 1.65 to 0.29 ns at the slow corner with placement parasitics.
 
-Records: "Global route overflow at the instruction cache columns" (runs 9 to 12) and
-"Detailed route to a clean layout" (runs 14 and 15).
+Run 15's layout was finished (seal ring and fill, 3.7 minutes) and signed off: setup
+-16.93 ns at the slow corner with extracted parasitics, against -0.224 ns estimated after
+the tree, because no repair saw the routed wires.
+
+Records: "Global route overflow at the instruction cache columns" (runs 9 to 12), "Detailed
+route to a clean layout" (runs 14 and 15) and "Sign-off on the routed layout" (run 15).
