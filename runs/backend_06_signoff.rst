@@ -33,7 +33,8 @@ electrical                fail         1,012 slew and 244 capacitance pins over 
 clocks                    fail         7 clock pins over 150 ps at typical
 antenna                   fail         578 nets
 routing                   fail         73 nets on TopMetal2: the bond-pad connections
-drc, lvs                  DRC_RESULT
+drc, lvs                  open         DRC: 3 M2Fil.h density windows;
+                                       extra deck 0 and LVS unfinished
 ========================  ===========  ==================================================
 
 The setup miss is not a logic depth problem. The worst path reads::
