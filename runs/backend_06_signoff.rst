@@ -33,8 +33,9 @@ electrical                fail         1,012 slew and 244 capacitance pins over 
 clocks                    fail         7 clock pins over 150 ps at typical
 antenna                   fail         578 nets
 routing                   fail         73 nets on TopMetal2: the bond-pad connections
-drc, lvs                  open         DRC: 3 M2Fil.h density windows;
-                                       extra deck 0 and LVS unfinished
+lvs                       pass         27 of 28 items (the one left was its pending row)
+drc                       fail         3 M2Fil.h windows: Metal2 with fill 21.0%
+                                       against 25% at the core's centre
 ========================  ===========  ==================================================
 
 The setup miss is not a logic depth problem. The worst path reads::
@@ -61,5 +62,5 @@ The 73 nets above Metal5 are the pads' bond-pad connections on TopMetal2. The ro
 totals for flow run 23 are 0 um on TopMetal1 and TopMetal2, so this item is listed as a fault
 of the check.
 
-Not run: the kit's stricter antenna deck on the GDS, and the extra DRC rules, which the
-command leaves out at this size unless asked.
+The whole run took 68 minutes at -j 8, most of it in DRC, whose extra rules run flat on one
+thread. Not run: the kit's stricter antenna deck on the GDS.

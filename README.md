@@ -37,8 +37,8 @@ failing test.
 | static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional workload 0.99% on VDD and 0.96% on VSS; shift 0.30% and 0.26% (fed at the supply pads) | sign-off on flow run 23 |
 | power | (no limit) | 108.7 mW in the functional workload, 32.0 mW in shift (typical corner, activity from the bench on the final netlist) | sign-off on flow run 23 |
 | global-route overflow, router violations | 0 | 61 global-route overflows inside the turned SRAMs' outlines; 0 router violations | back-end run 15 |
-| DRC, LVS | clean | DRC main, front-end, well and extra decks 1 to 5: 3 markers, all Metal2 density below 25% in 800 um windows at the core's centre (M2Fil.h, 21.0% in the worst), plus 1,142 Pad.fR markers of the kit's pads, which the check notes and does not count; extra deck 0 and LVS had not finished when this was written | sign-off on flow run 23 |
-| sign-off in every mode | SIGNOFF PASS | not passed: setup, hold, recovery, electrical, clock slew, antenna, DRC and LVS open (`signoff/pending`); lock, design, bench, coverage, mutants (28 of 30, 19 of 20), gatesim, equivalence, RTL, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and IR drop pass | sign-off on flow run 23 |
+| DRC, LVS | clean | DRC: 3 markers, all Metal2 density below 25% in 800 um windows at the core's centre (M2Fil.h, 21.0% in the worst), with the kit's Pad.fR markers at its bond pads noted and not counted; LVS clean | sign-off on flow run 23 |
+| sign-off in every mode | SIGNOFF PASS | not passed: setup, hold, recovery, electrical, clock slew, antenna and DRC (Metal2 density) open (`signoff/pending`); lock, design, bench, coverage, mutants (28 of 30, 19 of 20), gatesim, equivalence, RTL, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, IR drop and LVS pass | sign-off on flow run 23 |
 
 ## Use
 
