@@ -24,7 +24,8 @@ placement, macros, grid   pass
 parasitics, corners       pass
 sdc, constrained          pass         after the pad budgets were set against the clock
                                        pins and the board load to 2 pF
-power                     pass         108.7 mW workload, 32.0 mW shift
+power                     pass         108.7 mW workload, 32.0 mW shift (5 pF);
+                                       99.1 mW workload with 2 pF
 ir                        pass         0.99% VDD, 0.96% VSS workload; 0.30% and 0.26%
                                        shift; limit 1.6%
 slack                     fail         setup -16.93 ns slow, hold -0.62 ns fast (func),
@@ -62,5 +63,8 @@ The 73 nets above Metal5 are the pads' bond-pad connections on TopMetal2. The ro
 totals for flow run 23 are 0 um on TopMetal1 and TopMetal2, so this item is listed as a fault
 of the check.
 
-The whole run took 68 minutes at -j 8, most of it in DRC, whose extra rules run flat on one
+A last run with ``--record`` and the final configuration (bench, size, placement, routing,
+power, slack and the constraint checks) wrote the main figures to ``runs/signoff.csv``.
+
+The whole first run took 68 minutes at -j 8, most of it in DRC, whose extra rules run flat on one
 thread. Not run: the kit's stricter antenna deck on the GDS.

@@ -35,7 +35,7 @@ failing test.
 | skew per domain and shift group | 0.6 ns | extracted: clk_core 1.44 ns, shift group 0 1.65 ns, mem_clk_div 0.94 ns, the rest 0.74 ns or less; with placement parasitics after the tree 0.40 and 0.29 ns | flow run 23, own check and back-end run 14 |
 | hold-fix cell area | under 8% of cell area | 1.25% | flow run 23, own check |
 | static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional workload 0.99% on VDD and 0.96% on VSS; shift 0.30% and 0.26% (fed at the supply pads) | sign-off on flow run 23 |
-| power | (no limit) | 108.7 mW in the functional workload, 32.0 mW in shift (typical corner, activity from the bench on the final netlist) | sign-off on flow run 23 |
+| power | (no limit) | 99.1 mW in the functional workload with the 2 pF board load; 108.7 mW in the workload and 32.0 mW in shift with the 5 pF of the first run, from which the IR drop above comes (typical corner, activity from the bench on the final netlist) | sign-off on flow run 23 |
 | global-route overflow, router violations | 0 | 61 global-route overflows inside the turned SRAMs' outlines; 0 router violations | back-end run 15 |
 | DRC, LVS | clean | DRC: 3 markers, all Metal2 density below 25% in 800 um windows at the core's centre (M2Fil.h, 21.0% in the worst), with the kit's Pad.fR markers at its bond pads noted and not counted; LVS clean | sign-off on flow run 23 |
 | sign-off in every mode | SIGNOFF PASS | not passed: setup, hold, recovery, electrical, clock slew, antenna and DRC (Metal2 density) open (`signoff/pending`); lock, design, bench, coverage, mutants (28 of 30, 19 of 20), gatesim, equivalence, RTL, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, IR drop and LVS pass | sign-off on flow run 23 |
@@ -71,6 +71,7 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the runs tables (`flow_runs.rst` through placement, `backend_runs.rst` after it) and a record of each run that decided something.
+- `runs/signoff.csv`: the main sign-off figures of flow run 23, written by `signoff run --record`, against which later runs are compared.
 
 ## Known weaknesses
 
