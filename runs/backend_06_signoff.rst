@@ -51,7 +51,11 @@ global route after it had run 25 minutes without converging ("Global route and i
 repair"). The same nets give the electrical misses, the SRAM inputs' slews at the typical
 corner (setup -6.01 ns there) and the recovery miss on the core reset. The next pass repairs
 design rules on global-route parasitics and timing on extracted ones, as an ECO on the
-routed database.
+routed database. A scratch ``repair_design`` on a copy of the routed database, with the
+sign-off's slow-corner parasitics read in, found 367 slew and 199 capacitance violations,
+inserted 49 buffers, resized 99 cells and took the slow setup WNS from -16.93 to -12.23 ns,
+without rerouting and with estimated wires on the changed nets. It is not part of the layout.
+Tighter slew and capacitance limits from placement on are the first thing to try.
 
 The hold misses in functional mode are scan inputs between registers whose clocks moved
 apart after routing: the extracted spread of ``clk_core`` is 1.44 ns against 0.40 ns
