@@ -4,8 +4,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this is a ceiling at twice that,
-# because synthesis settings alone move the count by half
+# planned size was about 32,000 cells; this is a ceiling at twice that,
+# because synthesis settings alone move the count by half. Trial synthesis at the
+# smallest allowed hold-buffer depth gives about 38,000 logic cells, 49,000 in all.
 cells = 64000
 
 # 2% per rail at 1.25 times peak power. Static drop is linear in current,
@@ -80,3 +81,9 @@ modes = ["func", "bist"]
 [[goal]]
 figure = "bench_store_interval"
 max = 2.0
+
+# outline at RTL freeze: the core sized for 52% starting utilization of the L
+# (1,727.5 um square) inside a pad-limited die of 2,600 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6760000
