@@ -15,6 +15,7 @@ help:
 
 include flow/flow.mk
 include flow/backend_targets.mk
+include flow/views.mk
 include model/murphi/model.mk
 include scripts/own_checks.mk
 

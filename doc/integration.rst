@@ -1,22 +1,181 @@
 Escalante-SVU integration notes
 ===============================
 
-Escalante-SVU is delivered as a complete chip: a pad ring of 91 pads around an
+Escalante-SVU is delivered as a complete chip: a ring of 91 pads around an
 L-shaped core in IHP SG13G2, with the northeast corner of the core left for the
 analog group's dose monitor and power-on reset. The integrator replaces the
 black box in that corner with the analog group's block and signs off the
-assembled die. The pads, registers and bus timing are given in the Escalante-SVU
-interface, and the design in the Escalante-SVU specification.
+assembled die. What is seen at the pads and registers is given in the
+Escalante-SVU interface, the place and use of every pad in the Escalante-SVU
+pinout, and the scan chains and test sequences in the Escalante-SVU test pin
+map.
 
-Reserved corner
----------------
+The figures below come from flow run 23, the routed layout from which the
+hand-off was first built. That layout is not signed off, and its open items are
+listed at the end. Where a figure will change with the final layout, its table
+has a column for the final run, which stays empty until that run is signed off.
+
+Supplies
+--------
+
+=========  ======================  =======  ==========================================
+Supply     Nominal                 Pairs    Sides
+=========  ======================  =======  ==========================================
+VDD, VSS   1.2 V (1.08 to 1.32 V)  5        one each south, west and east, two north,
+                                            west of the reserved corner
+IOVDD,     3.3 V (3.0 to 3.6 V)    4        one on each side
+IOVSS
+=========  ======================  =======  ==========================================
+
+The two pads of a pair sit side by side, and on the south, west and east sides
+the core pair is followed directly by the pad supply pair. The core supply pads
+feed a core ring on TopMetal1 and TopMetal2, from which TopMetal1 and TopMetal2
+straps cross the core. IOVDD and IOVSS only feed the pad ring and reach no core
+cell. The bond pad of every supply pad is listed in the Escalante-SVU pinout.
+
+The core's static IR-drop limit is 2% per rail at 1.25 times peak power, which
+is 1.6% at the peak that the power analysis finds. This limit belongs to the
+core alone. If the package or the board adds drop of its own, the two shares
+must be agreed, because the drops of the levels add.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power is analysed at the typical corner with the activity of two gate-level
+runs: the functional workload (forwarded store streams, instruction fetch and
+full-rate scrubbing) and a shift of random data through every chain. The static
+drop is analysed with the core supply fed at the five pairs of core supply
+pads. The pads' own current is left out of the drop, so the drop does not depend
+on the board load.
+
+===============================  =========================  ==============
+Figure                           Flow run 23                Final run
+===============================  =========================  ==============
+workload power                   99.1 mW (2 pF board load)
+of which pads                    17.6 mW
+of which clock network           44.7 mW
+workload drop, VDD               0.99% (11.9 mV)
+workload drop, VSS               0.96% (11.5 mV)
+shift power                      32.0 mW (5 pF board load)
+of which pads                    7.6 mW
+shift drop, VDD                  0.30% (3.6 mV)
+shift drop, VSS                  0.26% (3.2 mV)
+limit, each rail and variant     1.6%                       1.6%
+===============================  =========================  ==============
+
+The shift figures were taken before the board load was lowered from 5 pF to
+2 pF, so their pad share will be lower in the final run. The dose monitor's
+current is not included, because its black-box views state none. Both
+figures are estimates until the analog group gives its block's supply current.
+
+Clocks and resets
+-----------------
+
+==============  =========================  ===================================================
+Clock           Frequency                  Needed
+==============  =========================  ===================================================
+``clk_core``    140 MHz (7.14 ns)          functional and BIST modes
+``clk_test``    100 MHz (10 ns)            shift and capture modes, may run in functional mode
+``spi_sclk``    at most 25 MHz (40 ns)     from the SPI host, only inside a frame
+==============  =========================  ===================================================
+
+Timing allows 0.2 ns of setup uncertainty and 50 ps of hold uncertainty on every
+clock, which must cover the jitter of the clock sources. ``mem_clk`` is an
+output, ``clk_core`` divided by four in functional and BIST modes and
+``shift_clk0`` in shift and capture modes.
+
+Functional and BIST modes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 0. ``rst_n`` and the dose monitor's
+``por_n`` are combined and synchronized into each clock domain. Every domain's
+reset is asserted at once and released on the second rising edge of its own
+clock after both are high, so ``clk_core`` must run for the core to leave reset,
+and ``clk_test`` for the test controller. The caches are initialized in the 257
+core cycles after the core domain's release, and only then does fetch start.
+The first SPI frame may begin 100 ns after ``rst_n`` and ``por_n`` are high.
+The bus clock divider is reset by ``por_n`` alone, so ``mem_clk`` runs while
+``rst_n`` is low. The reset of each domain alone is given in the Escalante-SVU
+interface, section Resets.
+
+A memory BIST run is started by raising ``bist_en`` in functional mode, with
+``rst_n`` high and ``clk_core`` running. The run holds the core in reset for
+2,569 core cycles and then releases it. The sequence and the duration measured
+on the final netlist are in the Escalante-SVU test pin map, section Memory BIST.
+
+Shift and capture modes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core``, ``spi_sclk`` and ``bist_en`` are held low and ``clk_test`` runs at
+100 MHz. ``test_mode`` changes only while ``rst_n`` is low, because the group
+clock multiplexers are not glitch-free, and ``rst_n`` stays high from before
+the first shift to after the last capture, because in test mode it resets every
+flop straight from its pad. ``por_n`` has no effect in test mode. The full
+sequence is in the Escalante-SVU test pin map, section Test mode and reset.
+
+Clock edges at the pads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory bus budgets count from ``mem_clk`` at its pad, and the tester sees
+the shift phase there. The read-back of the views (see Hand-off views) gives the
+rising edge of ``mem_clk`` at its pad, after the edge of its source clock at
+that clock's pad, with the 5% derates of the constraints:
+
+====================================  ===============  ===============  ==============
+Edge                                  Flow run 23,     Flow run 23,     Final run
+                                      slow             fast
+====================================  ===============  ===============  ==============
+``mem_clk`` after ``clk_core``,       7.72 to 8.63 ns  3.11 to 3.47 ns
+functional and BIST modes
+``mem_clk`` after ``clk_test``,       5.08 to 5.68 ns  1.99 to 2.23 ns
+shift and capture modes
+====================================  ===============  ===============  ==============
+
+Port budgets and board load
+---------------------------
+
+Every pad is timed with 2 pF of board load and with an outside driver of the
+strength of the kit's drive 8 buffer (``sg13g2_buf_8``), which stands for the
+memory's or the tester's output stage. The output and bidirectional pads'
+Liberty allows 2.1 to 2.2 pF at the slow corner, so the 2 pF must cover the
+board trace and the input it reaches. A heavier board load changes the budgets
+below and must be timed again.
+
+=====================================  ============================  =======================
+Pads                                   Budget                        Reference
+=====================================  ============================  =======================
+``mem_addr``, ``mem_cs_n``,            valid 12 ns before the next   rising ``mem_clk`` at
+``mem_we_n``, ``mem_dq`` and           edge, held 0 ns after it      its pad
+``mem_ecc`` out
+``mem_dq`` and ``mem_ecc`` in          valid at most 14 ns after     rising ``mem_clk`` at
+                                       the edge, held 0 ns           its pad
+``spi_mosi``, ``spi_cs_n``             change 0 to 16 ns after the   rising ``spi_sclk`` at
+                                       edge                          its pad
+``spi_miso``                           valid at most 20 ns after     rising ``spi_sclk`` at
+                                       the edge                      its pad
+``alarm``, ``bist_done``,              valid from the second edge    rising ``clk_core`` at
+``bist_fail``                          after the one that launched   its pad
+                                       the change
+``rst_n``, ``bist_en``                 asynchronous                  none
+=====================================  ============================  =======================
+
+The status outputs are levels that hold each value for at least two core
+cycles, as the Escalante-SVU interface, section Status outputs, gives them. In
+shift and capture modes the scan pads are timed against their group's shift
+clock and every other pin against ``shift_clk0``, as the Escalante-SVU test pin
+map gives them. ``spi_miso`` is always driven, so the chip cannot share its MISO
+line with another SPI device without an external buffer.
+
+Reserved corner and the dose monitor
+------------------------------------
 
 The corner covers 30% of the core width and 30% of the core height at the
-northeast, with its lower and left edges on the row and site grid. It has no
-standard cell rows, carries a placement blockage, and is closed to signal
-routing on Metal1 to Metal5 and to the grid on TopMetal2. The block instance
-``u_dose_monitor`` (module ``dose_monitor``) is placed at the northwest of the
-corner, unrotated.
+northeast, with its lower and left edges on the row and site grid. In flow run
+23 it runs from (1645.44, 1640.52) to (2163.84, 2162.16) um. It has no standard
+cell rows, carries a placement blockage, and is closed to signal routing on
+Metal1 to Metal5 and to the grid on TopMetal2. The block instance
+``u_dose_monitor`` (module ``dose_monitor``) is placed unrotated at the
+northwest of the corner, at (1645.44, 1962.16) um in flow run 23.
 
 ==========  =========  ============================================================
 Pin         Direction  Use
@@ -34,13 +193,15 @@ core ring. Nothing else in the core connects to the corner.
 
 ``por_n`` is asynchronous and is not filtered. Any low pulse resets the whole
 chip, including the SPI register block and the BIST results, so the block must
-hold ``por_n`` steady and free of glitches once the supply is good. ``por_n`` is
-ignored in test mode. The bus clock divider is reset by ``por_n`` alone, so
-``mem_clk`` stops only during a power-on reset. The core's IR-drop analysis does
-not include the block's current.
+hold ``por_n`` steady and free of glitches once the supply is good. The
+constraints bound ``por_n`` to one core cycle into the reset synchronizers, as
+they bound ``rst_n``. The black box's Liberty gives ``por_n`` no timing arc, so
+the timer finds no path from it and drops that bound with a warning. The block's
+own Liberty must make ``por_n`` a path start, or the integrator must set an
+input delay on the pin, before the bound takes effect.
 
-The black-box views define the pins and an outline, not the block's function
-or timing:
+The black-box views in the repository define the pins and an outline, not the
+block's function or timing:
 
 =====================  ========================================================
 View                   Content
@@ -55,110 +216,115 @@ behavioural model      ``por_n`` low for the first 100 ns, and low whenever the
                        testbench forces it
 =====================  ========================================================
 
-The analog group's block must fit within the corner and keep its pins where the
-abstract has them, or the corner's routing gap and straps must be moved with it.
+The analog group delivers, for the assembled die:
 
-Supplies
---------
-
-=========  ======================  =============  =================================
-Supply     Nominal                 Pads           Sides
-=========  ======================  =============  =================================
-VDD, VSS   1.2 V (1.08 V to        5 pairs        one each south, west and east,
-           1.32 V)                                two north, west of the corner
-IOVDD,     3.3 V (3.0 V to 3.6 V)  4 pairs        one pair on each side
-IOVSS
-=========  ======================  =============  =================================
-
-The core supply pads feed a core ring on TopMetal1 and TopMetal2. The IR-drop
-limit of the core is 2% per rail at 1.25 times peak power. If the package or the
-board adds drop of its own, the two shares must be agreed, because the drops of
-the levels add.
-
-Clocks to provide
------------------
-
-==============  =========================  ===================================================
-Clock           Frequency                  Needed
-==============  =========================  ===================================================
-``clk_core``    140 MHz (7.14 ns)          functional and BIST modes
-``clk_test``    100 MHz (10 ns)            shift and capture modes, may run in functional mode
-``spi_sclk``    at most 25 MHz (40 ns)     from the SPI host, only inside a frame
-==============  =========================  ===================================================
-
-Timing allows 0.2 ns of setup uncertainty and 50 ps of hold uncertainty on every
-clock, which must cover the jitter of the clock sources. The pads are timed with
-about 2 pF of board load each and an outside driver at least as strong as a
-drive 8 core buffer. The SPI and status budgets count from the clock edge at its
-pin, and the memory bus budgets from the ``mem_clk`` pad. ``mem_clk`` is an
-output, ``clk_core`` divided by four, and is the reference for the external
-memory's timing. ``spi_miso`` is always driven, so the chip cannot share its
-MISO line with another SPI device without an external buffer.
-
-Pinout
-------
-
-South and north run from west to east, west and east from south to north.
-
-=====  =====================================================================
-Side   Pads in order
-=====  =====================================================================
-south  ``mem_dq[0]`` to ``mem_dq[9]``, VDD, VSS, IOVDD, IOVSS, ``mem_dq[10]``
-       to ``mem_dq[19]``
-west   ``mem_dq[20]`` to ``mem_dq[30]``, VDD, VSS, IOVDD, IOVSS,
-       ``mem_dq[31]``, ``mem_ecc[0]`` to ``mem_ecc[6]``
-east   ``mem_addr[0]`` to ``mem_addr[8]``, VDD, VSS, IOVDD, IOVSS,
-       ``mem_addr[9]`` to ``mem_addr[17]``
-north  ``mem_clk``, ``mem_cs_n``, ``mem_we_n``, VDD, VSS, ``clk_core``,
-       ``rst_n``, ``clk_test``, ``test_mode``, ``scan_en``, VDD, VSS,
-       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, IOVDD, IOVSS,
-       ``alarm``, ``bist_en``, ``bist_done``, ``bist_fail``
-=====  =====================================================================
-
-Test pin map
-------------
-
-=================  ================================  =================================
-Pad                Shift and capture                 Memory BIST
-=================  ================================  =================================
-``test_mode``      drive 1                           drive 0
-``scan_en``        drive 1 in shift, 0 in capture    drive 0
-``bist_en``        drive 0                           drive 1 to start, 0 to stop
-``rst_n``          drive 0, then 1 before shifting   drive 1
-``clk_test``       drive 100 MHz                     any
-``clk_core``       hold low                          drive 140 MHz
-``spi_sclk``       hold low                          any
-``mem_clk``        observe, ``shift_clk0``           memory bus clock
-``mem_dq[7:0]``    drive, scan inputs of chains 0-7  not used
-``mem_dq[15:8]``   observe, scan outputs of chains   not used
-                   0-7
-``bist_done``      not defined                       observe
-``bist_fail``      not defined                       observe
-=================  ================================  =================================
-
-Each scan group shifts on its own clock, 10 ns after the one before, and the
-tester times ``scan_en`` and the scan data against ``shift_clk0`` as seen on
-``mem_clk``. The chain of each pad, the state of the shift clocks in reset and
-the rules for ``scan_en`` are in the Escalante-SVU interface, section Test mode.
-``test_mode`` changes only while ``rst_n`` is low. A BIST run takes 2,569 core
-cycles from the synchronized rise of ``bist_en``, and the result is also
-readable over SPI.
+* a LEF abstract that fits the corner, with ``por_n``, VDD and VSS where the
+  black box has them, or else the corner's routing gap and straps are moved with
+  it,
+* Liberty at the three corners above, with the output's drive and limits and
+  the block's leakage and supply current,
+* the GDS of the block, and its netlist for LVS of the assembled die,
+* a behavioural model of ``por_n`` for the chip testbench, with its low time
+  after power-up.
 
 Hand-off views
 --------------
 
-The views come from the routed database (``make views``, into ``build/views``).
-They were first built from flow run 23, whose layout is not signed off: its open
-sign-off items are listed in ``signoff/pending``.
+``make views`` writes the views from the routed database into ``build/views``,
+after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
+session. They were first built from flow run 23, and will be built again from
+the final database.
 
-==========  ==================================================================
-View        Content
-==========  ==================================================================
-GDS         the whole die with pad ring, seal ring and fill, the corner holding
-            the black box
-LEF         abstract of the die with its pads
-Liberty     timing model of the chip at the slow, typical and fast corners
-netlist     final Verilog netlist with scan, pads and macros
-SPEF        extracted parasitics of the routed core, one file a corner
-SDC         constraints for each mode (func, bist, shift, capture)
-==========  ==================================================================
+=======================================  =======================================================
+File                                     Content
+=======================================  =======================================================
+``escalante.gds``                        the whole die with pad ring, seal ring and fill, the
+                                         corner holding the black box
+``escalante.v``                          final netlist with scan, pads, macros and the black box
+``escalante.lef``                        abstract of the die and its pads, at typical
+``escalante_slow.lib``,                  timing model of the chip at each corner, written with
+``escalante_typ.lib``,                   the functional constraints and their board model
+``escalante_fast.lib``
+``escalante_slow.spef``,                 extracted parasitics of the routed die, with 12% more
+``escalante_typ.spef``,                  and 12% less capacitance at the slow and fast corners
+``escalante_fast.spef``                  than the nominal extraction, as the sign-off times them
+``escalante_func.sdc``,                  constraints of each mode, written out by the timer with
+``escalante_bist.sdc``,                  every value resolved and the clocks propagated
+``escalante_shift.sdc``,
+``escalante_capture.sdc``
+``sources/``                             the constraints as written, for their comments, which
+                                         give the reason for each exception
+=======================================  =======================================================
+
+The SDC files source nothing, so they read in any SDC reader. The files in
+``sources/`` call a procedure of the sign-off installation that places the
+budgets against the clock tree, and are not meant to be read by a timer. Each
+view is written in a session that holds one corner, because with several
+corners loaded a generated clock takes a mix of their latencies.
+
+The timing views use the cell Liberty that the flow and the sign-off used, the
+flow's copy of the kit's standard cells (revision 0.1.3). The kit's own copy in
+``libs.ref`` is revision 0.1.4, whose tables are slower: read back with it,
+flow run 23 loses 0.13 ns of setup slack at the slow corner and 16 ps of hold
+slack at the fast corner. The assembled die must be timed with one revision
+throughout.
+
+One corner and mode in a plain ``sta`` session reads as follows, at the slow
+corner in functional mode:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty sg13g2_io_slow_1p08V_3p0V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty dose_monitor_slow.lib
+   read_verilog escalante.v
+   link_design escalante
+   read_spef escalante_slow.spef
+   read_sdc escalante_func.sdc
+   report_checks -path_delay min_max
+
+The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
+corner. ``make read-back`` runs this for every mode at the slow and fast
+corners and prints worst and total negative slack for each check. On flow run
+23 it gave the sign-off's figures for every mode and corner within a picosecond:
+
+========  ======  ============================  ============================
+Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
+========  ======  ============================  ============================
+func      slow    -16.930, -2,642.96            -0.558, -6.21
+func      fast    -0.298, -0.59                 -0.618, -14.46
+bist      slow    -16.930, -2,642.96            -0.558, -6.21
+bist      fast    -0.298, -0.59                 -0.618, -14.46
+shift     slow    -9.969, -43.98                -1.721, -19.36
+shift     fast    3.818, 0                      -0.773, -17.76
+capture   slow    -9.969, -43.98                -1.721, -19.36
+capture   fast    3.818, 0                      -0.773, -17.76
+========  ======  ============================  ============================
+
+Open items
+----------
+
+Flow run 23 is not signed off. Its sign-off found the following, which stand in
+the sign-off's pending list with their causes. The final layout comes from a
+redesigned floorplan, and the final run's sign-off replaces this table.
+
+====================  ==========================================================
+Check                 Flow run 23
+====================  ==========================================================
+setup                 func and bist -16.93 ns at slow (1,129 endpoints), shift
+                      and capture -9.97 ns, from small cells on long routed
+                      nets toward the data cache macros
+hold                  func and bist -0.62 ns at fast (78 endpoints), shift and
+                      capture -1.72 ns at slow, on test-mode inputs
+recovery, removal     -0.66 ns at slow, -0.17 ns at fast, on one core reset net
+output setup          -1.01 ns at slow on ``alarm``, ``bist_done``, ``bist_fail``
+slew, capacitance     1,012 and 244 pins over their limits at slow
+clock slew            7 register clock pins over 150 ps at typical
+clock skew            1.44 ns on ``clk_core`` at slow, against 0.6 ns
+antenna               578 nets over the ratio, no repair after the detailed route
+DRC                   3 Metal2 density windows at 21.0%, against 25%
+====================  ==========================================================

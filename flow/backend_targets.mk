@@ -1,8 +1,8 @@
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-VIEWS_DIR = $(abspath build/views)
+
 SEALED_GDS = $(FLOW_RESULTS)/6_final_sealed.gds
 
-.PHONY: cts route finish views signoff-views signoff
+.PHONY: cts grt route finish signoff
 
 # clock tree and repair against the built tree, then hold with one corner at a time: 4_cts.odb
 # The hold passes edit 4_cts.odb in place, so a stamp keeps them from running again, and the
@@ -21,9 +21,41 @@ $(HOLD_STAMP): $(FLOW_RESULTS)/4_1_cts.odb
 	done
 	touch $@
 
-# global and detailed route, antenna repair, decap and fill cells: 5_route.odb
+# global route with its repair and antenna diodes: 5_1_grt.odb
+grt: cts
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+
+# global and detailed route, antenna repair, decap and fill cells: 5_3_fillcell.odb, then the
+# repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
+ECO_PASSES = setup:slow hold:fast
+ECO_HOLD_MARGIN = 0.05
+ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 route: cts
 	$(FLOW_MAKE) route
+	$(MAKE) --no-print-directory FLOW_WORK=$(FLOW_WORK) $(ECO_STAMP)
+
+# Each pass extracts the database it starts from and repairs with one corner loaded: design
+# rules, setup and hold at the slow corner, then hold at the fast one. The router reconnects
+# the nets that each pass touched.
+$(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
+	mkdir -p $(ECO_WORK)
+	cp $< $(ECO_WORK)/eco_0.odb
+	step=0; for pass in $(ECO_PASSES); do \
+	  kind=$${pass%%:*}; corner=$${pass#*:}; next=$$((step + 1)); \
+	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef \
+	  openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$$step.log 2>&1 || exit 1; \
+	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_OUTPUT=$(ECO_WORK)/eco_$$next.odb ECO_PASS=$$kind \
+	  ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef ECO_SDC=flow.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
+	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl > $(ECO_WORK)/eco_$$step.log 2>&1 || exit 1; \
+	  step=$$next; \
+	done; \
+	cp $(ECO_WORK)/eco_$$step.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
 
 # final database, netlist and GDS, then seal ring and fill on the GDS
 # The dose monitor is a black box without GDS, so the merge must accept its empty cell as
@@ -35,18 +67,6 @@ finish: route
 	  $(FLOW_RESULTS)/6_final_keepouts.json
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/finish_gds.py \
 	  -rd keepouts=$(FLOW_RESULTS)/6_final_keepouts.json -rd output=$(SEALED_GDS) $(FLOW_RESULTS)/6_final.gds
-
-# hand-off views, one session a corner
-views: finish
-	mkdir -p $(VIEWS_DIR)
-	cp $(SEALED_GDS) $(VIEWS_DIR)/escalante.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/escalante.v
-	cp constraints/*.sdc $(VIEWS_DIR)/
-	for corner in slow typ fast; do \
-	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  CONSTRAINTS_DIR=$(abspath constraints) \
-	  openroad -no_init -no_splash -threads 8 -exit flow/finish_views.tcl || exit 1; \
-	done
 
 # full sign-off from a clean checkout, both power variants
 signoff: views

@@ -7,9 +7,13 @@ read_corner_libraries $corner
 read_db $::env(FINAL_ODB)
 
 # parasitics of the routed layout
-# The rules hold one process corner, so every corner's SPEF has the same nominal wires.
+# The rules hold one process corner. The slow and fast files carry 12% more and 12% less
+# capacitance than the nominal extraction, as the sign-off's wire corners do, with the nominal
+# resistance in all three.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
 write_spef $views/escalante_$corner.spef
 read_spef $views/escalante_$corner.spef
 
