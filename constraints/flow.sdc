@@ -20,3 +20,11 @@ set_false_path -hold -from [get_ports scan_en]
 set_input_delay -clock clk_core 0.0 [get_ports bist_en]
 set_max_delay 7.14 -from [get_ports bist_en]
 set_false_path -hold -from [get_ports bist_en]
+
+# design rules for repair
+# Liberty lets most cells drive 300 fF with a 2.5 ns slew, which placement estimates reach on
+# nets that the router then makes longer still. The flow holds every net to 1.0 ns and 200 fF
+# from placement on, so that a route half again as long as its estimate stays inside Liberty's
+# limits and the SRAM inputs' 0.6 ns.
+set_max_transition 1.0 [current_design]
+set_max_capacitance 0.2 [current_design]

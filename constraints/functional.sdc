@@ -44,12 +44,16 @@ set_output_delay {*}$spi_clock -max 20.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
 # status outputs
-# The board samples alarm and the bist results with the clk_core it supplies, on the next edge
-# at the pin.
+# alarm, bist_done and bist_fail are levels that hold a new value for at least two clk_core
+# cycles, which a bench assertion checks. The board samples them with the clk_core it supplies,
+# at its pin, on the second edge after the change, so setup gets two cycles and hold stays on
+# the launching edge.
 set core_clock {-clock clk_core}
 set status_outputs [get_ports {alarm bist_done bist_fail}]
 set_output_delay {*}$core_clock -max 0.0 $status_outputs
 set_output_delay {*}$core_clock -min 0.0 $status_outputs
+set_multicycle_path -setup 2 -to $status_outputs
+set_multicycle_path -hold 1 -to $status_outputs
 
 # rst_n is asynchronous and only reaches the reset synchronizers and the spi frame reset.
 # The input delay only marks it as an input. The bound replaces its timing.

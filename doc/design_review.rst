@@ -208,3 +208,111 @@ scripts are named by what they check.
        ``scan_en`` and scan data are timed against ``mem_clk``.
      - shift (``mem_clk`` shows ``shift_clk0``), scan shift simulation timed
        against ``mem_clk``
+
+Floorplan after the first routed layout
+---------------------------------------
+
+The first routed layout (flow run 23) placed the instruction cache as two turned
+columns facing a channel closed at its north end, and the data cache as two rows
+facing a channel open only at its west end. Its estimate-against-route table
+(run record "Routed length against the placement estimate") found 941 nets
+routed at more than 1.5 times their placement estimate, decided at global
+routing, and setup fell from -0.224 ns after the tree to -16.93 ns extracted.
+The macro placement was redesigned as the specification's floorplan section
+states, and that section was reviewed in the same way as the plan, by a reviewer
+who had no part in it and worked from the requirements and the section alone.
+Rows F1 to F7 are its findings. D1 settles how the board samples the status
+outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Turned instruction cache columns face a channel closed at the north, and
+       the data cache rows a channel open only at the west. Placement estimates
+       cross the macros and routes go around them: ``u_fetch.data_macro[3]``
+       ``A_DOUT[17]`` drives 928 fF against 64 fF, ``fill_way`` into the data
+       macros' ``A_WEN`` has an 8 ns slew, setup -16.9 ns extracted against
+       -0.22 ns after the tree, ``clk_core`` spread 1.44 ns.
+     - high
+     - Upright macros in two stacks on the west and east edges, paired across
+       channels that open toward the pipeline, interface cells held beside the
+       pins by placement regions, repair on global-route and extracted
+       parasitics.
+     - estimate-against-route table before and after, extracted setup, skew and
+       electrical checks
+   * - F1
+     - With the hold-buffer macro and the data cache tags (784.5 um wide) at the
+       top of the east stack, the core between the stacks is 346.5 um where both
+       stand, and that gap carries all traffic between the north band and the
+       south.
+     - medium
+     - The two wide macros stand lowest in the east stack, below the instruction
+       cache stack, and the gap where both stacks stand is 534.5 um.
+     - floorplan and scan check (macro positions), global-route congestion
+   * - F2
+     - The section said the stacks leave the whole core width free above and
+       below them, but the west stack is flush with the north edge, so only the
+       610 um between it and the corner lie under the north pads.
+     - low
+     - Text corrected. North pads over the west stack reach the core through
+       the 116 um between the pad ring and the core ring.
+     - global-route overflow and length correlation
+   * - F3
+     - On the 64x64 macro ``VDDARRAY!`` is 18.9 um of Metal4 stripes, and Metal5
+       straps of one net every 40 um miss it for about half of the possible
+       offsets, which leaves the array supply open.
+     - medium
+     - The floorplan check requires a Metal4 to Metal5 via on every supply pin of
+       every SRAM.
+     - floorplan and scan check
+   * - F4
+     - A register beside the pins gives a macro input 0.33 ns of clock-to-output
+       and about 50 um of wire, against 1.06 ns of data hold at the slow corner.
+       Every data and address input needs one or two delay cells beside the
+       macro.
+     - medium
+     - The strips hold the registers, and the rows between the two strips of a
+       channel stay open to repair and hold cells. Delay cells count in the
+       hold-fix area.
+     - sign-off hold at slow and fast, own hold-fix area check
+   * - F5
+     - On the 784.5 um macros the farthest pin is 781 um from the channel's open
+       end, and the stages that read several channels span 700 um, so a
+       register-to-stage wire can reach 1.3 mm, not 0.8 mm.
+     - low
+     - Figure corrected. About 1 ns of buffered wire in the correction and way
+       select cycle.
+     - setup at the slow corner with extracted parasitics
+   * - F6
+     - The list of shared inputs left out the data cache's own address and write
+       data, which reach three channels (about 1.9 mm) and two channels (about
+       2.5 mm).
+     - low
+     - Listed, and repaired with global-route parasitics like the others.
+     - estimate-against-route table, setup with extracted parasitics
+   * - F7
+     - 60 um of channel is 15.9 rows, so a strip of half the channel holds 7 or
+       8 whole rows depending on the macro's height, not 30 um.
+     - low
+     - Channels are 120 um (21 rows between the halos). Each strip is seven
+       whole rows on the site grid, and the seven rows between them are open.
+     - floorplan and scan check (cells inside their strips)
+   * - D1
+     - ``alarm``, ``bist_done`` and ``bist_fail`` were timed as if the board
+       sampled them on the next ``clk_core`` edge at its pin, which misses by
+       1.01 ns (about 3 ns of clock insertion and the pad).
+     - medium
+     - The interface states that these levels hold a new value for two cycles and
+       that the board samples them on the second ``clk_core`` edge at its pin.
+       The constraints give them two cycles for setup with hold on the launching
+       edge.
+     - bench assertion in every run (no change on two consecutive ``clk_core``
+       edges), sign-off output setup
+

@@ -447,6 +447,18 @@ and stores behind the halting instruction never reach the cache. A halt found by
 the data cache or by a held store stops the draining as well, and the failing
 row is left as found.
 
+Status outputs
+--------------
+
+``alarm``, ``bist_done`` and ``bist_fail`` are levels. Each holds a new value
+for at least two ``clk_core`` cycles, because it changes only at a halt, at the
+end or start of a BIST run, or at a reset. The board samples them with the
+``clk_core`` that it supplies, at its own pin, and a change is valid from the
+second ``clk_core`` edge after the edge that launched it. A board that samples
+them with a clock of its own needs a synchronizer. The constraints time these
+pads against ``clk_core`` at its pin with two cycles for setup, and every bench
+run checks that none of them changes on two consecutive ``clk_core`` edges.
+
 SPI register port
 -----------------
 
@@ -741,12 +753,17 @@ Group  Chain  Scan input          Scan output
 ``scan_en`` must hold one value from the group 0 edge to the group 3 edge of a
 shift period, so it changes only in the 10 ns between a group 3 edge and the
 next group 0 edge. The scan pads are timed against their own group's rising
-edge, and every other pin against ``shift_clk0`` as seen on ``mem_clk``.
+edge, and every other pin against ``shift_clk0``. The constraints count these
+edges at the test controller's shift clock buffers, and ``mem_clk`` shows
+``shift_clk0`` later by the pad and the forwarding path (1.4 to 4.4 ns, flow
+run 23), so a tester that times from ``mem_clk`` moves its edges back by that
+delay. A scan input budget of 2 ns keeps the loading pads clear of the bus
+capture registers of group 0, which also see them.
 
 ==================================================  ===================================
 Tester timing                                       Value
 ==================================================  ===================================
-scan input changes after its group's rising edge    0 to 5 ns
+scan input changes after its group's rising edge    0 to 2 ns
 scan output strobed after its group's rising edge   20 ns
 other inputs change after the ``mem_clk`` edge      0 to 5 ns
 ``clk_core``, ``spi_sclk``                          held low

@@ -715,32 +715,82 @@ HOLD_DEPTH 16").
 Placement
 ~~~~~~~~~
 
+Every macro is upright (R0 or MX) and stands flush with a core edge. Its pins
+are on one long edge, and the macros are paired pin edge to pin edge across a
+120 um channel that opens toward the pipeline stage that reads them. Pairs stand
+back to back with a 20 um gap, which holds no rows.
+
 =====================================  ==============================================================
 Block                                  Place
 =====================================  ==============================================================
-instruction cache data                 west edge, two columns turned so that their pins face a 130 um
-                                       logic channel between them
-data cache data                        south edge, two rows facing a 130 um channel, east of the bus
-                                       interface
-data cache tags                        above the data cache rows, pins facing north
-hold-buffer macro                      east edge below the corner, pins facing west
-instruction cache tags                 north edge, pins facing south
+instruction cache                      west edge, from the north edge down: tags and word 0 facing
+                                       one channel, words 1 and 2 the next, word 3 facing the core
+                                       to the south. The channels open east.
+data cache and hold-buffer macro       east edge, from one halo below the reserved corner down: way
+                                       0's two macros facing one channel, way 1's two the next, the
+                                       tags and the hold-buffer macro the third. The channels open
+                                       west.
 bus interface                          southwest corner, between the data pads
-pipeline, queue, hold-buffer flops     centre, memory stages toward the southeast
+fetch stages F2 and F3                 east of the instruction cache channels
+pipeline, queue, hold-buffer flops     centre, between the two macro stacks
+load/store stages M2 to M4             west of the data cache channels
 SPI, control registers, test           north, below their pads
 controller
 =====================================  ==============================================================
 
-Each pair of data macros is 2 x 118.78 um plus the 130 um channel, 368 um deep,
-and two macros long (1,193 um). The instruction cache columns sit at the north
-end of the west edge, with the instruction cache tags beside them on the north
-edge, and the data cache rows are flush with the east end of the south edge.
-Each takes 1,193 um of the 1,727.5 um core side, which leaves the southwest
-corner to the bus interface. The turned hold-buffer macro (64 by 784 um) stands
-on the east edge one halo below the reserved corner, which starts 1,206 um above
-the south edge, and 34 um above the upper data cache row. The cache datapaths (SEC-DED, way select,
-BIST compare) sit in the channels. Macro halos are at least 20 um, and channels
-hold no logic that does not connect to their macros.
+The stacks follow from the core and the macros' sizes. The L's edges are 6.9 mm
+long in all, and the eleven macros are 6.76 mm long, so one row along the edges
+would leave no room for halos, corners or the pads' wires. Stacked two deep
+across a channel, the instruction cache takes 874 um of the 1,727.5 um west edge
+(five macros of 118.78 um, two channels, two gaps), from the north edge down to
+853.6 um above the south edge. The data cache takes 1,058 um of the 1,206 um of
+east edge below the corner (the 64.36 um hold-buffer macro, five macros of
+118.78 um, three channels, two gaps), from one halo below the corner down to
+127.6 um above the south edge. Its four data macros (596.5 um wide) stand at the
+top, level with the lower half of the instruction cache stack, so 534.5 um of
+core remain between the stacks where both stand. The tags and the hold-buffer
+macro (784.5 um wide) stand lowest, below the instruction cache stack, where
+943 um remain west of them. Above the data cache stack the core between the
+instruction cache stack and the corner is 613 um wide.
+
+No macro is turned. A turned macro's supply pins lie east to west on Metal4, and
+the TopMetal1 straps that cross them drop a via stack every 5.6 um along each
+strap, which closes Metal5 at every strap. On an upright macro the supply pins
+run north to south, and the Metal5 straps that cross them (2 um wide every
+20 um) leave nine tenths of the Metal5 tracks free, so signals cross every
+macro east to west on Metal5. Nothing crosses a macro north to south, because
+its obstructions cover Metal1 to Metal4 and Metal5 is horizontal. North to south
+traffic therefore passes between the stacks, and the north pads above the
+instruction cache stack reach the core through the 116 um between the pad ring
+and the core ring. The floorplan check requires a Metal4 to Metal5 via on every
+supply pin of every macro, because the 64x64 macro's ``VDDARRAY!`` stripes are
+only 18.9 um long.
+
+Each channel is 120 um between pin edges: a 20 um halo at each macro and 80 um
+of rows (21 rows of 3.78 um). The flow holds each macro's interface cells in a
+strip of seven whole rows (26.5 um) beside its halo, by an inclusive placement
+region: the first gate on each output pin, the register behind that gate, and
+every register or tie cell that drives an input of that macro alone, about 250
+cells and 4,800 um2 for a 256x48 macro, a third of its strip. The rows between
+the two strips of a channel stay open to repair buffers and delay cells,
+because the detailed placer keeps other cells out of a region. During global placement the channels are closed by placement blockages,
+so that no other logic settles there, and the interface cells are moved into
+their strips afterwards. A macro output therefore drives a gate 20 to 47 um
+away, well inside its 64 fF limit, and the registered value travels along the
+channel to its pipeline stage. The farthest pin is 781 um from its channel's
+open end (on the 784.5 um macros), and the stages that read several channels
+span about 700 um, so a register-to-stage wire can reach about 1.3 mm, about
+1 ns when buffered. Each such wire runs straight along its channel, as the
+placement estimate does.
+
+Inputs that several macros share reach macros in different channels: the
+instruction cache's address (five macros) and fill data (four), the data
+cache's address and write data through its per-macro gates (three channels and
+two), and the BIST address and data of each stack. Their routes leave one
+channel at its open end and enter the next, up to twice the macro's width longer
+than the placement estimate, which draws them straight across the macros. These
+nets are driven by registers with several nanoseconds of slack, and the flow
+repairs them with global-route parasitics.
 
 The dose monitor's black box (200 by 200 um) is placed at the northwest of the
 reserved corner, where its supply pins reach the north part of the core ring and
@@ -760,7 +810,7 @@ Core power enters at five VDD/VSS pad pairs, one each on the south, west and
 east sides and two on the north side west of the corner, into a core ring on
 TopMetal1 and TopMetal2. The grid is Metal1 rails under TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps, with Metal5 straps crossing the macros' Metal4
-pins (TopMetal1 for the turned macros). Signals route up to Metal5. The
+pins. Signals route up to Metal5. The
 reserved corner gets no grid, except one pair of TopMetal1 straps that lands on
 the dose monitor's own supply pins and carries them up to the core ring. Decap
 is placed before detailed routing, and the GDS gets fill and a seal ring.
@@ -902,6 +952,26 @@ area counts only cells added by hold repair, found by instance name or cell
 type, and never the store hold buffer. The first hold pass after a clock tree
 added 748 cells of 12,262 um2, 1.23% of the cell area (run 5 of the back-end
 runs table), on a database with ``HOLD_DEPTH`` at 32 and before routing.
+
+Design rules in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty lets most cells drive 300 fF with a 2.5 ns output slew at the
+slow corner. Placement estimates a net's wire along its Steiner tree, and the
+routed wire can be longer, so a net that meets Liberty's limits at placement can
+break them once routed. The flow's constraints therefore hold every net to a
+1.0 ns slew and 200 fF from placement on, and ``repair_design`` aims 20% inside
+both (0.8 ns and 160 fF), so that a route half again as long as its estimate
+still meets Liberty. The same 20% brings the SRAM inputs' slow-corner limit of
+0.595 ns down to 0.476 ns, which keeps them inside 0.476 ns at the typical
+corner (the limit checked there) with a driver beside the macro. These limits
+are the flow's own. Sign-off judges the Liberty limits.
+
+Repair runs on three kinds of parasitics: placement estimates after placement
+and after the clock tree, global-route parasitics after global routing (design
+rules and setup), and extracted parasitics on the routed database, where a
+scripted round repairs design rules and setup at the slow corner and hold at
+each corner, one corner in a session, and the router reconnects what moved.
 
 Protocol models
 ---------------

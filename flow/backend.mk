@@ -6,7 +6,7 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-    -balance_levels -apply_ndr none
+    -balance_levels -apply_ndr root_only
 
 # The port budgets count from the built tree, so timing repair after the tree runs in a hook
 # that reads the constraints again. The flow unsets SDC_FILE before then.
@@ -20,13 +20,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 
 
-# Repair at global route took 25 minutes of setup repair for 0.2 ns and then stalled in hold
-# repair, so timing is repaired after the tree with margin and not here.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair waits for the detailed route. At global route each round's incremental
-# reroute of the nets around its diodes ran for over 30 minutes against the overflow left
-# over the turned SRAMs.
-export SKIP_ANTENNA_REPAIR = 1
+# Repair with global-route parasitics: design rules, then setup. Hold stays with the
+# one-corner passes after the tree and on the routed database, because this session holds
+# both corners (route_global.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
+# Antenna repair at global route, where a diode costs only an incremental global route.
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_decap.tcl

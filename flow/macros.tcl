@@ -60,48 +60,65 @@ expect $dcache_tag 1 "data cache tag"
 expect $hold_data 1 "hold buffer"
 expect $dose_monitor 1 "dose monitor"
 
-lassign [size_of [lindex $icache_data 0]] long short
-set channel 130.0
+lassign [size_of [lindex $icache_data 0]] data_width data_height
 set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
 
-# Instruction cache data: two columns of two at the west edge, turned so that the pins of
-# both columns face the channel between them. Word n is in macro n, words 0 and 1 west.
-# The supply vias of a turned macro close most of Metal5 above it, so the channel's wires
-# leave it at its south end or through a 40 um gap between the two macros of each column,
-# which holds no rows.
-set column_gap 40.0
-set column_x [list $left [expr {$left + $short + $channel}]]
-set column_orient {R90 R270}
-foreach index {0 1 2 3} name $icache_data {
-  set column [expr {$index / 2}]
-  set y [expr {$top - ($index % 2 + 1) * $long - ($index % 2) * $column_gap}]
-  place $name [lindex $column_x $column] $y [lindex $column_orient $column]
+# Every macro is upright, so Metal5 crosses it east to west between the grid's straps, and
+# each stands flush with a core edge. Macros are paired pin edge to pin edge across a channel
+# that opens toward the pipeline, and back to back with a gap that holds no rows. A tower is
+# listed from its top down as {name orientation gap_below}.
+proc stack {x top entries} {
+  set y $top
+  foreach entry $entries {
+    lassign $entry name orient gap
+    set height [lindex [size_of $name] 1]
+    set y [expr {$y - $height}]
+    place $name $x $y $orient
+    set y [expr {$y - $gap}]
+  }
 }
 
-# Data cache data: two rows of two along the south edge, flush east, facing the channel
-# between them. Way w word n is macro 2w+n, way 0 in the lower row.
-set row_x [expr {$right - 2 * $long - $halo}]
-set row_y [list $bottom [expr {$bottom + $short + $channel}]]
-set row_orient {MX R0}
-foreach index {0 1 2 3} name $dcache_data {
-  set row [expr {$index / 2}]
-  set x [expr {$row_x + ($index % 2) * ($long + $halo)}]
-  place $name $x [lindex $row_y $row] [lindex $row_orient $row]
+# Instruction cache at the west edge below the north edge: its tag and word 0 share the top
+# channel, words 1 and 2 the second, and word 3 faces the open core to the south. The
+# channels open east toward the fetch and decode stages.
+lassign $icache_data word0 word1 word2 word3
+stack $left $top [list \
+  [list [lindex $icache_tag 0] R0 $channel] \
+  [list $word0 MX $halo] \
+  [list $word1 R0 $channel] \
+  [list $word2 MX $halo] \
+  [list $word3 R0 0]]
+
+# Data cache at the east edge below the corner: way 0 and way 1 a channel each, then the
+# tags and the hold buffer. The channels open west toward the load and store stages. The
+# two wide macros stand lowest, below the instruction cache stack, so that the core between
+# the stacks keeps the data macros' width.
+set hold_width [lindex [size_of [lindex $hold_data 0]] 0]
+lassign $dcache_data way0_word0 way0_word1 way1_word0 way1_word1
+stack [expr {$right - $data_width}] [expr {$corner_y - $halo}] [list \
+  [list $way0_word0 R0 $channel] \
+  [list $way0_word1 MX $halo] \
+  [list $way1_word0 R0 $channel] \
+  [list $way1_word1 MX $halo]]
+set way1_bottom [microns [[[[ord::get_db_block] findInst $way1_word1] getBBox] yMin]]
+stack [expr {$right - $hold_width}] [expr {$way1_bottom - $halo}] [list \
+  [list [lindex $dcache_tag 0] R0 $channel] \
+  [list [lindex $hold_data 0] MX 0]]
+
+# The channels are closed to the global placer, which would otherwise fill them with logic
+# that the macros' interface cells must later push out. place_interface.tcl moves those cells
+# in after global placement and opens the channels again.
+foreach name [concat $icache_data $icache_tag $dcache_data $dcache_tag $hold_data] {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set width [dbu [expr {$channel / 2}]]
+  if { [[[ord::get_db_block] findInst $name] getOrient] == "MX" } {
+    set y1 [$box yMax]
+  } else {
+    set y1 [expr {[$box yMin] - $width}]
+  }
+  odb::dbBlockage_create [ord::get_db_block] [$box xMin] $y1 [$box xMax] [expr {$y1 + $width}]
 }
-
-# Data cache tags above the data rows, pins facing north toward the load/store stages.
-set tag_width [lindex [size_of [lindex $dcache_tag 0]] 0]
-set tag_y [expr {[lindex $row_y 1] + $short + 2 * $halo}]
-place [lindex $dcache_tag 0] [expr {$row_x + ($long + $halo - $tag_width / 2)}] $tag_y MX
-
-# Hold buffer at the east edge, a halo below the corner, turned with its pins facing west.
-lassign [size_of [lindex $hold_data 0]] hold_length hold_depth
-place [lindex $hold_data 0] [expr {$right - $hold_depth}] \
-  [expr {$corner_y - $halo - $hold_length}] R270
-
-# Instruction cache tags on the north edge beside the data columns, pins facing south.
-place [lindex $icache_tag 0] [expr {[lindex $column_x 1] + $short + 2 * $halo}] \
-  [expr {$top - [lindex [size_of [lindex $icache_tag 0]] 1]}] R0
 
 # The dose monitor sits at the northwest of the corner. Its supply pins then reach the north
 # ring straight up, and por_n, at its southwest, leaves the corner within 10 um.

@@ -60,13 +60,3 @@ define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_*} -orient {R0 MX MY R18
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-
-# Turned SRAMs have their Metal4 pins lying east-west, so TopMetal1 crosses them. Every
-# strap drops a via stack on each of those pins, which closes Metal5 along it, so the straps
-# stand 40 um apart to leave most Metal5 columns open to signals. The offset puts a VDD strap
-# on both the VDD! and the VDDARRAY! pins of the 64-row macro.
-define_pdn_grid -name sram_turned -macro -cells {RM_IHPSG13_1P_*} -orient {R90 R270 MXR90 MYR90} \
-  -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid sram_turned -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 0.0
-add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
-add_pdn_connect -grid sram_turned -layers {TopMetal1 TopMetal2}

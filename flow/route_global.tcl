@@ -23,3 +23,12 @@ if { [info commands ::global_route_strict] == "" } {
     ::global_route_strict {*}$args -allow_congestion
   }
 }
+
+# Hold repair here would see both corners at once, which gives the divided clocks the slow
+# corner's latency at the fast one, so the stage's repair is setup only.
+if { [info commands ::repair_timing_both] == "" } {
+  rename ::repair_timing_helper ::repair_timing_both
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_both -setup {*}$args
+  }
+}

@@ -358,28 +358,74 @@ def check_macros(block, halo_um):
                        and any(re.search(p, inst.getName()) for p in patterns)),
                       key=lambda inst: inst.getBBox().xMin())
 
-    icache = named("RM_IHPSG13_1P_256x48_c2_bm_bist", ["fetch", "icache"])
+    icache = sorted(named("RM_IHPSG13_1P_256x48_c2_bm_bist", ["fetch", "icache"]),
+                    key=lambda inst: -inst.getBBox().yMin())
     dcache = sorted(named("RM_IHPSG13_1P_256x48_c2_bm_bist", ["data_cache", "dcache"]),
-                    key=lambda inst: inst.getBBox().yMin())
+                    key=lambda inst: -inst.getBBox().yMin())
+    icache_tag = named("RM_IHPSG13_1P_256x32_c2_bm_bist", [""])
+    dcache_tag = named("RM_IHPSG13_1P_256x64_c2_bm_bist", [""])
+    hold = named("RM_IHPSG13_1P_64x64_c2_bm_bist", [""])
     expected = []
     if check(len(icache) == 4 and len(dcache) == 4, "four instruction and four data cache data macros"):
-        expected += [(inst, "east", "turned") for inst in icache[:2]]
-        expected += [(inst, "west", "turned") for inst in icache[2:]]
-        expected += [(inst, "north", "upright") for inst in dcache[:2]]
-        expected += [(inst, "south", "upright") for inst in dcache[2:]]
-    expected += [(inst, "north", "upright") for inst in named("RM_IHPSG13_1P_256x64_c2_bm_bist", [""])]
-    expected += [(inst, "south", "upright") for inst in named("RM_IHPSG13_1P_256x32_c2_bm_bist", [""])]
-    expected += [(inst, "west", "turned") for inst in named("RM_IHPSG13_1P_64x64_c2_bm_bist", [""])]
-    for inst, facing, stance in expected:
+        # west stack from the top: tags, words 0 to 3; east stack: way 0, way 1, tags, hold buffer
+        expected += [(inst, "west", facing) for inst, facing in
+                     zip(icache_tag + icache, ["south", "north", "south", "north", "south"])]
+        expected += [(inst, "east", facing) for inst, facing in
+                     zip(dcache + dcache_tag + hold, ["south", "north", "south", "north", "south", "north"])]
+    for inst, edge, facing in expected:
         orient = inst.getOrient()
-        turned = orient in ("R90", "R270", "MXR90", "MYR90")
-        check(pin_side(inst) == facing and turned == (stance == "turned"),
-              f"{inst.getName()} {orient}, pins face {pin_side(inst)} (plan: {facing}, {stance})")
+        rect = box(inst.getBBox())
+        flush = rect[0] == core[0] if edge == "west" else abs(rect[2] - core[2]) < 0.5 * dbu
+        check(pin_side(inst) == facing and orient in ("R0", "MX") and flush,
+              f"{inst.getName()} {orient}, pins face {pin_side(inst)}, on the {edge} edge "
+              f"(plan: upright, {facing}, flush {edge})")
+
+    # interface cells beside each macro's pins, in a placement region found by query
+    for inst in srams:
+        regions = [region for region in block.getRegions()
+                   if region.getName().startswith("pins_")
+                   and overlaps(grow(box(inst.getBBox()), (halo_um + 10) * dbu),
+                                box(region.getBoundaries()[0]))]
+        if not check(len(regions) == 1, f"{inst.getName()} has one pin-strip region ({len(regions)})"):
+            continue
+        strip = box(regions[0].getBoundaries()[0])
+        members = [cell for group in regions[0].getGroups() for cell in group.getInsts()]
+        outside = [cell.getName() for cell in members if not contains(strip, box(cell.getBBox()))]
+        check(members and not outside,
+              f"{len(members)} interface cells of {inst.getName()} inside its strip ({outside[:3]})")
 
     halo = halo_um * dbu - 1
     close = [(row.getName(), inst.getName()) for row in block.getRows() for inst in srams
              if overlaps(box(row.getBBox()), grow(box(inst.getBBox()), halo))]
     check(not close, f"rows stay {halo_um} um from every macro ({close[:3]})")
+
+
+def check_macro_supplies(block):
+    """Every supply pin of every SRAM lands on a Metal4 to Metal5 via of its net."""
+    vias = {"VDD": [], "VSS": []}
+    for name in vias:
+        for swire in block.findNet(name).getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia():
+                    continue
+                via = shape.getTechVia() or shape.getBlockVia()
+                if via.getBottomLayer().getName() == "Metal4":
+                    vias[name].append(box(shape))
+    missing = []
+    for inst in block.getInsts():
+        if not is_sram(inst):
+            continue
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = "VDD" if kind == "POWER" else "VSS"
+            outline = box(inst.getBBox())
+            near = [via for via in vias[net] if overlaps(outline, via)]
+            pins = [box(rect) for layer, rect in iterm.getGeometries()]
+            if not any(overlaps(pin, via) for pin in pins for via in near):
+                missing.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not missing, f"every SRAM supply pin has a Metal4 to Metal5 via ({missing[:3]})")
 
 
 def check_placed(design, block):
@@ -514,6 +560,7 @@ def main():
     check_corner(block, corner)
     check_pins(block, corner)
     check_macros(block, float(settings["MACRO_HALO"]))
+    check_macro_supplies(block)
     check_placed(design, block)
     check_chains(block, int(settings["SCAN_CHAINS_PER_GROUP"]))
     check_constraints(reports, logs)
