@@ -102,6 +102,41 @@ module escalante_tb;
       fail("mem_cs_n asserted while rst_n or por_n holds the chip in reset");
   end
 
+  // status pins
+  // The board samples alarm, bist_done and bist_fail two clk_core cycles after they are launched,
+  // so a new value must hold over the next edge. The pins are sampled at every falling edge, and
+  // more than one change between two samples is a glitch. Checks start once the first reset has
+  // ended, because a random start may settle in several steps at time 0.
+  logic [2:0] status_sampled;
+  logic [2:0] status_moved;
+  int status_changes [3];
+  logic status_armed = 1'b0;
+  string status_names [3] = '{"alarm", "bist_done", "bist_fail"};
+
+  always @(alarm) status_changes[0]++;
+  always @(bist_done) status_changes[1]++;
+  always @(bist_fail) status_changes[2]++;
+
+  always @(negedge clk_core) begin
+    logic [2:0] pins;
+    pins = {bist_fail, bist_done, alarm};
+    if (!status_armed && rst_n) begin
+      status_armed = 1'b1;
+      status_moved = '0;
+    end else if (status_armed) begin
+      for (int pin = 0; pin < 3; pin++) begin
+        if (status_changes[pin] > 1 || (status_changes[pin] == 1 && pins[pin] === status_sampled[pin]))
+          fail($sformatf("%s changed %0d times within one clk_core cycle", status_names[pin], status_changes[pin]));
+        if (pins[pin] !== status_sampled[pin] && status_moved[pin])
+          fail($sformatf("%s changed on two consecutive clk_core edges, to %b and back to %b",
+                         status_names[pin], status_sampled[pin], pins[pin]));
+        status_moved[pin] = pins[pin] !== status_sampled[pin];
+      end
+    end
+    status_sampled = pins;
+    status_changes = '{0, 0, 0};
+  end
+
   // watchdog
   realtime watchdog_ns;
   initial begin
@@ -688,6 +723,96 @@ module escalante_tb;
 
     wait_halted(2_000_000.0);
     check_program("traffic_short");
+    injection_collision();
+  endtask
+
+  // A repeat address fault is armed in a halted core, and a soft reset restarts the program, whose
+  // first loads and stores are two stores with repeats in consecutive cycles, so the first store
+  // takes the fault at a fixed time after the reset. A second write of INJECT_CTRL, with an
+  // instruction tag target, is moved by bisection to the earliest time at which the address fault
+  // is still applied. One core cycle later that write meets the fault's return to 0, and its value
+  // must be kept. The program runs through lines 2 and 3 before the stores and halts in line 2,
+  // so no instruction line is filled after them and the tag target stays armed.
+  localparam int COLLISION_STORE_BASE = 32'h800;
+
+  function automatic void collision_program(output logic [31:0] image [$]);
+    image = {};
+    for (int word = 0; word < 16; word++)
+      image.push_back(op_addi(ZERO, ZERO, 0));
+    image[0] = op_addi(S2, ZERO, 0);
+    image[1] = op_jal(ZERO, 32'h20 - 32'h04);
+    image[4] = op_store(WIDTH_WORD, ZERO, ZERO, COLLISION_STORE_BASE);
+    image[5] = op_store(WIDTH_WORD, ZERO, ZERO, COLLISION_STORE_BASE + 4);
+    image[8] = op_branch(BRANCH_EQUAL, S2, ZERO, 32'h10);
+    image[9] = OP_ECALL;
+    image[12] = op_addi(S2, ZERO, 1);
+    image[13] = op_jal(ZERO, 32'h10 - 32'h34);
+  endfunction
+
+  // an address fault armed, a soft reset and a second INJECT_CTRL write whose last edge comes
+  // delay_ns after the reset frame's. The reset frame starts just after a bus clock edge, so
+  // every attempt has the same phase.
+  task automatic soft_reset_then_inject(input logic [31:0] second, input realtime delay_ns, input string who);
+    realtime start_ns;
+    write_register(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS);
+    @(posedge mem_clk);
+    #(1.0);
+    spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
+    spi.finish_write();
+    start_ns = spi.last_rise_ns;
+    spi.begin_write(REG_INJECT_CTRL, second);
+    if ($realtime > start_ns + delay_ns)
+      fail($sformatf("%s: second frame too slow for the requested delay", who));
+    #(start_ns + delay_ns - $realtime);
+    spi.finish_write();
+  endtask
+
+  task automatic collision_attempt(input realtime delay_ns, output logic [31:0] replays, output logic [31:0] control);
+    soft_reset_then_inject(INJECT_ICACHE_TAG, delay_ns, "injection collision");
+    wait_halted(200_000.0);
+    sample_counters();
+    read_register(REG_REPLAYS, replays);
+    read_register(REG_INJECT_CTRL, control);
+  endtask
+
+  task automatic injection_collision();
+    logic [31:0] image [$];
+    logic [31:0] replays;
+    logic [31:0] control;
+    realtime early_ns;
+    realtime late_ns;
+    realtime delay_ns;
+    collision_program(image);
+    start_words("collision", image);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0040);
+    wait_halted(200_000.0);
+
+    early_ns = 1700.0;
+    collision_attempt(early_ns, replays, control);
+    if (replays != 0)
+      fail($sformatf("injection collision: the address fault was applied before a write %0.1f ns after the reset", early_ns));
+    late_ns = early_ns + 2000.0;
+    collision_attempt(late_ns, replays, control);
+    if (replays != 1 || control != INJECT_ICACHE_TAG)
+      fail($sformatf("injection collision: a write %0.1f ns after the reset gives REPLAYS %0d and INJECT_CTRL %0d",
+                     late_ns, replays, control));
+    while (late_ns - early_ns > 0.5) begin
+      delay_ns = (early_ns + late_ns) / 2.0;
+      collision_attempt(delay_ns, replays, control);
+      if (replays == 0)
+        early_ns = delay_ns;
+      else
+        late_ns = delay_ns;
+    end
+    note($sformatf("injection collision: earliest write after the fault at %0.1f ns, INJECT_CTRL %0d", late_ns, control));
+
+    delay_ns = late_ns + 1.5 * period_ns;
+    collision_attempt(delay_ns, replays, control);
+    if (replays != 1 || control != INJECT_ICACHE_TAG)
+      fail($sformatf("injection collision: a write one cycle after the fault gives REPLAYS %0d and INJECT_CTRL %0d, expected 1 and %0d",
+                     replays, control, INJECT_ICACHE_TAG));
+    $display("injection collision passed: a write of INJECT_CTRL as the applied fault returns it to 0 stays armed");
   endtask
 
   // resets, each alone in mid-traffic
@@ -1174,20 +1299,9 @@ module escalante_tb;
   task automatic alarm_attempt(input realtime delay_ns, output int outcome);
     logic [31:0] status;
     logic [31:0] value;
-    realtime start_ns;
     wait_halted(200_000.0);
     memory.load("tests/cases/alarm.hex", 1'b0);
-    write_register(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS);
-    @(posedge mem_clk);
-    #(1.0);
-    spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
-    spi.finish_write();
-    start_ns = spi.last_rise_ns;
-    spi.begin_write(REG_INJECT_CTRL, INJECT_REPEAT_ADDRESS);
-    if ($realtime > start_ns + delay_ns)
-      fail("alarm search: second injection frame too slow for the requested delay");
-    #(start_ns + delay_ns - $realtime);
-    spi.finish_write();
+    soft_reset_then_inject(INJECT_REPEAT_ADDRESS, delay_ns, "alarm search");
     #(1000.0);
     read_status(status);
     if (status[STATUS_HALTED] && status[STATUS_ALARM]) begin
@@ -1353,6 +1467,51 @@ module escalante_tb;
       fail($sformatf("scrub under loads: CORRECTIONS is %0d for %0d single errors, %0d cycles after the last was counted",
                      corrections, LOADS_ROWS, cycles - first_cycles));
     $display("scrub under loads passed: write-backs delayed by loads correct their rows, and the next pass counts nothing");
+    scrub_poisoned_loop();
+  endtask
+
+  // A loop runs in line L and jumps over its word 1, which is uncorrectable in memory and is filled
+  // as a poisoned word. The next line, filled before the loop starts, holds another one, so every
+  // line read of the loop leaves a poisoned word on the output of data macro 1. The scrubber walks
+  // macros 0 and 1 at full rate meanwhile, and must leave both lines valid and count nothing.
+  localparam int POISON_LOOP_PC = 32'h400;
+  localparam int POISON_EXIT_PC = 32'h500;
+  localparam int POISON_LOOPS = 500;
+
+  task automatic scrub_poisoned_loop();
+    logic [31:0] image [$];
+    image = {};
+    for (int word = 0; word <= POISON_EXIT_PC / 4; word++)
+      image.push_back(op_addi(ZERO, ZERO, 0));
+    image[0] = op_addi(S0, ZERO, POISON_LOOPS);
+    image[1] = op_jal(ZERO, POISON_LOOP_PC + 32'h1C - 4);
+    image[POISON_LOOP_PC / 4] = op_jal(ZERO, 8);
+    image[POISON_LOOP_PC / 4 + 2] = op_addi(S0, S0, -1);
+    image[POISON_LOOP_PC / 4 + 3] = op_branch(BRANCH_NOT_EQUAL, S0, ZERO, -12);
+    image[POISON_LOOP_PC / 4 + 4] = op_jal(ZERO, POISON_EXIT_PC - POISON_LOOP_PC - 32'h10);
+    image[POISON_LOOP_PC / 4 + 7] = op_jal(ZERO, -32'h1C);
+    image[POISON_EXIT_PC / 4] = OP_ECALL;
+    load_words_in_reset(image, POISON_LOOP_PC / 4 + 1);
+    memory.spoil(POISON_LOOP_PC / 4 + 5);
+    release_reset();
+    note("program scrub_poison started");
+
+    // the walk is held until both lines are in the cache
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    for (int word = POISON_LOOP_PC / 4; word < POISON_LOOP_PC / 4 + 8; word++)
+      wait_read(word, 50_000.0, "fill of the loop lines");
+    memory.forget_reads();
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    wait_halted(1_000_000.0);
+    expect_register(REG_HALT_CAUSE, CAUSE_ECALL, "halt cause of the poisoned loop");
+    expect_register(REG_HALT_PC, POISON_EXIT_PC, "halt PC of the poisoned loop");
+
+    for (int word = POISON_LOOP_PC / 4; word < POISON_LOOP_PC / 4 + 8; word++)
+      if (memory.read_time(word) >= 0.0)
+        fail($sformatf("scrub of a poisoned loop: word 0x%05h read again at %0.3f ns, so the scrubber dropped a valid line",
+                       word, memory.read_time(word)));
+    expect_counter(REG_CORRECTIONS, 32'd0, "CORRECTIONS after scrubbing clean and poisoned rows");
+    $display("scrub of a poisoned loop passed: lines with poisoned words stay valid, and clean rows beside them are left alone");
   endtask
 
   // The walk reads row 4 of instruction data macro 0 as its fifth access, and each access is

@@ -13,6 +13,11 @@ module spi_host (
   localparam realtime HALF_PERIOD_NS = 20.0;
   localparam realtime GAP_NS = 40.0;
 
+  // spi_mosi and spi_cs_n change at the end of the input budget after the rising edge, and
+  // spi_cs_n falls as late before edge 0 as that budget allows
+  localparam realtime CHANGE_NS = 16.0;
+  localparam realtime SETUP_NS = 2.0 * HALF_PERIOD_NS - CHANGE_NS;
+
   logic [47:0] shift_out;
   logic [31:0] shift_in;
   int edges_done;
@@ -45,11 +50,13 @@ module spi_host (
     spi_sclk = 1'b0;
     spi_cs_n = 1'b0;
     spi_mosi = shift_out[47];
-    #(HALF_PERIOD_NS);
+    #(SETUP_NS);
   endtask
 
-  // rising edges are numbered from 0 within the frame, and mosi changes on falling edges
-  task automatic run_edges(input int last_edge);
+  // Rising edges are numbered from 0 within the frame. A frame that closes after last_edge is
+  // left with spi_sclk high, CHANGE_NS after that edge, and one that goes on later is left
+  // with spi_sclk low before the next edge.
+  task automatic run_edges(input int last_edge, input bit closing = 1'b1);
     while (edges_done <= last_edge && edges_done < frame_edges) begin
       if (frame_is_read && edges_done >= 8 && edges_done <= 15 && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is %b at turnaround edge %0d", spi_miso, edges_done));
@@ -57,22 +64,26 @@ module spi_host (
         shift_in = {shift_in[30:0], spi_miso};
       spi_sclk = 1'b1;
       last_rise_ns = $realtime;
-      #(HALF_PERIOD_NS);
-      spi_sclk = 1'b0;
       edges_done++;
+      #(CHANGE_NS);
+      if (closing && (edges_done > last_edge || edges_done >= frame_edges))
+        break;
       spi_mosi = shift_out[47 - (edges_done < 48 ? edges_done : 47)];
-      if (edges_done < frame_edges)
-        #(HALF_PERIOD_NS);
+      #(HALF_PERIOD_NS - CHANGE_NS);
+      spi_sclk = 1'b0;
+      #(HALF_PERIOD_NS);
     end
   endtask
 
+  // spi_cs_n rises CHANGE_NS after the last edge, before spi_sclk falls
   task automatic close_frame();
-    #(HALF_PERIOD_NS);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    #(HALF_PERIOD_NS - CHANGE_NS);
+    spi_sclk = 1'b0;
     frame_open = 1'b0;
     frames++;
-    #(GAP_NS);
+    #(GAP_NS - HALF_PERIOD_NS + CHANGE_NS);
   endtask
 
   task automatic write_register(input logic [6:0] address, input logic [31:0] data);
@@ -91,14 +102,14 @@ module spi_host (
   // write whose spi_cs_n rises a given time after the rising edge 39, while spi_sclk is still high
   task automatic write_register_early_cs(input logic [6:0] address, input logic [31:0] data, input realtime delay_ns);
     open_frame(1'b1, address, data);
-    run_edges(38);
+    run_edges(38, 1'b0);
     spi_sclk = 1'b1;
     last_rise_ns = $realtime;
     #(delay_ns);
     spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
     #(HALF_PERIOD_NS - delay_ns);
     spi_sclk = 1'b0;
-    spi_mosi = 1'b0;
     frame_open = 1'b0;
     frames++;
     #(GAP_NS);
@@ -107,7 +118,7 @@ module spi_host (
   // shift a write up to edge 38 and leave the frame open for finish_write
   task automatic begin_write(input logic [6:0] address, input logic [31:0] data);
     open_frame(1'b1, address, data);
-    run_edges(38);
+    run_edges(38, 1'b0);
   endtask
 
   task automatic finish_write();
