@@ -825,7 +825,12 @@ Clock trees
 
 Each group clock multiplexer is placed at the root of its group's tree. The four
 ``clk_core`` trees are balanced together to 0.6 ns of skew, because functional
-paths cross every group boundary. In shift each group's tree is held to 0.6 ns
+paths cross every group boundary. The tree builder works from placement
+estimates, so the flow delays early branches twice: after the tree with
+placement parasitics, and after global routing with global-route parasitics,
+each time into a window 0.4 ns below the latest register at the slow corner.
+The trunks carry the tree builder's non-default rule on the root nets
+(``-apply_ndr root_only``), which the later repair accepted. In shift each group's tree is held to 0.6 ns
 on its own. Within group 0 a chain crosses between the trees of its three
 functional domains, which all carry ``shift_clk0`` in test mode, and a lockup
 latch at each crossing covers the skew between them. The macro clock pins are
@@ -969,9 +974,12 @@ are the flow's own. Sign-off judges the Liberty limits.
 
 Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
-rules and setup), and extracted parasitics on the routed database, where a
-scripted round repairs design rules and setup at the slow corner and hold at
-each corner, one corner in a session, and the router reconnects what moved.
+rules and setup, then the clock branches balanced again and setup repaired once
+more), and extracted parasitics on the routed database. There a scripted round
+of three sessions, each with one corner and one set of constraints, repairs
+design rules, setup and hold at the slow corner, then hold at the fast corner
+with the functional constraints and with the shift constraints, and the router
+reconnects what each session moved.
 
 Protocol models
 ---------------

@@ -18,6 +18,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_balance.tcl
 
 
 # Repair with global-route parasitics: design rules, then setup. Hold stays with the

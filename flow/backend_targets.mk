@@ -29,7 +29,7 @@ grt: cts
 # repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
-ECO_PASSES = setup:slow hold:fast
+ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc
 ECO_HOLD_MARGIN = 0.05
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
@@ -37,18 +37,19 @@ route: cts
 	$(FLOW_MAKE) route
 	$(MAKE) --no-print-directory FLOW_WORK=$(FLOW_WORK) $(ECO_STAMP)
 
-# Each pass extracts the database it starts from and repairs with one corner loaded: design
-# rules, setup and hold at the slow corner, then hold at the fast one. The router reconnects
-# the nets that each pass touched.
+# Each pass extracts the database it starts from and repairs with one corner and one set of
+# constraints loaded: design rules, setup and hold at the slow corner, then hold at the fast
+# one with the functional and with the shift constraints. The router reconnects the nets that
+# each pass touched.
 $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	mkdir -p $(ECO_WORK)
 	cp $< $(ECO_WORK)/eco_0.odb
 	step=0; for pass in $(ECO_PASSES); do \
-	  kind=$${pass%%:*}; corner=$${pass#*:}; next=$$((step + 1)); \
+	  kind=$${pass%%:*}; rest=$${pass#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; next=$$((step + 1)); \
 	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$$step.log 2>&1 || exit 1; \
 	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_OUTPUT=$(ECO_WORK)/eco_$$next.odb ECO_PASS=$$kind \
-	  ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef ECO_SDC=flow.sdc \
+	  ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef ECO_SDC=$$sdc \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
 	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl > $(ECO_WORK)/eco_$$step.log 2>&1 || exit 1; \
@@ -68,9 +69,18 @@ finish: route
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/finish_gds.py \
 	  -rd keepouts=$(FLOW_RESULTS)/6_final_keepouts.json -rd output=$(SEALED_GDS) $(FLOW_RESULTS)/6_final.gds
 
-# full sign-off from a clean checkout, both power variants
+# full sign-off from a clean checkout, both power variants, the read-back of the views, the
+# own checks and the generated documents
+# Every step runs even after another one fails, and the last line counts the failures.
 signoff: views
-	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --out build/signoff/escalante
-	$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) -D variant=shift --only power,ir \
-	  --out build/signoff/escalante-shift
-	$(MAKE) --no-print-directory own-checks
+	@failed=0; \
+	for step in "$(MAKE) --no-print-directory read-back" \
+	  "$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --out build/signoff/escalante" \
+	  "$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) -D variant=shift --only power,ir --out build/signoff/escalante-shift" \
+	  "$(MAKE) --no-print-directory own-checks" \
+	  "$(MAKE) --no-print-directory pinout test-pin-map"; do \
+	  echo "signoff: $$step"; \
+	  $$step || { echo "signoff: FAILED: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]

@@ -1,11 +1,26 @@
-# The window is taken at the slow corner with placement parasitics, 0.2 ns inside the
-# specification's skew limit of 0.6 ns, to leave room for routing.
+# The window is taken at the slow corner, with placement parasitics after the tree and with
+# global-route parasitics after global routing, 0.2 ns inside the specification's skew limit of
+# 0.6 ns, to leave room for the routed wires.
 namespace eval skew {
+  variable parasitics
+  if { ![info exists parasitics] } {
+    set parasitics -placement
+  }
   variable window 0.40
   variable margin 0.05
   variable step 0.16
   variable inserted {}
   variable seen
+}
+
+# With global-route parasitics, the nets that the balancing adds are routed before each estimate.
+proc skew::estimate {} {
+  variable parasitics
+  if { $parasitics == "-global_routing" } {
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  estimate_parasitics $parasitics
 }
 
 # net below a cell that carries a clock on its output
@@ -183,7 +198,7 @@ proc skew::delay {pins need room} {
   return ""
 }
 
-estimate_parasitics -placement
+skew::estimate
 
 # clock muxes and their shift sources
 set clock_muxes {}
@@ -250,7 +265,7 @@ foreach clock [all_clocks] {
     if { $changed == 0 } {
       break
     }
-    estimate_parasitics -placement
+    skew::estimate
     set arrivals [skew::arrivals $clock $dividers]
   }
 }
@@ -313,13 +328,13 @@ dict for {clock muxes} $shift_clocks {
     if { $changed == 0 } {
       break
     }
-    estimate_parasitics -placement
+    skew::estimate
   }
 }
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+skew::estimate
 dict for {clock muxes} $shift_clocks {
   if { [dict exists $before $clock] } {
     utl::report [format "skew balance: shift group of %s spread %.3f -> %.3f ns" \
@@ -334,7 +349,7 @@ foreach clock [dict keys $shift_clocks] {
 }
 set_case_analysis 0 [get_ports test_mode]
 unsuppress_message STA 1062
-estimate_parasitics -placement
+skew::estimate
 foreach clock [all_clocks] {
   if { [dict exists $before [get_name $clock]] } {
     utl::report [format "skew balance: %s spread %.3f -> %.3f ns" [get_name $clock] \

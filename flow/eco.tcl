@@ -42,7 +42,7 @@ if { $pass == "setup" } {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
 # nets of every added, resized or moved cell lose their wires

@@ -32,3 +32,12 @@ if { [info commands ::repair_timing_both] == "" } {
     ::repair_timing_both -setup {*}$args
   }
 }
+
+# Repair puts repeaters on the long pad nets, some of them above the reserved corner, where the
+# nearest row is farther than the detailed placer's default reach of 500 sites.
+if { [info commands ::detailed_placement_near] == "" } {
+  rename ::detailed_placement ::detailed_placement_near
+  proc ::detailed_placement {args} {
+    ::detailed_placement_near -max_displacement {1500 300} {*}$args
+  }
+}

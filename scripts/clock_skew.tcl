@@ -26,6 +26,9 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if { $::env(SKEW_SPEF) != "" } {
   read_spef $::env(SKEW_SPEF)
   set parasitics "spef"
+} elseif { [info exists ::env(SKEW_GLOBAL_ROUTE)] && [grt::have_routes] } {
+  estimate_parasitics -global_routing
+  set parasitics "global route"
 } else {
   estimate_parasitics -placement
   set parasitics "placement"
