@@ -830,7 +830,16 @@ estimates, so the flow delays early branches twice: after the tree with
 placement parasitics, and after global routing with global-route parasitics,
 each time into a window 0.4 ns below the latest register at the slow corner.
 The trunks carry the tree builder's non-default rule on the root nets
-(``-apply_ndr root_only``), which the later repair accepted. In shift each group's tree is held to 0.6 ns
+(``-apply_ndr root_only``), which the later repair accepted.
+
+The tree builder reaches the SRAMs' clock pins about 2 ns ahead of the registers
+(2.5 to 2.9 ns against 3.9 to 5.1 ns at the slow corner with global-route
+parasitics on flow run 24). The read paths do not need that lead, because a
+macro's first register stands in its strip, while the address and enable paths
+into the macros lose it. After global routing each macro's ``A_CLK`` and
+``A_BIST_CLK`` are therefore delayed to 0.8 ns ahead of the earliest
+``clk_core`` register, and the hold passes on the routed database add the delay
+cells that the macro inputs then need. In shift each group's tree is held to 0.6 ns
 on its own. Within group 0 a chain crosses between the trees of its three
 functional domains, which all carry ``shift_clk0`` in test mode, and a lockup
 latch at each crossing covers the skew between them. The macro clock pins are
