@@ -964,7 +964,7 @@ of the planned cell area (2.7% of the 0.72 mm2 synthesized), and the rest of the
 budget for the short scan paths of shift at the fast corner. The hold-fix
 area counts only cells added by hold repair, found by instance name or cell
 type, and never the store hold buffer. The first hold pass after a clock tree
-added 748 cells of 12,262 um2, 1.23% of the cell area (run 5 of the back-end
+added 748 cells of 12,262 um2, 1.23% of the cell area (run B5 of the
 runs table), on a database with ``HOLD_DEPTH`` at 32 and before routing.
 
 Design rules in the flow

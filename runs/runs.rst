@@ -1,0 +1,94 @@
+Runs
+====
+
+One table of every run that decided something, from the first top through placement to the
+routed and signed-off layouts. Flow runs (F) go through placement in ``build/flow``, back-end
+runs (B) take a flow run's placement on through the clock tree and routing, with 8 threads.
+The records call them "flow run N" and "back-end run N".
+Slack is at the slow corner with 5% derates and 0.2 ns setup uncertainty: with ideal clocks
+after placement, with placement parasitics after the tree (from the hold passes, one corner a
+session), with global-route parasitics at global route, and extracted after detailed routing.
+Hold is the worst of the slow and fast corners, functional and shift constraints, after the
+hold passes (before them for flow runs). Overflow is global placement's overflowed share for
+flow runs and global routing's total for back-end runs. DRC is the router's count, or the
+sign-off's markers where a sign-off ran. Area is utilization of the L (cells and SRAMs), or
+standard-cell area where marked um2.
+
+=====  ====================================  ==============  ========  =========  =======  ========  =========  =============
+Run    Design or change                      Stage reached   WNS (ns)  TNS (ns)   Hold     Overflow  DRC        Area
+=====  ====================================  ==============  ========  =========  =======  ========  =========  =============
+F1     first top, core 1,732 um              placed          -19.53    -23,157    -0.46    10.6%     --         about 62%
+F2     HOLD_DEPTH 32, core 1,757.8 um        placed          -13.46    -25,467    -0.46    14.3%     --         59.5%
+F3     run F2, timing-driven placement       placed          -1.66     -263       -0.61    14.2%     --         60.8%
+F4     newer RTL                             stitching       --        --         --       --        --         52.9%
+F5     as F4, chains by location             placed          -1.26     -202       -0.46    14.2%     --         60.2%
+F6     later RTL, 41,832 cells               placed          -1.15     -31        -0.50    14.3%     --         60.1%
+F7     rebalanced groups, 40,867             placed          -2.23     -32        -0.54    14.2%     --         58.3%
+F8     committed RTL, 41,178 cells           placed          -2.06     -31        -0.65    14.3%     --         58.4%
+F9     F8, setup repair at the end           placed          -0.06     -0.23      -0.65    14.3%     --         58.4%
+F10    F9 from an empty folder               placed          -0.06     -0.23      -0.65    14.3%     --         58.4%
+F11    later RTL, 41,171 cells               placed          -0.04     -0.06      -0.53    14.2%     --         58.4%
+F12    HOLD_DEPTH 16, 38,122 cells           placed          -0.009    -0.015     -0.51    14.2%     --         56.6%
+F13    F12 in a 1,727.5 um core              placed          -0.020    -0.020     -0.58    14.3%     --         58.5%
+F14    scan groups balanced                  placed          +0.014    0          -0.57    14.2%     --         58.5%
+F15    BIST bundle registered, CI            placed          +0.169    0          -0.62    14.2%     --         58.5%
+B1     F9's placement                        placed          -0.06     -0.23      -0.65    --        --         881,013 um2
+B2     first tree                            tree            -11.34    -504       -13.10   --        --         --
+B3     tree, clock fixes                     tree            -1.31     -87.1      -1.99    --        --         --
+B4     tree, repair                          tree            -1.28     -25.6      -0.50    --        --         --
+B5     hold pass, one corner                 tree            -1.09     -22.5      +0.08    --        --         997,227 um2
+B6     global route, repair                  global route    -0.96     -44.8      -0.43    0         --         --
+B7     global route                          global route    -1.10     -22.7      +0.08    0         --         --
+B8     detailed route, stopped               detailed        --        --         --       --        42,008     --
+B9     F16 (F15 again), back-end start       global route    0.000     0          +0.081   946       --         58.5%
+B10    F17, 60 um column gap                 placement       --        --         --       --        --         --
+B11    F18, 40 um column gap                 global route    -0.145    -0.166     +0.080   64        --         58.5%
+B12    B11, antennas at global route         global route    as B11    as B11     as B11   64        --         58.5%
+B13    F21, divider clock mux (RTL)          detailed        -0.055    -0.055     +0.080   48        --         58.5%
+B14    F23, turned-macro straps offset 0     detailed        -0.224    -0.448     +0.080   61        0, 335     58.5%
+B15    B14 without antenna repair            signed off      -16.93    -2,643     -1.72    61        3          62.6%
+=====  ====================================  ==============  ========  =========  =======  ========  =========  =============
+
+Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
+reruns of F18's placement, F22 a floorplan that failed the flow's supply check). F1's
+utilization is estimated from the flow's design area, because its database was overwritten.
+F4 was stopped while its chains were being stitched. A global route of F2's placement had no
+overflow. F15 is the CI test command on a clean clone of commit 92719f0 (37,869 logic cells,
+7,310 flip-flops, chains of 924, 924, 913, 914, 918, 918, 896 and 897 flops, 3.1% apart).
+
+B2 is timed with both corners in one session, against ``mem_clk`` at 17.2 ns at its pad. From
+B4 on, until the bus budgets were moved to the forwarded clock, the WNS is the bus input
+``mem_dq`` to ``u_bus_interface.read_word_q``. B5's hold-fix area is 748 cells and 12,262 um2,
+1.23% of the cell area. B8's DRC figure is the router's count after its second iteration; it
+was stopped in the third. B9's global route failed (GRT-0116) and B11's too, in the flow's
+later incremental route. B12 was stopped after 30 minutes of antenna repair at global route.
+B13's detailed route stopped at the flow's supply check (PSM-0069). B14 routed clean and then
+stalled in the repair around its antenna diodes; B15 is its detailed route again without that
+repair, finished and signed off: setup -16.93 ns extracted against -0.224 ns after the tree,
+because no repair saw the routed wires, and 578 antenna violations.
+
+Records
+-------
+
+================================================  ==========================================
+Record                                            Runs
+================================================  ==========================================
+Flow bring-up: tool stops                         F1 to F4
+First top through placement                       F1
+Core sized to 52% of the L                        F2
+Timing-driven placement                           F3
+Chains by location, and the monitor's supply      F5
+Full RTL through placement                        F8 to F10
+Core resized for HOLD_DEPTH 16                    F12, F13
+Floorplan check on a damaged copy                 F14
+Scan groups balanced                              F14
+Clock tree from the group muxes                   B2 to B5
+Global route and its repair                       B6, B7
+Detailed route, first pass                        B8
+Global route overflow at the instruction cache    B9 to B12
+columns
+Detailed route to a clean layout                  B14, B15
+Sign-off on the routed layout                     B15
+Routed length against the placement estimate      B15
+Hand-off views read back in OpenSTA               B15
+================================================  ==========================================
