@@ -14,12 +14,8 @@ namespace eval skew {
 }
 
 # With global-route parasitics, the nets that the balancing adds are routed before each estimate.
-# With extracted parasitics nothing is estimated, and the added nets count without wire.
 proc skew::estimate {} {
   variable parasitics
-  if { $parasitics == "extracted" } {
-    return
-  }
   if { $parasitics == "-global_routing" } {
     global_route -end_incremental
     global_route -start_incremental

@@ -37,19 +37,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-detailed_placement -max_displacement {1500 300}
-
-# The setup pass first brings the clock branches and the SRAM clock pins into their windows
-# with the extracted parasitics, then repairs on them. The resizer cannot rebuffer a net that
-# has only extracted parasitics (RSZ-0075), and the global routes kept in a routed database
-# no longer match its nets (RSZ-0074), so design-rule repair here resizes more than it buffers.
 if { $pass == "setup" } {
-  namespace eval skew {
-    variable parasitics extracted
-  }
-  source $::env(FLOW_DIR)/cts_balance.tcl
-  source $::env(FLOW_DIR)/macro_clock.tcl
-  summary "after the clock windows"
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
