@@ -10,10 +10,9 @@ Escalante-SVU interface, the place and use of every pad in the Escalante-SVU
 pinout, and the scan chains and test sequences in the Escalante-SVU test pin
 map.
 
-The figures below come from flow run 23, the routed layout from which the
-hand-off was first built. That layout is not signed off, and its open items are
-listed at the end. Where a figure will change with the final layout, its table
-has a column for the final run, which stays empty until that run is signed off.
+The figures below come from flow run 25, the release run: one ``make signoff``
+on a clean checkout, which built the layout, the views and the sign-off. That
+layout is not signed off, and its open items are listed at the end.
 
 Supplies
 --------
@@ -121,15 +120,15 @@ the shift phase there. The read-back of the views (see Hand-off views) gives the
 rising edge of ``mem_clk`` at its pad, after the edge of its source clock at
 that clock's pad, with the 5% derates of the constraints:
 
-====================================  ===============  ===============  ==============
-Edge                                  Flow run 23,     Flow run 23,     Final run
+====================================  ===============  ===============
+Edge                                  Flow run 25,     Flow run 25,
                                       slow             fast
-====================================  ===============  ===============  ==============
-``mem_clk`` after ``clk_core``,       7.72 to 8.63 ns  3.11 to 3.47 ns
+====================================  ===============  ===============
+``mem_clk`` after ``clk_core``,       8.19 to 9.15 ns  3.39 to 3.79 ns
 functional and BIST modes
-``mem_clk`` after ``clk_test``,       5.08 to 5.68 ns  1.99 to 2.23 ns
+``mem_clk`` after ``clk_test``,       4.67 to 5.23 ns  1.87 to 2.09 ns
 shift and capture modes
-====================================  ===============  ===============  ==============
+====================================  ===============  ===============
 
 Port budgets and board load
 ---------------------------
@@ -171,11 +170,11 @@ Reserved corner and the dose monitor
 
 The corner covers 30% of the core width and 30% of the core height at the
 northeast, with its lower and left edges on the row and site grid. In flow run
-23 it runs from (1645.44, 1640.52) to (2163.84, 2162.16) um. It has no standard
+25 it runs from (1645.44, 1640.52) to (2163.84, 2162.16) um. It has no standard
 cell rows, carries a placement blockage, and is closed to signal routing on
 Metal1 to Metal5 and to the grid on TopMetal2. The block instance
 ``u_dose_monitor`` (module ``dose_monitor``) is placed unrotated at the
-northwest of the corner, at (1645.44, 1962.16) um in flow run 23.
+northwest of the corner, at (1645.44, 1962.16) um in flow run 25.
 
 ==========  =========  ============================================================
 Pin         Direction  Use
@@ -232,8 +231,8 @@ Hand-off views
 
 ``make views`` writes the views from the routed database into ``build/views``,
 after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
-session. They were first built from flow run 23, and will be built again from
-the final database.
+session. ``make signoff`` builds and reads them back before the sign-off runs;
+the files described here are those of flow run 25.
 
 =======================================  =======================================================
 File                                     Content
@@ -265,7 +264,7 @@ corners loaded a generated clock takes a mix of their latencies.
 The timing views use the cell Liberty that the flow and the sign-off used, the
 flow's copy of the kit's standard cells (revision 0.1.3). The kit's own copy in
 ``libs.ref`` is revision 0.1.4, whose tables are slower: read back with it,
-flow run 23 loses 0.13 ns of setup slack at the slow corner and 16 ps of hold
+flow run 23 lost 0.13 ns of setup slack at the slow corner and 16 ps of hold
 slack at the fast corner. The assembled die must be timed with one revision
 throughout.
 
@@ -290,41 +289,41 @@ corner in functional mode:
 The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
 corner. ``make read-back`` runs this for every mode at the slow and fast
 corners and prints worst and total negative slack for each check. On flow run
-23 it gave the sign-off's figures for every mode and corner within a picosecond:
+25 it gave the sign-off's figures within a picosecond:
 
 ========  ======  ============================  ============================
 Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
 ========  ======  ============================  ============================
-func      slow    -16.930, -2,642.96            -0.558, -6.21
-func      fast    -0.298, -0.59                 -0.618, -14.46
-bist      slow    -16.930, -2,642.96            -0.558, -6.21
-bist      fast    -0.298, -0.59                 -0.618, -14.46
-shift     slow    -9.969, -43.98                -1.721, -19.36
-shift     fast    3.818, 0                      -0.773, -17.76
-capture   slow    -9.969, -43.98                -1.721, -19.36
-capture   fast    3.818, 0                      -0.773, -17.76
+func      slow    -0.878, -19.28                0.151, 0.00
+func      fast    2.668, 0.00                   0.047, 0.00
+bist      slow    -0.878, -19.28                0.151, 0.00
+bist      fast    2.668, 0.00                   0.047, 0.00
+shift     slow    2.180, 0.00                   0.151, 0.00
+shift     fast    6.629, 0.00                   -0.054, -0.06
+capture   slow    2.180, 0.00                   0.151, 0.00
+capture   fast    6.629, 0.00                   -0.054, -0.06
 ========  ======  ============================  ============================
 
 Open items
 ----------
 
-Flow run 23 is not signed off. Its sign-off found the following, which stand in
-the sign-off's pending list with their causes. The final layout comes from a
-redesigned floorplan, and the final run's sign-off replaces this table.
+Flow run 25 is not signed off. Its sign-off found the following, which stand in
+the sign-off's pending list with their causes.
 
 ====================  ==========================================================
-Check                 Flow run 23
+Check                 Flow run 25
 ====================  ==========================================================
-setup                 func and bist -16.93 ns at slow (1,129 endpoints), shift
-                      and capture -9.97 ns, from small cells on long routed
-                      nets toward the data cache macros
-hold                  func and bist -0.62 ns at fast (78 endpoints), shift and
-                      capture -1.72 ns at slow, on test-mode inputs
-recovery, removal     -0.66 ns at slow, -0.17 ns at fast, on one core reset net
-output setup          -1.01 ns at slow on ``alarm``, ``bist_done``, ``bist_fail``
-slew, capacitance     1,012 and 244 pins over their limits at slow
-clock slew            7 register clock pins over 150 ps at typical
-clock skew            1.44 ns on ``clk_core`` at slow, against 0.6 ns
-antenna               578 nets over the ratio, no repair after the detailed route
-DRC                   3 Metal2 density windows at 21.0%, against 25%
+setup                 func and bist -0.878 ns at slow (107 endpoints), in the
+                      data cache's control logic into the macros' enables and
+                      into the fill and drain state
+hold                  shift and capture -0.053 ns at fast, on one test-mode
+                      input (``mem_ecc[0]``)
+slew                  63 pins at slow, 41 of them SRAM inputs driven by delay
+                      cells of the hold repair, most others the loads of
+                      ``test_mode_in``
+capacitance           one SRAM output, 65.7 fF against 64 fF
+fanout                two buffers of the SPI clock tree with 16 loads against 8
+antenna               54 nets over the ratio, from the repair round's reroutes
+DRC                   one Metal2 density window at 23.6%, against 25%
+routing top layer     the bond-pad connections on TopMetal2, a fault of the check
 ====================  ==========================================================

@@ -145,3 +145,19 @@ every budget from a clock pin or the ``mem_clk`` pad, so the path through which
 ``write_sdc`` keeps a reference pin was not exercised. The views were not built
 from the working copy's constraints, whose status outputs now have a two-cycle
 setup budget.
+
+Flow run 25
+-----------
+
+``make signoff`` built the views of flow run 25, the release run, from its own final
+database and read them back before the sign-off ran (``make read-back``, eight sessions).
+Every check met in the read-back also met in the sign-off. The two that failed:
+
+========  ======  =====  ==============================  ==============================
+Mode      Corner  Check  Read-back                       Sign-off
+========  ======  =====  ==============================  ==============================
+func      slow    setup  -0.8778, -19.281, 107           -0.8778, -19.28, 107
+shift     fast    hold   -0.0545, -0.055, 1              -0.0535, -0.053, 1
+========  ======  =====  ==============================  ==============================
+
+The hold figure differs by 1 ps, within the rounding of the scaled capacitances in the SPEF.
