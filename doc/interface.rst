@@ -755,8 +755,8 @@ shift period, so it changes only in the 10 ns between a group 3 edge and the
 next group 0 edge. The scan pads are timed against their own group's rising
 edge, and every other pin against ``shift_clk0``. The constraints count these
 edges at the test controller's shift clock buffers, and ``mem_clk`` shows
-``shift_clk0`` later by the pad and the forwarding path (1.4 to 4.4 ns, flow
-run 23), so a tester that times from ``mem_clk`` moves its edges back by that
+``shift_clk0`` later by the pad and the forwarding path (1.3 to 4.0 ns, flow
+run 25), so a tester that times from ``mem_clk`` moves its edges back by that
 delay. A scan input budget of 2 ns keeps the loading pads clear of the bus
 capture registers of group 0, which also see them.
 

@@ -85,3 +85,13 @@ Three attempts were made at the setup miss, each from a different cause:
 The remaining paths are about 20 gates of the data cache's control logic into the macros'
 enables and into the fill and drain state. An ECO that can rebuffer with routed wires, or a
 retimed stage in that logic, would be needed next.
+
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck that counts a gate's wires cumulatively and credits only a
+diode of more than 0.16 um2 (the sign-off command's notes give the ``sed`` that makes it) ran
+on flow run 25's sealed GDS in 22 minutes. It flags 98 gates, 72 of them above the ratio of
+220 that may stand, with a worst cumulative ratio of 511 against 200. The sign-off's own
+antenna check reports 54 nets on the same layout. Both come from nets that the repair round
+rerouted after the antenna repair at global route; the round has no antenna repair of its own.
