@@ -47,25 +47,23 @@ drop is analysed with the core supply fed at the five pairs of core supply
 pads. The pads' own current is left out of the drop, so the drop does not depend
 on the board load.
 
-===============================  =========================  ==============
-Figure                           Flow run 23                Final run
-===============================  =========================  ==============
-workload power                   99.1 mW (2 pF board load)
-of which pads                    17.6 mW
-of which clock network           44.7 mW
-workload drop, VDD               0.99% (11.9 mV)
-workload drop, VSS               0.96% (11.5 mV)
-shift power                      32.0 mW (5 pF board load)
-of which pads                    7.6 mW
-shift drop, VDD                  0.30% (3.6 mV)
-shift drop, VSS                  0.26% (3.2 mV)
-limit, each rail and variant     1.6%                       1.6%
-===============================  =========================  ==============
+===============================  =========================
+Figure                           Flow run 25
+===============================  =========================
+workload power                   98.1 mW (2 pF board load)
+of which pads                    17.5 mW
+workload drop, VDD               0.77%
+workload drop, VSS               0.70%
+shift power                      28.6 mW (2 pF board load)
+of which pads                    4.9 mW
+shift drop, VDD                  0.24%
+shift drop, VSS                  0.22%
+limit, each rail and variant     1.6%
+===============================  =========================
 
-The shift figures were taken before the board load was lowered from 5 pF to
-2 pF, so their pad share will be lower in the final run. The dose monitor's
-current is not included, because its black-box views state none. Both
-figures are estimates until the analog group gives its block's supply current.
+The dose monitor's current is not included, because its black-box views state
+none. Both figures are estimates until the analog group gives its block's supply
+current.
 
 Clocks and resets
 -----------------

@@ -47,6 +47,12 @@ B12    B11, antennas at global route         global route    as B11    as B11   
 B13    F21, divider clock mux (RTL)          detailed        -0.055    -0.055     +0.080   48        --         58.5%
 B14    F23, turned-macro straps offset 0     detailed        -0.224    -0.448     +0.080   61        0, 335     58.5%
 B15    B14 without antenna repair            signed off      -16.93    -2,643     -1.72    61        3          62.6%
+F24    macro stacks, pin strips (c6cbb55)    placed          -0.043    -0.093     -0.68    --        --         58.9%
+B16    F24, repair at global route           global route    -1.261    -289       +0.044   0         --         --
+B17    B16 with branch balancing again       global route    -1.007    -101       +0.044   0         --         --
+B18    B17 with SRAM clock pins, routed      repair round    -1.599    -99.8      -0.024   0         0          --
+B19    B18's route, clock windows extracted  repair round    -1.245    -183       +0.072   --        0          --
+F25    make signoff, clean checkout 56dba2b  signed off      -0.878    -19.3      -0.053   0         1          63.8%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -66,6 +72,16 @@ B13's detailed route stopped at the flow's supply check (PSM-0069). B14 routed c
 stalled in the repair around its antenna diodes; B15 is its detailed route again without that
 repair, finished and signed off: setup -16.93 ns extracted against -0.224 ns after the tree,
 because no repair saw the routed wires, and 578 antenna violations.
+
+F24 to B19 are the redesigned floorplan run stage by stage in ``build/flow``. B16 and B17 are
+global routes of F24's tree, before and after the branch balancing on global-route
+parasitics; B18 adds the SRAM clock pins, detailed routing and the repair round, timed by the
+read-back of its views; B19 redid B18's repair round with the clock windows on extracted
+parasitics and was stopped after its first pass, which made setup worse; its figures are the
+slow corner's after that pass, extracted, with hold at the slow corner only. F25 is ``make
+signoff`` on a clean checkout, the release run: its placement, tree and route follow the same
+steps as F24 to B18 with another thread schedule. Its hold figure is the shift mode's at the
+fast corner; its functional hold is +0.047 ns.
 
 Records
 -------
@@ -90,5 +106,9 @@ columns
 Detailed route to a clean layout                  B14, B15
 Sign-off on the routed layout                     B15
 Routed length against the placement estimate      B15
-Hand-off views read back in OpenSTA               B15
+Read-back of the hand-off views                   B15
+Upright macro stacks and repair on global-route   F24, B16, B17
+parasitics
+Clean-checkout build and sign-off of the new      B18, B19, F25
+floorplan
 ================================================  ==========================================

@@ -9,54 +9,86 @@ holds the analog group's dose monitor and power-on reset.
 
 <img src="runs/routed.png" width="400" alt="routed layout">
 
-The picture is the routed database of flow run 23 (commit 6de42c4, back-end run 15):
-instruction-cache columns on the west edge with a 40 um gap between the stacked macros,
-data-cache rows and tags in the south, the hold-buffer macro below the corner.
+The picture is the routed database of flow run 25, the release run: the instruction cache stack on the west edge
+and the data cache stack on the east edge below the reserved corner, each macro upright and paired
+across a channel that opens toward the pipeline.
 
-The design is **not signed off**. Flow run 23 is routed with no router violation, sealed and
-filled, and the full sign-off has been run on it (`runs/backend_runs.rst`, "Sign-off on the
-routed layout"). `signoff/pending` lists every check that still fails, with its figure.
+The design is **not signed off**. Release 1.0 below is the best routed database: flow run 25,
+built and signed off by one `make signoff` from a clean checkout. `signoff/pending` lists every
+check that still fails, with its figure and cause.
 
-RTL freeze: commit d9cc203. Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze: commit d9cc203. The RTL has not changed since.
 
 ## Targets
 
-| target | specification | measured | run, commit |
+Figures are from flow run 25 (`make signoff` on a clean checkout of commit 56dba2b) unless
+the row names another run.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | routed, extracted: WNS -16.93 ns, 1,129 endpoints (small cells on long routed nets, see `signoff/pending`); after the tree with placement parasitics: WNS -0.224 ns, TNS -0.448 ns | sign-off on flow run 23 (layout 6de42c4, constraints 5749f22); back-end run 14 |
-| hold, slow and fast corners | 0 ns | routed, extracted: functional -0.56 ns slow, -0.62 ns fast; shift and capture -1.72 ns slow, -0.77 ns fast | sign-off on flow run 23 |
-| store stream | at most 2.0 cycles per verified store | 1.997 (worst of word, halfword and byte streams) | bench run workload, dc2a878 |
-| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run, dc2a878 |
-| cells | about 32,000 (ceiling 64,000) | 37,938 logic cells and 7,310 flip-flops after synthesis (buffers, ties, pads and macros not counted) | flow run 23, d9cc203 |
-| hold-buffer depth | 16 to 48 after trial synthesis | 16 (38,122 / 41,171 / 43,901 cells at 16 / 32 / 48) | flow run 13, a498ec7 |
-| starting utilization of the L | 52% | 51.9% at floorplan, 58.5% placed, 62.6% routed | flow run 23, 6de42c4 |
-| scan chains | eight, within 5% | 896 to 924 flops, 3.1%; all eight flushed on the final netlist | flow run 23, own checks |
-| skew per domain and shift group | 0.6 ns | extracted: clk_core 1.44 ns, shift group 0 1.65 ns, mem_clk_div 0.94 ns, the rest 0.74 ns or less; with placement parasitics after the tree 0.40 and 0.29 ns | flow run 23, own check and back-end run 14 |
-| hold-fix cell area | under 8% of cell area | 1.25% | flow run 23, own check |
-| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional workload 0.99% on VDD and 0.96% on VSS; shift 0.30% and 0.26% (fed at the supply pads) | sign-off on flow run 23 |
-| power | (no limit) | 99.1 mW in the functional workload with the 2 pF board load; 108.7 mW in the workload and 32.0 mW in shift with the 5 pF of the first run, from which the IR drop above comes (typical corner, activity from the bench on the final netlist) | sign-off on flow run 23 |
-| global-route overflow, router violations | 0 | 61 global-route overflows inside the turned SRAMs' outlines; 0 router violations | back-end run 15 |
-| DRC, LVS | clean | DRC: 3 markers, all Metal2 density below 25% in 800 um windows at the core's centre (M2Fil.h, 21.0% in the worst), with the kit's Pad.fR markers at its bond pads noted and not counted; LVS clean | sign-off on flow run 23 |
-| sign-off in every mode | SIGNOFF PASS | not passed: setup, hold, recovery, electrical, clock slew, antenna and DRC (Metal2 density) open (`signoff/pending`); lock, design, bench, coverage, mutants (28 of 30, 19 of 20), gatesim, equivalence, RTL, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, IR drop and LVS pass | sign-off on flow run 23 |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | routed, extracted: WNS -0.878 ns, TNS -19.3 ns, 107 of 15,935 endpoints (data cache control cones into the macros, see `signoff/pending`); typical and fast corners met; placed -0.044 ns, global route -1.075 ns | flow run 25 |
+| hold, slow and fast corners | 0 ns | functional and BIST met at every corner (+0.151 ns slow, +0.047 ns fast); shift and capture -0.053 ns at the fast corner on one test-mode input | flow run 25 |
+| recovery, removal, status outputs | 0 ns | met (recovery +1.64 ns, removal +0.164 ns, output setup +4.65 ns) | flow run 25 |
+| store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload, 1da475d |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run |
+| cells | about 32,000 (ceiling 64,000) | 37,938 logic cells and 7,310 flip-flops after synthesis (buffers, ties, pads and macros not counted) | flow run 23, same RTL |
+| hold-buffer depth | 16 to 48 after trial synthesis | 16 (38,122 / 41,171 / 43,901 cells at 16 / 32 / 48) | flow run 13 |
+| starting utilization of the L | 52% | 51.9% at floorplan, 58.9% placed, 63.8% routed | flow run 25 |
+| die area | at most 6,760,000 um2 | 6,760,000 um2 (2,600 um square, pad-limited) | flow run 25 |
+| scan chains | eight, within 5% | 896 to 924 flops, 3.1%; all eight flushed by the shift simulation on the final netlist | flow run 25 |
+| shift simulation and memory BIST on the final netlist | pass | eight of eight chains flushed; BIST done 18.4 us after `bist_en` rose, `bist_fail` 0; no unknown control output after reset (RTL and netlist) | flow run 25, own checks |
+| skew per domain and shift group | 0.6 ns | clk_core 0.593 / 0.390 / 0.289 ns at slow / typical / fast, shift group 3 0.593 ns, the other domains and groups 0.382 ns or less (register arrivals, extracted, nominal wires) | flow run 25, own check |
+| hold-fix cell area | under 8% of cell area | 1.50% | flow run 25, own check |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional workload 0.77% on VDD and 0.70% on VSS; shift 0.24% and 0.22% (fed at the supply pads, pad current left out) | flow run 25 |
+| power | (no limit) | 98.1 mW in the functional workload (17.5 mW of it in the pads) and 28.6 mW in shift, typical corner, 2 pF board load, activity from the bench on the final netlist | flow run 25 |
+| placement estimate against route | (the closure's own measure) | 100 longest nets: routed over estimate median 1.01, worst 1.55, 1 over 1.5 (flow run 23: worst 3.91, 25 over 1.5); all nets 4.01 m estimated, 4.40 m routed (flow run 23: 3.53 m and 5.06 m) | flow run 24 |
+| global-route overflow, router violations | 0 | 0 and 0 | flow run 25 |
+| antennas | none | 54 nets over the ratio (flow run 23: 578) | flow run 25 |
+| electrical | none over | slew 63 pins at slow (flow run 23: 1,012), capacitance 1 pin (244), fanout 2 clock buffers | flow run 25 |
+| DRC, LVS | clean | DRC: one marker, M2Fil.h, Metal2 and its fill at 23.6% in the 800 um window centred at (1200, 1200) um against 25% (flow run 23: three at 21.0%); every other rule clean, the kit's Pad.fR markers at its bond pads noted and not counted; LVS clean | flow run 25 |
+| sign-off in every mode | SIGNOFF PASS | not passed: within `make signoff` SIGNOFF FAIL, because `signoff/pending` still held flow run 23's rows and `runs/signoff.csv` its figures; with both renewed from this run, slack, electrical, antenna, routing and DRC stand open and the other 22 checks pass | flow run 25 |
+
+## Release 1.0
+
+Release 1.0 is the commit that brings this section. Its flow is that of commit 56dba2b, from which flow
+run 25 built the layout, the hand-off views and the sign-off in one `make signoff` of
+3 hours 53 minutes on a clean checkout with 8 threads; later commits change documents,
+records and `signoff/pending` only. It is not signed off: `signoff run --release` was not
+run, because the sign-off still has open checks. Open at release:
+
+- setup at the slow corner, -0.878 ns on 107 endpoints;
+- hold in shift and capture at the fast corner, -0.053 ns on one endpoint;
+- slew on 63 pins, capacitance on one SRAM output, fanout on two clock buffers;
+- 54 antenna violations;
+- one Metal2 density window (M2Fil.h) at 23.6% against 25%;
+- the bond-pad connections on TopMetal2 that the routing check counts as signal wires, a fault of the check.
+
+The hand-off views are in `build/views/` after `make views`: `escalante.gds` (seal ring and
+fill), `escalante.v`, `escalante.lef`, `escalante_{slow,typ,fast}.lib` and `.spef`, and a
+standalone `escalante_{func,bist,shift,capture}.sdc` for each mode (flow run 25: GDS 133 MB,
+netlist 7.3 MB, SPEF 65 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
+`doc/integration.rst` says how to read them.
 
 ## Use
 
 The project needs the IHP SG13G2 PDK (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
-its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout and the `signoff` command,
-which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
+its built-in slang front end, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and the
+`signoff` command, which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed
+off. `make model` also installs Rumur from Debian's packages.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make cases` | rewrites the test images and expected results in `tests/cases/` from their sources through the reference model |
-| `make model` | runs the Murphi models of the verification protocol and pipeline (outside CI; installs rumur from Debian's packages) |
+| `make model` | runs the Murphi models of the verification protocol and pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; results in `build/flow/` |
 | `make check-floorplan`, `make early` | the floorplan and scan check, and the early sign-off on the placed database |
-| `make cts`, `make route`, `make finish` | clock tree with hold passes one corner at a time, routing, and the GDS with seal ring and fill (`6_final_sealed.gds`) |
-| `make views` | hand-off views in `build/views/`: GDS, netlist, SDC, and per corner SPEF, Liberty and the LEF abstract |
-| `make signoff` | the whole flow, the full sign-off of both power variants and the project's own checks, from a clean checkout (hours, outside CI) |
-| `make own-checks` | scan shift, memory BIST and four-state reset at gate level, chain lengths, utilization of the L, skew and hold-fix area |
+| `make cts`, `make grt`, `make route` | clock tree with hold passes one corner at a time; global route with repair, branch balancing and antenna repair; detailed route and the repair round on extracted parasitics (`5_route.odb`) |
+| `make finish` | final database, netlist and the GDS with seal ring and fill (`6_final_sealed.gds`) |
+| `make views`, `make read-back` | hand-off views in `build/views/` (GDS, netlist, LEF, Liberty and SPEF per corner, a standalone SDC per mode), read back in plain OpenSTA |
+| `make pinout`, `make test-pin-map` | `doc/pinout.rst` and `doc/test_pin_map.rst`, generated from the final database |
+| `make own-checks` | scan shift and memory BIST on the final netlist, four-state reset, chain lengths, utilization of the L, skew and hold-fix area |
+| `make signoff` | everything from a clean checkout: the flow, the views and their read-back, the full sign-off of both power variants, the own checks and the generated documents (hours, outside CI) |
 | `make picture` | the layout picture above, from the final database |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed files.
@@ -67,22 +99,26 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 ## Documents
 
 - `doc/specification.rst`: the design, its pipeline, verification rules, memory system, clocks, modes, floorplan and the Murphi models.
-- `doc/interface.rst`: every pad and SPI register, bus timing, and the outcome wherever requests meet.
-- `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/interface.rst`: every pad and SPI register, bus timing, the status outputs, and the outcome wherever requests meet.
+- `doc/pinout.rst` and `doc/test_pin_map.rst`: generated from the final database.
 - `doc/integration.rst`: notes for chip integration.
-- `runs/`: the runs tables (`flow_runs.rst` through placement, `backend_runs.rst` after it) and a record of each run that decided something.
-- `runs/signoff.csv`: the main sign-off figures of flow run 23, written by `signoff run --record`, against which later runs are compared.
+- `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `runs/runs.rst`: one table of all flow and back-end runs, with the records of the runs that decided something.
+- `runs/signoff.csv`: the main sign-off figures of the last recorded sign-off, against which later runs are compared.
 
 ## Known weaknesses
 
-- Timing was repaired with placement parasitics only. After routing, small cells drive long nets (slews up to 11 ns), so setup misses by 16.9 ns at the slow corner. Repair on global-route parasitics was dropped earlier because it took 25 minutes without converging, and no repair on extracted parasitics exists yet.
-- The clock trees were balanced with placement parasitics. With extracted parasitics `clk_core` spreads 1.44 ns and shift group 0 1.65 ns, against 0.6 ns.
-- Antenna repair after the detailed route stalled the router, so the routed layout has 578 antenna violations.
-- Global routing counts no horizontal track inside the turned SRAMs and ends with about 60 overflows there. The stage goes on past them, and the detailed router routes them.
+- The data cache's control cones (tag SEC-DED decode into the fill and drain state, the set index into the macros' enables) miss setup at the slow corner after routing. The SRAM clock pins are moved after global routing to 0.8 ns ahead of the registers, but extraction reads those short branches about 1 ns faster than the global route did, so they end 1.6 ns ahead. Redoing the clock windows with extracted parasitics in the repair round was tried on flow run 24 and made setup worse (WNS -1.245 ns and TNS -183 ns after its first pass, against -1.163 ns and -93 ns before), because the resizer's estimate of the nets that it adds carries no wire (`runs/`, "Clean-checkout build and sign-off of the new floorplan").
+- The hold repair on the routed database puts delay cells straight on SRAM inputs, and no design-rule repair follows it, so 41 SRAM inputs miss their slew limit.
+- `test_mode_in` drives 94 loads across the core from its pad with a 3 ns slew. The flow's constraints hold `test_mode` constant, so its repair never ran on that net.
+- The repair round reroutes nets without a further antenna repair, which leaves 54 antenna violations.
+- The resizer cannot rebuffer nets that carry only extracted parasitics (RSZ-0075), so the repair round on the routed database resizes more than it buffers.
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
 - The four SRAM wrappers repeat the same BIST comparator code; one shared collar module would remove it.
-- The bench's SPI host changes `spi_mosi` on the falling clock edge, 20 ns after the rising one, later than the 16 ns input budget that the constraints time; zero-delay simulation does not show the difference.
-- Three mutants survive: the repeat unit's injection-spent flag, a repeat-result stage locator in M2 (probably equivalent) and one select bit of the fetch unit's scrub check.
+- One mutant survives: inverting the M2 ownership test in commit control. It is equivalent, because a repeat's outcome is registered two cycles after it fires and so always finds its access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4 or W).
+- A host write of `INJECT_CTRL` whose last SPI edge lands in the one core cycle in which the repeat takes an armed fault is lost. The interface says that a write in the cycle in which the core applies a fault is kept, which holds only if "applies" is the cycle after the repeat fires.
+- The test constraints time scan inputs from the shift clock buffers inside the chip, and `mem_clk` shows `shift_clk0` 1.3 to 4.0 ns later, so a tester timed from `mem_clk` must move its edges back by that delay. The own shift simulation drives the scan inputs with zero delay and checks chain order, not tester timing.
+- `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound in the constraints is dropped with a warning.
 - The bench's faulty-macro runs fault every macro of one size at once, through SRAM models that wrap the kit's behavioral core.
 - The Murphi models were written alongside the RTL of the hold buffer and queue, not before it, and were checked against that RTL afterwards.
 - The cell count is above the plan's estimate of 32,000 at the smallest allowed hold-buffer depth.
