@@ -50,7 +50,7 @@ the row names another run.
 
 ## Release 1.0
 
-Release 1.0 is the commit that brings this section. Its flow is that of commit 56dba2b, from which flow
+Release 1.0 is commit 19910f9. Its flow is that of commit 56dba2b, from which flow
 run 25 built the layout, the hand-off views and the sign-off in one `make signoff` of
 3 hours 53 minutes on a clean checkout with 8 threads; later commits change documents,
 records and `signoff/pending` only. It is not signed off: `signoff run --release` was not
