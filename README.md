@@ -14,7 +14,7 @@ and the data cache stack on the east edge below the reserved corner, each macro 
 across a channel that opens toward the pipeline.
 
 The design is **not signed off**. Release 1.0 below is the best routed database: flow run 25,
-built and signed off by one `make signoff` from a clean checkout. `signoff/pending` lists every
+built and judged by one `make signoff` from a clean checkout. `signoff/pending` lists every
 check that still fails, with its figure and cause.
 
 RTL freeze: commit d9cc203. The RTL has not changed since.
@@ -27,7 +27,7 @@ the row names another run.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | routed, extracted: WNS -0.878 ns, TNS -19.3 ns, 107 of 15,935 endpoints (data cache control cones into the macros, see `signoff/pending`); typical and fast corners met; placed -0.044 ns, global route -1.075 ns | flow run 25 |
-| hold, slow and fast corners | 0 ns | functional and BIST met at every corner (+0.151 ns slow, +0.047 ns fast); shift and capture -0.053 ns at the fast corner on one test-mode input | flow run 25 |
+| hold, slow and fast corners | 0 ns | functional and BIST met at every corner (+0.150 ns slow, +0.047 ns fast); shift and capture -0.053 ns at the fast corner on one test-mode input | flow run 25 |
 | recovery, removal, status outputs | 0 ns | met (recovery +1.64 ns, removal +0.164 ns, output setup +4.65 ns) | flow run 25 |
 | store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload, 1da475d |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run |
@@ -46,7 +46,7 @@ the row names another run.
 | antennas | none | 54 nets over the ratio (flow run 23: 578) | flow run 25 |
 | electrical | none over | slew 63 pins at slow (flow run 23: 1,012), capacitance 1 pin (244), fanout 2 clock buffers | flow run 25 |
 | DRC, LVS | clean | DRC: one marker, M2Fil.h, Metal2 and its fill at 23.6% in the 800 um window centred at (1200, 1200) um against 25% (flow run 23: three at 21.0%); every other rule clean, the kit's Pad.fR markers at its bond pads noted and not counted; LVS clean | flow run 25 |
-| sign-off in every mode | SIGNOFF PASS | not passed: within `make signoff` SIGNOFF FAIL, because `signoff/pending` still held flow run 23's rows and `runs/signoff.csv` its figures; with both renewed from this run, slack, electrical, antenna, routing and DRC stand open and the other 22 checks pass | flow run 25 |
+| sign-off in every mode | SIGNOFF PASS | not passed: within `make signoff` SIGNOFF FAIL, because `signoff/pending` still held flow run 23's rows and `runs/signoff.csv` its figures; with both renewed from this run, slack, electrical, antenna, routing and DRC stand open and every other check passes | flow run 25 |
 
 ## Release 1.0
 
