@@ -834,12 +834,16 @@ The trunks carry the tree builder's non-default rule on the root nets
 
 The tree builder reaches the SRAMs' clock pins about 2 ns ahead of the registers
 (2.5 to 2.9 ns against 3.9 to 5.1 ns at the slow corner with global-route
-parasitics on flow run 24). The read paths do not need that lead, because a
-macro's first register stands in its strip, while the address and enable paths
-into the macros lose it. After global routing each macro's ``A_CLK`` and
-``A_BIST_CLK`` are therefore delayed to 0.8 ns ahead of the earliest
-``clk_core`` register, and the hold passes on the routed database add the delay
-cells that the macro inputs then need. In shift each group's tree is held to 0.6 ns
+parasitics on flow run 24). The read paths gain that lead and the write paths
+(address, enables and data into the macro) lose it. After global routing and the
+branch balancing, each macro's ``A_CLK`` and ``A_BIST_CLK`` are delayed until
+the worst write path and the worst read path of that macro have the same slack,
+both taken with global-route parasitics at the slow corner; a macro whose read
+side is the worse one keeps the tree's arrival. The hold passes on the routed
+database add the delay cells that the macro inputs then need. Flow runs 24 and
+25 delayed every macro to 0.8 ns ahead of the earliest ``clk_core`` register
+instead, which left the data cache macros' write paths, launched from the late
+end of the register spread, 0.9 ns short. In shift each group's tree is held to 0.6 ns
 on its own. Within group 0 a chain crosses between the trees of its three
 functional domains, which all carry ``shift_clk0`` in test mode, and a lockup
 latch at each crossing covers the skew between them. The macro clock pins are
@@ -985,10 +989,18 @@ Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
-of three sessions, each with one corner and one set of constraints, repairs
+of four sessions, each with one corner and one set of constraints, repairs
 design rules, setup and hold at the slow corner, then hold at the fast corner
-with the functional constraints and with the shift constraints, and the router
-reconnects what each session moved.
+with the functional constraints and with the shift constraints, and last the
+design rules again at the slow corner, and the router reconnects what each
+session moved. The last session exists because the hold sessions' delay cells
+drive SRAM inputs and long nets with slow edges. It also gives each clock
+buffer that drives more than Liberty's fanout limit of 8 a twin on the same
+input, each driving the loads on its side (the tree builder holds its leaf
+clusters to the limit, not the level above them), repairs ``test_mode``'s net
+with its case analysis lifted (the constraints hold it constant in every mode,
+and repair leaves a constant net alone), and repairs the antennas of the
+rerouted nets, rerouting after each of at most three rounds.
 
 Protocol models
 ---------------

@@ -10,14 +10,39 @@ detailed_placement
 source $::env(FLOW_DIR)/cts_balance.tcl
 
 # SRAM clock pins
-# The tree reaches the macros' clock pins about 2 ns ahead of the registers, which the read
-# paths do not need (a macro output has 5.3 to 5.6 ns of clock-to-output and its first
-# register stands beside it), while the address and enable paths into the macros lose it. Each
-# macro's clock pins are moved to 0.8 ns ahead of the earliest register of clk_core. The
-# hold passes on the routed database add the delay cells that the macro inputs then need.
-set registers [skew::arrivals [get_clocks clk_core] $dividers]
-set macro_target [expr {[lindex [skew::spread $registers] 0] - 0.8}]
+# The tree reaches the macros' clock pins about 2 ns ahead of the registers. The read paths
+# gain that lead and the write paths (address, enables and data into the macro) lose it, so
+# each macro's clock pins are moved to where its worst write path and its worst read path
+# have the same slack, measured here with global-route parasitics after the branch balancing.
+# A macro whose read side is the worse one keeps the tree's arrival. The hold passes on the
+# routed database add the delay cells that the macro inputs then need.
+proc macro_sides {macro} {
+  set write ""
+  set read ""
+  foreach pin [get_pins [get_full_name $macro]/*] {
+    if { [string match *CLK [get_property $pin lib_pin_name]] } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack == "" || [string match -nocase *inf* $slack] } {
+      continue
+    }
+    if { [get_property $pin direction] == "input" } {
+      if { $write == "" || $slack < $write } { set write $slack }
+    } elseif { $read == "" || $slack < $read } {
+      set read $slack
+    }
+  }
+  return [list $write $read]
+}
+skew::estimate
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  lassign [macro_sides $macro] write read
+  if { $write == "" || $read == "" } {
+    utl::warn FLW 150 "macro clock: [get_full_name $macro] has no timed write or read side"
+    continue
+  }
+  set shift [expr {($read - $write) / 2.0}]
   set groups {}
   foreach name {A_CLK A_BIST_CLK} {
     set pin [get_pins -quiet [get_full_name $macro]/$name]
@@ -26,18 +51,23 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     }
   }
   dict for {net pins} $groups {
-    set ahead [get_pins -of_objects [skew::insert $pins sg13g2_buf_4] -filter "direction == input"]
-    for {set round 0} {$round < 6} {incr round} {
-      skew::estimate
-      set need [expr {$macro_target - [get_property [lindex $pins 0] arrival_max_rise]}]
-      set cell [skew::delay [list $ahead] $need 10.0]
-      if { $need < 0.1 || $cell == "" } {
-        break
+    set start [get_property [lindex $pins 0] arrival_max_rise]
+    set target [expr {$start + $shift}]
+    if { $shift >= 0.1 } {
+      set ahead [get_pins -of_objects [skew::insert $pins sg13g2_buf_4] -filter "direction == input"]
+      for {set round 0} {$round < 8} {incr round} {
+        skew::estimate
+        set need [expr {$target - [get_property [lindex $pins 0] arrival_max_rise]}]
+        set cell [skew::delay [list $ahead] $need 10.0]
+        if { $need < 0.1 || $cell == "" } {
+          break
+        }
+        set ahead [get_pins -of_objects $cell -filter "direction == input"]
       }
-      set ahead [get_pins -of_objects $cell -filter "direction == input"]
     }
-    utl::report [format "macro clock: %s at %.3f ns, target %.3f ns" \
-      [join [lmap pin $pins {get_full_name $pin}] ", "] [get_property [lindex $pins 0] arrival_max_rise] $macro_target]
+    utl::report [format "macro clock: %s write %.3f ns read %.3f ns, from %.3f to %.3f ns, target %.3f ns" \
+      [join [lmap pin $pins {get_full_name $pin}] ", "] $write $read $start \
+      [get_property [lindex $pins 0] arrival_max_rise] $target]
   }
 }
 detailed_placement
@@ -48,10 +78,14 @@ repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
-global_connect
-
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# Antenna repair comes last, and goes on past congestion as every global route of the stage
+# does. With OpenROAD 26Q2 a repair_antennas without -allow_congestion, whose reroute ended
+# with the overflows at the macros' clock pins, left the global router with no routes: the
+# estimate after it stopped with EST-0005 and the detailed route found no guides.
+repair_antennas -diode_only -allow_congestion -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+global_connect
