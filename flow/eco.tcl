@@ -120,6 +120,9 @@ if { $pass == "drv" } {
   set_dont_touch $delay_cells
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   unset_dont_touch $delay_cells
+  # the constant again, for the figures below: with test_mode free the functional paths are
+  # also timed against the shift clocks
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }

@@ -81,14 +81,19 @@ def ring(region, distance):
     return region.sized(dbu(distance)) - region.sized(-dbu(distance))
 
 
+# fill_region hands back the unfilled parts of the polygons that took at least one cell, and the
+# polygons that took none separately; both are left for the outline fill. Flow run 25 dropped
+# the second kind, which on Metal2 were most of the gaps between routed wires: 22.8% of the
+# 800 um window at the core's centre, where the fill then reached 23.6% against 25%.
 def fill(area, name, shapes, pitch_x, pitch_y, margin=0.0):
     cell = layout.create_cell(name)
     for number, box in shapes:
         cell.shapes(layout.layer(number, 22)).insert(pya.DBox(*box))
     rest = pya.Region()
+    unfilled = pya.Region()
     top.fill_region(area, cell.cell_index(), cell.bbox(), pya.Vector(dbu(pitch_x), 0), pya.Vector(0, dbu(pitch_y)),
-                    pya.Point(), rest, pya.Vector(dbu(margin), dbu(margin)), None)
-    return rest
+                    pya.Point(), rest, pya.Vector(dbu(margin), dbu(margin)), unfilled)
+    return rest + unfilled
 
 
 # Activ and GatPoly, with the spacings of the kit's filler
