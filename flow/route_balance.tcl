@@ -86,6 +86,19 @@ report_tns -digits 3
 # does. With OpenROAD 26Q2 a repair_antennas without -allow_congestion, whose reroute ended
 # with the overflows at the macros' clock pins, left the global router with no routes: the
 # estimate after it stopped with EST-0005 and the detailed route found no guides.
+# The nets that the flow holds (clock nets around the balancing's cells) are released for the
+# diodes and held again: a diode on one of them stopped a clean-checkout run with ODB-0373.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isDoNotTouch] } {
+    lappend held $net
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas -diode_only -allow_congestion -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+foreach net $held {
+  $net setDoNotTouch 1
+}
+utl::report "antenna repair: [llength $held] held nets released for it and held again"
 check_placement -verbose
 global_connect
