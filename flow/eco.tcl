@@ -9,7 +9,16 @@ set pass $::env(ECO_PASS)
 read_corner_libraries $corner
 read_db $::env(ECO_INPUT)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef $::env(ECO_SPEF)
+# The design-rule session works on placement estimates. With extracted parasitics the resizer
+# sees the nets that it adds without wire (EST-0027) and does not rebuffer an extracted net,
+# so flow run 26's session left long wires to SRAM inputs behind single buf_1 and buf_2 cells
+# (slews up to 2.2 ns at the slow corner). The estimates follow every net that it changes, and
+# the routed lengths stand within a few percent of them (runs/, the correlation records).
+if { $::env(ECO_PASS) == "drv" } {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(ECO_SPEF)
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/$::env(ECO_SDC)
@@ -110,6 +119,8 @@ if { $pass == "setup" } {
 }
 if { $pass == "drv" } {
   set split_nets [split_clock_fanout 8]
+  # the split edits the database behind the estimator (EST-0104 otherwise)
+  estimate_parasitics -placement
   # test_mode is held by case analysis in every mode, and repair leaves a constant net alone:
   # its buffers are placed with the constant lifted
   unset_case_analysis [get_ports test_mode]
