@@ -53,6 +53,9 @@ B17    B16 with branch balancing again       global route    -1.007    -101     
 B18    B17 with SRAM clock pins, routed      repair round    -1.599    -99.8      -0.024   0         0          --
 B19    B18's route, clock windows extracted  repair round    -1.245    -183       +0.072   --        0          --
 F25    make signoff, clean checkout 56dba2b  signed off      -0.878    -19.3      -0.053   0         1          63.8%
+F26    OpenROAD 26Q2, ee2a688 and d11f35c    signed off      -1.074    -128.5     +0.024   42        0          63.9%
+F26b   F26, design rules on estimates        repair round    -1.033    -118.9     -0.0004  42        --         --
+F27    make signoff, clean checkout ee2a688  global route    -0.730    -16.5      --       --        --         --
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -83,6 +86,16 @@ signoff`` on a clean checkout, the release run: its placement, tree and route fo
 steps as F24 to B18 with another thread schedule. Its hold figure is the shift mode's at the
 fast corner; its functional hold is +0.047 ns.
 
+F26 is the flow on a new machine with OpenROAD 26Q2, stage by stage in ``build/flow``:
+placement and tree as F25's files, global routing and later stages from commits ee2a688 and
+d11f35c, with the repair round's last session run again by hand; its overflow is the global
+router's count of 42 GCells with no track at the east stack's clock pins, which the detailed
+router routed. F26b is F26's repair round with the
+design-rule session run again on placement estimates (commit 800e9fe), judged by the sign-off
+for slack, electrical, clocks and antenna only. F27 is ``make signoff`` on a clean
+checkout of ee2a688, stopped in global routing (ODB-0373); its figures are the global-route
+hook's, before the antenna repair.
+
 Records
 -------
 
@@ -111,4 +124,6 @@ Upright macro stacks and repair on global-route   F24, B16, B17
 parasitics
 Clean-checkout build and sign-off of the new      B18, B19, F25
 floorplan
+The flow on OpenROAD 26Q2, the design-rule        F26, F27
+repair session and the fill's lost polygons
 ================================================  ==========================================

@@ -13,9 +13,11 @@ The picture is the routed database of flow run 25, the release run: the instruct
 and the data cache stack on the east edge below the reserved corner, each macro upright and paired
 across a channel that opens toward the pipeline.
 
-The design is **not signed off**. Release 1.0 below is the best routed database: flow run 25,
-built and judged by one `make signoff` from a clean checkout. `signoff/pending` lists every
-check that still fails, with its figure and cause.
+The design is **not signed off**. Release 1.0 below is the best routed database from a clean
+checkout: flow run 25, built and judged by one `make signoff`. The flow has changed since
+(see "Since release 1.0"): `signoff/pending` and `runs/signoff.csv` now hold the figures of
+flow runs 26 and 26b, the latest layout, built stage by stage with OpenROAD 26Q2; the pending
+list names every check that still fails, with its figure and cause.
 
 RTL freeze: commit d9cc203. The RTL has not changed since.
 
@@ -69,6 +71,46 @@ standalone `escalante_{func,bist,shift,capture}.sdc` for each mode (flow run 25:
 netlist 7.3 MB, SPEF 65 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
 `doc/integration.rst` says how to read them.
 
+## Since release 1.0
+
+The machine that builds the project now has OpenROAD 26Q2, on which release 1.0's flow stops
+in global routing (EST-0005 after the antenna repair). The flow since then (commits ee2a688 to
+800e9fe):
+
+- antenna repair at global route runs last in the balancing hook, with diodes only, past
+  congestion, and with the nets that the flow holds released for it;
+- each SRAM's clock pins are moved until the macro's worst write and read paths have the same
+  slack, in place of 0.8 ns ahead of the earliest register;
+- the repair round on the routed database has a fourth session for design rules after the
+  hold sessions, on placement estimates: clock buffers over Liberty's fanout limit get a twin,
+  `test_mode`'s net is repaired with its constant lifted, the hold sessions' delay cells are
+  held, and the antennas of the rerouted nets are repaired with a reroute after each round;
+- the GDS fill keeps the gaps where no fill square fits, which the fill of release 1.0
+  dropped (Metal2 at the core's centre 23.6% there, 33.4% now).
+
+Flow run 26 is that flow run stage by stage in `build/flow`; flow run 26b is the same
+database with the design-rule session on placement estimates (commit 800e9fe), which the
+sign-off judged for slack, electrical, clocks and antenna. Against release 1.0:
+
+| check | flow run 25 (release 1.0) | flow run 26 | flow run 26b |
+|---|---|---|---|
+| setup, slow corner | -0.878 ns, 107 endpoints | -1.074 ns, 319 | -1.033 ns, 307 |
+| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | met, +0.024 ns | -0.0004 ns (fast, 1 endpoint) |
+| slew (slow / typical / fast) | 63 / 21 / 5 pins | 62 / 35 / 17 | 28 / 10 / 0 |
+| capacitance | 1 pin | 5 | 4 |
+| fanout | 2 clock buffers | none | none |
+| clock-pin slew at typical | met | 1 pin, 189 ps | 1 pin, 200 ps |
+| antenna | 54 nets | none | none |
+| DRC | 1 (M2Fil.h) | clean | not run |
+| LVS | clean | clean | not run |
+| clock skew (own check) | 0.593 ns | 0.488 ns | not run |
+| power, IR drop (functional) | 98.1 mW, 0.77% | 98.3 mW, 0.78% | 98.3 mW, not run |
+
+Flow run 27, `make signoff` on a clean checkout of commit ee2a688, stopped in global routing
+on a diode for a held clock net (ODB-0373), which commit 54d7995 mends. No clean-checkout build
+of the current flow has been run. The records are in `runs/` ("The flow on OpenROAD 26Q2, the
+design-rule repair session and the fill's lost polygons").
+
 ## Use
 
 The project needs the IHP SG13G2 PDK (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
@@ -108,11 +150,11 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 
 ## Known weaknesses
 
-- The data cache's control cones (tag SEC-DED decode into the fill and drain state, the set index into the macros' enables) miss setup at the slow corner after routing. The SRAM clock pins are moved after global routing to 0.8 ns ahead of the registers, but extraction reads those short branches about 1 ns faster than the global route did, so they end 1.6 ns ahead. Redoing the clock windows with extracted parasitics in the repair round was tried on flow run 24 and made setup worse (WNS -1.245 ns and TNS -183 ns after its first pass, against -1.163 ns and -93 ns before), because the resizer's estimate of the nets that it adds carries no wire (`runs/`, "Clean-checkout build and sign-off of the new floorplan").
-- The hold repair on the routed database puts delay cells straight on SRAM inputs, and no design-rule repair follows it, so 41 SRAM inputs miss their slew limit.
-- `test_mode_in` drives 94 loads across the core from its pad with a 3 ns slew. The flow's constraints hold `test_mode` constant, so its repair never ran on that net.
-- The repair round reroutes nets without a further antenna repair, which leaves 54 antenna violations.
-- The resizer cannot rebuffer nets that carry only extracted parasitics (RSZ-0075), so the repair round on the routed database resizes more than it buffers.
+- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 26: -1.074 ns, 319 endpoints; 26b -1.033 ns). The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns), because the resizer sees the nets that it adds without wire. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet: the platform's layer resistance (2.5 ohm/um on Metal2 against the rules' 0.44) puts every clock arrival 0.3 ns late at global route (`runs/`, "The flow on OpenROAD 26Q2 ...").
+- 28 SRAM inputs miss their slew limit at the slow corner (flow run 26b, worst `u_cpu.u_hold.u_macro` `A_DIN[40]` 0.985 ns against 0.595) and 10 at typical: long wires behind small buffers, which the design-rule session's placement estimates read shorter than the routes. Four SRAM outputs drive 65 to 70 fF against their 64 fF.
+- One register clock pin, `u_cpu.u_repeat.inject_used`, hangs on an upper level of the tree and sees a 189 to 200 ps slew at typical against 150 ps (flow runs 26 and 26b).
+- The global router counts no track at 42 GCells at the east stack's clock pins, so every global route of the stage goes on past congestion; the detailed router routes them.
+- Two runs of the same global-route stage on 8 threads, side by side on the same cores, did not repeat each other (flow runs 26 and 27: -0.822 ns against -0.730 ns at global route).
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
 - The four SRAM wrappers repeat the same BIST comparator code; one shared collar module would remove it.
 - One mutant survives: inverting the M2 ownership test in commit control. It is equivalent, because a repeat's outcome is registered two cycles after it fires and so always finds its access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4 or W).
