@@ -994,7 +994,10 @@ design rules, setup and hold at the slow corner, then hold at the fast corner
 with the functional constraints and with the shift constraints, and last the
 design rules again at the slow corner, and the router reconnects what each
 session moved. The last session exists because the hold sessions' delay cells
-drive SRAM inputs and long nets with slow edges. It also gives each clock
+drive SRAM inputs and long nets with slow edges. It works on placement
+estimates, which follow the nets that it adds, where extracted parasitics give
+a new net no wire; the delay cells are held, so that none is swapped for a
+buffer of the same function. It also gives each clock
 buffer that drives more than Liberty's fanout limit of 8 a twin on the same
 input, each driving the loads on its side (the tree builder holds its leaf
 clusters to the limit, not the level above them), repairs ``test_mode``'s net

@@ -190,7 +190,9 @@ routing         the bond-pad connections on TopMetal2 (the ``tool:`` row), as be
 lvs             clean
 drc             no marker (5,491 s); the kit's Pad.fR markers at its bond pads (1,145)
                 noted and not counted
-other checks    pass: power 98.3 mW, IR drop 0.78% of VDD, hold +0.024 ns worst
+other checks    pass: power 98.3 mW, IR drop 0.78% on VDD and 0.73% on VSS, hold +0.024 ns
+                worst; the shift variant (``-D variant=shift --only power,ir``) 28.6 mW,
+                0.25% and 0.23%
 ==============  ===============================================================================
 
 The own checks (``make own-checks``) passed on it: eight chains flushed, memory BIST done
