@@ -237,3 +237,10 @@ reads shorter, 0.60 to 0.99 ns against 0.595 ns; the four capacitance misses are
 outputs at 65 to 70 fF against 64 fF. The hold miss is ``drain_addr[9]`` to
 ``u_data_cache.u_drain.slots[3].stored[45]``, a path that the session's resizing sped up
 after the last hold session. DRC, LVS, power and IR drop were not run on flow run 26b.
+
+The pending list was then written from these figures, and ``signoff run --only
+electrical,slack,clocks,antenna,routing`` on flow run 26b's database with it ended SIGNOFF
+PARTIAL with antenna passed and electrical, slack, clocks and routing open: every failing item
+stands under a row, and no row is without one. ``runs/signoff.csv`` was renewed by ``signoff
+run --record --only bench,size,design,sdc,exceptions,constrained,slack,power,routing`` on the
+same database (setup -1.0328 ns, hold -0.0004 ns, power 98.3 mW, wire 4.398 m).
