@@ -244,3 +244,13 @@ PARTIAL with antenna passed and electrical, slack, clocks and routing open: ever
 stands under a row, and no row is without one. ``runs/signoff.csv`` was renewed by ``signoff
 run --record --only bench,size,design,sdc,exceptions,constrained,slack,power,routing`` on the
 same database (setup -1.0328 ns, hold -0.0004 ns, power 98.3 mW, wire 4.398 m).
+
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck that counts a gate's wires cumulatively and credits only a
+diode of more than 0.16 um2 (the ``sed`` of the sign-off command's notes) ran on flow run 26's
+sealed GDS in 1,278 s. It flags 12 gates, 8 of them above the ratio of 220 that may stand,
+with a worst cumulative ratio of 257 against 200 (flow run 25: 98 gates, 72 above 220, worst
+511). The sign-off's own antenna check finds none on the same layout. The deck was not run on
+flow run 26b.

@@ -101,6 +101,7 @@ sign-off judged for slack, electrical, clocks and antenna. Against release 1.0:
 | fanout | 2 clock buffers | none | none |
 | clock-pin slew at typical | met | 1 pin, 189 ps | 1 pin, 200 ps |
 | antenna | 54 nets | none | none |
+| stricter antenna deck (cumulative) | 98 gates, worst ratio 511 | 12 gates, worst 257 | not run |
 | DRC | 1 (M2Fil.h) | clean | not run |
 | LVS | clean | clean | not run |
 | clock skew (own check) | 0.593 ns | 0.488 ns | not run |
