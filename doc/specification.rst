@@ -989,21 +989,41 @@ Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
-of four sessions, each with one corner and one set of constraints, repairs
+of seven sessions, each with one corner and one set of constraints, repairs
 design rules, setup and hold at the slow corner, then hold at the fast corner
-with the functional constraints and with the shift constraints, and last the
-design rules again at the slow corner, and the router reconnects what each
-session moved. The last session exists because the hold sessions' delay cells
+with the functional constraints and with the shift constraints, then the design
+rules again at the slow corner, then sizes drivers on extracted parasitics twice
+at the slow corner, and last repairs hold at the fast corner once more; the
+router reconnects what each session moved, and each session repairs the
+antennas of the nets that it rerouted, rerouting after each of at most three
+rounds. The design-rule session exists because the hold sessions' delay cells
 drive SRAM inputs and long nets with slow edges. It works on placement
 estimates, which follow the nets that it adds, where extracted parasitics give
 a new net no wire; the delay cells are held, so that none is swapped for a
-buffer of the same function. It also gives each clock
-buffer that drives more than Liberty's fanout limit of 8 a twin on the same
-input, each driving the loads on its side (the tree builder holds its leaf
-clusters to the limit, not the level above them), repairs ``test_mode``'s net
-with its case analysis lifted (the constraints hold it constant in every mode,
-and repair leaves a constant net alone), and repairs the antennas of the
-rerouted nets, rerouting after each of at most three rounds.
+buffer of the same function. It also gives each clock buffer that drives more
+than Liberty's fanout limit of 8 a twin on the same input, each driving the
+loads on its side (the tree builder holds its leaf clusters to the limit, not
+the level above them), and repairs ``test_mode``'s net with its case analysis
+lifted (the constraints hold it constant in every mode, and repair leaves a
+constant net alone).
+
+The sizing sessions exist because placement estimates read some routed nets
+far shorter than they are: where the router detours around the congestion at an
+SRAM's pin row, a connection of 373 um is routed over about 1,000 um (flow run
+26b, the hold buffer macro's ``A_DIN[40]``). Each
+reads the slew and capacitance misses against the constraints' limits on
+extracted parasitics and replaces the driver of each such net by the next size
+of the same cell until every load is within 80% of its slew limit; a size that
+makes the paths through the driver worse, where they are below 0.05 ns of
+setup slack, is taken back. A macro output, which cannot be resized, and a held
+delay cell get a buffer beside their pin instead. A register clock pin whose
+slew at the slow corner is over 0.17 ns (80% of the 150 ps clock-pin limit at
+the typical corner, scaled by the slow corner's 1.39 times the typical slew on
+the worst such pin of flow run 26b) gets a buffer of its own beside the
+register. The second
+sizing session takes the misses that the first one's reroute made on nets
+beside the ones it changed, and the last hold session repairs what the sizing
+moved.
 
 Protocol models
 ---------------

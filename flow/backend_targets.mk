@@ -29,7 +29,12 @@ grt: cts
 # repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
-ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc
+ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
+  size:slow:flow.sdc size:slow:flow.sdc hold:fast:flow.sdc
+# register clock pins over this slew at the slow corner get a buffer of their own: 80% of the
+# 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
+# typical slew on the worst such pin of flow run 26b
+ECO_CLOCK_SLEW = 0.17
 ECO_ANTENNA_ROUNDS = 3
 ECO_HOLD_MARGIN = 0.05
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
@@ -40,9 +45,9 @@ route: cts
 
 # Each pass extracts the database it starts from and repairs with one corner and one set of
 # constraints loaded: design rules, setup and hold at the slow corner, then hold at the fast
-# one with the functional and with the shift constraints, and last the design rules at the
-# slow corner with the clock fanout and the antennas. The router reconnects the nets that each
-# pass touched.
+# one with the functional and with the shift constraints, the design rules at the slow corner
+# with the clock fanout, two sizing passes on extracted parasitics, and hold at the fast corner
+# again. The router reconnects the nets that each pass touched.
 $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	mkdir -p $(ECO_WORK)
 	cp $< $(ECO_WORK)/eco_0.odb
@@ -50,9 +55,9 @@ $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	  kind=$${pass%%:*}; rest=$${pass#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; next=$$((step + 1)); \
 	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$$step.log 2>&1 || exit 1; \
-	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_OUTPUT=$(ECO_WORK)/eco_$$next.odb ECO_PASS=$$kind \
+	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_OUTPUT=$(ECO_WORK)/eco_$$next.odb ECO_PASS=$$kind ECO_STEP=$$step \
 	  ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef ECO_SDC=$$sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
 	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl > $(ECO_WORK)/eco_$$step.log 2>&1 || exit 1; \
 	  step=$$next; \

@@ -1,8 +1,10 @@
-# One round of repair on the routed database, with one corner loaded: design rules and setup
-# at the slow corner, hold at each corner, and last the design rules again, because the hold
-# passes' delay cells drive SRAM inputs and long nets. Cells that the repair adds or moves are
-# legalized, their nets' wires are torn up, and the router reconnects them. The last pass also
-# repairs the antennas of the nets rerouted by the round.
+# One round of repair on the routed database, with one corner loaded in each session: design
+# rules, setup and hold at the slow corner; hold at the fast corner with the functional and
+# with the shift constraints; the design rules again on placement estimates, because the hold
+# passes' delay cells drive SRAM inputs and long nets; drivers sized on extracted parasitics,
+# twice; and hold at the fast corner once more for what the sizing changed. Cells that a
+# session adds or moves are legalized, their nets' wires are torn up, and the router
+# reconnects them; the antennas of the rerouted nets are repaired in every session.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)
@@ -27,7 +29,8 @@ set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgc
 
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
-set tag ${pass}_$corner
+# reports carry the session's place in the round, since a pass may run twice
+set tag $::env(ECO_STEP)_${pass}_$corner
 proc summary {when} {
   upvar tag tag reports reports
   set file [open $reports/eco_$tag.txt a]
@@ -103,6 +106,147 @@ proc split_clock_fanout {limit} {
   return $changed
 }
 
+
+# The sizing session works on extracted parasitics, where the estimates read some nets far
+# shorter than their routes: flow run 26b's SRAM inputs missed their slew limit behind buf_1
+# and buf_2 cells whose nets the router took around congestion at the macros' pin rows (one
+# 373 um connection routed over about 1,000 um, 222 fF, estimated slew 0.30 ns, extracted
+# 0.99 ns). The driver of a net that misses a slew limit is replaced by the next size of the
+# same cell until every load is within the target share of the limit; a macro output, which
+# cannot be resized, and a held delay cell get a buffer beside their pin instead, and so does
+# a macro output over its capacitance limit. A register clock pin whose slew is over the
+# clock target gets a buffer of its own beside the register. Returns the nets it added.
+proc violators {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set found {}
+  set kind ""
+  set f [open $file]
+  while {[gets $f line] >= 0} {
+    if {[regexp {^max slew} $line]} { set kind slew }
+    if {[regexp {^max capacitance} $line]} { set kind cap }
+    if {[regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      dict set found $kind $pin $limit
+    }
+  }
+  close $f
+  return $found
+}
+proc loads_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc larger_sizes {cell} {
+  set name [get_property $cell ref_name]
+  if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} { return {} }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+    set other [get_property $lib_cell name]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $other -> n] && $n > $size} { lappend sizes [list $n $other] }
+  }
+  return [lmap s [lsort -integer -index 0 $sizes] {lindex $s 1}]
+}
+proc eco_name {prefix object} {
+  return [string map {/ _ . _ [ _ ] _ $ _ \\ _} ${prefix}_[get_full_name $object]]
+}
+proc buffer_beside {net driver_pin cell} {
+  set db_pin [sta::sta_to_db_pin $driver_pin]
+  set inst [$db_pin getInst]
+  set box [$db_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[[$inst getMaster] isBlock]} {
+    # the SRAMs' pins lie on their lower edge: the buffer goes in the rows below it
+    set y [expr {[[$inst getBBox] yMin] - 2000}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name [eco_name eco_size $net]
+  set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+  insert_buffer -load_pins $loads -buffer_cell $cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_buf -net_name ${name}_net
+  # insert_buffer appends a number to the names it is given: the loads' new net is the one
+  return [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+}
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { return 1e9 }
+  return $slack
+}
+proc size_on_extracted {file target clock_target setup_target} {
+  set block [ord::get_db_block]
+  set added {}
+  set seen {}
+  set found [violators $file]
+  foreach kind {slew cap} {
+    if {![dict exists $found $kind]} { continue }
+    dict for {p limit} [dict get $found $kind] {
+      set pin [get_pins -quiet $p]
+      if {$pin == "" || [string match u_pad_*/pad $p]} { continue }
+      set net [get_nets -of_objects $pin]
+      set db_net [sta::sta_to_db_net $net]
+      if {[dict exists $seen [$db_net getName]] || [$db_net getSigType] == "CLOCK"} { continue }
+      dict set seen [$db_net getName] 1
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} { continue }
+      set cell [get_cells -of_objects $driver]
+      set ref [get_property $cell ref_name]
+      set before [loads_worst_slew $net]
+      if {[string match RM_IHPSG13_* $ref] || [string match sg13g2_dlygate* $ref]} {
+        set slack_before [pin_slack $driver]
+        lappend added [buffer_beside $net $driver sg13g2_buf_4]
+        utl::info FLW 143 "[$db_net getName] ($kind): buffer beside $ref [get_full_name $driver], worst load slew [format %.3f $before] ns, slack [format %.3f $slack_before] -> [format %.3f [pin_slack $driver]] ns"
+        continue
+      }
+      if {$kind == "cap"} {
+        set goal 0.0
+        set steps 2
+      } else {
+        set goal [expr {$target * $limit}]
+        set steps 99
+      }
+      # a larger driver loads the cell before it: a size that makes the paths through the
+      # driver worse, where they are below the setup target, is taken back
+      set slack_before [pin_slack $driver]
+      set final $ref
+      foreach size [larger_sizes $cell] {
+        if {$steps == 0 || ($kind == "slew" && [loads_worst_slew $net] <= $goal)} { break }
+        replace_cell $cell $size
+        set slack [pin_slack $driver]
+        if {$slack < $slack_before && $slack < $setup_target} {
+          replace_cell $cell $final
+          break
+        }
+        set final $size
+        incr steps -1
+      }
+      utl::info FLW 144 "[$db_net getName] ($kind): $ref -> $final, worst load slew [format %.3f $before] -> [format %.3f [loads_worst_slew $net]] ns (limit $limit), slack [format %.3f $slack_before] -> [format %.3f [pin_slack $driver]] ns"
+    }
+  }
+  # register clock pins over the clock target: a buffer of their own beside the register
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} { continue }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_target} { continue }
+    set net [get_nets -of_objects $pin]
+    lassign [$inst getLocation] x y
+    set name [eco_name eco_clock $pin]
+    insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_buf -net_name ${name}_net
+    set new [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    $new setSigType CLOCK
+    lappend added $new [sta::sta_to_db_net $net]
+    utl::info FLW 145 "[get_full_name $pin]: clock slew [format %.3f $slew] ns, a buffer of its own"
+  }
+  return $added
+}
+
 # cell positions before the repair, to find what moved
 set block [ord::get_db_block]
 set before [dict create]
@@ -134,6 +278,9 @@ if { $pass == "drv" } {
   # the constant again, for the figures below: with test_mode free the functional paths are
   # also timed against the shift clocks
   set_case_analysis 0 [get_ports test_mode]
+} elseif { $pass == "size" } {
+  set split_nets [size_on_extracted $reports/eco_${tag}_violators.rpt 0.8 $::env(ECO_CLOCK_SLEW) 0.05]
+  utl::info FLW 146 "sizing: [llength $split_nets] nets added or split"
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
@@ -169,17 +316,16 @@ summary "after repair, estimated"
 # route the torn nets again
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_${tag}_drc.rpt -verbose 1 -droute_end_iter 64
-# antennas of the rerouted nets, as the flow repairs them after its own detailed route
-if { $pass == "drv" } {
-  set round 0
-  while { [check_antennas -report_file $reports/eco_${tag}_antenna_$round.rpt] > 0
-          && $round < $::env(ECO_ANTENNA_ROUNDS) } {
-    incr round
-    repair_antennas -diode_only -allow_congestion
-    detailed_route -output_drc $reports/eco_${tag}_antenna_${round}_drc.rpt -verbose 1 -droute_end_iter 64
-  }
-  utl::info FLW 142 "antenna rounds: $round"
+# antennas of the rerouted nets, as the flow repairs them after its own detailed route: in
+# every session, since each one reroutes nets and the last one is a hold session
+set round 0
+while { [check_antennas -report_file $reports/eco_${tag}_antenna_$round.rpt] > 0
+        && $round < $::env(ECO_ANTENNA_ROUNDS) } {
+  incr round
+  repair_antennas -diode_only -allow_congestion
+  detailed_route -output_drc $reports/eco_${tag}_antenna_${round}_drc.rpt -verbose 1 -droute_end_iter 64
 }
+utl::info FLW 142 "antenna rounds: $round"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
