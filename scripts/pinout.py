@@ -87,6 +87,13 @@ def shift_group(net):
     return None
 
 
+# the net that a chain of buffers starts from: the repair round buffers test_mode's net
+def through_buffers(net):
+    while (iterm := driver(net)) is not None and iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+        net = iterm.getInst().findITerm("A").getNet()
+    return net
+
+
 # the scan group of a register, found through its clock tree and clock gates to the clock mux
 # that test_mode switches
 def register_group(block, inst):
@@ -99,7 +106,7 @@ def register_group(block, inst):
         source = iterm.getInst()
         master = source.getMaster().getName()
         if master.startswith("sg13g2_mux2"):
-            if source.findITerm("S").getNet() != test_mode:
+            if through_buffers(source.findITerm("S").getNet()) != test_mode:
                 return None
             return shift_group(source.findITerm("A1").getNet())
         if master in ("sg13g2_slgcp_1", "sg13g2_lgcp_1"):
