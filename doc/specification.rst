@@ -989,14 +989,16 @@ Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
-of seven sessions, each with one corner and one set of constraints, repairs
+of eight sessions, each with one corner and one set of constraints, repairs
 design rules, setup and hold at the slow corner, then hold at the fast corner
 with the functional constraints and with the shift constraints, then the design
 rules again at the slow corner, then sizes drivers on extracted parasitics twice
-at the slow corner, and last repairs hold at the fast corner once more; the
-router reconnects what each session moved, and each session repairs the
-antennas of the nets that it rerouted, rerouting after each of at most three
-rounds. The design-rule session exists because the hold sessions' delay cells
+at the slow corner, and last repairs hold at the fast corner once more with
+each set of constraints; the router reconnects what each session moved. From
+the design-rule session on, each session repairs the antennas of the nets that
+it rerouted, rerouting after each of at most three rounds; the design-rule
+session's check covers every net, and the sessions before it only report them.
+The design-rule session exists because the hold sessions' delay cells
 drive SRAM inputs and long nets with slow edges. It works on placement
 estimates, which follow the nets that it adds, where extracted parasitics give
 a new net no wire; the delay cells are held, so that none is swapped for a
@@ -1022,8 +1024,8 @@ the typical corner, scaled by the slow corner's 1.39 times the typical slew on
 the worst such pin of flow run 26b) gets a buffer of its own beside the
 register. The second
 sizing session takes the misses that the first one's reroute made on nets
-beside the ones it changed, and the last hold session repairs what the sizing
-moved.
+beside the ones it changed, and the last two hold sessions repair what the
+sizing moved.
 
 Protocol models
 ---------------

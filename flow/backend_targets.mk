@@ -30,7 +30,7 @@ grt: cts
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  size:slow:flow.sdc size:slow:flow.sdc hold:fast:flow.sdc
+  size:slow:flow.sdc size:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc
 # register clock pins over this slew at the slow corner get a buffer of their own: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
 # typical slew on the worst such pin of flow run 26b
@@ -47,17 +47,20 @@ route: cts
 # constraints loaded: design rules, setup and hold at the slow corner, then hold at the fast
 # one with the functional and with the shift constraints, the design rules at the slow corner
 # with the clock fanout, two sizing passes on extracted parasitics, and hold at the fast corner
-# again. The router reconnects the nets that each pass touched.
+# again with each set of constraints. The router reconnects the nets that each pass touched.
+# Antennas are repaired from the design-rule pass on, which checks every net; the passes
+# before it only report them.
 $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	mkdir -p $(ECO_WORK)
 	cp $< $(ECO_WORK)/eco_0.odb
-	step=0; for pass in $(ECO_PASSES); do \
+	step=0; rounds=0; for pass in $(ECO_PASSES); do \
 	  kind=$${pass%%:*}; rest=$${pass#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; next=$$((step + 1)); \
+	  if [ $$kind = drv ]; then rounds=$(ECO_ANTENNA_ROUNDS); fi; \
 	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$$step.log 2>&1 || exit 1; \
 	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_OUTPUT=$(ECO_WORK)/eco_$$next.odb ECO_PASS=$$kind ECO_STEP=$$step \
 	  ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef ECO_SDC=$$sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$$rounds ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
 	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl > $(ECO_WORK)/eco_$$step.log 2>&1 || exit 1; \
 	  step=$$next; \

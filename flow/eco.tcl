@@ -2,9 +2,10 @@
 # rules, setup and hold at the slow corner; hold at the fast corner with the functional and
 # with the shift constraints; the design rules again on placement estimates, because the hold
 # passes' delay cells drive SRAM inputs and long nets; drivers sized on extracted parasitics,
-# twice; and hold at the fast corner once more for what the sizing changed. Cells that a
-# session adds or moves are legalized, their nets' wires are torn up, and the router
-# reconnects them; the antennas of the rerouted nets are repaired in every session.
+# twice; and hold at the fast corner once more with each set of constraints, for what the
+# sizing changed. Cells that a session adds or moves are legalized, their nets' wires are torn
+# up, and the router reconnects them; the antennas of the rerouted nets are repaired from the
+# design-rule session on.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)
@@ -316,8 +317,13 @@ summary "after repair, estimated"
 # route the torn nets again
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_${tag}_drc.rpt -verbose 1 -droute_end_iter 64
-# antennas of the rerouted nets, as the flow repairs them after its own detailed route: in
-# every session, since each one reroutes nets and the last one is a hold session
+# antennas of the rerouted nets, as the flow repairs them after its own detailed route: from
+# the design-rule session on, which checks every net, since each later session reroutes nets
+# and the last ones are hold sessions. The sessions before it only report them
+# (ECO_ANTENNA_ROUNDS = 0). Flow run 29, which repaired them there too, went from -1.544 to
+# -3.707 ns of setup over those three sessions (a reroute took one register's net from 100 to
+# 275 fF); flow run 28, which did not, went from -0.963 to -0.775 ns. The cause was not
+# isolated, and the design-rule session's check covers every net.
 set round 0
 while { [check_antennas -report_file $reports/eco_${tag}_antenna_$round.rpt] > 0
         && $round < $::env(ECO_ANTENNA_ROUNDS) } {
