@@ -56,6 +56,11 @@ F25    make signoff, clean checkout 56dba2b  signed off      -0.878    -19.3    
 F26    OpenROAD 26Q2, ee2a688 and d11f35c    signed off      -1.074    -128.5     +0.024   42        0          63.9%
 F26b   F26, design rules on estimates        repair round    -1.033    -118.9     -0.0004  42        --         --
 F27    make signoff, clean checkout ee2a688  global route    -0.730    -16.5      --       --        --         --
+F26c   F26b with the sizing sessions         repair round    -1.194    -119.2     +0.020   42        --         --
+F28    make signoff, clean checkout e364cb4  signed off      -0.714    -19.85     -0.022   1         0          64.1%
+F28b   F28 with the sizing sessions          repair round    -0.714    -14.04     -0.004   1         --         --
+F28c   F28b, hold with shift constraints     repair round    -0.714    -14.04     -0.003   1         --         --
+F29    make signoff, clean checkout 30daee0  timing checks   -15.82    -1,314     met      37        --         --
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -96,6 +101,15 @@ for slack, electrical, clocks and antenna only. F27 is ``make signoff`` on a cle
 checkout of ee2a688, stopped in global routing (ODB-0373); its figures are the global-route
 hook's, before the antenna repair.
 
+F26c is F26b's database with the repair round's later sessions of commit 30daee0 (sizing,
+sizing, hold at the fast corner), F28b the same on F28's repair-round output, and F28c F28b
+with a hold session for the shift constraints after it, the round of commit 83a87c1; all three
+were finished and judged by the sign-off for slack, electrical, clocks and antenna only, and
+their overflow is that of the global route they descend from. F28 and F29 are ``make
+signoff`` on clean checkouts, run side by side; F29 was stopped during its sign-off after the
+timing checks, with the figures shown. F28's hold figure is the shift mode's at the fast
+corner (functional +0.041 ns).
+
 Records
 -------
 
@@ -126,4 +140,6 @@ Clean-checkout build and sign-off of the new      B18, B19, F25
 floorplan
 The flow on OpenROAD 26Q2, the design-rule        F26, F27
 repair session and the fill's lost polygons
+Sizing on extracted parasitics, a last hold       F26b, F26c, F28, F28b, F28c, F29
+session, and clean-checkout builds
 ================================================  ==========================================

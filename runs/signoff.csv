@@ -3,14 +3,14 @@ escalante,bench_store_interval,2
 escalante,cell_area_um2,971778
 escalante,core_area_um2,2.98422e+06
 escalante,die_area_um2,6.76e+06
-escalante,excepted_endpoints,31344
+escalante,excepted_endpoints,31330
 escalante,exceptions,30
-escalante,hold_slack_ns,-0.000391
+escalante,hold_slack_ns,-0.002769
 escalante,max_delays_ns,50.28
 escalante,multicycles,3
 escalante,period_ns,7.14
-escalante,power_mw,98.3163
-escalante,setup_slack_ns,-1.03281
+escalante,power_mw,98.7252
+escalante,setup_slack_ns,-0.713883
 escalante,synth_cells,49198
-escalante,timed_endpoints,93156
-escalante,wire_length_um,4.39836e+06
+escalante,timed_endpoints,93149
+escalante,wire_length_um,4.38593e+06

@@ -75,42 +75,54 @@ netlist 7.3 MB, SPEF 65 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 t
 
 The machine that builds the project now has OpenROAD 26Q2, on which release 1.0's flow stops
 in global routing (EST-0005 after the antenna repair). The flow since then (commits ee2a688 to
-800e9fe):
+83a87c1):
 
 - antenna repair at global route runs last in the balancing hook, with diodes only, past
   congestion, and with the nets that the flow holds released for it;
 - each SRAM's clock pins are moved until the macro's worst write and read paths have the same
   slack, in place of 0.8 ns ahead of the earliest register;
-- the repair round on the routed database has a fourth session for design rules after the
-  hold sessions, on placement estimates: clock buffers over Liberty's fanout limit get a twin,
-  `test_mode`'s net is repaired with its constant lifted, the hold sessions' delay cells are
-  held, and the antennas of the rerouted nets are repaired with a reroute after each round;
+- the repair round on the routed database has eight sessions: after the setup and hold
+  sessions, a design-rule session on placement estimates (clock buffers over Liberty's fanout
+  limit get a twin, `test_mode`'s net is repaired with its constant lifted, the hold sessions'
+  delay cells are held), two sizing sessions on extracted parasitics (the driver of a net over
+  its slew or capacitance limit takes the next size until its loads are within 80% of the
+  limit, unless that makes a failing path worse; macro outputs and held delay cells get a
+  buffer beside their pin; a register clock pin over 0.17 ns at the slow corner gets a buffer
+  of its own), and a hold session at the fast corner for each set of constraints; antennas are
+  repaired from the design-rule session on;
 - the GDS fill keeps the gaps where no fill square fits, which the fill of release 1.0
   dropped (Metal2 at the core's centre 23.6% there, 33.4% now).
 
-Flow run 26 is that flow run stage by stage in `build/flow`; flow run 26b is the same
-database with the design-rule session on placement estimates (commit 800e9fe), which the
-sign-off judged for slack, electrical, clocks and antenna. Against release 1.0:
+Flow runs 28 and 29 are `make signoff` on clean checkouts of e364cb4 (the round's first four
+sessions) and 30daee0 (seven sessions, antennas repaired in every one). The round of 83a87c1
+is e364cb4's followed by the four sessions that flow run 28c ran on flow run 28's
+repair-round output; no clean-checkout build of 83a87c1 has run. Against release 1.0:
 
-| check | flow run 25 (release 1.0) | flow run 26 | flow run 26b |
-|---|---|---|---|
-| setup, slow corner | -0.878 ns, 107 endpoints | -1.074 ns, 319 | -1.033 ns, 307 |
-| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | met, +0.024 ns | -0.0004 ns (fast, 1 endpoint) |
-| slew (slow / typical / fast) | 63 / 21 / 5 pins | 62 / 35 / 17 | 28 / 10 / 0 |
-| capacitance | 1 pin | 5 | 4 |
-| fanout | 2 clock buffers | none | none |
-| clock-pin slew at typical | met | 1 pin, 189 ps | 1 pin, 200 ps |
-| antenna | 54 nets | none | none |
-| stricter antenna deck (cumulative) | 98 gates, worst ratio 511 | 12 gates, worst 257 | not run |
-| DRC | 1 (M2Fil.h) | clean | not run |
-| LVS | clean | clean | not run |
-| clock skew (own check) | 0.593 ns | 0.488 ns | not run |
-| power, IR drop (functional) | 98.1 mW, 0.77% | 98.3 mW, 0.78% | 98.3 mW, not run |
+| check | flow run 25 (release 1.0) | flow run 28 | flow run 28c | flow run 29 |
+|---|---|---|---|---|
+| built by | `make signoff`, clean checkout | `make signoff`, clean checkout | flow run 28 and four more sessions | `make signoff`, clean checkout, stopped in sign-off |
+| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -0.714 ns, 76 | -15.82 ns, 462 (typical -5.83, fast -0.30) |
+| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | -0.0028 ns (shift, 1) | met |
+| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | none | 154 at slow |
+| capacitance | 1 pin | none | none | 59 at slow |
+| fanout | 2 clock buffers | none | none | not read |
+| clock-pin slew at typical | met | 1 pin, 209 ps | met | met |
+| antenna | 54 nets | none | none | none |
+| DRC | 1 (M2Fil.h) | clean | not run | not run |
+| LVS | clean | clean | not run | not run |
+| clock skew (own check) | 0.593 ns | 0.590 ns | not run | not run |
+| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.7 mW, IR drop not run | not run |
+| global-route overflow | 0 | 1 GCell | (flow run 28's) | 37 GCells |
 
-Flow run 27, `make signoff` on a clean checkout of commit ee2a688, stopped in global routing
-on a diode for a held clock net (ODB-0373), which commit 54d7995 mends. No clean-checkout build
-of the current flow has been run. The records are in `runs/` ("The flow on OpenROAD 26Q2, the
-design-rule repair session and the fill's lost polygons").
+Flow run 29's global route ended congested, and the repair round's reroutes sent nets around
+the congestion: setup went from -1.544 ns before the round to -3.707 ns after its first three
+sessions, and the sizing sessions could resize drivers but not shorten wires. Flow run 28's
+database, from the same files, routed with one overflowed GCell. The records are in `runs/`
+("Sizing on extracted parasitics, a last hold session, and clean-checkout builds"; "The flow
+on OpenROAD 26Q2, the design-rule repair session and the fill's lost polygons").
+`signoff/pending` and `runs/signoff.csv` hold flow run 28c's figures, with the routing row
+from flow run 28; the release section, the hand-off documents and the views' figures stay
+those of release 1.0 (flow run 25).
 
 ## Use
 
@@ -151,11 +163,10 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 
 ## Known weaknesses
 
-- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 26: -1.074 ns, 319 endpoints; 26b -1.033 ns). The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns), because the resizer sees the nets that it adds without wire. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet: the platform's layer resistance (2.5 ohm/um on Metal2 against the rules' 0.44) puts every clock arrival 0.3 ns late at global route (`runs/`, "The flow on OpenROAD 26Q2 ...").
-- 28 SRAM inputs miss their slew limit at the slow corner (flow run 26b, worst `u_cpu.u_hold.u_macro` `A_DIN[40]` 0.985 ns against 0.595) and 10 at typical: long wires behind small buffers, which the design-rule session's placement estimates read shorter than the routes. Four SRAM outputs drive 65 to 70 fF against their 64 fF.
-- One register clock pin, `u_cpu.u_repeat.inject_used`, hangs on an upper level of the tree and sees a 189 to 200 ps slew at typical against 150 ps (flow runs 26 and 26b).
-- The global router counts no track at 42 GCells at the east stack's clock pins, so every global route of the stage goes on past congestion; the detailed router routes them.
-- Two runs of the same global-route stage on 8 threads, side by side on the same cores, did not repeat each other (flow runs 26 and 27: -0.822 ns against -0.730 ns at global route).
+- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
+- The flow does not repeat from run to run: flow runs 28 and 29, from the same files, on 8 threads side by side, ended global routing with 1 and 37 overflowed GCells. Where the global route is congested, the repair round's reroutes send nets around it (flow run 29: a register's net from 100 to 275 fF in the round's first sessions, setup -15.8 ns at sign-off), and the sizing sessions, which resize drivers, cannot shorten those wires. No clean-checkout build of the current round (commit 83a87c1) has run.
+- Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The sizing sessions repair the drivers on extracted parasitics; before them flow run 28 had 34 SRAM-input slew misses at the slow corner.
+- 26 register clock pins hang on upper levels of the `clk_core` tree rather than on leaves; the sizing sessions give one over 0.17 ns at the slow corner a buffer of its own (flow run 28: `u_cpu.u_repeat.inject_used` at 209 ps at typical before them).
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
 - The four SRAM wrappers repeat the same BIST comparator code; one shared collar module would remove it.
 - One mutant survives: inverting the M2 ownership test in commit control. It is equivalent, because a repeat's outcome is registered two cycles after it fires and so always finds its access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4 or W).
