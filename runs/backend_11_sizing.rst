@@ -2,9 +2,10 @@ Sizing on extracted parasitics, a last hold session, and clean-checkout builds
 ==============================================================================
 
 The experiments below ran on flow run 26b's routed database (the repair round's output
-after its design-rule session on placement estimates, commit 800e9fe) and on flow run 26's
-database before the repair round, in folders of their own under ``/var/cache/escalante``,
-with 4 threads each, beside flow run 28. Their figures come from the repair round's own
+after its design-rule session on placement estimates, commit 800e9fe), on flow run 26's
+database before the repair round and on flow run 28's repair-round output, in folders of their
+own under ``/var/cache/escalante``, with 4 threads each (flow run 28c's hold session 8),
+beside flow runs 28 and 29. Their figures come from the repair round's own
 extraction (``flow/eco_extract.tcl``: the kit's extraction rules, scaled by 1.12 at the slow
 corner and 0.88 at the fast one) and a plain timing session on it with one corner and one set
 of constraints loaded, not from the sign-off, except where a sign-off run is named. On flow
@@ -15,7 +16,8 @@ and 0.2 pF on every net, tighter than Liberty's for most cells), so they are hig
 sign-off's, which judges Liberty's.
 
 Flow run 28 is ``make signoff`` on a clean checkout of e364cb4 (the flow of flow run 26b) and
-flow run 29 the same on a clean checkout of 30daee0 (this record's flow), each on 8 threads;
+flow run 29 the same on a clean checkout of 30daee0 (the round with the sizing sessions, as
+it stood before commit 83a87c1), each on 8 threads;
 they ran side by side from 18:37 and 19:39.
 
 The routing check's tool row, again
@@ -143,16 +145,17 @@ A third version held every cell that the session did not resize or add in place
 (``LOCKED``) while the changed ones were legalized, so that no unchanged cell's nets would be
 torn up. On flow run 26b's database its first session rerouted 559 nets (1,407 without the
 lock) and read, extracted, setup -1.094 ns at the slow corner against -0.995 ns without the
-lock, with a new SRAM-input miss at ``u_cpu.u_hold.u_macro.u_macro/A_DIN[34]`` (0.79 ns):
-a resized cell with locked neighbours is legalized farther from its place. The worst path's
-``xor2_1`` drove 50 fF there, with its cells where they stood: the wires rerouted beside its
-nets change their coupling. The lock was not taken into the flow, and the line was stopped
+lock, with a new SRAM-input miss at ``u_cpu.u_hold.u_macro.u_macro/A_DIN[34]`` (0.79 ns),
+probably because a resized cell with locked neighbours is legalized farther from its place
+(the displacements were not measured). The worst path's ``xor2_1`` drove 50 fF there, with
+the path's cells locked where they stood, which leaves the coupling to the wires rerouted
+beside its nets as the change. The lock was not taken into the flow, and the line was stopped
 after that session. On this database the worst setup path moves by 0.1 to 0.2 ns with any
 reroute near it: its ``xor2_1`` (no larger ``xor2`` exists in the library) drives a 181 um
 net to ``wire28931``, which stands 224 um east and 423 um south of the next gate.
 
 Flow run 28: make signoff on a clean checkout of e364cb4
--------------------------------------------------------
+--------------------------------------------------------
 
 ``make signoff`` on a clean clone of e364cb4 in ``/var/cache/escalante/clean28``, 8 threads,
 sign-off at ``-j 8``, beside the experiments above and, from 19:39, beside flow run 29: 232
@@ -169,9 +172,9 @@ against the recorded -1.0328 ns (excepted endpoints 31,330 against 31,344). ``ma
 stopped (``chain 0 has flops of groups [None]``): the repair round's design-rule session,
 since commit 800e9fe, buffers ``test_mode``'s net, and the pinout script looked for the
 group multiplexers' select on the pad's own net; commit f290052 follows the net through the
-buffers, and the pinout and test pin map were then written from flow run 28's database
-without a difference from release 1.0's but the run's name and the tester's clock windows
-(up to 0.03 ns).
+buffers. With it the pinout and the test pin map were written to a scratch folder from flow
+run 28's database, and differ from release 1.0's only in the run's name and the tester's clock
+windows (by up to 0.03 ns); the committed documents stay release 1.0's.
 
 Figures (sign-off command 1.6d):
 
@@ -224,7 +227,7 @@ from -0.963 to -0.775 ns. In flow run 29 a reroute there took the net of
 of e364cb4 followed by the four sessions that flow runs 28b and 28c ran.
 
 Flow run 29: make signoff on a clean checkout of 30daee0
--------------------------------------------------------
+--------------------------------------------------------
 
 ``make signoff`` on a clean clone of 30daee0 in ``/var/cache/escalante/clean29``, 8 threads,
 from 19:39 beside flow run 28 and the experiments. Its global route ended with 37 overflowed
@@ -244,7 +247,8 @@ hold met, no clock-pin slew miss, antenna none, routing ``top_layer`` open (the 
 of the electrical items only by count, so its fanout figure was not read). The run was
 stopped at 22:47 during the sign-off's gate-level simulation, before DRC, LVS, power, the
 own checks and the documents, since its layout cannot serve as a result: nets that the
-repair round's reroutes sent around congestion carry several times their placed length.
+repair round's reroutes sent around congestion carry several times their earlier capacitance
+(``u_data_cache.data_dout[28]`` 2.75 times).
 The round's sessions repair a net's driver for the wire it has, and cannot bring back a
 wire of millimetres; the global route that they start from decides how far they detour.
 
@@ -275,3 +279,19 @@ own checks were not run on flow run 28c; flow run 28, whose layout it changes in
 round only, passed them.
 The routed picture of flow run 28c is ``runs/routed_run28c.png``, and the worst setup path of
 flow run 28 ``runs/flow_run_28_paths.txt``.
+
+Where flow runs 28 and 29 part
+------------------------------
+
+The two clean checkouts built the same files with the same thread count. Their databases
+were compared instance by instance (name, master and location) after each stage: synthesis,
+floorplan, the first global placement, the I/O placement, the timing-driven global placement
+(``3_3_place_gp``) and the resizing after it (``3_4_place_resized``) are the same in both
+(the global placement logs agree in every iteration, HPWL and overflow). The detailed
+placement (``3_5_place_dp``) of that same input is not: its legalization moved the cells by
+336,518.9 um in all in flow run 28 and by 336,499.6 um in flow run 29, and after its hook
+22,981 of 48,980 instances stand elsewhere (median 3.8 um apart) and flow run 29 has one
+instance more. From there the tree (405 and 240 instances of their own), the global route
+(1 against 37 overflowed GCells) and everything after differ. The flow has no step that
+repeats once the detailed placer has run, so the closure's figures spread from run to run:
+setup ended at -0.714 ns in flow run 28 and at -15.8 ns in flow run 29.

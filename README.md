@@ -164,7 +164,7 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 ## Known weaknesses
 
 - Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
-- The flow does not repeat from run to run: flow runs 28 and 29, from the same files, on 8 threads side by side, ended global routing with 1 and 37 overflowed GCells. Where the global route is congested, the repair round's reroutes send nets around it (flow run 29: a register's net from 100 to 275 fF in the round's first sessions, setup -15.8 ns at sign-off), and the sizing sessions, which resize drivers, cannot shorten those wires. No clean-checkout build of the current round (commit 83a87c1) has run.
+- The flow does not repeat from run to run: flow runs 28 and 29, from the same files, on 8 threads side by side, are the same instance by instance up to the resizing after global placement, and part in the detailed placement (legalization displacement 336,518.9 um against 336,499.6 um on the same input); they ended global routing with 1 and 37 overflowed GCells. Where the global route is congested, the repair round's reroutes send nets around it (flow run 29: a register's net from 100 to 275 fF in the round's first sessions, setup -15.8 ns at sign-off), and the sizing sessions, which resize drivers, cannot shorten those wires. No clean-checkout build of the current round (commit 83a87c1) has run.
 - Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The sizing sessions repair the drivers on extracted parasitics; before them flow run 28 had 34 SRAM-input slew misses at the slow corner.
 - 26 register clock pins hang on upper levels of the `clk_core` tree rather than on leaves; the sizing sessions give one over 0.17 ns at the slow corner a buffer of its own (flow run 28: `u_cpu.u_repeat.inject_used` at 209 ps at typical before them).
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
