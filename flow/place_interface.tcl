@@ -92,7 +92,14 @@ proc interface_cells {macro} {
       lappend cells $driver
     }
   }
-  return [lsort -unique $cells]
+  # by name: the group keeps its cells in the order they are added and the detailed placer
+  # legalizes them in that order, so an order of the objects' handles, which follow memory
+  # addresses, made the detailed placement differ from run to run on the same input
+  set named {}
+  foreach cell $cells {
+    dict set named [$cell getName] $cell
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # the strip on the pin side, whole rows and sites from the halo on: pins are on the south edge
