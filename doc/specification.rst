@@ -1027,6 +1027,19 @@ sizing session takes the misses that the first one's reroute made on nets
 beside the ones it changed, and the last two hold sessions repair what the
 sizing moved.
 
+Each session extracts the database it starts from with the kit's reference
+extraction rules, with 12% more capacitance at the slow corner and 12% less at
+the fast one (the spread of the kit's other rule sets) and the nominal
+resistance, as the sign-off's wire corners do. The rules hold no via
+resistance, so the extractor takes each via's from the database, where the
+platform's RC settings for the estimates leave 2 ohm; the sessions, and the
+hand-off parasitics, set the kit's values from its technology LEF (20 ohm for
+Via1 to Via4) first. On flow run 28c's final database this extraction gives
+the sign-off's setup and hold figures at both corners (setup -0.7139 ns at the
+slow corner, shift hold -0.0028 ns at the fast one), where the extraction of
+flow runs to 28c, with 2 ohm vias and the resistance scaled with the
+capacitance, read -0.7531 and +0.0449 ns.
+
 Protocol models
 ---------------
 

@@ -9,7 +9,9 @@ read_db $::env(FINAL_ODB)
 # parasitics of the routed layout
 # The rules hold one process corner. The slow and fast files carry 12% more and 12% less
 # capacitance than the nominal extraction, as the sign-off's wire corners do, with the nominal
-# resistance in all three.
+# resistance in all three, and the kit's via resistance (cut_resistance.tcl).
+source [file join [file dirname [info script]] cut_resistance.tcl]
+set_kit_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
