@@ -12,6 +12,9 @@ if { !$routed } {
   exit
 }
 
+# the kit's via resistance, as the repair round and the sign-off extract with
+source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
+set_kit_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
