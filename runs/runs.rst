@@ -61,6 +61,9 @@ F28    make signoff, clean checkout e364cb4  signed off      -0.714    -19.85   
 F28b   F28 with the sizing sessions          repair round    -0.714    -14.04     -0.004   1         --         --
 F28c   F28b, hold with shift constraints     repair round    -0.714    -14.04     -0.003   1         --         --
 F29    make signoff, clean checkout 30daee0  timing checks   -15.82    -1,314     met      37        --         --
+F30    make signoff, clean checkout 456e02b  synthesis       --        --         --       --        --         --
+F31    make signoff, clean checkout 2d7eccc  repair round    -2.743    -216.1     +0.026   39        0          --
+F31b   make route, clean checkout 2d7eccc    detailed route  -0.746    -100.3     --       39        --         --
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -110,6 +113,14 @@ signoff`` on clean checkouts, run side by side; F29 was stopped during its sign-
 timing checks, with the figures shown. F28's hold figure is the shift mode's at the fast
 corner (functional +0.041 ns).
 
+F30 was stopped in synthesis when the cause of the runs' differences was found. F31 and F31b
+are clean checkouts of 2d7eccc run side by side to see the flow repeat: their databases are
+the same byte for byte through the tree, and F31b was stopped in the detailed route; its
+figures are the global-route hook's. F31 was stopped in the finishing step after the repair
+round; its figures are from the round's output with the extraction of 7eeaf1c (the kit's via
+resistance), one corner a timing session, with no sign-off; its DRC figure is the detailed
+router's.
+
 Records
 -------
 
@@ -142,4 +153,6 @@ The flow on OpenROAD 26Q2, the design-rule        F26, F27
 repair session and the fill's lost polygons
 Sizing on extracted parasitics, a last hold       F26b, F26c, F28, F28b, F28c, F29
 session, and clean-checkout builds
+Repeatable placement, the repair round's          F30, F31, F31b, F32
+extraction, and the closing build
 ================================================  ==========================================
