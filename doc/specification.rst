@@ -1027,6 +1027,17 @@ sizing session takes the misses that the first one's reroute made on nets
 beside the ones it changed, and the last two hold sessions repair what the
 sizing moved.
 
+The router's reroute of the nets that a session tears up (every net of a cell
+that it adds, resizes or moves) can lose more than the session's repair gains:
+the incremental global route gives a torn net whatever GCells the other torn
+nets leave, without regard to timing, and a 72 um connection on the worst path
+came back at 165 fF (flow run 31). So a setup, design-rule or sizing session's
+output is kept only when the extracted setup WNS at the slow corner, with the
+functional constraints, is no more than 0.02 ns below the one before it;
+otherwise the next session starts from the session's input. Hold sessions are
+always kept, because hold must be met. The round writes each decision to
+``guard.txt`` in its work folder.
+
 Each session extracts the database it starts from with the kit's reference
 extraction rules, with 12% more capacitance at the slow corner and 12% less at
 the fast one (the spread of the kit's other rule sets) and the nominal

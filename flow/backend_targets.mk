@@ -37,6 +37,13 @@ ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow
 ECO_CLOCK_SLEW = 0.17
 ECO_ANTENNA_ROUNDS = 3
 ECO_HOLD_MARGIN = 0.05
+# A setup, design-rule or sizing session's output is kept only when the extracted setup WNS at
+# the slow corner after it is no worse than this below the one before it; otherwise the next
+# session starts from the session's input. The router's reroute of the nets that a session
+# tears up can lose more than the repair gains: flow run 32's setup session went from -1.405
+# to -2.305 ns and its second sizing session took an SRAM output's net from 30 to 361 fF.
+# Hold sessions are always kept.
+ECO_GUARD_TOLERANCE = 0.02
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 route: cts
@@ -52,6 +59,7 @@ route: cts
 # before it only report them.
 $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	mkdir -p $(ECO_WORK)
+	rm -f $(ECO_WORK)/guard.txt
 	cp $< $(ECO_WORK)/eco_0.odb
 	step=0; rounds=0; for pass in $(ECO_PASSES); do \
 	  kind=$${pass%%:*}; rest=$${pass#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; next=$$((step + 1)); \
@@ -63,6 +71,29 @@ $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$$rounds ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
 	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl > $(ECO_WORK)/eco_$$step.log 2>&1 || exit 1; \
+	  if [ $$kind != hold ]; then \
+	    if [ $$corner != slow ]; then \
+	      ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=slow ECO_SPEF=$(ECO_WORK)/eco_$$step.slow.spef \
+	      openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$${step}_slow.log 2>&1 || exit 1; \
+	    fi; \
+	    ECO_INPUT=$(ECO_WORK)/eco_$$next.odb ECO_CORNER=slow ECO_SPEF=$(ECO_WORK)/guard_$$next.slow.spef \
+	    openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_guard_$$next.log 2>&1 || exit 1; \
+	    ECO_GUARD_ODB=$(ECO_WORK)/eco_$$step.odb ECO_GUARD_SPEF=$(ECO_WORK)/eco_$$step.slow.spef CONSTRAINTS_DIR=$(abspath constraints) \
+	    openroad -no_init -no_splash -threads 8 -exit flow/eco_guard.tcl > $(ECO_WORK)/guard_before_$$step.log 2>&1 || exit 1; \
+	    ECO_GUARD_ODB=$(ECO_WORK)/eco_$$next.odb ECO_GUARD_SPEF=$(ECO_WORK)/guard_$$next.slow.spef CONSTRAINTS_DIR=$(abspath constraints) \
+	    openroad -no_init -no_splash -threads 8 -exit flow/eco_guard.tcl > $(ECO_WORK)/guard_after_$$next.log 2>&1 || exit 1; \
+	    before=$$(sed -n 's/^ECO_GUARD setup \([-0-9.]*\) .*/\1/p' $(ECO_WORK)/guard_before_$$step.log); \
+	    after=$$(sed -n 's/^ECO_GUARD setup \([-0-9.]*\) .*/\1/p' $(ECO_WORK)/guard_after_$$next.log); \
+	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "repair round: no guard figure for session $$step"; exit 1; fi; \
+	    if awk "BEGIN { exit !($$after >= $$before - $(ECO_GUARD_TOLERANCE)) }"; then \
+	      echo "session $$step $$kind: setup $$before -> $$after ns, kept" >> $(ECO_WORK)/guard.txt; \
+	    else \
+	      echo "session $$step $$kind: setup $$before -> $$after ns, taken back" >> $(ECO_WORK)/guard.txt; \
+	      cp $(ECO_WORK)/eco_$$step.odb $(ECO_WORK)/eco_$$next.odb; \
+	    fi; \
+	  else \
+	    echo "session $$step $$kind: kept (hold)" >> $(ECO_WORK)/guard.txt; \
+	  fi; \
 	  step=$$next; \
 	done; \
 	cp $(ECO_WORK)/eco_$$step.odb $(FLOW_RESULTS)/5_route.odb
