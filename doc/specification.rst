@@ -1041,15 +1041,14 @@ always kept, because hold must be met. The round writes each decision to
 Each session extracts the database it starts from with the kit's reference
 extraction rules, with 12% more capacitance at the slow corner and 12% less at
 the fast one (the spread of the kit's other rule sets) and the nominal
-resistance, as the sign-off's wire corners do. The rules hold no via
-resistance, so the extractor takes each via's from the database, where the
-platform's RC settings for the estimates leave 2 ohm; the sessions, and the
-hand-off parasitics, set the kit's values from its technology LEF (20 ohm for
-Via1 to Via4) first. On flow run 28c's final database this extraction gives
-the sign-off's setup and hold figures at both corners (setup -0.7139 ns at the
-slow corner, shift hold -0.0028 ns at the fast one), where the extraction of
-flow runs to 28c, with 2 ohm vias and the resistance scaled with the
-capacitance, read -0.7531 and +0.0449 ns.
+resistance, as the sign-off's wire corners do. The sessions, the hand-off
+parasitics and the own skew check first set the cut layers' resistance to the
+kit's technology LEF values, as the sign-off does (the platform's RC settings
+leave 2 ohm in the database); the extraction's output is the same either way.
+On flow run 28c's final database this extraction gives the sign-off's setup and
+hold figures at both corners (setup -0.7139 ns at the slow corner, shift hold
+-0.0028 ns at the fast one), where the extraction of flow runs to 28c, with the
+resistance scaled with the capacitance, read -0.7531 and +0.0449 ns.
 
 Protocol models
 ---------------

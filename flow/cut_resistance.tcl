@@ -1,10 +1,9 @@
-# Via resistance for extraction. The extraction rules hold no via resistance, so the extractor
-# takes each via's from the database's cut layer, and the platform's RC settings, which every
-# stage sources for its estimates, write 2 ohm there (set_layer_rc -via) where the kit's
-# technology LEF gives 20 ohm. The sign-off extracts with the kit's values. On flow run 28c's
-# final database the repair round's extraction with 2 ohm vias read +0.045 ns of shift hold at
-# the fast corner where the sign-off read -0.0028 ns; with the kit's values it reads the
-# sign-off's figures to the picosecond at both corners.
+# Via resistance for extraction. The platform's RC settings, which every stage sources for its
+# estimates, write 2 ohm into the database's via layers (set_layer_rc -via) where the kit's
+# technology LEF gives 20 ohm, and the sign-off sets the kit's values before it extracts. The
+# extractor's output does not depend on them: on flow run 28c's final database the SPEF with the
+# kit's values is the same, line for line after the date, as with the database's 2 ohm. They are
+# set so that the flow's extraction starts from the same database as the sign-off's.
 proc kit_cut_resistances {} {
   set path $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
   set file [open $path]

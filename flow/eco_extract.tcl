@@ -8,7 +8,8 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 # The kit's reference rules are nominal. The slow and fast corners carry 12% more and 12% less
 # capacitance, the spread of the kit's other rule sets, with the nominal resistance, as the
 # sign-off's wire corners do. Flow runs to 28c scaled the resistance too, which read setup
-# 0.04 ns worse than the sign-off at the slow corner.
+# 0.04 ns worse than the sign-off at the slow corner and shift hold 0.048 ns better at the fast
+# one.
 set factor [dict get {slow 1.12 fast 0.88 typ 1.0} $::env(ECO_CORNER)]
 adjust_rc -cc_factor $factor -gndc_factor $factor
 write_spef $::env(ECO_SPEF)

@@ -64,6 +64,8 @@ F29    make signoff, clean checkout 30daee0  timing checks   -15.82    -1,314   
 F30    make signoff, clean checkout 456e02b  synthesis       --        --         --       --        --         --
 F31    make signoff, clean checkout 2d7eccc  repair round    -2.743    -216.1     +0.026   39        0          --
 F31b   make route, clean checkout 2d7eccc    detailed route  -0.746    -100.3     --       39        --         --
+F32    make signoff, clean checkout 56ef04c  signed off      -11.198   -877.8     +0.052   39        0          64.2%
+F32g   F32's route, round with the guard     repair round    -0.947    -129.5     +0.039   39        --         --
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -117,9 +119,12 @@ F30 was stopped in synthesis when the cause of the runs' differences was found. 
 are clean checkouts of 2d7eccc run side by side to see the flow repeat: their databases are
 the same byte for byte through the tree, and F31b was stopped in the detailed route; its
 figures are the global-route hook's. F31 was stopped in the finishing step after the repair
-round; its figures are from the round's output with the extraction of 7eeaf1c (the kit's via
-resistance), one corner a timing session, with no sign-off; its DRC figure is the detailed
-router's.
+round; its figures are from the round's output with the extraction of 7eeaf1c (the sign-off's
+wire corners), one corner a timing session, with no sign-off; its DRC figure is the detailed
+router's. F32 is ``make signoff`` on a clean checkout of 56ef04c; F32g is F32's detailed
+route through the repair round with the guard that later went into the flow, run by a script
+with the same session scripts, finished, and judged by the sign-off for slack, electrical,
+clocks and antenna only.
 
 Records
 -------

@@ -14,10 +14,10 @@ and the data cache stack on the east edge below the reserved corner, each macro 
 across a channel that opens toward the pipeline.
 
 The design is **not signed off**. Release 1.0 below is the best routed database from a clean
-checkout: flow run 25, built and judged by one `make signoff`. The flow has changed since
-(see "Since release 1.0"): `signoff/pending` and `runs/signoff.csv` now hold the figures of
-flow runs 26 and 26b, the latest layout, built stage by stage with OpenROAD 26Q2; the pending
-list names every check that still fails, with its figure and cause.
+checkout of its day: flow run 25, built and judged by one `make signoff`. The flow has changed
+since (see "Since release 1.0"): `signoff/pending` and `runs/signoff.csv` now hold the figures
+of flow run 32, `make signoff` on a clean checkout of 56ef04c; the pending list names every
+check that still fails, with its figure and cause.
 
 RTL freeze: commit d9cc203. The RTL has not changed since.
 
@@ -75,54 +75,57 @@ netlist 7.3 MB, SPEF 65 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 t
 
 The machine that builds the project now has OpenROAD 26Q2, on which release 1.0's flow stops
 in global routing (EST-0005 after the antenna repair). The flow since then (commits ee2a688 to
-83a87c1):
+the last):
 
 - antenna repair at global route runs last in the balancing hook, with diodes only, past
   congestion, and with the nets that the flow holds released for it;
 - each SRAM's clock pins are moved until the macro's worst write and read paths have the same
   slack, in place of 0.8 ns ahead of the earliest register;
 - the repair round on the routed database has eight sessions: after the setup and hold
-  sessions, a design-rule session on placement estimates (clock buffers over Liberty's fanout
-  limit get a twin, `test_mode`'s net is repaired with its constant lifted, the hold sessions'
-  delay cells are held), two sizing sessions on extracted parasitics (the driver of a net over
-  its slew or capacitance limit takes the next size until its loads are within 80% of the
-  limit, unless that makes a failing path worse; macro outputs and held delay cells get a
-  buffer beside their pin; a register clock pin over 0.17 ns at the slow corner gets a buffer
-  of its own), and a hold session at the fast corner for each set of constraints; antennas are
+  sessions, a design-rule session on placement estimates, two sizing sessions on extracted
+  parasitics and a hold session at the fast corner for each set of constraints; antennas are
   repaired from the design-rule session on;
-- the GDS fill keeps the gaps where no fill square fits, which the fill of release 1.0
-  dropped (Metal2 at the core's centre 23.6% there, 33.4% now).
+- the GDS fill keeps the gaps where no fill square fits (Metal2 at the core's centre 23.6% in
+  release 1.0, 33.4% now);
+- the flow repeats: the macros' interface cells enter their placement groups in name order
+  (2d7eccc; before, the order followed memory addresses and the detailed placement differed
+  from run to run). Two clean checkouts are the same byte for byte through the clock tree and
+  again from the detailed route;
+- the repair round extracts as the sign-off does, with the capacitance alone spread by 12% at
+  the slow and fast corners and the nominal resistance (7eeaf1c); flow runs to 28c scaled the
+  resistance too. On flow run 28c's database this gives the sign-off's figures to the
+  picosecond, where the old extraction read +0.045 ns of shift hold for the sign-off's
+  -0.0028 ns. Every extraction of the flow also sets the kit's via resistance first, as the
+  sign-off does, which leaves its output unchanged;
+- last, after flow run 32: a setup, design-rule or sizing session of the repair round is kept
+  only when the extracted setup WNS at the slow corner does not fall by more than 0.02 ns.
 
-Flow runs 28 and 29 are `make signoff` on clean checkouts of e364cb4 (the round's first four
-sessions) and 30daee0 (seven sessions, antennas repaired in every one). The round of 83a87c1
-is e364cb4's followed by the four sessions that flow run 28c ran on flow run 28's
-repair-round output; no clean-checkout build of 83a87c1 has run. Against release 1.0:
+Flow run 32 is `make signoff` on a clean checkout of 56ef04c (everything above but the guard).
+Its repair round lost setup in the reroutes of its sessions, and its sign-off failed by far
+more than flow run 28's. Flow run 32g is flow run 32's routed database through the round with
+the guard, judged for slack, electrical, clocks and antenna only; no clean-checkout build of
+the guard has run. Against release 1.0:
 
-| check | flow run 25 (release 1.0) | flow run 28 | flow run 28c | flow run 29 |
+| check | flow run 25 (release 1.0) | flow run 28 | flow run 32 | flow run 32g |
 |---|---|---|---|---|
-| built by | `make signoff`, clean checkout | `make signoff`, clean checkout | flow run 28 and four more sessions | `make signoff`, clean checkout, stopped in sign-off |
-| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -0.714 ns, 76 | -15.82 ns, 462 (typical -5.83, fast -0.30) |
-| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | -0.0028 ns (shift, 1) | met |
-| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | none | 154 at slow |
-| capacitance | 1 pin | none | none | 59 at slow |
-| fanout | 2 clock buffers | none | none | not read |
+| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of 56ef04c | flow run 32's route, round with the guard |
+| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -11.198 ns, 427 (typical -2.888) | -0.947 ns, 325 |
+| recovery | met | met | -8.117 ns slow, -1.637 typical | met |
+| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | met | met |
+| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | 172 / 47 / 4 | 2 / 1 / 1 |
+| capacitance | 1 pin | none | 47 / 44 / 37 | none |
+| fanout | 2 clock buffers | none | none | none |
 | clock-pin slew at typical | met | 1 pin, 209 ps | met | met |
 | antenna | 54 nets | none | none | none |
-| DRC | 1 (M2Fil.h) | clean | not run | not run |
-| LVS | clean | clean | not run | not run |
-| clock skew (own check) | 0.593 ns | 0.590 ns | not run | not run |
-| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.7 mW, IR drop not run | not run |
-| global-route overflow | 0 | 1 GCell | (flow run 28's) | 37 GCells |
+| DRC | 1 (M2Fil.h) | clean | clean | not run |
+| LVS | clean | clean | clean | not run |
+| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.4 mW, 0.81% | not run |
+| global-route overflow | 0 | 1 GCell | 39 GCells | (flow run 32's) |
 
-Flow run 29's global route ended congested, and the repair round's reroutes sent nets around
-the congestion: setup went from -1.544 ns before the round to -3.707 ns after its first three
-sessions, and the sizing sessions could resize drivers but not shorten wires. Flow run 28's
-database, from the same files, routed with one overflowed GCell. The records are in `runs/`
-("Sizing on extracted parasitics, a last hold session, and clean-checkout builds"; "The flow
-on OpenROAD 26Q2, the design-rule repair session and the fill's lost polygons").
-`signoff/pending` and `runs/signoff.csv` hold flow run 28c's figures, with the routing row
-from flow run 28; the release section, the hand-off documents and the views' figures stay
-those of release 1.0 (flow run 25).
+The records are in `runs/` ("Repeatable placement, the repair round's extraction, and the
+closing build"; "Sizing on extracted parasitics, a last hold session, and clean-checkout
+builds"). The release section, the hand-off documents and the views' figures stay those of
+release 1.0 (flow run 25).
 
 ## Use
 
@@ -163,8 +166,9 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 
 ## Known weaknesses
 
-- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
-- The flow does not repeat from run to run: flow runs 28 and 29, from the same files, on 8 threads side by side, are the same instance by instance up to the resizing after global placement, and part in the detailed placement (legalization displacement 336,518.9 um against 336,499.6 um on the same input); they ended global routing with 1 and 37 overflowed GCells. Where the global route is congested, the repair round's reroutes send nets around it (flow run 29: a register's net from 100 to 275 fF in the round's first sessions, setup -15.8 ns at sign-off), and the sizing sessions, which resize drivers, cannot shorten those wires. No clean-checkout build of the current round (commit 83a87c1) has run.
+- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints; flow run 32g: -0.947 ns, 325 endpoints). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
+- The repair round's reroutes: each session tears up the nets of every cell that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing. In flow run 32 the setup session's reroute took a 72 um net on the worst path to 165 fF and the second sizing session's an SRAM output's net from 30 to 361 fF; its sign-off read setup -11.198 ns and recovery -8.117 ns. Neither the global route stage's layer settings nor the router's critical-net ordering changed the reroute. The guard now in the flow takes such a session back (flow run 32g: -0.947 ns), but has not run in a clean-checkout build, and a session that it takes back repairs nothing.
+- Clock skew (own check) on flow run 32: clk_core 0.732 ns at the slow corner and shift groups 1 and 3 0.606 and 0.732 ns against 0.6 ns (flow run 28: 0.590 ns); not measured on flow run 32g.
 - Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The sizing sessions repair the drivers on extracted parasitics; before them flow run 28 had 34 SRAM-input slew misses at the slow corner.
 - 26 register clock pins hang on upper levels of the `clk_core` tree rather than on leaves; the sizing sessions give one over 0.17 ns at the slow corner a buffer of its own (flow run 28: `u_cpu.u_repeat.inject_used` at 209 ps at typical before them).
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
