@@ -1018,11 +1018,25 @@ extracted parasitics and replaces the driver of each such net by the next size
 of the same cell until every load is within 80% of its slew limit; a size that
 makes the paths through the driver worse, where they are below 0.05 ns of
 setup slack, is taken back. A macro output, which cannot be resized, and a held
-delay cell get a buffer beside their pin instead. A register clock pin whose
-slew at the slow corner is over 0.17 ns (80% of the 150 ps clock-pin limit at
-the typical corner, scaled by the slow corner's 1.39 times the typical slew on
-the worst such pin of flow run 26b) gets a buffer of its own beside the
-register. The second
+delay cell get a buffer beside their pin instead. An SRAM input that is still
+over 80% of its limit behind the resized driver gets a buffer in the rows below
+its pin, driving that pin alone: there the wire, not the driver, makes the slew
+(flow run 32g's hold buffer macro ``A_DIN[34]``, 0.64 ns at the slow corner
+behind a ``buf_16``), and the requirements ask for a driver beside the macro. A
+register clock pin whose slew at the slow corner is over 0.17 ns (80% of the
+150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39
+times the typical slew on the worst such pin of flow run 26b) is moved to the
+nearest leaf net of its own tree (the same root through buffers and delay
+cells only) whose driver lies within 150 um and which has fewer than 8 loads,
+none of them a buffer; only where there is none does it get a buffer of its own
+beside the register. The tree builder hangs a few registers on the nets above
+its leaves, and a buffer of its own adds its delay to the register's clock: on
+flow run 32's detailed route it made ``u_cpu.u_hold.below_tail[12]`` the latest
+register of ``clk_core``, 0.28 ns later than before. In every session the clock
+tree's cells (each cell that drives a clock net) stay locked while the added
+and resized cells are legalized, since a tree cell that the legalizer moves
+tears up two clock nets: one leaf buffer moved by 12 um there made its eight
+registers 0.065 ns later after the reroute. The second
 sizing session takes the misses that the first one's reroute made on nets
 beside the ones it changed, and the last two hold sessions repair what the
 sizing moved.

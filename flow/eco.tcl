@@ -3,9 +3,9 @@
 # with the shift constraints; the design rules again on placement estimates, because the hold
 # passes' delay cells drive SRAM inputs and long nets; drivers sized on extracted parasitics,
 # twice; and hold at the fast corner once more with each set of constraints, for what the
-# sizing changed. Cells that a session adds or moves are legalized, their nets' wires are torn
-# up, and the router reconnects them; the antennas of the rerouted nets are repaired from the
-# design-rule session on.
+# sizing changed. Cells that a session adds or moves are legalized with the clock tree's cells
+# locked, their nets' wires are torn up, and the router reconnects them; the antennas of the
+# rerouted nets are repaired from the design-rule session on.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)
@@ -115,8 +115,10 @@ proc split_clock_fanout {limit} {
 # 0.99 ns). The driver of a net that misses a slew limit is replaced by the next size of the
 # same cell until every load is within the target share of the limit; a macro output, which
 # cannot be resized, and a held delay cell get a buffer beside their pin instead, and so does
-# a macro output over its capacitance limit. A register clock pin whose slew is over the
-# clock target gets a buffer of its own beside the register. Returns the nets it added.
+# a macro output over its capacitance limit. An SRAM input that the resized driver leaves
+# over the target gets a buffer beside the macro. A register clock pin whose slew is over the
+# clock target moves to a nearby leaf of its tree, or gets a buffer of its own beside the
+# register. Returns the nets it added or whose loads changed.
 proc violators {file} {
   report_check_types -max_slew -max_capacitance -violators > $file
   set found {}
@@ -177,6 +179,64 @@ proc pin_slack {pin} {
   if {![string is double -strict $slack]} { return 1e9 }
   return $slack
 }
+# A clock tree's buffers and the delay cells that balance it pass the clock unchanged: the
+# root of a clock net is the first net above it whose driver is neither.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
+  }
+  return "NULL"
+}
+proc passes_clock {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver == "NULL" || ![passes_clock [$driver getInst]]} { return $net }
+    set input [[$driver getInst] findITerm A]
+    if {$input == "NULL" || [$input getNet] == "NULL"} { return $net }
+    set net [$input getNet]
+  }
+  return $net
+}
+# the leaf net of the same tree whose driver is nearest the register, with fewer loads than
+# the fanout limit, no buffer among its loads, and its driver within reach; NULL if none
+proc nearest_leaf {iterm limit reach} {
+  set net [$iterm getNet]
+  set root [tree_root $net]
+  lassign [[$iterm getInst] getLocation] x y
+  set best "NULL"
+  set best_distance $reach
+  foreach candidate [[ord::get_db_block] getNets] {
+    if {$candidate == $net || [$candidate getSigType] != "CLOCK"} { continue }
+    set driver [net_driver $candidate]
+    if {$driver == "NULL" || ![passes_clock [$driver getInst]]} { continue }
+    set loads [lmap i [$candidate getITerms] {expr {[$i getIoType] == "INPUT" ? $i : [continue]}}]
+    if {[llength $loads] >= $limit} { continue }
+    if {[llength [lmap i $loads {expr {[passes_clock [$i getInst]] ? $i : [continue]}}]]} { continue }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance >= $best_distance} { continue }
+    if {[tree_root $candidate] != $root} { continue }
+    set best $candidate
+    set best_distance $distance
+  }
+  return $best
+}
+# a buffer in the rows below an SRAM's input pin, driving that pin alone
+proc buffer_at_macro_input {load_pin cell} {
+  set db_pin [sta::sta_to_db_pin $load_pin]
+  set box [$db_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[[$db_pin getInst] getBBox] yMin] - 2000}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name [eco_name eco_input $load_pin]
+  insert_buffer -load_pins [list [get_full_name $load_pin]] -buffer_cell $cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_buf -net_name ${name}_net
+  return [sta::sta_to_db_net [get_nets -of_objects $load_pin]]
+}
 proc size_on_extracted {file target clock_target setup_target} {
   set block [ord::get_db_block]
   set added {}
@@ -225,9 +285,28 @@ proc size_on_extracted {file target clock_target setup_target} {
         incr steps -1
       }
       utl::info FLW 144 "[$db_net getName] ($kind): $ref -> $final, worst load slew [format %.3f $before] -> [format %.3f [loads_worst_slew $net]] ns (limit $limit), slack [format %.3f $slack_before] -> [format %.3f [pin_slack $driver]] ns"
+      # an SRAM input that the largest driver leaves over its limit is driven by a buffer
+      # beside the macro: the wire to it, not the driver, makes the slew (flow run 32g's
+      # A_DIN[34] of the hold buffer macro, 0.64 ns at the slow corner behind a buf_16)
+      if {$kind == "slew" && [dict exists $found slew]} {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set name [get_full_name $load]
+          if {![dict exists [dict get $found slew] $name]} { continue }
+          if {![[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} { continue }
+          set load_limit [dict get [dict get $found slew] $name]
+          set load_slew [get_property $load slew_max]
+          if {$load_slew <= $target * $load_limit} { continue }
+          lappend added [buffer_at_macro_input $load sg13g2_buf_4]
+          utl::info FLW 147 "$name: slew [format %.3f $load_slew] ns behind $final (limit $load_limit), a buffer beside the macro"
+        }
+      }
     }
   }
-  # register clock pins over the clock target: a buffer of their own beside the register
+  # register clock pins over the clock target: the register moves to the nearest leaf of its
+  # own tree that has room under the fanout limit, or, where there is none within reach, gets
+  # a buffer of its own beside it. A buffer of its own adds its delay to the register's clock:
+  # on flow run 32's detailed route it made u_cpu.u_hold.below_tail[12] the latest register of
+  # clk_core, 0.28 ns later than before (own skew check, slow corner).
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -235,6 +314,15 @@ proc size_on_extracted {file target clock_target setup_target} {
     set slew [get_property $pin slew_max]
     if {$slew <= $clock_target} { continue }
     set net [get_nets -of_objects $pin]
+    set leaf [nearest_leaf [sta::sta_to_db_pin $pin] 8 [expr {150 * $dbu}]]
+    if {$leaf != "NULL"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $leaf
+      lappend added $leaf [sta::sta_to_db_net $net]
+      utl::info FLW 145 "[get_full_name $pin]: clock slew [format %.3f $slew] ns, moved from [get_full_name $net] to the leaf [$leaf getName]"
+      continue
+    }
     lassign [$inst getLocation] x y
     set name [eco_name eco_clock $pin]
     insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell sg13g2_buf_4 \
@@ -285,7 +373,26 @@ if { $pass == "drv" } {
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+# The clock tree's cells stay where the tree and its balancing put them: a tree cell that the
+# legalizer moves tears up two clock nets, and on flow run 32's detailed route one leaf buffer
+# moved by 12 um made its eight registers 0.065 ns later after the reroute (own skew check).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] != "PLACED" || ![dict exists $before [$inst getName]]} { continue }
+  if {[lindex [dict get $before [$inst getName]] 1] != [[$inst getMaster] getName]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      break
+    }
+  }
+}
+utl::info FLW 148 "[llength $locked] clock tree cells held in place"
 detailed_placement -max_displacement {1500 300}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets of every added, resized or moved cell lose their wires
