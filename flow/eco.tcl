@@ -379,7 +379,9 @@ if { $pass == "drv" } {
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] != "PLACED" || ![dict exists $before [$inst getName]]} { continue }
-  if {[lindex [dict get $before [$inst getName]] 1] != [[$inst getMaster] getName]} { continue }
+  # a cell that the session resized or moved (the clock fanout split moves the buffers it
+  # shares out) is legalized
+  if {[dict get $before [$inst getName]] != [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
       $inst setPlacementStatus LOCKED
