@@ -31,7 +31,8 @@ ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
   size:slow:flow.sdc size:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc
-# register clock pins over this slew at the slow corner get a buffer of their own: 80% of the
+# register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
+# get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
 # typical slew on the worst such pin of flow run 26b
 ECO_CLOCK_SLEW = 0.17

@@ -66,6 +66,10 @@ F31    make signoff, clean checkout 2d7eccc  repair round    -2.743    -216.1   
 F31b   make route, clean checkout 2d7eccc    detailed route  -0.746    -100.3     --       39        --         --
 F32    make signoff, clean checkout 56ef04c  signed off      -11.198   -877.8     +0.052   39        0          64.2%
 F32g   F32's route, round with the guard     repair round    -0.947    -129.5     +0.039   39        --         --
+F33    make signoff, clean checkout faa5778  detailed route  --        --         --       39        --         --
+F33r   F32's route, round of f7b96ec         repair round    -0.823    -93.05     +0.055   39        --         --
+F33v   F33r, own clock buffers, tree locked  repair round    -0.977    -138.8     --       39        --         --
+F34    make signoff, clean checkout f7b96ec  signed off      -0.823    -93.05     +0.055   39        0          64.1%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -126,6 +130,13 @@ route through the repair round with the guard that later went into the flow, run
 with the same session scripts, finished, and judged by the sign-off for slack, electrical,
 clocks and antenna only.
 
+F33 was stopped in the detailed route when the round's clock changes were ready. F33r is F32's
+detailed route through f7b96ec's repair round, run in two pieces (af94397's round stopped in
+its design-rule session), finished and judged by the sign-off for slack, electrical, clocks
+and antenna only; F33v is F33r's first sizing input through the last four sessions with a
+buffer of its own on each slow clock pin, judged by the kit's extraction alone. F34 is ``make
+signoff`` on a clean checkout of f7b96ec.
+
 Records
 -------
 
@@ -160,4 +171,6 @@ Sizing on extracted parasitics, a last hold       F26b, F26c, F28, F28b, F28c, F
 session, and clean-checkout builds
 Repeatable placement, the repair round's          F30, F31, F31b, F32
 extraction, and the closing build
+The clock tree in the repair round, SRAM inputs   F33, F33r, F33v, F34
+beside their macro, and the closing build
 ================================================  ==========================================

@@ -16,8 +16,9 @@ across a channel that opens toward the pipeline.
 The design is **not signed off**. Release 1.0 below is the best routed database from a clean
 checkout of its day: flow run 25, built and judged by one `make signoff`. The flow has changed
 since (see "Since release 1.0"): `signoff/pending` and `runs/signoff.csv` now hold the figures
-of flow run 32, `make signoff` on a clean checkout of 56ef04c; the pending list names every
-check that still fails, with its figure and cause.
+of flow run 34, `make signoff` on a clean checkout of f7b96ec; the pending list names every
+check that still fails, with its figure and cause: setup at the slow corner (-0.823 ns) and
+the own clock skew check (clk_core 0.609 ns against 0.6), with the routing check's `tool:` row.
 
 RTL freeze: commit d9cc203. The RTL has not changed since.
 
@@ -97,32 +98,34 @@ the last):
   picosecond, where the old extraction read +0.045 ns of shift hold for the sign-off's
   -0.0028 ns. Every extraction of the flow also sets the kit's via resistance first, as the
   sign-off does, which leaves its output unchanged;
-- last, after flow run 32: a setup, design-rule or sizing session of the repair round is kept
-  only when the extracted setup WNS at the slow corner does not fall by more than 0.02 ns.
+- a setup, design-rule or sizing session of the repair round is kept only when the extracted
+  setup WNS at the slow corner does not fall by more than 0.02 ns (f2b0e89);
+- the round keeps the clock tree's cells locked while it legalizes, moves a register clock pin
+  over the slew target to a nearby leaf of its own tree, and gives an SRAM input that the
+  largest driver leaves over 80% of its limit a buffer beside the macro (af94397, f7b96ec).
 
-Flow run 32 is `make signoff` on a clean checkout of 56ef04c (everything above but the guard).
-Its repair round lost setup in the reroutes of its sessions, and its sign-off failed by far
-more than flow run 28's. Flow run 32g is flow run 32's routed database through the round with
-the guard, judged for slack, electrical, clocks and antenna only; no clean-checkout build of
-the guard has run. Against release 1.0:
+Flow run 32 is `make signoff` on a clean checkout of 56ef04c (before the guard); its repair
+round lost setup in the reroutes of its sessions. Flow run 34 is `make signoff` on a clean
+checkout of f7b96ec, everything above. Against release 1.0:
 
-| check | flow run 25 (release 1.0) | flow run 28 | flow run 32 | flow run 32g |
+| check | flow run 25 (release 1.0) | flow run 28 | flow run 32 | flow run 34 |
 |---|---|---|---|---|
-| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of 56ef04c | flow run 32's route, round with the guard |
-| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -11.198 ns, 427 (typical -2.888) | -0.947 ns, 325 |
+| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of 56ef04c | `make signoff`, clean checkout of f7b96ec |
+| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -11.198 ns, 427 (typical -2.888) | -0.823 ns, 303 (typical met) |
 | recovery | met | met | -8.117 ns slow, -1.637 typical | met |
 | hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | met | met |
-| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | 172 / 47 / 4 | 2 / 1 / 1 |
+| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | 172 / 47 / 4 | none |
 | capacitance | 1 pin | none | 47 / 44 / 37 | none |
 | fanout | 2 clock buffers | none | none | none |
 | clock-pin slew at typical | met | 1 pin, 209 ps | met | met |
 | antenna | 54 nets | none | none | none |
-| DRC | 1 (M2Fil.h) | clean | clean | not run |
-| LVS | clean | clean | clean | not run |
-| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.4 mW, 0.81% | not run |
-| global-route overflow | 0 | 1 GCell | 39 GCells | (flow run 32's) |
+| DRC | 1 (M2Fil.h) | clean | clean | clean |
+| LVS | clean | clean | clean | clean |
+| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.4 mW, 0.81% | 98.2 mW, 0.81% |
+| global-route overflow | 0 | 1 GCell | 39 GCells | 39 GCells (flow run 32's route) |
+| clock skew, own check, slow corner | 0.593 ns | 0.590 ns | 0.732 ns | 0.609 ns (limit 0.6) |
 
-The records are in `runs/` ("Repeatable placement, the repair round's extraction, and the
+The records are in `runs/` ("The clock tree in the repair round, SRAM inputs beside their macro, and the closing build"; "Repeatable placement, the repair round's extraction, and the
 closing build"; "Sizing on extracted parasitics, a last hold session, and clean-checkout
 builds"). The release section, the hand-off documents and the views' figures stay those of
 release 1.0 (flow run 25).
@@ -166,11 +169,11 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 
 ## Known weaknesses
 
-- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints; flow run 32g: -0.947 ns, 325 endpoints). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
-- The repair round's reroutes: each session tears up the nets of every cell that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing. In flow run 32 the setup session's reroute took a 72 um net on the worst path to 165 fF and the second sizing session's an SRAM output's net from 30 to 361 fF; its sign-off read setup -11.198 ns and recovery -8.117 ns. Neither the global route stage's layer settings nor the router's critical-net ordering changed the reroute. The guard now in the flow takes such a session back (flow run 32g: -0.947 ns), but has not run in a clean-checkout build, and a session that it takes back repairs nothing.
-- Clock skew (own check) on flow run 32: clk_core 0.732 ns at the slow corner and shift groups 1 and 3 0.606 and 0.732 ns against 0.6 ns (flow run 28: 0.590 ns); not measured on flow run 32g.
+- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints; flow run 32g: -0.947 ns, 325 endpoints; flow run 34: -0.823 ns, 303 endpoints, worst `fill_data_column` into a data macro's `A_MEN`). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
+- The repair round's reroutes: each session tears up the nets of every cell that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing (flow run 32 signed off at -11.198 ns for it). The guard takes such a session back; in flow run 34 it took back the setup session (-1.405 to -2.305 ns), so the round's setup gain comes from the design-rule and sizing sessions alone.
+- Clock skew (own check) on flow run 34: clk_core 0.609 ns at the slow corner against 0.6 ns. The tree leaves the round 9 ps of room (0.591 ns before it), and the reroute of the upper tree net that `u_cpu.u_repeat.inject_used` was moved off made two leaves' registers 0.117 ns later (`runs/`, "The clock tree in the repair round ...").
 - Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The sizing sessions repair the drivers on extracted parasitics; before them flow run 28 had 34 SRAM-input slew misses at the slow corner.
-- 26 register clock pins hang on upper levels of the `clk_core` tree rather than on leaves; the sizing sessions give one over 0.17 ns at the slow corner a buffer of its own (flow run 28: `u_cpu.u_repeat.inject_used` at 209 ps at typical before them).
+- 26 register clock pins hang on upper levels of the `clk_core` tree rather than on leaves; the sizing sessions move one over 0.17 ns at the slow corner to a nearby leaf of its tree (flow run 34: `below_tail[12]` and `inject_used`), which tears up the net it leaves.
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
 - The four SRAM wrappers repeat the same BIST comparator code; one shared collar module would remove it.
 - One mutant survives: inverting the M2 ownership test in commit control. It is equivalent, because a repeat's outcome is registered two cycles after it fires and so always finds its access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4 or W).
