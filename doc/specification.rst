@@ -830,7 +830,16 @@ estimates, so the flow delays early branches twice: after the tree with
 placement parasitics, and after global routing with global-route parasitics,
 each time into a window 0.4 ns below the latest register at the slow corner.
 The trunks carry the tree builder's non-default rule on the root nets
-(``-apply_ndr root_only``), which the later repair accepted.
+(``-apply_ndr root_only``), which the later repair accepted. Right after the
+tree, a register that the tree builder hangs on a net above its leaves (a net
+that also drives clock buffers) moves to the nearest leaf net of its own tree
+whose driver lies within 150 um and which has fewer than 8 loads. Such a trunk
+net's length follows the buffer distance and its slew the buffers it feeds:
+``u_cpu.u_repeat.inject_used`` on one missed the 150 ps clock-pin limit at the
+typical corner on flow runs 26 to 28 (189 to 209 ps), and on flow run 34 the
+repair round's move of it tore up the routed trunk net, whose reroute made the
+16 registers below it 0.117 ns later. Before global routing the move tears up
+nothing.
 
 The tree builder reaches the SRAMs' clock pins about 2 ns ahead of the registers
 (2.5 to 2.9 ns against 3.9 to 5.1 ns at the slow corner with global-route

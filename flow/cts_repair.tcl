@@ -27,6 +27,10 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# register clock pins on nets above the tree's leaves move to a leaf (clock_leaf.tcl)
+source $::env(FLOW_DIR)/clock_leaf.tcl
+utl::report "register clock pins moved from trunk nets: [move_trunk_registers 150]"
+
 # group latencies
 # The tree builder balances each group's tree on its own, below its clock mux, so the groups
 # of clk_core reach their registers up to 0.7 ns apart. Buffers at the mux outputs of the

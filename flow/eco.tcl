@@ -179,51 +179,7 @@ proc pin_slack {pin} {
   if {![string is double -strict $slack]} { return 1e9 }
   return $slack
 }
-# A clock tree's buffers and the delay cells that balance it pass the clock unchanged: the
-# root of a clock net is the first net above it whose driver is neither.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
-  }
-  return "NULL"
-}
-proc passes_clock {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
-}
-proc tree_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver == "NULL" || ![passes_clock [$driver getInst]]} { return $net }
-    set input [[$driver getInst] findITerm A]
-    if {$input == "NULL" || [$input getNet] == "NULL"} { return $net }
-    set net [$input getNet]
-  }
-  return $net
-}
-# the leaf net of the same tree whose driver is nearest the register, with fewer loads than
-# the fanout limit, no buffer among its loads, and its driver within reach; NULL if none
-proc nearest_leaf {iterm limit reach} {
-  set net [$iterm getNet]
-  set root [tree_root $net]
-  lassign [[$iterm getInst] getLocation] x y
-  set best "NULL"
-  set best_distance $reach
-  foreach candidate [[ord::get_db_block] getNets] {
-    if {$candidate == $net || [$candidate getSigType] != "CLOCK"} { continue }
-    set driver [net_driver $candidate]
-    if {$driver == "NULL" || ![passes_clock [$driver getInst]]} { continue }
-    set loads [lmap i [$candidate getITerms] {expr {[$i getIoType] == "INPUT" ? $i : [continue]}}]
-    if {[llength $loads] >= $limit} { continue }
-    if {[llength [lmap i $loads {expr {[passes_clock [$i getInst]] ? $i : [continue]}}]]} { continue }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance >= $best_distance} { continue }
-    if {[tree_root $candidate] != $root} { continue }
-    set best $candidate
-    set best_distance $distance
-  }
-  return $best
-}
+source [file join [file dirname [info script]] clock_leaf.tcl]
 # a buffer in the rows below an SRAM's input pin, driving that pin alone
 proc buffer_at_macro_input {load_pin cell} {
   set db_pin [sta::sta_to_db_pin $load_pin]
