@@ -832,7 +832,8 @@ each time into a window 0.4 ns below the latest register at the slow corner.
 The trunks carry the tree builder's non-default rule on the root nets
 (``-apply_ndr root_only``), which the later repair accepted. Right after the
 tree, a register that the tree builder hangs on a net above its leaves (a net
-that also drives clock buffers) moves to the nearest leaf net of its own tree
+that also drives clock buffers with loads of their own, not only the tree
+builder's dummy loads) moves to the nearest leaf net of its own tree
 whose driver lies within 150 um and which has fewer than 8 loads. Such a trunk
 net's length follows the buffer distance and its slew the buffers it feeds:
 ``u_cpu.u_repeat.inject_used`` on one missed the 150 ps clock-pin limit at the

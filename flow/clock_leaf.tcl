@@ -45,7 +45,9 @@ proc nearest_leaf {iterm limit reach} {
   return $best
 }
 # Register clock pins that hang on a net above the tree's leaves, a net that also drives
-# clock buffers, move to the nearest leaf of the same tree. Such a net is a trunk: its length
+# clock buffers with loads of their own, move to the nearest leaf of the same tree. The tree
+# builder's dummy loads (clkload cells, buffers whose output drives nothing) on a leaf net do
+# not make it a trunk. Such a net is a trunk: its length
 # follows the buffer distance of the tree, not a leaf cluster's diameter, and its slew follows
 # the buffers it feeds. On flow runs 26 to 34, u_cpu.u_repeat.inject_used on clknet_5_15_0
 # missed the clock-pin slew limit at the typical corner (189 to 209 ps against 150) until the
@@ -64,7 +66,9 @@ proc move_trunk_registers {reach_um} {
     if {$net == "NULL" || [$net getSigType] != "CLOCK"} { continue }
     set buffers 0
     foreach load [$net getITerms] {
-      if {[$load getIoType] == "INPUT" && [passes_clock [$load getInst]]} { incr buffers }
+      if {[$load getIoType] != "INPUT" || ![passes_clock [$load getInst]]} { continue }
+      set output [[$load getInst] findITerm X]
+      if {$output != "NULL" && [$output getNet] != "NULL"} { incr buffers }
     }
     if {$buffers == 0} { continue }
     set leaf [nearest_leaf $iterm 8 [expr {$reach_um * $dbu}]]
