@@ -1055,12 +1055,16 @@ The router's reroute of the nets that a session tears up (every net of a cell
 that it adds, resizes or moves) can lose more than the session's repair gains:
 the incremental global route gives a torn net whatever GCells the other torn
 nets leave, without regard to timing, and a 72 um connection on the worst path
-came back at 165 fF (flow run 31). So a setup, design-rule or sizing session's
-output is kept only when the extracted setup WNS at the slow corner, with the
-functional constraints, is no more than 0.02 ns below the one before it;
-otherwise the next session starts from the session's input. Hold sessions are
-always kept, because hold must be met. The round writes each decision to
-``guard.txt`` in its work folder.
+came back at 165 fF (flow run 31). So a setup or sizing session's output is
+kept only when the extracted setup WNS at the slow corner, with the functional
+constraints, is no more than 0.02 ns below the one before it; otherwise the
+next session starts from the session's input. Hold sessions and the
+design-rule session are always kept, because hold and the electrical limits
+must be met: the design-rule session alone splits the clock buffers over the
+fanout limit, and on flow run 36 the guard took it back for 0.045 ns of setup
+(-0.719 to -0.764 ns), which left two ``clk_spi_g0`` buffers at 16 loads
+against 8. The round writes each decision, with the setup figures of the
+design-rule session, to ``guard.txt`` in its work folder.
 
 Each session extracts the database it starts from with the kit's reference
 extraction rules, with 12% more capacitance at the slow corner and 12% less at

@@ -38,12 +38,13 @@ ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow
 ECO_CLOCK_SLEW = 0.17
 ECO_ANTENNA_ROUNDS = 3
 ECO_HOLD_MARGIN = 0.05
-# A setup, design-rule or sizing session's output is kept only when the extracted setup WNS at
-# the slow corner after it is no worse than this below the one before it; otherwise the next
-# session starts from the session's input. The router's reroute of the nets that a session
+# A setup or sizing session's output is kept only when the extracted setup WNS at the slow
+# corner after it is no worse than this below the one before it; otherwise the next session
+# starts from the session's input. The router's reroute of the nets that a session
 # tears up can lose more than the repair gains: flow run 32's setup session went from -1.405
 # to -2.305 ns and its second sizing session took an SRAM output's net from 30 to 361 fF.
-# Hold sessions are always kept.
+# Hold sessions and the design-rule session, whose clock fanout split and slew repair the
+# electrical limits need, are always kept.
 ECO_GUARD_TOLERANCE = 0.02
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
@@ -88,6 +89,8 @@ $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "repair round: no guard figure for session $$step"; exit 1; fi; \
 	    if awk "BEGIN { exit !($$after >= $$before - $(ECO_GUARD_TOLERANCE)) }"; then \
 	      echo "session $$step $$kind: setup $$before -> $$after ns, kept" >> $(ECO_WORK)/guard.txt; \
+	    elif [ $$kind = drv ]; then \
+	      echo "session $$step $$kind: setup $$before -> $$after ns, kept (design rules)" >> $(ECO_WORK)/guard.txt; \
 	    else \
 	      echo "session $$step $$kind: setup $$before -> $$after ns, taken back" >> $(ECO_WORK)/guard.txt; \
 	      cp $(ECO_WORK)/eco_$$step.odb $(ECO_WORK)/eco_$$next.odb; \
