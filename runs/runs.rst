@@ -70,6 +70,9 @@ F33    make signoff, clean checkout faa5778  detailed route  --        --       
 F33r   F32's route, round of f7b96ec         repair round    -0.823    -93.05     +0.055   39        --         --
 F33v   F33r, own clock buffers, tree locked  repair round    -0.977    -138.8     --       39        --         --
 F34    make signoff, clean checkout f7b96ec  signed off      -0.823    -93.05     +0.055   39        0          64.1%
+F35    make signoff, clean checkout fef1b45  finished        -0.823    -93.05     +0.055   39        0          --
+F36    make signoff, clean checkout 37fcca3  signed off      -0.705    -88.68     met      37        0          63.9%
+F37    make signoff, clean checkout bdfac08  signed off      -0.762    -90.19     +0.028   37        0          63.9%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -137,6 +140,13 @@ and antenna only; F33v is F33r's first sizing input through the last four sessio
 buffer of its own on each slow clock pin, judged by the kit's extraction alone. F34 is ``make
 signoff`` on a clean checkout of f7b96ec.
 
+F35 is ``make signoff`` on a clean checkout of fef1b45 (the flow of f7b96ec), stopped after the
+GDS: its databases are F34's byte for byte through the detailed route and its round took F34's
+decisions, so its figures are F34's sign-off's. F36 and F37 are ``make signoff`` on clean
+checkouts of 37fcca3 and bdfac08, run side by side with F35; F36 was started twice, the first
+time on 91485f3, and stopped in the tree step (below). F36's hold is met in every mode and
+corner; its electrical check failed.
+
 Records
 -------
 
@@ -173,4 +183,7 @@ Repeatable placement, the repair round's          F30, F31, F31b, F32
 extraction, and the closing build
 The clock tree in the repair round, SRAM inputs   F33, F33r, F33v, F34
 beside their macro, and the closing build
+Registers on the tree's trunks, the design-rule  F35, F36, F37
+session in the guard, and the closing
+correlation
 ================================================  ==========================================

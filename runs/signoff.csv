@@ -3,14 +3,14 @@ escalante,bench_store_interval,2
 escalante,cell_area_um2,971778
 escalante,core_area_um2,2.98422e+06
 escalante,die_area_um2,6.76e+06
-escalante,excepted_endpoints,31344
+escalante,excepted_endpoints,31312
 escalante,exceptions,30
-escalante,hold_slack_ns,0.055334
+escalante,hold_slack_ns,0.02796
 escalante,max_delays_ns,50.28
 escalante,multicycles,3
 escalante,period_ns,7.14
-escalante,power_mw,98.1963
-escalante,setup_slack_ns,-0.822944
+escalante,power_mw,98.1305
+escalante,setup_slack_ns,-0.761945
 escalante,synth_cells,49198
-escalante,timed_endpoints,93156
-escalante,wire_length_um,4.37584e+06
+escalante,timed_endpoints,93140
+escalante,wire_length_um,4.38796e+06

@@ -16,9 +16,10 @@ across a channel that opens toward the pipeline.
 The design is **not signed off**. Release 1.0 below is the best routed database from a clean
 checkout of its day: flow run 25, built and judged by one `make signoff`. The flow has changed
 since (see "Since release 1.0"): `signoff/pending` and `runs/signoff.csv` now hold the figures
-of flow run 34, `make signoff` on a clean checkout of f7b96ec; the pending list names every
-check that still fails, with its figure and cause: setup at the slow corner (-0.823 ns) and
-the own clock skew check (clk_core 0.609 ns against 0.6), with the routing check's `tool:` row.
+of flow run 37, `make signoff` on a clean checkout of bdfac08; the pending list names every
+check that still fails, with its figure and cause: setup at the slow corner (-0.762 ns), slew
+on 45 SRAM-input and other pins and capacitance on 3 pins at the slow corner, and the routing
+check's `tool:` row. The own clock skew check passes (clk_core 0.540 ns against 0.6).
 
 RTL freeze: commit d9cc203. The RTL has not changed since.
 
@@ -103,29 +104,37 @@ the last):
 - the round keeps the clock tree's cells locked while it legalizes, moves a register clock pin
   over the slew target to a nearby leaf of its own tree, and gives an SRAM input that the
   largest driver leaves over 80% of its limit a buffer beside the macro (af94397, f7b96ec).
+- right after the tree, a register clock pin on a net above the tree's leaves (a net that also
+  drives clock buffers with loads of their own) moves to the nearest leaf of its own tree,
+  before anything is routed (37fcca3): 44 pins moved, 8 have no leaf within 150 um;
+- the round keeps its design-rule session whatever its setup, as it keeps the hold sessions,
+  since that session alone splits the clock buffers over the fanout limit (bdfac08).
 
-Flow run 32 is `make signoff` on a clean checkout of 56ef04c (before the guard); its repair
-round lost setup in the reroutes of its sessions. Flow run 34 is `make signoff` on a clean
-checkout of f7b96ec, everything above. Against release 1.0:
+Flow run 34 is `make signoff` on a clean checkout of f7b96ec, everything above but the last
+two items. Flow run 37 is `make signoff` on a clean checkout of bdfac08, everything above; its
+repair round kept the design-rule and hold sessions and took back the setup session and both
+sizing sessions, whose reroutes lost 1.46 and 0.30 ns of setup, so the SRAM-input slews that
+the sizing sessions repair stand open. Against release 1.0:
 
-| check | flow run 25 (release 1.0) | flow run 28 | flow run 32 | flow run 34 |
+| check | flow run 25 (release 1.0) | flow run 28 | flow run 34 | flow run 37 |
 |---|---|---|---|---|
-| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of 56ef04c | `make signoff`, clean checkout of f7b96ec |
-| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -11.198 ns, 427 (typical -2.888) | -0.823 ns, 303 (typical met) |
-| recovery | met | met | -8.117 ns slow, -1.637 typical | met |
+| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of f7b96ec | `make signoff`, clean checkout of bdfac08 |
+| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -0.823 ns, 303 (typical met) | -0.762 ns, 292 (typical met) |
+| recovery | met | met | met | met |
 | hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | met | met |
-| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | 172 / 47 / 4 | none |
-| capacitance | 1 pin | none | 47 / 44 / 37 | none |
+| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | none | 45 / 16 / 0 pins |
+| capacitance | 1 pin | none | none | 3 / 1 / 0 pins |
 | fanout | 2 clock buffers | none | none | none |
 | clock-pin slew at typical | met | 1 pin, 209 ps | met | met |
 | antenna | 54 nets | none | none | none |
 | DRC | 1 (M2Fil.h) | clean | clean | clean |
 | LVS | clean | clean | clean | clean |
-| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.4 mW, 0.81% | 98.2 mW, 0.81% |
-| global-route overflow | 0 | 1 GCell | 39 GCells | 39 GCells (flow run 32's route) |
-| clock skew, own check, slow corner | 0.593 ns | 0.590 ns | 0.732 ns | 0.609 ns (limit 0.6) |
+| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.2 mW, 0.81% | 98.1 mW, 0.82% |
+| global-route overflow | 0 | 1 GCell | 39 GCells | 37 GCells |
+| clock skew, own check, slow corner | 0.593 ns | 0.590 ns | 0.609 ns (limit 0.6) | 0.540 ns |
 
-The records are in `runs/` ("The clock tree in the repair round, SRAM inputs beside their macro, and the closing build"; "Repeatable placement, the repair round's extraction, and the
+The records are in `runs/` ("Registers on the tree's trunks, the design-rule session in the
+guard, and the closing correlation"; "The clock tree in the repair round, SRAM inputs beside their macro, and the closing build"; "Repeatable placement, the repair round's extraction, and the
 closing build"; "Sizing on extracted parasitics, a last hold session, and clean-checkout
 builds"). The release section, the hand-off documents and the views' figures stay those of
 release 1.0 (flow run 25).
@@ -169,11 +178,11 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 
 ## Known weaknesses
 
-- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints; flow run 32g: -0.947 ns, 325 endpoints; flow run 34: -0.823 ns, 303 endpoints, worst `fill_data_column` into a data macro's `A_MEN`). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
-- The repair round's reroutes: each session tears up the nets of every cell that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing (flow run 32 signed off at -11.198 ns for it). The guard takes such a session back; in flow run 34 it took back the setup session (-1.405 to -2.305 ns), so the round's setup gain comes from the design-rule and sizing sessions alone.
-- Clock skew (own check) on flow run 34: clk_core 0.609 ns at the slow corner against 0.6 ns. The tree leaves the round 9 ps of room (0.591 ns before it), and the reroute of the upper tree net that `u_cpu.u_repeat.inject_used` was moved off made two leaves' registers 0.117 ns later (`runs/`, "The clock tree in the repair round ...").
+- Setup misses at the slow corner after routing in the data cache's control cones: the tag's SEC-DED decode (`entry_decode`) into the fill state and `fill_tag_half`, and `dbus_addr`, register to register through about 20 gates (flow run 28: -0.714 ns, 148 endpoints; flow run 28c: -0.714 ns, 76 endpoints; flow run 32g: -0.947 ns, 325 endpoints; flow run 34: -0.823 ns, 303 endpoints, worst `fill_data_column` into a data macro's `A_MEN`; flow run 36: -0.705 ns, 294 endpoints, and flow run 37: -0.762 ns, 292, both worst `u_cpu.held_row[28]` into `u_cpu.bypass_value[15]`). The worst path's first gate is an `xor2_1`, the library's only size, driving a 181 um net, and its next net spans about 650 um, so any reroute near it moves the figure by 0.1 to 0.2 ns. The repair round's setup session does not hold its gain through the reroute (its estimate -0.450 ns, the next extraction -1.167 ns, flow run 26), because the resizer sees the nets that it adds without wire, and placement estimates on the routed database read -0.084 ns where extraction reads -1.023 ns. Estimates and extraction agree on the clock arrivals only with the resistance of the kit's extraction rules, which the flow does not use yet (`runs/`, "The flow on OpenROAD 26Q2 ...").
+- The repair round's reroutes: each session tears up the nets of every cell that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing (flow run 32 signed off at -11.198 ns for it). The guard takes such a session back; in flow run 37 it took back the setup session (-0.742 to -2.206 ns) and both sizing sessions (-0.764 to -1.065 ns; 291 drivers resized and 1,592 nets rerouted), so the round repairs setup not at all and the SRAM-input slews that the sizing sessions mend on extracted parasitics stay open: 45 pins at the slow corner, worst the hold buffer macro's `A_DIN[43]` at 1.051 ns against 0.595 ns, and 3 capacitance misses (flow run 34, whose sizing sessions were kept, had none).
+- Clock skew (own check) is met on flow run 37 (clk_core 0.540 ns at the slow corner) with 60 ps of room. Flow run 34 missed it at 0.609 ns: the repair round moved `u_cpu.u_repeat.inject_used` off a routed trunk net, whose reroute made two leaves' registers 0.117 ns later. The tree step now moves such registers before routing (`runs/`, "Registers on the tree's trunks ...").
 - Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The sizing sessions repair the drivers on extracted parasitics; before them flow run 28 had 34 SRAM-input slew misses at the slow corner.
-- 26 register clock pins hang on upper levels of the `clk_core` tree rather than on leaves; the sizing sessions move one over 0.17 ns at the slow corner to a nearby leaf of its tree (flow run 34: `below_tail[12]` and `inject_used`), which tears up the net it leaves.
+- Eight register clock pins stay on nets above the `clk_core` tree's leaves, with no leaf of their own tree within 150 um (flow runs 36 and 37: `u_cpu.bypass_value[16]`, `u_cpu.queue_check_index[0]`, `u_cpu.store_row[15]`, `u_cpu.u_commit.w[70]`, `u_cpu.u_hold.head[1]`, `u_fetch.data_dout[98]`, and `loaded_q` and `read_q` of `u_fetch.data_macro[2]`); the clock-pin slew check passes on them.
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
 - The four SRAM wrappers repeat the same BIST comparator code; one shared collar module would remove it.
 - One mutant survives: inverting the M2 ownership test in commit control. It is equivalent, because a repeat's outcome is registered two cycles after it fires and so always finds its access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4 or W).
