@@ -30,7 +30,7 @@ grt: cts
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  size:slow:flow.sdc size:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc
+  pins:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc pins:slow:flow.sdc
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
@@ -38,13 +38,13 @@ ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow
 ECO_CLOCK_SLEW = 0.17
 ECO_ANTENNA_ROUNDS = 3
 ECO_HOLD_MARGIN = 0.05
-# A setup or sizing session's output is kept only when the extracted setup WNS at the slow
-# corner after it is no worse than this below the one before it; otherwise the next session
-# starts from the session's input. The router's reroute of the nets that a session
-# tears up can lose more than the repair gains: flow run 32's setup session went from -1.405
-# to -2.305 ns and its second sizing session took an SRAM output's net from 30 to 361 fF.
-# Hold sessions and the design-rule session, whose clock fanout split and slew repair the
-# electrical limits need, are always kept.
+# The setup session's output is kept only when the extracted setup WNS at the slow corner
+# after it is no worse than this below the one before it; otherwise the next session starts
+# from the session's input. The router's reroute of the nets that a session tears up can lose
+# more than the repair gains: flow run 32's setup session went from -1.405 to -2.305 ns.
+# Hold sessions, the design-rule session, whose clock fanout split and slew repair the
+# electrical limits need, and the pin-limit sessions are always kept; the guard's figures for
+# the latter two still go to guard.txt.
 ECO_GUARD_TOLERANCE = 0.02
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
@@ -55,8 +55,9 @@ route: cts
 # Each pass extracts the database it starts from and repairs with one corner and one set of
 # constraints loaded: design rules, setup and hold at the slow corner, then hold at the fast
 # one with the functional and with the shift constraints, the design rules at the slow corner
-# with the clock fanout, two sizing passes on extracted parasitics, and hold at the fast corner
-# again with each set of constraints. The router reconnects the nets that each pass touched.
+# with the clock fanout, the pin limits on extracted parasitics, hold at the fast corner again
+# with each set of constraints, and the pin limits once more. The router reconnects the nets
+# that each pass touched.
 # Antennas are repaired from the design-rule pass on, which checks every net; the passes
 # before it only report them.
 $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -89,7 +90,7 @@ $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "repair round: no guard figure for session $$step"; exit 1; fi; \
 	    if awk "BEGIN { exit !($$after >= $$before - $(ECO_GUARD_TOLERANCE)) }"; then \
 	      echo "session $$step $$kind: setup $$before -> $$after ns, kept" >> $(ECO_WORK)/guard.txt; \
-	    elif [ $$kind = drv ]; then \
+	    elif [ $$kind != setup ]; then \
 	      echo "session $$step $$kind: setup $$before -> $$after ns, kept (design rules)" >> $(ECO_WORK)/guard.txt; \
 	    else \
 	      echo "session $$step $$kind: setup $$before -> $$after ns, taken back" >> $(ECO_WORK)/guard.txt; \

@@ -1,11 +1,12 @@
 # One round of repair on the routed database, with one corner loaded in each session: design
 # rules, setup and hold at the slow corner; hold at the fast corner with the functional and
 # with the shift constraints; the design rules again on placement estimates, because the hold
-# passes' delay cells drive SRAM inputs and long nets; drivers sized on extracted parasitics,
-# twice; and hold at the fast corner once more with each set of constraints, for what the
-# sizing changed. Cells that a session adds or moves are legalized with the clock tree's cells
-# locked, their nets' wires are torn up, and the router reconnects them; the antennas of the
-# rerouted nets are repaired from the design-rule session on.
+# passes' delay cells drive SRAM inputs and long nets; the pin limits on extracted parasitics;
+# hold at the fast corner once more with each set of constraints; and the pin limits again, for
+# what the hold sessions and the reroutes changed. Cells that a session adds or moves are
+# legalized with the clock tree's cells locked (every unchanged cell in the pin-limit
+# sessions), their nets' wires are torn up, and the router reconnects them; the antennas of
+# the rerouted nets are repaired from the design-rule session on.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)
@@ -107,18 +108,7 @@ proc split_clock_fanout {limit} {
   return $changed
 }
 
-
-# The sizing session works on extracted parasitics, where the estimates read some nets far
-# shorter than their routes: flow run 26b's SRAM inputs missed their slew limit behind buf_1
-# and buf_2 cells whose nets the router took around congestion at the macros' pin rows (one
-# 373 um connection routed over about 1,000 um, 222 fF, estimated slew 0.30 ns, extracted
-# 0.99 ns). The driver of a net that misses a slew limit is replaced by the next size of the
-# same cell until every load is within the target share of the limit; a macro output, which
-# cannot be resized, and a held delay cell get a buffer beside their pin instead, and so does
-# a macro output over its capacitance limit. An SRAM input that the resized driver leaves
-# over the target gets a buffer beside the macro. A register clock pin whose slew is over the
-# clock target moves to a nearby leaf of its tree, or gets a buffer of its own beside the
-# register. Returns the nets it added or whose loads changed.
+# slew and capacitance misses of the last timing update, by kind and pin, with their limits
 proc violators {file} {
   report_check_types -max_slew -max_capacitance -violators > $file
   set found {}
@@ -134,14 +124,6 @@ proc violators {file} {
   close $f
   return $found
 }
-proc loads_worst_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} { set worst $slew }
-  }
-  return $worst
-}
 proc larger_sizes {cell} {
   set name [get_property $cell ref_name]
   if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} { return {} }
@@ -155,6 +137,17 @@ proc larger_sizes {cell} {
 proc eco_name {prefix object} {
   return [string map {/ _ . _ [ _ ] _ $ _ \\ _} ${prefix}_[get_full_name $object]]
 }
+# The SRAMs' pins lie on one long edge, the lower one in R0 and the upper one in MX: a buffer
+# for a pin goes in the rows 2 um outside that edge. Flow runs to 37 put it below the macro
+# in either orientation, 64 um of wire around the macro from an MX macro's pin.
+proc beside_pin_row {db_pin} {
+  set box [[$db_pin getInst] getBBox]
+  set pin [$db_pin getBBox]
+  if {[$pin yMax] - [$box yMin] > [$box yMax] - [$pin yMin]} {
+    return [expr {[$box yMax] + 2000}]
+  }
+  return [expr {[$box yMin] - 2000}]
+}
 proc buffer_beside {net driver_pin cell} {
   set db_pin [sta::sta_to_db_pin $driver_pin]
   set inst [$db_pin getInst]
@@ -162,11 +155,10 @@ proc buffer_beside {net driver_pin cell} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[[$inst getMaster] isBlock]} {
-    # the SRAMs' pins lie on their lower edge: the buffer goes in the rows below it
-    set y [expr {[[$inst getBBox] yMin] - 2000}]
+    set y [beside_pin_row $db_pin]
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set name [eco_name eco_size $net]
+  set name [eco_name eco_output $net]
   set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
   insert_buffer -load_pins $loads -buffer_cell $cell \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -174,18 +166,13 @@ proc buffer_beside {net driver_pin cell} {
   # insert_buffer appends a number to the names it is given: the loads' new net is the one
   return [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $loads 0]]]]
 }
-proc pin_slack {pin} {
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack]} { return 1e9 }
-  return $slack
-}
 source [file join [file dirname [info script]] clock_leaf.tcl]
-# a buffer in the rows below an SRAM's input pin, driving that pin alone
+# a buffer in the rows beside an SRAM's input pin, driving that pin alone
 proc buffer_at_macro_input {load_pin cell} {
   set db_pin [sta::sta_to_db_pin $load_pin]
   set box [$db_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[[[$db_pin getInst] getBBox] yMin] - 2000}]
+  set y [beside_pin_row $db_pin]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set name [eco_name eco_input $load_pin]
   insert_buffer -load_pins [list [get_full_name $load_pin]] -buffer_cell $cell \
@@ -193,11 +180,25 @@ proc buffer_at_macro_input {load_pin cell} {
     -buffer_name ${name}_buf -net_name ${name}_net
   return [sta::sta_to_db_net [get_nets -of_objects $load_pin]]
 }
-proc size_on_extracted {file target clock_target setup_target} {
-  set block [ord::get_db_block]
-  set added {}
-  set seen {}
+
+# The pin-limit session repairs only what sign-off judges: the slew and capacitance misses
+# against Liberty's limits on extracted parasitics, with the constraints' tighter design-wide
+# limits lifted, and the clock pins over the clock target. Placement estimates read some
+# routed nets far shorter than they are (flow run 26b: a 373 um connection to an SRAM input
+# routed over about 1,000 um, estimated slew 0.30 ns, extracted 0.99 ns), and there the wire,
+# not the driver, makes the slew. So an SRAM input over the target share of its slew limit gets
+# a buffer beside its pin, and its driver is left as it is. A macro output over its
+# capacitance limit gets a buffer beside it, and any other driver over its capacitance limit
+# the next size or two. The sizing sessions that this replaces resized every driver over the
+# constraints' limits: on flow run 37 that was 291 drivers and 1,592 torn nets, whose reroute
+# cost 0.30 ns of setup, so the guard took them back and 45 SRAM inputs stayed over their
+# limit. Returns the nets it added or whose loads changed.
+proc repair_pin_limits {file target clock_target} {
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
   set found [violators $file]
+  set added {}
+  set nets [dict create]
   foreach kind {slew cap} {
     if {![dict exists $found $kind]} { continue }
     dict for {p limit} [dict get $found $kind] {
@@ -205,58 +206,47 @@ proc size_on_extracted {file target clock_target setup_target} {
       if {$pin == "" || [string match u_pad_*/pad $p]} { continue }
       set net [get_nets -of_objects $pin]
       set db_net [sta::sta_to_db_net $net]
-      if {[dict exists $seen [$db_net getName]] || [$db_net getSigType] == "CLOCK"} { continue }
-      dict set seen [$db_net getName] 1
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $driver] != 1} { continue }
-      set cell [get_cells -of_objects $driver]
-      set ref [get_property $cell ref_name]
-      set before [loads_worst_slew $net]
-      if {[string match RM_IHPSG13_* $ref] || [string match sg13g2_dlygate* $ref]} {
-        set slack_before [pin_slack $driver]
-        lappend added [buffer_beside $net $driver sg13g2_buf_4]
-        utl::info FLW 143 "[$db_net getName] ($kind): buffer beside $ref [get_full_name $driver], worst load slew [format %.3f $before] ns, slack [format %.3f $slack_before] -> [format %.3f [pin_slack $driver]] ns"
-        continue
-      }
-      if {$kind == "cap"} {
-        set goal 0.0
-        set steps 2
-      } else {
-        set goal [expr {$target * $limit}]
-        set steps 99
-      }
-      # a larger driver loads the cell before it: a size that makes the paths through the
-      # driver worse, where they are below the setup target, is taken back
-      set slack_before [pin_slack $driver]
-      set final $ref
-      foreach size [larger_sizes $cell] {
-        if {$steps == 0 || ($kind == "slew" && [loads_worst_slew $net] <= $goal)} { break }
-        replace_cell $cell $size
-        set slack [pin_slack $driver]
-        if {$slack < $slack_before && $slack < $setup_target} {
-          replace_cell $cell $final
-          break
-        }
-        set final $size
-        incr steps -1
-      }
-      utl::info FLW 144 "[$db_net getName] ($kind): $ref -> $final, worst load slew [format %.3f $before] -> [format %.3f [loads_worst_slew $net]] ns (limit $limit), slack [format %.3f $slack_before] -> [format %.3f [pin_slack $driver]] ns"
-      # an SRAM input that the largest driver leaves over its limit is driven by a buffer
-      # beside the macro: the wire to it, not the driver, makes the slew (flow run 32g's
-      # A_DIN[34] of the hold buffer macro, 0.64 ns at the slow corner behind a buf_16)
-      if {$kind == "slew" && [dict exists $found slew]} {
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-          set name [get_full_name $load]
-          if {![dict exists [dict get $found slew] $name]} { continue }
-          if {![[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} { continue }
-          set load_limit [dict get [dict get $found slew] $name]
-          set load_slew [get_property $load slew_max]
-          if {$load_slew <= $target * $load_limit} { continue }
-          lappend added [buffer_at_macro_input $load sg13g2_buf_4]
-          utl::info FLW 147 "$name: slew [format %.3f $load_slew] ns behind $final (limit $load_limit), a buffer beside the macro"
-        }
-      }
+      if {[$db_net getSigType] == "CLOCK"} { continue }
+      dict lappend nets [$db_net getName] [list $kind $pin $limit]
     }
+  }
+  dict for {name misses} $nets {
+    set net [get_nets -quiet $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      utl::warn FLW 153 "$name: [llength $driver] drivers, not repaired"
+      continue
+    }
+    set macro_inputs {}
+    set cap_miss 0
+    foreach miss $misses {
+      lassign $miss kind pin limit
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$kind == "slew" && [$db_pin getIoType] == "INPUT" && [[[$db_pin getInst] getMaster] isBlock]} {
+        if {[get_property $pin slew_max] > $target * $limit} { lappend macro_inputs [list $pin $limit] }
+      }
+      if {$kind == "cap"} { set cap_miss 1 }
+    }
+    foreach input $macro_inputs {
+      lassign $input pin limit
+      set slew [get_property $pin slew_max]
+      lappend added [buffer_at_macro_input $pin sg13g2_buf_4]
+      utl::info FLW 154 "[get_full_name $pin]: slew [format %.3f $slew] ns (limit $limit), a buffer beside the macro"
+    }
+    if {!$cap_miss} { continue }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match RM_IHPSG13_* $ref]} {
+      lappend added [buffer_beside $net $driver sg13g2_buf_4]
+      utl::info FLW 154 "$name: over its capacitance limit on $ref [get_full_name $driver], a buffer beside it"
+      continue
+    }
+    set final $ref
+    foreach size [lrange [larger_sizes $cell] 0 1] {
+      replace_cell $cell $size
+      set final $size
+    }
+    utl::info FLW 154 "$name: over its capacitance limit, $ref -> $final"
   }
   # register clock pins over the clock target: the register moves to the nearest leaf of its
   # own tree that has room under the fanout limit, or, where there is none within reach, gets
@@ -323,9 +313,9 @@ if { $pass == "drv" } {
   # the constant again, for the figures below: with test_mode free the functional paths are
   # also timed against the shift clocks
   set_case_analysis 0 [get_ports test_mode]
-} elseif { $pass == "size" } {
-  set split_nets [size_on_extracted $reports/eco_${tag}_violators.rpt 0.8 $::env(ECO_CLOCK_SLEW) 0.05]
-  utl::info FLW 146 "sizing: [llength $split_nets] nets added or split"
+} elseif { $pass == "pins" } {
+  set split_nets [repair_pin_limits $reports/eco_${tag}_violators.rpt 0.8 $::env(ECO_CLOCK_SLEW)]
+  utl::info FLW 146 "pin limits: [llength $split_nets] nets added or split"
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
@@ -345,8 +335,13 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  # the pin-limit session moves only the cells that it adds or resizes
+  if { $pass == "pins" && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-utl::info FLW 148 "[llength $locked] clock tree cells held in place"
+utl::info FLW 148 "[llength $locked] cells held in place"
 detailed_placement -max_displacement {1500 300}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
