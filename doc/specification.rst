@@ -1002,9 +1002,10 @@ more), and extracted parasitics on the routed database. There a scripted round
 of eight sessions, each with one corner and one set of constraints, repairs
 design rules, setup and hold at the slow corner, then hold at the fast corner
 with the functional constraints and with the shift constraints, then the design
-rules again at the slow corner, then sizes drivers on extracted parasitics twice
-at the slow corner, and last repairs hold at the fast corner once more with
-each set of constraints; the router reconnects what each session moved. From
+rules again at the slow corner, then the pin limits on extracted parasitics at
+the slow corner, then hold at the fast corner once more with each set of
+constraints, and last the pin limits again; the router reconnects what each
+session moved. From
 the design-rule session on, each session repairs the antennas of the nets that
 it rerouted, rerouting after each of at most three rounds; the design-rule
 session's check covers every net, and the sessions before it only report them.
@@ -1019,20 +1020,21 @@ the level above them), and repairs ``test_mode``'s net with its case analysis
 lifted (the constraints hold it constant in every mode, and repair leaves a
 constant net alone).
 
-The sizing sessions exist because placement estimates read some routed nets
-far shorter than they are: where the router detours around the congestion at an
-SRAM's pin row, a connection of 373 um is routed over about 1,000 um (flow run
-26b, the hold buffer macro's ``A_DIN[40]``). Each
-reads the slew and capacitance misses against the constraints' limits on
-extracted parasitics and replaces the driver of each such net by the next size
-of the same cell until every load is within 80% of its slew limit; a size that
-makes the paths through the driver worse, where they are below 0.05 ns of
-setup slack, is taken back. A macro output, which cannot be resized, and a held
-delay cell get a buffer beside their pin instead. An SRAM input that is still
-over 80% of its limit behind the resized driver gets a buffer in the rows below
-its pin, driving that pin alone: there the wire, not the driver, makes the slew
-(flow run 32g's hold buffer macro ``A_DIN[34]``, 0.64 ns at the slow corner
-behind a ``buf_16``), and the requirements ask for a driver beside the macro. A
+The pin-limit sessions exist because placement estimates read some routed
+nets far shorter than they are: where the router detours around the congestion
+at an SRAM's pin row, a connection of 373 um is routed over about 1,000 um
+(flow run 26b, the hold buffer macro's ``A_DIN[40]``), and there the wire, not
+the driver, makes the slew (flow run 32g's ``A_DIN[34]`` of the same macro,
+0.64 ns at the slow corner behind a ``buf_16``). Each session reads the slew
+and capacitance misses on extracted parasitics against Liberty's limits, which
+sign-off judges, with the constraints' tighter design-wide limits lifted. An
+SRAM input over its slew limit gets a ``buf_4`` in the rows beside its pin,
+driving that pin alone, as the requirements ask, and its driver stays as it
+is. The pins lie on the macro's lower edge in R0 and on its upper edge in MX,
+and the buffer goes beside that edge (flow runs to 37 put it below the macro in
+either orientation, 64 um of wire around the macro from an MX macro's pin). A
+macro output over its capacitance limit gets a ``buf_4`` beside it, and any
+other driver over its capacitance limit the next size or two of its cell. A
 register clock pin whose slew at the slow corner is over 0.17 ns (80% of the
 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39
 times the typical slew on the worst such pin of flow run 26b) is moved to the
@@ -1042,29 +1044,40 @@ none of them a buffer; only where there is none does it get a buffer of its own
 beside the register. The tree builder hangs a few registers on the nets above
 its leaves, and a buffer of its own adds its delay to the register's clock: on
 flow run 32's detailed route it made ``u_cpu.u_hold.below_tail[12]`` the latest
-register of ``clk_core``, 0.28 ns later than before. In every session the clock
-tree's cells (each cell that drives a clock net) stay locked while the added
-and resized cells are legalized, since a tree cell that the legalizer moves
-tears up two clock nets: one leaf buffer moved by 12 um there made its eight
-registers 0.065 ns later after the reroute. The second
-sizing session takes the misses that the first one's reroute made on nets
-beside the ones it changed, and the last two hold sessions repair what the
-sizing moved.
+register of ``clk_core``, 0.28 ns later than before. Only the cells that a
+pin-limit session adds or resizes are legalized, and every other cell stays
+locked, so that the session tears up only the nets that it changes. In the
+other sessions the clock tree's cells (each cell that drives a clock net) stay
+locked while the added and resized cells are legalized, since a tree cell that
+the legalizer moves tears up two clock nets: one leaf buffer moved by 12 um
+made its eight registers 0.065 ns later after flow run 32's reroute. The second
+pin-limit session takes the misses that the hold sessions' delay cells and the
+reroutes made after the first.
+
+The pin-limit sessions replace two sizing sessions, which replaced the driver
+of every net over the constraints' limits by a larger size and legalized the
+neighbours that the larger cells pushed aside. On flow run 37 they resized 291
+drivers, tore up 1,592 nets and lost 0.30 ns of setup in the reroute, so the
+guard took them back and left 45 SRAM inputs over their slew limit. On the
+same database the first pin-limit session rerouted 93 nets and went from
+-0.764 to -0.772 ns, with one slew miss and no capacitance miss left at the
+slow corner, and a second one buffered that pin (run record "Pin-limit
+sessions").
 
 The router's reroute of the nets that a session tears up (every net of a cell
 that it adds, resizes or moves) can lose more than the session's repair gains:
 the incremental global route gives a torn net whatever GCells the other torn
 nets leave, without regard to timing, and a 72 um connection on the worst path
-came back at 165 fF (flow run 31). So a setup or sizing session's output is
-kept only when the extracted setup WNS at the slow corner, with the functional
+came back at 165 fF (flow run 31). So the setup session's output is kept only
+when the extracted setup WNS at the slow corner, with the functional
 constraints, is no more than 0.02 ns below the one before it; otherwise the
-next session starts from the session's input. Hold sessions and the
-design-rule session are always kept, because hold and the electrical limits
-must be met: the design-rule session alone splits the clock buffers over the
+next session starts from the session's input. Hold sessions, the
+design-rule session and the pin-limit sessions are always kept, because hold
+and the electrical limits must be met: the design-rule session alone splits the clock buffers over the
 fanout limit, and on flow run 36 the guard took it back for 0.045 ns of setup
 (-0.719 to -0.764 ns), which left two ``clk_spi_g0`` buffers at 16 loads
 against 8. The round writes each decision, with the setup figures of the
-design-rule session, to ``guard.txt`` in its work folder.
+design-rule and pin-limit sessions, to ``guard.txt`` in its work folder.
 
 Each session extracts the database it starts from with the kit's reference
 extraction rules, with 12% more capacitance at the slow corner and 12% less at

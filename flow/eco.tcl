@@ -1,5 +1,5 @@
-# One round of repair on the routed database, with one corner loaded in each session: design
-# rules, setup and hold at the slow corner; hold at the fast corner with the functional and
+# One round of repair on the routed database, with one corner loaded in each session: setup by
+# sizing and hold at the slow corner, twice; hold at the fast corner with the functional and
 # with the shift constraints; the design rules again on placement estimates, because the hold
 # passes' delay cells drive SRAM inputs and long nets; the pin limits on extracted parasitics;
 # hold at the fast corner once more with each set of constraints; and the pin limits again, for
@@ -186,14 +186,14 @@ proc buffer_at_macro_input {load_pin cell} {
 # limits lifted, and the clock pins over the clock target. Placement estimates read some
 # routed nets far shorter than they are (flow run 26b: a 373 um connection to an SRAM input
 # routed over about 1,000 um, estimated slew 0.30 ns, extracted 0.99 ns), and there the wire,
-# not the driver, makes the slew. So an SRAM input over the target share of its slew limit gets
-# a buffer beside its pin, and its driver is left as it is. A macro output over its
+# not the driver, makes the slew. So an SRAM input over its slew limit gets a buffer beside its
+# pin, and its driver is left as it is. A macro output over its
 # capacitance limit gets a buffer beside it, and any other driver over its capacitance limit
 # the next size or two. The sizing sessions that this replaces resized every driver over the
 # constraints' limits: on flow run 37 that was 291 drivers and 1,592 torn nets, whose reroute
 # cost 0.30 ns of setup, so the guard took them back and 45 SRAM inputs stayed over their
 # limit. Returns the nets it added or whose loads changed.
-proc repair_pin_limits {file target clock_target} {
+proc repair_pin_limits {file clock_target} {
   set_max_transition 100 [current_design]
   set_max_capacitance 100 [current_design]
   set found [violators $file]
@@ -223,7 +223,7 @@ proc repair_pin_limits {file target clock_target} {
       lassign $miss kind pin limit
       set db_pin [sta::sta_to_db_pin $pin]
       if {$kind == "slew" && [$db_pin getIoType] == "INPUT" && [[[$db_pin getInst] getMaster] isBlock]} {
-        if {[get_property $pin slew_max] > $target * $limit} { lappend macro_inputs [list $pin $limit] }
+        lappend macro_inputs [list $pin $limit]
       }
       if {$kind == "cap"} { set cap_miss 1 }
     }
@@ -292,9 +292,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set split_nets {}
+# Setup is repaired by sizing alone. The extracted parasitics stay valid for a resized cell,
+# where the resizer sees a new buffer's net without wire, and only the resized cells' nets are
+# torn up. Pin swaps are left out too, since they move a net to another pin of an unchanged
+# cell. The scan flop's larger size has the same pins and function, and a register that
+# drives a long net is often the first stage of a worst path (flow run 37: u_cpu.held_row[28],
+# a sdfrbpq_1 on 90 fF, 0.71 ns).
 if { $pass == "setup" } {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  unset_dont_use sg13g2_sdfrbpq_2
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
 }
 if { $pass == "drv" } {
   set split_nets [split_clock_fanout 8]
@@ -314,7 +321,7 @@ if { $pass == "drv" } {
   # also timed against the shift clocks
   set_case_analysis 0 [get_ports test_mode]
 } elseif { $pass == "pins" } {
-  set split_nets [repair_pin_limits $reports/eco_${tag}_violators.rpt 0.8 $::env(ECO_CLOCK_SLEW)]
+  set split_nets [repair_pin_limits $reports/eco_${tag}_violators.rpt $::env(ECO_CLOCK_SLEW)]
   utl::info FLW 146 "pin limits: [llength $split_nets] nets added or split"
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -335,8 +342,8 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  # the pin-limit session moves only the cells that it adds or resizes
-  if { $pass == "pins" && [$inst getPlacementStatus] == "PLACED" } {
+  # the setup and pin-limit sessions move only the cells that they add or resize
+  if { ($pass == "pins" || $pass == "setup") && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
