@@ -1000,59 +1000,79 @@ and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
 of eight sessions, each with one corner and one set of constraints, repairs
-design rules, setup and hold at the slow corner, then hold at the fast corner
-with the functional constraints and with the shift constraints, then the design
-rules again at the slow corner, then the pin limits on extracted parasitics at
-the slow corner, then hold at the fast corner once more with each set of
+setup by sizing and hold at the slow corner, then hold at the fast corner with
+the functional constraints and with the shift constraints, then the design
+rules at the slow corner, then the pin limits on extracted parasitics at the
+slow corner, then hold at the fast corner once more with each set of
 constraints, and last the pin limits again; the router reconnects what each
-session moved. From
-the design-rule session on, each session repairs the antennas of the nets that
-it rerouted, rerouting after each of at most three rounds; the design-rule
-session's check covers every net, and the sessions before it only report them.
-The design-rule session exists because the hold sessions' delay cells
-drive SRAM inputs and long nets with slow edges. It works on placement
-estimates, which follow the nets that it adds, where extracted parasitics give
-a new net no wire; the delay cells are held, so that none is swapped for a
-buffer of the same function. It also gives each clock buffer that drives more
-than Liberty's fanout limit of 8 a twin on the same input, each driving the
-loads on its side (the tree builder holds its leaf clusters to the limit, not
-the level above them), and repairs ``test_mode``'s net with its case analysis
-lifted (the constraints hold it constant in every mode, and repair leaves a
-constant net alone).
+session moved. In every session only the cells that it adds, resizes or moves
+are legalized, and every other cell stays locked, so that the session tears up
+only the nets that it changes. Flow runs to 39 locked only the clock tree's
+cells (since a tree cell that moves tears up two clock nets, and one leaf
+buffer moved by 12 um made its eight registers 0.065 ns later on flow run 32),
+except in the setup and pin-limit sessions, and the legalizer pushed neighbours
+aside: on flow run 37's database the design-rule session then tore up 537 nets
+and lost 0.104 ns of setup in the reroute, and the first hold session 775 nets
+and 0.019 ns. With every unchanged cell locked they tore up 130 and 158 nets
+and lost 0.006 ns and none.
 
-The pin-limit sessions exist because placement estimates read some routed
-nets far shorter than they are: where the router detours around the congestion
-at an SRAM's pin row, a connection of 373 um is routed over about 1,000 um
-(flow run 26b, the hold buffer macro's ``A_DIN[40]``), and there the wire, not
-the driver, makes the slew (flow run 32g's ``A_DIN[34]`` of the same macro,
-0.64 ns at the slow corner behind a ``buf_16``). Each session reads the slew
-and capacitance misses on extracted parasitics against Liberty's limits, which
+The setup session repairs setup by resizing cells alone, and adds, clones,
+swaps or removes no cell for it. A resized cell keeps its nets, whose extracted
+parasitics stay valid, where the resizer sees a new buffer's net without wire,
+and the session tears up only the nets of the cells that it resized. The scan
+flop's larger size (``sdfrbpq_2``, the same pins and function) is allowed
+there, because a register that drives a long net often starts a worst path: on
+flow run 37 ``u_cpu.held_row[28]``, a ``sdfrbpq_1`` on 90 fF, took 0.71 ns. On
+flow run 37's routed database the first session resized 259 cells and rerouted
+698 nets, and setup went from -0.742 to -0.518 ns (TNS -88.0 to -16.1 ns). The
+setup session before it buffered and resized on extracted parasitics, tore up
+1,290 nets and went to -2.206 ns, so the guard took it back on flow runs 34 to
+37 (run record "Setup by sizing and the pin-limit sessions"). Flow run 39 ran a
+second setup session on the first one's extraction, which resized 23 cells for
+nothing (-0.5184 to -0.5192 ns), and the round has one since. The session also
+repairs hold at the slow corner.
+
+From the design-rule session on, each session repairs the antennas of the nets
+that it rerouted, rerouting after each of at most three rounds; the design-rule
+session's check covers every net, and the sessions before it only report them.
+The design-rule session exists because the hold sessions' delay cells drive
+SRAM inputs and long nets with slow edges. It works on placement estimates,
+which follow the nets that it adds, where extracted parasitics give a new net
+no wire; the delay cells are held, so that none is swapped for a buffer of the
+same function. It also gives each clock buffer that drives more than Liberty's
+fanout limit of 8 a twin on the same input, each driving the loads on its side
+(the tree builder holds its leaf clusters to the limit, not the level above
+them), and repairs ``test_mode``'s net with its case analysis lifted (the
+constraints hold it constant in every mode, and repair leaves a constant net
+alone).
+
+The pin-limit sessions exist because placement estimates read some routed nets
+far shorter than they are: where the router detours around the congestion at an
+SRAM's pin row, a connection of 373 um is routed over about 1,000 um (flow run
+26b, the hold buffer macro's ``A_DIN[40]``), and there the wire, not the
+driver, makes the slew (flow run 32g's ``A_DIN[34]`` of the same macro, 0.64 ns
+at the slow corner behind a ``buf_16``). Each session reads the slew and
+capacitance misses on extracted parasitics against Liberty's limits, which
 sign-off judges, with the constraints' tighter design-wide limits lifted. An
 SRAM input over its slew limit gets a ``buf_4`` in the rows beside its pin,
-driving that pin alone, as the requirements ask, and its driver stays as it
-is. The pins lie on the macro's lower edge in R0 and on its upper edge in MX,
-and the buffer goes beside that edge (flow runs to 37 put it below the macro in
+driving that pin alone, as the requirements ask, and its driver stays as it is.
+The pins lie on the macro's lower edge in R0 and on its upper edge in MX, and
+the buffer goes beside that edge (flow runs to 37 put it below the macro in
 either orientation, 64 um of wire around the macro from an MX macro's pin). A
 macro output over its capacitance limit gets a ``buf_4`` beside it, and any
 other driver over its capacitance limit the next size or two of its cell. A
 register clock pin whose slew at the slow corner is over 0.17 ns (80% of the
 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39
 times the typical slew on the worst such pin of flow run 26b) is moved to the
-nearest leaf net of its own tree (the same root through buffers and delay
-cells only) whose driver lies within 150 um and which has fewer than 8 loads,
-none of them a buffer; only where there is none does it get a buffer of its own
-beside the register. The tree builder hangs a few registers on the nets above
-its leaves, and a buffer of its own adds its delay to the register's clock: on
-flow run 32's detailed route it made ``u_cpu.u_hold.below_tail[12]`` the latest
-register of ``clk_core``, 0.28 ns later than before. Only the cells that a
-pin-limit session adds or resizes are legalized, and every other cell stays
-locked, so that the session tears up only the nets that it changes. In the
-other sessions the clock tree's cells (each cell that drives a clock net) stay
-locked while the added and resized cells are legalized, since a tree cell that
-the legalizer moves tears up two clock nets: one leaf buffer moved by 12 um
-made its eight registers 0.065 ns later after flow run 32's reroute. The second
-pin-limit session takes the misses that the hold sessions' delay cells and the
-reroutes made after the first.
+nearest leaf net of its own tree (the same root through buffers and delay cells
+only) whose driver lies within 150 um and which has fewer than 8 loads, none of
+them a buffer; only where there is none does it get a buffer of its own beside
+the register. The tree builder hangs a few registers on the nets above its
+leaves, and a buffer of its own adds its delay to the register's clock: on flow
+run 32's detailed route it made ``u_cpu.u_hold.below_tail[12]`` the latest
+register of ``clk_core``, 0.28 ns later than before. The second pin-limit
+session takes the misses that the hold sessions' delay cells and the reroutes
+made after the first.
 
 The pin-limit sessions replace two sizing sessions, which replaced the driver
 of every net over the constraints' limits by a larger size and legalized the
@@ -1061,8 +1081,8 @@ drivers, tore up 1,592 nets and lost 0.30 ns of setup in the reroute, so the
 guard took them back and left 45 SRAM inputs over their slew limit. On the
 same database the first pin-limit session rerouted 93 nets and went from
 -0.764 to -0.772 ns, with one slew miss and no capacitance miss left at the
-slow corner, and a second one buffered that pin (run record "Pin-limit
-sessions").
+slow corner, and a second one buffered that pin (run record "Setup
+by sizing and the pin-limit sessions").
 
 The router's reroute of the nets that a session tears up (every net of a cell
 that it adds, resizes or moves) can lose more than the session's repair gains:

@@ -29,7 +29,7 @@ grt: cts
 # repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
-ECO_PASSES = setup:slow:flow.sdc setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
+ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
   pins:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc pins:slow:flow.sdc
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
@@ -53,8 +53,8 @@ route: cts
 	$(MAKE) --no-print-directory FLOW_WORK=$(FLOW_WORK) $(ECO_STAMP)
 
 # Each pass extracts the database it starts from and repairs with one corner and one set of
-# constraints loaded: setup by sizing and hold at the slow corner, twice, then hold at the
-# fast one with the functional and with the shift constraints, the design rules at the slow corner
+# constraints loaded: setup by sizing and hold at the slow corner, then hold at the fast one
+# with the functional and with the shift constraints, the design rules at the slow corner
 # with the clock fanout, the pin limits on extracted parasitics, hold at the fast corner again
 # with each set of constraints, and the pin limits once more. The router reconnects the nets
 # that each pass touched.

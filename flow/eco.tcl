@@ -1,12 +1,11 @@
 # One round of repair on the routed database, with one corner loaded in each session: setup by
-# sizing and hold at the slow corner, twice; hold at the fast corner with the functional and
-# with the shift constraints; the design rules again on placement estimates, because the hold
-# passes' delay cells drive SRAM inputs and long nets; the pin limits on extracted parasitics;
-# hold at the fast corner once more with each set of constraints; and the pin limits again, for
-# what the hold sessions and the reroutes changed. Cells that a session adds or moves are
-# legalized with the clock tree's cells locked (every unchanged cell in the pin-limit
-# sessions), their nets' wires are torn up, and the router reconnects them; the antennas of
-# the rerouted nets are repaired from the design-rule session on.
+# sizing and hold at the slow corner; hold at the fast corner with the functional and with the
+# shift constraints; the design rules on placement estimates, because the hold passes' delay
+# cells drive SRAM inputs and long nets; the pin limits on extracted parasitics; hold at the
+# fast corner once more with each set of constraints; and the pin limits again, for what the
+# hold sessions and the reroutes changed. Cells that a session adds or moves are legalized
+# with every other cell locked, their nets' wires are torn up, and the router reconnects them;
+# the antennas of the rerouted nets are repaired from the design-rule session on.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)
@@ -326,27 +325,21 @@ if { $pass == "drv" } {
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-# The clock tree's cells stay where the tree and its balancing put them: a tree cell that the
-# legalizer moves tears up two clock nets, and on flow run 32's detailed route one leaf buffer
-# moved by 12 um made its eight registers 0.065 ns later after the reroute (own skew check).
+# Only the cells that a session adds, resizes or moves are legalized, and every other cell
+# stays where it is, so that a session tears up only the nets that it changes. With the clock
+# tree's cells alone locked, the legalizer pushed neighbours aside: on flow run 37's database
+# the design-rule session tore up 537 nets and lost 0.104 ns of setup in the reroute, and the
+# first hold session 775 nets and 0.019 ns; with every unchanged cell locked, 130 nets and
+# 0.006 ns, and 158 nets and none. A tree cell that moves tears up two clock nets (one leaf
+# buffer moved by 12 um made its eight registers 0.065 ns later on flow run 32).
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] != "PLACED" || ![dict exists $before [$inst getName]]} { continue }
   # a cell that the session resized or moved (the clock fanout split moves the buffers it
   # shares out) is legalized
   if {[dict get $before [$inst getName]] != [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      break
-    }
-  }
-  # the setup and pin-limit sessions move only the cells that they add or resize
-  if { ($pass == "pins" || $pass == "setup") && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 utl::info FLW 148 "[llength $locked] cells held in place"
 detailed_placement -max_displacement {1500 300}
