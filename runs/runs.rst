@@ -73,6 +73,11 @@ F34    make signoff, clean checkout f7b96ec  signed off      -0.823    -93.05   
 F35    make signoff, clean checkout fef1b45  finished        -0.823    -93.05     +0.055   39        0          --
 F36    make signoff, clean checkout 37fcca3  signed off      -0.705    -88.68     met      37        0          63.9%
 F37    make signoff, clean checkout bdfac08  signed off      -0.762    -90.19     +0.028   37        0          63.9%
+F37p   F37's drv output, pin-limit sessions  repair round    -0.774    -96.11     --       37        --         --
+F37s   F37's route, setup by sizing          setup session   -0.518    -16.09     --       37        --         --
+F38    make signoff, clean checkout ee7ef24  global route    --        --         --       --        --         --
+F37l   F39's round, locked legalization      design rules    -0.544    -39.31     --       37        --         --
+F39    make signoff, clean checkout 70b62e9  signed off      -0.644    -44.09     +0.026   37        0          64.0%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -147,6 +152,14 @@ checkouts of 37fcca3 and bdfac08, run side by side with F35; F36 was started twi
 time on 91485f3, and stopped in the tree step (below). F36's hold is met in every mode and
 corner; its electrical check failed.
 
+F37p, F37s and F37l are sessions of the repair round run alone on F37's databases (F37l on
+F39's, which are F37's through the detailed route and the same in its round to the design-rule
+session), judged by the round's extraction and guard; F37p is the first pin-limit session and
+a second one on its output, F37s the setup session by sizing with the scan flop's larger size,
+F37l the first hold session and the design-rule session with every unchanged cell locked.
+F38 is ``make signoff`` on a clean checkout of ee7ef24, stopped in global routing. F39 is
+``make signoff`` on a clean checkout of 70b62e9.
+
 Records
 -------
 
@@ -186,4 +199,5 @@ beside their macro, and the closing build
 Registers on the tree's trunks, the design-rule  F35, F36, F37
 session in the guard, and the closing
 correlation
+Setup by sizing and the pin-limit sessions        F37p, F37s, F38, F37l, F39
 ================================================  ==========================================
