@@ -174,13 +174,72 @@ The pending list and ``runs/signoff.csv`` come from flow run 39 (``signoff run -
 capacitance rows are gone; setup and the routing check's ``tool:`` row stay. The routed
 picture is ``runs/routed_run39.png``.
 
-What flow run 39 leaves
+Flow run 40: every unchanged cell locked
+----------------------------------------
+
+Flow run 39's sessions after the setup session gave back 0.126 ns of its 0.224 ns, 0.104 ns
+of it in the design-rule session's reroute. 1ac9af1 locks every unchanged cell in every
+session and runs the setup session once. Flow run 40, ``make signoff`` on a clean checkout of
+1ac9af1 started at 00:36 beside flow run 39, has the same ``5_3_fillcell.odb`` (md5
+``a7f14e5e...``). Its round:
+
+========  ======================  ============  =======================
+Session   Setup WNS (ns)          Nets rerouted Decision
+========  ======================  ============  =======================
+setup     -0.7422 to -0.5184      698           kept
+hold      (fast, func)            158           kept (hold)
+hold      (fast, shift)           2             kept (hold)
+drv       -0.5184 to -0.5109      130           kept (design rules)
+pins      -0.5109 to -0.5115      87            kept
+hold      (fast, func)            0             kept (hold)
+hold      (fast, shift)           2             kept (hold)
+pins      -0.5115 to -0.5115      2             kept
+========  ======================  ============  =======================
+
+The first pin-limit session buffered 42 SRAM inputs and the second one more. The round took
+71.5 min, against 86 for flow run 39's. The sign-off (signoff 1.6d, ``-j 8``) ended SIGNOFF FAIL
+against flow run 37's pending list and record, on the same items as flow run 39:
+
+- setup -0.512 ns at the slow corner (func and bist), 160 of 15,937 endpoints, TNS -16.51 ns,
+  worst ``u_data_cache.entry_decode[1].u_decode.data[7]`` to ``u_data_cache.u_fill.state[0]``
+  (``runs/flow_run_40_paths.txt``): the tag decode register on 169 fF (1.06 ns) into an
+  ``xor2_1``, then 23 cells; typical (+2.253 ns) and fast (+2.645 ns) met, shift and capture
+  met;
+- hold met in every mode and corner, worst +0.027 ns (shift and capture, fast), functional
+  +0.053 ns at the fast corner; recovery and removal met;
+- electrical: no slew, capacitance or fanout miss in any mode or corner; it failed only on
+  flow run 37's slew and capacitance rows, which a passing item asks to remove;
+- clocks (clock-pin slew included), antenna, DRC (4,438 s), LVS, power (98.2 mW), IR drop (0.82% VDD, 0.70% VSS) and
+  goals passed, as did every front-end check;
+- routing open with its ``tool:`` row; the record check failed on setup (-0.512 against
+  -0.762 ns) and the excepted endpoints (31,388 against 31,312).
+
+Correlation on flow run 40's results folder, as above: signal nets 4.04 m estimated, 4.29 m
+globally routed, 4.41 m routed; the 100 longest routed over estimate median 1.01, worst
+1.61, 2 over 1.5; the 50 worst by slack median 1.05, worst 4.66, 4 over 1.5; worst slack on the
+flow's SPEF -0.215 ns; 39 drivers over their capacitance limit, the bond-pad nets.
+
+Stages (8 threads, with flow run 39 beside it until 03:00): synthesis and floorplan 1 min,
+placement 4.5, tree and hold passes 5.5, global route 27.5, detailed route 21.5, repair round
+71.5, finishing, GDS and seal 4, views and read-back 4, sign-off, shift variant, own checks,
+pinout and test pin map 82: 220 min 49 s in all.
+
+The own checks: 7 of 7. Scan shift 8 of 8 chains (896 to 924 flops, 3.1%), memory BIST done
+18.4 us with ``bist_fail`` 0, four-state reset 0 unknown cycles (RTL and netlist), L 64.0%,
+hold-fix area 1.37%, clock skew clk_core 0.537 ns at the slow corner, shift groups 0.371 /
+0.537 / 0.068 / 0.291 ns, spi_sclk 0.023 ns, mem_clk_div 0.164 ns. The shift variant's power
+and IR drop passed (28.6 mW, 0.24% VDD, 0.22% VSS).
+
+The pending list and ``runs/signoff.csv`` come from flow run 40 (``signoff run --record``
+as above; the renewed list checked with ``--only electrical,slack,clocks,antenna,routing``:
+SIGNOFF PARTIAL, slack and routing open, electrical, clocks and antenna passed). The routed picture is ``runs/routed_run40.png``.
+
+What flow run 40 leaves
 -----------------------
 
-Setup at the slow corner is the one miss that the design has: -0.644 ns, against -0.762 ns on
-flow run 37 and -0.705 ns at best before. The sessions after the setup session gave back 0.126
-ns of its 0.224 ns, 0.104 ns of it in the design-rule session's reroute. 1ac9af1 locks every
-unchanged cell in every session and runs the setup session once; flow run 40, ``make signoff``
-on a clean checkout of it, was still in its sign-off when these records were written. Its round
-ended at -0.5115 ns on the round's extraction (setup -0.7422 to -0.5184, design rules -0.5184
-to -0.5109, pin limits -0.5109 to -0.5115 and -0.5115).
+Setup at the slow corner is the one miss of the design: -0.512 ns on 160 endpoints, against
+-0.762 ns on flow run 37. The worst paths are the data cache's tag decode (``entry_decode``)
+into the fill state, register to register through about 24 cells, whose first stage is a
+register on a long net into the library's only ``xor2`` size. The setup session stops where
+no larger size helps. Restructuring that logic is an RTL change, which the RTL freeze allows
+only with a reason from a report; it was not made.

@@ -78,6 +78,7 @@ F37s   F37's route, setup by sizing          setup session   -0.518    -16.09   
 F38    make signoff, clean checkout ee7ef24  global route    --        --         --       --        --         --
 F37l   F39's round, locked legalization      design rules    -0.544    -39.31     --       37        --         --
 F39    make signoff, clean checkout 70b62e9  signed off      -0.644    -44.09     +0.026   37        0          64.0%
+F40    make signoff, clean checkout 1ac9af1  signed off      -0.512    -16.51     +0.027   37        0          64.0%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -157,8 +158,8 @@ F39's, which are F37's through the detailed route and the same in its round to t
 session), judged by the round's extraction and guard; F37p is the first pin-limit session and
 a second one on its output, F37s the setup session by sizing with the scan flop's larger size,
 F37l the first hold session and the design-rule session with every unchanged cell locked.
-F38 is ``make signoff`` on a clean checkout of ee7ef24, stopped in global routing. F39 is
-``make signoff`` on a clean checkout of 70b62e9.
+F38 is ``make signoff`` on a clean checkout of ee7ef24, stopped in global routing. F39 and
+F40 are ``make signoff`` on clean checkouts of 70b62e9 and 1ac9af1, run side by side.
 
 Records
 -------
@@ -199,5 +200,5 @@ beside their macro, and the closing build
 Registers on the tree's trunks, the design-rule  F35, F36, F37
 session in the guard, and the closing
 correlation
-Setup by sizing and the pin-limit sessions        F37p, F37s, F38, F37l, F39
+Setup by sizing and the pin-limit sessions        F37p, F37s, F38, F37l, F39, F40
 ================================================  ==========================================

@@ -16,10 +16,10 @@ across a channel that opens toward the pipeline.
 The design is **not signed off**. Release 1.0 below is the best routed database from a clean
 checkout of its day: flow run 25, built and judged by one `make signoff`. The flow has changed
 since (see "Since release 1.0"): `signoff/pending` and `runs/signoff.csv` now hold the figures
-of flow run 39, `make signoff` on a clean checkout of 70b62e9; the pending list names every
-check that still fails, with its figure and cause: setup at the slow corner (-0.644 ns on 213
+of flow run 40, `make signoff` on a clean checkout of 1ac9af1; the pending list names every
+check that still fails, with its figure and cause: setup at the slow corner (-0.512 ns on 160
 endpoints) and the routing check's `tool:` row. Every other sign-off check and every own check
-passes on it, the electrical limits and clock skew (clk_core 0.544 ns against 0.6) included.
+passes on it, the electrical limits and clock skew (clk_core 0.537 ns against 0.6) included.
 
 RTL freeze: commit d9cc203. The RTL has not changed since.
 
@@ -118,32 +118,33 @@ the last):
   cell locked, in place of buffering and resizing on extracted parasitics (70b62e9, with the
   session run twice);
 - every session legalizes only the cells that it adds, resizes or moves, and the setup
-  session runs once (1ac9af1, after flow run 39).
+  session runs once (1ac9af1).
 
 Flow run 34 is `make signoff` on a clean checkout of f7b96ec, everything above before the
 register move off the trunks. Flow run 37 is `make signoff` on a clean checkout of bdfac08;
 its guard took back the setup session and both sizing sessions, whose reroutes lost 1.46 and
 0.30 ns of setup. Flow run 39 is `make signoff` on a clean checkout of 70b62e9, everything
 above but the last item: its setup session took the routed database from -0.742 to
--0.518 ns, and the sessions after it gave back 0.126 ns. Flow run 40, on a clean checkout of
-1ac9af1, was still in its sign-off when these figures were written. Against release 1.0:
+-0.518 ns, and the sessions after it gave back 0.126 ns. Flow run 40 is `make signoff` on a
+clean checkout of 1ac9af1, everything above, and its sessions after the setup session end at
+-0.512 ns. Against release 1.0:
 
-| check | flow run 25 (release 1.0) | flow run 28 | flow run 34 | flow run 37 | flow run 39 |
-|---|---|---|---|---|---|
-| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of f7b96ec | `make signoff`, clean checkout of bdfac08 | `make signoff`, clean checkout of 70b62e9 |
-| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -0.823 ns, 303 (typical met) | -0.762 ns, 292 (typical met) | -0.644 ns, 213 (typical met) |
-| recovery | met | met | met | met | met |
-| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | met | met | met |
-| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | none | 45 / 16 / 0 pins | none |
-| capacitance | 1 pin | none | none | 3 / 1 / 0 pins | none |
-| fanout | 2 clock buffers | none | none | none | none |
-| clock-pin slew at typical | met | 1 pin, 209 ps | met | met | met |
-| antenna | 54 nets | none | none | none | none |
-| DRC | 1 (M2Fil.h) | clean | clean | clean | clean |
-| LVS | clean | clean | clean | clean | clean |
-| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.2 mW, 0.81% | 98.1 mW, 0.82% | 98.3 mW, 0.82% |
-| global-route overflow | 0 | 1 GCell | 39 GCells | 37 GCells | 37 GCells |
-| clock skew, own check, slow corner | 0.593 ns | 0.590 ns | 0.609 ns (limit 0.6) | 0.540 ns | 0.544 ns |
+| check | flow run 25 (release 1.0) | flow run 28 | flow run 34 | flow run 37 | flow run 39 | flow run 40 |
+|---|---|---|---|---|---|---|
+| built by | `make signoff`, clean checkout | `make signoff`, clean checkout of e364cb4 | `make signoff`, clean checkout of f7b96ec | `make signoff`, clean checkout of bdfac08 | `make signoff`, clean checkout of 70b62e9 | `make signoff`, clean checkout of 1ac9af1 |
+| setup, slow corner | -0.878 ns, 107 endpoints | -0.714 ns, 148 | -0.823 ns, 303 (typical met) | -0.762 ns, 292 (typical met) | -0.644 ns, 213 (typical met) | -0.512 ns, 160 (typical met) |
+| recovery | met | met | met | met | met | met |
+| hold, every mode and corner | -0.053 ns (shift, 1 endpoint) | -0.022 ns (shift, 2) | met | met | met | met |
+| slew (slow / typical / fast) | 63 / 21 / 5 pins | 34 / 10 / 2 | none | 45 / 16 / 0 pins | none | none |
+| capacitance | 1 pin | none | none | 3 / 1 / 0 pins | none | none |
+| fanout | 2 clock buffers | none | none | none | none | none |
+| clock-pin slew at typical | met | 1 pin, 209 ps | met | met | met | met |
+| antenna | 54 nets | none | none | none | none | none |
+| DRC | 1 (M2Fil.h) | clean | clean | clean | clean | clean |
+| LVS | clean | clean | clean | clean | clean | clean |
+| power, IR drop (functional) | 98.1 mW, 0.77% | 98.6 mW, 0.80% | 98.2 mW, 0.81% | 98.1 mW, 0.82% | 98.3 mW, 0.82% | 98.2 mW, 0.82% |
+| global-route overflow | 0 | 1 GCell | 39 GCells | 37 GCells | 37 GCells | 37 GCells |
+| clock skew, own check, slow corner | 0.593 ns | 0.590 ns | 0.609 ns (limit 0.6) | 0.540 ns | 0.544 ns | 0.537 ns |
 
 The records are in `runs/` ("Setup by sizing and the pin-limit sessions"; "Registers on the tree's trunks, the design-rule session in the
 guard, and the closing correlation"; "The clock tree in the repair round, SRAM inputs beside their macro, and the closing build"; "Repeatable placement, the repair round's extraction, and the
@@ -190,12 +191,12 @@ needed: the sign-off command times the whole layout flat in every mode and corne
 
 ## Known weaknesses
 
-- Setup misses at the slow corner after routing, register to register through about 20 gates: on flow run 39, -0.644 ns on 213 endpoints, worst `u_cpu.u_issue.buffer[85]` into `u_cpu.u_execute.rs1_register[0]` through an `inv_1` on 172 fF and three `buf_1`, and the data cache's tag decode (`entry_decode`) into the fill state (flow run 28: -0.714 ns; flow run 34: -0.823 ns; flow run 37: -0.762 ns, worst `u_cpu.held_row[28]` into `u_cpu.bypass_value[15]`). The repair round's setup session resizes cells alone and holds its gain through the reroute (-0.742 to -0.518 ns), and stops where no larger size helps. The worst path's cones also hold the library's only `xor2` size.
-- The repair round's reroutes: each session tears up the nets of the cells that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing. On flow run 39 the hold and design-rule sessions, which still let the legalizer push neighbours aside, tore up 775 and 537 nets and lost 0.019 and 0.104 ns of setup. 1ac9af1 locks every unchanged cell (130 and 158 nets, 0.006 ns and none, measured on the same databases), not yet signed off in a clean run.
-- Clock skew (own check) is met on flow run 39 (clk_core 0.544 ns at the slow corner) with 56 ps of room. Flow run 34 missed it at 0.609 ns: the repair round moved `u_cpu.u_repeat.inject_used` off a routed trunk net, whose reroute made two leaves' registers 0.117 ns later. The tree step now moves such registers before routing (`runs/`, "Registers on the tree's trunks ...").
-- Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The pin-limit sessions buffer those pins on extracted parasitics (flow run 39: 44 SRAM inputs and two macro outputs, no electrical miss left). A pin just under its limit is not buffered, so a later reroute beside it could take it over; none did on flow run 39.
-- Antenna diodes count as loads in OpenSTA's fanout report but not in the sign-off's: on flow run 39 `fanout32174` drives 8 cells and 4 diodes (12 in the report, 8 in the sign-off, whose limit is 8).
-- Eight register clock pins stay on nets above the `clk_core` tree's leaves, with no leaf of their own tree within 150 um (flow runs 36, 37 and 39, whose trees are the same: `u_cpu.bypass_value[16]`, `u_cpu.queue_check_index[0]`, `u_cpu.store_row[15]`, `u_cpu.u_commit.w[70]`, `u_cpu.u_hold.head[1]`, `u_fetch.data_dout[98]`, and `loaded_q` and `read_q` of `u_fetch.data_macro[2]`); the clock-pin slew check passes on them.
+- Setup misses at the slow corner after routing, register to register through about 20 gates: on flow run 40, -0.512 ns on 160 endpoints, worst the data cache's tag decode (`u_data_cache.entry_decode[1].u_decode.data[7]`, a register on 169 fF) into `u_data_cache.u_fill.state[0]` (flow run 28: -0.714 ns; flow run 34: -0.823 ns; flow run 37: -0.762 ns, worst `u_cpu.held_row[28]` into `u_cpu.bypass_value[15]`; flow run 39: -0.644 ns, worst `u_cpu.u_issue.buffer[85]` into `u_cpu.u_execute.rs1_register[0]`). The repair round's setup session resizes cells alone and holds its gain through the reroute (-0.742 to -0.518 ns), and stops where no larger size helps. The worst path's cones also hold the library's only `xor2` size.
+- The repair round's reroutes: each session tears up the nets of the cells that it adds, resizes or moves, and the incremental global route gives them whatever GCells the other torn nets leave, without regard to timing. On flow run 39 the hold and design-rule sessions, which still let the legalizer push neighbours aside, tore up 775 and 537 nets and lost 0.019 and 0.104 ns of setup. With every unchanged cell locked (1ac9af1, flow run 40) they tore up 158 and 130 nets, and the design-rule session gained 0.008 ns.
+- Clock skew (own check) is met on flow run 40 (clk_core 0.537 ns at the slow corner). Flow run 34 missed it at 0.609 ns: the repair round moved `u_cpu.u_repeat.inject_used` off a routed trunk net, whose reroute made two leaves' registers 0.117 ns later. The tree step now moves such registers before routing (`runs/`, "Registers on the tree's trunks ...").
+- Placement estimates read some SRAM-pin nets a third as long as their routes (a 373 um connection routed over about 1,000 um around the congestion at the pin rows). The pin-limit sessions buffer those pins on extracted parasitics (flow run 40: 43 SRAM inputs and two macro outputs, no electrical miss left). A pin just under its limit is not buffered, so a later reroute beside it could take it over; none did on flow runs 39 and 40.
+- Antenna diodes count as loads in OpenSTA's fanout report but not in the sign-off's: on flow run 39 `fanout32174` drives 8 cells and 4 diodes (12 in the report, 8 in the sign-off, whose limit is 8), and on flow run 40 `wire32178` reads 18 in the report and passes the sign-off.
+- Eight register clock pins stay on nets above the `clk_core` tree's leaves, with no leaf of their own tree within 150 um (flow runs 36 to 40, whose trees are the same: `u_cpu.bypass_value[16]`, `u_cpu.queue_check_index[0]`, `u_cpu.store_row[15]`, `u_cpu.u_commit.w[70]`, `u_cpu.u_hold.head[1]`, `u_fetch.data_dout[98]`, and `loaded_q` and `read_q` of `u_fetch.data_macro[2]`); the clock-pin slew check passes on them.
 - The 73 nets that the routing check reports above Metal5 are the pads' bond-pad connections on TopMetal2. That item is listed as a fault of the check, with the router's own layer totals standing in.
 - The four SRAM wrappers repeat the same BIST comparator code; one shared collar module would remove it.
 - One mutant survives: inverting the M2 ownership test in commit control. It is equivalent, because a repeat's outcome is registered two cycles after it fires and so always finds its access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4 or W).
