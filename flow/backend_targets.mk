@@ -29,8 +29,10 @@ grt: cts
 # repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
+# The second functional hold session found no violation on flow run 40 and is left out; the
+# second shift one added a delay cell there, and the second pin-limit session a buffer.
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  pins:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc pins:slow:flow.sdc
+  pins:slow:flow.sdc hold:fast:shift.sdc pins:slow:flow.sdc
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
@@ -56,7 +58,7 @@ route: cts
 # constraints loaded: setup by sizing and hold at the slow corner, then hold at the fast one
 # with the functional and with the shift constraints, the design rules at the slow corner
 # with the clock fanout, the pin limits on extracted parasitics, hold at the fast corner again
-# with each set of constraints, and the pin limits once more. The router reconnects the nets
+# with the shift constraints, and the pin limits once more. The router reconnects the nets
 # that each pass touched.
 # Antennas are repaired from the design-rule pass on, which checks every net; the passes
 # before it only report them.

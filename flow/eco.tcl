@@ -375,8 +375,12 @@ utl::info FLW 140 "$pass at $corner: [llength $touched] nets to route again"
 summary "after repair, estimated"
 
 # route the torn nets again
+# A session that changed no cell leaves the routing as it is: the router's first passes take
+# about four minutes even with nothing to route (flow run 40's second functional hold session).
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/eco_${tag}_drc.rpt -verbose 1 -droute_end_iter 64
+if { [llength $touched] > 0 } {
+  detailed_route -output_drc $reports/eco_${tag}_drc.rpt -verbose 1 -droute_end_iter 64
+}
 # antennas of the rerouted nets, as the flow repairs them after its own detailed route: from
 # the design-rule session on, which checks every net, since each later session reroutes nets
 # and the last ones are hold sessions. The sessions before it only report them
