@@ -4,7 +4,8 @@ Runs
 One table of every run that decided something, from the first top through placement to the
 routed and signed-off layouts. Flow runs (F) go through placement in ``build/flow``, back-end
 runs (B) take a flow run's placement on through the clock tree and routing, with 8 threads.
-The records call them "flow run N" and "back-end run N".
+The records call them "flow run N" and "back-end run N". The releases, the flow's changes
+since release 1.0 and flow runs 25 to 40 side by side are in `Release history <history.rst>`_.
 Slack is at the slow corner with 5% derates and 0.2 ns setup uncertainty: with ideal clocks
 after placement, with placement parasitics after the tree (from the hold passes, one corner a
 session), with global-route parasitics at global route, and extracted after detailed routing.
@@ -164,41 +165,32 @@ F40 are ``make signoff`` on clean checkouts of 70b62e9 and 1ac9af1, run side by 
 Records
 -------
 
-================================================  ==========================================
-Record                                            Runs
-================================================  ==========================================
-Flow bring-up: tool stops                         F1 to F4
-First top through placement                       F1
-Core sized to 52% of the L                        F2
-Timing-driven placement                           F3
-Chains by location, and the monitor's supply      F5
-Full RTL through placement                        F8 to F10
-Core resized for HOLD_DEPTH 16                    F12, F13
-Floorplan check on a damaged copy                 F14
-Scan groups balanced                              F14
-Clock tree from the group muxes                   B2 to B5
-Global route and its repair                       B6, B7
-Detailed route, first pass                        B8
-Global route overflow at the instruction cache    B9 to B12
-columns
-Detailed route to a clean layout                  B14, B15
-Sign-off on the routed layout                     B15
-Routed length against the placement estimate      B15
-Read-back of the hand-off views                   B15
-Upright macro stacks and repair on global-route   F24, B16, B17
-parasitics
-Clean-checkout build and sign-off of the new      B18, B19, F25
-floorplan
-The flow on OpenROAD 26Q2, the design-rule        F26, F27
-repair session and the fill's lost polygons
-Sizing on extracted parasitics, a last hold       F26b, F26c, F28, F28b, F28c, F29
-session, and clean-checkout builds
-Repeatable placement, the repair round's          F30, F31, F31b, F32
-extraction, and the closing build
-The clock tree in the repair round, SRAM inputs   F33, F33r, F33v, F34
-beside their macro, and the closing build
-Registers on the tree's trunks, the design-rule  F35, F36, F37
-session in the guard, and the closing
-correlation
-Setup by sizing and the pin-limit sessions        F37p, F37s, F38, F37l, F39, F40
-================================================  ==========================================
+================================  ========================================
+Runs                              Record
+================================  ========================================
+F1 to F4                          Flow bring-up: tool stops
+F1                                First top through placement
+F2                                Core sized to 52% of the L
+F3                                Timing-driven placement
+F5                                Chains by location, and the monitor's supply
+F8 to F10                         Full RTL through placement
+F12, F13                          Core resized for HOLD_DEPTH 16
+F14                               Floorplan check on a damaged copy
+F14                               Scan groups balanced
+B2 to B5                          Clock tree from the group muxes
+B6, B7                            Global route and its repair
+B8                                Detailed route, first pass
+B9 to B12                         Global route overflow at the instruction cache columns
+B14, B15                          Detailed route to a clean layout
+B15                               Sign-off on the routed layout
+B15                               Routed length against the placement estimate
+B15                               Read-back of the hand-off views
+F24, B16, B17                     Upright macro stacks and repair on global-route parasitics
+B18, B19, F25                     Clean-checkout build and sign-off of the new floorplan
+F26, F27                          The flow on OpenROAD 26Q2, the design-rule repair session and the fill's lost polygons
+F26b, F26c, F28, F28b, F28c, F29  Sizing on extracted parasitics, a last hold session, and clean-checkout builds
+F30, F31, F31b, F32               Repeatable placement, the repair round's extraction, and the closing build
+F33, F33r, F33v, F34              The clock tree in the repair round, SRAM inputs beside their macro, and the closing build
+F35, F36, F37                     Registers on the tree's trunks, the design-rule session in the guard, and the closing correlation
+F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
+================================  ========================================
