@@ -53,9 +53,8 @@ routing check's fault. The hand-off views and the integration notes are those of
 Release 1.1 is in progress. The long register-to-register cones that miss setup at the slow
 corner are restructured in the RTL so that setup closes. The release also addresses the
 global-route overflow at the east stack's clock pins, and the repair round is judged again on the
-new design. The flow's
-changes since release 1.0, flow runs 25 to 40 side by side and the release 1.0 targets are in
-[Release history](runs/history.rst).
+new design. The flow's changes since release 1.0, flow runs 25 to 40 side by side and the release
+1.0 targets are in [Release history](runs/history.rst).
 
 ## Tools and commands
 
