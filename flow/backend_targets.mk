@@ -8,6 +8,8 @@ SEALED_GDS = $(FLOW_RESULTS)/6_final_sealed.gds
 # The hold passes edit 4_cts.odb in place, so a stamp keeps them from running again, and the
 # route from starting over, until the tree itself is rebuilt.
 HOLD_STAMP = $(FLOW_RESULTS)/4_cts_hold.done
+# the setup margin of placement and the tree, from the flow's settings
+BACKEND_SETUP_MARGIN := $(shell sed -n 's/^export BACKEND_SETUP_MARGIN = //p' flow/config.mk)
 
 cts: place
 	$(FLOW_MAKE) cts
@@ -15,7 +17,7 @@ cts: place
 
 $(HOLD_STAMP): $(FLOW_RESULTS)/4_1_cts.odb
 	for pass in fast:flow.sdc fast:shift.sdc slow:flow.sdc slow:shift.sdc; do \
-	  HOLD_CORNER=$${pass%%:*} HOLD_SDC=$${pass#*:} RESULTS_DIR=$(FLOW_RESULTS) \
+	  HOLD_CORNER=$${pass%%:*} HOLD_SDC=$${pass#*:} RESULTS_DIR=$(FLOW_RESULTS) BACKEND_SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) \
 	  CONSTRAINTS_DIR=$(abspath constraints) \
 	  openroad -no_init -no_splash -threads 8 -exit flow/cts_hold.tcl || exit 1; \
 	done

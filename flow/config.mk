@@ -73,10 +73,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_interface.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 export HOLD_SLACK_MARGIN = 0.05
 # Setup repair at placement and after the tree aims 0.3 ns above zero: on flow run 40 global
-# route took 0.41 ns from the slack after the tree (-0.171 to -0.578 ns), and extraction of
-# the routed database another 0.16 ns. Global route's own repair aims at 0.1 ns
-# (route_global.tcl).
-export SETUP_SLACK_MARGIN = 0.3
+# route took 0.41 ns from the slack after the tree (-0.171 to -0.578 ns). Global route's own
+# repair aims at 0.1 ns, the loss from global-route to extracted parasitics there. The flow
+# clears SETUP_SLACK_MARGIN outside its own stages, so the hooks read BACKEND_SETUP_MARGIN.
+export BACKEND_SETUP_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 # repair_design aims a fifth inside the slew and capacitance limits
 export SLEW_MARGIN = 20

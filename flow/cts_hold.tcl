@@ -26,7 +26,7 @@ if { [info exists ::env(DONT_USE_CELLS)] } {
 set_dont_use $dont_use
 repair_timing -hold -hold_margin 0.08 -verbose
 if { $corner == "slow" && $constraints == "flow.sdc" } {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 detailed_placement
 check_placement -verbose

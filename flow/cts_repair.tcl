@@ -147,7 +147,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 # The margin covers the shift paths and the SRAM inputs, whose hold at the slow corner is
 # about 1 ns, against the difference between the flow's estimate and extracted parasitics.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

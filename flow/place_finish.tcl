@@ -5,7 +5,7 @@ global_connect
 # the broadcast bist data. A limited setup repair rebuffers them before the tree is built,
 # and the cells it adds are legalized.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100 -max_passes 10
 detailed_placement
 global_connect
 

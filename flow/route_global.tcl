@@ -24,10 +24,6 @@ if { [info commands ::global_route_strict] == "" } {
   }
 }
 
-# Setup repair here aims at 0.1 ns, the loss from global-route to extracted parasitics on
-# flow run 40, and leaves the rest of the placement margin to the repair round.
-set ::env(SETUP_SLACK_MARGIN) 0.1
-
 # Hold repair here would see both corners at once, which gives the divided clocks the slow
 # corner's latency at the fast one, so the stage's repair is setup only.
 if { [info commands ::repair_timing_both] == "" } {
