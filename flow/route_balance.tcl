@@ -35,6 +35,31 @@ proc macro_sides {macro} {
   }
   return [list $write $read]
 }
+
+# Each cell of a macro's clock chain is put beside the macro's clock pins, past the halo and
+# the interface strip on the channel side, before the estimate routes it. insert_buffer puts
+# it between the leaf driver and the pins, and where the leaf buffer stands across a
+# back-to-back pair that point is inside a macro, whose GCells have no capacity on any layer.
+source $::env(FLOW_DIR)/geometry.tcl
+proc macro_clock_site {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set reach [expr {[dbu $::env(MACRO_HALO)] + $::env(MACRO_STRIP_ROWS) * $row_height}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if { [$pin_box yMin] + [$pin_box yMax] < [$macro_box yMin] + [$macro_box yMax] } {
+    set y [expr {[$macro_box yMin] - $reach - $row_height}]
+  } else {
+    set y [expr {[$macro_box yMax] + $reach}]
+  }
+  return [list $x $y]
+}
+
+proc move_to_site {cell site} {
+  [sta::sta_to_db_inst $cell] setLocation {*}$site
+}
+
 skew::estimate
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   lassign [macro_sides $macro] write read
@@ -54,11 +79,17 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     set start [get_property [lindex $pins 0] arrival_max_rise]
     set target [expr {$start + $shift}]
     if { $shift >= 0.1 } {
-      set ahead [get_pins -of_objects [skew::insert $pins sg13g2_buf_4] -filter "direction == input"]
+      set site [macro_clock_site [lindex $pins 0]]
+      set cell [skew::insert $pins sg13g2_buf_4]
+      move_to_site $cell $site
+      set ahead [get_pins -of_objects $cell -filter "direction == input"]
       for {set round 0} {$round < 8} {incr round} {
         skew::estimate
         set need [expr {$target - [get_property [lindex $pins 0] arrival_max_rise]}]
         set cell [skew::delay [list $ahead] $need 10.0]
+        if { $cell != "" } {
+          move_to_site $cell $site
+        }
         if { $need < 0.1 || $cell == "" } {
           break
         }

@@ -193,4 +193,5 @@ F30, F31, F31b, F32               Repeatable placement, the repair round's extra
 F33, F33r, F33v, F34              The clock tree in the repair round, SRAM inputs beside their macro, and the closing build
 F35, F36, F37                     Registers on the tree's trunks, the design-rule session in the guard, and the closing correlation
 F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
+F40g                              Congestion at the data cache macros' clock chains
 ================================  ========================================
