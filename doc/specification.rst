@@ -62,8 +62,8 @@ D       decode, register read, issue select
 X       ALU and branch (first execution), address register
 M1      data cache and tag macro address, hold-buffer address match
 M2      macro access, youngest older select, hold-buffer macro address
-M3      SEC-DED correction, tag compare, way select, hold-buffer macro
-        access
+M3      tag compare on the raw entries with the syndromes checked beside
+        it, word correction, way select, hold-buffer macro access
 M4      held store decoded and merged, alignment, sign extension
 W       commit to the register file
 ======  ================================================================
@@ -265,8 +265,9 @@ Step   Work
 L      tag row read, and both ways' word for a partial store that has no older
        drain to the same word in flight
 S1     macro access
-S2     tag decode and compare, old word decode and way select, byte merge, the
-       merged word enters the write queue
+S2     tag compare on the raw entries with the syndromes checked beside it,
+       way select and byte merge over the raw old word, the merged word
+       enters the write queue
 W      check bits encoded, word written, and the tag half rewritten with the
        dirty bit when the line was clean
 =====  ======================================================================
@@ -285,17 +286,81 @@ drain in the pipeline is repeated with it. Older drains in the write queue
 finish first. A partial drain into a poisoned word is not written and halts the
 core with cause 12.
 
+A single error is not corrected in S2. A drain that finds a correctable error
+in either tag entry, or in an old word that it merges into, takes a correction
+replay: it is squashed with every younger drain and issued again. For a tag
+entry the corrected entries of the set go into the tag correction buffer (see
+Data cache timing). For an old word the corrected word enters the write queue
+in the next cycle, written like a merge but with no tag write and no
+``drain_done``, and the repeated drain takes it from the queue or the macro.
+
 Line allocation
 ~~~~~~~~~~~~~~~
 
 One allocation runs at a time, and a request from a drain goes before one from a
-load in the same cycle. The allocation waits until no drain is in S1, S2 or the
-write queue, reads the tag row again, because the line may have changed since
-the miss, and then fills the victim way, writing back a dirty victim first.
+load in the same cycle. The request is registered and the allocation starts in
+the next cycle; the register already holds loads and drain lookups off the port
+and counts in ``load_miss_pending``. The allocation waits until no drain is in
+S1, S2 or the write queue, reads the tag row again, because the line may have
+changed since the miss, registers the corrected entries and decides in the
+following cycle, and then fills the victim way, writing back a dirty victim first.
 Write-back words are sent corrected and with new check bits, except a poisoned
 word, which is sent as stored. The tag half (valid, clean, new age) is written
 after both fill words. Loads see a miss for the whole allocation and are
 presented again when it has ended.
+
+Data cache timing
+~~~~~~~~~~~~~~~~~
+
+Every register-to-register cone of the data cache fits about 4.9 ns of cells
+and wires at the slow corner, from the clock-to-output of its start register to
+the D pin (or macro pin) of its end; the rest of the 7.14 ns period goes to the
+setup, the 0.2 ns uncertainty, the 5% derate and the clock tree. The raw rows of
+the macros are registered beside them at the end of M2 and S1 (clock-to-output
+about 1.06 ns on their load), so M3 and S2 have about 3.8 ns of logic. No
+SEC-DED correction sits on a hit decision: a hit is decided from the raw tag
+entries, and the syndromes are checked beside the compare. An error then takes
+a correction replay instead of a correction in line. Single errors are rare, so
+the replay costs nothing in normal traffic.
+
+The tag correction buffer holds one set's two corrected entries. A load or a
+drain that finds a correctable error in the tag row is answered with a miss or
+squashed, and the corrected entries are registered in the next cycle, unless the
+tag macro was written since the read. The repeated access reads the row again
+and takes its hit, dirty and age bits from the buffer, compared a cycle ahead
+(in M2 or S1) and registered. Any tag write empties the buffer. The macro row
+keeps its error until the scrubber corrects and counts it, as before. An
+uncorrectable tag entry halts whether or not the buffer holds the set. One
+comparator serves the load in M3 and the drain in S2, which never read in the
+same cycle; its address comes from a flop, so each raw tag bit drives one
+compare.
+
+=====================================  ====================================================  ========
+Register (start or end of a cone)      Structure                                             Stage
+=====================================  ====================================================  ========
+``load_hit``, ``load_poison``,         raw compare, syndrome zero and uncorrectable flags    M3
+``load_fatal``                         beside it; buffered compare taken by a flop select
+``load_data``                          way select from the raw compare; the word is          M3
+                                       corrected in line, off every hit decision
+``load_replay_q``, buffer              corrected entries registered after a tag error        M3 + 1
+``fill_request_q``, request line,      load miss or drain miss from the raw compare,         M3, S2
+way, refetch                           registered; the allocation starts a cycle later
+``u_fill.state``, ``line``,            registered requests; the decision in DECIDE from      allocation
+``refetch``, ``way``, ``new_age``,     entries registered in CAPTURE; port operations
+``victim_tag``, ``dbus_addr``          and busy from flops decoded from the next state
+``u_drain.write_word``, write row,     merge over the raw old word with the way from the     S2
+``s1/s2_forward_word``                 raw compare; a single error squashes instead
+``u_drain.repair_word``                corrected old word, entered a cycle later             S2
+``u_drain.issue``, ``head``,           push and squash from the raw compare and the          S2
+``write_count``, ``last``,             syndrome checks
+``s1_valid``, ``s2_valid``
+data macro enables and addresses       the scrub grant uses the lookup's claim without its   L
+                                       in-flight address matches; the lookup's own read
+                                       still waits for them
+data macro inputs from the fill        a fill word encoder of its own on the registered      allocation
+                                       word, no state select
+``u_scrub.action``, ``fatal_q``        decision registered in CHECK, acted on in DECIDE      scrub
+=====================================  ====================================================  ========
 
 Memory system
 -------------
@@ -393,7 +458,9 @@ Errors
 
 A single error is corrected where it is read, in the line buffer, in a load's
 data or in a write-back word, and is written back to the macro only by the
-scrubber.
+scrubber, and by a drain's correction replay for the old word it merges into
+(see Drain). A single error in a data cache tag entry makes the load or drain
+that finds it repeat with the corrected entries kept beside the macro.
 
 ======================================================  ===========================================
 Uncorrectable error in                                  Outcome
@@ -487,8 +554,10 @@ between its lookup and its write would otherwise rewrite a half that the
 scrubber had just invalidated. After a halt the walk stops, so the failing row
 is left as found.
 
-An access takes four to six cycles, so at full rate a pass over the 2,560 rows
-takes roughly 10,000 to 15,000 cycles. With the reset value of
+An access takes four to six cycles in the instruction cache and five to seven in
+the data cache, which registers its decision on the row read a cycle before
+acting on it, so at full rate a pass over the 2,560 rows takes roughly 11,000 to
+17,000 cycles. With the reset value of
 ``SCRUB_INTERVAL`` (256) a pass takes at least 655,360 core cycles (4.7 ms).
 
 Bus interface

@@ -48,6 +48,7 @@ module cache_fill
     QUIESCE,
     LOOKUP,
     LOOKUP_WAIT,
+    CAPTURE,
     DECIDE,
     VICTIM_READ,
     VICTIM_WAIT,
@@ -61,6 +62,7 @@ module cache_fill
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [16:0] line;
   logic        refetch;
   logic        refetch_way;
@@ -69,9 +71,10 @@ module cache_fill
   logic        second_word;
 
   assign set = line[7:0];
-  assign busy = state != IDLE;
 
-  // lookup decision
+  // lookup decision, taken a cycle after the read from registered corrected entries
+  logic [1:0][11:0] entry_q;
+  logic             entry_bad_q;
   logic       hit0;
   logic       hit1;
   logic       present;
@@ -80,24 +83,24 @@ module cache_fill
   logic [10:0] choice_entry;
   logic        present_dirty;
 
-  assign hit0 = read_entry[0][9] && read_entry[0][8:0] == line[16:8];
-  assign hit1 = read_entry[1][9] && read_entry[1][8:0] == line[16:8];
+  assign hit0 = entry_q[0][9] && entry_q[0][8:0] == line[16:8];
+  assign hit1 = entry_q[1][9] && entry_q[1][8:0] == line[16:8];
   assign present = hit0 | hit1;
   assign present_way = !hit0;
 
   // replacement: an invalid way first, else the way filled longer ago (the ages' xor names it)
   always_comb begin
-    if (!read_entry[0][9]) begin
+    if (!entry_q[0][9]) begin
       choice = 1'b0;
-    end else if (!read_entry[1][9]) begin
+    end else if (!entry_q[1][9]) begin
       choice = 1'b1;
     end else begin
-      choice = read_entry[0][11] ^ read_entry[1][11];
+      choice = entry_q[0][11] ^ entry_q[1][11];
     end
   end
 
-  assign choice_entry = choice ? read_entry[1][10:0] : read_entry[0][10:0];
-  assign present_dirty = present_way ? read_entry[1][10] : read_entry[0][10];
+  assign choice_entry = choice ? entry_q[1][10:0] : entry_q[0][10:0];
+  assign present_dirty = present_way ? entry_q[1][10] : entry_q[0][10];
 
   // victim words
   logic [1:0] victim_bad;
@@ -130,26 +133,27 @@ module cache_fill
     .uncorrectable (word_bad)
   );
 
-  // one encoder serves the write-back words and the fill words
+  // the write-back words and the fill words have an encoder each, so that the state is not on the macro's
+  // data input
   logic [31:0] encode_data;
   logic [6:0]  encode_check;
+  logic [6:0]  fill_check;
 
-  always_comb begin
-    case (state)
-      ENCODE_LOW: encode_data = dbus_wdata[0][31:0];
-      ENCODE_HIGH: encode_data = dbus_wdata[1][31:0];
-      default: encode_data = fixed_data;
-    endcase
-  end
+  assign encode_data = (state == ENCODE_HIGH) ? dbus_wdata[1][31:0] : dbus_wdata[0][31:0];
 
   secded_encode #(.DATA_BITS(32)) u_encode (
     .data  (encode_data),
     .check (encode_check)
   );
 
+  secded_encode #(.DATA_BITS(32)) u_fill_encode (
+    .data  (fixed_data),
+    .check (fill_check)
+  );
+
   assign data_write = fixed_valid;
   assign data_column = fixed_index;
-  assign data_row = fixed_bad ? {6'b0, 3'b111, fixed_check, fixed_data} : {6'b0, 3'b000, encode_check, fixed_data};
+  assign data_row = fixed_bad ? {6'b0, 3'b111, fixed_check, fixed_data} : {6'b0, 3'b000, fill_check, fixed_data};
 
   // tag of the new line
   logic [11:0] entry;
@@ -164,13 +168,89 @@ module cache_fill
 
   assign tag_half = {14'b0, entry_check, entry};
 
-  assign lookup = state == LOOKUP;
-  assign victim_read = state == VICTIM_READ;
-  assign tag_write = state == TAG_WRITE;
   assign dbus_req_valid = state == WRITE_BACK || state == FILL_REQUEST;
   assign dbus_req_write = state == WRITE_BACK;
   assign dbus_addr = (state == WRITE_BACK) ? {victim_tag, line[7:0], 1'b0} : {line, 1'b0};
-  assign fatal = (state == DECIDE && (|read_entry_uncorrectable)) || (state == VICTIM_CHECK && (|victim_bad));
+  assign fatal = (state == DECIDE && entry_bad_q) || (state == VICTIM_CHECK && (|victim_bad));
+
+  // next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (request) begin
+          state_next = QUIESCE;
+        end
+      end
+      QUIESCE: begin
+        if (!drain_busy) begin
+          state_next = LOOKUP;
+        end
+      end
+      LOOKUP: state_next = LOOKUP_WAIT;
+      LOOKUP_WAIT: state_next = CAPTURE;
+      CAPTURE: state_next = DECIDE;
+      DECIDE: begin
+        if (entry_bad_q) begin
+          state_next = IDLE;
+        end else if (present) begin
+          // a clean line with a bad word is read again from memory, a dirty one is left to halt on use
+          if (refetch && present_way == refetch_way && !present_dirty) begin
+            state_next = FILL_REQUEST;
+          end else begin
+            state_next = IDLE;
+          end
+        end else if (choice_entry[10:9] == 2'b11) begin
+          state_next = VICTIM_READ;
+        end else begin
+          state_next = FILL_REQUEST;
+        end
+      end
+      VICTIM_READ: state_next = VICTIM_WAIT;
+      VICTIM_WAIT: state_next = VICTIM_CHECK;
+      VICTIM_CHECK: begin
+        if (|victim_bad) begin
+          state_next = IDLE;
+        end else begin
+          state_next = ENCODE_LOW;
+        end
+      end
+      ENCODE_LOW: state_next = ENCODE_HIGH;
+      ENCODE_HIGH: state_next = WRITE_BACK;
+      WRITE_BACK: begin
+        if (dbus_req_ready) begin
+          state_next = FILL_REQUEST;
+        end
+      end
+      FILL_REQUEST: begin
+        if (dbus_req_ready) begin
+          state_next = FILL_WAIT;
+        end
+      end
+      FILL_WAIT: begin
+        if (data_write && second_word) begin
+          state_next = TAG_WRITE;
+        end
+      end
+      TAG_WRITE: state_next = IDLE;
+      default: state_next = IDLE;
+    endcase
+  end
+
+  // the port operations and busy come from flops decoded from the next state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      lookup <= 1'b0;
+      victim_read <= 1'b0;
+      tag_write <= 1'b0;
+    end else begin
+      busy <= state_next != IDLE;
+      lookup <= state_next == LOOKUP;
+      victim_read <= state_next == VICTIM_READ;
+      tag_write <= state_next == TAG_WRITE;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,93 +262,38 @@ module cache_fill
       victim_tag <= '0;
       new_age <= 1'b0;
       second_word <= 1'b0;
+      entry_q <= '0;
+      entry_bad_q <= 1'b0;
     end else begin
+      state <= state_next;
       case (state)
         IDLE: begin
           line <= request_line;
           refetch <= request_refetch;
           refetch_way <= request_way;
-          if (request) begin
-            state <= QUIESCE;
-          end
         end
-        QUIESCE: begin
-          if (!drain_busy) begin
-            state <= LOOKUP;
-          end
-        end
-        LOOKUP: begin
-          state <= LOOKUP_WAIT;
-        end
-        LOOKUP_WAIT: begin
-          state <= DECIDE;
+        CAPTURE: begin
+          entry_q <= read_entry;
+          entry_bad_q <= |read_entry_uncorrectable;
         end
         DECIDE: begin
+          // after an uncorrectable entry the allocation stops with fatal, and way and age are not used
           second_word <= 1'b0;
-          if (|read_entry_uncorrectable) begin
-            state <= IDLE;
-          end else if (present) begin
-            // a clean line with a bad word is read again from memory, a dirty one is left to halt on use
+          if (present) begin
             way <= present_way;
-            new_age <= present_way ? read_entry[0][11] : !read_entry[1][11];
-            if (refetch && present_way == refetch_way && !present_dirty) begin
-              state <= FILL_REQUEST;
-            end else begin
-              state <= IDLE;
-            end
+            new_age <= present_way ? entry_q[0][11] : !entry_q[1][11];
           end else begin
             way <= choice;
             victim_tag <= choice_entry[8:0];
-            new_age <= choice ? read_entry[0][11] : !read_entry[1][11];
-            if (choice_entry[10:9] == 2'b11) begin
-              state <= VICTIM_READ;
-            end else begin
-              state <= FILL_REQUEST;
-            end
-          end
-        end
-        VICTIM_READ: begin
-          state <= VICTIM_WAIT;
-        end
-        VICTIM_WAIT: begin
-          state <= VICTIM_CHECK;
-        end
-        VICTIM_CHECK: begin
-          if (|victim_bad) begin
-            state <= IDLE;
-          end else begin
-            state <= ENCODE_LOW;
-          end
-        end
-        ENCODE_LOW: begin
-          state <= ENCODE_HIGH;
-        end
-        ENCODE_HIGH: begin
-          state <= WRITE_BACK;
-        end
-        WRITE_BACK: begin
-          if (dbus_req_ready) begin
-            state <= FILL_REQUEST;
-          end
-        end
-        FILL_REQUEST: begin
-          if (dbus_req_ready) begin
-            state <= FILL_WAIT;
+            new_age <= choice ? entry_q[0][11] : !entry_q[1][11];
           end
         end
         FILL_WAIT: begin
           if (data_write) begin
             second_word <= 1'b1;
-            if (second_word) begin
-              state <= TAG_WRITE;
-            end
           end
         end
-        TAG_WRITE: begin
-          state <= IDLE;
-        end
         default: begin
-          state <= IDLE;
         end
       endcase
     end

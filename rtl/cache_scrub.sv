@@ -43,6 +43,7 @@ module cache_scrub (
     READ,
     ACCESS,
     CHECK,
+    DECIDE,
     WRITE
   } state_t;
 
@@ -74,12 +75,13 @@ module cache_scrub (
   // the tag row is read with every data row to learn whether its line is dirty
   assign read_macros = (state == READ) ? (target_tag ? 5'b10000 : (5'b10000 | (5'b00001 << column))) : 5'b00000;
 
-  // decision on the row just read
+  // decision on the row just read, registered in CHECK and acted on in DECIDE
   logic        tag_bad;
   logic        word_bad;
   logic        line_valid;
   logic        line_dirty;
   logic        fatal;
+  logic        fatal_q;
   action_t     next_action;
 
   assign tag_bad = |read_entry_uncorrectable;
@@ -191,6 +193,7 @@ module cache_scrub (
       word_keep_check <= 1'b0;
       word_poison <= 1'b0;
       entry <= '0;
+      fatal_q <= 1'b0;
       scrub_done <= 1'b0;
       scrub_corrected <= 1'b0;
       scrub_fatal <= 1'b0;
@@ -219,16 +222,20 @@ module cache_scrub (
           state <= CHECK;
         end
         CHECK: begin
+          state <= DECIDE;
           action <= next_action;
+          fatal_q <= fatal;
           word <= read_word[column];
           word_check <= read_check[column];
           word_keep_check <= read_word_uncorrectable[column] | read_word_poison[column];
           word_poison <= read_word_poison[column];
           entry <= read_entry;
-          if (fatal || next_action == KEEP) begin
+        end
+        DECIDE: begin
+          if (fatal_q || action == KEEP) begin
             state <= IDLE;
             scrub_done <= 1'b1;
-            scrub_fatal <= fatal;
+            scrub_fatal <= fatal_q;
           end else begin
             state <= WRITE;
           end

@@ -127,12 +127,51 @@ module data_cache
     );
   end
 
+  // Raw rows for the hit paths. A hit is decided from the raw tag entry, and the syndrome is checked beside
+  // the compare: a row whose syndrome is zero holds its data bits as written, whatever the overall parity
+  // says. A correctable error then takes a correction replay instead of a correction in line.
+  logic [1:0][11:0] raw_entry;
+  logic [1:0][5:0]  entry_code;
+  logic [1:0]       raw_entry_clean;
+  logic [3:0][31:0] raw_word;
+  logic [3:0][6:0]  word_code;
+  logic [3:0]       raw_word_clean;
+  logic [3:0]       code_unused;
+
+  for (genvar way = 0; way < 2; way++) begin : entry_syndrome
+    secded_encode #(.DATA_BITS(12)) u_code (
+      .data  (tag_dout[32*way +: 12]),
+      .check (entry_code[way])
+    );
+
+    assign raw_entry[way] = tag_dout[32*way +: 12];
+    assign raw_entry_clean[way] = entry_code[way][4:0] == tag_dout[32*way+12 +: 5];
+  end
+
+  for (genvar macro = 0; macro < 4; macro++) begin : word_syndrome
+    secded_encode #(.DATA_BITS(32)) u_code (
+      .data  (data_dout[macro][31:0]),
+      .check (word_code[macro])
+    );
+
+    assign raw_word[macro] = data_dout[macro][31:0];
+    assign raw_word_clean[macro] = word_code[macro][5:0] == data_dout[macro][37:32];
+    assign code_unused[macro] = word_code[macro][6];
+  end
+
+  // the overall check bits take no part in the syndrome
+  logic syndrome_unused;
+
+  assign syndrome_unused = |{entry_code[0][5], entry_code[1][5], code_unused};
+
   // halt state
   logic drain_fatal;
   logic fill_fatal;
   logic poison_stop;
   logic stopped;
   logic fill_busy;
+  logic fill_pending;
+  logic tag_wen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +199,7 @@ module data_cache
   logic [WORD_ADDR_BITS-1:0] m3_addr;
 
   // loads stay off the port while a line is allocated, and see a miss
-  assign load_go = load_valid && init_done && !fill_busy;
+  assign load_go = load_valid && init_done && !fill_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,30 +223,108 @@ module data_cache
     end
   end
 
+  // tag correction buffer
+  // A row whose tag entry has a correctable error is not corrected in line: the access that found it is
+  // repeated (a load answers a miss and is presented again, a drain is squashed and issued again), and the
+  // corrected entries of that row are kept here meanwhile. The repeated access reads the row again and takes
+  // its hit and dirty bit from these entries. The macro row itself is corrected only by the scrubber. Any tag
+  // write drops the buffer, and a capture is refused when the tag macro was written after the read.
+  logic             fix_valid;
+  logic             fix_new;
+  logic [7:0]       fix_set;
+  logic [1:0][11:0] fix_entry;
+  logic             fix_capture;
+  logic [7:0]       fix_capture_set;
+  logic             drain_fix_request;
+  logic [7:0]       drain_fix_set;
+  logic             tag_write_q;
+
+  // Tag row decode for the reader in M3 or S2: the load when m3_go, else the drain in S2 (the two never read
+  // in the same cycle). One compare against the raw entries serves both, with the address chosen by a flop,
+  // so that each raw tag bit drives one comparator. When the buffer held the row's set at the read and was
+  // not replaced since, the compare on its entries is taken instead, precomputed a cycle earlier.
+  logic [8:0]       drain_s1_tag;
+  logic [7:0]       lookup_set;
+  logic [8:0]       drain_s2_tag;
+  logic             row_fix1;
+  logic             row_fix;
+  logic [1:0]       row_fix_hit;
+  logic [1:0]       row_fix_dirty;
+  logic [1:0]       row_fix_age;
+  logic [8:0]       row_tag;
+  logic [1:0]       row_raw_hit;
+  logic [1:0]       row_hit;
+  logic [1:0]       row_dirty;
+  logic [1:0]       row_age;
+  logic             row_tag_bad;
+  logic             row_tag_replay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_fix1 <= 1'b0;
+      row_fix <= 1'b0;
+      row_fix_hit <= '0;
+      row_fix_dirty <= '0;
+      row_fix_age <= '0;
+    end else begin
+      row_fix1 <= fix_valid && fix_set == (load_go ? load_addr[8:1] : lookup_set);
+      row_fix <= row_fix1 && !fix_new;
+      for (int way = 0; way < 2; way++) begin
+        row_fix_hit[way] <= fix_entry[way][9] && fix_entry[way][8:0] == (m2_go ? m2_addr[17:9] : drain_s1_tag);
+        row_fix_dirty[way] <= fix_entry[way][10];
+        row_fix_age[way] <= fix_entry[way][11];
+      end
+    end
+  end
+
+  assign row_tag = m3_go ? m3_addr[17:9] : drain_s2_tag;
+
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      row_raw_hit[way] = raw_entry[way][9] && raw_entry[way][8:0] == row_tag;
+    end
+  end
+
+  assign row_hit = row_fix ? row_fix_hit : row_raw_hit;
+  assign row_dirty = row_fix ? row_fix_dirty : {raw_entry[1][10], raw_entry[0][10]};
+  assign row_age = row_fix ? row_fix_age : {raw_entry[1][11], raw_entry[0][11]};
+  // an uncorrectable tag halts even when the buffer holds the row
+  assign row_tag_bad = |read_entry_uncorrectable;
+  assign row_tag_replay = !row_fix && !(&raw_entry_clean);
+
+  // load lookup
   logic       load_hit0;
   logic       load_hit1;
   logic       load_way;
   logic [1:0] load_index;
   logic       load_tag_bad;
+  logic       load_tag_replay;
+  logic       load_tag_ok;
   logic       load_word_bad;
   logic       load_line_dirty;
   logic       load_found;
   logic       load_fill;
   logic       load_refetch;
+  logic       load_replay;
+  logic       load_replay_q;
 
-  assign load_hit0 = read_entry[0][9] && read_entry[0][8:0] == m3_addr[17:9];
-  assign load_hit1 = read_entry[1][9] && read_entry[1][8:0] == m3_addr[17:9];
+  assign load_hit0 = row_hit[0];
+  assign load_hit1 = row_hit[1];
   assign load_way = !load_hit0;
   assign load_index = {load_way, m3_addr[0]};
-  assign load_tag_bad = |read_entry_uncorrectable;
+  assign load_tag_bad = row_tag_bad;
+  assign load_tag_replay = row_tag_replay;
+  assign load_tag_ok = m3_go && !load_tag_bad && !load_tag_replay;
   assign load_word_bad = read_word_uncorrectable[load_index] && !read_word_poison[load_index];
-  assign load_line_dirty = load_way ? read_entry[1][10] : read_entry[0][10];
-  assign load_found = m3_go && !load_tag_bad && (load_hit0 || load_hit1);
+  assign load_line_dirty = row_dirty[load_way];
+  assign load_found = load_tag_ok && (load_hit0 || load_hit1);
   assign load_refetch = load_found && load_word_bad && !load_line_dirty;
-  assign load_fill = (m3_go && !load_tag_bad && !(load_hit0 || load_hit1)) || load_refetch;
+  assign load_fill = (load_tag_ok && !(load_hit0 || load_hit1)) || load_refetch;
+  assign load_replay = m3_go && !load_tag_bad && load_tag_replay;
 
   // load_data is loaded in every cycle, because an enable would add a mux after the late way select.
-  // The cpu uses it only with load_resp_valid.
+  // The cpu uses it only with load_resp_valid. The word is corrected in line: its way select comes from
+  // the raw compare, and no hit decision waits for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_resp_valid <= 1'b0;
@@ -215,22 +332,49 @@ module data_cache
       load_data <= '0;
       load_poison <= 1'b0;
       load_fatal <= 1'b0;
+      load_replay_q <= 1'b0;
     end else begin
       load_resp_valid <= m3_valid;
       load_hit <= load_found && !load_word_bad;
       load_data <= read_word[load_index];
       load_poison <= load_found && read_word_poison[load_index];
       load_fatal <= m3_go && (load_tag_bad || (load_found && load_word_bad && load_line_dirty));
+      load_replay_q <= load_replay;
     end
   end
 
-  assign load_miss_pending = fill_busy || !init_done || stopped;
+  // a load that is answered with a miss waits while its allocation request is registered, and a load that
+  // takes a correction replay waits until its row's entries are in the buffer
+  assign load_miss_pending = fill_pending || load_replay_q || !init_done || stopped;
+
+  // capture of the corrected entries, from the load or the drain that found the error
+  assign fix_capture = load_replay || drain_fix_request;
+  assign fix_capture_set = load_replay ? m3_addr[8:1] : drain_fix_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fix_valid <= 1'b0;
+      fix_new <= 1'b0;
+      fix_set <= '0;
+      fix_entry <= '0;
+      tag_write_q <= 1'b0;
+    end else begin
+      tag_write_q <= tag_wen;
+      fix_new <= fix_capture;
+      if (fix_capture) begin
+        fix_valid <= !tag_write_q && !tag_wen;
+        fix_set <= fix_capture_set;
+        fix_entry <= read_entry;
+      end else if (tag_wen) begin
+        fix_valid <= 1'b0;
+      end
+    end
+  end
 
   // drains
   logic        lookup_request;
   logic        lookup_go;
   logic        lookup_read_data;
-  logic [7:0]  lookup_set;
   logic        lookup_column;
   logic        drain_write_request;
   logic        drain_write_request_tag;
@@ -245,6 +389,7 @@ module data_cache
   logic        drain_fill_refetch;
   logic        drain_fill_way;
   logic        drain_busy;
+  logic        lookup_claim_data;
 
   drain_pipeline u_drain (
     .clk                      (clk),
@@ -261,8 +406,9 @@ module data_cache
     .fatal                    (drain_fatal),
     .load_go                  (load_go),
     .load_column              (load_addr[0]),
-    .fill_busy                (fill_busy),
+    .fill_busy                (fill_pending),
     .lookup_request           (lookup_request),
+    .lookup_claim_data        (lookup_claim_data),
     .lookup_go                (lookup_go),
     .lookup_read_data         (lookup_read_data),
     .lookup_set               (lookup_set),
@@ -275,11 +421,20 @@ module data_cache
     .write_row                (drain_write_row),
     .write_tag                (drain_write_tag),
     .write_tag_half           (drain_write_tag_half),
-    .read_entry               (read_entry),
+    .s1_tag                   (drain_s1_tag),
+    .s2_tag                   (drain_s2_tag),
+    .read_hit                 (row_hit),
+    .read_dirty               (row_dirty),
+    .read_age                 (row_age),
+    .read_tag_replay          (row_tag_replay),
     .read_entry_uncorrectable (read_entry_uncorrectable),
-    .read_word                (read_word),
+    .read_word                (raw_word),
+    .read_word_clean          (raw_word_clean),
+    .read_word_corrected      (read_word),
     .read_word_uncorrectable  (read_word_uncorrectable),
     .read_word_poison         (read_word_poison),
+    .fix_request              (drain_fix_request),
+    .fix_request_set          (drain_fix_set),
     .fill_request             (drain_fill_request),
     .fill_line                (drain_fill_line),
     .fill_refetch             (drain_fill_refetch),
@@ -300,15 +455,39 @@ module data_cache
   logic        fill_tag_write;
   logic [31:0] fill_tag_half;
 
-  assign fill_request = !stopped && (drain_fill_request || (load_fill && !fill_busy));
+  // The request is registered, and the allocation starts from the register in the next cycle. The
+  // register counts as a running allocation for loads, drains and load_miss_pending.
+  logic        fill_request_q;
+  logic [16:0] fill_request_line;
+  logic        fill_request_refetch;
+  logic        fill_request_way;
+
+  assign fill_request = !stopped && (drain_fill_request || (load_fill && !fill_pending));
+  assign fill_pending = fill_busy || fill_request_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_request_q <= 1'b0;
+      fill_request_line <= '0;
+      fill_request_refetch <= 1'b0;
+      fill_request_way <= 1'b0;
+    end else begin
+      fill_request_q <= fill_request;
+      if (fill_request) begin
+        fill_request_line <= drain_fill_request ? drain_fill_line : m3_addr[17:1];
+        fill_request_refetch <= drain_fill_request ? drain_fill_refetch : load_refetch;
+        fill_request_way <= drain_fill_request ? drain_fill_way : load_way;
+      end
+    end
+  end
 
   cache_fill u_fill (
     .clk                      (clk),
     .rst_n                    (rst_n),
-    .request                  (fill_request),
-    .request_line             (drain_fill_request ? drain_fill_line : m3_addr[17:1]),
-    .request_refetch          (drain_fill_request ? drain_fill_refetch : load_refetch),
-    .request_way              (drain_fill_request ? drain_fill_way : load_way),
+    .request                  (fill_request_q),
+    .request_line             (fill_request_line),
+    .request_refetch          (fill_request_refetch),
+    .request_way              (fill_request_way),
     .drain_busy               (drain_busy),
     .busy                     (fill_busy),
     .fatal                    (fill_fatal),
@@ -406,7 +585,9 @@ module data_cache
       fill_read[macro] = fill_victim_read && fill_way == macro[1];
       fill_write[macro] = fill_data_write && fill_way == macro[1] && fill_data_column == macro[0];
       drain_write_claim[macro] = drain_write_request && drain_write_macro == macro[1:0];
-      lookup_claim[macro] = lookup_request && lookup_read_data && lookup_column == macro[0];
+      // the claim leaves out the in-flight matches of lookup_read_data, so that the scrub grant does not wait
+      // for the address compares; a scrub read loses such a cycle to a lookup that forwards
+      lookup_claim[macro] = lookup_claim_data && lookup_column == macro[0];
     end
     drain_write_claim[4] = drain_write_request && drain_write_request_tag;
     lookup_claim[4] = lookup_request;
@@ -523,7 +704,6 @@ module data_cache
 
   // tag macro: way w in bits 32w+31 to 32w, written under the bit mask
   logic        tag_men;
-  logic        tag_wen;
   logic        tag_ren;
   logic [63:0] tag_row;
   logic [63:0] tag_din;

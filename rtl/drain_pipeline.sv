@@ -23,6 +23,7 @@ module drain_pipeline
 
   // lookup: tag row, and both ways' word when the old word is needed
   output logic                      lookup_request,
+  output logic                      lookup_claim_data,
   output logic                      lookup_go,
   output logic                      lookup_read_data,
   output logic [7:0]                lookup_set,
@@ -38,12 +39,25 @@ module drain_pipeline
   output logic                      write_tag,
   output logic [31:0]               write_tag_half,
 
-  // decoded rows read two cycles earlier
-  input  logic [1:0][11:0]          read_entry,
+  // rows read two cycles earlier: the tag row's hit, dirty and age bits for the address in S2 (raw, or from
+  // the correction buffer), its syndrome checks, the raw words with their syndrome checks, and the corrected
+  // words for a correction replay
+  output logic [8:0]                s1_tag,
+  output logic [8:0]                s2_tag,
+  input  logic [1:0]                read_hit,
+  input  logic [1:0]                read_dirty,
+  input  logic [1:0]                read_age,
+  input  logic                      read_tag_replay,
   input  logic [1:0]                read_entry_uncorrectable,
   input  logic [3:0][31:0]          read_word,
+  input  logic [3:0]                read_word_clean,
+  input  logic [3:0][31:0]          read_word_corrected,
   input  logic [3:0]                read_word_uncorrectable,
   input  logic [3:0]                read_word_poison,
+
+  // request to capture the corrected tag row into the correction buffer
+  output logic                      fix_request,
+  output logic [7:0]                fix_request_set,
 
   // allocation
   output logic                      fill_request,
@@ -115,7 +129,15 @@ module drain_pipeline
   logic [WRITE_DEPTH-1:0]                     write_dirty;
   logic [WRITE_DEPTH-1:0]                     write_age;
   logic [WRITE_DEPTH-1:0]                     write_valid;
+  logic [WRITE_DEPTH-1:0]                     write_repair;
   logic [2:0]                                 write_count;
+
+  // correction replay of an old word: the corrected word enters the write queue in the cycle after S2
+  logic                      repair;
+  logic                      repair_valid;
+  logic [WORD_ADDR_BITS-1:0] repair_addr;
+  logic                      repair_way;
+  logic [31:0]               repair_word;
 
   // lookup candidate
   logic [WORD_ADDR_BITS-1:0] lookup_addr;
@@ -195,11 +217,16 @@ module drain_pipeline
 
   // a write that a load holds back needs no term here, because the same load holds back the lookup
   assign lookup_request = lookup_pending && enable && !fill_busy && room;
+  assign lookup_claim_data = lookup_request && !lookup_full;
   assign lookup_clear = !(write_request && write_request_tag)
                         && !(lookup_read_data && write_request && head_addr[0] == lookup_column);
   assign lookup_go = lookup_request && lookup_clear && !load_go;
 
   // check and merge
+  // The hit comes from the raw tag entries, or from the correction buffer when it held the row at the read,
+  // and the syndromes are checked beside the compare. A correctable error in a tag entry or in the old word
+  // takes a correction replay: the drain and every younger one are squashed and issued again, with the
+  // corrected entries in the buffer or the corrected old word in the write queue.
   logic        hit0;
   logic        hit1;
   logic        hit;
@@ -210,11 +237,14 @@ module drain_pipeline
   logic [31:0] way1_word;
   logic [31:0] old_word;
   logic        old_uncorrectable;
+  logic        old_single;
   logic        old_poison;
   logic        line_age;
   logic        line_dirty;
   logic [31:0] merged;
   logic        tag_bad;
+  logic        tag_replay;
+  logic        tag_ok;
   logic        miss;
   logic        refetch;
   logic        bad_dirty;
@@ -223,8 +253,10 @@ module drain_pipeline
   logic        push;
   logic        squash;
 
-  assign hit0 = read_entry[0][9] && read_entry[0][8:0] == s2_addr[17:9];
-  assign hit1 = read_entry[1][9] && read_entry[1][8:0] == s2_addr[17:9];
+  assign s1_tag = s1_addr[17:9];
+  assign s2_tag = s2_addr[17:9];
+  assign hit0 = read_hit[0];
+  assign hit1 = read_hit[1];
   assign hit = hit0 | hit1;
   assign way = !hit0;
   assign old_index = {way, s2_addr[0]};
@@ -234,9 +266,10 @@ module drain_pipeline
   assign way1_word = read_word[{1'b1, s2_addr[0]}];
   assign old_word = s2_forward ? s2_forward_word : (way ? way1_word : way0_word);
   assign old_uncorrectable = old_from_macro && read_word_uncorrectable[old_index];
+  assign old_single = old_from_macro && !read_word_clean[old_index] && !read_word_uncorrectable[old_index];
   assign old_poison = old_from_macro && read_word_poison[old_index];
-  assign line_dirty = way ? read_entry[1][10] : read_entry[0][10];
-  assign line_age = way ? read_entry[1][11] : read_entry[0][11];
+  assign line_dirty = way ? read_dirty[1] : read_dirty[0];
+  assign line_age = way ? read_age[1] : read_age[0];
 
   always_comb begin
     for (int byte_index = 0; byte_index < 4; byte_index++) begin
@@ -244,15 +277,21 @@ module drain_pipeline
     end
   end
 
+  // an uncorrectable tag halts even when the buffer holds the row
   assign tag_bad = s2_valid && (|read_entry_uncorrectable);
-  assign miss = s2_valid && !tag_bad && !hit;
+  assign tag_replay = s2_valid && !tag_bad && read_tag_replay;
+  assign tag_ok = s2_valid && !tag_bad && !tag_replay;
+  assign miss = tag_ok && !hit;
   // a poisoned merge is reported on its own drain_done, so it waits until older writes are out
   assign settled = write_count == 3'd0;
-  assign poisoned = s2_valid && !tag_bad && hit && old_poison && settled;
-  assign bad_dirty = s2_valid && !tag_bad && hit && !old_poison && old_uncorrectable && line_dirty;
-  assign refetch = s2_valid && !tag_bad && hit && !old_poison && old_uncorrectable && !line_dirty;
-  assign push = s2_valid && !tag_bad && hit && !old_poison && !old_uncorrectable;
+  assign poisoned = tag_ok && hit && old_poison && settled;
+  assign bad_dirty = tag_ok && hit && !old_poison && old_uncorrectable && line_dirty;
+  assign refetch = tag_ok && hit && !old_poison && old_uncorrectable && !line_dirty;
+  assign repair = tag_ok && hit && !old_poison && old_single;
+  assign push = tag_ok && hit && !old_poison && !old_uncorrectable && !old_single;
   assign squash = s2_valid && !push;
+  assign fix_request = tag_replay;
+  assign fix_request_set = s2_addr[8:1];
 
   // old word for the drain entering s1: the merge leaving s2 is younger than any queued write
   // no term waits for push, because a drain behind one that does not push is squashed
@@ -365,10 +404,42 @@ module drain_pipeline
     end
   end
 
+  // corrected old word of a correction replay, written in the cycle after S2 like a merge, without a tag
+  // write and without drain_done; the repeated drain then takes it from the write queue or the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repair_valid <= 1'b0;
+      repair_addr <= '0;
+      repair_way <= 1'b0;
+      repair_word <= '0;
+    end else begin
+      repair_valid <= repair;
+      if (s2_valid) begin
+        repair_addr <= s2_addr;
+        repair_way <= way;
+        repair_word <= way ? read_word_corrected[{1'b1, s2_addr[0]}] : read_word_corrected[{1'b0, s2_addr[0]}];
+      end
+    end
+  end
+
   // write queue
-  // the first slot that is free after this cycle's move is written whenever s2 holds a drain, before push is known
-  logic [WRITE_DEPTH-1:0] last;
-  logic [WRITE_DEPTH-1:0] first_free;
+  // the first slot that is free after this cycle's move is written whenever s2 holds a drain, before push is
+  // known; a squashed S2 leaves S2 empty in the next cycle, which is when a corrected word enters
+  logic                      enter_valid;
+  logic                      enter_push;
+  logic [WORD_ADDR_BITS-1:0] enter_addr;
+  logic                      enter_way;
+  logic [31:0]               enter_word;
+  logic                      enter_dirty;
+  logic [WORD_ADDR_BITS+32:0] enter_entry;
+  logic [WRITE_DEPTH-1:0]    last;
+  logic [WRITE_DEPTH-1:0]    first_free;
+
+  assign enter_valid = s2_valid || repair_valid;
+  assign enter_push = push || repair_valid;
+  assign enter_entry = repair_valid ? {repair_addr, repair_way, repair_word} : {s2_addr, way, merged};
+  assign {enter_addr, enter_way, enter_word} = enter_entry;
+  assign enter_dirty = !repair_valid && !line_dirty;
 
   always_comb begin
     for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
@@ -380,6 +451,7 @@ module drain_pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= '0;
+      write_repair <= '0;
       write_count <= 3'd0;
       write_addr <= '0;
       write_way <= '0;
@@ -390,39 +462,42 @@ module drain_pipeline
       for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
         if (write_go) begin
           if (slot < WRITE_DEPTH - 1) begin
-            write_valid[slot] <= write_valid[slot + 1] || (push && last[slot]);
+            write_valid[slot] <= write_valid[slot + 1] || (enter_push && last[slot]);
           end else begin
-            write_valid[slot] <= push && last[slot];
+            write_valid[slot] <= enter_push && last[slot];
           end
-          if (s2_valid && last[slot]) begin
-            write_addr[slot] <= s2_addr;
-            write_way[slot] <= way;
-            write_word[slot] <= merged;
-            write_dirty[slot] <= !line_dirty;
+          if (enter_valid && last[slot]) begin
+            write_addr[slot] <= enter_addr;
+            write_way[slot] <= enter_way;
+            write_word[slot] <= enter_word;
+            write_dirty[slot] <= enter_dirty;
             write_age[slot] <= line_age;
+            write_repair[slot] <= repair_valid;
           end else if (slot < WRITE_DEPTH - 1) begin
             write_addr[slot] <= write_addr[slot + 1];
             write_way[slot] <= write_way[slot + 1];
             write_word[slot] <= write_word[slot + 1];
             write_dirty[slot] <= write_dirty[slot + 1];
             write_age[slot] <= write_age[slot + 1];
+            write_repair[slot] <= write_repair[slot + 1];
           end
         end else begin
-          if (push && first_free[slot]) begin
+          if (enter_push && first_free[slot]) begin
             write_valid[slot] <= 1'b1;
           end
-          if (s2_valid && first_free[slot]) begin
-            write_addr[slot] <= s2_addr;
-            write_way[slot] <= way;
-            write_word[slot] <= merged;
-            write_dirty[slot] <= !line_dirty;
+          if (enter_valid && first_free[slot]) begin
+            write_addr[slot] <= enter_addr;
+            write_way[slot] <= enter_way;
+            write_word[slot] <= enter_word;
+            write_dirty[slot] <= enter_dirty;
             write_age[slot] <= line_age;
+            write_repair[slot] <= repair_valid;
           end
         end
       end
-      if (push && !write_go) begin
+      if (enter_push && !write_go) begin
         write_count <= write_count + 3'd1;
-      end else if (write_go && !push) begin
+      end else if (write_go && !enter_push) begin
         write_count <= write_count - 3'd1;
       end
     end
@@ -433,11 +508,11 @@ module drain_pipeline
       drain_done <= 1'b0;
       drain_poison <= 1'b0;
     end else begin
-      drain_done <= write_go | poisoned;
+      drain_done <= (write_go && !write_repair[0]) | poisoned;
       drain_poison <= poisoned;
     end
   end
 
-  assign busy = s1_valid | s2_valid | (write_count != 3'd0);
+  assign busy = s1_valid | s2_valid | repair_valid | (write_count != 3'd0);
 
 endmodule
