@@ -343,20 +343,31 @@ Register (start or end of a cone)      Structure                                
 ``load_data``                          way select from the raw compare; the word is          M3
                                        corrected in line, off every hit decision
 ``load_replay_q``, buffer              corrected entries registered after a tag error        M3 + 1
-``fill_request_q``, request line,      load miss or drain miss from the raw compare,         M3, S2
-way, refetch                           registered; the allocation starts a cycle later
+``fill_request_q``, request line,      load miss or drain miss from the raw compare and      M3, S2
+way, refetch                           the syndrome-zero checks, registered; the fields
+                                       are selected by the reader (S2 or M3) and loaded
+                                       while no allocation is pending; the allocation
+                                       starts a cycle later
 ``u_fill.state``, ``line``,            registered requests; the decision in DECIDE from      allocation
 ``refetch``, ``way``, ``new_age``,     entries registered in CAPTURE; port operations
 ``victim_tag``, ``dbus_addr``          and busy from flops decoded from the next state
 ``u_drain.write_word``, write row,     merge over the raw old word with the way from the     S2
-``s1/s2_forward_word``                 raw compare; a single error squashes instead
-``u_drain.repair_word``                corrected old word, entered a cycle later             S2
+``s1/s2_forward_word``                 raw compare, which has a fanout tree of its own;
+                                       a single error squashes instead
+``u_drain.repair_raw``,                raw old word and check bits; corrected and entered    S2, S2+1
+``u_drain.repair_check``               into the write queue a cycle later
 ``u_drain.issue``, ``head``,           push and squash from the raw compare and the          S2
 ``write_count``, ``last``,             syndrome checks
 ``s1_valid``, ``s2_valid``
-data macro enables and addresses       the scrub grant uses the lookup's claim without its   L
-                                       in-flight address matches; the lookup's own read
-                                       still waits for them
+``u_drain.room``                       registered from the occupancy as if S2 pushed (a      L - 1
+                                       squash reloads the candidate, so the bound is exact
+                                       whenever a lookup could be requested)
+data and tag macro enables and         the lookup request comes from flops; the scrub grant  L
+addresses                              uses the lookup's claim without its in-flight
+                                       address matches; the lookup's own data read is one
+                                       gate behind those matches
+``u_scrub.recent_match``               rows of other writes compared before the register,    scrub
+                                       so the scrub write request waits for no compare
 data macro inputs from the fill        a fill word encoder of its own on the registered      allocation
                                        word, no state select
 ``u_scrub.action``, ``fatal_q``        decision registered in CHECK, acted on in DECIDE      scrub

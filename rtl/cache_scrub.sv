@@ -156,26 +156,25 @@ module cache_scrub (
   end
 
   // another write to the row, or to its tag row, after our read cancels the write-back
-  // the other writes are looked at one cycle late, which is safe because a write in the same cycle holds the port
-  logic [4:0]      recent_write;
-  logic [4:0][7:0] recent_write_row;
+  // the other writes are looked at one cycle late, which is safe because a write in the same cycle holds the port;
+  // their rows are compared before the register, so that the write request does not wait for the compare
+  // (the row changes only when leaving IDLE, and the match is used from ACCESS on)
+  logic [4:0] recent_match;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recent_write <= '0;
-      recent_write_row <= '0;
+      recent_match <= '0;
     end else begin
-      recent_write <= other_write;
-      recent_write_row <= other_write_row;
+      for (int index = 0; index < 5; index++) begin
+        recent_match[index] <= other_write[index] && other_write_row[index] == scrub_row_q;
+      end
     end
   end
-
 
   always_comb begin
     hit_by_other = 1'b0;
     for (int index = 0; index < 5; index++) begin
-      if (recent_write[index] && recent_write_row[index] == scrub_row_q
-          && (index == 4 || (index == 32'(column) && !target_tag))) begin
+      if (recent_match[index] && (index == 4 || (index == 32'(column) && !target_tag))) begin
         hit_by_other = 1'b1;
       end
     end

@@ -244,6 +244,7 @@ module data_cache
   // so that each raw tag bit drives one comparator. When the buffer held the row's set at the read and was
   // not replaced since, the compare on its entries is taken instead, precomputed a cycle earlier.
   logic [8:0]       drain_s1_tag;
+  logic             drain_s2_valid;
   logic [7:0]       lookup_set;
   logic [8:0]       drain_s2_tag;
   logic             row_fix1;
@@ -258,6 +259,7 @@ module data_cache
   logic [1:0]       row_age;
   logic             row_tag_bad;
   logic             row_tag_replay;
+  logic             row_tag_usable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,6 +293,8 @@ module data_cache
   // an uncorrectable tag halts even when the buffer holds the row
   assign row_tag_bad = |read_entry_uncorrectable;
   assign row_tag_replay = !row_fix && !(&raw_entry_clean);
+  // an uncorrectable entry has a nonzero syndrome, so clean raw entries need no uncorrectable check
+  assign row_tag_usable = row_fix ? !row_tag_bad : (&raw_entry_clean);
 
   // load lookup
   logic       load_hit0;
@@ -314,7 +318,7 @@ module data_cache
   assign load_index = {load_way, m3_addr[0]};
   assign load_tag_bad = row_tag_bad;
   assign load_tag_replay = row_tag_replay;
-  assign load_tag_ok = m3_go && !load_tag_bad && !load_tag_replay;
+  assign load_tag_ok = m3_go && row_tag_usable;
   assign load_word_bad = read_word_uncorrectable[load_index] && !read_word_poison[load_index];
   assign load_line_dirty = row_dirty[load_way];
   assign load_found = load_tag_ok && (load_hit0 || load_hit1);
@@ -374,7 +378,7 @@ module data_cache
   // drains
   logic        lookup_request;
   logic        lookup_go;
-  logic        lookup_read_data;
+  logic        lookup_read_go;
   logic        lookup_column;
   logic        drain_write_request;
   logic        drain_write_request_tag;
@@ -410,7 +414,7 @@ module data_cache
     .lookup_request           (lookup_request),
     .lookup_claim_data        (lookup_claim_data),
     .lookup_go                (lookup_go),
-    .lookup_read_data         (lookup_read_data),
+    .lookup_read_go           (lookup_read_go),
     .lookup_set               (lookup_set),
     .lookup_column            (lookup_column),
     .write_request            (drain_write_request),
@@ -421,16 +425,18 @@ module data_cache
     .write_row                (drain_write_row),
     .write_tag                (drain_write_tag),
     .write_tag_half           (drain_write_tag_half),
+    .s2_occupied              (drain_s2_valid),
     .s1_tag                   (drain_s1_tag),
     .s2_tag                   (drain_s2_tag),
     .read_hit                 (row_hit),
     .read_dirty               (row_dirty),
     .read_age                 (row_age),
     .read_tag_replay          (row_tag_replay),
+    .read_tag_usable          (row_tag_usable),
     .read_entry_uncorrectable (read_entry_uncorrectable),
     .read_word                (raw_word),
+    .read_check               (read_check),
     .read_word_clean          (raw_word_clean),
-    .read_word_corrected      (read_word),
     .read_word_uncorrectable  (read_word_uncorrectable),
     .read_word_poison         (read_word_poison),
     .fix_request              (drain_fix_request),
@@ -473,10 +479,12 @@ module data_cache
       fill_request_way <= 1'b0;
     end else begin
       fill_request_q <= fill_request;
-      if (fill_request) begin
-        fill_request_line <= drain_fill_request ? drain_fill_line : m3_addr[17:1];
-        fill_request_refetch <= drain_fill_request ? drain_fill_refetch : load_refetch;
-        fill_request_way <= drain_fill_request ? drain_fill_way : load_way;
+      // the drain in S2 and the load in M3 never both hold a row, so the reader picks the request's fields,
+      // and they are loaded in every cycle without a pending allocation
+      if (!fill_pending) begin
+        fill_request_line <= drain_s2_valid ? drain_fill_line : m3_addr[17:1];
+        fill_request_refetch <= drain_s2_valid ? drain_fill_refetch : load_refetch;
+        fill_request_way <= drain_s2_valid ? drain_fill_way : load_way;
       end
     end
   end
@@ -580,7 +588,7 @@ module data_cache
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
       load_read[macro] = load_go && load_addr[0] == macro[0];
-      lookup_read[macro] = lookup_go && lookup_read_data && lookup_column == macro[0];
+      lookup_read[macro] = lookup_read_go && lookup_column == macro[0];
       drain_write_use[macro] = drain_write && drain_write_macro == macro[1:0];
       fill_read[macro] = fill_victim_read && fill_way == macro[1];
       fill_write[macro] = fill_data_write && fill_way == macro[1] && fill_data_column == macro[0];

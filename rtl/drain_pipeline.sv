@@ -25,7 +25,7 @@ module drain_pipeline
   output logic                      lookup_request,
   output logic                      lookup_claim_data,
   output logic                      lookup_go,
-  output logic                      lookup_read_data,
+  output logic                      lookup_read_go,
   output logic [7:0]                lookup_set,
   output logic                      lookup_column,
 
@@ -42,16 +42,18 @@ module drain_pipeline
   // rows read two cycles earlier: the tag row's hit, dirty and age bits for the address in S2 (raw, or from
   // the correction buffer), its syndrome checks, the raw words with their syndrome checks, and the corrected
   // words for a correction replay
+  output logic                      s2_occupied,
   output logic [8:0]                s1_tag,
   output logic [8:0]                s2_tag,
   input  logic [1:0]                read_hit,
   input  logic [1:0]                read_dirty,
   input  logic [1:0]                read_age,
   input  logic                      read_tag_replay,
+  input  logic                      read_tag_usable,
   input  logic [1:0]                read_entry_uncorrectable,
   input  logic [3:0][31:0]          read_word,
+  input  logic [3:0][6:0]           read_check,
   input  logic [3:0]                read_word_clean,
-  input  logic [3:0][31:0]          read_word_corrected,
   input  logic [3:0]                read_word_uncorrectable,
   input  logic [3:0]                read_word_poison,
 
@@ -137,7 +139,11 @@ module drain_pipeline
   logic                      repair_valid;
   logic [WORD_ADDR_BITS-1:0] repair_addr;
   logic                      repair_way;
+  logic [31:0]               repair_raw;
+  logic [6:0]                repair_check;
   logic [31:0]               repair_word;
+  logic                      repair_single_unused;
+  logic                      repair_bad_unused;
 
   // lookup candidate
   logic [WORD_ADDR_BITS-1:0] lookup_addr;
@@ -145,6 +151,7 @@ module drain_pipeline
   logic [3:0]                lookup_be;
   logic                      lookup_pending;
   logic                      lookup_full;
+  logic                      lookup_read_data;
   logic                      s1_same;
   logic                      s2_same;
   logic                      write_same;
@@ -182,7 +189,19 @@ module drain_pipeline
   assign lookup_column = lookup_addr[0];
 
   // every drain past the lookup must find a free write slot even while loads hold the port
-  assign room = (3'(s1_valid) + 3'(s2_valid) + write_count) < 3'(WRITE_DEPTH);
+  // room is registered from this cycle's occupancy as if S2 pushed and nothing was squashed; a squash
+  // reloads the candidate, so no lookup is requested in a cycle where that bound is above the true count
+  logic [2:0] occupancy_next;
+
+  assign occupancy_next = 3'(lookup_go) + 3'(s1_valid) + 3'(s2_valid || repair_valid) + write_count - 3'(write_go);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= occupancy_next < 3'(WRITE_DEPTH);
+    end
+  end
 
   // write stage
   logic [WORD_ADDR_BITS-1:0] head_addr;
@@ -221,6 +240,9 @@ module drain_pipeline
   assign lookup_clear = !(write_request && write_request_tag)
                         && !(lookup_read_data && write_request && head_addr[0] == lookup_column);
   assign lookup_go = lookup_request && lookup_clear && !load_go;
+  // the data read of the lookup, as one gate on lookup_read_data behind terms from flops and load_go
+  assign lookup_read_go = lookup_read_data && lookup_request && !load_go && !(write_request && write_request_tag)
+                          && !(write_request && head_addr[0] == lookup_column);
 
   // check and merge
   // The hit comes from the raw tag entries, or from the correction buffer when it held the row at the read,
@@ -255,8 +277,10 @@ module drain_pipeline
 
   assign s1_tag = s1_addr[17:9];
   assign s2_tag = s2_addr[17:9];
-  assign hit0 = read_hit[0];
-  assign hit1 = read_hit[1];
+  // qualified with s2_valid, so that the way select of the merge has a fanout tree of its own
+  assign s2_occupied = s2_valid;
+  assign hit0 = s2_valid && read_hit[0];
+  assign hit1 = s2_valid && read_hit[1];
   assign hit = hit0 | hit1;
   assign way = !hit0;
   assign old_index = {way, s2_addr[0]};
@@ -280,7 +304,7 @@ module drain_pipeline
   // an uncorrectable tag halts even when the buffer holds the row
   assign tag_bad = s2_valid && (|read_entry_uncorrectable);
   assign tag_replay = s2_valid && !tag_bad && read_tag_replay;
-  assign tag_ok = s2_valid && !tag_bad && !tag_replay;
+  assign tag_ok = s2_valid && read_tag_usable;
   assign miss = tag_ok && !hit;
   // a poisoned merge is reported on its own drain_done, so it waits until older writes are out
   assign settled = write_count == 3'd0;
@@ -288,7 +312,8 @@ module drain_pipeline
   assign bad_dirty = tag_ok && hit && !old_poison && old_uncorrectable && line_dirty;
   assign refetch = tag_ok && hit && !old_poison && old_uncorrectable && !line_dirty;
   assign repair = tag_ok && hit && !old_poison && old_single;
-  assign push = tag_ok && hit && !old_poison && !old_uncorrectable && !old_single;
+  // an old word with a zero syndrome is neither single nor uncorrectable
+  assign push = tag_ok && hit && !old_poison && (!old_from_macro || read_word_clean[old_index]);
   assign squash = s2_valid && !push;
   assign fix_request = tag_replay;
   assign fix_request_set = s2_addr[8:1];
@@ -406,21 +431,32 @@ module drain_pipeline
 
   // corrected old word of a correction replay, written in the cycle after S2 like a merge, without a tag
   // write and without drain_done; the repeated drain then takes it from the write queue or the macro
+  // the raw old word and its check bits are registered in S2 and corrected in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       repair_valid <= 1'b0;
       repair_addr <= '0;
       repair_way <= 1'b0;
-      repair_word <= '0;
+      repair_raw <= '0;
+      repair_check <= '0;
     end else begin
       repair_valid <= repair;
       if (s2_valid) begin
         repair_addr <= s2_addr;
         repair_way <= way;
-        repair_word <= way ? read_word_corrected[{1'b1, s2_addr[0]}] : read_word_corrected[{1'b0, s2_addr[0]}];
+        repair_raw <= old_word;
+        repair_check <= read_check[old_index];
       end
     end
   end
+
+  secded_decode #(.DATA_BITS(32)) u_repair_decode (
+    .data          (repair_raw),
+    .check         (repair_check),
+    .corrected     (repair_word),
+    .single_error  (repair_single_unused),
+    .uncorrectable (repair_bad_unused)
+  );
 
   // write queue
   // the first slot that is free after this cycle's move is written whenever s2 holds a drain, before push is
