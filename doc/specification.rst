@@ -332,8 +332,10 @@ and takes its hit, dirty and age bits from the buffer, compared a cycle ahead
 keeps its error until the scrubber corrects and counts it, as before. An
 uncorrectable tag entry halts whether or not the buffer holds the set. One
 comparator serves the load in M3 and the drain in S2, which never read in the
-same cycle; its address comes from a flop, so each raw tag bit drives one
-compare.
+same cycle; its address is registered a cycle ahead (in M2 or S1), so each raw
+tag bit drives one compare and the compare starts from two flops. The
+corrected entries are registered in every cycle and copied into the buffer in
+the cycle after a capture, so the capture's decision is on no data path.
 
 =====================================  ====================================================  ========
 Register (start or end of a cone)      Structure                                             Stage

@@ -233,6 +233,7 @@ module data_cache
   logic             fix_new;
   logic [7:0]       fix_set;
   logic [1:0][11:0] fix_entry;
+  logic [1:0][11:0] fix_shadow;
   logic             fix_capture;
   logic [7:0]       fix_capture_set;
   logic             drain_fix_request;
@@ -246,7 +247,7 @@ module data_cache
   logic [8:0]       drain_s1_tag;
   logic             drain_s2_valid;
   logic [7:0]       lookup_set;
-  logic [8:0]       drain_s2_tag;
+  logic [8:0]       row_tag_next;
   logic             row_fix1;
   logic             row_fix;
   logic [1:0]       row_fix_hit;
@@ -268,18 +269,21 @@ module data_cache
       row_fix_hit <= '0;
       row_fix_dirty <= '0;
       row_fix_age <= '0;
+      row_tag <= '0;
     end else begin
+      // the compare address is registered a cycle ahead, in M2 or S1
+      row_tag <= row_tag_next;
       row_fix1 <= fix_valid && fix_set == (load_go ? load_addr[8:1] : lookup_set);
       row_fix <= row_fix1 && !fix_new;
       for (int way = 0; way < 2; way++) begin
-        row_fix_hit[way] <= fix_entry[way][9] && fix_entry[way][8:0] == (m2_go ? m2_addr[17:9] : drain_s1_tag);
+        row_fix_hit[way] <= fix_entry[way][9] && fix_entry[way][8:0] == row_tag_next;
         row_fix_dirty[way] <= fix_entry[way][10];
         row_fix_age[way] <= fix_entry[way][11];
       end
     end
   end
 
-  assign row_tag = m3_go ? m3_addr[17:9] : drain_s2_tag;
+  assign row_tag_next = m2_go ? m2_addr[17:9] : drain_s1_tag;
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
@@ -361,14 +365,20 @@ module data_cache
       fix_new <= 1'b0;
       fix_set <= '0;
       fix_entry <= '0;
+      fix_shadow <= '0;
       tag_write_q <= 1'b0;
     end else begin
       tag_write_q <= tag_wen;
       fix_new <= fix_capture;
+      // the corrected entries are registered in every cycle and copied in the cycle after a capture, which is
+      // before the first compare on them (a read in the capture's cycle drops the buffer through fix_new)
+      fix_shadow <= read_entry;
+      if (fix_new) begin
+        fix_entry <= fix_shadow;
+      end
       if (fix_capture) begin
         fix_valid <= !tag_write_q && !tag_wen;
         fix_set <= fix_capture_set;
-        fix_entry <= read_entry;
       end else if (tag_wen) begin
         fix_valid <= 1'b0;
       end
@@ -427,7 +437,6 @@ module data_cache
     .write_tag_half           (drain_write_tag_half),
     .s2_occupied              (drain_s2_valid),
     .s1_tag                   (drain_s1_tag),
-    .s2_tag                   (drain_s2_tag),
     .read_hit                 (row_hit),
     .read_dirty               (row_dirty),
     .read_age                 (row_age),

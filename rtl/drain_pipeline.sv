@@ -44,7 +44,6 @@ module drain_pipeline
   // words for a correction replay
   output logic                      s2_occupied,
   output logic [8:0]                s1_tag,
-  output logic [8:0]                s2_tag,
   input  logic [1:0]                read_hit,
   input  logic [1:0]                read_dirty,
   input  logic [1:0]                read_age,
@@ -276,7 +275,6 @@ module drain_pipeline
   logic        squash;
 
   assign s1_tag = s1_addr[17:9];
-  assign s2_tag = s2_addr[17:9];
   // qualified with s2_valid, so that the way select of the merge has a fanout tree of its own
   assign s2_occupied = s2_valid;
   assign hit0 = s2_valid && read_hit[0];
