@@ -8,26 +8,36 @@ module alu
 );
 
   logic        subtract;
-  logic [32:0] sum;
+  logic [31:0] sum;
   logic        less_signed;
   logic        less_unsigned;
+  logic        less;
   logic [31:0] reversed;
   logic [32:0] shift_source;
   logic [32:0] shifted;
   logic [31:0] shifted_back;
+  logic        take_sum;
+  logic        take_left;
+  logic        take_right;
+  logic        take_less;
+  logic        take_xor;
+  logic        take_or;
+  logic        take_and;
 
-  // one adder serves add, sub and both compares, with the borrow of a - b in bit 32
-  assign subtract = op != ALU_ADD;
+  // add and sub
+  assign subtract = op == ALU_SUB;
 
-  prefix_adder #(.WIDTH(33)) u_adder (
-    .a        ({1'b0, a}),
-    .b        ({subtract, b ^ {32{subtract}}}),
+  prefix_adder #(.WIDTH(32)) u_adder (
+    .a        (a),
+    .b        (b ^ {32{subtract}}),
     .carry_in (subtract),
     .sum      (sum)
   );
 
-  assign less_unsigned = sum[32];
-  assign less_signed = (a[31] ^ b[31]) ? a[31] : sum[31];
+  // The compares have their own comparator, to keep the adder at 32 bits and its carry off bit 0.
+  assign less_unsigned = a < b;
+  assign less_signed = (a[31] ^ b[31]) ? a[31] : less_unsigned;
+  assign less = op == ALU_SLT ? less_signed : less_unsigned;
 
   // one right shifter serves all three shifts, the left one working on the bit-reversed operand
   always_comb begin
@@ -40,19 +50,21 @@ module alu
   assign shift_source = op == ALU_SLL ? {1'b0, reversed} : {op == ALU_SRA && a[31], a};
   assign shifted = 33'($signed(shift_source) >>> b[4:0]);
 
-  always_comb begin
-    case (op)
-      ALU_ADD: result = sum[31:0];
-      ALU_SUB: result = sum[31:0];
-      ALU_SLL: result = shifted_back;
-      ALU_SLT: result = {31'd0, less_signed};
-      ALU_SLTU: result = {31'd0, less_unsigned};
-      ALU_XOR: result = a ^ b;
-      ALU_SRL: result = shifted[31:0];
-      ALU_SRA: result = shifted[31:0];
-      ALU_OR: result = a | b;
-      default: result = a & b;
-    endcase
-  end
+  // result, an and-or over one-hot selects
+  assign take_sum = op == ALU_ADD || op == ALU_SUB;
+  assign take_left = op == ALU_SLL;
+  assign take_right = op == ALU_SRL || op == ALU_SRA;
+  assign take_less = op == ALU_SLT || op == ALU_SLTU;
+  assign take_xor = op == ALU_XOR;
+  assign take_or = op == ALU_OR;
+  assign take_and = !(take_sum || take_left || take_right || take_less || take_xor || take_or);
+
+  assign result = ({32{take_sum}} & sum)
+                | ({32{take_left}} & shifted_back)
+                | ({32{take_right}} & shifted[31:0])
+                | {31'd0, take_less && less}
+                | ({32{take_xor}} & (a ^ b))
+                | ({32{take_or}} & (a | b))
+                | ({32{take_and}} & (a & b));
 
 endmodule

@@ -42,8 +42,14 @@ module execute
   operation_t  instruction;
   logic [31:0] rs1_register;
   logic [31:0] rs2_register;
-  logic [4:0]  rs1_bypass;
-  logic [4:0]  rs2_bypass;
+  logic [5:0]  rs1_select;
+  logic [5:0]  rs2_select;
+  logic [6:0]  a_select;
+  logic [6:0]  b_select;
+  logic        rs1_from_register;
+  logic        rs2_from_register;
+  logic        a_from_rs1;
+  logic        b_from_rs2;
   logic [31:0] rs1;
   logic [31:0] rs2;
   logic [31:0] operand_a;
@@ -61,6 +67,12 @@ module execute
   halt_cause_t cause;
   logic        live;
 
+  // operand selects, decoded at issue
+  assign rs1_from_register = issued_rs1_bypass == 5'd0;
+  assign rs2_from_register = issued_rs2_bypass == 5'd0;
+  assign a_from_rs1 = issued.operand_a != OPERAND_PC && issued.operand_a != OPERAND_ZERO;
+  assign b_from_rs2 = !issued.operand_b_imm;
+
   // X register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,38 +80,36 @@ module execute
       instruction <= '0;
       rs1_register <= 32'd0;
       rs2_register <= 32'd0;
-      rs1_bypass <= 5'd0;
-      rs2_bypass <= 5'd0;
+      rs1_select <= 6'd0;
+      rs2_select <= 6'd0;
+      a_select <= 7'd0;
+      b_select <= 7'd0;
     end else begin
       x_valid <= issue;
       instruction <= issued;
       rs1_register <= issued_rs1;
       rs2_register <= issued_rs2;
-      rs1_bypass <= issued_rs1_bypass;
-      rs2_bypass <= issued_rs2_bypass;
+      rs1_select <= {issued_rs1_bypass, rs1_from_register};
+      rs2_select <= {issued_rs2_bypass, rs2_from_register};
+      a_select <= {issued.operand_a == OPERAND_PC, {6{a_from_rs1}} & {issued_rs1_bypass, rs1_from_register}};
+      b_select <= {issued.operand_b_imm, {6{b_from_rs2}} & {issued_rs2_bypass, rs2_from_register}};
     end
   end
 
-  // bypass, an and-or over one-hot selects
+  // Each consumer has its own one-hot select, so that the alu operands need no mux behind the bypass
+  // and no select drives more than one 32-bit and-or.
   always_comb begin
-    rs1 = rs1_bypass == 5'd0 ? rs1_register : 32'd0;
-    rs2 = rs2_bypass == 5'd0 ? rs2_register : 32'd0;
+    rs1 = {32{rs1_select[0]}} & rs1_register;
+    rs2 = {32{rs2_select[0]}} & rs2_register;
+    operand_a = ({32{a_select[0]}} & rs1_register) | ({32{a_select[6]}} & instruction.pc);
+    operand_b = ({32{b_select[0]}} & rs2_register) | ({32{b_select[6]}} & instruction.imm);
     for (int stage = 0; stage < 5; stage++) begin
-      rs1 = rs1 | (rs1_bypass[stage] ? bypass_value[stage] : 32'd0);
-      rs2 = rs2 | (rs2_bypass[stage] ? bypass_value[stage] : 32'd0);
+      rs1 = rs1 | ({32{rs1_select[stage+1]}} & bypass_value[stage]);
+      rs2 = rs2 | ({32{rs2_select[stage+1]}} & bypass_value[stage]);
+      operand_a = operand_a | ({32{a_select[stage+1]}} & bypass_value[stage]);
+      operand_b = operand_b | ({32{b_select[stage+1]}} & bypass_value[stage]);
     end
   end
-
-  // alu
-  always_comb begin
-    case (instruction.operand_a)
-      OPERAND_PC: operand_a = instruction.pc;
-      OPERAND_ZERO: operand_a = 32'd0;
-      default: operand_a = rs1;
-    endcase
-  end
-
-  assign operand_b = instruction.operand_b_imm ? instruction.imm : rs2;
 
   alu u_alu (
     .op     (instruction.alu_op),

@@ -36,19 +36,11 @@ module issue_stage
   output logic [4:0]  rs2_bypass
 );
 
-  typedef struct packed {
-    logic [31:0] pc;
-    logic [31:0] instr;
-    logic        poison;
-    logic        range_error;
-  } fetched_t;
-
+  decoded_t   incoming;
+  decoded_t   buffer [2];
   decoded_t   decoded;
-  fetched_t   buffer [2];
-  fetched_t   oldest;
   logic [1:0] count;
   logic       running;
-  fetched_t   incoming;
   logic       arriving;
   logic       push;
   logic       ready;
@@ -68,12 +60,15 @@ module issue_stage
   assign decode_ready = running && count != 2'd2;
   assign arriving = fetch_valid && decode_ready && !drop_fetch;
   assign push = arriving && !kill;
-  always_comb begin
-    incoming.pc = fetch_pc;
-    incoming.instr = fetch_instr;
-    incoming.poison = fetch_poison;
-    incoming.range_error = fetch_range_error;
-  end
+
+  // decoded on the way in, which keeps the decode off the issue decision
+  decode u_decode (
+    .pc          (fetch_pc),
+    .instr       (fetch_instr),
+    .poison      (fetch_poison),
+    .range_error (fetch_range_error),
+    .decoded     (incoming)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,15 +112,7 @@ module issue_stage
     end
   end
 
-  assign oldest = buffer[0];
-
-  decode u_decode (
-    .pc          (oldest.pc),
-    .instr       (oldest.instr),
-    .poison      (oldest.poison),
-    .range_error (oldest.range_error),
-    .decoded     (decoded)
-  );
+  assign decoded = buffer[0];
 
   register_file u_register_file (
     .clk            (clk),

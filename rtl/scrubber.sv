@@ -32,6 +32,8 @@ module scrubber (
   logic [2:0]  macro;
   logic [7:0]  row;
   logic [15:0] elapsed;
+  logic        low_full;
+  logic        saturated;
   logic        requesting;
   logic        waiting;
   logic        waiting_data_side;
@@ -46,14 +48,23 @@ module scrubber (
   assign fatal = waiting_data_side ? dcache_scrub_fatal : icache_scrub_fatal;
   assign due = (scrub_interval != 16'd0) && (elapsed >= scrub_interval);
 
-  // pacing
+  // pacing, counting in two bytes with the low byte's carry and the saturation taken from flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       elapsed <= 16'd0;
+      low_full <= 1'b0;
+      saturated <= 1'b0;
     end else if (accepted) begin
       elapsed <= 16'd1;
-    end else if (elapsed != 16'hffff) begin
-      elapsed <= elapsed + 16'd1;
+      low_full <= 1'b0;
+      saturated <= 1'b0;
+    end else if (!saturated) begin
+      elapsed[7:0] <= elapsed[7:0] + 8'd1;
+      if (low_full) begin
+        elapsed[15:8] <= elapsed[15:8] + 8'd1;
+      end
+      low_full <= elapsed[7:0] == 8'hfe;
+      saturated <= elapsed == 16'hfffe;
     end
   end
 

@@ -45,6 +45,10 @@ module spi_registers
   logic        sample;
   logic [31:0] read_value;
   logic [31:0] status;
+  logic [4:0]  count_event;
+  logic [31:0] count [5];
+  logic [3:0]  count_full [5];
+  logic [3:0]  count_step [5];
   logic [31:0] cycles;
   logic [31:0] retired;
   logic [31:0] stores;
@@ -137,29 +141,44 @@ module spi_registers
   end
 
   // event counters, cleared with the core
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      cycles <= '0;
-      retired <= '0;
-      stores <= '0;
-      replays <= '0;
-      corrections <= '0;
-    end else begin
-      cycles <= cycles + 32'd1;
-      if (retire_event) begin
-        retired <= retired + 32'd1;
-      end
-      if (store_event) begin
-        stores <= stores + 32'd1;
-      end
-      if (replay_event) begin
-        replays <= replays + 32'd1;
-      end
-      if (correction_event) begin
-        corrections <= corrections + 32'd1;
+  assign count_event = {correction_event, replay_event, store_event, retire_event, 1'b1};
+
+  // Each counter steps in bytes. A byte steps when the event comes and every lower byte is all ones, from flags
+  // registered a cycle earlier, so that no carry runs through more than one byte in a cycle.
+  always_comb begin
+    for (int counter = 0; counter < 5; counter++) begin
+      for (int segment = 0; segment < 4; segment++) begin
+        count_step[counter][segment] = count_event[counter];
+        for (int lower = 0; lower < segment; lower++) begin
+          count_step[counter][segment] = count_step[counter][segment] && count_full[counter][lower];
+        end
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int counter = 0; counter < 5; counter++) begin
+        count[counter] <= '0;
+        count_full[counter] <= '0;
+      end
+    end else begin
+      for (int counter = 0; counter < 5; counter++) begin
+        for (int segment = 0; segment < 4; segment++) begin
+          if (count_step[counter][segment]) begin
+            count[counter][segment*8 +: 8] <= count[counter][segment*8 +: 8] + 8'd1;
+            count_full[counter][segment] <= count[counter][segment*8 +: 8] == 8'hfe;
+          end
+        end
+      end
+    end
+  end
+
+  assign cycles = count[0];
+  assign retired = count[1];
+  assign stores = count[2];
+  assign replays = count[3];
+  assign corrections = count[4];
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
