@@ -82,6 +82,10 @@ module fetch
   logic [31:2]           pc_q;
   logic [15:0]           line;
   logic [15:0]           next_line;
+  logic [7:0]            next_tag_q;
+  logic                  last_word;
+  logic                  advance_ready;
+  logic                  load_current;
   logic                  pc_out_of_range;
   logic                  stopped_q;
   logic                  pc_load;
@@ -110,7 +114,6 @@ module fetch
   logic                  next_tried_q;
   logic [3:0][31:0]      next_word_q;
   logic [3:0]            next_poison_q;
-  logic                  load_current;
   logic                  load_next;
   logic                  current_from_line;
   logic                  clk_current;
@@ -287,7 +290,7 @@ module fetch
   assign next_line = line + 16'd1;
   assign pc_out_of_range = |pc_q[31:20];
 
-  assign expected_tag = read_next_f3_q ? next_line[15:8] : line[15:8];
+  assign expected_tag = read_next_f3_q ? next_tag_q : line[15:8];
   assign line_hit = !tag_uncorrectable && tag_corrected[TAG_BITS] && tag_corrected[TAG_BITS-1:0] == expected_tag;
 
   // A word that is uncorrectable again in the first read after its line was refetched for it has a permanent fault.
@@ -305,9 +308,11 @@ module fetch
   assign kill = redirect_valid || fetch_stop;
   assign output_free = !fetch_valid_q || decode_ready;
   assign have_instruction = current_valid_q || (arrive_current && line_good);
-  assign advance = !kill && output_free && !stopped_q && !pc_out_of_range && have_instruction;
+  assign advance_ready = !kill && output_free && !stopped_q && !pc_out_of_range;
+  assign advance = advance_ready && have_instruction;
   assign emit_range_error = !kill && output_free && !stopped_q && pc_out_of_range;
-  assign crossing = advance && pc_q[3:2] == 2'd3;
+  assign last_word = pc_q[3:2] == 2'd3;
+  assign crossing = advance && last_word;
 
   always_comb begin
     if (current_valid_q) begin
@@ -322,7 +327,11 @@ module fetch
   // The pc register is clock gated so that the F3 line check reaches a single enable pin instead of thirty
   // multiplexers. The gate is also open during reset, so that pc_q sees a clock edge while the reset is asserted
   // when a simulation starts from random state with the reset already low.
-  assign pc_load = !rst_n || (redirect_valid && !fetch_stop) || advance;
+  // the line check enters the gate enables last
+  assign pc_load = !rst_n
+                || (redirect_valid && !fetch_stop)
+                || (advance_ready && current_valid_q)
+                || (advance_ready && arrive_current && line_hit && !line_broken);
 
   clock_gate u_pc_gate (
     .clk         (clk),
@@ -340,6 +349,20 @@ module fetch
       pc_q <= pc_q + 30'd1;
     end
   end
+
+  // The tag of the line after the pc's is kept in a register beside the pc, which takes the line increment
+  // off the tag compare of F3.
+  always_ff @(posedge clk_pc or negedge rst_n) begin
+    if (!rst_n) begin
+      next_tag_q <= 8'd0;
+    end else if (redirect_valid) begin
+      next_tag_q <= redirect_pc[19:12] + 8'(redirect_pc[11:4] == 8'hff);
+    end else if (last_word) begin
+      next_tag_q <= line[15:8] + 8'(line[7:1] == 7'h7f);
+    end
+  end
+
+  next_tag_kept: assert property (@(posedge clk) disable iff (!rst_n) next_tag_q == next_line[15:8]);
 
   // after a range error or a halt, fetch waits for a redirect
   always_ff @(posedge clk or negedge rst_n) begin
@@ -389,8 +412,8 @@ module fetch
   // line buffers
   // A next line that arrives while the pc leaves the current line goes straight to the current buffer. The data
   // select does not wait for the line check, only the clock enable does.
-  assign load_current = crossing ? arrive_next : (arrive_current && line_good);
-  assign load_next = !crossing && arrive_next && line_good;
+  assign load_next = arrive_next && line_hit && !line_broken && !(advance_ready && current_valid_q && last_word);
+  assign load_current = (advance_ready && current_valid_q && last_word) || (arrive_current && line_hit && !line_broken);
   assign current_from_line = arrive_next || (arrive_current && !(pc_q[3:2] == 2'd3 && output_free));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -419,7 +442,7 @@ module fetch
 
   clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (load_current || crossing),
+    .enable      (load_current),
     .test_enable (scan_en),
     .gated_clk   (clk_current)
   );
