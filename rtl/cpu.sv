@@ -114,7 +114,7 @@ module cpu
   logic [63:0]               store_row;
   logic                      forward;
   logic [3:0]                forward_bytes;
-  logic                      wait_drain;
+  logic [3:0]                written_bytes;
   logic [ROW_ENABLE_LOW-1:0] held_row;
 
   // queue and repeat
@@ -331,7 +331,7 @@ module cpu
     .store_row           (store_row),
     .forward             (forward),
     .forward_bytes       (forward_bytes),
-    .wait_drain          (wait_drain),
+    .written_bytes       (written_bytes),
     .held_row            (held_row),
     .producer_writes     (memory_writes),
     .producer_is_load    (memory_is_load),
@@ -369,7 +369,7 @@ module cpu
     .store_row            (store_row),
     .forward              (forward),
     .forward_bytes        (forward_bytes),
-    .wait_drain           (wait_drain),
+    .written_bytes        (written_bytes),
     .held_row             (held_row),
     .drain_valid          (drain_valid),
     .drain_ready          (drain_ready),

@@ -29,7 +29,7 @@ module hold_buffer
   // youngest older writer, in M2
   output logic                      forward,
   output logic [3:0]                forward_bytes,
-  output logic                      wait_drain,
+  output logic [3:0]                written_bytes,
   output logic [ROW_ENABLE_LOW-1:0] held_row,
 
   output logic                      drain_valid,
@@ -249,10 +249,10 @@ module hold_buffer
   assign youngest_index = newer_found ? newer_index : writer_index;
   assign youngest_bytes = newer_found ? newer_bytes : writer_bytes;
 
-  // one writer merges, two or more wait for the drain
+  // one writer merges, two or more wait for the drain, which M3 decides from the registered bytes
   assign forward = match_pending && any_bytes != 4'd0 && any_bytes == youngest_bytes;
-  assign wait_drain = match_pending && any_bytes != youngest_bytes;
   assign forward_bytes = youngest_bytes;
+  assign written_bytes = any_bytes;
 
   // macro port priority is first-execution write, load read, drain, and a load in M2 reads
   // even when it does not forward

@@ -51,7 +51,7 @@ module load_store_unit
   output logic [63:0]               store_row,
   input  logic                      forward,
   input  logic [3:0]                forward_bytes,
-  input  logic                      wait_drain,
+  input  logic [3:0]                written_bytes,
   input  logic [ROW_ENABLE_LOW-1:0] held_row,
 
   // M1 to M4 as producers, results of M1 to W
@@ -88,6 +88,7 @@ module load_store_unit
   logic                      m3_lookup;
   logic                      m3_forward;
   logic [3:0]                m3_forward_bytes;
+  logic [3:0]                m3_written_bytes;
   logic                      m3_wait_drain;
   logic                      m3_cache_used;
   logic                      m3_checked;
@@ -238,18 +239,20 @@ module load_store_unit
       m3_lookup <= 1'b0;
       m3_forward <= 1'b0;
       m3_forward_bytes <= 4'd0;
-      m3_wait_drain <= 1'b0;
+      m3_written_bytes <= 4'd0;
     end else begin
       m3 <= progress(m2, repeat_fire, repeat_pointer, repeat_agree, agree_pointer);
       m3.valid <= m2.valid && !kill[1];
       m3_lookup <= m2_lookup && !kill[1];
       m3_forward <= forward;
       m3_forward_bytes <= forward_bytes;
-      m3_wait_drain <= wait_drain;
+      m3_written_bytes <= written_bytes;
     end
   end
 
   // the retry decision is prepared in M3, leaving only the cache response for M4
+  // a load waits for the drain when an older writer has bytes outside those of the youngest one
+  assign m3_wait_drain = m3_written_bytes != m3_forward_bytes;
   assign m3_cache_used = (m3.byte_enable & ~(m3_forward ? m3_forward_bytes : 4'd0)) != 4'd0;
   assign m3_checked = m3.valid && !kill[2] && m3_lookup && m3.access_ok;
 

@@ -25,6 +25,7 @@ module reexecution_queue
 
   queue_entry_t   entries [QUEUE_DEPTH];
   queue_pointer_t used;
+  queue_pointer_t next_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,8 +55,22 @@ module reexecution_queue
     end
   end
 
-  // read ports for the repeat's two cycles
-  assign head_operands = entries[head[QUEUE_INDEX_BITS-1:0]].operands;
+  // The head's operands are read a cycle ahead into a register, taking the record when it lands in the head's
+  // slot, so that the repeat's adder starts from flops. After a rewind the queue is empty, so the register is
+  // refilled by the next record before the repeat can fire, and the rewind pointer stays off this path.
+  assign next_head = advance ? queue_next(head) : head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_operands <= '0;
+    end else if (record_valid && tail[QUEUE_INDEX_BITS-1:0] == next_head[QUEUE_INDEX_BITS-1:0]) begin
+      head_operands <= record.operands;
+    end else begin
+      head_operands <= entries[next_head[QUEUE_INDEX_BITS-1:0]].operands;
+    end
+  end
+
+  // the compare's read port
   assign check_results = entries[check_index].results;
 
   assign pending = head != tail;
@@ -65,6 +80,8 @@ module reexecution_queue
   assign nearly_full = used >= queue_pointer_t'(QUEUE_DEPTH - 2);
 
   // the entry just repeated stays readable for its compare, which holds while the queue never fills
+  head_read: assert property (@(posedge clk) disable iff (!rst_n) pending |-> head_operands == entries[head[QUEUE_INDEX_BITS-1:0]].operands);
+
   never_full: assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> used < queue_pointer_t'(QUEUE_DEPTH));
 
 endmodule
