@@ -45,6 +45,8 @@ module issue_stage
   logic       push;
   logic       ready;
   logic       load_hazard;
+  logic [31:0] read_select_a;
+  logic [31:0] read_select_b;
   logic [31:0] read_a;
   logic [31:0] read_b;
 
@@ -112,14 +114,45 @@ module issue_stage
     end
   end
 
+  // The register file is read through one-hot selects that move with the oldest entry, because the
+  // binary address would fan out to every read multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select_a <= 32'd1;
+      read_select_b <= 32'd1;
+    end else begin
+      case ({arriving, ready})
+        2'b10: begin
+          if (count == 2'd0) begin
+            read_select_a <= 32'd1 << incoming.rs1;
+            read_select_b <= 32'd1 << incoming.rs2;
+          end
+        end
+        2'b01: begin
+          read_select_a <= 32'd1 << buffer[1].rs1;
+          read_select_b <= 32'd1 << buffer[1].rs2;
+        end
+        2'b11: begin
+          read_select_a <= 32'd1 << incoming.rs1;
+          read_select_b <= 32'd1 << incoming.rs2;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   assign decoded = buffer[0];
+
+  read_selects: assert property (@(posedge clk) disable iff (!rst_n)
+    read_select_a == 32'd1 << decoded.rs1 && read_select_b == 32'd1 << decoded.rs2);
 
   register_file u_register_file (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .read_address_a (decoded.rs1),
-    .read_address_b (decoded.rs2),
+    .read_select_a  (read_select_a),
+    .read_select_b  (read_select_b),
     .read_data_a    (read_a),
     .read_data_b    (read_b),
     .write_enable   (write_enable),

@@ -2,8 +2,8 @@ module register_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [4:0]  read_address_a,
-  input  logic [4:0]  read_address_b,
+  input  logic [31:0] read_select_a,
+  input  logic [31:0] read_select_b,
   output logic [31:0] read_data_a,
   output logic [31:0] read_data_b,
   input  logic        write_enable,
@@ -43,8 +43,14 @@ module register_file (
     assign values[index] = value;
   end
 
-  // read ports
-  assign read_data_a = values[read_address_a];
-  assign read_data_b = values[read_address_b];
+  // read ports, an and-or over one-hot selects
+  always_comb begin
+    read_data_a = 32'd0;
+    read_data_b = 32'd0;
+    for (int index = 1; index < 32; index++) begin
+      read_data_a = read_data_a | ({32{read_select_a[index]}} & values[index]);
+      read_data_b = read_data_b | ({32{read_select_b[index]}} & values[index]);
+    end
+  end
 
 endmodule
