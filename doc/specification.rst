@@ -58,7 +58,7 @@ Stage   Work
 F1      next PC presented to the instruction cache macros
 F2      macro access, raw outputs registered beside the macros
 F3      SEC-DED correction, tag compare, line buffer
-D       decode, register read, issue select
+D       decode on entry to the buffer, register read, issue select
 X       ALU and branch (first execution), address register
 M1      data cache and tag macro address, hold-buffer address match
 M2      macro access, youngest older select, hold-buffer macro address
@@ -104,10 +104,78 @@ Issue withholds a new instruction from X while:
 - a load or store in M2 to M4 has not yet had its repeat, and the repeat does
   not take this cycle for the oldest of them.
 
-A cycle in which no instruction enters X is free for the repeat unit. The X
-stage holds the longest paths (the bypass multiplexer into the ALU adder or
-shifter, the address adder and the branch compare), so its adders are written
-as Kogge-Stone trees.
+A cycle in which no instruction enters X is free for the repeat unit.
+
+Stage timing
+~~~~~~~~~~~~
+
+Every register-to-register path must fit one cycle at the slow corner (1.08 V,
+125 C). The 7.14 ns period, less the setup uncertainty of 0.2 ns, the 5% derate,
+the setup of the capturing flop and a margin of 0.6 ns kept for routing, leaves
+about 4.9 ns of cells and wires from the clock-to-output of the launching flop
+to the D pin of the capturing one. A clock gate's enable has less, because the
+gate sits ahead of the leaf buffers of its tree. This budget holds for every
+stage, and it is measured after the clock tree on the placed design. Repair
+after placement recovers only a few tenths of a nanosecond, so a path that needs
+more is restructured in the RTL, as listed below. Every restructuring keeps the
+cycle of every result, so no stage was added.
+
+========  ===========================  ==================================================
+Stage     Registers at the start       Structure
+========  ===========================  ==================================================
+D         fetch output register, two   The instruction is decoded between the fetch
+          decoded buffer entries       output register and the buffer, so the buffer
+                                       holds decoded fields and the issue decision sees
+                                       only the hazard compares and the withhold terms.
+D         one-hot read selects of the  The register file is read through one-hot
+          oldest entry                 selects that are loaded with the oldest entry.
+                                       The binary address reached every read
+                                       multiplexer through a chain of buffers.
+X         operand values, one-hot      Issue registers a separate one-hot select for
+          operand selects, operation   each consumer of a source: ALU operand A (with
+                                       the PC as a further input), ALU operand B (with
+                                       the immediate), rs1 for the address adder and
+                                       branch compare, rs2 for the branch compare and
+                                       the store data. Each select drives one 32-bit
+                                       and-or over registered values, and the ALU
+                                       operands need no multiplexer behind the bypass.
+X         same                         The ALU result is an and-or over selects
+                                       decoded from the operation register. The adder
+                                       is 32 bits wide, and the less-than compares use
+                                       their own subtractor, of which only the borrow
+                                       is kept. Adders of 16 bits or more are split in
+                                       halves with the upper half computed for both
+                                       carries, because the area mapping of synthesis
+                                       does not keep the depth of one prefix tree.
+M2, M3    hold-buffer match bytes,     The hold buffer passes the union of the matched
+          M3 forward bytes             bytes to M3 in a register, and M3 compares it
+                                       with the youngest writer's bytes to decide the
+                                       wait for the drain.
+Repeat    head operands register       The re-execution queue reads the operands of the
+                                       next head entry a cycle ahead into a register,
+                                       and takes the record written into that slot in
+                                       the same cycle. The read uses the free cycle
+                                       without the flush, because after a rewind the
+                                       queue is empty and the register is loaded again
+                                       before the repeat can fire.
+F3        pc, next-line tag register   The tag of the line after the PC's line is kept
+                                       in a register beside the PC, which takes the
+                                       line increment off the tag compare. The line
+                                       check enters the enables of the PC gate and of
+                                       both line buffer gates last.
+SPI       event flops, counter bytes,  Each 32-bit counter steps in bytes. A byte steps
+          all-ones flags               when its event comes and every lower byte is all
+                                       ones, as kept in a flag per byte, so no carry
+                                       crosses more than one byte in a cycle and every
+                                       counter holds its exact value in every cycle.
+Scrubber  pacing counter, flags        The 16-bit pacing counter steps in two bytes
+                                       with the low byte's carry and the saturation
+                                       taken from flags.
+========  ===========================  ==================================================
+
+Assertions check the registered copies against the values they replace on every
+bench run: the next-line tag, the read selects against the read addresses, and
+the head operands against the head entry while the queue is not empty.
 
 Verification by shifted re-execution
 ------------------------------------

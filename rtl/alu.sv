@@ -9,6 +9,7 @@ module alu
 
   logic        subtract;
   logic [31:0] sum;
+  logic [32:0] difference;
   logic        less_signed;
   logic        less_unsigned;
   logic        less;
@@ -34,8 +35,16 @@ module alu
     .sum      (sum)
   );
 
-  // The compares have their own comparator, to keep the adder at 32 bits and its carry off bit 0.
-  assign less_unsigned = a < b;
+  // The compares have their own subtractor, of which only the borrow is used, to keep the adder at 32 bits
+  // and its carry off bit 0.
+  prefix_adder #(.WIDTH(33)) u_compare (
+    .a        ({1'b0, a}),
+    .b        ({1'b1, ~b}),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
+  assign less_unsigned = difference[32];
   assign less_signed = (a[31] ^ b[31]) ? a[31] : less_unsigned;
   assign less = op == ALU_SLT ? less_signed : less_unsigned;
 

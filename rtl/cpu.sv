@@ -261,6 +261,7 @@ module cpu
     .write          (queue_write),
     .record         (queue_record),
     .advance        (repeat_fire),
+    .may_advance    (repeat_free),
     .rewind         (flush),
     .rewind_pointer (flush_queue_pointer),
     .check_index    (queue_check_index),

@@ -9,6 +9,7 @@ module reexecution_queue
   input  queue_entry_t   record,
 
   input  logic           advance,
+  input  logic           may_advance,
 
   input  logic           rewind,
   input  queue_pointer_t rewind_pointer,
@@ -57,8 +58,8 @@ module reexecution_queue
 
   // The head's operands are read a cycle ahead into a register, taking the record when it lands in the head's
   // slot, so that the repeat's adder starts from flops. After a rewind the queue is empty, so the register is
-  // refilled by the next record before the repeat can fire, and the rewind pointer stays off this path.
-  assign next_head = advance ? queue_next(head) : head;
+  // refilled by the next record before the repeat can fire, and the flush and its pointer stay off this path.
+  assign next_head = may_advance ? queue_next(head) : head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
