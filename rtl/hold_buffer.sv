@@ -90,6 +90,7 @@ module hold_buffer
   logic [63:ROW_USED_BITS]   unused_spare;
   logic                      unused_data_single;
   logic                      unused_tag_single;
+  logic                      drain_wanted;
   logic                      drain_read;
   logic [2:0]                in_flight;
   logic                      read_first;
@@ -257,15 +258,13 @@ module hold_buffer
   // macro port priority is first-execution write, load read, drain, and a load in M2 reads
   // even when it does not forward
   assign in_flight = queue_count + {2'b00, read_first} + {2'b00, read_second} + {2'b00, checked.valid};
-  assign drain_read = !store_write
-                   && !match_pending
-                   && !stopped
-                   && ready_count != '0
-                   && in_flight < 3'(DRAIN_SLOTS);
+  assign drain_wanted = !stopped && ready_count != '0 && in_flight < 3'(DRAIN_SLOTS);
+  assign drain_read = !store_write && !match_pending && drain_wanted;
 
+  // the store write and the match enter the macro pins last
   assign macro_write = store_write;
-  assign macro_read = match_pending || drain_read;
-  assign macro_enable = macro_write || macro_read;
+  assign macro_read = match_pending || (!store_write && drain_wanted);
+  assign macro_enable = store_write || match_pending || drain_wanted;
 
   always_comb begin
     if (store_write) begin

@@ -101,12 +101,12 @@ module load_store_unit
   logic                      m4_miss_retry;
   logic                      m3_result_load;
   logic                      m4_take_word;
-  logic                      m4_take_half;
-  logic                      m4_take_byte;
-  logic                      m4_extend_half;
-  logic                      m4_extend_byte;
+  logic [1:0]                m4_half_from;
+  logic [3:0]                m4_byte_from;
+  logic [1:0]                m4_half_sign_from;
+  logic [3:0]                m4_byte_sign_from;
   logic                      m4_take_alu;
-  logic [7:0]                unused_m4_checked;
+  logic [9:0]                unused_m4_checked;
 
   logic [DATA_CHECK_BITS-1:0]     data_check;
   logic [HOLD_TAG_CHECK_BITS-1:0] tag_check;
@@ -115,6 +115,8 @@ module load_store_unit
   logic [31:0]                    merged;
   logic [7:0]                     low_byte;
   logic [15:0]                    low_half;
+  logic                           byte_sign;
+  logic                           half_sign;
   logic [31:0]                    load_result;
   logic                           cache_used;
   logic                           completed;
@@ -271,10 +273,10 @@ module load_store_unit
       m4_drain_retry <= 1'b0;
       m4_miss_retry <= 1'b0;
       m4_take_word <= 1'b0;
-      m4_take_half <= 1'b0;
-      m4_take_byte <= 1'b0;
-      m4_extend_half <= 1'b0;
-      m4_extend_byte <= 1'b0;
+      m4_half_from <= 2'd0;
+      m4_byte_from <= 4'd0;
+      m4_half_sign_from <= 2'd0;
+      m4_byte_sign_from <= 4'd0;
       m4_take_alu <= 1'b0;
     end else begin
       m4 <= progress(m3, repeat_fire, repeat_pointer, repeat_agree, agree_pointer);
@@ -287,10 +289,14 @@ module load_store_unit
       m4_drain_retry <= m3_checked && m3_wait_drain;
       m4_miss_retry <= m3_checked && m3_cache_used;
       m4_take_word <= m3_result_load && m3.funct3[1:0] == 2'b10;
-      m4_take_half <= m3_result_load && m3.funct3[1:0] == 2'b01;
-      m4_take_byte <= m3_result_load && m3.funct3[1:0] == 2'b00;
-      m4_extend_half <= m3_result_load && m3.funct3 == 3'b001;
-      m4_extend_byte <= m3_result_load && m3.funct3 == 3'b000;
+      for (int half = 0; half < 2; half++) begin
+        m4_half_from[half] <= m3_result_load && m3.funct3[1:0] == 2'b01 && m3.byte_offset[1] == 1'(half);
+        m4_half_sign_from[half] <= m3_result_load && m3.funct3 == 3'b001 && m3.byte_offset[1] == 1'(half);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        m4_byte_from[lane] <= m3_result_load && m3.funct3[1:0] == 2'b00 && m3.byte_offset == 2'(lane);
+        m4_byte_sign_from[lane] <= m3_result_load && m3.funct3 == 3'b000 && m3.byte_offset == 2'(lane);
+      end
       m4_take_alu <= !m3_result_load;
     end
   end
@@ -314,31 +320,36 @@ module load_store_unit
     end
   end
 
-  // alignment and extension, where a load that completes is always aligned
+  // Alignment and extension, where a load that completes is always aligned. The lane and sign selects are
+  // one-hot from M3, so that the sign bit, which drives up to 24 result bits, is one and-or behind the merge.
   always_comb begin
-    case (m4.byte_offset)
-      2'd1: low_byte = merged[15:8];
-      2'd2: low_byte = merged[23:16];
-      2'd3: low_byte = merged[31:24];
-      default: low_byte = merged[7:0];
-    endcase
+    low_byte = 8'd0;
+    byte_sign = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      low_byte = low_byte | ({8{m4_byte_from[lane]}} & merged[lane*8 +: 8]);
+      byte_sign = byte_sign | (m4_byte_sign_from[lane] && merged[lane*8+7]);
+    end
+    low_half = 16'd0;
+    half_sign = 1'b0;
+    for (int half = 0; half < 2; half++) begin
+      low_half = low_half | ({16{m4_half_from[half]}} & merged[half*16 +: 16]);
+      half_sign = half_sign | (m4_half_sign_from[half] && merged[half*16+15]);
+    end
   end
-
-  assign low_half = m4.byte_offset[1] ? merged[31:16] : merged[15:0];
 
   // a retried load is killed in M4, so its result register may take the load data
   always_comb begin
     load_result = {32{m4_take_alu}} & m4.result;
     load_result = load_result | ({32{m4_take_word}} & merged);
-    load_result[15:0] = load_result[15:0] | ({16{m4_take_half}} & low_half);
-    load_result[7:0] = load_result[7:0] | ({8{m4_take_byte}} & low_byte);
-    load_result[31:16] = load_result[31:16] | {16{m4_extend_half && low_half[15]}};
-    load_result[31:8] = load_result[31:8] | {24{m4_extend_byte && low_byte[7]}};
+    load_result[15:0] = load_result[15:0] | low_half;
+    load_result[7:0] = load_result[7:0] | low_byte;
+    load_result[31:16] = load_result[31:16] | {16{half_sign}};
+    load_result[31:8] = load_result[31:8] | {24{byte_sign}};
   end
 
   // a second older writer, or a miss on a word the load needs, sends the load back to fetch
   assign cache_used = m4_cache_used;
-  assign unused_m4_checked = {m4.byte_enable, m4.access_ok, m4.funct3};
+  assign unused_m4_checked = {m4.byte_enable, m4.access_ok, m4.funct3, m4.byte_offset};
   assign retry_drain = m4_wait_drain;
   assign retry_miss = cache_used && !(load_resp_valid && (load_hit || load_fatal));
   assign retry = m4_drain_retry || (m4_miss_retry && !(load_resp_valid && (load_hit || load_fatal)));
