@@ -158,11 +158,15 @@ Repeat    head operands register       The re-execution queue reads the operands
                                        without the flush, because after a rewind the
                                        queue is empty and the register is loaded again
                                        before the repeat can fire.
-F3        pc, next-line tag register   The tag of the line after the PC's line is kept
-                                       in a register beside the PC, which takes the
-                                       line increment off the tag compare. The line
-                                       check enters the enables of the PC gate and of
-                                       both line buffer gates last.
+F3        pc, next-line tag register,  The tag of the line after the PC's line is kept
+          read stage flags             in a register beside the PC, which takes the
+                                       line increment off the tag compare, and the
+                                       line check enters the PC gate's enable last.
+                                       Each line buffer is loaded with every line that
+                                       arrives for it, and only its valid flag waits
+                                       for the check, because a buffer that is not
+                                       valid is never read. Its gate enable then comes
+                                       from the read stage flags.
 SPI       event flops, counter bytes,  Each 32-bit counter steps in bytes. A byte steps
           all-ones flags               when its event comes and every lower byte is all
                                        ones, as kept in a flag per byte, so no carry
@@ -175,7 +179,8 @@ Scrubber  pacing counter, flags        The 16-bit pacing counter steps in two by
 
 Assertions check the registered copies against the values they replace on every
 bench run: the next-line tag, the read selects against the read addresses, and
-the head operands against the head entry while the queue is not empty.
+the head operands against the head entry while the queue is not empty. A further
+one checks that a line arrives only into a buffer that is not valid.
 
 Verification by shifted re-execution
 ------------------------------------

@@ -411,9 +411,13 @@ module fetch
 
   // line buffers
   // A next line that arrives while the pc leaves the current line goes straight to the current buffer. The data
-  // select does not wait for the line check, only the clock enable does.
-  assign load_next = arrive_next && line_hit && !line_broken && !(advance_ready && current_valid_q && last_word);
-  assign load_current = (advance_ready && current_valid_q && last_word) || (arrive_current && line_hit && !line_broken);
+  // select does not wait for the line check, and neither do the clock enables: a buffer takes every line that
+  // arrives for it, and its valid flag alone depends on the check, because a buffer that is not valid is never read.
+  assign load_next = arrive_next;
+  assign load_current = (advance_ready && current_valid_q && last_word) || arrive_current;
+
+  arrival_into_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    kill || !(arrive_current && current_valid_q) && !(arrive_next && next_valid_q));
   assign current_from_line = arrive_next || (arrive_current && !(pc_q[3:2] == 2'd3 && output_free));
 
   always_ff @(posedge clk or negedge rst_n) begin
