@@ -139,6 +139,9 @@ X         operand values, one-hot      Issue registers a separate one-hot select
                                        the store data. Each select drives one 32-bit
                                        and-or over registered values, and the ALU
                                        operands need no multiplexer behind the bypass.
+                                       The adder has its own pair of operand selects,
+                                       set only for an add or subtract, which halves
+                                       the load behind each operand and-or.
 X         same                         The ALU result is an and-or over selects
                                        decoded from the operation register. The adder
                                        is 32 bits wide, and the less-than compares use

@@ -4,6 +4,8 @@ module alu
   input  alu_op_t     op,
   input  logic [31:0] a,
   input  logic [31:0] b,
+  input  logic [31:0] sum_a,
+  input  logic [31:0] sum_b,
   output logic [31:0] result
 );
 
@@ -29,8 +31,8 @@ module alu
   assign subtract = op == ALU_SUB;
 
   prefix_adder #(.WIDTH(32)) u_adder (
-    .a        (a),
-    .b        (b ^ {32{subtract}}),
+    .a        (sum_a),
+    .b        (sum_b ^ {32{subtract}}),
     .carry_in (subtract),
     .sum      (sum)
   );

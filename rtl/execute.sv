@@ -46,6 +46,11 @@ module execute
   logic [5:0]  rs2_select;
   logic [6:0]  a_select;
   logic [6:0]  b_select;
+  logic [6:0]  sum_a_select;
+  logic [6:0]  sum_b_select;
+  logic [6:0]  issued_a_select;
+  logic [6:0]  issued_b_select;
+  logic        issued_sum;
   logic        rs1_from_register;
   logic        rs2_from_register;
   logic        a_from_rs1;
@@ -54,6 +59,8 @@ module execute
   logic [31:0] rs2;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
+  logic [31:0] sum_a;
+  logic [31:0] sum_b;
   logic [31:0] alu_result;
   logic [31:0] address;
   logic [31:0] jump_base;
@@ -72,6 +79,11 @@ module execute
   assign rs2_from_register = issued_rs2_bypass == 5'd0;
   assign a_from_rs1 = issued.operand_a != OPERAND_PC && issued.operand_a != OPERAND_ZERO;
   assign b_from_rs2 = !issued.operand_b_imm;
+  assign issued_a_select = {issued.operand_a == OPERAND_PC, {6{a_from_rs1}} & {issued_rs1_bypass, rs1_from_register}};
+  assign issued_b_select = {issued.operand_b_imm, {6{b_from_rs2}} & {issued_rs2_bypass, rs2_from_register}};
+
+  // the adder has operands of its own, which halves the load behind each operand multiplexer
+  assign issued_sum = issued.alu_op == ALU_ADD || issued.alu_op == ALU_SUB;
 
   // X register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,6 +96,8 @@ module execute
       rs2_select <= 6'd0;
       a_select <= 7'd0;
       b_select <= 7'd0;
+      sum_a_select <= 7'd0;
+      sum_b_select <= 7'd0;
     end else begin
       x_valid <= issue;
       instruction <= issued;
@@ -91,8 +105,10 @@ module execute
       rs2_register <= issued_rs2;
       rs1_select <= {issued_rs1_bypass, rs1_from_register};
       rs2_select <= {issued_rs2_bypass, rs2_from_register};
-      a_select <= {issued.operand_a == OPERAND_PC, {6{a_from_rs1}} & {issued_rs1_bypass, rs1_from_register}};
-      b_select <= {issued.operand_b_imm, {6{b_from_rs2}} & {issued_rs2_bypass, rs2_from_register}};
+      a_select <= {7{!issued_sum}} & issued_a_select;
+      b_select <= {7{!issued_sum}} & issued_b_select;
+      sum_a_select <= {7{issued_sum}} & issued_a_select;
+      sum_b_select <= {7{issued_sum}} & issued_b_select;
     end
   end
 
@@ -103,11 +119,15 @@ module execute
     rs2 = {32{rs2_select[0]}} & rs2_register;
     operand_a = ({32{a_select[0]}} & rs1_register) | ({32{a_select[6]}} & instruction.pc);
     operand_b = ({32{b_select[0]}} & rs2_register) | ({32{b_select[6]}} & instruction.imm);
+    sum_a = ({32{sum_a_select[0]}} & rs1_register) | ({32{sum_a_select[6]}} & instruction.pc);
+    sum_b = ({32{sum_b_select[0]}} & rs2_register) | ({32{sum_b_select[6]}} & instruction.imm);
     for (int stage = 0; stage < 5; stage++) begin
       rs1 = rs1 | ({32{rs1_select[stage+1]}} & bypass_value[stage]);
       rs2 = rs2 | ({32{rs2_select[stage+1]}} & bypass_value[stage]);
       operand_a = operand_a | ({32{a_select[stage+1]}} & bypass_value[stage]);
       operand_b = operand_b | ({32{b_select[stage+1]}} & bypass_value[stage]);
+      sum_a = sum_a | ({32{sum_a_select[stage+1]}} & bypass_value[stage]);
+      sum_b = sum_b | ({32{sum_b_select[stage+1]}} & bypass_value[stage]);
     end
   end
 
@@ -115,6 +135,8 @@ module execute
     .op     (instruction.alu_op),
     .a      (operand_a),
     .b      (operand_b),
+    .sum_a  (sum_a),
+    .sum_b  (sum_b),
     .result (alu_result)
   );
 
