@@ -29,7 +29,7 @@ module hold_buffer
   // youngest older writer, in M2
   output logic                      forward,
   output logic [3:0]                forward_bytes,
-  output logic                      wait_drain,
+  output logic [3:0]                written_bytes,
   output logic [ROW_ENABLE_LOW-1:0] held_row,
 
   output logic                      drain_valid,
@@ -90,6 +90,7 @@ module hold_buffer
   logic [63:ROW_USED_BITS]   unused_spare;
   logic                      unused_data_single;
   logic                      unused_tag_single;
+  logic                      drain_wanted;
   logic                      drain_read;
   logic [2:0]                in_flight;
   logic                      read_first;
@@ -249,23 +250,21 @@ module hold_buffer
   assign youngest_index = newer_found ? newer_index : writer_index;
   assign youngest_bytes = newer_found ? newer_bytes : writer_bytes;
 
-  // one writer merges, two or more wait for the drain
+  // one writer merges, two or more wait for the drain, which M3 decides from the registered bytes
   assign forward = match_pending && any_bytes != 4'd0 && any_bytes == youngest_bytes;
-  assign wait_drain = match_pending && any_bytes != youngest_bytes;
   assign forward_bytes = youngest_bytes;
+  assign written_bytes = any_bytes;
 
   // macro port priority is first-execution write, load read, drain, and a load in M2 reads
   // even when it does not forward
   assign in_flight = queue_count + {2'b00, read_first} + {2'b00, read_second} + {2'b00, checked.valid};
-  assign drain_read = !store_write
-                   && !match_pending
-                   && !stopped
-                   && ready_count != '0
-                   && in_flight < 3'(DRAIN_SLOTS);
+  assign drain_wanted = !stopped && ready_count != '0 && in_flight < 3'(DRAIN_SLOTS);
+  assign drain_read = !store_write && !match_pending && drain_wanted;
 
+  // the store write and the match enter the macro pins last
   assign macro_write = store_write;
-  assign macro_read = match_pending || drain_read;
-  assign macro_enable = macro_write || macro_read;
+  assign macro_read = match_pending || (!store_write && drain_wanted);
+  assign macro_enable = store_write || match_pending || drain_wanted;
 
   always_comb begin
     if (store_write) begin

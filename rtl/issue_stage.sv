@@ -36,23 +36,17 @@ module issue_stage
   output logic [4:0]  rs2_bypass
 );
 
-  typedef struct packed {
-    logic [31:0] pc;
-    logic [31:0] instr;
-    logic        poison;
-    logic        range_error;
-  } fetched_t;
-
+  decoded_t   incoming;
+  decoded_t   buffer [2];
   decoded_t   decoded;
-  fetched_t   buffer [2];
-  fetched_t   oldest;
   logic [1:0] count;
   logic       running;
-  fetched_t   incoming;
   logic       arriving;
   logic       push;
   logic       ready;
   logic       load_hazard;
+  logic [31:0] read_select_a;
+  logic [31:0] read_select_b;
   logic [31:0] read_a;
   logic [31:0] read_b;
 
@@ -68,12 +62,15 @@ module issue_stage
   assign decode_ready = running && count != 2'd2;
   assign arriving = fetch_valid && decode_ready && !drop_fetch;
   assign push = arriving && !kill;
-  always_comb begin
-    incoming.pc = fetch_pc;
-    incoming.instr = fetch_instr;
-    incoming.poison = fetch_poison;
-    incoming.range_error = fetch_range_error;
-  end
+
+  // decoded on the way in, which keeps the decode off the issue decision
+  decode u_decode (
+    .pc          (fetch_pc),
+    .instr       (fetch_instr),
+    .poison      (fetch_poison),
+    .range_error (fetch_range_error),
+    .decoded     (incoming)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,22 +114,45 @@ module issue_stage
     end
   end
 
-  assign oldest = buffer[0];
+  // The register file is read through one-hot selects that move with the oldest entry, because the
+  // binary address would fan out to every read multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select_a <= 32'd1;
+      read_select_b <= 32'd1;
+    end else begin
+      case ({arriving, ready})
+        2'b10: begin
+          if (count == 2'd0) begin
+            read_select_a <= 32'd1 << incoming.rs1;
+            read_select_b <= 32'd1 << incoming.rs2;
+          end
+        end
+        2'b01: begin
+          read_select_a <= 32'd1 << buffer[1].rs1;
+          read_select_b <= 32'd1 << buffer[1].rs2;
+        end
+        2'b11: begin
+          read_select_a <= 32'd1 << incoming.rs1;
+          read_select_b <= 32'd1 << incoming.rs2;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
-  decode u_decode (
-    .pc          (oldest.pc),
-    .instr       (oldest.instr),
-    .poison      (oldest.poison),
-    .range_error (oldest.range_error),
-    .decoded     (decoded)
-  );
+  assign decoded = buffer[0];
+
+  read_selects: assert property (@(posedge clk) disable iff (!rst_n)
+    read_select_a == 32'd1 << decoded.rs1 && read_select_b == 32'd1 << decoded.rs2);
 
   register_file u_register_file (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .read_address_a (decoded.rs1),
-    .read_address_b (decoded.rs2),
+    .read_select_a  (read_select_a),
+    .read_select_b  (read_select_b),
     .read_data_a    (read_a),
     .read_data_b    (read_b),
     .write_enable   (write_enable),
