@@ -90,7 +90,8 @@
       "+test=bist",
       "+test=spi",
       "+test=halts",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1650,6 +1650,154 @@ module escalante_tb;
              value);
   endtask
 
+  // Data cache errors met by drains and load misses. The scrubber is stopped, so every check-bit
+  // fault lands in the fill or drain that the program makes next. Word 0 of line B takes check
+  // bits that read as an error at d[20], so the byte store's merge must invert that bit.
+  localparam int ERRORS_LINE_A = 32'h3200 >> 2;
+  localparam int ERRORS_LINE_B = 32'h3240 >> 2;
+  localparam int ERRORS_LINE_C = 32'h3280 >> 2;
+  localparam int ERRORS_LINE_D = 32'h32C0 >> 2;
+  localparam int ERRORS_LINE_E = 32'h3300 >> 2;
+  localparam int ERRORS_CONFLICT = 32'h800 >> 2;
+  localparam int ERRORS_MERGED_BIT = 20;
+  localparam int ERRORS_MERGED_WORD = 2;
+
+  task automatic arm_after_fill(input logic [31:0] target, input logic [31:0] mask, input int line_word, input string what);
+    wait_read(line_word + 1, 100_000.0, what);
+    #(200.0);
+    if (memory.read_time(line_word + ERRORS_CONFLICT) >= 0.0)
+      fail($sformatf("%s: conflict line read before the fault was armed", what));
+    inject(target, mask);
+    wait_injected(100_000.0, what);
+    if (memory.read_time(line_word + ERRORS_CONFLICT) >= 0.0)
+      fail($sformatf("%s: fault applied after the conflict misses", what));
+  endtask
+
+  task automatic cache_errors();
+    logic [31:0] seen;
+    logic [31:0] wanted;
+    start_program("cache_errors");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    wait_bus_idle(2000.0);
+
+    inject_into(INJECT_DCACHE_TAG, 32'h0000_0081, ERRORS_LINE_A, "tag single error, store miss");
+    inject_into(INJECT_DCACHE_DATA, miscorrection_mask(ERRORS_MERGED_BIT), ERRORS_LINE_B, "data error at d[20], byte store miss");
+    inject_into(INJECT_DCACHE_DATA, 32'h0000_0003, ERRORS_LINE_C, "data double error, byte store miss");
+    arm_after_fill(INJECT_DCACHE_TAG, 32'h0000_0081, ERRORS_LINE_D, "tag single error, dirty rewrite");
+    arm_after_fill(INJECT_DCACHE_DATA, 32'h0000_0010, ERRORS_LINE_E, "data single error, full-word drain");
+    wait_halted(1_000_000.0);
+
+    // single errors are corrected where they are read, and a clean line with a double error is filled again
+    if (memory.read_count(ERRORS_LINE_A) != 1 || memory.read_count(ERRORS_LINE_B) != 1)
+      fail($sformatf("cache errors: lines with single errors read %0d and %0d times from memory, expected once",
+                     memory.read_count(ERRORS_LINE_A), memory.read_count(ERRORS_LINE_B)));
+    if (memory.read_count(ERRORS_LINE_C) != 2)
+      fail($sformatf("cache errors: the clean line whose drain met a double error was read %0d times, expected twice",
+                     memory.read_count(ERRORS_LINE_C)));
+    if (memory.read_count(ERRORS_LINE_D + 1) != 2 || memory.read_count(ERRORS_LINE_E + 1) != 2)
+      fail("cache errors: an evicted dirty line was not read back after its write-back");
+
+    check_program("cache_errors", CHECK_PC | CHECK_COUNTS);
+    for (int i = 0; i < int'(expected[4]); i++) begin
+      seen = memory.peek(int'(expected[5]) + i);
+      wanted = i == ERRORS_MERGED_WORD ? expected[6 + i] ^ (32'h1 << ERRORS_MERGED_BIT) : expected[6 + i];
+      if (seen !== wanted)
+        fail($sformatf("cache errors: signature word %0d is 0x%08h, expected 0x%08h", i, seen, wanted));
+    end
+    expect_counter(REG_CORRECTIONS, 32'd0, "CORRECTIONS with the scrubber stopped");
+    $display("cache errors passed: single tag and data errors under drains and victim write-backs corrected in place, a double error under a clean drain refilled");
+  endtask
+
+  // One line X in data cache set 0x40, with its conflict lines 2 KB and 4 KB above, and a fault
+  // that makes an error fatal. The program waits, loads X, waits, stores word 1, waits, then
+  // makes the access under test. A fault armed before the start lands in the first fill.
+  localparam int FATAL_LINE = 32'h3200;
+  localparam int FATAL_IMAGE_WORDS = (FATAL_LINE + 32'h1000) / 4 + 2;
+
+  localparam int FATAL_LOAD_HIT = 0;
+  localparam int FATAL_DRAIN_DATA = 1;
+  localparam int FATAL_VICTIM_DATA = 2;
+  localparam int FATAL_MISS_TAG = 3;
+  localparam int FATAL_DRAIN_TAG = 4;
+
+  function automatic void push_delay(ref logic [31:0] image [$], input int count);
+    image.push_back(op_addi(S0, ZERO, count));
+    image.push_back(op_addi(S0, S0, -1));
+    image.push_back(op_branch(BRANCH_NOT_EQUAL, S0, ZERO, -4));
+  endfunction
+
+  function automatic void fatal_program(input int kind, output logic [31:0] image [$]);
+    image = '{op_lui(A0, FATAL_LINE >> 12), op_addi(A0, A0, FATAL_LINE & 32'hFFF), op_lui(T2, 20'h3C3C5)};
+    push_delay(image, 1000);
+    if (kind != FATAL_DRAIN_TAG) begin
+      image.push_back(op_load(WIDTH_WORD, T1, A0, 0));
+      push_delay(image, 600);
+    end
+    image.push_back(op_store(WIDTH_WORD, T2, A0, 4));
+    image.push_back(OP_FENCE);
+    push_delay(image, 600);
+    case (kind)
+      FATAL_LOAD_HIT: image.push_back(op_load(WIDTH_WORD, T1, A0, 4));
+      FATAL_DRAIN_DATA: image.push_back(op_store(WIDTH_BYTE, T2, A0, 5));
+      default: begin
+        image.push_back(op_lui(T3, 20'h1));
+        image.push_back(op_add(A1, A0, T3));
+        image.push_back(op_load(WIDTH_WORD, T1, A1, -2048));
+        image.push_back(op_load(WIDTH_WORD, T1, A1, 0));
+      end
+    endcase
+    image.push_back(OP_FENCE);
+    image.push_back(OP_ECALL);
+    while (image.size() < FATAL_IMAGE_WORDS)
+      image.push_back(32'h0);
+    image[FATAL_LINE / 4] = 32'h7A6F_0001;
+    image[FATAL_LINE / 4 + 1] = 32'h7A6F_0002;
+  endfunction
+
+  task automatic fatal_attempt(input int kind, input logic [31:0] target, input logic [31:0] mask, input string what);
+    logic [31:0] image [$];
+    int writes_before;
+    fatal_program(kind, image);
+    start_words(what, image);
+    writes_before = memory.writes;
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    wait_bus_idle(2000.0);
+    if (kind == FATAL_DRAIN_TAG) begin
+      inject_into(target, mask, FATAL_LINE / 4, what);
+    end else begin
+      wait_read(FATAL_LINE / 4 + 1, 100_000.0, what);
+      #(200.0);
+      inject(target, mask);
+      wait_injected(100_000.0, what);
+    end
+    wait_halted(200_000.0);
+    expect_alarm_halt(CAUSE_CACHE_FATAL, what);
+    if (memory.writes != writes_before)
+      fail($sformatf("%s: %0d words written to memory", what, memory.writes - writes_before));
+    if (memory.peek(FATAL_LINE / 4 + 1) !== 32'h7A6F_0002)
+      fail($sformatf("%s: word 1 of the line reached memory", what));
+    note($sformatf("%s: cause 11 with the alarm, nothing written back", what));
+  endtask
+
+  task automatic cache_fatal_errors();
+    fatal_attempt(FATAL_LOAD_HIT, INJECT_DCACHE_DATA, 32'h0000_0003, "load hit on a dirty word with a double error");
+    fatal_attempt(FATAL_DRAIN_DATA, INJECT_DCACHE_DATA, 32'h0000_0003, "byte drain into a dirty word with a double error");
+    fatal_attempt(FATAL_VICTIM_DATA, INJECT_DCACHE_DATA, 32'h0000_0003, "load misses evicting a dirty word with a double error");
+    fatal_attempt(FATAL_MISS_TAG, INJECT_DCACHE_TAG, 32'h0000_0183, "load miss in a set whose dirty tag has a double error");
+    fatal_attempt(FATAL_DRAIN_TAG, INJECT_DCACHE_TAG, 32'h0000_0183, "store drain over a tag with a double error");
+    $display("uncorrectable data cache errors passed: dirty words and tags met by a load hit, a drain and a load miss halt with cause 11 before any write-back");
+  endtask
+
+  task automatic run_directed();
+    watchdog_ns = 3_000_000.0;
+    cache_errors();
+    cache_fatal_errors();
+    run_program("forward_verify", 500_000.0);
+    $display("loads of held bytes 0 to 10 instructions after the store passed");
+  endtask
+
   // scan shift at the pads
   task automatic run_shift();
     watchdog_ns = 200_000.0;
@@ -1700,6 +1848,7 @@ module escalante_tb;
       "spi": run_spi();
       "halts": run_halts();
       "scrub": run_scrub();
+      "directed": run_directed();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("BENCH PASS");

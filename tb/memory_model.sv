@@ -32,6 +32,7 @@ module memory_model (
   logic [31:0] image_high [WORDS];
 
   realtime first_read [int];
+  int read_counts [int];
   realtime core_period_ns = 7.14;
 
   int reads;
@@ -106,6 +107,7 @@ module memory_model (
     if (image_words == 0)
       fail($sformatf("no image in %s", path));
     first_read.delete();
+    read_counts.delete();
   endtask
 
   // a program that the bench builds, over valid random words
@@ -116,6 +118,7 @@ module memory_model (
       words[i] = encode(image[i]);
     image_words = image.size();
     first_read.delete();
+    read_counts.delete();
   endtask
 
   function automatic void poke(input int word, input logic [31:0] data);
@@ -146,6 +149,12 @@ module memory_model (
     if (first_read.exists(word))
       return first_read[word];
     return -1.0;
+  endfunction
+
+  function automatic int read_count(input int word);
+    if (read_counts.exists(word))
+      return read_counts[word];
+    return 0;
   endfunction
 
   function automatic void forget_reads();
@@ -208,6 +217,10 @@ module memory_model (
       last_read_edge = edge_count;
       if (!first_read.exists(int'(mem_addr)))
         first_read[int'(mem_addr)] = $realtime;
+      if (read_counts.exists(int'(mem_addr)))
+        read_counts[int'(mem_addr)]++;
+      else
+        read_counts[int'(mem_addr)] = 1;
       drive_sequence++;
       fork
         serve_read(words[mem_addr], drive_sequence);
