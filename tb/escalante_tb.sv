@@ -1790,12 +1790,50 @@ module escalante_tb;
     $display("uncorrectable data cache errors passed: dirty words and tags met by a load hit, a drain and a load miss halt with cause 11 before any write-back");
   endtask
 
+  // A SAMPLE in the write that starts a soft reset, and one while BIST holds the core, meet the
+  // counters in reset and must leave the sampled copies at 0. The next SAMPLE counts from the release.
+  task automatic sample_in_reset();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    realtime reset_ns;
+    realtime limit_ns;
+    start_program("traffic_short");
+    #(3000.0);
+    write_register(REG_CONTROL, CONTROL_SOFT_RESET | CONTROL_SAMPLE);
+    reset_ns = spi.last_rise_ns;
+    expect_register(REG_CYCLES, 32'h0, "CYCLES sampled by the write that starts a soft reset");
+    sample_counters();
+    read_register(REG_CYCLES, cycles);
+    if (cycles == 0 || real'(cycles) > ($realtime - reset_ns) / period_ns)
+      fail($sformatf("CYCLES is %0d at a SAMPLE %0.0f ns after a soft reset", cycles, $realtime - reset_ns));
+    wait_halted(2_000_000.0);
+    check_program("traffic_short");
+
+    start_program("traffic_short");
+    #(3000.0);
+    test.bist_en = 1'b1;
+    limit_ns = $realtime + 100_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail("STATUS.BIST_ACTIVE not seen after bist_en rose");
+      read_status(status);
+    end while (!status[STATUS_BIST_ACTIVE]);
+    sample_counters();
+    expect_register(REG_CYCLES, 32'h0, "CYCLES sampled while BIST holds the core");
+    test.bist_en = 1'b0;
+    wait_read(0, 100_000.0, "fetch from PC 0 after BIST was dropped");
+    wait_halted(2_000_000.0);
+    check_program("traffic_short");
+    $display("SAMPLE in the cycle of a soft reset and during BIST passed: sampled copies stay 0, counting restarts at the release");
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
     cache_errors();
     cache_fatal_errors();
     run_program("forward_verify", 500_000.0);
     $display("loads of held bytes 0 to 10 instructions after the store passed");
+    sample_in_reset();
   endtask
 
   // scan shift at the pads
