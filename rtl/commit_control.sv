@@ -89,6 +89,12 @@ module commit_control
   assign located_w = mismatch && owns_result(w.valid, w_memory, w.queue_pointer, repeat_result.queue_pointer);
   assign retry_w = w.valid && w_memory && !w_verified;
 
+  // A repeat's outcome comes two cycles after it fires, so its access is in M4 or W by then.
+  // The M2 and M3 terms above can then never win, and the mutant that inverts the M2 test
+  // stays equivalent only while this holds.
+  outcome_owner: assert property (@(posedge clk) disable iff (!rst_n)
+    mismatch |-> (located_m4 || located_w) && !located_m2);
+
   assign trigger = {located_w || retry_w, located_m4 || retry, located_m3, located_m2};
   assign any_trigger = trigger != 4'd0;
 
