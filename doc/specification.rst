@@ -1120,6 +1120,22 @@ read, so byte and halfword streams keep the same rate. The workload run measures
 the worst of word, halfword and byte streams from the SPI counters
 (``store_interval``, goal at most 2.0 cycles per store).
 
+Setup margin before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic of a stage is budgeted at about 4.9 ns of cells and wires at the slow
+corner, so that a cone has about 0.6 ns of slack after the clock tree with
+placement parasitics. Routing takes part of it back: on flow run 40 the worst
+setup slack went from -0.171 ns after the tree to -0.578 ns at global route and
+to -0.742 ns extracted on the routed database, and the worst cones lost 0.3 to
+0.5 ns between the tree and sign-off while their wire delay stayed under
+0.2 ns. The loss is in the cells' delays on the routed loads and in the clock
+arrivals after the tree's routing. Setup repair at placement and after the tree
+therefore aims 0.3 ns above zero (``BACKEND_SETUP_MARGIN``), and the repair with
+global-route parasitics aims 0.1 ns above zero (``SETUP_SLACK_MARGIN``), the
+part that extraction of the routed database took on flow run 40 after the
+repair at global route.
+
 Hold-fix budget
 ~~~~~~~~~~~~~~~
 
