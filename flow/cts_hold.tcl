@@ -27,6 +27,8 @@ set_dont_use $dont_use
 repair_timing -hold -hold_margin 0.08 -verbose
 if { $corner == "slow" && $constraints == "flow.sdc" } {
   repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100 -verbose
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  remove_rebuffer_chains $::env(BACKEND_SETUP_MARGIN)
 }
 detailed_placement
 check_placement -verbose

@@ -148,6 +148,8 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 # about 1 ns, against the difference between the flow's estimate and extracted parasitics.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100 -verbose
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+remove_rebuffer_chains $::env(BACKEND_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

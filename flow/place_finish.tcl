@@ -6,6 +6,8 @@ global_connect
 # and the cells it adds are legalized.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100 -max_passes 10
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+remove_rebuffer_chains $::env(BACKEND_SETUP_MARGIN)
 detailed_placement
 global_connect
 

@@ -25,11 +25,14 @@ if { [info commands ::global_route_strict] == "" } {
 }
 
 # Hold repair here would see both corners at once, which gives the divided clocks the slow
-# corner's latency at the fast one, so the stage's repair is setup only.
+# corner's latency at the fast one, so the stage's repair is setup only, and rebuffer chains
+# are taken out after it.
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
 if { [info commands ::repair_timing_both] == "" } {
   rename ::repair_timing_helper ::repair_timing_both
   proc ::repair_timing_helper {args} {
     ::repair_timing_both -setup {*}$args
+    remove_rebuffer_chains $::env(SETUP_SLACK_MARGIN)
   }
 }
 
