@@ -392,12 +392,28 @@ Every register-to-register cone of the data cache fits about 4.9 ns of cells
 and wires at the slow corner, from the clock-to-output of its start register to
 the D pin (or macro pin) of its end; the rest of the 7.14 ns period goes to the
 setup, the 0.2 ns uncertainty, the 5% derate and the clock tree. The raw rows of
-the macros are registered beside them at the end of M2 and S1 (clock-to-output
-about 1.06 ns on their load), so M3 and S2 have about 3.8 ns of logic. No
-SEC-DED correction sits on a hit decision: a hit is decided from the raw tag
-entries, and the syndromes are checked beside the compare. An error then takes
-a correction replay instead of a correction in line. Single errors are rare, so
-the replay costs nothing in normal traffic.
+the macros are registered beside them at the end of M2 and S1, so M3 and S2
+have about 3.8 ns of logic. No SEC-DED correction sits on a hit decision: a hit
+is decided from the raw tag entries, and the syndromes are checked beside the
+compare. An error then takes a correction replay instead of a correction in
+line. Single errors are rare, so the replay costs nothing in normal traffic.
+
+The tag macro's output register is held three times, because a single register
+would drive about 169 fF and take 1.06 ns from clock to output. The first copy
+feeds only the way compare and the dirty and age bits, the second the
+syndrome-zero and uncorrectable flags of the load and the drain, and the
+register itself the full decode for the allocation, the scrubber, the
+correction buffer and the BIST compare. Synthesis merges flops with identical
+inputs, so the first copy is stored inverted and the second is loaded from a
+read flag of its own. The hold buffer's macro wrapper likewise keeps a copy of
+its row register for the load path, and the drain's check reads the original.
+
+A load that takes bytes from a held store merges the raw held bytes over the
+cache word and aligns them. The held word's correction is aligned by the same
+one-hot selects and flipped into the result last, so the syndrome decode runs
+beside the merge and the sign selects instead of in front of them. The result
+is the same as correcting before the merge, because each select passes at most
+one lane.
 
 The tag correction buffer holds one set's two corrected entries. A load or a
 drain that finds a correctable error in the tag row is answered with a miss or
@@ -449,6 +465,11 @@ addresses                              uses the lookup's claim without its in-fl
 data macro inputs from the fill        a fill word encoder of its own on the registered      allocation
                                        word, no state select
 ``u_scrub.action``, ``fatal_q``        decision registered in CHECK, acted on in DECIDE      scrub
+load result register (``w``)           raw held bytes merged and aligned from the load       M4
+                                       path's copy of the hold row register, with the
+                                       aligned correction flipped in last
+``u_hold.checked``                     decode of the hold row register, which the load       drain
+                                       path does not load
 =====================================  ====================================================  ========
 
 Memory system

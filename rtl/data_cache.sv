@@ -130,9 +130,15 @@ module data_cache
   // Raw rows for the hit paths. A hit is decided from the raw tag entry, and the syndrome is checked beside
   // the compare: a row whose syndrome is zero holds its data bits as written, whatever the overall parity
   // says. A correctable error then takes a correction replay instead of a correction in line.
+  // The compare and the syndrome each read their own copy of the tag output register, and the full decode
+  // above serves only the allocation, the scrubber and the correction buffer.
+  logic [1:0][63:0] tag_copy;
   logic [1:0][11:0] raw_entry;
   logic [1:0][5:0]  entry_code;
   logic [1:0]       raw_entry_clean;
+  logic [1:0]       row_entry_uncorrectable;
+  logic [1:0][11:0] row_entry_unused;
+  logic [1:0]       row_single_unused;
   logic [3:0][31:0] raw_word;
   logic [3:0][6:0]  word_code;
   logic [3:0]       raw_word_clean;
@@ -140,12 +146,20 @@ module data_cache
 
   for (genvar way = 0; way < 2; way++) begin : entry_syndrome
     secded_encode #(.DATA_BITS(12)) u_code (
-      .data  (tag_dout[32*way +: 12]),
+      .data  (tag_copy[1][32*way +: 12]),
       .check (entry_code[way])
     );
 
-    assign raw_entry[way] = tag_dout[32*way +: 12];
-    assign raw_entry_clean[way] = entry_code[way][4:0] == tag_dout[32*way+12 +: 5];
+    secded_decode #(.DATA_BITS(12)) u_row_decode (
+      .data          (tag_copy[1][32*way +: 12]),
+      .check         (tag_copy[1][32*way+12 +: 6]),
+      .corrected     (row_entry_unused[way]),
+      .single_error  (row_single_unused[way]),
+      .uncorrectable (row_entry_uncorrectable[way])
+    );
+
+    assign raw_entry[way] = tag_copy[0][32*way +: 12];
+    assign raw_entry_clean[way] = entry_code[way][4:0] == tag_copy[1][32*way+12 +: 5];
   end
 
   for (genvar macro = 0; macro < 4; macro++) begin : word_syndrome
@@ -162,7 +176,7 @@ module data_cache
   // the overall check bits take no part in the syndrome
   logic syndrome_unused;
 
-  assign syndrome_unused = |{entry_code[0][5], entry_code[1][5], code_unused};
+  assign syndrome_unused = |{entry_code[0][5], entry_code[1][5], code_unused, row_entry_unused, row_single_unused};
 
   // halt state
   logic drain_fatal;
@@ -295,7 +309,7 @@ module data_cache
   assign row_dirty = row_fix ? row_fix_dirty : {raw_entry[1][10], raw_entry[0][10]};
   assign row_age = row_fix ? row_fix_age : {raw_entry[1][11], raw_entry[0][11]};
   // an uncorrectable tag halts even when the buffer holds the row
-  assign row_tag_bad = |read_entry_uncorrectable;
+  assign row_tag_bad = |row_entry_uncorrectable;
   assign row_tag_replay = !row_fix && !(&raw_entry_clean);
   // an uncorrectable entry has a nonzero syndrome, so clean raw entries need no uncorrectable check
   assign row_tag_usable = row_fix ? !row_tag_bad : (&raw_entry_clean);
@@ -442,7 +456,7 @@ module data_cache
     .read_age                 (row_age),
     .read_tag_replay          (row_tag_replay),
     .read_tag_usable          (row_tag_usable),
-    .read_entry_uncorrectable (read_entry_uncorrectable),
+    .read_entry_uncorrectable (row_entry_uncorrectable),
     .read_word                (raw_word),
     .read_check               (read_check),
     .read_word_clean          (raw_word_clean),
@@ -770,6 +784,7 @@ module data_cache
     .din       (tag_din),
     .bm        (tag_bm),
     .dout      (tag_dout),
+    .dout_copy (tag_copy),
     .bist      (bist_late),
     .bist_fail (bist_fail[4])
   );

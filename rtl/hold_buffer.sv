@@ -88,6 +88,8 @@ module hold_buffer
 
   logic [63:0]               row;
   logic [63:ROW_USED_BITS]   unused_spare;
+  logic [63:0]               load_row;
+  logic [63:ROW_ENABLE_LOW]  unused_load_spare;
   logic                      unused_data_single;
   logic                      unused_tag_single;
   logic                      drain_wanted;
@@ -297,6 +299,7 @@ module hold_buffer
     .addr      (6'(macro_address)),
     .din       (store_row),
     .dout      (row),
+    .dout_copy (load_row),
     .bist      (bist_late),
     .bist_fail (bist_fail)
   );
@@ -361,8 +364,10 @@ module hold_buffer
     end
   end
 
-  assign held_row = row[ROW_ENABLE_LOW-1:0];
+  // the load path reads its own copy of the row register
+  assign held_row = load_row[ROW_ENABLE_LOW-1:0];
   assign unused_spare = row[63:ROW_USED_BITS];
+  assign unused_load_spare = load_row[63:ROW_ENABLE_LOW];
 
   // drain port queue, deep enough for every read in flight
   always_ff @(posedge clk or negedge rst_n) begin

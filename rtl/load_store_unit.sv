@@ -112,11 +112,9 @@ module load_store_unit
   logic [HOLD_TAG_CHECK_BITS-1:0] tag_check;
   logic [31:0]                    held_data;
   logic                           held_uncorrectable;
+  logic [31:0]                    held_flip;
   logic [31:0]                    merged;
-  logic [7:0]                     low_byte;
-  logic [15:0]                    low_half;
-  logic                           byte_sign;
-  logic                           half_sign;
+  logic [31:0]                    merged_flip;
   logic [31:0]                    load_result;
   logic                           cache_used;
   logic                           completed;
@@ -310,42 +308,57 @@ module load_store_unit
     .uncorrectable (held_uncorrectable)
   );
 
+  // The raw held bytes are merged and aligned, and their correction is aligned the same way and flipped into
+  // the result last. This keeps the syndrome decode off the merge and the sign selects. The two alignments
+  // add up exactly because the lane and sign selects are one-hot.
+  assign held_flip = held_data ^ held_row[31:0];
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       if (m4_held_lanes[lane]) begin
-        merged[lane*8 +: 8] = held_data[lane*8 +: 8];
+        merged[lane*8 +: 8] = held_row[lane*8 +: 8];
+        merged_flip[lane*8 +: 8] = held_flip[lane*8 +: 8];
       end else begin
         merged[lane*8 +: 8] = load_data[lane*8 +: 8];
+        merged_flip[lane*8 +: 8] = 8'd0;
       end
     end
   end
 
-  // Alignment and extension, where a load that completes is always aligned. The lane and sign selects are
-  // one-hot from M3, so that the sign bit, which drives up to 24 result bits, is one and-or behind the merge.
-  always_comb begin
+  // alignment and extension, where a load that completes is always aligned
+  function automatic logic [31:0] aligned(input logic [31:0] word, input logic take_word,
+                                          input logic [1:0] half_from, input logic [1:0] half_sign_from,
+                                          input logic [3:0] byte_from, input logic [3:0] byte_sign_from);
+    logic [31:0] result;
+    logic [7:0]  low_byte;
+    logic [15:0] low_half;
+    logic        byte_sign;
+    logic        half_sign;
     low_byte = 8'd0;
     byte_sign = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      low_byte = low_byte | ({8{m4_byte_from[lane]}} & merged[lane*8 +: 8]);
-      byte_sign = byte_sign | (m4_byte_sign_from[lane] && merged[lane*8+7]);
+      low_byte = low_byte | ({8{byte_from[lane]}} & word[lane*8 +: 8]);
+      byte_sign = byte_sign | (byte_sign_from[lane] && word[lane*8+7]);
     end
     low_half = 16'd0;
     half_sign = 1'b0;
     for (int half = 0; half < 2; half++) begin
-      low_half = low_half | ({16{m4_half_from[half]}} & merged[half*16 +: 16]);
-      half_sign = half_sign | (m4_half_sign_from[half] && merged[half*16+15]);
+      low_half = low_half | ({16{half_from[half]}} & word[half*16 +: 16]);
+      half_sign = half_sign | (half_sign_from[half] && word[half*16+15]);
     end
-  end
+    result = {32{take_word}} & word;
+    result[15:0] = result[15:0] | low_half;
+    result[7:0] = result[7:0] | low_byte;
+    result[31:16] = result[31:16] | {16{half_sign}};
+    result[31:8] = result[31:8] | {24{byte_sign}};
+    return result;
+  endfunction
 
   // a retried load is killed in M4, so its result register may take the load data
-  always_comb begin
-    load_result = {32{m4_take_alu}} & m4.result;
-    load_result = load_result | ({32{m4_take_word}} & merged);
-    load_result[15:0] = load_result[15:0] | low_half;
-    load_result[7:0] = load_result[7:0] | low_byte;
-    load_result[31:16] = load_result[31:16] | {16{half_sign}};
-    load_result[31:8] = load_result[31:8] | {24{byte_sign}};
-  end
+  assign load_result = ({32{m4_take_alu}} & m4.result)
+                       | (aligned(merged, m4_take_word, m4_half_from, m4_half_sign_from, m4_byte_from, m4_byte_sign_from)
+                          ^ aligned(merged_flip, m4_take_word, m4_half_from, m4_half_sign_from, m4_byte_from,
+                                    m4_byte_sign_from));
 
   // a second older writer, or a miss on a word the load needs, sends the load back to fetch
   assign cache_used = m4_cache_used;

@@ -7,6 +7,7 @@ module sram_256x64 (
   input  logic [63:0]              din,
   input  logic [63:0]              bm,
   output logic [63:0]              dout,
+  output logic [1:0][63:0]         dout_copy,
   input  escalante_pkg::bist_bus_t bist,
   output logic                     bist_fail
 );
@@ -15,6 +16,9 @@ module sram_256x64 (
   logic        read_q;
   logic        loaded_q;
   logic        mismatch;
+  logic        copy_idle_q;
+  logic [63:0] copy_inverted;
+  logic [63:0] copy_second;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -50,6 +54,28 @@ module sram_256x64 (
       end
     end
   end
+
+  // Two more copies of the output register give the hit paths their own drivers. Synthesis merges flops
+  // that share all their inputs, so the first copy is held inverted and the second loads from a read flag of
+  // its own. Bits that no reader uses are removed.
+  always_ff @(posedge clk or negedge bist.rst_n) begin
+    if (!bist.rst_n) begin
+      copy_idle_q <= 1'b1;
+      copy_inverted <= '1;
+      copy_second <= '0;
+    end else begin
+      copy_idle_q <= bist.en ? !(bist.men & bist.ren) : !(men & ren);
+      if (read_q) begin
+        copy_inverted <= ~macro_dout;
+      end
+      if (!copy_idle_q) begin
+        copy_second <= macro_dout;
+      end
+    end
+  end
+
+  assign dout_copy[0] = ~copy_inverted;
+  assign dout_copy[1] = copy_second;
 
   // bist compare
   assign mismatch = |(dout ^ {64{bist.data}});

@@ -6,6 +6,7 @@ module sram_64x64 (
   input  logic [5:0]               addr,
   input  logic [63:0]              din,
   output logic [63:0]              dout,
+  output logic [63:0]              dout_copy,
   input  escalante_pkg::bist_bus_t bist,
   output logic                     bist_fail
 );
@@ -14,6 +15,7 @@ module sram_64x64 (
   logic        read_q;
   logic        loaded_q;
   logic        mismatch;
+  logic [63:0] copy_inverted;
   logic        bist_row_valid;
   logic        bist_men;
 
@@ -55,6 +57,18 @@ module sram_64x64 (
       end
     end
   end
+
+  // A copy of the output register gives the load path its own driver. It is held inverted, because
+  // synthesis merges flops that share all their inputs. Bits that no reader uses are removed.
+  always_ff @(posedge clk or negedge bist.rst_n) begin
+    if (!bist.rst_n) begin
+      copy_inverted <= '1;
+    end else if (read_q) begin
+      copy_inverted <= ~macro_dout;
+    end
+  end
+
+  assign dout_copy = ~copy_inverted;
 
   // bist compare
   assign mismatch = |(dout ^ {64{bist.data}});
