@@ -134,22 +134,37 @@ D         one-hot read selects of the  The register file is read through one-hot
 X         operand values, one-hot      Issue registers a separate one-hot select for
           operand selects, operation   each consumer of a source: ALU operand A (with
                                        the PC as a further input), ALU operand B (with
-                                       the immediate), rs1 for the address adder and
-                                       branch compare, rs2 for the branch compare and
-                                       the store data. Each select drives one 32-bit
-                                       and-or over registered values, and the ALU
-                                       operands need no multiplexer behind the bypass.
-                                       The adder has its own pair of operand selects,
-                                       set only for an add or subtract, which halves
-                                       the load behind each operand and-or.
-X         same                         The ALU result is an and-or over selects
-                                       decoded from the operation register. The adder
-                                       is 32 bits wide, and the less-than compares use
-                                       their own subtractor, of which only the borrow
-                                       is kept. Adders of 16 bits or more are split in
-                                       halves with the upper half computed for both
-                                       carries, because the area mapping of synthesis
-                                       does not keep the depth of one prefix tree.
+                                       the immediate), the adder pair, the address
+                                       adder, the jump target adder (rs1 for JALR, the
+                                       PC otherwise), the two branch compare operands,
+                                       and rs1 and rs2 as kept for the repeat and the
+                                       store data. Each select drives one 32-bit
+                                       and-or over registered values, and no operand
+                                       needs a multiplexer behind the bypass. The
+                                       adder pair is set only for an add or subtract.
+X         same                         The ALU result is an and-or over one-hot selects
+                                       registered at issue, with the link of a jump as
+                                       an eighth term, and the subtract, signed compare
+                                       and shift direction are registered flags. The
+                                       link comes from a 30-bit prefix incrementer on
+                                       the PC. The adder is 32 bits wide, and the
+                                       less-than compares use their own subtractor, of
+                                       which only the borrow is kept. Adders of 16 bits
+                                       or more are split in halves with the upper half
+                                       computed for both carries, because the area
+                                       mapping of synthesis does not keep the depth of
+                                       one prefix tree.
+X         same                         The address for M1 and the queue record, the
+                                       jump target and the branch compare each have
+                                       their own adder on their own operands. The
+                                       branch compare takes its borrow from a prefix
+                                       adder. The misaligned-target check is applied
+                                       after the access causes, with the branch outcome
+                                       entering last.
+W         repeat outcome flag          The repeat unit registers whether its outcome
+                                       verifies the access that enters W in the same
+                                       cycle, so the queue pointer compare is off the
+                                       commit and the register file clock gates.
 M2, M3    hold-buffer match bytes,     The hold buffer passes the union of the matched
           M3 forward bytes             bytes to M3 in a register, and M3 compares it
                                        with the youngest writer's bytes to decide the
@@ -181,8 +196,9 @@ Scrubber  pacing counter, flags        The 16-bit pacing counter steps in two by
 ========  ===========================  ==================================================
 
 Assertions check the registered copies against the values they replace on every
-bench run: the next-line tag, the read selects against the read addresses, and
-the head operands against the head entry while the queue is not empty. A further
+bench run: the next-line tag, the read selects against the read addresses, the
+head operands against the head entry while the queue is not empty, and the
+verification flag of W against the pointer compare it replaces. A further
 one checks that a line arrives only into a buffer that is not valid.
 
 Verification by shifted re-execution

@@ -1,7 +1,9 @@
-module alu
-  import escalante_pkg::*;
-(
-  input  alu_op_t     op,
+module alu (
+  input  logic [6:0]  take,
+  input  logic        subtract,
+  input  logic        signed_compare,
+  input  logic        shift_left,
+  input  logic        shift_arithmetic,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] sum_a,
@@ -9,7 +11,6 @@ module alu
   output logic [31:0] result
 );
 
-  logic        subtract;
   logic [31:0] sum;
   logic [32:0] difference;
   logic        less_signed;
@@ -19,17 +20,8 @@ module alu
   logic [32:0] shift_source;
   logic [32:0] shifted;
   logic [31:0] shifted_back;
-  logic        take_sum;
-  logic        take_left;
-  logic        take_right;
-  logic        take_less;
-  logic        take_xor;
-  logic        take_or;
-  logic        take_and;
 
   // add and sub
-  assign subtract = op == ALU_SUB;
-
   prefix_adder #(.WIDTH(32)) u_adder (
     .a        (sum_a),
     .b        (sum_b ^ {32{subtract}}),
@@ -48,7 +40,7 @@ module alu
 
   assign less_unsigned = difference[32];
   assign less_signed = (a[31] ^ b[31]) ? a[31] : less_unsigned;
-  assign less = op == ALU_SLT ? less_signed : less_unsigned;
+  assign less = signed_compare ? less_signed : less_unsigned;
 
   // one right shifter serves all three shifts, the left one working on the bit-reversed operand
   always_comb begin
@@ -58,24 +50,16 @@ module alu
     end
   end
 
-  assign shift_source = op == ALU_SLL ? {1'b0, reversed} : {op == ALU_SRA && a[31], a};
+  assign shift_source = shift_left ? {1'b0, reversed} : {shift_arithmetic && a[31], a};
   assign shifted = 33'($signed(shift_source) >>> b[4:0]);
 
-  // result, an and-or over one-hot selects
-  assign take_sum = op == ALU_ADD || op == ALU_SUB;
-  assign take_left = op == ALU_SLL;
-  assign take_right = op == ALU_SRL || op == ALU_SRA;
-  assign take_less = op == ALU_SLT || op == ALU_SLTU;
-  assign take_xor = op == ALU_XOR;
-  assign take_or = op == ALU_OR;
-  assign take_and = !(take_sum || take_left || take_right || take_less || take_xor || take_or);
-
-  assign result = ({32{take_sum}} & sum)
-                | ({32{take_left}} & shifted_back)
-                | ({32{take_right}} & shifted[31:0])
-                | {31'd0, take_less && less}
-                | ({32{take_xor}} & (a ^ b))
-                | ({32{take_or}} & (a | b))
-                | ({32{take_and}} & (a & b));
+  // result, an and-or over the one-hot selects decoded at issue
+  assign result = ({32{take[0]}} & sum)
+                | ({32{take[1]}} & shifted_back)
+                | ({32{take[2]}} & shifted[31:0])
+                | {31'd0, take[3] && less}
+                | ({32{take[4]}} & (a ^ b))
+                | ({32{take[5]}} & (a | b))
+                | ({32{take[6]}} & (a & b));
 
 endmodule

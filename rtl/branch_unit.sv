@@ -5,13 +5,22 @@ module branch_unit (
   output logic        taken
 );
 
-  logic equal;
-  logic less_signed;
-  logic less_unsigned;
+  logic [32:0] difference;
+  logic        equal;
+  logic        less_signed;
+  logic        less_unsigned;
 
-  assign equal = a == b;
-  assign less_signed = $signed(a) < $signed(b);
-  assign less_unsigned = a < b;
+  // borrow of a - b from a tree adder, which the area mapping of a plain compare does not give
+  prefix_adder #(.WIDTH(33)) u_compare (
+    .a        ({1'b0, a}),
+    .b        ({1'b1, ~b}),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
+  assign equal = (a ^ b) == 32'd0;
+  assign less_unsigned = difference[32];
+  assign less_signed = (a[31] ^ b[31]) ? a[31] : less_unsigned;
 
   always_comb begin
     case (funct3)

@@ -44,6 +44,17 @@ module execute
   logic [31:0] rs2_register;
   logic [5:0]  rs1_select;
   logic [5:0]  rs2_select;
+  logic [5:0]  compare_a_select;
+  logic [5:0]  compare_b_select;
+  logic [5:0]  address_select;
+  logic [6:0]  target_select;
+  logic [6:0]  issued_target_select;
+  logic [7:0]  result_select;
+  logic [7:0]  issued_result_select;
+  logic        subtract;
+  logic        signed_compare;
+  logic        shift_left;
+  logic        shift_arithmetic;
   logic [6:0]  a_select;
   logic [6:0]  b_select;
   logic [6:0]  sum_a_select;
@@ -57,19 +68,27 @@ module execute
   logic        b_from_rs2;
   logic [31:0] rs1;
   logic [31:0] rs2;
+  logic [31:0] compare_a;
+  logic [31:0] compare_b;
+  logic [31:0] address_base;
+  logic [31:0] target_base;
+  logic [31:0] target_sum;
+  logic [29:0] link_word;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] sum_a;
   logic [31:0] sum_b;
   logic [31:0] alu_result;
   logic [31:0] address;
-  logic [31:0] jump_base;
   logic [31:0] target;
   logic [31:0] link;
   logic        taken;
   logic        branch_taken;
   logic        memory;
+  logic        jump;
+  logic        jump_misaligned;
   logic        bad_target;
+  halt_cause_t access_cause;
   logic        memory_misaligned;
   halt_cause_t cause;
   logic        live;
@@ -85,6 +104,30 @@ module execute
   // the adder has operands of its own, which halves the load behind each operand multiplexer
   assign issued_sum = issued.alu_op == ALU_ADD || issued.alu_op == ALU_SUB;
 
+  // the jalr target takes rs1 through its own select, every other target the pc
+  assign issued_target_select = {!issued.is_jalr, {6{issued.is_jalr}} & {issued_rs1_bypass, rs1_from_register}};
+
+  // result selects, with the link of a jump as one more term of the and-or
+  always_comb begin
+    issued_result_select = 8'd0;
+    if (issued.is_jal || issued.is_jalr) begin
+      issued_result_select[7] = 1'b1;
+    end else begin
+      case (issued.alu_op)
+        ALU_ADD,
+        ALU_SUB: issued_result_select[0] = 1'b1;
+        ALU_SLL: issued_result_select[1] = 1'b1;
+        ALU_SRL,
+        ALU_SRA: issued_result_select[2] = 1'b1;
+        ALU_SLT,
+        ALU_SLTU: issued_result_select[3] = 1'b1;
+        ALU_XOR: issued_result_select[4] = 1'b1;
+        ALU_OR: issued_result_select[5] = 1'b1;
+        default: issued_result_select[6] = 1'b1;
+      endcase
+    end
+  end
+
   // X register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,6 +137,15 @@ module execute
       rs2_register <= 32'd0;
       rs1_select <= 6'd0;
       rs2_select <= 6'd0;
+      compare_a_select <= 6'd0;
+      compare_b_select <= 6'd0;
+      address_select <= 6'd0;
+      target_select <= 7'd0;
+      result_select <= 8'd0;
+      subtract <= 1'b0;
+      signed_compare <= 1'b0;
+      shift_left <= 1'b0;
+      shift_arithmetic <= 1'b0;
       a_select <= 7'd0;
       b_select <= 7'd0;
       sum_a_select <= 7'd0;
@@ -105,6 +157,15 @@ module execute
       rs2_register <= issued_rs2;
       rs1_select <= {issued_rs1_bypass, rs1_from_register};
       rs2_select <= {issued_rs2_bypass, rs2_from_register};
+      compare_a_select <= {issued_rs1_bypass, rs1_from_register};
+      compare_b_select <= {issued_rs2_bypass, rs2_from_register};
+      address_select <= {issued_rs1_bypass, rs1_from_register};
+      target_select <= issued_target_select;
+      result_select <= issued_result_select;
+      subtract <= issued.alu_op == ALU_SUB;
+      signed_compare <= issued.alu_op == ALU_SLT;
+      shift_left <= issued.alu_op == ALU_SLL;
+      shift_arithmetic <= issued.alu_op == ALU_SRA;
       a_select <= {7{!issued_sum}} & issued_a_select;
       b_select <= {7{!issued_sum}} & issued_b_select;
       sum_a_select <= {7{issued_sum}} & issued_a_select;
@@ -117,6 +178,10 @@ module execute
   always_comb begin
     rs1 = {32{rs1_select[0]}} & rs1_register;
     rs2 = {32{rs2_select[0]}} & rs2_register;
+    compare_a = {32{compare_a_select[0]}} & rs1_register;
+    compare_b = {32{compare_b_select[0]}} & rs2_register;
+    address_base = {32{address_select[0]}} & rs1_register;
+    target_base = ({32{target_select[0]}} & rs1_register) | ({32{target_select[6]}} & instruction.pc);
     operand_a = ({32{a_select[0]}} & rs1_register) | ({32{a_select[6]}} & instruction.pc);
     operand_b = ({32{b_select[0]}} & rs2_register) | ({32{b_select[6]}} & instruction.imm);
     sum_a = ({32{sum_a_select[0]}} & rs1_register) | ({32{sum_a_select[6]}} & instruction.pc);
@@ -124,6 +189,10 @@ module execute
     for (int stage = 0; stage < 5; stage++) begin
       rs1 = rs1 | ({32{rs1_select[stage+1]}} & bypass_value[stage]);
       rs2 = rs2 | ({32{rs2_select[stage+1]}} & bypass_value[stage]);
+      compare_a = compare_a | ({32{compare_a_select[stage+1]}} & bypass_value[stage]);
+      compare_b = compare_b | ({32{compare_b_select[stage+1]}} & bypass_value[stage]);
+      address_base = address_base | ({32{address_select[stage+1]}} & bypass_value[stage]);
+      target_base = target_base | ({32{target_select[stage+1]}} & bypass_value[stage]);
       operand_a = operand_a | ({32{a_select[stage+1]}} & bypass_value[stage]);
       operand_b = operand_b | ({32{b_select[stage+1]}} & bypass_value[stage]);
       sum_a = sum_a | ({32{sum_a_select[stage+1]}} & bypass_value[stage]);
@@ -132,58 +201,73 @@ module execute
   end
 
   alu u_alu (
-    .op     (instruction.alu_op),
-    .a      (operand_a),
-    .b      (operand_b),
-    .sum_a  (sum_a),
-    .sum_b  (sum_b),
-    .result (alu_result)
+    .take             (result_select[6:0]),
+    .subtract         (subtract),
+    .signed_compare   (signed_compare),
+    .shift_left       (shift_left),
+    .shift_arithmetic (shift_arithmetic),
+    .a                (operand_a),
+    .b                (operand_b),
+    .sum_a            (sum_a),
+    .sum_b            (sum_b),
+    .result           (alu_result)
   );
 
   branch_unit u_branch (
     .funct3 (instruction.funct3),
-    .a      (rs1),
-    .b      (rs2),
+    .a      (compare_a),
+    .b      (compare_b),
     .taken  (branch_taken)
   );
 
-  // address and jump targets
+  // address, jump target and link, each from its own operands
   prefix_adder #(.WIDTH(32)) u_address (
-    .a        (rs1),
+    .a        (address_base),
     .b        (instruction.imm),
     .carry_in (1'b0),
     .sum      (address)
   );
 
   prefix_adder #(.WIDTH(32)) u_target (
-    .a        (instruction.pc),
+    .a        (target_base),
     .b        (instruction.imm),
     .carry_in (1'b0),
-    .sum      (jump_base)
+    .sum      (target_sum)
   );
 
-  assign link = instruction.pc + 32'd4;
-  assign target = instruction.is_jalr ? {address[31:1], 1'b0} : jump_base;
-  assign taken = instruction.is_jal || instruction.is_jalr || (instruction.is_branch && branch_taken);
+  prefix_adder #(.WIDTH(30)) u_link (
+    .a        (instruction.pc[31:2]),
+    .b        (30'd0),
+    .carry_in (1'b1),
+    .sum      (link_word)
+  );
+
+  assign link = {link_word, instruction.pc[1:0]};
+  assign target = {target_sum[31:1], target_sum[0] && !instruction.is_jalr};
+  assign jump = instruction.is_jal || instruction.is_jalr;
+  assign taken = jump || (instruction.is_branch && branch_taken);
 
   // halt causes known in X, the range check follows in M1 to keep it off the adder path
   assign memory = instruction.is_load || instruction.is_store;
-  assign bad_target = taken && target[1];
   assign memory_misaligned = memory && misaligned(instruction.funct3[1:0], address[1:0]);
 
   always_comb begin
     if (instruction.cause != CAUSE_NONE) begin
-      cause = instruction.cause;
-    end else if (bad_target) begin
-      cause = CAUSE_FETCH_MISALIGNED;
+      access_cause = instruction.cause;
     end else if (memory_misaligned && instruction.is_store) begin
-      cause = CAUSE_STORE_MISALIGNED;
+      access_cause = CAUSE_STORE_MISALIGNED;
     end else if (memory_misaligned) begin
-      cause = CAUSE_LOAD_MISALIGNED;
+      access_cause = CAUSE_LOAD_MISALIGNED;
     end else begin
-      cause = CAUSE_NONE;
+      access_cause = CAUSE_NONE;
     end
   end
+
+  // A load or store is never a jump, so the target check can be applied last, with the branch compare
+  // entering at the final gate.
+  assign jump_misaligned = target[1] && instruction.cause == CAUSE_NONE;
+  assign bad_target = jump_misaligned && (jump || (instruction.is_branch && branch_taken));
+  assign cause = bad_target ? CAUSE_FETCH_MISALIGNED : access_cause;
 
   assign live = x_valid && !kill && !squash;
 
@@ -199,7 +283,7 @@ module execute
     next_stage.pc = instruction.pc;
     next_stage.rd = instruction.rd;
     next_stage.writes_rd = instruction.writes_rd;
-    next_stage.result = (instruction.is_jal || instruction.is_jalr) ? link : alu_result;
+    next_stage.result = ({32{result_select[7]}} & link) | alu_result;
     next_stage.is_load = instruction.is_load;
     next_stage.is_store = instruction.is_store;
     next_stage.funct3 = instruction.funct3;
