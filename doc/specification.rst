@@ -134,14 +134,17 @@ D         one-hot read selects of the  The register file is read through one-hot
 X         operand values, one-hot      Issue registers a separate one-hot select for
           operand selects, operation   each consumer of a source: ALU operand A (with
                                        the PC as a further input), ALU operand B (with
-                                       the immediate), the adder pair, the address
-                                       adder, the jump target adder (rs1 for JALR, the
-                                       PC otherwise), the two branch compare operands,
-                                       and rs1 and rs2 as kept for the repeat and the
-                                       store data. Each select drives one 32-bit
-                                       and-or over registered values, and no operand
-                                       needs a multiplexer behind the bypass. The
-                                       adder pair is set only for an add or subtract.
+                                       the immediate), the adder pair, the less-than
+                                       pair, the address adder, the jump target adder
+                                       (rs1 for JALR, the PC otherwise), the two branch
+                                       compare operands, and rs1 and rs2 as kept for
+                                       the repeat and the store data. Each select
+                                       drives one 32-bit and-or over registered
+                                       values, and no operand needs a multiplexer
+                                       behind the bypass. The adder pair is set only
+                                       for an add or subtract, the less-than pair only
+                                       for SLT and SLTU, and the ALU operands only for
+                                       the shifts and logic operations.
 X         same                         The ALU result is an and-or over one-hot selects
                                        registered at issue, with the link of a jump as
                                        an eighth term, and the subtract, signed compare

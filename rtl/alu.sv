@@ -8,6 +8,8 @@ module alu (
   input  logic [31:0] b,
   input  logic [31:0] sum_a,
   input  logic [31:0] sum_b,
+  input  logic [31:0] less_a,
+  input  logic [31:0] less_b,
   output logic [31:0] result
 );
 
@@ -32,14 +34,14 @@ module alu (
   // The compares have their own subtractor, of which only the borrow is used, to keep the adder at 32 bits
   // and its carry off bit 0.
   prefix_adder #(.WIDTH(33)) u_compare (
-    .a        ({1'b0, a}),
-    .b        ({1'b1, ~b}),
+    .a        ({1'b0, less_a}),
+    .b        ({1'b1, ~less_b}),
     .carry_in (1'b1),
     .sum      (difference)
   );
 
   assign less_unsigned = difference[32];
-  assign less_signed = (a[31] ^ b[31]) ? a[31] : less_unsigned;
+  assign less_signed = (less_a[31] ^ less_b[31]) ? less_a[31] : less_unsigned;
   assign less = signed_compare ? less_signed : less_unsigned;
 
   // one right shifter serves all three shifts, the left one working on the bit-reversed operand

@@ -9,6 +9,7 @@ module commit_control
   input  restart_t       m4,
   input  retire_t        w,
   input  repeat_result_t repeat_result,
+  input  logic           repeat_verifies_w,
   input  logic           retry,
   input  logic           retry_miss,
   input  logic           retry_drain,
@@ -79,8 +80,7 @@ module commit_control
 
   assign mismatch = repeat_result.valid && !repeat_result.agree;
   assign w_memory = w.is_load || w.is_store;
-  assign w_verified = w.verified
-                   || (repeat_result.valid && repeat_result.agree && repeat_result.queue_pointer == w.queue_pointer);
+  assign w_verified = w.verified || repeat_verifies_w;
 
   // flush sources, none in M1 because it has no queue entry yet
   assign located_m2 = mismatch && owns_result(m2.valid, m2.memory, m2.queue_pointer, repeat_result.queue_pointer);
@@ -94,6 +94,9 @@ module commit_control
   // stays equivalent only while this holds.
   outcome_owner: assert property (@(posedge clk) disable iff (!rst_n)
     mismatch |-> (located_m4 || located_w) && !located_m2);
+
+  verified_in_w: assert property (@(posedge clk) disable iff (!rst_n)
+    repeat_verifies_w == (repeat_result.valid && repeat_result.agree && repeat_result.queue_pointer == w.queue_pointer));
 
   assign trigger = {located_w || retry_w, located_m4 || retry, located_m3, located_m2};
   assign any_trigger = trigger != 4'd0;

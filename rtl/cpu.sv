@@ -128,6 +128,7 @@ module cpu
   logic                      repeat_fire;
   logic                      repeat_free;
   repeat_result_t            repeat_result;
+  logic                      repeat_verifies_w;
 
   // hold buffer
   hold_index_t               hold_tail;
@@ -274,22 +275,24 @@ module cpu
   );
 
   repeat_unit u_repeat (
-    .clk           (clk_execute),
-    .rst_n         (rst_n),
-    .pending       (queue_pending),
-    .head_operands (queue_head_operands),
-    .head          (queue_head),
-    .check_index   (queue_check_index),
-    .check_results (queue_check_results),
-    .x_busy        (x_valid && !x_squash),
-    .halted        (halted),
-    .flush         (flush),
-    .inject_target (inject_target),
-    .inject_mask   (inject_mask),
-    .inject_done   (inject_done),
-    .free_cycle    (repeat_free),
-    .fire          (repeat_fire),
-    .result        (repeat_result)
+    .clk               (clk_execute),
+    .rst_n             (rst_n),
+    .pending           (queue_pending),
+    .head_operands     (queue_head_operands),
+    .head              (queue_head),
+    .check_index       (queue_check_index),
+    .check_results     (queue_check_results),
+    .x_busy            (x_valid && !x_squash),
+    .halted            (halted),
+    .flush             (flush),
+    .retiring_pointer  (m4_restart.queue_pointer),
+    .inject_target     (inject_target),
+    .inject_mask       (inject_mask),
+    .inject_done       (inject_done),
+    .free_cycle        (repeat_free),
+    .fire              (repeat_fire),
+    .result            (repeat_result),
+    .verifies_retiring (repeat_verifies_w)
   );
 
   load_store_unit u_load_store (
@@ -393,6 +396,7 @@ module cpu
     .m4                  (m4_restart),
     .w                   (w_stage),
     .repeat_result       (repeat_result),
+    .repeat_verifies_w   (repeat_verifies_w),
     .retry               (retry),
     .retry_miss          (retry_miss),
     .retry_drain         (retry_drain),

@@ -59,9 +59,13 @@ module execute
   logic [6:0]  b_select;
   logic [6:0]  sum_a_select;
   logic [6:0]  sum_b_select;
+  logic [5:0]  less_a_select;
+  logic [6:0]  less_b_select;
   logic [6:0]  issued_a_select;
   logic [6:0]  issued_b_select;
   logic        issued_sum;
+  logic        issued_less;
+  logic        issued_logic;
   logic        rs1_from_register;
   logic        rs2_from_register;
   logic        a_from_rs1;
@@ -78,6 +82,8 @@ module execute
   logic [31:0] operand_b;
   logic [31:0] sum_a;
   logic [31:0] sum_b;
+  logic [31:0] less_a;
+  logic [31:0] less_b;
   logic [31:0] alu_result;
   logic [31:0] address;
   logic [31:0] target;
@@ -101,8 +107,10 @@ module execute
   assign issued_a_select = {issued.operand_a == OPERAND_PC, {6{a_from_rs1}} & {issued_rs1_bypass, rs1_from_register}};
   assign issued_b_select = {issued.operand_b_imm, {6{b_from_rs2}} & {issued_rs2_bypass, rs2_from_register}};
 
-  // the adder has operands of its own, which halves the load behind each operand multiplexer
+  // the adder and the compare have operands of their own, which cuts the load behind each operand and-or
   assign issued_sum = issued.alu_op == ALU_ADD || issued.alu_op == ALU_SUB;
+  assign issued_less = issued.alu_op == ALU_SLT || issued.alu_op == ALU_SLTU;
+  assign issued_logic = !issued_sum && !issued_less;
 
   // the jalr target takes rs1 through its own select, every other target the pc
   assign issued_target_select = {!issued.is_jalr, {6{issued.is_jalr}} & {issued_rs1_bypass, rs1_from_register}};
@@ -150,6 +158,8 @@ module execute
       b_select <= 7'd0;
       sum_a_select <= 7'd0;
       sum_b_select <= 7'd0;
+      less_a_select <= 6'd0;
+      less_b_select <= 7'd0;
     end else begin
       x_valid <= issue;
       instruction <= issued;
@@ -166,10 +176,12 @@ module execute
       signed_compare <= issued.alu_op == ALU_SLT;
       shift_left <= issued.alu_op == ALU_SLL;
       shift_arithmetic <= issued.alu_op == ALU_SRA;
-      a_select <= {7{!issued_sum}} & issued_a_select;
-      b_select <= {7{!issued_sum}} & issued_b_select;
+      a_select <= {7{issued_logic}} & issued_a_select;
+      b_select <= {7{issued_logic}} & issued_b_select;
       sum_a_select <= {7{issued_sum}} & issued_a_select;
       sum_b_select <= {7{issued_sum}} & issued_b_select;
+      less_a_select <= {6{issued_less}} & issued_a_select[5:0];
+      less_b_select <= {7{issued_less}} & issued_b_select;
     end
   end
 
@@ -186,6 +198,8 @@ module execute
     operand_b = ({32{b_select[0]}} & rs2_register) | ({32{b_select[6]}} & instruction.imm);
     sum_a = ({32{sum_a_select[0]}} & rs1_register) | ({32{sum_a_select[6]}} & instruction.pc);
     sum_b = ({32{sum_b_select[0]}} & rs2_register) | ({32{sum_b_select[6]}} & instruction.imm);
+    less_a = {32{less_a_select[0]}} & rs1_register;
+    less_b = ({32{less_b_select[0]}} & rs2_register) | ({32{less_b_select[6]}} & instruction.imm);
     for (int stage = 0; stage < 5; stage++) begin
       rs1 = rs1 | ({32{rs1_select[stage+1]}} & bypass_value[stage]);
       rs2 = rs2 | ({32{rs2_select[stage+1]}} & bypass_value[stage]);
@@ -197,6 +211,8 @@ module execute
       operand_b = operand_b | ({32{b_select[stage+1]}} & bypass_value[stage]);
       sum_a = sum_a | ({32{sum_a_select[stage+1]}} & bypass_value[stage]);
       sum_b = sum_b | ({32{sum_b_select[stage+1]}} & bypass_value[stage]);
+      less_a = less_a | ({32{less_a_select[stage+1]}} & bypass_value[stage]);
+      less_b = less_b | ({32{less_b_select[stage+1]}} & bypass_value[stage]);
     end
   end
 
@@ -210,6 +226,8 @@ module execute
     .b                (operand_b),
     .sum_a            (sum_a),
     .sum_b            (sum_b),
+    .less_a           (less_a),
+    .less_b           (less_b),
     .result           (alu_result)
   );
 

@@ -12,6 +12,7 @@ module repeat_unit
   input  logic           x_busy,
   input  logic           halted,
   input  logic           flush,
+  input  queue_pointer_t retiring_pointer,
 
   input  logic [2:0]     inject_target,
   input  logic [31:0]    inject_mask,
@@ -19,7 +20,8 @@ module repeat_unit
 
   output logic           free_cycle,
   output logic           fire,
-  output repeat_result_t result
+  output repeat_result_t result,
+  output logic           verifies_retiring
 );
 
   typedef struct packed {
@@ -101,10 +103,15 @@ module repeat_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
+      verifies_retiring <= 1'b0;
     end else begin
       result.valid <= computed.valid && !flush;
       result.agree <= agree;
       result.queue_pointer <= computed.queue_pointer;
+
+      // The outcome is matched a cycle ahead against the access that enters W with it, to keep the pointer
+      // compare off the commit and the register file clock gates.
+      verifies_retiring <= computed.valid && !flush && agree && computed.queue_pointer == retiring_pointer;
     end
   end
 
