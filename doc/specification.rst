@@ -145,12 +145,13 @@ X         operand values, one-hot      Issue registers a separate one-hot select
                                        for an add or subtract, the less-than pair only
                                        for SLT and SLTU, and the ALU operands only for
                                        the shifts and logic operations.
-X         same                         The ALU result is an and-or over one-hot selects
+X         same, link register          The ALU result is an and-or over one-hot selects
                                        registered at issue, with the link of a jump as
                                        an eighth term, and the subtract, signed compare
                                        and shift direction are registered flags. The
-                                       link comes from a 30-bit prefix incrementer on
-                                       the PC. The adder is 32 bits wide, and the
+                                       link is added at issue into its own X register,
+                                       because synthesis maps an incrementer to a
+                                       carry chain. The adder is 32 bits wide, and the
                                        less-than compares use their own subtractor, of
                                        which only the borrow is kept. Adders of 16 bits
                                        or more are split in halves with the upper half

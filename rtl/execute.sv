@@ -77,7 +77,6 @@ module execute
   logic [31:0] address_base;
   logic [31:0] target_base;
   logic [31:0] target_sum;
-  logic [29:0] link_word;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] sum_a;
@@ -141,6 +140,7 @@ module execute
     if (!rst_n) begin
       x_valid <= 1'b0;
       instruction <= '0;
+      link <= 32'd0;
       rs1_register <= 32'd0;
       rs2_register <= 32'd0;
       rs1_select <= 6'd0;
@@ -163,6 +163,10 @@ module execute
     end else begin
       x_valid <= issue;
       instruction <= issued;
+
+      // the link is added a cycle early, because synthesis maps the incrementer to a carry chain
+      link <= issued.pc + 32'd4;
+
       rs1_register <= issued_rs1;
       rs2_register <= issued_rs2;
       rs1_select <= {issued_rs1_bypass, rs1_from_register};
@@ -238,7 +242,7 @@ module execute
     .taken  (branch_taken)
   );
 
-  // address, jump target and link, each from its own operands
+  // address and jump target, each from its own operands
   prefix_adder #(.WIDTH(32)) u_address (
     .a        (address_base),
     .b        (instruction.imm),
@@ -253,14 +257,6 @@ module execute
     .sum      (target_sum)
   );
 
-  prefix_adder #(.WIDTH(30)) u_link (
-    .a        (instruction.pc[31:2]),
-    .b        (30'd0),
-    .carry_in (1'b1),
-    .sum      (link_word)
-  );
-
-  assign link = {link_word, instruction.pc[1:0]};
   assign target = {target_sum[31:1], target_sum[0] && !instruction.is_jalr};
   assign jump = instruction.is_jal || instruction.is_jalr;
   assign taken = jump || (instruction.is_branch && branch_taken);
