@@ -1827,6 +1827,142 @@ module escalante_tb;
     $display("SAMPLE in the cycle of a soft reset and during BIST passed: sampled copies stay 0, counting restarts at the release");
   endtask
 
+  // Data tag macro columns read inverted in every row, so each access meets a single error in a
+  // tag entry and must go through the correction buffer: a tag bit (bits 0 and 32) makes every raw
+  // compare miss, and a dirty bit (bits 10 and 42) makes every clean line read dirty.
+  localparam logic [63:0] TAG_COLUMN_TAG = 64'h0000_0001_0000_0001;
+  localparam logic [63:0] TAG_COLUMN_DIRTY = 64'h0000_0400_0000_0400;
+
+  task automatic tag_column_attempt(input string name, input logic [63:0] flip, input string what);
+    set_macro_fault(KIND_DATA_TAG, '0, '0, flip);
+    start_program(name);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_halted(1_000_000.0);
+    clear_macro_fault();
+    check_program(name);
+    note($sformatf("%s: %s ran as without the fault", name, what));
+  endtask
+
+  task automatic tag_column_faults();
+    tag_column_attempt("drain_mix", TAG_COLUMN_TAG, "tag bit 0 inverted in both ways");
+    tag_column_attempt("cache_errors", TAG_COLUMN_TAG, "tag bit 0 inverted in both ways");
+    tag_column_attempt("drain_mix", TAG_COLUMN_DIRTY, "dirty bit inverted in both ways");
+    tag_column_attempt("cache_errors", TAG_COLUMN_DIRTY, "dirty bit inverted in both ways");
+    $display("tag columns inverted passed: loads, byte stores and evictions that hit only through the correction buffer keep every word");
+  endtask
+
+  // A clean line whose words have a double error, in a set whose entries read dirty through a
+  // single error. The tag replay comes first, so the buffered clean entry refills the line and
+  // the loads return the stored words without the alarm.
+  localparam int PRECEDENCE_LINE = 32'h3200;
+
+  task automatic tag_replay_precedence();
+    logic [31:0] image [$];
+    int fail_index;
+    image = '{op_lui(A0, PRECEDENCE_LINE >> 12), op_addi(A0, A0, PRECEDENCE_LINE & 32'hFFF), op_lui(A1, 20'h7A6F0)};
+    push_delay(image, 1000);
+    image.push_back(op_load(WIDTH_WORD, T1, A0, 0));
+    image.push_back(op_load(WIDTH_WORD, T2, A0, 4));
+    image.push_back(op_addi(A1, A1, 1));
+    fail_index = image.size() + 5;
+    image.push_back(op_branch(BRANCH_NOT_EQUAL, T1, A1, (fail_index - image.size()) * 4));
+    image.push_back(op_addi(A1, A1, 1));
+    image.push_back(op_branch(BRANCH_NOT_EQUAL, T2, A1, (fail_index - image.size()) * 4));
+    image.push_back(OP_FENCE);
+    image.push_back(OP_ECALL);
+    image.push_back(32'h0);
+    while (image.size() < PRECEDENCE_LINE / 4 + 2)
+      image.push_back(32'h0);
+    image[PRECEDENCE_LINE / 4] = 32'h7A6F_0001;
+    image[PRECEDENCE_LINE / 4 + 1] = 32'h7A6F_0002;
+
+    set_macro_fault(KIND_DATA_TAG, '0, '0, TAG_COLUMN_DIRTY);
+    start_words("tag replay before a double error", image);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    wait_bus_idle(2000.0);
+    inject_into(INJECT_DCACHE_DATA, 32'h0000_0003, PRECEDENCE_LINE / 4, "double error in a line that reads dirty");
+    wait_halted(200_000.0);
+    clear_macro_fault();
+    if (alarm !== 1'b0)
+      fail("tag replay before a double error: alarm raised for a clean line");
+    expect_register(REG_HALT_CAUSE, CAUSE_ECALL, "tag replay before a double error: halt cause");
+    if (memory.read_count(PRECEDENCE_LINE / 4) != 2)
+      fail($sformatf("tag replay before a double error: line read %0d times from memory, expected twice",
+                     memory.read_count(PRECEDENCE_LINE / 4)));
+    $display("tag replay before a double error passed: a clean line that reads dirty is refilled, with no alarm");
+  endtask
+
+  // Every data macro reads bit 5 inverted, so each partial drain meets a single error in its old
+  // word and takes a repair replay. The repeated drain must merge over the repaired word, or the
+  // drains replay without end and the program never halts.
+  task automatic stuck_word_bit_drains();
+    set_macro_fault(KIND_CACHE_DATA, '0, '0, 64'h20);
+    start_program("drain_mix");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_halted(1_000_000.0);
+    clear_macro_fault();
+    check_program("drain_mix");
+    $display("inverted word bit under partial drains passed: every byte and halfword store took one repair and kept its bytes");
+  endtask
+
+  // A single error in the check bits of a tag row, in a set that a long stream of word stores
+  // never touches. The scrubber runs at full rate and must write the corrected tag row while the
+  // stream still runs, so the walk does not stop behind unrelated drains.
+  localparam int STREAM_TAG_LINE = 32'h3200;
+  localparam int STREAM_LINE = 32'h3400;
+  localparam int STREAM_ROUNDS = 800;
+  localparam int STREAM_END_RETIRED = 3211 + STREAM_ROUNDS * 66;
+  localparam realtime STREAM_SCRUB_NS = 450_000.0;
+
+  task automatic scrub_tag_under_store_stream();
+    logic [31:0] image [$];
+    logic [31:0] corrections;
+    logic [31:0] retired;
+    int loop_start;
+    image = '{op_lui(A0, STREAM_TAG_LINE >> 12), op_addi(A0, A0, STREAM_TAG_LINE & 32'hFFF),
+              op_lui(A1, STREAM_LINE >> 12), op_addi(A1, A1, STREAM_LINE & 32'hFFF), op_lui(T2, 20'h3C3C5)};
+    push_delay(image, 1000);
+    image.push_back(op_load(WIDTH_WORD, T1, A0, 0));
+    image.push_back(op_load(WIDTH_WORD, T1, A1, 0));
+    push_delay(image, 600);
+
+    image.push_back(op_addi(T3, ZERO, STREAM_ROUNDS));
+    loop_start = image.size();
+    for (int store = 0; store < 64; store++)
+      image.push_back(op_store(WIDTH_WORD, T2, A1, (store % 2) * 4));
+    image.push_back(op_addi(T3, T3, -1));
+    image.push_back(op_branch(BRANCH_NOT_EQUAL, T3, ZERO, (loop_start - image.size()) * 4));
+
+    image.push_back(OP_FENCE);
+    image.push_back(OP_ECALL);
+    while (image.size() < STREAM_LINE / 4 + 2)
+      image.push_back(32'h0);
+
+    start_words("scrub of a tag row under a store stream", image);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    wait_bus_idle(2000.0);
+    inject_into(INJECT_DCACHE_TAG, 32'h0000_0001, STREAM_TAG_LINE / 4, "tag single error before a store stream");
+    wait_read(STREAM_LINE / 4, 100_000.0, "store stream line");
+    #(20_000.0);
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    #(STREAM_SCRUB_NS);
+
+    sample_counters();
+    read_register(REG_CORRECTIONS, corrections);
+    read_register(REG_RETIRED, retired);
+    if (retired >= STREAM_END_RETIRED)
+      fail($sformatf("scrub under a store stream: %0d instructions retired, so the stream ended before the check", retired));
+    if (corrections == 0)
+      fail($sformatf("scrub under a store stream: tag row not corrected in %0.0f ns of full-rate scrubbing during the stream",
+                     STREAM_SCRUB_NS));
+
+    wait_halted(2_000_000.0);
+    expect_register(REG_HALT_CAUSE, CAUSE_ECALL, "scrub under a store stream: halt cause");
+    $display("scrub under a store stream passed: the corrected tag row was written while word stores drained");
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
     cache_errors();
@@ -1834,6 +1970,11 @@ module escalante_tb;
     run_program("forward_verify", 500_000.0);
     $display("loads of held bytes 0 to 10 instructions after the store passed");
     sample_in_reset();
+    watchdog_ns = $realtime + 12_000_000.0;
+    tag_column_faults();
+    tag_replay_precedence();
+    stuck_word_bit_drains();
+    scrub_tag_under_store_stream();
   endtask
 
   // scan shift at the pads
