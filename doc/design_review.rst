@@ -316,3 +316,137 @@ outputs.
      - bench assertion in every run (no change on two consecutive ``clk_core``
        edges), sign-off output setup
 
+
+Restructured logic cones
+------------------------
+
+Flow run 40 missed setup by 0.512 ns at the slow corner with short wires: the
+worst path ran 24 cells from a raw tag register through the syndrome, the
+correction, the compare and the hit into the allocation state. Every cone with
+less than +0.6 ns after the tree was restructured in the RTL (row L2), which
+changes the microarchitecture, so the changed sections of the specification
+(Pipeline, Drain, Line allocation, Data cache timing, Errors, Scrubber) were
+reviewed again against the requirements alone, by a reviewer who had no part
+in the change. Rows V1 to V14 are its findings. Each was then checked against
+the RTL: none of them is a fault of the RTL, and the text was completed where a
+rule was missing. Two windows that the check found are open and stand in the
+README's known weaknesses (V3, V5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L2
+     - With the floorplan fixed and routes matching their estimates, setup
+       missed by 0.51 ns on 160 endpoints. The worst path was 24 cells of
+       syndrome, correction, compare and hit logic. After the tree the design
+       had -0.17 ns and routing cost 0.35 to 0.57 ns.
+     - high
+     - Hits decided on the raw tag with the syndromes beside the compare, and a
+       correctable tag or old word repeated through the tag correction buffer
+       or the repair entry. Allocation decides a cycle after its read. Execute
+       takes one-hot selects per consumer and has an adder per result. Counters
+       step by bytes. Registers with a high fanout are copied.
+     - cone table after the tree, at global route and signed off (run record
+       "Logic cones"), every bench run, coverage and mutants
+   * - V1
+     - A tag with one flipped tag bit misses on the raw compare. On the repeat
+       the buffer supplies the hit, but the text takes ``load_data``'s way and
+       the drain's write row from the raw compare, so wrong data or a lost store
+       follows.
+     - high
+     - None in the RTL: the hit, the way of ``load_data``, the drain's merge and
+       its write row all come from one compare, taken from the buffer when it
+       holds the set. Text corrected.
+     - directed (``tag_column_faults``: a tag bit inverted in every row)
+   * - V2
+     - The repeat after a tag error still sees a nonzero syndrome, so a drain
+       would be squashed again and a true miss would never request a line.
+     - high
+     - None in the RTL: while the buffer holds the set, no replay is raised and
+       a buffered miss requests the line. Text corrected.
+     - directed (``tag_column_faults``)
+   * - V3
+     - A scrub write of a tag row waits for no drain in flight, which a
+       store stream without a gap could hold off indefinitely.
+     - high
+     - None. With V2 settled the replaying drain cannot hold it. A stream with
+       no gap at all was not tested and stays open.
+     - directed (``scrub_tag_under_store_stream``: corrections counted while the
+       stream runs)
+   * - V4
+     - The drain's dirty rewrite of a tag half could re-encode a raw tag with
+       a flipped bit into a valid, dirty, wrong tag.
+     - high
+     - None in the RTL: the half is encoded from the drain's address, with the
+       age from the same compare. Text corrected.
+     - directed (``tag_column_faults``, dirty rewrites and evictions)
+   * - V5
+     - A partial drain into a word with a stuck bit could replay for ever,
+       reading the macro again before the repair word is written.
+     - high
+     - None for the stated case: the repeated drain merges over the repair word
+       in the write queue. A window remains in which a load in M1 holds the
+       lookup while the repair word is written, so the drain reads the macro
+       again and replays once more. Open.
+     - directed (``stuck_word_bit_drains``: data bit 5 inverted in every data
+       macro)
+   * - V6
+     - The text gives no rule for when a load repeated after a tag error is
+       issued again.
+     - medium
+     - Rule added: in the next free cycle, after one cycle of
+       ``load_miss_pending``.
+     - directed (``tag_column_faults``)
+   * - V7
+     - A single error in a dirty bit together with a double error in the word
+       has two outcomes in the text, one of them a false alarm.
+     - medium
+     - None in the RTL: a nonzero tag syndrome makes the row unusable, so the
+       tag replay goes first. Rule added.
+     - directed (``tag_replay_precedence``)
+   * - V8
+     - The text does not say what each reset does to the new registers.
+     - medium
+     - Every new register of the data cache is reset by the core domain's
+       reset. Rule added.
+     - resets, directed (SAMPLE in the soft reset's write and during BIST)
+   * - V9
+     - The counters' byte stepping and joint sampling are not described.
+     - medium
+     - Rule added to the pipeline section's list of registered terms: every
+       counter holds its exact value in every cycle, so sampling is unchanged.
+     - spi, directed (SAMPLE after soft reset)
+   * - V10
+     - The rules for a load meeting a store whose verification ends in the same
+       cycle, and for replay and alarm, were not in the changed sections.
+     - medium
+     - They stand unchanged in the sections that were not changed (Verification
+       and Commit).
+     - directed (``forward_verify``, gaps 0 to 10), faults
+   * - V11
+     - "A drain's request goes before a load's in the same cycle" cannot
+       happen, because the two never read in the same cycle.
+     - low
+     - Replaced by the rule for a miss that meets a pending allocation.
+     - reading only
+   * - V12
+     - The entry freed after its word is written was not named.
+     - low
+     - The hold-buffer entry, through ``drain_done``. Text corrected.
+     - forward, directed
+   * - V13
+     - "An older drain to the same word" was not defined.
+     - low
+     - The whole word address. Text corrected.
+     - drain_mix case in every run that loads it
+   * - V14
+     - The text names only ALU results on the W bypass.
+     - low
+     - Load results take the same bypass. Text corrected.
+     - isa, forward

@@ -86,7 +86,8 @@ Only D stalls. X, M1 to M4 and W advance every cycle, and an instruction that
 cannot finish is removed and issued again rather than held, so the fixed-latency
 answers of the data cache and the hold-buffer macro always meet the load that
 asked for them. D keeps a two-entry buffer. ALU results are bypassed from M1 to
-W into X, and the register file writes through from the committing instruction.
+W into X, load results from W, and the register file writes through from the
+committing instruction.
 A load's result is usable only from W, so an instruction that reads it waits in
 D while the load is in X to M3.
 
@@ -94,7 +95,9 @@ Issue withholds a new instruction from X while:
 
 - the data cache is not yet initialized
 - an instruction that will halt has issued, until a flush removes it
-- a retried load waits for its line or for the hold buffer to empty
+- a retried load waits for its line or for the hold buffer to empty (a load
+  answered with a miss for a tag error is presented again after one cycle of
+  ``load_miss_pending``, with no line to wait for)
 - a source register is written by a load in X to M3
 - six or more queue entries are in use, or, for a store, the held entries and
   the stores in X and M1 reach ``HOLD_DEPTH`` - 1, so the hold buffer is never
@@ -368,9 +371,10 @@ W      check bits encoded, word written, and the tag half rewritten with the
        dirty bit when the line was clean
 =====  ======================================================================
 
-The entry is freed in the cycle after its word has been written. A full-word
-drain needs no old word. A partial drain whose word has an older drain still in
-S1, S2 or the write queue does not read the macro but takes the old word from
+The hold-buffer entry is freed (``drain_done``) in the cycle after its word has
+been written, and loads match it until then. A full-word drain needs no old
+word. A partial drain whose word address (tag, set and word) matches an older
+drain still in S1, S2 or the write queue does not read the macro but takes the old word from
 the youngest of them, so byte stores that alternate between two words lose no
 byte. The write queue holds four words, and a drain leaves L only while S1, S2
 and the queue together hold at most three, so a drain past S2 always finds a
@@ -393,8 +397,11 @@ in the next cycle, written like a merge but with no tag write and no
 Line allocation
 ~~~~~~~~~~~~~~~
 
-One allocation runs at a time, and a request from a drain goes before one from a
-load in the same cycle. The request is registered and the allocation starts in
+One allocation runs at a time. A load and a drain never find a miss in the same
+cycle, because they share the tag row's reader. A miss that meets a registered
+request or a running allocation is not registered: the load is answered with a
+miss and presented again, and the drain is repeated after the allocation ends.
+The request is registered and the allocation starts in
 the next cycle; the register already holds loads and drain lookups off the port
 and counts in ``load_miss_pending``. The allocation waits until no drain is in
 S1, S2 or the write queue, reads the tag row again, because the line may have
@@ -435,12 +442,22 @@ beside the merge and the sign selects instead of in front of them. The result
 is the same as correcting before the merge, because each select passes at most
 one lane.
 
+Every register of the data cache, the buffer, the registered line request and
+the drain's stages and write queue among them, is cleared by the core domain's
+reset, which a soft reset and memory BIST also assert.
+
 The tag correction buffer holds one set's two corrected entries. A load or a
 drain that finds a correctable error in the tag row is answered with a miss or
 squashed, and the corrected entries are registered in the next cycle, unless the
 tag macro was written since the read. The repeated access reads the row again
 and takes its hit, dirty and age bits from the buffer, compared a cycle ahead
-(in M2 or S1) and registered. Any tag write empties the buffer. The macro row
+(in M2 or S1) and registered. Every use of the hit then follows the buffer: the
+way of ``load_data``, the drain's merge, forward and write row, the line
+request on a miss, and the age written with a dirty tag half. While the buffer
+holds the set, a correctable syndrome raises no second replay. A row with a
+nonzero syndrome that the buffer does not hold is not usable, so a tag replay
+goes before any clean or dirty outcome of the word. The tag half that a drain
+writes is encoded from the drain's own address, never from the raw entry. Any tag write empties the buffer. The macro row
 keeps its error until the scrubber corrects and counts it, as before. An
 uncorrectable tag entry halts whether or not the buffer holds the set. One
 comparator serves the load in M3 and the drain in S2, which never read in the
@@ -454,8 +471,9 @@ Register (start or end of a cone)      Structure                                
 =====================================  ====================================================  ========
 ``load_hit``, ``load_poison``,         raw compare, syndrome zero and uncorrectable flags    M3
 ``load_fatal``                         beside it; buffered compare taken by a flop select
-``load_data``                          way select from the raw compare; the word is          M3
-                                       corrected in line, off every hit decision
+``load_data``                          way select from the compare (raw, or the buffer's     M3
+                                       on a repeat); the word is corrected in line, off
+                                       every hit decision
 ``load_replay_q``, buffer              corrected entries registered after a tag error        M3 + 1
 ``fill_request_q``, request line,      load miss or drain miss from the raw compare and      M3, S2
 way, refetch                           the syndrome-zero checks, registered; the fields
