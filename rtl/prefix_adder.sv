@@ -57,8 +57,12 @@ module prefix_adder #(
 
       for (genvar index = 0; index < WIDTH; index++) begin : node
         if (index >= SPAN) begin : combine
-          assign generate_level[level+1][index] = generate_level[level][index]
-                                               | (propagate_level[level][index] & generate_level[level][index-SPAN]);
+          // kept, so that the mapping cannot fold the tree back into a ripple chain
+          (* keep *) logic carry_generate;
+
+          assign carry_generate = generate_level[level][index]
+                                | (propagate_level[level][index] & generate_level[level][index-SPAN]);
+          assign generate_level[level+1][index] = carry_generate;
           assign propagate_level[level+1][index] = propagate_level[level][index] & propagate_level[level][index-SPAN];
         end else begin : pass
           assign generate_level[level+1][index] = generate_level[level][index];
