@@ -5,6 +5,6 @@
 set_pdnsim_net_voltage -net VDD -voltage 1.08
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 analyze_power_grid -net VDD
-insert_decap -target_cap 6000 -cells {sg13g2_decap_8 1.0 sg13g2_decap_4 0.5}
+insert_decap -target_cap 6000 -cells {sg13g2_decap_8 1.0 sg13g2_decap_4 0.5} -net VDD
 global_connect
 check_placement -verbose
