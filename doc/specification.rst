@@ -160,7 +160,11 @@ X         same, link register          The ALU result is an and-or over one-hot 
                                        or more are split in halves with the upper half
                                        computed for both carries, because the area
                                        mapping of synthesis does not keep the depth of
-                                       one prefix tree.
+                                       one prefix tree. The carry-generate node of
+                                       every prefix cell is a kept net, because the
+                                       mapping otherwise folds each half into a ripple
+                                       chain (33 logic cells from the bypass registers
+                                       to redirect_pc, 20 with the nodes kept).
 X         same                         The address for M1 and the queue record, the
                                        jump target and the branch compare each have
                                        their own adder on their own operands. The
@@ -872,20 +876,23 @@ floorplan, so its shift tree stays compact.
 Group  Units                                                       Region
 =====  ==========================================================  ============================
 0      fetch, instruction cache, scrubber, SPI, bus interface,     west and north
-       data cache scrub port
-1      D buffer, register file, execute, repeat unit, commit       centre
-       control, hold-buffer entry address and byte-enable flops
-2      M1 to W, re-execution queue                                 centre, toward the southeast
-3      hold-buffer match, select and drain, data cache, BIST       south and east
-       controller
+       data cache scrub port and line allocation, BIST controller
+1      D buffer, register file, execute, commit control,           centre
+       hold-buffer entry address and byte-enable flops
+2      M1 to W, re-execution queue, repeat unit                    centre, toward the southeast
+3      hold-buffer match, select and drain, data cache             south and east
 =====  ==========================================================  ============================
 
 The groups are balanced to within 5% by moving whole register banks across a
-group boundary, which is why the hold buffer's entry flops, the repeat unit and
-commit control run on the group 1 clock, and the data cache's scrub port on the
-group 0 clock. These moves took the groups from 1,701, 1,673, 1,991 and 1,925
+group boundary, which is why the hold buffer's entry flops and commit control
+run on the group 1 clock, the repeat unit on the group 2 clock, and the data
+cache's scrub port, its line allocation and the BIST controller on the group 0
+clock. Release 1.0's moves took the groups from 1,701, 1,673, 1,991 and 1,925
 flops (a spread of 19%) to 1,833, 1,827, 1,836 and 1,793 (2.5%), as the run
-record "Scan groups balanced" shows.
+record "Scan groups balanced" shows. The restructured cones of release 1.1 left
+1,834, 2,047, 1,924 and 2,094 (14.2% between chains), and moving the repeat
+unit from group 1 to group 2, and the line allocation and the BIST controller
+from group 3 to group 0, rebalances them.
 
 Floorplan and clocking
 ----------------------
@@ -922,12 +929,15 @@ therefore 2.60 mm square and pad-limited. The pad ring's inner edge is 320 um in
 from the die edge, so 1.96 mm remain inside it.
 
 The floorplan sizes the core from the synthesized cell area rather than the
-estimate. With ``HOLD_DEPTH`` at 16 there are 649,029 um2 of cells and
-759,957 um2 of SRAMs, so 52% needs an L of 2.710 mm2 and a square core of
-1,725.6 um, rounded up to the row and site grid as 1,727.5 um. Centred on the
-die, it keeps 115 to 118 um from the pad ring, of which the core ring takes
-28.5 um, and the floorplan reports 51.9% of the L (run record "Core resized for
-HOLD_DEPTH 16").
+estimate. The restructured logic cones of release 1.1 give 721,224 um2 of cells
+(7,899 flip-flops) beside 759,957 um2 of SRAMs, so 52% needs an L of 2.848 mm2
+and a square core of 1,769.2 um, rounded to the row and site grid as 1,770.24 um
+wide and 1,769.04 um high. Centred on the die, it keeps 95 to 96 um from the pad
+ring, of which the core ring takes 28.5 um, and the floorplan reports 52.0% of
+the L. The core of release 1.0 was 1,727.5 um square for 649,029 um2 of cells,
+and with the restructured logic it would have started at 54.6%, outside the
+floorplan check's 2 points (run record "Core resized for HOLD_DEPTH 16" for the
+method).
 
 Placement
 ~~~~~~~~~
@@ -958,17 +968,17 @@ controller
 The stacks follow from the core and the macros' sizes. The L's edges are 6.9 mm
 long in all, and the eleven macros are 6.76 mm long, so one row along the edges
 would leave no room for halos, corners or the pads' wires. Stacked two deep
-across a channel, the instruction cache takes 874 um of the 1,727.5 um west edge
+across a channel, the instruction cache takes 874 um of the 1,769 um west edge
 (five macros of 118.78 um, two channels, two gaps), from the north edge down to
-853.6 um above the south edge. The data cache takes 1,058 um of the 1,206 um of
+895.1 um above the south edge. The data cache takes 1,058 um of the 1,238 um of
 east edge below the corner (the 64.36 um hold-buffer macro, five macros of
 118.78 um, three channels, two gaps), from one halo below the corner down to
-127.6 um above the south edge. Its four data macros (596.5 um wide) stand at the
-top, level with the lower half of the instruction cache stack, so 534.5 um of
+157.8 um above the south edge. Its four data macros (596.5 um wide) stand at the
+top, level with the lower half of the instruction cache stack, so 577.3 um of
 core remain between the stacks where both stand. The tags and the hold-buffer
 macro (784.5 um wide) stand lowest, below the instruction cache stack, where
-943 um remain west of them. Above the data cache stack the core between the
-instruction cache stack and the corner is 613 um wide.
+985.8 um remain west of them. Above the data cache stack the core between the
+instruction cache stack and the corner is 642 um wide.
 
 No macro is turned. A turned macro's supply pins lie east to west on Metal4, and
 the TopMetal1 straps that cross them drop a via stack every 5.6 um along each
@@ -978,8 +988,8 @@ run north to south, and the Metal5 straps that cross them (2 um wide every
 macro east to west on Metal5. Nothing crosses a macro north to south, because
 its obstructions cover Metal1 to Metal4 and Metal5 is horizontal. North to south
 traffic therefore passes between the stacks, and the north pads above the
-instruction cache stack reach the core through the 116 um between the pad ring
-and the core ring. The floorplan check requires a Metal4 to Metal5 via on every
+instruction cache stack reach the core through the 96 um between the pad ring
+and the core. The floorplan check requires a Metal4 to Metal5 via on every
 supply pin of every macro, because the 64x64 macro's ``VDDARRAY!`` stripes are
 only 18.9 um long.
 

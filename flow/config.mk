@@ -46,7 +46,7 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
 
 # floorplan: pad-limited die, square core with its northeast corner cut away
 export DIE_AREA = 0 0 2600 2600
-export CORE_AREA = 436.32 434.7 2163.84 2162.16
+export CORE_AREA = 414.72 415.8 2184.96 2184.84
 export CORNER_FRACTION = 0.30
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl

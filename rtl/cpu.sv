@@ -274,8 +274,9 @@ module cpu
     .nearly_full    (queue_nearly_full)
   );
 
+  // the repeat unit uses the memory clock to balance the scan groups
   repeat_unit u_repeat (
-    .clk               (clk_execute),
+    .clk               (clk_memory),
     .rst_n             (rst_n),
     .pending           (queue_pending),
     .head_operands     (queue_head_operands),

@@ -512,8 +512,9 @@ module data_cache
     end
   end
 
+  // the line allocation uses the scrub port's clock to balance the scan groups
   cache_fill u_fill (
-    .clk                      (clk),
+    .clk                      (clk_scrub),
     .rst_n                    (rst_n),
     .request                  (fill_request_q),
     .request_line             (fill_request_line),

@@ -563,11 +563,11 @@ module escalante
     .bist_result      (bist_result)
   );
 
-  // memory bist, group 3
+  // memory bist, group 0 to balance the scan groups
   assign macro_fail = {hold_bist_fail, dcache_bist_fail[4], icache_bist_fail[4], dcache_bist_fail[3:0], icache_bist_fail[3:0]};
 
   bist_controller u_bist_controller (
-    .clk        (clk_core_g[3]),
+    .clk        (clk_core_g[0]),
     .rst_n      (rst_sys_n),
     .bist_en    (bist_en_in),
     .macro_fail (macro_fail),
