@@ -3,7 +3,7 @@ module data_cache
   import escalante_pkg::bist_bus_t;
 (
   input  logic                      clk,
-  input  logic                      clk_scrub,
+  input  logic                      clk_fill,
   input  logic                      rst_n,
   input  logic                      scan_en,
 
@@ -512,9 +512,9 @@ module data_cache
     end
   end
 
-  // the line allocation uses the scrub port's clock to balance the scan groups
+  // the line allocation has a clock of its own to balance the scan groups
   cache_fill u_fill (
-    .clk                      (clk_scrub),
+    .clk                      (clk_fill),
     .rst_n                    (rst_n),
     .request                  (fill_request_q),
     .request_line             (fill_request_line),
@@ -562,7 +562,7 @@ module data_cache
   logic [4:0][7:0] macro_addr;
 
   cache_scrub u_scrub (
-    .clk                      (clk_scrub),
+    .clk                      (clk),
     .rst_n                    (rst_n),
     .enable                   (init_done),
     .scrub_valid              (scrub_valid),

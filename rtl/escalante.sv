@@ -422,7 +422,7 @@ module escalante
   // data cache, group 3
   data_cache u_data_cache (
     .clk                (clk_core_g[3]),
-    .clk_scrub          (clk_core_g[0]),
+    .clk_fill           (clk_core_g[0]),
     .rst_n              (rst_cpu_n),
     .scan_en            (scan_en_in),
     .load_valid         (load_valid),
@@ -563,11 +563,11 @@ module escalante
     .bist_result      (bist_result)
   );
 
-  // memory bist, group 0 to balance the scan groups
+  // memory bist, group 3
   assign macro_fail = {hold_bist_fail, dcache_bist_fail[4], icache_bist_fail[4], dcache_bist_fail[3:0], icache_bist_fail[3:0]};
 
   bist_controller u_bist_controller (
-    .clk        (clk_core_g[0]),
+    .clk        (clk_core_g[3]),
     .rst_n      (rst_sys_n),
     .bist_en    (bist_en_in),
     .macro_fail (macro_fail),

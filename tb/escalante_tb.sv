@@ -1405,6 +1405,7 @@ module escalante_tb;
     if (program_exists("miscorrect"))
       miscorrection();
     scrub_under_loads();
+    scrub_poisoned_data_row();
   endtask
 
   // Single errors in four rows of way 0 word 0 are corrected while a loop loads word 0 of another
@@ -1512,6 +1513,63 @@ module escalante_tb;
                        word, memory.read_time(word)));
     expect_counter(REG_CORRECTIONS, 32'd0, "CORRECTIONS after scrubbing clean and poisoned rows");
     $display("scrub of a poisoned loop passed: lines with poisoned words stay valid, and clean rows beside them are left alone");
+  endtask
+
+  // Word 0 of data line A is uncorrectable in memory and is filled as a poisoned word, with check
+  // bit 0 inverted on its way into the macro, so the row then decodes as a single error at d[3].
+  // A poisoned row must still be left alone. Word 0 of line B takes a plain single error, which
+  // the scrubber corrects and counts once.
+  localparam int POISON_ROW_LINE_A = 32'h3200;
+  localparam int POISON_ROW_LINE_B = 32'h3208;
+
+  task automatic scrub_poisoned_data_row();
+    logic [31:0] image [$];
+    logic [31:0] corrections;
+    logic [31:0] cycles;
+    logic [31:0] first_cycles;
+    image = '{op_lui(A0, POISON_ROW_LINE_A >> 12), op_addi(A0, A0, POISON_ROW_LINE_A & 32'hFFF)};
+    push_delay(image, 1000);
+    image.push_back(op_load(WIDTH_WORD, T1, A0, 4));
+    push_delay(image, 600);
+    image.push_back(op_load(WIDTH_WORD, T2, A0, POISON_ROW_LINE_B - POISON_ROW_LINE_A + 4));
+    image.push_back(OP_FENCE);
+    image.push_back(OP_ECALL);
+    while (image.size() < POISON_ROW_LINE_B / 4 + 2)
+      image.push_back(32'h0);
+    image[POISON_ROW_LINE_A / 4 + 1] = 32'h7A6F_0001;
+    image[POISON_ROW_LINE_B / 4] = 32'h7A6F_0002;
+    image[POISON_ROW_LINE_B / 4 + 1] = 32'h7A6F_0003;
+
+    start_words("scrub of a poisoned data row", image, POISON_ROW_LINE_A / 4);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    wait_init_done();
+    wait_bus_idle(2000.0);
+    inject_into(INJECT_DCACHE_DATA, 32'h0000_0001, POISON_ROW_LINE_A / 4, "check bit of a poisoned fill word");
+    inject_into(INJECT_DCACHE_DATA, 32'h0000_0001, POISON_ROW_LINE_B / 4, "check bit of a clean fill word");
+    wait_halted(200_000.0);
+    expect_register(REG_HALT_CAUSE, CAUSE_ECALL, "scrub of a poisoned data row: halt cause");
+
+    // one full pass after the single error was counted
+    write_register(REG_SCRUB_INTERVAL, 32'h1);
+    do begin
+      sample_counters();
+      read_register(REG_CORRECTIONS, corrections);
+      read_register(REG_CYCLES, first_cycles);
+      if (first_cycles > 4 * LOADS_PASS_CYCLES)
+        fail("scrub of a poisoned data row: the single error in line B was never counted");
+    end while (corrections == 0);
+    do begin
+      sample_counters();
+      read_register(REG_CORRECTIONS, corrections);
+      read_register(REG_CYCLES, cycles);
+    end while (cycles - first_cycles < LOADS_PASS_CYCLES && corrections == 1);
+    if (corrections != 1)
+      fail($sformatf("scrub of a poisoned data row: CORRECTIONS is %0d, expected 1 for the single error in line B alone",
+                     corrections));
+    if (memory.read_count(POISON_ROW_LINE_A / 4) != 1)
+      fail($sformatf("scrub of a poisoned data row: line A read %0d times from memory, expected once",
+                     memory.read_count(POISON_ROW_LINE_A / 4)));
+    $display("scrub of a poisoned data row passed: a poisoned word that decodes as a single error is left as stored");
   endtask
 
   // The walk reads row 4 of instruction data macro 0 as its fifth access, and each access is
@@ -1895,14 +1953,19 @@ module escalante_tb;
 
   // Every data macro reads bit 5 inverted, so each partial drain meets a single error in its old
   // word and takes a repair replay. The repeated drain must merge over the repaired word, or the
-  // drains replay without end and the program never halts.
+  // drains replay without end and the program never halts. In repair_queue the repaired words
+  // enter behind word stores that loads hold in the write queue, and a repaired word must free no
+  // held store.
   task automatic stuck_word_bit_drains();
-    set_macro_fault(KIND_CACHE_DATA, '0, '0, 64'h20);
-    start_program("drain_mix");
-    write_register(REG_SCRUB_INTERVAL, 32'h0);
-    wait_halted(1_000_000.0);
-    clear_macro_fault();
-    check_program("drain_mix");
+    string programs [2] = '{"drain_mix", "repair_queue"};
+    foreach (programs[index]) begin
+      set_macro_fault(KIND_CACHE_DATA, '0, '0, 64'h20);
+      start_program(programs[index]);
+      write_register(REG_SCRUB_INTERVAL, 32'h0);
+      wait_halted(1_000_000.0);
+      clear_macro_fault();
+      check_program(programs[index]);
+    end
     $display("inverted word bit under partial drains passed: every byte and halfword store took one repair and kept its bytes");
   endtask
 
@@ -1969,6 +2032,8 @@ module escalante_tb;
     cache_fatal_errors();
     run_program("forward_verify", 500_000.0);
     $display("loads of held bytes 0 to 10 instructions after the store passed");
+    run_program("allocation_loads", 500_000.0);
+    $display("loads of a dirty line during the allocations of store misses passed");
     sample_in_reset();
     watchdog_ns = $realtime + 12_000_000.0;
     tag_column_faults();

@@ -1,0 +1,83 @@
+# loads that hit while a store's line allocation is pending
+#
+# Line P is loaded and made dirty first. Each round stores a word into a new line of another set,
+# whose drain misses and allocates that line, and then loads both words of P twelve times. The
+# loads are answered with a miss until the allocation has ended, and must then return P's stored
+# words. The new lines and P are summed again at the end.
+    .set ROUNDS, 8
+
+start:
+    la s0, begin_signature
+    la a0, line_p
+    la a1, new_lines
+    lw t1, 0(a0)
+    li t0, 0x5A5A0F01
+    sw t0, 0(a0)
+    li t0, 0x0F0F5A02
+    sw t0, 4(a0)
+    fence
+
+    li a3, ROUNDS
+    li s1, 0
+    li t0, 0x13579BDF
+round:
+    addi t0, t0, 0x3D
+    sw t0, 0(a1)
+    .rept 12
+    lw t1, 0(a0)
+    lw t2, 4(a0)
+    add s1, s1, t1
+    xor s1, s1, t2
+    .endr
+    addi a1, a1, 8
+    addi a3, a3, -1
+    bnez a3, round
+    sw s1, 0(s0)
+
+# new lines and P again
+    fence
+    la a1, new_lines
+    li a3, ROUNDS
+    li s1, 0
+sum_lines:
+    lw t1, 0(a1)
+    lw t2, 4(a1)
+    add s1, s1, t1
+    xor s1, s1, t2
+    addi a1, a1, 8
+    addi a3, a3, -1
+    bnez a3, sum_lines
+    sw s1, 4(s0)
+    lw t1, 0(a0)
+    sw t1, 8(s0)
+    lw t2, 4(a0)
+    sw t2, 12(s0)
+
+# evict the signature with two other lines of its set
+    fence
+    li t2, 2048
+    add t3, s0, t2
+    lw t6, 0(t3)
+    lw t6, 8(t3)
+    add t3, t3, t2
+    lw t6, 0(t3)
+    lw t6, 8(t3)
+    ecall
+
+    .org 0x1000
+begin_signature:
+    .zero 16
+end_signature:
+    .org 0x1400
+line_p:
+    .word 0x11111111, 0x22222222
+    .org 0x1800
+    .zero 16
+    .org 0x2000
+    .zero 16
+    .org 0x2100
+new_lines:
+    .word 0x30000001, 0x30000002, 0x30000003, 0x30000004
+    .word 0x30000005, 0x30000006, 0x30000007, 0x30000008
+    .word 0x30000009, 0x3000000A, 0x3000000B, 0x3000000C
+    .word 0x3000000D, 0x3000000E, 0x3000000F, 0x30000010
