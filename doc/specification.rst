@@ -876,23 +876,24 @@ floorplan, so its shift tree stays compact.
 Group  Units                                                       Region
 =====  ==========================================================  ============================
 0      fetch, instruction cache, scrubber, SPI, bus interface,     west and north
-       data cache scrub port and line allocation, BIST controller
+       data cache line allocation
 1      D buffer, register file, execute, commit control,           centre
        hold-buffer entry address and byte-enable flops
 2      M1 to W, re-execution queue, repeat unit                    centre, toward the southeast
-3      hold-buffer match, select and drain, data cache             south and east
+3      hold-buffer match, select and drain, data cache with its    south and east
+       scrub port, BIST controller
 =====  ==========================================================  ============================
 
 The groups are balanced to within 5% by moving whole register banks across a
 group boundary, which is why the hold buffer's entry flops and commit control
 run on the group 1 clock, the repeat unit on the group 2 clock, and the data
-cache's scrub port, its line allocation and the BIST controller on the group 0
-clock. Release 1.0's moves took the groups from 1,701, 1,673, 1,991 and 1,925
-flops (a spread of 19%) to 1,833, 1,827, 1,836 and 1,793 (2.5%), as the run
-record "Scan groups balanced" shows. The restructured cones of release 1.1 left
-1,834, 2,047, 1,924 and 2,094 (14.2% between chains), and moving the repeat
-unit from group 1 to group 2, and the line allocation and the BIST controller
-from group 3 to group 0, rebalances them.
+cache's line allocation on the group 0 clock. Release 1.0's moves took the
+groups from 1,701, 1,673, 1,991 and 1,925 flops (a spread of 19%) to 1,833,
+1,827, 1,836 and 1,793 (2.5%), as the run record "Scan groups balanced" shows.
+The restructured cones of release 1.1 left 1,834, 2,047, 1,924 and 2,094 flops
+(chains 14.2% apart). Release 1.1 moves the repeat unit from group 1 to group 2,
+the line allocation (about 240 flops with the write-back data) from group 3 to
+group 0, and the scrub port (about 90 flops) from group 0 back to group 3.
 
 Floorplan and clocking
 ----------------------
