@@ -1405,6 +1405,18 @@ flight, or else over the line. It writes them in order and answers each with
 allocation, which waits until no drain is past its lookup, writes back a dirty
 victim, waits for the acknowledge and then for the fill data.
 
+A run of the message model may have one correctable error in place of the
+disagreeing repeats. A load's lookup can find it in the tag entry that the load
+would hit, whose raw tag then matches no word. The load is retried, the
+corrected entries of the set are copied into the tag correction buffer, and
+every lookup takes its way from the buffer until a tag write (a fill or a
+drain's dirty rewrite) empties it. The entry keeps its error until its own half
+is written, so a later lookup replays again. A partial drain that reads its old
+word from the line can find the error in that word. The drain is then squashed,
+and the corrected word enters the write path ahead of it, with no tag write and
+no ``drain_done``. The repeated drain merges over that word while it is in
+flight, or over the rewritten line after it.
+
 A message that its receiver does not expect is an error: ``drain_done`` when the
 oldest entry has no drain outstanding, a commit of an entry that is not held, a
 rewind over a committed entry, and a write acknowledge or fill data that no
@@ -1412,7 +1424,8 @@ allocation waits for. The memory system is also checked in every state. The
 external memory, overlaid with the cached line, the drains in flight and the
 committed entries in order, must equal the reference memory. A state from which
 no step is possible must be a finished run, and a load may be retried at most
-four times in a row.
+eight times in a row. While the buffer holds the set, its entries must equal the
+entries of the lines.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1459,21 +1472,27 @@ data cache                  2 drains, 1 allocation          2 accepted drains, 1
                                                             of extra latency
 drain queue                 none                            2
 repeat faults               2                               2
-states                      4,942,233                       3,633,967
-rules fired                 15,232,838                      7,858,063
-run time, 2 threads         119 s                           110 s
+correctable errors          1 tag entry or old word, in     none
+                            a run without repeat faults
+states                      7,614,472                       3,633,967
+rules fired                 23,408,113                      7,858,063
+run time, 2 threads         257 s                           143 s
 ==========================  ==============================  ==============================
 
 Left out
 ~~~~~~~~
 
 The message model has no timing. It leaves out halts other than the alarm,
-SEC-DED errors, poison and the refetch of clean lines, the scrubber, FENCE,
+uncorrectable errors, poison and the refetch of clean lines, the scrubber, FENCE,
 misaligned and out-of-range accesses, and the instruction cache's share of the
 bus. Its lookup and merge are one step, so the squash of younger drains behind a
 miss is not exercised. Its runs start from an empty cache and have at most four
 accesses. A run of five accesses explored 12.1 million states in 577 s on one
-thread without an error.
+thread without an error, before correctable errors were added. Its correctable
+tag error is in the entry that the load would hit and reads as a miss, never as
+a hit on another line. A run with a correctable error and up to two disagreeing
+repeats did not end within 600 s (16.9 million states), so a run has one or the
+other.
 
 The pipeline model leaves out the inside of the data cache (allocation,
 write-back and the in-flight merge, which the message model covers), register
@@ -1515,7 +1534,16 @@ No access reached W without its repeat outcome, so the withholding rule of
 section Repeat keeps every outcome in time, and the retry from W remains a
 safety net only. A load can be retried several times in a row, because the
 allocation for an older drain may evict the line that the load's own miss
-brought in. No load needed more than four retries in a row.
+brought in. No load needed more than four retries in a row without a correctable
+error. A tag error adds replays, because every tag write empties the buffer
+while the macro row keeps its error, and a bound of six retries was exceeded.
+Eight holds.
+
+Two broken copies of the message model confirm that the replays are checked.
+With the corrected word written after the drain's bytes instead of ahead of
+them, the data check fails after 1,422 states. With the repeated load taking its
+way from the raw entry instead of the buffer, the load misses on a line that is
+present, and the retry bound fails after about a million states.
 
 Rumur's liveness check was not used, because its fixpoint pass after the
 exploration took far longer than the exploration itself at these sizes. Progress

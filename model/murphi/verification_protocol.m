@@ -7,7 +7,7 @@ const
   DRAINS: 2;
   FAULTS: 2;
   OPERATIONS: 4;
-  RETRIES: 4;
+  RETRIES: 8;
 
 type
   word_t: 0..WORDS-1;
@@ -18,8 +18,8 @@ type
   count_t: 0..WINDOW;
   entry_t: 0..HOLD-1;
   hold_count_t: 0..HOLD;
-  drain_t: 0..DRAINS-1;
-  drain_count_t: 0..DRAINS;
+  drain_t: 0..DRAINS;
+  drain_count_t: 0..DRAINS+1;
   enables_t: array [byte_t] of boolean;
   value_t: array [byte_t] of bit_t;
 
@@ -39,9 +39,9 @@ type
     data: value_t;
   end;
 
-  -- a drain accepted by the data cache, from lookup to the macro write
+  -- a drain accepted by the data cache, from lookup to the macro write, or a corrected old word
   drain_entry_t: record
-    stage: enum { ACCEPTED, MERGED };
+    stage: enum { ACCEPTED, MERGED, REPAIR };
     word: word_t;
     enables: enables_t;
     data: value_t;
@@ -54,6 +54,14 @@ type
     dirty: boolean;
     word: word_t;
     data: value_t;
+    tag_upset: boolean;
+    word_upset: boolean;
+    flipped: byte_t;
+  end;
+
+  tag_copy_t: record
+    valid: boolean;
+    word: word_t;
   end;
 
   message_t: record
@@ -86,6 +94,8 @@ var
   drain_count: drain_count_t;
   done_pending: drain_count_t;
   lines: array [way_t] of line_t;
+  buffered: boolean;
+  buffer: array [way_t] of tag_copy_t;
   next_victim: way_t;
   fill_state: enum { IDLE, QUIET, WRITE_BACK_WAIT, FILL_WAIT };
   fill_word: word_t;
@@ -123,6 +133,112 @@ begin
   return 2;
 end;
 
+-- raw compare, or the corrected entries while the buffer holds the set
+function lookup_way(w: word_t): 0..2;
+begin
+  for v: way_t do
+    if buffered then
+      if buffer[v].valid & buffer[v].word = w then
+        return v;
+      endif;
+    elsif lines[v].valid & !lines[v].tag_upset & lines[v].word = w then
+      return v;
+    endif;
+  endfor;
+  return 2;
+end;
+
+function tag_replay(): boolean;
+begin
+  return !buffered & (lines[0].tag_upset | lines[1].tag_upset);
+end;
+
+procedure capture_tags();
+begin
+  buffered := true;
+  for v: way_t do
+    buffer[v].valid := lines[v].valid;
+    if lines[v].valid then
+      buffer[v].word := lines[v].word;
+    else
+      undefine buffer[v].word;
+    endif;
+  endfor;
+end;
+
+-- a tag half is encoded from the writer's own address, so its upset is gone
+procedure tag_write(v: way_t);
+begin
+  buffered := false;
+  undefine buffer;
+  lines[v].tag_upset := false;
+end;
+
+procedure clear_line(v: way_t);
+begin
+  undefine lines[v];
+  lines[v].valid := false;
+  lines[v].tag_upset := false;
+  lines[v].word_upset := false;
+end;
+
+function raw_word(v: way_t): value_t;
+var
+  value: value_t;
+begin
+  value := lines[v].data;
+  if lines[v].word_upset then
+    value[lines[v].flipped] := 1 - value[lines[v].flipped];
+  endif;
+  return value;
+end;
+
+function partial(d: drain_t): boolean;
+begin
+  return exists b: byte_t do !drains[d].enables[b] endexists;
+end;
+
+-- a partial drain that would read its old word from the macro
+function reads_old_word(d: drain_t): boolean;
+var
+  v: 0..2;
+begin
+  v := lookup_way(drains[d].word);
+  if tag_replay() | v = 2 | !partial(d) then
+    return false;
+  endif;
+  for i: drain_t do
+    if i < d & drains[i].word = drains[d].word then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- the corrected word takes a place in the write path that a drain would otherwise hold
+function word_upset_allowed(d: drain_t): boolean;
+begin
+  if faults_left != FAULTS | drain_count > DRAINS | !reads_old_word(d) then
+    return false;
+  endif;
+  return !lines[lookup_way(drains[d].word)].word_upset;
+end;
+
+-- a correctable tag error in the entry that a load would hit, which then matches no word
+function tag_upset_allowed(store: boolean; w: word_t; upset: boolean): boolean;
+begin
+  return !upset | !store & fill_state = IDLE & faults_left = FAULTS & cache_way(w) != 2
+    & !lines[cache_way(w)].tag_upset;
+end;
+
+procedure apply_tag_upset(w: word_t; upset: boolean);
+begin
+  if upset then
+    lines[cache_way(w)].tag_upset := true;
+    faults_left := 0;
+  endif;
+end;
+
 -- the word as the memory system will deliver it once every committed store has drained
 function visible(w: word_t; b0: byte_t): bit_t;
 var
@@ -137,7 +253,7 @@ begin
   for d: drain_t do
     if d < drain_count & drains[d].word = w then
       for b: byte_t do
-        if drains[d].stage = MERGED then
+        if drains[d].stage != ACCEPTED then
           value[b] := drains[d].merged[b];
         elsif drains[d].enables[b] then
           value[b] := drains[d].data[b];
@@ -288,14 +404,17 @@ begin
       endif;
     endfor;
 
-    v := cache_way(o.word);
-    if !covered | needs_cache & (fill_state != IDLE | v = 2) then
+    v := lookup_way(o.word);
+    if tag_replay() & fill_state = IDLE | !covered | needs_cache & (fill_state != IDLE | v = 2) then
       if retries = RETRIES then
         error "a load is retried without end";
       endif;
       retries := retries + 1;
     endif;
-    if !covered then
+    if tag_replay() & fill_state = IDLE then
+      capture_tags();
+      flush_after(s);
+    elsif !covered then
       wait_drain := true;
       flush_after(s);
     elsif needs_cache & (fill_state != IDLE | v = 2) then
@@ -340,9 +459,10 @@ begin
   drain_count := 0;
   done_pending := 0;
   for v: way_t do
-    undefine lines[v];
-    lines[v].valid := false;
+    clear_line(v);
   endfor;
+  buffered := false;
+  undefine buffer;
   next_victim := 0;
   issued := 0;
   retries := 0;
@@ -359,13 +479,14 @@ begin
 end;
 
 -- issue a new load or store, which executes at once
-ruleset store: boolean; w: word_t; pattern: 1..3; mark: boolean do
+ruleset store: boolean; w: word_t; pattern: 1..3; mark: boolean; upset: boolean do
 rule "issue"
   !halted & !wait_miss & !wait_drain & operation_count < WINDOW & issued < OPERATIONS
   & (operation_count = 0 | operations[operation_count - 1].phase != WAITING)
   & (!store | hold_count < HOLD & w != WORDS - 1 & pattern != 2)
   & (store | pattern != 1 & (w != WORDS - 1 | pattern = 3))
   & (!mark | store & !marked)
+  & tag_upset_allowed(store, w, upset)
 ==>
 var
   s: slot_t;
@@ -388,18 +509,23 @@ begin
     marked := true;
   endif;
   operations[s].phase := WAITING;
+  apply_tag_upset(w, upset);
   execute(s);
 end;
 end;
 
 -- a retried or replayed instruction is fetched again
+ruleset upset: boolean do
 rule "reissue"
   !halted & !wait_miss & !wait_drain & operation_count > 0
   & operations[operation_count - 1].phase = WAITING
   & (!operations[operation_count - 1].is_store | hold_count < HOLD)
+  & tag_upset_allowed(operations[operation_count - 1].is_store, operations[operation_count - 1].word, upset)
 ==>
 begin
+  apply_tag_upset(operations[operation_count - 1].word, upset);
   execute(operation_count - 1);
+end;
 end;
 
 rule "miss resolved"
@@ -531,30 +657,65 @@ begin
 end;
 
 -- data cache lookup and merge, in order, where a partial word still in flight takes the youngest copy
-ruleset d: drain_t do
+ruleset d: drain_t; upset: boolean do
 rule "drain lookup"
-  d < drain_count & drains[d].stage = ACCEPTED & (d = 0 | drains[d - 1].stage = MERGED)
+  d < drain_count & drains[d].stage = ACCEPTED & (d = 0 | drains[d - 1].stage != ACCEPTED)
   & fill_state = IDLE
+  & (!upset | word_upset_allowed(d))
 ==>
 var
   v: 0..2;
   forward: boolean;
   old: value_t;
+  word: word_t;
+  i: drain_t;
 begin
-  alias n: drains[d] do
-  v := cache_way(n.word);
-  if v = 2 then
-    start_fill(n.word);
+  v := lookup_way(drains[d].word);
+  -- the flipped bit is placed in a byte that the drain does not write, the only byte a raw merge would keep
+  if upset then
+    lines[v].word_upset := true;
+    for b: byte_t do
+      if !drains[d].enables[b] then
+        lines[v].flipped := b;
+      endif;
+    endfor;
+    faults_left := 0;
+  endif;
+
+  -- a tag replay squashes this drain and every younger one, which are still accepted here
+  if tag_replay() then
+    capture_tags();
+  elsif v = 2 then
+    start_fill(drains[d].word);
+  elsif reads_old_word(d) & lines[v].word_upset then
+    -- corrected word ahead of the squashed drain
+    word := drains[d].word;
+    for k: drain_t do
+      i := DRAINS - k;
+      if i > d & i <= drain_count then
+        drains[i] := drains[i - 1];
+      endif;
+    endfor;
+    undefine drains[d];
+    drains[d].stage := REPAIR;
+    drains[d].word := word;
+    drains[d].way := v;
+    drains[d].merged := lines[v].data;
+    for b: byte_t do
+      drains[d].enables[b] := true;
+    endfor;
+    drain_count := drain_count + 1;
   else
+    alias n: drains[d] do
     forward := false;
-    for i: drain_t do
-      if i < d & drains[i].word = n.word then
+    for j: drain_t do
+      if j < d & drains[j].word = n.word then
         forward := true;
-        old := drains[i].merged;
+        old := drains[j].merged;
       endif;
     endfor;
     if !forward then
-      old := lines[v].data;
+      old := raw_word(v);
     endif;
     for b: byte_t do
       if n.enables[b] then
@@ -569,13 +730,14 @@ begin
     for b: byte_t do
       n.enables[b] := true;
     endfor;
+    endalias;
   endif;
-  endalias;
 end;
 end;
 
+-- a repair rewrites the word only, with no tag write and no drain_done
 rule "drain write"
-  drain_count > 0 & drains[0].stage = MERGED
+  drain_count > 0 & drains[0].stage != ACCEPTED
 ==>
 begin
   alias n: drains[0] do
@@ -583,9 +745,17 @@ begin
     error "drain write: line gone";
   endif;
   lines[n.way].data := n.merged;
-  lines[n.way].dirty := true;
-
+  lines[n.way].word_upset := false;
+  undefine lines[n.way].flipped;
+  if n.stage = MERGED then
+    if !lines[n.way].dirty then
+      tag_write(n.way);
+      lines[n.way].dirty := true;
+    endif;
+    done_pending := done_pending + 1;
+  endif;
   endalias;
+
   for i: drain_t do
     if i + 1 < drain_count then
       drains[i] := drains[i + 1];
@@ -593,7 +763,6 @@ begin
   endfor;
   drain_count := drain_count - 1;
   undefine drains[drain_count];
-  done_pending := done_pending + 1;
 end;
 
 -- allocation waits until no drain is past its lookup
@@ -626,8 +795,7 @@ begin
       bus.data := memory[fill_word];
       fill_state := FILL_WAIT;
     endif;
-    undefine lines[v];
-    lines[v].valid := false;
+    clear_line(v);
   endif;
 end;
 
@@ -658,6 +826,7 @@ begin
     lines[v].dirty := false;
     lines[v].word := fill_word;
     lines[v].data := bus.data;
+    tag_write(v);
     fill_state := IDLE;
     undefine fill_word;
     undefine bus;
@@ -712,3 +881,9 @@ invariant "the memory system holds every committed store"
 
 invariant "one copy of a line"
   !(lines[0].valid & lines[1].valid & lines[0].word = lines[1].word);
+
+invariant "the tag buffer holds the entries of the set"
+  buffered & fill_state = IDLE ->
+    forall v: way_t do
+      buffer[v].valid = lines[v].valid & (lines[v].valid -> buffer[v].word = lines[v].word)
+    endforall;
