@@ -80,6 +80,12 @@ F38    make signoff, clean checkout ee7ef24  global route    --        --       
 F37l   F39's round, locked legalization      design rules    -0.544    -39.31     --       37        --         --
 F39    make signoff, clean checkout 70b62e9  signed off      -0.644    -44.09     +0.026   37        0          64.0%
 F40    make signoff, clean checkout 1ac9af1  signed off      -0.512    -16.51     +0.027   37        0          64.0%
+F40r   make grt, clean checkout 1ac9af1      global route    -0.58     --         --       0 (37)    --         51.9%
+F41    make signoff, clean checkout c835eec  global route    -1.093    --         --       0         --         --
+F42    make signoff, clean checkout c835eec  synthesis       --        --         --       --        --         --
+F43    make signoff, clean checkout 2b8efbb  repair round    +0.11     0          --       0         --         54.6%
+F44    make signoff, clean checkout 7231115  repair round    -0.068    --         --       0         --         52.0%
+F45p   make place, commit 8219476            placed          +0.163    0          -0.609   --        --         52.0%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -162,6 +168,20 @@ F37l the first hold session and the design-rule session with every unchanged cel
 F38 is ``make signoff`` on a clean checkout of ee7ef24, stopped in global routing. F39 and
 F40 are ``make signoff`` on clean checkouts of 70b62e9 and 1ac9af1, run side by side.
 
+F40r is F40's placement, tree and global route rebuilt with ``make grt`` on a clean checkout of
+1ac9af1 with 4 threads, for the cone measure; its figures repeat F40's (its overflow is the
+global router's, with F40's 37 congestion-report GCells in brackets). F41 is ``make signoff``
+on a clean checkout of c835eec, the restructured cones, which ended at global route when its
+machine was shut down; its figures are the stage's (+0.136 ns after the tree). F42, the same
+commit again, was stopped in synthesis for the adder change. F43 is ``make signoff`` on a
+clean checkout of 2b8efbb: its route stage stopped at decap insertion (PSM-0093), went on from
+the global route with cf75667 (the stages before it do not read the changed script), and was
+stopped in its repair round when the core was resized; its figures are global route's by the
+cone measure (+0.305 ns after the tree), its area is the start utilization. F44 is ``make
+signoff`` on a clean checkout of 7231115 with the resized core. Its row holds the repair round's
+guard after the design-rule session, because its sign-off had not ended when it was written. F45p is 8219476, the scan groups
+rebalanced, placed with 4 threads and checked by the floorplan check; its hold is before repair.
+
 Records
 -------
 
@@ -194,4 +214,5 @@ F33, F33r, F33v, F34              The clock tree in the repair round, SRAM input
 F35, F36, F37                     Registers on the tree's trunks, the design-rule session in the guard, and the closing correlation
 F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
 F40g                              Congestion at the data cache macros' clock chains
+F40r, F41, F43, F44, F45p         Logic cones restructured in the RTL
 ================================  ========================================

@@ -7,54 +7,52 @@ when both executions agree. Caches, held stores and external memory carry a (39,
 The chip is one flat level: 91 pads, eleven SRAM macros and an L-shaped core whose northeast corner
 holds the analog group's dose monitor and power-on reset.
 
-<img src="runs/routed_run40.png" width="400" alt="routed layout of flow run 40">
+<img src="runs/routed.png" width="400" alt="routed layout of flow run 44">
 
-The picture is the routed database of flow run 40. The instruction cache stack is on the west
-edge and the data cache stack on the east edge below the reserved corner.
+The picture is the routed database of flow run 44, the release 1.1 build. The instruction cache
+stack is on the west edge and the data cache stack on the east edge below the reserved corner.
 
 ## Targets
 
-The design is **not signed off**. Two items stay open in `signoff/pending`: setup at the slow
-corner, and the routing check's `tool:` row, which is a fault of the check. Flow run 40 is
-`make signoff` on a clean checkout of commit 1ac9af1.
+The design is **not signed off**. The sign-off of flow run 44 had not ended when this table was written, and its figures are those of the stages before it. Flow run 44 is `make signoff` on a clean checkout of commit 7231115. Commit
+8219476 moves three register banks across the scan groups and was checked through placement
+only (flow run 45p).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | -0.512 ns on 160 endpoints, typical corner met | flow run 40 | 1ac9af1 |
-| recovery | 0 ns | met | flow run 40 | 1ac9af1 |
-| hold, every mode and corner | 0 ns | met | flow run 40 | 1ac9af1 |
-| slew, capacitance, fanout | none over | none | flow run 40 | 1ac9af1 |
-| clock-pin slew at typical | none over | met | flow run 40 | 1ac9af1 |
-| antennas | none | none | flow run 40 | 1ac9af1 |
-| DRC, LVS | clean | clean | flow run 40 | 1ac9af1 |
-| global-route overflow | 0 | 37 GCells | flow run 40 | 1ac9af1 |
-| clock skew, own check, slow corner | 0.6 ns | clk_core 0.537 ns | flow run 40 | 1ac9af1 |
-| static IR drop at 1.25 times peak, functional | 2% per rail (1.6% at peak) | 0.82% | flow run 40 | 1ac9af1 |
-| power, functional | (no limit) | 98.2 mW | flow run 40 | 1ac9af1 |
-| sign-off in every mode | SIGNOFF PASS | not passed, setup and the routing check's `tool:` row open | flow run 40 | 1ac9af1 |
-| store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 1da475d |
-| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | -- |
-| cells | about 32,000 (ceiling 64,000) | 37,938 logic cells and 7,310 flip-flops after synthesis | flow run 23 | 6de42c4 |
-| hold-buffer depth | 16 to 48 after trial synthesis | 16 (38,122 / 41,171 / 43,901 cells at 16 / 32 / 48) | flow run 13 | -- |
-| starting utilization of the L | 52% | 51.9% at floorplan, 58.9% placed, 63.8% routed | flow run 25 | 56dba2b |
-| scan chains | eight, within 5% | 896 to 924 flops, 3.1% | flow run 25 | 56dba2b |
-| shift simulation and memory BIST on the final netlist | pass | eight of eight chains flushed, BIST done 18.4 us after `bist_en` rose with `bist_fail` 0 | flow run 25 | 56dba2b |
-| hold-fix cell area | under 8% of cell area | 1.50% | flow run 25 | 56dba2b |
+| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | -0.068 ns after the repair round's design-rule session, on the round's own extraction | flow run 44 | 7231115 |
+| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.29 ns, 19 cones and 123 endpoints under +0.6 ns | flow run 44 | 7231115 |
+| setup at global route (cone measure) | +0.2 ns | -0.02 ns | flow run 44 | 7231115 |
+| hold, every mode and corner | 0 ns | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| slew, capacitance, fanout | none over | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| antennas | none | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| DRC, LVS | clean | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| global-route overflow | 0 | 0, no congested GCell | flow run 44 | 7231115 |
+| clock skew, own check | 0.6 ns per domain and shift group | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| power, functional | (no limit) | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| sign-off in every mode | SIGNOFF PASS | not passed, the sign-off had not ended | flow run 44 | 7231115 |
+| store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 8219476 |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 8219476 |
+| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 18 of 20 (four survivors, below) | `make function` | 8219476 |
+| cells | about 32,000 (ceiling 64,000) | 45,035 cells with 7,906 flip-flops at floorplan | flow run 44 | 7231115 |
+| starting utilization of the L | 52% | 52.0% at floorplan, 59.3% placed | flow run 45p | 8219476 |
+| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% (flow run 44: 901 to 1,063, 18.0%) | flow run 45p | 8219476 |
+| shift simulation and memory BIST on the final netlist | pass | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| hold-fix cell area | under 8% of cell area | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
 
 ## Releases
 
-Release 1.0 is commit 19910f9. Flow run 25 built its layout, hand-off views and sign-off in one
-`make signoff` of 3 hours 53 minutes on a clean checkout of 56dba2b. It is not signed off, and
-`signoff run --release` was not run. Open at release were setup at the slow corner (-0.878 ns on
-107 endpoints), hold in shift and capture at the fast corner, slew on 63 pins, capacitance on one
-SRAM output, fanout on two clock buffers, 54 antenna violations, one Metal2 density window and the
-routing check's fault. The hand-off views and the integration notes are those of flow run 25.
+Release 1.0 is commit 19910f9, built by flow run 25 (`make signoff` of 3 hours 53 minutes on a
+clean checkout of 56dba2b). It was not signed off: setup missed by 0.878 ns at the slow corner,
+with hold, slew, antenna and density misses besides, and `signoff run --release` was not run.
 
-Release 1.1 is in progress. The long register-to-register cones that miss setup at the slow
-corner are restructured in the RTL so that setup closes. The release also addresses the
-global-route overflow at the east stack's clock pins, and the repair round is judged again on the
-new design. The flow's changes since release 1.0, flow runs 25 to 40 side by side and the release
-1.0 targets are in [Release history](runs/history.rst).
+Release 1.1 restructures the long register-to-register cones in the RTL (hits from the raw tag
+with correction replays, one-hot operand selects and an adder per consumer in execute, prefix
+adders kept through mapping), resizes the core for the larger logic and rebalances the scan
+groups. Its build is flow run 44, whose sign-off had not ended when these notes were written. The release notes, the cone tables and the flow runs since release 1.0
+are in [Release history](runs/history.rst) and [Logic cones restructured in the
+RTL](runs/backend_17_logic_cones.rst).
 
 ## Tools and commands
 
@@ -96,18 +94,14 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 ## Known weaknesses
 
-- Setup misses at the slow corner by 0.512 ns (flow run 40), register to register through about 20 gates, worst the data cache's tag decode into the fill state. Sizing alone stops there.
-- Each repair session's reroute gives its torn-up nets whatever GCells remain, without regard to timing.
-- Clock skew is met on flow run 40 but was missed on flow run 34 (0.609 ns), when a register moved off a routed trunk. The tree step now moves such registers before routing.
-- Placement estimates read some SRAM-pin nets a third as long as their routes. A pin just under its limit is not buffered, so a later reroute beside it could take it over.
-- Antenna diodes count as loads in OpenSTA's fanout report but not in the sign-off's.
-- Eight register clock pins stay on nets above the `clk_core` tree's leaves, with no leaf of their own tree within 150 um.
+- Setup at the slow corner was -0.068 ns after the repair round's design-rule session of flow run 44, on the round's own extraction.
+- The margins before routing are short of the targets: +0.29 ns after the tree and -0.02 ns at global route (flow run 44). The cones left start at SRAM outputs, at `dcache_init_done` and `load_valid`, and at the hold buffer's copy of its macro's row into `bypass_value`.
+- Flow run 44 is commit 7231115. The scan group rebalance of 8219476 was placed and checked, not routed or signed off, and flow run 44's chains are 18% apart.
+- Four mutants survive: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test) are equivalent, and 23's argument is asserted in every bench run; 91 (the repair flag of the write queue's head slot) and 100 (loads during a pending allocation) are not caught by the directed runs written for them.
+- The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run.
+- The cell count (45,035) is above the plan's estimate of 32,000.
 - The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check.
-- The four SRAM wrappers repeat the same BIST comparator code.
-- One mutant survives (the M2 ownership test in commit control inverted), and it is equivalent.
-- A host write of `INJECT_CTRL` whose last SPI edge lands in the cycle in which the repeat takes an armed fault is lost.
-- A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 4.0 ns, because the test constraints time scan inputs from the shift clock buffers inside the chip.
 - `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound is dropped with a warning.
-- The bench's faulty-macro runs fault every macro of one size at once.
-- The Murphi models were written alongside the RTL of the hold buffer and queue, not before it.
-- The cell count is above the plan's estimate of 32,000 at the smallest allowed hold-buffer depth.
+- A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 4.0 ns, because the test constraints time scan inputs from the shift clock buffers inside the chip.
+- A host write of `INJECT_CTRL` whose last SPI edge lands in the cycle in which the repeat takes an armed fault is lost.
+- The full list, with the older items, is in [Release history](runs/history.rst).
