@@ -1269,15 +1269,16 @@ Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
-of seven sessions, each with one corner and one set of constraints, repairs
+of six sessions, each with one corner and one set of constraints, repairs
 setup by sizing and hold at the slow corner, then hold at the fast corner with
 the functional constraints and with the shift constraints, then the design
 rules at the slow corner, then the pin limits on extracted parasitics at the
-slow corner, then hold at the fast corner once more with the shift
-constraints, and last the pin limits again; the router reconnects what each
-session moved. A second functional hold session found nothing to repair on
-flow run 40 and was removed. What each session repaired on flow run 44 is
-given in the table below.
+slow corner, and last hold at the fast corner once more with the shift
+constraints; the router reconnects what each session moved. A second
+functional hold session found nothing to repair on flow run 40, and a second
+pin-limit session after the last hold session found nothing on flow run 44,
+so both were removed. What each session repaired on flow run 44 is given in
+the table below.
 
 =======  ===================  ===================================================
 Session  Corner, constraints  Repaired on flow run 44 (setup at the slow corner
@@ -1292,12 +1293,13 @@ drv      slow, flow           9 cells resized, 91 buffers on 69 nets, 40 antenna
 pins     slow, flow           24 SRAM input nets buffered beside their macro,
                               slew misses 239 to 39 by the session's estimate,
                               -0.068 to -0.061 ns
-hold     fast, shift          not ended when this table was written
-pins     slow, flow           not ended when this table was written
+hold     fast, shift          1 hold buffer (worst hold +0.025 to +0.050 ns)
+(pins)   slow, flow           nothing (0 nets), -0.0615 ns before and after;
+                              removed from the round
 =======  ===================  ===================================================
 
-Every session kept on flow run 44 changed the database, so none was removed on
-that run's evidence. The round's guard writes these figures to ``guard.txt``. In every session only the cells that it adds, resizes or moves
+The round's guard writes these figures to ``guard.txt``. The round ended at
+-0.0615 ns on its own extraction. In every session only the cells that it adds, resizes or moves
 are legalized, and every other cell stays locked, so that the session tears up
 only the nets that it changes. Flow runs to 39 locked only the clock tree's
 cells (since a tree cell that moves tears up two clock nets, and one leaf

@@ -31,10 +31,11 @@ grt: cts
 # repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
-# The second functional hold session found no violation on flow run 40 and is left out; the
-# second shift one added a delay cell there, and the second pin-limit session a buffer.
+# The second functional hold session found no violation on flow run 40, and the second
+# pin-limit session none on flow run 44, so both are left out; the second shift one added a
+# delay cell on both runs.
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  pins:slow:flow.sdc hold:fast:shift.sdc pins:slow:flow.sdc
+  pins:slow:flow.sdc hold:fast:shift.sdc
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
