@@ -100,13 +100,18 @@ worst slack at global route                -0.58 ns        -0.02 ns
 global-route overflow, congested GCells    0, 37           0, 0
 repair round, extracted, before            -0.742 ns       -0.583 ns
 after the setup session                    -0.518 ns       -0.046 ns
+sign-off, slow corner, func                -0.512 ns       -0.061 ns
+endpoints missing at sign-off              160             1
 =========================================  ==============  ==============
 
 The repair round's figures are its own extraction at the slow corner, as its guard writes
 them; flow run 40's are from its record. The route itself still costs setup: the worst
 cone at global route is the hold buffer's row copy into ``bypass_value`` (+0.387 ns after
 the tree, -0.023 ns at global route), and the SRAM output cones into ``fetch_instr`` go from
-+0.307 to +0.106 ns.
++0.307 to +0.106 ns. The one endpoint left at sign-off is ``u_data_cache.lookup_set[4]`` into
+data macro 0's ``A_MEN`` (+0.324 ns after the tree, +0.199 ns at global route). The
+extracted column of ``runs/cones_flow_run_44.rst`` was not generated, because the sign-off's
+parasitics came too late for it.
 
 What was not done
 -----------------

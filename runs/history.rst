@@ -396,3 +396,29 @@ Known weaknesses at flow run 40
   it, and were checked against that RTL afterwards.
 - The cell count is above the plan's estimate of 32,000 at the smallest allowed hold-buffer
   depth.
+
+Release 1.1
+-----------
+
+Release 1.1 restructures the register-to-register cones that missed setup on flow run 40,
+resizes the core for the larger logic and rebalances the scan groups. Its build is flow run
+44, ``make signoff`` on a clean checkout of 7231115. Commit 8219476 moves three register banks
+across the scan groups after that run and was checked through placement only (flow run 45p).
+The record "Logic cones restructured in the RTL" gives the cone tables before and after.
+
+Flow run 44 ends with setup at -0.064 ns on one endpoint at the slow corner in func and
+bist (TNS -0.063 ns), by the read-back of its views in plain OpenSTA, against -0.512 ns on 160
+endpoints on flow run 40. Every hold is met in every mode and corner (worst +0.012 ns, shift
+and capture at the fast corner), and global routing has no overflow and no congested GCell.
+After the tree the cone measure gives +0.29 ns and at global route -0.02 ns, short of the
+targets of +0.5 and +0.2 ns. Its chains are 18% apart, which 8219476 corrects (3.1% placed).
+The repair round's six sessions and what each repaired on that run are in the specification's
+section on design rules in the flow.
+
+Its sign-off found setup at -0.061 ns on one of 17,134 endpoints (``u_data_cache.lookup_set[4]``
+into data macro 0's ``A_MEN``) and the routing check's bond-pad connections, both in
+``signoff/pending``; every other check that had ended when this was written passed, among them
+electrical (37 of 37), antenna, clocks, IR (0.96% on VDD, 0.81% on VSS, functional), power,
+crossings and equivalence. Its DRC, LVS, gate-level and mutant checks, the shift power
+variant, the own checks and the generated pinout and test pin map had not ended, and
+``signoff run --release`` was started on the build and stopped unfinished.

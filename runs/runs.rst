@@ -84,7 +84,7 @@ F40r   make grt, clean checkout 1ac9af1      global route    -0.58     --       
 F41    make signoff, clean checkout c835eec  global route    -1.093    --         --       0         --         --
 F42    make signoff, clean checkout c835eec  synthesis       --        --         --       --        --         --
 F43    make signoff, clean checkout 2b8efbb  repair round    +0.11     0          --       0         --         54.6%
-F44    make signoff, clean checkout 7231115  repair round    -0.068    --         --       0         --         52.0%
+F44    make signoff, clean checkout 7231115  sign-off        -0.061    -0.061     +0.012   0         --         52.0%
 F45p   make place, commit 8219476            placed          +0.163    0          -0.609   --        --         52.0%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
@@ -178,8 +178,9 @@ clean checkout of 2b8efbb: its route stage stopped at decap insertion (PSM-0093)
 the global route with cf75667 (the stages before it do not read the changed script), and was
 stopped in its repair round when the core was resized; its figures are global route's by the
 cone measure (+0.305 ns after the tree), its area is the start utilization. F44 is ``make
-signoff`` on a clean checkout of 7231115 with the resized core. Its row holds the repair round's
-guard after the design-rule session, because its sign-off had not ended when it was written. F45p is 8219476, the scan groups
+signoff`` on a clean checkout of 7231115 with the resized core. Its slack is the sign-off's, its hold
+the read-back's, and its DRC column is empty because the sign-off's DRC had not ended when
+the row was written. F45p is 8219476, the scan groups
 rebalanced, placed with 4 threads and checked by the floorplan check; its hold is before repair.
 
 Records

@@ -14,32 +14,32 @@ stack is on the west edge and the data cache stack on the east edge below the re
 
 ## Targets
 
-The design is **not signed off**. The sign-off of flow run 44 had not ended when this table was written, and its figures are those of the stages before it. Flow run 44 is `make signoff` on a clean checkout of commit 7231115. Commit
+The design is **not signed off**. Setup misses by 0.061 ns on one endpoint at the slow corner, and the routing check's `tool:` row stays open. Timing figures are the read-back of flow run 44's views in plain OpenSTA, which `make signoff` runs before the sign-off; its sign-off (`signoff run`) had reported every other check that had ended as passed (electrical, antenna, clocks, IR, power, crossings, equivalence, parasitics, grid and the constraints checks) and was still running DRC, LVS, the gate-level and mutant checks when this table was written. Flow run 44 is `make signoff` on a clean checkout of commit 7231115. Commit
 8219476 moves three register banks across the scan groups and was checked through placement
 only (flow run 45p).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | -0.068 ns after the repair round's design-rule session, on the round's own extraction | flow run 44 | 7231115 |
+| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | -0.061 ns on 1 of 17,134 endpoints in func and bist (sign-off; -0.064 ns by the read-back), shift and capture met, typical and fast met | flow run 44 | 7231115 |
 | setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.29 ns, 19 cones and 123 endpoints under +0.6 ns | flow run 44 | 7231115 |
 | setup at global route (cone measure) | +0.2 ns | -0.02 ns | flow run 44 | 7231115 |
-| hold, every mode and corner | 0 ns | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| slew, capacitance, fanout | none over | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| antennas | none | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| DRC, LVS | clean | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| hold, every mode and corner | 0 ns | met, worst +0.012 ns (shift and capture, fast) | flow run 44 | 7231115 |
+| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 44 | 7231115 |
+| antennas | none | none | flow run 44 | 7231115 |
+| DRC, LVS | clean | not ended when this table was written | flow run 44 | 7231115 |
 | global-route overflow | 0 | 0, no congested GCell | flow run 44 | 7231115 |
-| clock skew, own check | 0.6 ns per domain and shift group | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| power, functional | (no limit) | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| sign-off in every mode | SIGNOFF PASS | not passed, the sign-off had not ended | flow run 44 | 7231115 |
+| clock skew, own check | 0.6 ns per domain and shift group | not run yet (after the sign-off in `make signoff`); clk_core spread 0.468 ns at the slow corner after the repair round's pin-limit session | flow run 44 | 7231115 |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional 0.96% VDD, 0.81% VSS; shift variant not run yet | flow run 44 | 7231115 |
+| power, functional | (no limit) | 90.0 mW, the total that the functional IR analysis reads | flow run 44 | 7231115 |
+| sign-off in every mode | SIGNOFF PASS | not passed: setup and the routing check's `tool:` row open, DRC, LVS, gate-level and mutant checks not ended | flow run 44 | 7231115 |
 | store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 8219476 |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 8219476 |
 | bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 18 of 20 (four survivors, below) | `make function` | 8219476 |
 | cells | about 32,000 (ceiling 64,000) | 45,035 cells with 7,906 flip-flops at floorplan | flow run 44 | 7231115 |
 | starting utilization of the L | 52% | 52.0% at floorplan, 59.3% placed | flow run 45p | 8219476 |
 | scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% (flow run 44: 901 to 1,063, 18.0%) | flow run 45p | 8219476 |
-| shift simulation and memory BIST on the final netlist | pass | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
-| hold-fix cell area | under 8% of cell area | not measured yet, the sign-off of flow run 44 had not ended | flow run 44 | 7231115 |
+| shift simulation and memory BIST on the final netlist | pass | not run yet (after the sign-off in `make signoff`) | flow run 44 | 7231115 |
+| hold-fix cell area | under 8% of cell area | not run yet (after the sign-off in `make signoff`) | flow run 44 | 7231115 |
 
 ## Releases
 
@@ -50,7 +50,7 @@ with hold, slew, antenna and density misses besides, and `signoff run --release`
 Release 1.1 restructures the long register-to-register cones in the RTL (hits from the raw tag
 with correction replays, one-hot operand selects and an adder per consumer in execute, prefix
 adders kept through mapping), resizes the core for the larger logic and rebalances the scan
-groups. Its build is flow run 44, whose sign-off had not ended when these notes were written. The release notes, the cone tables and the flow runs since release 1.0
+groups. Its build is flow run 44: setup -0.064 ns on one endpoint at the slow corner by the read-back of its views, every hold met, no global-route overflow. Its sign-off had not ended when these notes were written, and `signoff run --release` on it was started and stopped unfinished to free the machine for the sign-off; while the routing check's `tool:` row is open, `--release` cannot pass. The release notes, the cone tables and the flow runs since release 1.0
 are in [Release history](runs/history.rst) and [Logic cones restructured in the
 RTL](runs/backend_17_logic_cones.rst).
 
@@ -94,7 +94,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 ## Known weaknesses
 
-- Setup at the slow corner was -0.068 ns after the repair round's design-rule session of flow run 44, on the round's own extraction.
+- Setup misses at the slow corner by 0.061 ns on one endpoint (flow run 44, `u_data_cache.lookup_set[4]` into data macro 0's `A_MEN`), against -0.512 ns on 160 endpoints on flow run 40.
 - The margins before routing are short of the targets: +0.29 ns after the tree and -0.02 ns at global route (flow run 44). The cones left start at SRAM outputs, at `dcache_init_done` and `load_valid`, and at the hold buffer's copy of its macro's row into `bypass_value`.
 - Flow run 44 is commit 7231115. The scan group rebalance of 8219476 was placed and checked, not routed or signed off, and flow run 44's chains are 18% apart.
 - Four mutants survive: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test) are equivalent, and 23's argument is asserted in every bench run; 91 (the repair flag of the write queue's head slot) and 100 (loads during a pending allocation) are not caught by the directed runs written for them.
