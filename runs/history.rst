@@ -420,5 +420,5 @@ into data macro 0's ``A_MEN``) and the routing check's bond-pad connections, bot
 ``signoff/pending``; every other check that had ended when this was written passed, among them
 electrical (37 of 37), antenna, clocks, IR (0.96% on VDD, 0.81% on VSS, functional), power,
 crossings, equivalence, LVS (27 of 27), the macros and the gate-level simulation (24 of
-24). Its DRC and mutant checks, the shift power variant, the own checks and the generated pinout and test pin map had not ended, and
+24) and the mutants. Its DRC check, the shift power variant, the own checks and the generated pinout and test pin map had not ended, and
 ``signoff run --release`` was started on the build and stopped unfinished.

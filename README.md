@@ -14,7 +14,7 @@ stack is on the west edge and the data cache stack on the east edge below the re
 
 ## Targets
 
-The design is **not signed off**. Setup misses by 0.061 ns on one endpoint at the slow corner, and the routing check's `tool:` row stays open. Timing figures are the read-back of flow run 44's views in plain OpenSTA, which `make signoff` runs before the sign-off; its sign-off (`signoff run`) had reported every other check that had ended as passed (electrical, antenna, clocks, IR, power, crossings, equivalence, parasitics, grid, LVS, the macros, the gate-level simulation and the constraints checks) and was still running DRC and the mutants when this table was written. Flow run 44 is `make signoff` on a clean checkout of commit 7231115. Commit
+The design is **not signed off**. Setup misses by 0.061 ns on one endpoint at the slow corner, and the routing check's `tool:` row stays open. Timing figures are the read-back of flow run 44's views in plain OpenSTA, which `make signoff` runs before the sign-off; its sign-off (`signoff run`) had reported every other check that had ended as passed (electrical, antenna, clocks, IR, power, crossings, equivalence, parasitics, grid, LVS, the macros, the gate-level simulation and the constraints checks) and the mutants, and was still running DRC when this table was written. Flow run 44 is `make signoff` on a clean checkout of commit 7231115. Commit
 8219476 moves three register banks across the scan groups and was checked through placement
 only (flow run 45p).
 
@@ -31,7 +31,7 @@ only (flow run 45p).
 | clock skew, own check | 0.6 ns per domain and shift group | not run yet (after the sign-off in `make signoff`); clk_core spread 0.468 ns at the slow corner after the repair round's pin-limit session | flow run 44 | 7231115 |
 | static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional 0.96% VDD, 0.81% VSS; shift variant not run yet | flow run 44 | 7231115 |
 | power, functional | (no limit) | 90.0 mW, the total that the functional IR analysis reads | flow run 44 | 7231115 |
-| sign-off in every mode | SIGNOFF PASS | not passed: setup and the routing check's `tool:` row open, DRC and mutants not ended | flow run 44 | 7231115 |
+| sign-off in every mode | SIGNOFF PASS | not passed: setup and the routing check's `tool:` row open, DRC not ended | flow run 44 | 7231115 |
 | store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 8219476 |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 8219476 |
 | bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 18 of 20 (four survivors, below) | `make function` | 8219476 |
