@@ -2034,6 +2034,8 @@ module escalante_tb;
     $display("loads of held bytes 0 to 10 instructions after the store passed");
     run_program("allocation_loads", 500_000.0);
     $display("loads of a dirty line during the allocations of store misses passed");
+    run_program("allocation_stream", 500_000.0);
+    $display("load runs over a full dirty set during the allocations of store misses passed");
     sample_in_reset();
     watchdog_ns = $realtime + 12_000_000.0;
     tag_column_faults();
