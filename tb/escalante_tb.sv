@@ -1953,11 +1953,11 @@ module escalante_tb;
 
   // Every data macro reads bit 5 inverted, so each partial drain meets a single error in its old
   // word and takes a repair replay. The repeated drain must merge over the repaired word, or the
-  // drains replay without end and the program never halts. In repair_queue the repaired words
+  // drains replay without end and the program never halts. In repair_behind the repaired words
   // enter behind word stores that loads hold in the write queue, and a repaired word must free no
   // held store.
   task automatic stuck_word_bit_drains();
-    string programs [2] = '{"drain_mix", "repair_queue"};
+    string programs [3] = '{"drain_mix", "repair_queue", "repair_behind"};
     foreach (programs[index]) begin
       set_macro_fault(KIND_CACHE_DATA, '0, '0, 64'h20);
       start_program(programs[index]);

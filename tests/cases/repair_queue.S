@@ -1,11 +1,10 @@
-# partial stores whose repair enters a write queue held by loads
+# partial stores that take repairs among word stores and loads
 #
 # Every line of the region is loaded first, so all accesses hit, and half of the lines are made
 # dirty. In each pattern one or two word stores go ahead of a byte or halfword store into another
-# word, and loads of the stored words' column follow at once, so the word stores wait in the
-# write queue while the partial store reads its old word. Run with a data macro bit read
-# inverted, every partial store then takes a repair behind queued words. The region is summed at
-# the end.
+# word, and loads of the stored words' column follow at once. The loads pass the port before the
+# stores drain, so each repair finds the write queue empty. Run with a data macro bit read
+# inverted, every partial store takes a repair. The region is summed at the end.
     .set REGION, 0x3000
     .set ROUNDS, 16
 
