@@ -395,7 +395,9 @@ README's known weaknesses (V3, V5).
        lookup while the repair word is written, so the drain reads the macro
        again and replays once more. Open.
      - directed (``stuck_word_bit_drains``: data bit 5 inverted in every data
-       macro)
+       macro). Its program ``repair_behind`` repeats a repair two or three
+       times in some rounds, which is this window, and passes; no assertion
+       marks the window itself.
    * - V6
      - The text gives no rule for when a load repeated after a tag error is
        issued again.

@@ -34,7 +34,7 @@ only (flow run 45p).
 | sign-off in every mode | SIGNOFF PASS | not passed: setup and the routing check's `tool:` row open, DRC not ended | flow run 44 | 7231115 |
 | store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 8219476 |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 8219476 |
-| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 18 of 20 (four survivors, below) | `make function` | 8219476 |
+| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 20 of 20 (two equivalent survivors, below) | `make function` | 4cac3be |
 | cells | about 32,000 (ceiling 64,000) | 45,035 cells with 7,906 flip-flops at floorplan | flow run 44 | 7231115 |
 | starting utilization of the L | 52% | 52.0% at floorplan, 59.3% placed | flow run 45p | 8219476 |
 | scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% (flow run 44: 901 to 1,063, 18.0%) | flow run 45p | 8219476 |
@@ -97,7 +97,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 - Setup misses at the slow corner by 0.061 ns on one endpoint (flow run 44, `u_data_cache.lookup_set[4]` into data macro 0's `A_MEN`), against -0.512 ns on 160 endpoints on flow run 40.
 - The margins before routing are short of the targets: +0.29 ns after the tree and -0.02 ns at global route (flow run 44). The cones left start at SRAM outputs, at `dcache_init_done` and `load_valid`, and at the hold buffer's copy of its macro's row into `bypass_value`.
 - Flow run 44 is commit 7231115. The scan group rebalance of 8219476 was placed and checked, not routed or signed off, and flow run 44's chains are 18% apart.
-- Four mutants survive: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test) are equivalent, and 23's argument is asserted in every bench run; 91 (the repair flag of the write queue's head slot) and 100 (loads during a pending allocation) are not caught by the directed runs written for them.
+- Two mutants survive, both equivalent: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test), whose argument is asserted in every bench run. Mutants 91 and 100 are caught since 4cac3be by the directed programs `repair_behind` and `allocation_stream`.
 - The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run.
 - The cell count (45,035) is above the plan's estimate of 32,000.
 - The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check.
