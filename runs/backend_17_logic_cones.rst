@@ -113,6 +113,48 @@ data macro 0's ``A_MEN`` (+0.324 ns after the tree, +0.199 ns at global route). 
 extracted column of ``runs/cones_flow_run_44.rst`` was not generated, because the sign-off's
 parasitics came too late for it.
 
+Flow run 46
+-----------
+
+Flow run 46 is ``make signoff`` on a clean checkout of 70ac2b7: the scan groups rebalanced
+(8219476) and a second setup session in the repair round. Its cones after the tree and at
+global route are in ``runs/cones_flow_run_46.rst``.
+
+=========================================  ==============  ==============
+Figure                                     Flow run 44     Flow run 46
+=========================================  ==============  ==============
+cones under +0.6 ns after the tree         19              17
+endpoints under +0.6 ns after the tree     123             75
+deepest cone (cells)                       21              26
+worst slack after the tree (cone measure)  +0.29 ns        +0.339 ns
+worst slack at global route                -0.02 ns        +0.092 ns
+global-route overflow, congested GCells    0, 0            0, 0
+repair round, extracted, before            -0.583 ns       -1.281 ns
+after the first setup session              -0.046 ns       -0.122 ns
+=========================================  ==============  ==============
+
+The worst cone at global route is now the instruction cache's output registers into
+``fetch_instr`` (14 endpoints, 26 cells, +0.339 ns after the tree, +0.092 ns at global
+route). The extracted database's worst endpoint is not in the table, because it had more
+than +0.6 ns after the tree: ``u_data_cache.u_tag.bist_fail``, the tag macro's BIST result,
+at -1.281 ns from the tag decode register ``entry_decode[1].u_decode.check[4]``. At global
+route the same path had +1.036 ns, and the endpoint's worst path +0.441 ns. The path is 15
+cells spread over 1.4 mm, between the tag decode registers beside the east stack and the
+BIST result registers in the north, and its long nets were routed at 1.5 to 2.2 times their
+half-perimeter, as the global route's guides already were. The repair round's first extraction, before any session, read 0.19 to
+0.28 pF on those nets, where the global-route estimate had read 0.11 to 0.14 pF:
+
+==============================================  ==========  ==========  ============
+Net (driver)                                    Global      Extracted   Routed over
+                                                route (pF)  (pF)        half-perimeter
+==============================================  ==========  ==========  ============
+``entry_decode[1].u_decode.check[4]`` (flop)    0.111       0.213       2.23
+``place26437`` (``buf_2``)                      0.114       0.201       1.05
+``_136057_`` (``inv_1``)                        0.114       0.188       1.48
+``place25748`` (``buf_2``)                      0.131       0.281       1.74
+``place21137`` (``buf_2``)                      0.137       0.259       1.91
+==============================================  ==========  ==========  ============
+
 What was not done
 -----------------
 
