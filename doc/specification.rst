@@ -1273,33 +1273,37 @@ of six sessions, each with one corner and one set of constraints, repairs
 setup by sizing and hold at the slow corner, then hold at the fast corner with
 the functional constraints and with the shift constraints, then the design
 rules at the slow corner, then the pin limits on extracted parasitics at the
-slow corner, and last hold at the fast corner once more with the shift
-constraints; the router reconnects what each session moved. A second
-functional hold session found nothing to repair on flow run 40, and a second
-pin-limit session after the last hold session found nothing on flow run 44,
-so both were removed. What each session repaired on flow run 44 is given in
-the table below.
+slow corner, and last setup by sizing once more; the router reconnects what
+each session moved. The second setup session is there because the design-rule
+session's buffers cost setup: 0.026 ns on flow run 44 and 0.17 ns on flow run
+46, where a fanout buffer (``sg13g2_buf_1`` on 143 fF) went into the
+instruction cache's output cone into ``fetch_instr``. A session that repaired
+nothing on its closing run was removed: a second functional hold session (flow
+run 40), a second pin-limit session (flow run 44) and a last shift hold session
+after the second setup session (flow run 46, which found one endpoint at
++0.044 ns against its 0.05 ns margin and inserted nothing). What each session
+repaired on flow run 46 is given in the table below.
 
 =======  ===================  ===================================================
-Session  Corner, constraints  Repaired on flow run 44 (setup at the slow corner
+Session  Corner, constraints  Repaired on flow run 46 (setup at the slow corner
                               on the round's extraction)
 =======  ===================  ===================================================
-setup    slow, flow           34 cells resized and 19 hold buffers at the slow
-                              corner, -0.583 to -0.046 ns
-hold     fast, flow           31 hold buffers
-hold     fast, shift          3 hold buffers
-drv      slow, flow           9 cells resized, 91 buffers on 69 nets, 40 antenna
-                              nets repaired, -0.042 to -0.068 ns
-pins     slow, flow           24 SRAM input nets buffered beside their macro,
-                              slew misses 239 to 39 by the session's estimate,
-                              -0.068 to -0.061 ns
-hold     fast, shift          1 hold buffer (worst hold +0.025 to +0.050 ns)
-(pins)   slow, flow           nothing (0 nets), -0.0615 ns before and after;
+setup    slow, flow           32 cells resized and 6 hold buffers at the slow
+                              corner, -1.281 to -0.122 ns
+hold     fast, flow           2 hold buffers
+hold     fast, shift          1 hold buffer
+drv      slow, flow           9 cells resized, 106 buffers on 90 nets, 34
+                              antenna nets repaired (one left after three
+                              rounds), -0.122 to -0.294 ns
+pins     slow, flow           33 SRAM input nets buffered or split beside their
+                              macro, -0.294 to -0.289 ns
+setup    slow, flow           6 cells resized, -0.289 to +0.041 ns
+(hold)   fast, shift          nothing (one endpoint at +0.044 ns, no buffer);
                               removed from the round
 =======  ===================  ===================================================
 
 The round's guard writes these figures to ``guard.txt``. The round ended at
--0.0615 ns on its own extraction. In every session only the cells that it adds, resizes or moves
++0.041 ns on its own extraction. In every session only the cells that it adds, resizes or moves
 are legalized, and every other cell stays locked, so that the session tears up
 only the nets that it changes. Flow runs to 39 locked only the clock tree's
 cells (since a tree cell that moves tears up two clock nets, and one leaf
@@ -1323,7 +1327,8 @@ setup session before it buffered and resized on extracted parasitics, tore up
 1,290 nets and went to -2.206 ns, so the guard took it back on flow runs 34 to
 37 (run record "Setup by sizing and the pin-limit sessions"). Flow run 39 ran a
 second setup session on the first one's extraction, which resized 23 cells for
-nothing (-0.5184 to -0.5192 ns), and the round has one since. The session also
+nothing (-0.5184 to -0.5192 ns). The second setup session of the round runs on
+a new extraction after the design-rule and pin-limit sessions instead. The session also
 repairs hold at the slow corner.
 
 From the design-rule session on, each session repairs the antennas of the nets

@@ -31,14 +31,14 @@ grt: cts
 # repair round on extracted parasitics, which writes 5_route.odb over the flow's copy
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
-# The second functional hold session found no violation on flow run 40, and the second
-# pin-limit session none on flow run 44, so both are left out; the second shift one added a
-# delay cell on both runs. On flow run 44 the setup session reached -0.006 ns inside its own
-# session and -0.046 ns after the reroute, and the design-rule session then lost 0.026 ns, so
-# a second setup session follows the pin-limit session; its guard takes it back if the reroute
-# loses more than it gains.
+# A session that repaired nothing on its closing run is left out: the second functional hold
+# session (flow run 40), the second pin-limit session (flow run 44) and the last shift hold
+# session (flow run 46, one endpoint at +0.044 ns and no buffer). The design-rule session lost
+# 0.17 ns of setup on flow run 46 and 0.026 ns on flow run 44, so a second setup session
+# follows the pin-limit session; its guard takes it back if the reroute loses more than it
+# gains.
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  pins:slow:flow.sdc setup:slow:flow.sdc hold:fast:shift.sdc
+  pins:slow:flow.sdc setup:slow:flow.sdc
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
@@ -63,9 +63,8 @@ route: cts
 # Each pass extracts the database it starts from and repairs with one corner and one set of
 # constraints loaded: setup by sizing and hold at the slow corner, then hold at the fast one
 # with the functional and with the shift constraints, the design rules at the slow corner
-# with the clock fanout, the pin limits on extracted parasitics, setup by sizing again, and
-# hold at the fast corner again with the shift constraints. The router reconnects the nets
-# that each pass touched.
+# with the clock fanout, the pin limits on extracted parasitics, and setup by sizing again.
+# The router reconnects the nets that each pass touched.
 # Antennas are repaired from the design-rule pass on, which checks every net; the passes
 # before it only report them.
 $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
