@@ -10,8 +10,8 @@ Escalante-SVU interface, the place and use of every pad in the Escalante-SVU
 pinout, and the scan chains and test sequences in the Escalante-SVU test pin
 map.
 
-The figures below come from flow run 44, the release 1.1 build: one ``make
-signoff`` on a clean checkout of 7231115, which built the layout, the views and
+The figures below come from flow run 46, the release 1.1 build: one ``make
+signoff`` on a clean checkout of 70ac2b7, which built the layout, the views and
 the sign-off. That layout is not signed off, and its open items are listed at
 the end.
 
@@ -120,12 +120,12 @@ rising edge of ``mem_clk`` at its pad, after the edge of its source clock at
 that clock's pad, with the 5% derates of the constraints:
 
 ====================================  ===============  ===============
-Edge                                  Flow run 44,     Flow run 44,
+Edge                                  Flow run 46,     Flow run 46,
                                       slow             fast
 ====================================  ===============  ===============
-``mem_clk`` after ``clk_core``,       7.77 to 8.65 ns  3.21 to 3.57 ns
+``mem_clk`` after ``clk_core``,       7.41 to 8.25 ns  3.04 to 3.39 ns
 functional and BIST modes
-``mem_clk`` after ``clk_test``,       4.44 to 4.96 ns  1.77 to 1.98 ns
+``mem_clk`` after ``clk_test``,       4.42 to 4.95 ns  1.77 to 1.98 ns
 shift and capture modes
 ====================================  ===============  ===============
 
@@ -169,11 +169,11 @@ Reserved corner and the dose monitor
 
 The corner covers 30% of the core width and 30% of the core height at the
 northeast, with its lower and left edges on the row and site grid. In flow run
-44 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
+46 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
 cell rows, carries a placement blockage, and is closed to signal routing on
 Metal1 to Metal5 and to the grid on TopMetal2. The block instance
 ``u_dose_monitor`` (module ``dose_monitor``) is placed unrotated at the
-northwest of the corner, at (1653.6, 1984.84) um in flow run 44.
+northwest of the corner, at (1653.6, 1984.84) um in flow run 46.
 
 ==========  =========  ============================================================
 Pin         Direction  Use
@@ -231,7 +231,7 @@ Hand-off views
 ``make views`` writes the views from the routed database into ``build/views``,
 after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
 session. ``make signoff`` builds and reads them back before the sign-off runs;
-the files described here are those of flow run 44 (GDS 148 MB, netlist 8.2 MB,
+the files described here are those of flow run 46 (GDS 148 MB, netlist 8.1 MB,
 SPEF 73 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
 
 =======================================  =======================================================
@@ -289,19 +289,19 @@ corner in functional mode:
 The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
 corner. ``make read-back`` runs this for every mode at the slow and fast
 corners and prints worst and total negative slack for each check. On flow run
-44 it gave:
+46 it gave:
 
 ========  ======  ============================  ============================
 Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
 ========  ======  ============================  ============================
-func      slow    -0.064, -0.06                 0.140, 0.00
-func      fast    2.630, 0.00                   0.036, 0.00
-bist      slow    -0.064, -0.06                 0.140, 0.00
-bist      fast    2.630, 0.00                   0.036, 0.00
-shift     slow    2.779, 0.00                   0.124, 0.00
-shift     fast    6.322, 0.00                   0.012, 0.00
-capture   slow    2.779, 0.00                   0.123, 0.00
-capture   fast    6.322, 0.00                   0.012, 0.00
+func      slow    0.041, 0.00                   0.131, 0.00
+func      fast    2.588, 0.00                   0.026, 0.00
+bist      slow    0.041, 0.00                   0.131, 0.00
+bist      fast    2.588, 0.00                   0.026, 0.00
+shift     slow    2.995, 0.00                   0.246, 0.00
+shift     fast    6.649, 0.00                   0.012, 0.00
+capture   slow    2.994, 0.00                   0.246, 0.00
+capture   fast    6.649, 0.00                   0.012, 0.00
 ========  ======  ============================  ============================
 
 Open items

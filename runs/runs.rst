@@ -86,6 +86,7 @@ F42    make signoff, clean checkout c835eec  synthesis       --        --       
 F43    make signoff, clean checkout 2b8efbb  repair round    +0.11     0          --       0         --         54.6%
 F44    make signoff, clean checkout 7231115  sign-off        -0.061    -0.061     +0.012   0         --         52.0%
 F45p   make place, commit 8219476            placed          +0.163    0          -0.609   --        --         52.0%
+F46    make signoff, clean checkout 70ac2b7  sign-off        +0.041    0          +0.012   0         --         52.0%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -181,7 +182,10 @@ cone measure (+0.305 ns after the tree), its area is the start utilization. F44 
 signoff`` on a clean checkout of 7231115 with the resized core. Its slack is the sign-off's, its hold
 the read-back's, and its DRC column is empty because the sign-off's DRC had not ended when
 the row was written. F45p is 8219476, the scan groups
-rebalanced, placed with 4 threads and checked by the floorplan check; its hold is before repair.
+rebalanced, placed with 4 threads and checked by the floorplan check; its hold is before repair. F46 is
+``make signoff`` on a clean checkout of 70ac2b7, the rebalanced groups with a second setup
+session in the repair round. Its slack and hold are the read-back's, which the sign-off's slack
+check gave too (setup met).
 
 Records
 -------
@@ -215,5 +219,5 @@ F33, F33r, F33v, F34              The clock tree in the repair round, SRAM input
 F35, F36, F37                     Registers on the tree's trunks, the design-rule session in the guard, and the closing correlation
 F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
 F40g                              Congestion at the data cache macros' clock chains
-F40r, F41, F43, F44, F45p         Logic cones restructured in the RTL
+F40r, F41, F43, F44, F45p, F46    Logic cones restructured in the RTL
 ================================  ========================================

@@ -7,39 +7,42 @@ when both executions agree. Caches, held stores and external memory carry a (39,
 The chip is one flat level: 91 pads, eleven SRAM macros and an L-shaped core whose northeast corner
 holds the analog group's dose monitor and power-on reset.
 
-<img src="runs/routed.png" width="400" alt="routed layout of flow run 44">
+<img src="runs/routed.png" width="400" alt="routed layout of flow run 46">
 
-The picture is the routed database of flow run 44, the release 1.1 build. The instruction cache
+The picture is the routed database of flow run 46, the release 1.1 build. The instruction cache
 stack is on the west edge and the data cache stack on the east edge below the reserved corner.
 
 ## Targets
 
-The design is **not signed off**. Setup misses by 0.061 ns on one endpoint at the slow corner, and the routing check's `tool:` row stays open. Timing figures are the read-back of flow run 44's views in plain OpenSTA, which `make signoff` runs before the sign-off; its sign-off (`signoff run`) had reported every other check that had ended as passed (electrical, antenna, clocks, IR, power, crossings, equivalence, parasitics, grid, LVS, the macros, the gate-level simulation and the constraints checks) and the mutants, and was still running DRC when this table was written. Flow run 44 is `make signoff` on a clean checkout of commit 7231115. Commit
-8219476 moves three register banks across the scan groups and was checked through placement
-only (flow run 45p).
+The design is **not signed off**: the routing check's `tool:` row stays open, and the sign-off
+of flow run 46 had not ended when this table was written (its last hold session left the pad net dq_pad_in[9] without wire, an open that the parasitics, routing and LVS checks fail; the round as committed leaves that session out). Flow run 46 is
+`make signoff` on a clean checkout of commit 70ac2b7. Timing figures are the read-back of its
+views in plain OpenSTA, which `make signoff` runs before the sign-off, and the own checks ran
+on its final database.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | -0.061 ns on 1 of 17,134 endpoints in func and bist (sign-off; -0.064 ns by the read-back), shift and capture met, typical and fast met | flow run 44 | 7231115 |
-| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.29 ns, 19 cones and 123 endpoints under +0.6 ns | flow run 44 | 7231115 |
-| setup at global route (cone measure) | +0.2 ns | -0.02 ns | flow run 44 | 7231115 |
-| hold, every mode and corner | 0 ns | met, worst +0.012 ns (shift and capture, fast) | flow run 44 | 7231115 |
-| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 44 | 7231115 |
-| antennas | none | none | flow run 44 | 7231115 |
-| DRC, LVS | clean | LVS clean (27 of 27); DRC not ended when this table was written | flow run 44 | 7231115 |
-| global-route overflow | 0 | 0, no congested GCell | flow run 44 | 7231115 |
-| clock skew, own check | 0.6 ns per domain and shift group | not run yet (after the sign-off in `make signoff`); clk_core spread 0.468 ns at the slow corner after the repair round's pin-limit session | flow run 44 | 7231115 |
-| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional 0.96% VDD, 0.81% VSS; shift variant not run yet | flow run 44 | 7231115 |
-| power, functional | (no limit) | 90.0 mW, the total that the functional IR analysis reads | flow run 44 | 7231115 |
-| sign-off in every mode | SIGNOFF PASS | not passed: setup and the routing check's `tool:` row open, DRC not ended | flow run 44 | 7231115 |
-| store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 8219476 |
-| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 8219476 |
+| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | +0.041 ns in func and bist by the read-back; the sign-off slack check met setup everywhere; shift and capture +2.994 ns; typical and fast met | flow run 46 | 70ac2b7 |
+| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.339 ns, 17 cones and 75 endpoints under +0.6 ns | flow run 46 | 70ac2b7 |
+| setup at global route (cone measure) | +0.2 ns | +0.092 ns | flow run 46 | 70ac2b7 |
+| hold, every mode and corner | 0 ns | met, worst +0.012 ns (shift and capture, fast), func and bist +0.026 ns (fast) | flow run 46 | 70ac2b7 |
+| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 46 | 70ac2b7 |
+| antennas | none | none (antenna, 1 of 1) | flow run 46 | 70ac2b7 |
+| DRC, LVS | clean | LVS 26 of 27 (the open net); DRC not ended | flow run 46 | 70ac2b7 |
+| global-route overflow | 0 | 0, no congested GCell | flow run 46 | 70ac2b7 |
+| clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: clk_core 0.518, 0.352 and 0.277 ns at the slow, typical and fast corners; mem_clk_div 0.148, spi_sclk 0.021, clk_test 0.001; shift groups 0.396, 0.262, 0.191 and 0.518 ns (slow) | flow run 46 | 70ac2b7 |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional by the sign-off passed; shift variant 0.29% VDD, 0.24% VSS | flow run 46 | 70ac2b7 |
+| power, functional | (no limit) | shift variant 30.6 mW | flow run 46 | 70ac2b7 |
+| sign-off in every mode | SIGNOFF PASS | not passed: the routing check's `tool:` row is open (its last hold session left the pad net dq_pad_in[9] without wire, an open that the parasitics, routing and LVS checks fail; the round as committed leaves that session out) | flow run 46 | 70ac2b7 |
+| store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 4cac3be |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 4cac3be |
 | bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 20 of 20 (two equivalent survivors, below) | `make function` | 4cac3be |
-| cells | about 32,000 (ceiling 64,000) | 45,035 cells with 7,906 flip-flops at floorplan | flow run 44 | 7231115 |
-| starting utilization of the L | 52% | 52.0% at floorplan, 59.3% placed | flow run 45p | 8219476 |
-| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% (flow run 44: 901 to 1,063, 18.0%) | flow run 45p | 8219476 |
-| shift simulation and memory BIST on the final netlist | pass | not run yet (after the sign-off in `make signoff`) | flow run 44 | 7231115 |
-| hold-fix cell area | under 8% of cell area | not run yet (after the sign-off in `make signoff`) | flow run 44 | 7231115 |
+| cells | about 32,000 (ceiling 64,000) | 44,842 standard cells at floorplan, with 7,906 flip-flops and 41 clock gates | flow run 46 | 70ac2b7 |
+| utilization of the L | 52% at the start, 68% at most | 52.0% at floorplan, 63.9% final | flow run 46 | 70ac2b7 |
+| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% | flow run 46 | 70ac2b7 |
+| shift simulation and memory BIST on the final netlist | pass | passed: 8 of 8 chains flushed; BIST done 18.4 us after `bist_en`, `bist_fail` low | flow run 46 | 70ac2b7 |
+| four-state reset | no unknown control output | passed on the RTL and the final netlist (0 of 2,802 cycles) | flow run 46 | 70ac2b7 |
+| hold-fix cell area | under 8% of cell area | 1.14% | flow run 46 | 70ac2b7 |
 
 ## Releases
 
@@ -49,9 +52,14 @@ with hold, slew, antenna and density misses besides, and `signoff run --release`
 
 Release 1.1 restructures the long register-to-register cones in the RTL (hits from the raw tag
 with correction replays, one-hot operand selects and an adder per consumer in execute, prefix
-adders kept through mapping), resizes the core for the larger logic and rebalances the scan
-groups. Its build is flow run 44: setup -0.064 ns on one endpoint at the slow corner by the read-back of its views, every hold met, no global-route overflow. Its sign-off had not ended when these notes were written, and `signoff run --release` on it was started and stopped unfinished to free the machine for the sign-off; while the routing check's `tool:` row is open, `--release` cannot pass. The release notes, the cone tables and the flow runs since release 1.0
-are in [Release history](runs/history.rst) and [Logic cones restructured in the
+adders kept through mapping), resizes the core for the larger logic, rebalances the scan
+groups and adds a second setup session to the repair round. Its build is flow run 46 (`make
+signoff` on a clean checkout of 70ac2b7): setup +0.041 ns and hold +0.012 ns at worst by the
+read-back of its views, no global-route overflow, and every own check passed. Its sign-off found the open net dq_pad_in[9] left by the last hold session.
+`signoff run --release` was not run on it, because a second full sign-off did not fit beside
+the first in the time left; while the routing check's `tool:` row is open, `--release` cannot
+pass. The release notes, the cone tables and the flow runs since release 1.0 are in [Release
+history](runs/history.rst) and [Logic cones restructured in the
 RTL](runs/backend_17_logic_cones.rst).
 
 ## Tools and commands
@@ -94,13 +102,12 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 ## Known weaknesses
 
-- Setup misses at the slow corner by 0.061 ns on one endpoint (flow run 44, `u_data_cache.lookup_set[4]` into data macro 0's `A_MEN`), against -0.512 ns on 160 endpoints on flow run 40.
-- The margins before routing are short of the targets: +0.29 ns after the tree and -0.02 ns at global route (flow run 44). The cones left start at SRAM outputs, at `dcache_init_done` and `load_valid`, and at the hold buffer's copy of its macro's row into `bypass_value`.
-- Flow run 44 is commit 7231115. The scan group rebalance of 8219476 was placed and checked, not routed or signed off, and flow run 44's chains are 18% apart.
+- The margins before routing are short of the targets: +0.339 ns after the tree and +0.092 ns at global route (flow run 46). The route then cost the tag macro's BIST result path (`u_data_cache.u_tag.bist_fail`) 2.3 ns, from +1.036 ns at global route to -1.281 ns extracted, on long nets whose capacitance the global-route estimate read at about half; the repair round's setup sessions took the design to +0.041 ns, with little margin left.
+- The repair round's design-rule session costs setup (0.17 ns on flow run 46) and leaves one antenna net over its ratio after three rounds by its own count.
 - Two mutants survive, both equivalent: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test), whose argument is asserted in every bench run. Mutants 91 and 100 are caught since 4cac3be by the directed programs `repair_behind` and `allocation_stream`.
-- The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run.
-- The cell count (45,035) is above the plan's estimate of 32,000.
-- The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check.
+- The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run as such; `repair_behind` reaches V5 in some rounds, but no assertion marks it.
+- The cell count (44,842 at floorplan) is above the plan's estimate of 32,000.
+- The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, tried again on flow run 44's database with the same result).
 - `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound is dropped with a warning.
 - A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 4.0 ns, because the test constraints time scan inputs from the shift clock buffers inside the chip.
 - A host write of `INJECT_CTRL` whose last SPI edge lands in the cycle in which the repeat takes an armed fault is lost.
