@@ -10,8 +10,8 @@ Escalante-SVU interface, the place and use of every pad in the Escalante-SVU
 pinout, and the scan chains and test sequences in the Escalante-SVU test pin
 map.
 
-The figures below come from flow run 46, the release 1.1 build: one ``make
-signoff`` on a clean checkout of 70ac2b7, which built the layout, the views and
+The figures below come from flow run 47, the release 1.1 build: one ``make
+signoff`` on a clean checkout of 49b7289, which built the layout, the views and
 the sign-off. That layout is not signed off, and its open items are listed at
 the end.
 
@@ -49,16 +49,16 @@ pads. The pads' own current is left out of the drop, so the drop does not depend
 on the board load.
 
 ===============================  =========================
-Figure                           Flow run 25
+Figure                           Flow run 47
 ===============================  =========================
-workload power                   98.1 mW (2 pF board load)
-of which pads                    17.5 mW
-workload drop, VDD               0.77%
-workload drop, VSS               0.70%
-shift power                      28.6 mW (2 pF board load)
+workload power                   104.9 mW (2 pF board load)
+of which pads                    17.3 mW
+workload drop, VDD               0.94%
+workload drop, VSS               0.80%
+shift power                      30.6 mW (2 pF board load)
 of which pads                    4.9 mW
-shift drop, VDD                  0.24%
-shift drop, VSS                  0.22%
+shift drop, VDD                  0.29%
+shift drop, VSS                  0.24%
 limit, each rail and variant     1.6%
 ===============================  =========================
 
@@ -120,7 +120,7 @@ rising edge of ``mem_clk`` at its pad, after the edge of its source clock at
 that clock's pad, with the 5% derates of the constraints:
 
 ====================================  ===============  ===============
-Edge                                  Flow run 46,     Flow run 46,
+Edge                                  Flow run 47,     Flow run 47,
                                       slow             fast
 ====================================  ===============  ===============
 ``mem_clk`` after ``clk_core``,       7.41 to 8.25 ns  3.04 to 3.39 ns
@@ -169,11 +169,11 @@ Reserved corner and the dose monitor
 
 The corner covers 30% of the core width and 30% of the core height at the
 northeast, with its lower and left edges on the row and site grid. In flow run
-46 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
+47 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
 cell rows, carries a placement blockage, and is closed to signal routing on
 Metal1 to Metal5 and to the grid on TopMetal2. The block instance
 ``u_dose_monitor`` (module ``dose_monitor``) is placed unrotated at the
-northwest of the corner, at (1653.6, 1984.84) um in flow run 46.
+northwest of the corner, at (1653.6, 1984.84) um in flow run 47.
 
 ==========  =========  ============================================================
 Pin         Direction  Use
@@ -231,7 +231,7 @@ Hand-off views
 ``make views`` writes the views from the routed database into ``build/views``,
 after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
 session. ``make signoff`` builds and reads them back before the sign-off runs;
-the files described here are those of flow run 46 (GDS 148 MB, netlist 8.1 MB,
+the files described here are those of flow run 47 (GDS 148 MB, netlist 8.1 MB,
 SPEF 73 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
 
 =======================================  =======================================================
@@ -289,7 +289,7 @@ corner in functional mode:
 The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
 corner. ``make read-back`` runs this for every mode at the slow and fast
 corners and prints worst and total negative slack for each check. On flow run
-46 it gave:
+47 it gave:
 
 ========  ======  ============================  ============================
 Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
@@ -299,31 +299,23 @@ func      fast    2.588, 0.00                   0.026, 0.00
 bist      slow    0.041, 0.00                   0.131, 0.00
 bist      fast    2.588, 0.00                   0.026, 0.00
 shift     slow    2.995, 0.00                   0.246, 0.00
-shift     fast    6.649, 0.00                   0.012, 0.00
+shift     fast    6.649, 0.00                   0.044, 0.00
 capture   slow    2.994, 0.00                   0.246, 0.00
-capture   fast    6.649, 0.00                   0.012, 0.00
+capture   fast    6.649, 0.00                   0.044, 0.00
 ========  ======  ============================  ============================
 
 Open items
 ----------
 
-Flow run 25 is not signed off. Its sign-off found the following, which stand in
-the sign-off's pending list with their causes.
+Flow run 47 is not signed off. Its sign-off passed every check but the
+routing check's top-layer item, which stands in the sign-off's pending list
+with its cause, and the record check, which compared the run with the figures
+of an older build.
 
 ====================  ==========================================================
-Check                 Flow run 25
+Check                 Flow run 47
 ====================  ==========================================================
-setup                 func and bist -0.878 ns at slow (107 endpoints), in the
-                      data cache's control logic into the macros' enables and
-                      into the fill and drain state
-hold                  shift and capture -0.053 ns at fast, on one test-mode
-                      input (``mem_ecc[0]``)
-slew                  63 pins at slow, 41 of them SRAM inputs driven by delay
-                      cells of the hold repair, most others the loads of
-                      ``test_mode_in``
-capacitance           one SRAM output, 65.7 fF against 64 fF
-fanout                two buffers of the SPI clock tree with 16 loads against 8
-antenna               54 nets over the ratio, from the repair round's reroutes
-DRC                   one Metal2 density window at 23.6%, against 25%
-routing top layer     the bond-pad connections on TopMetal2, a fault of the check
+routing top layer     the 73 bond-pad connections on TopMetal2 are counted as
+                      nets above Metal5, a fault of the check; the router put
+                      no wire on TopMetal1 or TopMetal2
 ====================  ==========================================================

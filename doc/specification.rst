@@ -1281,11 +1281,13 @@ instruction cache's output cone into ``fetch_instr``. A session that repaired
 nothing on its closing run was removed: a second functional hold session (flow
 run 40), a second pin-limit session (flow run 44) and a last shift hold session
 after the second setup session (flow run 46, which found one endpoint at
-+0.044 ns against its 0.05 ns margin and inserted nothing). What each session
-repaired on flow run 46 is given in the table below.
++0.044 ns against its 0.05 ns margin, inserted nothing and left the pad net
+``dq_pad_in[9]`` without its wire). What each session repaired on flow run
+47, the closing run, is given in the table below. Flow run 46 repaired the
+same in its first six sessions.
 
 =======  ===================  ===================================================
-Session  Corner, constraints  Repaired on flow run 46 (setup at the slow corner
+Session  Corner, constraints  Repaired on flow run 47 (setup at the slow corner
                               on the round's extraction)
 =======  ===================  ===================================================
 setup    slow, flow           32 cells resized and 6 hold buffers at the slow
@@ -1298,8 +1300,11 @@ drv      slow, flow           9 cells resized, 106 buffers on 90 nets, 34
 pins     slow, flow           33 SRAM input nets buffered or split beside their
                               macro, -0.294 to -0.289 ns
 setup    slow, flow           6 cells resized, -0.289 to +0.041 ns
-(hold)   fast, shift          nothing (one endpoint at +0.044 ns, no buffer);
-                              removed from the round
+(hold)   fast, shift          flow run 46 only: nothing (one endpoint at
+                              +0.044 ns, no buffer), but its output database
+                              had lost the wire of the pad net
+                              ``dq_pad_in[9]``, an open that the sign-off
+                              found; removed from the round
 =======  ===================  ===================================================
 
 The round's guard writes these figures to ``guard.txt``. The round ended at

@@ -155,17 +155,61 @@ Net (driver)                                    Global      Extracted   Routed o
 ``place21137`` (``buf_2``)                      0.137       0.259       1.91
 ==============================================  ==========  ==========  ============
 
+Flow run 46's sign-off found the pad net ``dq_pad_in[9]`` open (parasitics, routing and
+LVS). The repair round's last session, a shift hold session that inserted nothing, had written
+a database without that net's wire. The session was removed from the round (0217a34).
+
+Flow run 47
+-----------
+
+Flow run 47 is ``make signoff`` on a clean checkout of 49b7289, the round without that
+session, and is the build of release 1.1. It ran in one piece in 4 hours 16 minutes on a
+new machine of the same kind. Up to the round's sixth session it repeats flow run 46
+exactly: 44,842 cells and 7,906 flip-flops at floorplan, the cone tables after the tree and at
+global route byte for byte (``runs/cones_flow_run_46.rst``), and the same round figures. The
+flow's own reports give +0.338 ns after the tree and +0.107 ns at global route, with no
+total negative slack at either stage.
+
+=========================================  ==============  ==============
+Figure                                     Flow run 40r    Flow run 47
+=========================================  ==============  ==============
+cones under +0.6 ns after the tree         59              17
+endpoints under +0.6 ns after the tree     466             75
+deepest cone (cells)                       42              26
+worst slack after the tree (cone measure)  -0.02 ns        +0.339 ns
+worst slack at global route                -0.58 ns        +0.092 ns
+global-route overflow, congested GCells    0, 37           0, 0
+repair round, extracted, before            -0.742 ns       -1.281 ns
+after the last setup session               -0.518 ns       +0.041 ns
+sign-off, slow corner, func                -0.512 ns       +0.041 ns
+endpoints missing at sign-off              160             0
+=========================================  ==============  ==============
+
+The sign-off times setup and hold in every mode at the slow, typical and fast corners:
+
+========  ==============  ==============  ==============  ==============
+Mode      Setup, slow     Setup, fast     Hold, slow      Hold, fast
+========  ==============  ==============  ==============  ==============
+func      +0.041 ns       +2.578 ns       +0.130 ns       +0.026 ns
+bist      +0.041 ns       +2.578 ns       +0.130 ns       +0.026 ns
+shift     +2.792 ns       +6.650 ns       +0.246 ns       +0.044 ns
+capture   +2.792 ns       +6.650 ns       +0.246 ns       +0.044 ns
+========  ==============  ==============  ==============  ==============
+
+At the typical corner func has +2.109 ns of setup and +0.058 ns of hold. The sign-off's
+items are in ``build/signoff/escalante/report.json`` of that run, and passed in every check
+but the routing check's top-layer item, the pending ``tool:`` row, and the record check,
+which compared the run with the figures of flow run 40 that ``runs/signoff.csv`` still held.
+
 What was not done
 -----------------
 
-The target of +0.5 ns after the tree was not reached: flow run 44 has +0.29 ns by the cone
-measure, and -0.02 ns at global route against the target of +0.2 ns. The cones that remain
-start at SRAM outputs (``u_fetch.data_dout`` into ``fetch_instr``, 22 endpoints at +0.307 ns
-after the tree, whose 1.2 to 1.5 ns clock-to-output at the slow corner leaves about 4.4 ns
-of logic), at the flops behind ``dcache_init_done`` and ``load_valid``, and in the hold
-buffer's copy of its macro's row into ``bypass_value``, the known risk of the requirements
-(15 endpoints, +0.387 ns after the tree, -0.023 ns at global route). None of them went back
-to the RTL, because a further RTL round and a full run did not fit the time left. Flow run
-43 (the adder change on the old core) was stopped in its repair round when the core was
-resized, and its figures are those of the tree (+0.305 ns, 31 cones) and global route
-(+0.11 ns, no overflow).
+The targets of +0.5 ns after the tree and +0.2 ns at global route were not reached: flow run
+47 has +0.339 ns and +0.092 ns by the cone measure. Both are set by the instruction cache's
+output registers into ``fetch_instr`` (14 endpoints, 26 cells, 5.78 ns of cell delay), whose
+SRAM clock-to-output of 1.2 to 1.5 ns at the slow corner leaves about 4.4 ns of logic. That
+cone did not go back to the RTL, because a further RTL round, its review and a full run did
+not fit the time left. The repair round's two setup sessions then recovered what the route
+cost, so setup is met at sign-off with +0.041 ns to spare. Flow run 43 (the adder change on
+the old core) was stopped in its repair round when the core was resized, and its figures are
+those of the tree (+0.305 ns, 31 cones) and global route (+0.11 ns, no overflow).

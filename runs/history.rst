@@ -402,22 +402,44 @@ Release 1.1
 
 Release 1.1 restructures the register-to-register cones that missed setup on flow run 40,
 resizes the core for the larger logic, rebalances the scan groups and adds a second setup
-session to the repair round. Its build is flow run 46, ``make signoff`` on a clean checkout of
-70ac2b7. The record "Logic cones restructured in the RTL" gives the cone tables before and
-after. Flow run 44 (7231115, the groups not yet rebalanced and one setup session) ended at
--0.061 ns on one endpoint at sign-off.
+session to the repair round. Its build is flow run 47, ``make signoff`` on a clean checkout of
+49b7289, which ran in one piece in 4 hours 16 minutes. The record "Logic cones restructured in the
+RTL" gives the cone tables before and after. Flow run 44 (7231115, the groups not yet
+rebalanced and one setup session) ended at -0.061 ns on one endpoint at sign-off. Flow run 46
+(70ac2b7) met setup, but the round's last hold session left the pad net ``dq_pad_in[9]``
+without wire, which its sign-off found in the parasitics, routing and LVS checks. That session
+had inserted nothing, and was removed. Flow run 47 repeats flow run 46 exactly up to the
+round's sixth session.
 
-Flow run 46 ends with setup at +0.041 ns in func and bist at the slow corner by the read-back
-of its views in plain OpenSTA, against -0.512 ns on 160 endpoints on flow run 40. Every hold
-is met in every mode and corner (worst +0.012 ns, shift and capture at the fast corner), and
-global routing has no overflow and no congested GCell. After the tree the cone measure gives
-+0.339 ns and at global route +0.092 ns, short of the targets of +0.5 and +0.2 ns. The route
-then cost the tag macro's BIST result path 2.3 ns (-1.281 ns on the repair round's first
-extraction), and the round's two setup sessions recovered it. The chains are 974 to 1,004
-flops (3.1%). Every own check passed on the final database: scan shift through all eight
-chains and the memory BIST on the final netlist, four-state reset on the RTL and the netlist,
-chain lengths, utilization of the L (63.9%), skew per domain and shift group at every corner
-(worst 0.518 ns) and hold-fix area (1.14%). The repair round's sessions and what each repaired
-on that run are in the specification's section on design rules in the flow.
+Flow run 47 ends with setup at +0.041 ns in func and bist at the slow corner, against -0.512 ns
+on 160 endpoints on flow run 40. Every hold is met in every mode and corner (worst +0.026 ns,
+func and bist at the fast corner), and global routing has no overflow and no congested GCell.
+After the tree the cone measure gives +0.339 ns and at global route +0.092 ns, short of the
+targets of +0.5 and +0.2 ns. The route then cost the tag macro's BIST result path 2.3 ns
+(-1.281 ns on the repair round's first extraction), and the round's two setup sessions
+recovered it. The chains are 974 to
+1,004 flops (3.1%). Every own check passed on the final database: scan shift through all
+eight chains and the memory BIST on the final netlist (done 18.4 us after ``bist_en``),
+four-state reset on the RTL and the netlist, chain lengths, utilization of the L (63.9%), skew
+per domain and shift group at every corner (worst 0.518 ns) and hold-fix area (1.14%). The repair round's sessions and what each repaired on that run are in the
+specification's section on design rules in the flow.
 
-Its sign-off passed slack, electrical, antenna, clocks, IR, power, LVS but for one open net, gate-level simulation, macros and mutants; the last hold session of the round left ``dq_pad_in[9]`` without wire (parasitics, routing and LVS fail on it), so the round now leaves that session out. DRC had not ended.
+Its sign-off passed every check but two: the routing check's top-layer item, the pending
+``tool:`` row, and the record check, which compared the run with the figures of flow run 40
+that ``runs/signoff.csv`` still held. DRC with the kit's extra rules took 89 minutes of the
+sign-off's 91. ``signoff run --release`` on the same build (38 minutes, without the extra
+rules) ended SIGNOFF FAIL on the same two checks, and cannot pass while the ``tool:`` row is
+open.
+
+Open at release 1.1:
+
+- The routing check's top-layer item, a fault of the check, stays in the pending list as a
+  ``tool:`` row. The router's totals of 0 um on TopMetal1 and TopMetal2 stand in for it.
+  While it is open, neither the sign-off nor ``--release`` can pass.
+- The margins before routing are short of the targets: +0.339 ns after the tree and +0.092
+  ns at global route, both set by the instruction cache's output registers into
+  ``fetch_instr``, a cone that did not go back to the RTL.
+- The design review's windows V3 and V5 are argued, not run as such.
+- The cell count (44,842 at floorplan) is above the plan's estimate of 32,000.
+- The other known weaknesses are those listed above for flow run 40 that the RTL change did
+  not touch, and the README's list.

@@ -87,6 +87,7 @@ F43    make signoff, clean checkout 2b8efbb  repair round    +0.11     0        
 F44    make signoff, clean checkout 7231115  sign-off        -0.061    -0.061     +0.012   0         --         52.0%
 F45p   make place, commit 8219476            placed          +0.163    0          -0.609   --        --         52.0%
 F46    make signoff, clean checkout 70ac2b7  sign-off        +0.041    0          +0.012   0         --         52.0%
+F47    make signoff, clean checkout 49b7289  sign-off        +0.041    0          +0.026   0         0          52.0%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -185,7 +186,12 @@ the row was written. F45p is 8219476, the scan groups
 rebalanced, placed with 4 threads and checked by the floorplan check; its hold is before repair. F46 is
 ``make signoff`` on a clean checkout of 70ac2b7, the rebalanced groups with a second setup
 session in the repair round. Its slack and hold are the read-back's, which the sign-off's slack
-check gave too (setup met).
+check gave too (setup met). Its sign-off failed on the pad net ``dq_pad_in[9]``, which the
+round's last hold session had left without wire. F47 is ``make signoff`` on a clean checkout of
+49b7289, the closing run of release 1.1: the round without that session, on a new machine of
+the same kind, in 4 hours 16 minutes. It repeats F46 exactly up to the round's sixth
+session (the same cell count, cone tables and round figures). Its slack and hold are the
+sign-off's, which the read-back gave too, and its DRC column is the sign-off's markers.
 
 Records
 -------
@@ -219,5 +225,5 @@ F33, F33r, F33v, F34              The clock tree in the repair round, SRAM input
 F35, F36, F37                     Registers on the tree's trunks, the design-rule session in the guard, and the closing correlation
 F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
 F40g                              Congestion at the data cache macros' clock chains
-F40r, F41, F43, F44, F45p, F46    Logic cones restructured in the RTL
+F40r, F41, F43 to F47             Logic cones restructured in the RTL
 ================================  ========================================

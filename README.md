@@ -7,42 +7,44 @@ when both executions agree. Caches, held stores and external memory carry a (39,
 The chip is one flat level: 91 pads, eleven SRAM macros and an L-shaped core whose northeast corner
 holds the analog group's dose monitor and power-on reset.
 
-<img src="runs/routed.png" width="400" alt="routed layout of flow run 46">
+<img src="runs/routed.png" width="400" alt="routed layout of flow run 47">
 
-The picture is the routed database of flow run 46, the release 1.1 build. The instruction cache
+The picture is the routed database of flow run 47, the release 1.1 build. The instruction cache
 stack is on the west edge and the data cache stack on the east edge below the reserved corner.
 
 ## Targets
 
-The design is **not signed off**: the routing check's `tool:` row stays open, and the sign-off
-of flow run 46 had not ended when this table was written (its last hold session left the pad net dq_pad_in[9] without wire, an open that the parasitics, routing and LVS checks fail; the round as committed leaves that session out). Flow run 46 is
-`make signoff` on a clean checkout of commit 70ac2b7. Timing figures are the read-back of its
-views in plain OpenSTA, which `make signoff` runs before the sign-off, and the own checks ran
-on its final database.
+The design is **not signed off**. The sign-off of flow run 47 passed every check but two: the
+routing check's top-layer item, which stays open as a `tool:` row in `signoff/pending` (the router's
+totals of 0 um on TopMetal1 and TopMetal2 stand in for it), and the record check, which compared the
+run with the figures of flow run 40 that `runs/signoff.csv` still held. Flow run 47 is `make
+signoff` on a clean checkout of commit 49b7289, in one piece. The own checks ran on its final
+database, and the read-back of its views in plain OpenSTA gave the sign-off's worst setup and hold
+in func (+0.041 ns at the slow corner, +0.026 ns at the fast corner).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | +0.041 ns in func and bist by the read-back; the sign-off slack check met setup everywhere; shift and capture +2.994 ns; typical and fast met | flow run 46 | 70ac2b7 |
-| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.339 ns, 17 cones and 75 endpoints under +0.6 ns | flow run 46 | 70ac2b7 |
-| setup at global route (cone measure) | +0.2 ns | +0.092 ns | flow run 46 | 70ac2b7 |
-| hold, every mode and corner | 0 ns | met, worst +0.012 ns (shift and capture, fast), func and bist +0.026 ns (fast) | flow run 46 | 70ac2b7 |
-| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 46 | 70ac2b7 |
-| antennas | none | none (antenna, 1 of 1) | flow run 46 | 70ac2b7 |
-| DRC, LVS | clean | LVS 26 of 27 (the open net); DRC not ended | flow run 46 | 70ac2b7 |
-| global-route overflow | 0 | 0, no congested GCell | flow run 46 | 70ac2b7 |
-| clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: clk_core 0.518, 0.352 and 0.277 ns at the slow, typical and fast corners; mem_clk_div 0.148, spi_sclk 0.021, clk_test 0.001; shift groups 0.396, 0.262, 0.191 and 0.518 ns (slow) | flow run 46 | 70ac2b7 |
-| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | functional by the sign-off passed; shift variant 0.29% VDD, 0.24% VSS | flow run 46 | 70ac2b7 |
-| power, functional | (no limit) | shift variant 30.6 mW | flow run 46 | 70ac2b7 |
-| sign-off in every mode | SIGNOFF PASS | not passed: the routing check's `tool:` row is open (its last hold session left the pad net dq_pad_in[9] without wire, an open that the parasitics, routing and LVS checks fail; the round as committed leaves that session out) | flow run 46 | 70ac2b7 |
-| store stream | at most 2.0 cycles per verified store | 2.000 (worst of word, halfword and byte streams) | bench run workload | 4cac3be |
-| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | every bench run | 4cac3be |
-| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 20 of 20 (two equivalent survivors, below) | `make function` | 4cac3be |
-| cells | about 32,000 (ceiling 64,000) | 44,842 standard cells at floorplan, with 7,906 flip-flops and 41 clock gates | flow run 46 | 70ac2b7 |
-| utilization of the L | 52% at the start, 68% at most | 52.0% at floorplan, 63.9% final | flow run 46 | 70ac2b7 |
-| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% | flow run 46 | 70ac2b7 |
-| shift simulation and memory BIST on the final netlist | pass | passed: 8 of 8 chains flushed; BIST done 18.4 us after `bist_en`, `bist_fail` low | flow run 46 | 70ac2b7 |
-| four-state reset | no unknown control output | passed on the RTL and the final netlist (0 of 2,802 cycles) | flow run 46 | 70ac2b7 |
-| hold-fix cell area | under 8% of cell area | 1.14% | flow run 46 | 70ac2b7 |
+| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | +0.041 ns in func and bist by the sign-off and the read-back; shift and capture +2.792 ns; func at the typical corner +2.109 ns and at the fast corner +2.578 ns | flow run 47 | 49b7289 |
+| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.339 ns, 17 cones and 75 endpoints under +0.6 ns (not met) | flow run 47 | 49b7289 |
+| setup at global route (cone measure) | +0.2 ns | +0.092 ns (not met) | flow run 47 | 49b7289 |
+| hold, every mode and corner | 0 ns | met, worst +0.026 ns (func and bist, fast), shift and capture +0.044 ns (fast) | flow run 47 | 49b7289 |
+| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 47 | 49b7289 |
+| antennas | none | none (antenna, 1 of 1) | flow run 47 | 49b7289 |
+| DRC, LVS | clean | DRC clean (the kit's main and extra rules with density, 0 markers), LVS 27 of 27 | flow run 47 | 49b7289 |
+| global-route overflow | 0 | 0, no congested GCell | flow run 47 | 49b7289 |
+| clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: clk_core 0.518, 0.352 and 0.277 ns at the slow, typical and fast corners; mem_clk_div 0.148, spi_sclk 0.021, clk_test 0.001; shift groups 0.396, 0.262, 0.191 and 0.518 ns (slow) | flow run 47 | 49b7289 |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | workload 0.94% VDD, 0.80% VSS; shift variant 0.29% VDD, 0.24% VSS | flow run 47 | 49b7289 |
+| power | (no limit) | workload 104.9 mW at the typical corner with 2 pF board load (pads 17.3 mW); shift variant 30.6 mW (pads 4.9 mW) | flow run 47 | 49b7289 |
+| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF FAIL on the routing check's `tool:` row and on the record check against flow run 40's figures; every other check passed | flow run 47 | 49b7289 |
+| store stream | at most 2.0 cycles per verified store | 2.0 (worst of word, halfword and byte streams) | flow run 47, bench run workload | 49b7289 |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | flow run 47, every bench run | 49b7289 |
+| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 20 of 20 (two equivalent survivors, below) | flow run 47 | 49b7289 |
+| cells | about 32,000 (ceiling 64,000) | 44,842 standard cells at floorplan, with 7,906 flip-flops and 41 clock gates | flow run 47 | 49b7289 |
+| utilization of the L | 52% at the start, 68% at most | 52.0% at floorplan, 63.9% final | flow run 47 | 49b7289 |
+| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% | flow run 47 | 49b7289 |
+| shift simulation and memory BIST on the final netlist | pass | passed: 8 of 8 chains flushed; BIST done 18.4 us after `bist_en`, `bist_fail` low | flow run 47 | 49b7289 |
+| four-state reset | no unknown control output | passed on the RTL and the final netlist (0 of 2,802 cycles) | flow run 47 | 49b7289 |
+| hold-fix cell area | under 8% of cell area | 1.14% | flow run 47 | 49b7289 |
 
 ## Releases
 
@@ -53,14 +55,10 @@ with hold, slew, antenna and density misses besides, and `signoff run --release`
 Release 1.1 restructures the long register-to-register cones in the RTL (hits from the raw tag
 with correction replays, one-hot operand selects and an adder per consumer in execute, prefix
 adders kept through mapping), resizes the core for the larger logic, rebalances the scan
-groups and adds a second setup session to the repair round. Its build is flow run 46 (`make
-signoff` on a clean checkout of 70ac2b7): setup +0.041 ns and hold +0.012 ns at worst by the
-read-back of its views, no global-route overflow, and every own check passed. Its sign-off found the open net dq_pad_in[9] left by the last hold session.
-`signoff run --release` was not run on it, because a second full sign-off did not fit beside
-the first in the time left; while the routing check's `tool:` row is open, `--release` cannot
-pass. The release notes, the cone tables and the flow runs since release 1.0 are in [Release
-history](runs/history.rst) and [Logic cones restructured in the
-RTL](runs/backend_17_logic_cones.rst).
+groups and adds a second setup session to the repair round. Its build is flow run 47 (`make
+signoff` of 4 hours 16 minutes on a clean checkout of 49b7289). `signoff run --release` on the same build ended SIGNOFF FAIL on the same two checks, and cannot pass while the routing check's `tool:` row is open. The release notes, the cone
+tables and the flow runs since release 1.0 are in [Release history](runs/history.rst) and
+[Logic cones restructured in the RTL](runs/backend_17_logic_cones.rst).
 
 ## Tools and commands
 
@@ -102,12 +100,12 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 ## Known weaknesses
 
-- The margins before routing are short of the targets: +0.339 ns after the tree and +0.092 ns at global route (flow run 46). The route then cost the tag macro's BIST result path (`u_data_cache.u_tag.bist_fail`) 2.3 ns, from +1.036 ns at global route to -1.281 ns extracted, on long nets whose capacitance the global-route estimate read at about half; the repair round's setup sessions took the design to +0.041 ns, with little margin left.
-- The repair round's design-rule session costs setup (0.17 ns on flow run 46) and leaves one antenna net over its ratio after three rounds by its own count.
+- The margins before routing are short of the targets: +0.339 ns after the tree and +0.092 ns at global route (flow run 47), both set by the instruction cache's output registers into `fetch_instr`, a cone that did not go back to the RTL. The route then cost the tag macro's BIST result path (`u_data_cache.u_tag.bist_fail`) 2.3 ns, from +1.036 ns at global route to -1.281 ns extracted, on long nets whose capacitance the global-route estimate read at about half; the repair round's setup sessions took the design to +0.041 ns, with little margin left.
+- The repair round's design-rule session costs setup (0.17 ns on flow run 47) and leaves one antenna net over its ratio after three rounds by its own count. The sign-off's antenna check passes on the final layout.
 - Two mutants survive, both equivalent: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test), whose argument is asserted in every bench run. Mutants 91 and 100 are caught since 4cac3be by the directed programs `repair_behind` and `allocation_stream`.
 - The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run as such; `repair_behind` reaches V5 in some rounds, but no assertion marks it.
 - The cell count (44,842 at floorplan) is above the plan's estimate of 32,000.
-- The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, tried again on flow run 44's database with the same result).
+- The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, with the same result on flow runs 44, 46 and 47).
 - `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound is dropped with a warning.
 - A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 4.0 ns, because the test constraints time scan inputs from the shift clock buffers inside the chip.
 - A host write of `INJECT_CTRL` whose last SPI edge lands in the cycle in which the repeat takes an armed fault is lost.
