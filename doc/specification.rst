@@ -1210,16 +1210,16 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay is measured from each clock's pad to the register clock
-pins with extracted parasitics at the slow corner in functional mode. On flow
-run 44, after the repair round's pin-limit session, it is:
+pins with extracted parasitics at the slow corner in functional mode. On the
+final database of flow run 47 it is:
 
 ===============  ==========  ==========================  ======
 Clock            Registers   Insertion delay (ns)        Spread
 ===============  ==========  ==========================  ======
-``clk_core``     7,674       3.740 to 4.208              0.468
-``mem_clk_div``  103         6.119 to 6.258              0.139
-``spi_sclk``     121         1.107 to 1.121              0.014
-``clk_test``     6           0.600 to 0.601              0.001
+``clk_core``     7,674       3.185 to 3.702              0.518
+``mem_clk_div``  103         5.655 to 5.803              0.148
+``spi_sclk``     121         1.053 to 1.074              0.021
+``clk_test``     6           0.619 to 0.620              0.001
 ===============  ==========  ==========================  ======
 
 ``clk_core`` passes its pad, the root buffers, a group's clock multiplexer and
@@ -1228,8 +1228,8 @@ after it. ``mem_clk_div`` comes after the divider's registers and its own
 multiplexer, which is why it arrives latest. The tree step's window balancing
 delays a whole branch that arrives below the window's floor by one delay cell
 ahead of the branch's first buffer, so delay cells stand on trunks behind the
-group multiplexers (flow run 44: 25 delay cells from the balancing at global
-route). Placing them at the leaves
+group multiplexers (flow run 47: 14 delay cells and 13 buffers from the
+balancing at global route, flow run 44: 25 delay cells). Placing them at the leaves
 instead would take one cell per leaf buffer for the same delay.
 
 Hold-fix budget
