@@ -310,7 +310,8 @@ Open items
 Flow run 47 is not signed off. Its sign-off passed every check but the
 routing check's top-layer item, which stands in the sign-off's pending list
 with its cause, and the record check, which compared the run with the figures
-of an older build.
+of an older build. Run again with those figures recorded from flow run 47, the
+sign-off leaves the routing item alone open.
 
 ====================  ==========================================================
 Check                 Flow run 47

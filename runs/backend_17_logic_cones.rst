@@ -200,6 +200,9 @@ At the typical corner func has +2.109 ns of setup and +0.058 ns of hold. The sig
 items are in ``build/signoff/escalante/report.json`` of that run, and passed in every check
 but the routing check's top-layer item, the pending ``tool:`` row, and the record check,
 which compared the run with the figures of flow run 40 that ``runs/signoff.csv`` still held.
+Run again on the same build with ``--record``, the sign-off wrote ``runs/signoff.csv`` from
+flow run 47 and ended SIGNOFF OPEN, with the ``tool:`` row alone open. The verdict lines of
+both runs are in ``runs/signoff_flow_run_47.txt``.
 
 What was not done
 -----------------

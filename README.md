@@ -17,10 +17,12 @@ stack is on the west edge and the data cache stack on the east edge below the re
 The design is **not signed off**. The sign-off of flow run 47 passed every check but two: the
 routing check's top-layer item, which stays open as a `tool:` row in `signoff/pending` (the router's
 totals of 0 um on TopMetal1 and TopMetal2 stand in for it), and the record check, which compared the
-run with the figures of flow run 40 that `runs/signoff.csv` still held. Flow run 47 is `make
-signoff` on a clean checkout of commit 49b7289, in one piece. The own checks ran on its final
-database, and the read-back of its views in plain OpenSTA gave the sign-off's worst setup and hold
-in func (+0.041 ns at the slow corner, +0.026 ns at the fast corner).
+run with the figures of flow run 40 that `runs/signoff.csv` still held. The same sign-off, run again
+on the same build with `--record` (87 minutes), wrote `runs/signoff.csv` and ended SIGNOFF OPEN,
+with the `tool:` row alone open. Flow run 47 is `make signoff` on a clean checkout of commit
+49b7289, in one piece. The own checks ran on its final database, and the read-back of its views in
+plain OpenSTA gave the sign-off's worst setup and hold in func (+0.041 ns at the slow corner, +0.026
+ns at the fast corner).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -35,7 +37,7 @@ in func (+0.041 ns at the slow corner, +0.026 ns at the fast corner).
 | clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: clk_core 0.518, 0.352 and 0.277 ns at the slow, typical and fast corners; mem_clk_div 0.148, spi_sclk 0.021, clk_test 0.001; shift groups 0.396, 0.262, 0.191 and 0.518 ns (slow) | flow run 47 | 49b7289 |
 | static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | workload 0.94% VDD, 0.80% VSS; shift variant 0.29% VDD, 0.24% VSS | flow run 47 | 49b7289 |
 | power | (no limit) | workload 104.9 mW at the typical corner with 2 pF board load (pads 17.3 mW); shift variant 30.6 mW (pads 4.9 mW) | flow run 47 | 49b7289 |
-| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF FAIL on the routing check's `tool:` row and on the record check against flow run 40's figures; every other check passed | flow run 47 | 49b7289 |
+| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF OPEN with `--record`, the routing check's `tool:` row alone open (the run of `make signoff` itself also failed the record check against flow run 40's figures) | flow run 47 | 49b7289 |
 | store stream | at most 2.0 cycles per verified store | 2.0 (worst of word, halfword and byte streams) | flow run 47, bench run workload | 49b7289 |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | flow run 47, every bench run | 49b7289 |
 | bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 20 of 20 (two equivalent survivors, below) | flow run 47 | 49b7289 |
@@ -96,7 +98,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 - [Escalante-SVU design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.rst): one table of all flow and back-end runs, with the records of the runs that decided something.
 - [Release history](runs/history.rst): release 1.0, the flow's changes since, and the known weaknesses in full.
-- [runs/signoff.csv](runs/signoff.csv): the main sign-off figures of the last recorded sign-off, against which later runs are compared.
+- [runs/signoff.csv](runs/signoff.csv): the main sign-off figures of flow run 47, recorded by `signoff run --record`, against which later runs are compared.
 
 ## Known weaknesses
 
