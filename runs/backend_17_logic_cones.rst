@@ -202,7 +202,8 @@ but the routing check's top-layer item, the pending ``tool:`` row, and the recor
 which compared the run with the figures of flow run 40 that ``runs/signoff.csv`` still held.
 Run again on the same build with ``--record``, the sign-off wrote ``runs/signoff.csv`` from
 flow run 47 and ended SIGNOFF OPEN, with the ``tool:`` row alone open. The verdict lines of
-both runs are in ``runs/signoff_flow_run_47.txt``.
+both runs, and of ``--release`` on the same build (SIGNOFF FAIL on the routing check alone),
+are in ``runs/signoff_flow_run_47.txt``.
 
 What was not done
 -----------------

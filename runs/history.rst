@@ -428,9 +428,9 @@ Its sign-off passed every check but two: the routing check's top-layer item, the
 ``tool:`` row, and the record check, which compared the run with the figures of flow run 40
 that ``runs/signoff.csv`` still held. DRC with the kit's extra rules took 89 minutes of the
 sign-off's 91. The sign-off was run again on the same build with ``--record``, which wrote
-``runs/signoff.csv`` from it and ended SIGNOFF OPEN, with the ``tool:`` row alone open. ``signoff run --release`` on the same build (38 minutes, without the extra
-rules) ended SIGNOFF FAIL on the same two checks, and cannot pass while the ``tool:`` row is
-open.
+``runs/signoff.csv`` from it and ended SIGNOFF OPEN, with the ``tool:`` row alone open. ``signoff run --release`` on the same build (29 minutes, without the extra rules), after the
+figures were recorded, ended SIGNOFF FAIL on the routing check alone, with 28 checks passed,
+and cannot pass while the ``tool:`` row is open.
 
 Open at release 1.1:
 

@@ -58,7 +58,7 @@ Release 1.1 restructures the long register-to-register cones in the RTL (hits fr
 with correction replays, one-hot operand selects and an adder per consumer in execute, prefix
 adders kept through mapping), resizes the core for the larger logic, rebalances the scan
 groups and adds a second setup session to the repair round. Its build is flow run 47 (`make
-signoff` of 4 hours 16 minutes on a clean checkout of 49b7289). `signoff run --release` on the same build ended SIGNOFF FAIL on the same two checks, and cannot pass while the routing check's `tool:` row is open. The release notes, the cone
+signoff` of 4 hours 16 minutes on a clean checkout of 49b7289). `signoff run --release` on the same build, with the figures recorded, ended SIGNOFF FAIL on the routing check alone (28 checks passed, DRC with the main rules included), and cannot pass while its `tool:` row is open. The release notes, the cone
 tables and the flow runs since release 1.0 are in [Release history](runs/history.rst) and
 [Logic cones restructured in the RTL](runs/backend_17_logic_cones.rst).
 
