@@ -54,13 +54,18 @@ Release 1.0 is commit 19910f9, built by flow run 25 (`make signoff` of 3 hours 5
 clean checkout of 56dba2b). It was not signed off: setup missed by 0.878 ns at the slow corner,
 with hold, slew, antenna and density misses besides, and `signoff run --release` was not run.
 
-Release 1.1 restructures the long register-to-register cones in the RTL (hits from the raw tag
-with correction replays, one-hot operand selects and an adder per consumer in execute, prefix
-adders kept through mapping), resizes the core for the larger logic, rebalances the scan
-groups and adds a second setup session to the repair round. Its build is flow run 47 (`make
-signoff` of 4 hours 16 minutes on a clean checkout of 49b7289). `signoff run --release` on the same build, with the figures recorded, ended SIGNOFF FAIL on the routing check alone (28 checks passed, DRC with the main rules included), and cannot pass while its `tool:` row is open. The release notes, the cone
-tables and the flow runs since release 1.0 are in [Release history](runs/history.rst) and
-[Logic cones restructured in the RTL](runs/backend_17_logic_cones.rst).
+Release 1.1 restructures the long register-to-register cones in the RTL (hits from the raw tag with
+correction replays, one-hot operand selects and an adder per consumer in execute, prefix adders kept
+through mapping), resizes the core for the larger logic, rebalances the scan groups and adds a
+second setup session to the repair round. Its sources are commit 49b7289, built by flow run 47
+(`make signoff` of 4 hours 16 minutes on a clean checkout); the commits after it change only
+documents, records, the pending list's text and the run name that the generated pinout carries.
+`signoff run --release` on that build, with the figures recorded, ended SIGNOFF FAIL on the routing
+check alone (28 checks passed, DRC with the main rules included), and cannot pass while its `tool:`
+row is open. Open at release 1.1 are that row, the setup margins before routing (+0.339 and +0.092
+ns against +0.5 and +0.2 ns) and the weaknesses below. The release notes, the cone tables and the
+flow runs since release 1.0 are in [Release history](runs/history.rst) and [Logic cones restructured
+in the RTL](runs/backend_17_logic_cones.rst).
 
 ## Tools and commands
 
