@@ -11,9 +11,12 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $constraints_dir functional.sdc]
 
 # scan_en is left free, so that the shift paths get hold repair on the functional trees.
-# It changes between shift and capture only, and is bound to half a shift cycle.
+# It changes between shift and capture only, against the shift clocks, which do not run here.
+# The shift mode gives it 3 ns after the tester's window and the clock insertion delay to
+# reach group 0, so its tree is held to 4 ns from the pad here, and its hold is left to the
+# hold passes in the shift mode.
 set_input_delay -clock clk_core 0.0 [get_ports scan_en]
-set_max_delay 20.0 -from [get_ports scan_en]
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # bist_en goes through a synchronizer.

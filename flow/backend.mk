@@ -26,9 +26,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_balance.tcl
 # both corners (route_global.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair at global route, where a diode costs only an incremental global route. It
-# runs in route_balance.tcl, after the branch balancing, with diodes only and past
-# congestion: the flow's own call takes neither option, and with OpenROAD 26Q2 it left the
-# global router with no routes to estimate parasitics from (EST-0005), so it is skipped.
+# runs in route_balance.tcl, after the branch balancing, with diodes only, so the flow's own
+# call, which also adds layer jumpers, is skipped.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

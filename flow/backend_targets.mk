@@ -125,10 +125,13 @@ finish: route
 # full sign-off from a clean checkout, both power variants, the read-back of the views, the
 # own checks and the generated documents
 # Every step runs even after another one fails, and the last line counts the failures.
+# SIGNOFF_FLAGS=--record makes the main sign-off write runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	@failed=0; \
 	for step in "$(MAKE) --no-print-directory read-back" \
-	  "$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) --out build/signoff/escalante" \
+	  "$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/escalante" \
 	  "$(SIGNOFF) run signoff/escalante.toml -j $(SIGNOFF_JOBS) -D variant=shift --only power,ir --out build/signoff/escalante-shift" \
 	  "$(MAKE) --no-print-directory own-checks" \
 	  "$(MAKE) --no-print-directory pinout test-pin-map"; do \

@@ -377,7 +377,7 @@ summary "after repair, estimated"
 # route the torn nets again
 # A session that changed no cell leaves the routing as it is: the router's first passes take
 # about four minutes even with nothing to route (flow run 40's second functional hold session).
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 if { [llength $touched] > 0 } {
   detailed_route -output_drc $reports/eco_${tag}_drc.rpt -verbose 1 -droute_end_iter 64
 }
@@ -392,7 +392,7 @@ set round 0
 while { [check_antennas -report_file $reports/eco_${tag}_antenna_$round.rpt] > 0
         && $round < $::env(ECO_ANTENNA_ROUNDS) } {
   incr round
-  repair_antennas -diode_only -allow_congestion
+  repair_antennas -diode_only
   detailed_route -output_drc $reports/eco_${tag}_antenna_${round}_drc.rpt -verbose 1 -droute_end_iter 64
 }
 utl::info FLW 142 "antenna rounds: $round"

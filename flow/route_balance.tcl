@@ -113,10 +113,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# Antenna repair comes last, and goes on past congestion as every global route of the stage
-# does. With OpenROAD 26Q2 a repair_antennas without -allow_congestion, whose reroute ended
-# with the overflows at the macros' clock pins, left the global router with no routes: the
-# estimate after it stopped with EST-0005 and the detailed route found no guides.
+# Antenna repair comes last. Its reroute stops on an overflow, as every global route does.
 # The nets that the flow holds (clock nets around the balancing's cells) are released for the
 # diodes and held again: a diode on one of them stopped a clean-checkout run with ODB-0373.
 set held {}
@@ -126,7 +123,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net setDoNotTouch 0
   }
 }
-repair_antennas -diode_only -allow_congestion -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 foreach net $held {
   $net setDoNotTouch 1
 }

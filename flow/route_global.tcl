@@ -13,17 +13,6 @@ set_global_routing_layer_adjustment Metal5 0.1
 # The SRAM LEFs carry their pins' gate and diffusion areas and the dose monitor's output its
 # diffusion area, so the router's antenna check counts them and no diode is placed by hand.
 
-# Global routing counts no horizontal track inside the turned SRAMs' outlines, and leaves
-# about 60 overflows there. The detailed router uses the open Metal5 tracks between their
-# supply vias, so every global route of the stage goes on past them, the flow's later
-# incremental ones too, which take no argument for it.
-if { [info commands ::global_route_strict] == "" } {
-  rename ::global_route ::global_route_strict
-  proc ::global_route {args} {
-    ::global_route_strict {*}$args -allow_congestion
-  }
-}
-
 # Hold repair here would see both corners at once, which gives the divided clocks the slow
 # corner's latency at the fast one, so the stage's repair is setup only, and rebuffer chains
 # are taken out after it.

@@ -660,7 +660,7 @@ module data_cache
       inject_done <= inject_word || inject_tag;
       if (inject_word || inject_tag) begin
         inject_used <= 1'b1;
-      end else if (inject_target != 3'd5 && inject_target != 3'd6) begin
+      end else if (inject_done || (inject_target != 3'd5 && inject_target != 3'd6)) begin
         inject_used <= 1'b0;
       end
     end

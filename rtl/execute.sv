@@ -261,7 +261,7 @@ module execute
   assign jump = instruction.is_jal || instruction.is_jalr;
   assign taken = jump || (instruction.is_branch && branch_taken);
 
-  // halt causes known in X, the range check follows in M1 to keep it off the adder path
+  // halt causes known in X, the range cause follows in M1
   assign memory = instruction.is_load || instruction.is_store;
   assign memory_misaligned = memory && misaligned(instruction.funct3[1:0], address[1:0]);
 

@@ -486,8 +486,10 @@ module fetch
   assign redirect_read = redirect_valid && !fetch_stop && redirect_pc[31:20] == 12'd0;
   assign read_current_wanted = !current_valid_q && !read_f1_q && !read_f2_q && !read_f3_q && !pc_out_of_range
                              && !stopped_q;
+  // the line after the last one below 1 MiB is out of range, so its wrapped row is not read
   assign read_next_wanted = (current_valid_q || arrive_current) && !next_valid_q && !next_tried_q
-                          && !read_f1_q && !read_f2_q && !arrive_next && !pc_out_of_range && !stopped_q;
+                          && !read_f1_q && !read_f2_q && !arrive_next && !pc_out_of_range && !stopped_q
+                          && line != 16'hFFFF;
 
   always_comb begin
     read_now = 1'b0;
@@ -707,7 +709,7 @@ module fetch
       inject_done_q <= inject_data_now || inject_tag_now;
       if (inject_data_now || inject_tag_now) begin
         inject_spent_q <= 1'b1;
-      end else if (inject_target != INJECT_ICACHE_DATA && inject_target != INJECT_ICACHE_TAG) begin
+      end else if (inject_done_q || (inject_target != INJECT_ICACHE_DATA && inject_target != INJECT_ICACHE_TAG)) begin
         inject_spent_q <= 1'b0;
       end
     end

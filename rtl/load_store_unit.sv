@@ -152,7 +152,7 @@ module load_store_unit
       m1_word_address <= x_word_address;
       m1_high_address <= x_high_address;
       m1_store_data <= x_store_data;
-      m1_lookup <= x_lookup;
+      m1_lookup <= x_lookup && x_high_address == 12'd0;
       m1_rs1 <= x_rs1;
       m1_rs2 <= x_rs2;
       m1_offset <= x_offset;
@@ -185,7 +185,8 @@ module load_store_unit
   assign hold_address = m1_word_address;
   assign hold_byte_enable = m1.byte_enable;
 
-  // a load at or above 1 MiB still looks up the cache at its wrapped address, and the result is dropped when it halts
+  // A load at or above 1 MiB starts no lookup, so it cannot allocate its wrapped line. The address
+  // check is taken from the adder in X, which has room for it, and not in M1 ahead of the macro enables.
   assign m1_range_error = m1.access_ok && m1_high_address != 12'd0;
 
   always_comb begin

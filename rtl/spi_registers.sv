@@ -43,6 +43,7 @@ module spi_registers
   logic        read_strobe;
   logic [6:0]  address;
   logic        sample;
+  logic        inject_written;
   logic [31:0] read_value;
   logic [31:0] status;
   logic [4:0]  count_event;
@@ -123,15 +124,19 @@ module spi_registers
       scrub_interval <= SCRUB_INTERVAL_RESET;
       inject_target <= '0;
       inject_mask <= '0;
+      inject_written <= 1'b0;
     end else begin
       soft_reset <= write_strobe && (address == REG_CONTROL) && data_q[0];
       sample <= write_strobe && (address == REG_CONTROL) && data_q[1];
       if (write_strobe && (address == REG_SCRUB_INTERVAL)) begin
         scrub_interval <= data_q[15:0];
       end
+      // A unit reports a fault one cycle after it applies it. A host write in the cycle of the
+      // application is kept, so that report is ignored in the cycle after a write.
+      inject_written <= write_strobe && (address == REG_INJECT_CTRL);
       if (write_strobe && (address == REG_INJECT_CTRL)) begin
         inject_target <= data_q[2:0];
-      end else if (inject_done) begin
+      end else if (inject_done && !inject_written) begin
         inject_target <= '0;
       end
       if (write_strobe && (address == REG_INJECT_MASK)) begin

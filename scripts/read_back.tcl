@@ -90,6 +90,40 @@ dict for {check values} $figures {
   puts [format "READ_BACK %s %s %s wns %.4f tns %.3f violating %d" $mode $corner $check $worst $total $count]
 }
 
+# scan enable
+# In shift mode every scan enable pin that scan_en reaches, on the scan flops and the clock
+# gates, must be timed from it at both edges of its window. The other modes hold it constant.
+set enable_pins {}
+foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+  if { [get_property $pin direction] == "input" && [regexp {/SCE$} [get_full_name $pin]] } {
+    lappend enable_pins [get_full_name $pin]
+  }
+}
+foreach side {max min} {
+  set timed [dict create]
+  set worst ""
+  foreach end [sta::find_timing_paths -from [get_ports scan_en] -path_delay $side \
+                 -group_path_count 100000000 -endpoint_path_count 1] {
+    dict set timed [get_full_name [$end pin]] 1
+    set slack [sta::time_sta_ui [$end slack]]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  set missed 0
+  foreach pin $enable_pins {
+    if { ![dict exists $timed $pin] } {
+      incr missed
+    }
+  }
+  puts [format "READ_BACK %s %s scan_en %s timed %d of %d enable pins worst %s" $mode $corner \
+    [dict get {max setup min hold} $side] [expr {[llength $enable_pins] - $missed}] [llength $enable_pins] \
+    [expr {$worst == "" ? "none" : [format %.4f $worst]}]]
+  if { $mode == "shift" && ([llength $enable_pins] == 0 || $missed > 0) } {
+    error "read-back: scan_en reaches [llength $enable_pins] scan enable pins, $missed of them untimed ($side) in shift at $corner"
+  }
+}
+
 # arrival of each generated clock's rising edge at its source, from the clock pad
 # The tester and the memory see the forwarded clock at the mem_clk pad, later than the ideal
 # edges that the budgets count from.

@@ -150,7 +150,7 @@ reason = "held in clk_core flops through the frame and loaded in spi_sclk when t
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["capture"]
+modes = ["shift", "capture"]
 reason = "test-mode reset bypass, held high by the tester through shift and capture"
 
 # The SPI domain has no synchronizer. Its resets are asserted and released while spi_sclk is
