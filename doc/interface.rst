@@ -512,7 +512,8 @@ A read in a frame that follows a write returns the written value.
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits wide. A read of an address not listed returns 0, and a
+Registers are 32 bits wide. Bits that a register's row or field table does not
+name read 0. A read of an address not listed returns 0, and a
 write to it or to a read-only register has no effect. The reset column gives the
 value after ``rst_n`` or ``por_n``. The register block itself is reset only by
 ``rst_n`` and ``por_n``. The registers marked "core" in the last column show the
@@ -653,7 +654,10 @@ cleared by a reset of the core domain.
 returns to 0 in the cycle after the fault has been applied, and ``INJECT_MASK``
 keeps its value. Initialization writes and the zero rows that invalidate an
 instruction cache line never take a fault, so a fault armed during
-initialization waits for the first write after it.
+initialization waits for the first write after it. A repeat that disagrees in
+the cycle in which its load is retried counts as a replay. A fault taken by a
+repeat whose access was flushed before the outcome is spent without a replay,
+and the access is verified again.
 
 ======  ===============================  ==========================================
 Target  Fault                            ``INJECT_MASK`` use
@@ -662,7 +666,9 @@ Target  Fault                            ``INJECT_MASK`` use
 1       address of the next repeat of a  bits 31:0 XOR the repeat's address,
         load or store                    before its byte enables are derived
 2       store data of the next repeat    bits 31:0 XOR the repeat's aligned store
-        of a store                       data
+        of a store                       data; the whole word is compared, so a
+                                         mask bit in a lane that the store does
+                                         not write also replays
 3       instruction cache data check     bits 6:0 XOR the check bits of the next
         bits                             fill word or scrub correction written to
                                          an instruction data macro
@@ -728,7 +734,8 @@ leaves through the same idle cycles, about 9 core cycles after the pin falls.
 ``bist_fail`` if any macro failed. A run ended early leaves ``bist_done`` and
 ``bist_fail`` at 0, and ``BIST_RESULT`` keeps the fail flags seen so far. The
 results hold until the next run or ``rst_n`` or ``por_n``. Another run needs
-``bist_en`` to fall and rise again.
+``bist_en`` to fall and rise again. A ``bist_en`` already high when ``rst_n``
+and ``por_n`` end starts a run.
 
 Test mode
 ---------
@@ -751,8 +758,10 @@ Group  Chain  Scan input          Scan output
 =====  =====  ==================  ====================
 
 ``scan_en`` must hold one value from the group 0 edge to the group 3 edge of a
-shift period, so it changes only in the 10 ns between a group 3 edge and the
-next group 0 edge. The scan pads are timed against their own group's rising
+shift period, and it changes between 4 and 7 ns after a group 3 edge. The shift
+mode times that window at every scan flop and clock gate test enable, at the
+slow and fast corners, so the new value reaches group 3 after its edge and
+group 0 before the next group 0 edge. The scan pads are timed against their own group's rising
 edge, and every other pin against ``shift_clk0``. The constraints count these
 edges at the test controller's shift clock buffers, and ``mem_clk`` shows
 ``shift_clk0`` later by the pad and the forwarding path (1.3 to 4.0 ns, flow

@@ -77,10 +77,12 @@ the scrubber can use the other three. A next line that misses is filled only
 when the PC reaches it.
 
 A taken branch or jump redirects fetch from X, and the instructions behind it in
-F1 to D are dropped. The target line is read in the cycle after the redirect,
-and if it hits, the target instruction leaves F3 four cycles after the redirect.
+F1 to D are dropped. If the target line hits, the target enters X seven cycles
+after the branch or jump, and a target in word 2 or 3 of its line delays the
+first instruction of the next line by one or two cycles.
 A PC at or above 1 MiB is passed on once, marked, without a macro read, and
-fetch stops behind it until the next redirect.
+fetch stops behind it until the next redirect. The line after the last one below
+1 MiB is not read ahead.
 
 Only D stalls. X, M1 to M4 and W advance every cycle, and an instruction that
 cannot finish is removed and issued again rather than held, so the fixed-latency
@@ -350,8 +352,9 @@ in M4. Otherwise the load has two or more writers and is retried. The outcome
 for each set of writers is given in the Escalante-SVU interface, section Loads
 and held stores. Taking bytes from an unverified entry is safe because the load
 cannot commit before that store agrees, and a disagreement flushes the load. A
-load at or above 1 MiB looks up the cache and the hold buffer at its wrapped
-address, and the result is dropped when it halts.
+load at or above 1 MiB looks up neither the cache nor the hold buffer, so it
+allocates no line before it halts. Its lookup flag is cleared in X from the
+address adder's upper bits, which keeps the check off the macro enables in M1.
 
 Drain
 ~~~~~
@@ -703,8 +706,8 @@ other write reached the row, or the tag row of its set, after the scrubber's
 read, and the row is handled on the next pass. A write of a data cache tag row
 waits until no drain is in flight and no allocation runs, because a drain
 between its lookup and its write would otherwise rewrite a half that the
-scrubber had just invalidated. After a halt the walk stops, so the failing row
-is left as found.
+scrubber had just invalidated. The walk goes on after a halt, and stops for good
+at a row that halts the core (cause 11), which is left as found.
 
 An access takes four to six cycles in the instruction cache and five to seven in
 the data cache, which registers its decision on the row read a cycle before

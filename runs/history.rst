@@ -380,10 +380,6 @@ Known weaknesses at flow run 40
   access in M4 or W, never in M2, and the mutated signal only adds a trigger that M4 or W
   already gives (a probe over every bench run saw 527 disagreeing outcomes, each owned by M4
   or W).
-- A host write of ``INJECT_CTRL`` whose last SPI edge lands in the one core cycle in which the
-  repeat takes an armed fault is lost. The interface says that a write in the cycle in which
-  the core applies a fault is kept, which holds only if "applies" is the cycle after the
-  repeat fires.
 - The test constraints time scan inputs from the shift clock buffers inside the chip, and
   ``mem_clk`` shows ``shift_clk0`` 1.3 to 4.0 ns later, so a tester timed from ``mem_clk``
   must move its edges back by that delay. The own shift simulation drives the scan inputs

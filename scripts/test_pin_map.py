@@ -185,8 +185,9 @@ def main():
         cycle after their group's edge. Every other input changes 0 to 5 ns after the ``shift_clk0`` edge, and
         every other output is strobed at the next ``shift_clk0`` edge, which gives the outputs that group 3
         launches 10 ns to reach the pads. ``scan_en`` holds one value from the group 0 edge to the group 3 edge
-        of a shift cycle, so it changes only between a group 3 edge and the next group 0 edge (30 to 40 ns). A
-        capture is one shift cycle with ``scan_en`` low, in which each group takes one edge, group 0 first.""")
+        of a shift cycle, and changes 4 to 7 ns after a group 3 edge (34 to 37 ns), the window that the shift
+        mode times at every scan flop and clock gate. A capture is one shift cycle with ``scan_en`` low, in which
+        each group takes one edge, group 0 first.""")
 
     lines += section("Clock edges at the pads", "~")
     lines += paragraphs(

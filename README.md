@@ -115,5 +115,4 @@ The sign-off command times the whole layout flat in every mode and corner.
 - The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, with the same result on flow runs 44, 46 and 47).
 - `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound is dropped with a warning.
 - A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 4.0 ns, because the test constraints time scan inputs from the shift clock buffers inside the chip.
-- A host write of `INJECT_CTRL` whose last SPI edge lands in the cycle in which the repeat takes an armed fault is lost.
 - The full list, with the older items, is in [Release history](runs/history.rst).
