@@ -96,6 +96,13 @@ name = ["mem_dq*", "mem_ecc*", "mem_addr*", "mem_cs_n", "mem_we_n", "spi_miso", 
 output_ns = [0.0, 0.0]
 modes = ["shift", "capture"]
 
+# scan_en changes 4 to 7 ns after a group 3 edge, and shift mode times it at every scan flop
+# and clock gate test enable; capture holds it low
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [4.0, 7.0]
+modes = ["shift"]
+
 # The board load of 2 pF with the pad's own wire comes close to the output and bidirectional
 # pads' Liberty limit of 2.1 to 2.2 pF at the slow corner, while their delay tables reach 10
 # to 30 pF.
