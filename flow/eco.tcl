@@ -166,6 +166,7 @@ proc buffer_beside {net driver_pin cell} {
   return [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $loads 0]]]]
 }
 source [file join [file dirname [info script]] clock_leaf.tcl]
+source [file join [file dirname [info script]] repair_reach.tcl]
 # a buffer in the rows beside an SRAM's input pin, driving that pin alone
 proc buffer_at_macro_input {load_pin cell} {
   set db_pin [sta::sta_to_db_pin $load_pin]

@@ -33,3 +33,4 @@ if { [info commands ::detailed_placement_near] == "" } {
     ::detailed_placement_near -max_displacement {1500 300} {*}$args
   }
 }
+source $::env(FLOW_DIR)/repair_reach.tcl
