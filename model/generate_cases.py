@@ -19,6 +19,12 @@ ENDLESS = {"spin"}
 # programs whose marked blocks hold nothing but stores
 STORE_STREAMS = {"workload"}
 
+# Programs with code or data far above their start. Their images leave out every run of at least
+# SPARSE_GAP zero words, and $readmemh resumes at the next word's address, so the bench fills the
+# gap with random valid words instead of zeros.
+SPARSE = {"wrap_load", "wrap_store", "wrap_fetch", "wrap_fetch_evicted"}
+SPARSE_GAP = 16
+
 # every other program ends in ECALL unless listed here
 EXPECTED_CAUSE = {
     "halt_ebreak": ref.CAUSE_EBREAK,
@@ -30,6 +36,10 @@ EXPECTED_CAUSE = {
     "halt_fetch_range": ref.CAUSE_FETCH_RANGE,
     "halt_load_range": ref.CAUSE_LOAD_RANGE,
     "halt_store_range": ref.CAUSE_STORE_RANGE,
+    "wrap_load": ref.CAUSE_LOAD_RANGE,
+    "wrap_store": ref.CAUSE_STORE_RANGE,
+    "wrap_fetch": ref.CAUSE_FETCH_RANGE,
+    "wrap_fetch_evicted": ref.CAUSE_FETCH_RANGE,
     "poison": ref.CAUSE_MEMORY_FATAL,
 }
 
@@ -57,6 +67,23 @@ def signature(machine, symbols):
         if line in machine.dcache.dirty:
             raise CaseError(f"signature line {line << 3:#x} is still dirty in the data cache at the halt")
     return base >> 2, words
+
+
+def hex_lines(image, sparse):
+    if not sparse:
+        return "".join(f"{word:08x}\n" for word in image)
+    lines, index = [], 0
+    while index < len(image):
+        end = index
+        while end < len(image) and image[end] == 0:
+            end += 1
+        if end - index >= SPARSE_GAP and end < len(image):
+            lines.append(f"@{end:05x}\n")
+            index = end
+            continue
+        lines.append(f"{image[index]:08x}\n")
+        index += 1
+    return "".join(lines)
 
 
 def check_markers(machine, symbols, store_streams):
@@ -113,7 +140,7 @@ def build(source_path):
         expect = [machine.cause, machine.halt_pc, machine.retired, machine.stores, len(words_out), base]
         expect += words_out
 
-    hex_text = header(name) + "".join(f"{word:08x}\n" for word in image)
+    hex_text = header(name) + hex_lines(image, name in SPARSE)
     expect_text = header(name) + "".join(f"{word & 0xFFFFFFFF:08x}\n" for word in expect)
     summary = (f"{name}: cause {expect[0]} pc {expect[1]:#x} retired {expect[2]} stores {expect[3]}"
                f" signature {expect[4]} words, image {len(image)} words")

@@ -2026,8 +2026,35 @@ module escalante_tb;
     $display("scrub under a store stream passed: the corrected tag row was written while word stores drained");
   endtask
 
+  // An address at or above 1 MiB halts the core before it reaches the memory bus. After the halt,
+  // every transaction seen at the pads must have been an instruction line fill, and each listed
+  // line must have been read exactly once.
+  task automatic wrap_attempt(input string name, input int lines [$]);
+    string found;
+    run_program(name, 200_000.0);
+    found = memory.first_data_transaction();
+    if (found != "")
+      fail($sformatf("%s: an access at or above 1 MiB reached the memory bus, %s", name, found));
+    foreach (lines[i])
+      for (int word = lines[i] >> 2; word < (lines[i] >> 2) + 4; word++)
+        if (memory.read_count(word) != 1)
+          fail($sformatf("%s: instruction word 0x%05h (byte 0x%05h) read %0d times from memory, expected once",
+                         name, word, word << 2, memory.read_count(word)));
+    note($sformatf("%s: halted before the bus, only instruction line fills seen", name));
+  endtask
+
+  task automatic wrapped_accesses();
+    wrap_attempt("wrap_load", '{32'h0});
+    wrap_attempt("wrap_store", '{32'h0});
+    wrap_attempt("wrap_fetch", '{32'h0, 32'hFFFF0});
+    wrap_attempt("wrap_fetch_evicted", '{32'h0, 32'h1000, 32'hFFFF0});
+    $display("accesses at or above 1 MiB passed: a load, a store and a sequential fetch halt with causes 8, 9 and 7, and no transfer of their wrapped lines reaches the bus");
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
+    wrapped_accesses();
+    watchdog_ns = $realtime + 3_000_000.0;
     cache_errors();
     cache_fatal_errors();
     run_program("forward_verify", 500_000.0);

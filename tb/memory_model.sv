@@ -33,6 +33,14 @@ module memory_model (
 
   realtime first_read [int];
   int read_counts [int];
+
+  // transactions since the image was loaded, each a run of transfers in consecutive bus cycles
+  int transaction_first [$];
+  int transaction_words [$];
+  bit transaction_write [$];
+  realtime transaction_time [$];
+  longint last_transfer_edge;
+
   realtime core_period_ns = 7.14;
 
   int reads;
@@ -72,6 +80,7 @@ module memory_model (
     edge_count = 0;
     last_read_edge = -100;
     last_write_edge = -100;
+    last_transfer_edge = -100;
     last_rise_ns = 0.0;
     steady_edges = 0;
     reads = 0;
@@ -106,8 +115,7 @@ module memory_model (
     end
     if (image_words == 0)
       fail($sformatf("no image in %s", path));
-    first_read.delete();
-    read_counts.delete();
+    forget_transfers();
   endtask
 
   // a program that the bench builds, over valid random words
@@ -117,8 +125,7 @@ module memory_model (
     foreach (image[i])
       words[i] = encode(image[i]);
     image_words = image.size();
-    first_read.delete();
-    read_counts.delete();
+    forget_transfers();
   endtask
 
   function automatic void poke(input int word, input logic [31:0] data);
@@ -161,6 +168,32 @@ module memory_model (
     first_read.delete();
   endfunction
 
+  function automatic void forget_transfers();
+    first_read.delete();
+    read_counts.delete();
+    transaction_first.delete();
+    transaction_words.delete();
+    transaction_write.delete();
+    transaction_time.delete();
+  endfunction
+
+  // The interface's transactions are instruction line fills (four reads from a multiple of four),
+  // data line fills and write-backs (two transfers from an even word). This returns the first
+  // transaction since the last forget_transfers that is not an instruction line fill, or "".
+  function automatic string first_data_transaction();
+    string kind;
+    for (int i = 0; i < transaction_first.size(); i++) begin
+      if (transaction_write[i] || transaction_words[i] != 4 || transaction_first[i] % 4 != 0) begin
+        kind = "read";
+        if (transaction_write[i])
+          kind = "write";
+        return $sformatf("%s of %0d word(s) from word 0x%05h (byte 0x%05h) at %0.3f ns", kind, transaction_words[i],
+                         transaction_first[i], transaction_first[i] << 2, transaction_time[i]);
+      end
+    end
+    return "";
+  endfunction
+
   // sampling edge
   always @(posedge mem_clk) begin
     logic read_request;
@@ -192,6 +225,17 @@ module memory_model (
       log_write[transactions % LOG_DEPTH] = write_request;
       transactions++;
       last_transaction_ns = $realtime;
+      if (transaction_first.size() > 0 && edge_count == last_transfer_edge + 1
+          && transaction_write[transaction_write.size() - 1] == write_request
+          && int'(mem_addr) == transaction_first[transaction_first.size() - 1] + transaction_words[transaction_words.size() - 1]) begin
+        transaction_words[transaction_words.size() - 1]++;
+      end else begin
+        transaction_first.push_back(int'(mem_addr));
+        transaction_words.push_back(1);
+        transaction_write.push_back(write_request);
+        transaction_time.push_back($realtime);
+      end
+      last_transfer_edge = edge_count;
     end
 
     if (write_request) begin
