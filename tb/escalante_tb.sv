@@ -225,6 +225,17 @@ module escalante_tb;
     end while (!status[STATUS_HALTED]);
   endtask
 
+  // the status read that first shows the halt
+  task automatic wait_halted_status(input string what, output logic [31:0] status);
+    realtime limit_ns;
+    limit_ns = $realtime + 200_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail($sformatf("%s: program did not halt (STATUS 0x%08h)", what, status));
+      read_status(status);
+    end while (!status[STATUS_HALTED]);
+  endtask
+
   task automatic wait_init_done();
     logic [31:0] status;
     realtime limit_ns;
@@ -2051,9 +2062,91 @@ module escalante_tb;
     $display("accesses at or above 1 MiB passed: a load, a store and a sequential fetch halt with causes 8, 9 and 7, and no transfer of their wrapped lines reaches the bus");
   endtask
 
+  // meet_loads restarts by a soft reset with target 1 armed in the halted core, and the repeat of
+  // its first load takes that fault. Each restart also writes INJECT_CTRL = 5, and the last edge
+  // of that write moves by one core period from one restart to the next, from the read of the
+  // first code line to that of the first data line, which surely holds the cycle of the fault.
+  // Target 5 must never be lost: it spoils a fill word, so that line is filled again, or it stays
+  // pending. The first load misses, and whether its retry for the line comes before its repeat's
+  // outcome is not seen at the pins, so REPLAYS is only reported.
+  localparam int MEET_DATA_WORD = 32'h16000 >> 2;
+  localparam int MEET_LINES = 10;
+  localparam realtime MEET_LATE_NS = 3000.0;
+
+  task automatic meet_attempt(input realtime delay_ns, output int refills, output realtime code_ns, output realtime fill_ns);
+    realtime start_ns;
+    logic [31:0] status;
+    memory.forget_transfers();
+    soft_reset_then_inject(INJECT_DCACHE_DATA, delay_ns, "target 5 in the cycle of a fault");
+    start_ns = spi.last_rise_ns - delay_ns;
+    wait_halted_status("target 5 in the cycle of a fault", status);
+    if (status[STATUS_ALARM])
+      fail($sformatf("target 5 in the cycle of a fault: alarm raised with a write %0.2f ns after the soft reset", delay_ns));
+    refills = 0;
+    for (int line = 0; line < MEET_LINES; line++) begin
+      if (memory.read_count(MEET_DATA_WORD + 2 * line) == 0)
+        fail($sformatf("target 5 in the cycle of a fault: data line %0d never filled", line));
+      refills += memory.read_count(MEET_DATA_WORD + 2 * line) - 1;
+    end
+    code_ns = memory.read_time(0) - start_ns;
+    fill_ns = memory.read_time(MEET_DATA_WORD) - start_ns;
+  endtask
+
+  // target 5 is applied, shown by a line filled again, or still armed
+  task automatic meet_check(input realtime delay_ns, input int refills, input string step, inout string lost);
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] replays;
+    logic [31:0] cause;
+    if (refills > 0)
+      return;
+    read_register(REG_INJECT_CTRL, control);
+    read_status(status);
+    if (control == INJECT_DCACHE_DATA && status[STATUS_INJECT_PENDING])
+      return;
+    read_register(REG_HALT_CAUSE, cause);
+    sample_counters();
+    read_register(REG_REPLAYS, replays);
+    note($sformatf("target 5 written %0.2f ns after the reset is lost", delay_ns));
+    if (lost == "")
+      lost = $sformatf("target 5 in the cycle of a fault: a write of INJECT_CTRL = 5 whose last edge comes %0.2f ns after the soft reset's (%s) is lost: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d, every data line filled once",
+                       delay_ns, step, cause, replays, control, status[STATUS_INJECT_PENDING]);
+  endtask
+
+  task automatic injection_meets_fault();
+    int refills;
+    int steps;
+    realtime code_ns;
+    realtime fill_ns;
+    realtime first_ns;
+    realtime delay_ns;
+    string lost;
+    start_program("meet_loads");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0003);
+    wait_halted(200_000.0);
+    check_program("meet_loads");
+
+    lost = "";
+    meet_attempt(MEET_LATE_NS, refills, code_ns, fill_ns);
+    meet_check(MEET_LATE_NS, refills, "after the first data fill", lost);
+    first_ns = code_ns;
+    steps = int'((fill_ns - code_ns) / period_ns) + 1;
+    for (int step = 0; step < steps; step++) begin
+      delay_ns = first_ns + step * period_ns;
+      meet_attempt(delay_ns, refills, code_ns, fill_ns);
+      meet_check(delay_ns, refills, $sformatf("step %0d of %0d", step + 1, steps), lost);
+    end
+    if (lost != "")
+      fail(lost);
+    $display("INJECT_CTRL written in the cycle of a repeat fault passed: target 5 kept at every one of %0d steps of one core period, from %0.1f to %0.1f ns after the soft reset",
+             steps, first_ns, delay_ns);
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
     wrapped_accesses();
+    injection_meets_fault();
     watchdog_ns = $realtime + 3_000_000.0;
     cache_errors();
     cache_fatal_errors();
