@@ -2143,10 +2143,114 @@ module escalante_tb;
              steps, first_ns, delay_ns);
   endtask
 
+  // The collision program with one store below 1 MiB instead of its two, so the next repeat after
+  // the store's is that of its replayed instance. The store's fault replays, so the cycle of the
+  // fault shows in REPLAYS. A write of INJECT_CTRL = 4 is placed by bisection, between the reads of
+  // the store's code line and of its data line, at the earliest time at which the fault is still
+  // applied, and is then moved by one core period either way. Target 4 waits for an instruction
+  // fill, which never comes after the store, so it must stay pending at every step. Target 1 itself
+  // is then written again a cycle before the fault, in its cycle and a cycle after. Before, it arms
+  // the same single fault. In and after, it must be kept and make the replayed instance disagree
+  // too (cause 10), replay another access, or stay pending.
+  localparam int REWRITE_CODE_WORD = 32'h10 >> 2;
+  localparam int REWRITE_STORE = 32'h7F0;
+  localparam int REWRITE_DATA_WORD = REWRITE_STORE >> 2;
+  localparam realtime REWRITE_LATE_NS = 8000.0;
+
+  task automatic rewrite_attempt(input logic [31:0] second, input realtime delay_ns, input bit full,
+                                 output logic [31:0] replays, output logic [31:0] control, output logic [31:0] status,
+                                 output logic [31:0] cause);
+    memory.forget_transfers();
+    soft_reset_then_inject(second, delay_ns, "target 1 written again");
+    wait_halted_status("target 1 written again", status);
+    sample_counters();
+    read_register(REG_REPLAYS, replays);
+    if (full) begin
+      read_register(REG_HALT_CAUSE, cause);
+      read_register(REG_INJECT_CTRL, control);
+    end
+  endtask
+
+  task automatic rewrite_in_fault_cycle();
+    logic [31:0] image [$];
+    logic [31:0] replays;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] cause;
+    realtime start_ns;
+    realtime early_ns;
+    realtime late_ns;
+    realtime middle_ns;
+    realtime fault_ns;
+    realtime delay_ns;
+    string lost;
+    collision_program(image);
+    image[4] = op_store(WIDTH_WORD, ZERO, ZERO, REWRITE_STORE);
+    image[5] = op_addi(ZERO, ZERO, 0);
+    start_words("collision_single", image);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0040);
+    wait_halted(200_000.0);
+
+    // the reads of the store's lines bound the search
+    memory.forget_transfers();
+    soft_reset_then_inject(INJECT_ICACHE_TAG, REWRITE_LATE_NS, "target 1 written again");
+    start_ns = spi.last_rise_ns - REWRITE_LATE_NS;
+    wait_halted_status("target 1 written again", status);
+    early_ns = memory.read_time(REWRITE_CODE_WORD) - start_ns;
+    late_ns = memory.read_time(REWRITE_DATA_WORD) - start_ns;
+    if (memory.read_time(REWRITE_CODE_WORD) < 0.0 || memory.read_time(REWRITE_DATA_WORD) < 0.0)
+      fail("target 1 written again: the store's code or data line was never read");
+    rewrite_attempt(INJECT_ICACHE_TAG, early_ns, 1'b0, replays, control, status, cause);
+    if (replays != 0)
+      fail($sformatf("target 1 written again: target 4 written as the store's code line is read (%0.1f ns) comes after the fault", early_ns));
+    rewrite_attempt(INJECT_ICACHE_TAG, late_ns, 1'b0, replays, control, status, cause);
+    if (replays != 1)
+      fail($sformatf("target 1 written again: target 4 written as the store's data line is read (%0.1f ns) comes before the fault", late_ns));
+    while (late_ns - early_ns > 1.0) begin
+      middle_ns = (early_ns + late_ns) / 2.0;
+      rewrite_attempt(INJECT_ICACHE_TAG, middle_ns, 1'b0, replays, control, status, cause);
+      if (replays == 0)
+        early_ns = middle_ns;
+      else
+        late_ns = middle_ns;
+    end
+
+    // the step at fault_ns writes in the cycle of the fault
+    fault_ns = late_ns + 0.4 * period_ns;
+    lost = "";
+    for (int step = -2; step <= 2; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      rewrite_attempt(INJECT_ICACHE_TAG, delay_ns, 1'b1, replays, control, status, cause);
+      if (replays != (step >= 0))
+        fail($sformatf("target 1 written again: target 4 written %0d cycles from the fault's cycle gives REPLAYS %0d", step, replays));
+      if ((control != INJECT_ICACHE_TAG || !status[STATUS_INJECT_PENDING]) && lost == "")
+        lost = $sformatf("target 4 written %0d cycles from the cycle of a target 1 fault (last edge %0.2f ns after the soft reset's) is lost: REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                         step, delay_ns, replays, control, status[STATUS_INJECT_PENDING]);
+    end
+    if (lost != "")
+      fail(lost);
+
+    rewrite_attempt(INJECT_REPEAT_ADDRESS, fault_ns - period_ns, 1'b1, replays, control, status, cause);
+    if (replays != 1 || control != 0 || status[STATUS_ALARM])
+      fail($sformatf("target 1 written again a cycle before its fault: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, expected one fault",
+                     cause, replays, control));
+    for (int step = 0; step <= 1; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      rewrite_attempt(INJECT_REPEAT_ADDRESS, delay_ns, 1'b1, replays, control, status, cause);
+      if (!(replays >= 2 || (cause == CAUSE_REPEAT_MISMATCH && status[STATUS_ALARM])
+            || (control == INJECT_REPEAT_ADDRESS && status[STATUS_INJECT_PENDING])))
+        fail($sformatf("target 1 written again %0s the cycle of its fault (last edge %0.2f ns after the soft reset's) is lost: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                       step == 0 ? "in" : "a cycle after", delay_ns, cause, replays, control, status[STATUS_INJECT_PENDING]));
+    end
+    $display("INJECT_CTRL written in the cycle of a target 1 fault passed: target 4 kept one cycle either side of it and in it, and target 1 written again in it applied to the replayed instance");
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
     wrapped_accesses();
     injection_meets_fault();
+    rewrite_in_fault_cycle();
     watchdog_ns = $realtime + 3_000_000.0;
     cache_errors();
     cache_fatal_errors();
