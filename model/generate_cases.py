@@ -22,7 +22,7 @@ STORE_STREAMS = {"workload"}
 # Programs with code or data far above their start. Their images leave out every run of at least
 # SPARSE_GAP zero words, and $readmemh resumes at the next word's address, so the bench fills the
 # gap with random valid words instead of zeros.
-SPARSE = {"wrap_load", "wrap_store", "wrap_fetch", "wrap_fetch_evicted", "meet_loads"}
+SPARSE = {"wrap_load", "wrap_store", "wrap_fetch", "wrap_fetch_evicted", "meet_loads", "meet_drain"}
 SPARSE_GAP = 16
 
 # every other program ends in ECALL unless listed here

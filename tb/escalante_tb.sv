@@ -2246,11 +2246,118 @@ module escalante_tb;
     $display("INJECT_CTRL written in the cycle of a target 1 fault passed: target 4 kept one cycle either side of it and in it, and target 1 written again in it applied to the replayed instance");
   endtask
 
+  // meet_drain fills its line, and after a soft reset target 5 is armed once that fill is done, so
+  // the store's drain takes it and the load after the FENCE halts with cause 11. A write of
+  // INJECT_CTRL = 2 replaces target 5 up to the cycle of the drain's write. The earliest write that
+  // still gives the alarm is found by bisection and moved by one core period either way. No store
+  // follows, so target 2 must stay pending unless it replayed the store. Target 5 itself is then
+  // written again around the cycle of its fault. The data cache stops at the halt, so a target 5
+  // that is kept stays pending.
+  localparam int DRAIN_LINE_WORD = 32'h17000 >> 2;
+  localparam realtime DRAIN_LATE_NS = 16_000.0;
+
+  task automatic drain_attempt(input logic [31:0] second, input realtime delay_ns, input bit full,
+                               output logic [31:0] replays, output logic [31:0] control, output logic [31:0] status,
+                               output logic [31:0] cause, output realtime ready_ns);
+    realtime start_ns;
+    write_register(REG_INJECT_CTRL, 32'h0);
+    memory.forget_transfers();
+    @(posedge mem_clk);
+    #(1.0);
+    spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
+    spi.finish_write();
+    start_ns = spi.last_rise_ns;
+    wait_read(DRAIN_LINE_WORD + 1, 50_000.0, "fill of the drain's line");
+    #(16.0 * period_ns);
+    write_register(REG_INJECT_CTRL, INJECT_DCACHE_DATA);
+    spi.begin_write(REG_INJECT_CTRL, second);
+    ready_ns = $realtime - start_ns;
+    if (ready_ns > delay_ns)
+      fail($sformatf("target 5 written again: the second frame is ready %0.1f ns after the soft reset, too late for %0.1f ns",
+                     ready_ns, delay_ns));
+    #(start_ns + delay_ns - $realtime);
+    spi.finish_write();
+    wait_halted_status("target 5 written again", status);
+    if (full) begin
+      read_register(REG_HALT_CAUSE, cause);
+      read_register(REG_INJECT_CTRL, control);
+      sample_counters();
+      read_register(REG_REPLAYS, replays);
+    end
+  endtask
+
+  task automatic drain_rewrite_in_fault_cycle();
+    logic [31:0] replays;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] cause;
+    realtime ready_ns;
+    realtime early_ns;
+    realtime late_ns;
+    realtime middle_ns;
+    realtime fault_ns;
+    realtime delay_ns;
+    string lost;
+    start_program("meet_drain");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0003);
+    wait_halted(200_000.0);
+    check_program("meet_drain");
+
+    // a write after the halt finds target 5 applied, and the earliest write that the frames allow
+    // must come before the drain
+    drain_attempt(INJECT_REPEAT_DATA, DRAIN_LATE_NS, 1'b1, replays, control, status, cause, ready_ns);
+    if (cause != CAUSE_CACHE_FATAL || control != INJECT_REPEAT_DATA || !status[STATUS_INJECT_PENDING])
+      fail($sformatf("target 5 written again: a late write of target 2 gives HALT_CAUSE %0d and INJECT_CTRL %0d", cause, control));
+    early_ns = ready_ns + 10.0;
+    drain_attempt(INJECT_REPEAT_DATA, early_ns, 1'b0, replays, control, status, cause, ready_ns);
+    if (status[STATUS_ALARM])
+      fail($sformatf("target 5 written again: target 2 written %0.1f ns after the soft reset comes after the drain", early_ns));
+    late_ns = DRAIN_LATE_NS;
+    while (late_ns - early_ns > 1.0) begin
+      middle_ns = (early_ns + late_ns) / 2.0;
+      drain_attempt(INJECT_REPEAT_DATA, middle_ns, 1'b0, replays, control, status, cause, ready_ns);
+      if (status[STATUS_ALARM])
+        late_ns = middle_ns;
+      else
+        early_ns = middle_ns;
+    end
+
+    // the step at fault_ns writes in the cycle of the drain's write
+    fault_ns = late_ns + 0.4 * period_ns;
+    lost = "";
+    for (int step = -2; step <= 2; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      drain_attempt(INJECT_REPEAT_DATA, delay_ns, 1'b1, replays, control, status, cause, ready_ns);
+      if (cause != (step >= 0 ? CAUSE_CACHE_FATAL : CAUSE_ECALL))
+        fail($sformatf("target 5 written again: target 2 written %0d cycles from the drain's write gives HALT_CAUSE %0d", step, cause));
+      if (!(replays >= 1 || (control == INJECT_REPEAT_DATA && status[STATUS_INJECT_PENDING])) && lost == "")
+        lost = $sformatf("target 2 written %0d cycles from the cycle of a target 5 fault (last edge %0.2f ns after the soft reset's) is lost: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                         step, delay_ns, cause, replays, control, status[STATUS_INJECT_PENDING]);
+    end
+    if (lost != "")
+      fail(lost);
+
+    drain_attempt(INJECT_DCACHE_DATA, fault_ns - period_ns, 1'b1, replays, control, status, cause, ready_ns);
+    if (cause != CAUSE_CACHE_FATAL || control != 0)
+      fail($sformatf("target 5 written again a cycle before its fault: HALT_CAUSE %0d, INJECT_CTRL %0d, expected one fault",
+                     cause, control));
+    for (int step = 0; step <= 1; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      drain_attempt(INJECT_DCACHE_DATA, delay_ns, 1'b1, replays, control, status, cause, ready_ns);
+      if (cause != CAUSE_CACHE_FATAL || control != INJECT_DCACHE_DATA || !status[STATUS_INJECT_PENDING])
+        fail($sformatf("target 5 written again %0s the cycle of its fault (last edge %0.2f ns after the soft reset's) is lost: HALT_CAUSE %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                       step == 0 ? "in" : "a cycle after", delay_ns, cause, control, status[STATUS_INJECT_PENDING]));
+    end
+    $display("INJECT_CTRL written in the cycle of a data cache fault passed: target 2 kept one cycle either side of it and in it, and target 5 written again in it stays armed behind the halt");
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
     wrapped_accesses();
     injection_meets_fault();
     rewrite_in_fault_cycle();
+    drain_rewrite_in_fault_cycle();
     watchdog_ns = $realtime + 3_000_000.0;
     cache_errors();
     cache_fatal_errors();
