@@ -225,6 +225,17 @@ module escalante_tb;
     end while (!status[STATUS_HALTED]);
   endtask
 
+  // the status read that first shows the halt
+  task automatic wait_halted_status(input string what, output logic [31:0] status);
+    realtime limit_ns;
+    limit_ns = $realtime + 200_000.0;
+    do begin
+      if ($realtime > limit_ns)
+        fail($sformatf("%s: program did not halt (STATUS 0x%08h)", what, status));
+      read_status(status);
+    end while (!status[STATUS_HALTED]);
+  endtask
+
   task automatic wait_init_done();
     logic [31:0] status;
     realtime limit_ns;
@@ -2026,8 +2037,328 @@ module escalante_tb;
     $display("scrub under a store stream passed: the corrected tag row was written while word stores drained");
   endtask
 
+  // An address at or above 1 MiB halts the core before it reaches the memory bus. After the halt,
+  // every transaction seen at the pads must have been an instruction line fill, and each listed
+  // line must have been read exactly once.
+  task automatic wrap_attempt(input string name, input int lines [$]);
+    string found;
+    run_program(name, 200_000.0);
+    found = memory.first_data_transaction();
+    if (found != "")
+      fail($sformatf("%s: an access at or above 1 MiB reached the memory bus, %s", name, found));
+    foreach (lines[i])
+      for (int word = lines[i] >> 2; word < (lines[i] >> 2) + 4; word++)
+        if (memory.read_count(word) != 1)
+          fail($sformatf("%s: instruction word 0x%05h (byte 0x%05h) read %0d times from memory, expected once",
+                         name, word, word << 2, memory.read_count(word)));
+    note($sformatf("%s: halted before the bus, only instruction line fills seen", name));
+  endtask
+
+  task automatic wrapped_accesses();
+    wrap_attempt("wrap_load", '{32'h0});
+    wrap_attempt("wrap_store", '{32'h0});
+    wrap_attempt("wrap_fetch", '{32'h0, 32'hFFFF0});
+    wrap_attempt("wrap_fetch_evicted", '{32'h0, 32'h1000, 32'hFFFF0});
+    $display("accesses at or above 1 MiB passed: a load, a store and a sequential fetch halt with causes 8, 9 and 7, and no transfer of their wrapped lines reaches the bus");
+  endtask
+
+  // meet_loads restarts by a soft reset with target 1 armed in the halted core, and the repeat of
+  // its first load takes that fault. Each restart also writes INJECT_CTRL = 5, and the last edge
+  // of that write moves by one core period from one restart to the next, from the read of the
+  // first code line to that of the first data line, which surely holds the cycle of the fault.
+  // Target 5 must never be lost: it spoils a fill word, so that line is filled again, or it stays
+  // pending. The first load misses, and whether its retry for the line comes before its repeat's
+  // outcome is not seen at the pins, so REPLAYS is only reported.
+  localparam int MEET_DATA_WORD = 32'h16000 >> 2;
+  localparam int MEET_LINES = 10;
+  localparam realtime MEET_LATE_NS = 3000.0;
+
+  task automatic meet_attempt(input realtime delay_ns, output int refills, output realtime code_ns, output realtime fill_ns);
+    realtime start_ns;
+    logic [31:0] status;
+    memory.forget_transfers();
+    soft_reset_then_inject(INJECT_DCACHE_DATA, delay_ns, "target 5 in the cycle of a fault");
+    start_ns = spi.last_rise_ns - delay_ns;
+    wait_halted_status("target 5 in the cycle of a fault", status);
+    if (status[STATUS_ALARM])
+      fail($sformatf("target 5 in the cycle of a fault: alarm raised with a write %0.2f ns after the soft reset", delay_ns));
+    refills = 0;
+    for (int line = 0; line < MEET_LINES; line++) begin
+      if (memory.read_count(MEET_DATA_WORD + 2 * line) == 0)
+        fail($sformatf("target 5 in the cycle of a fault: data line %0d never filled", line));
+      refills += memory.read_count(MEET_DATA_WORD + 2 * line) - 1;
+    end
+    code_ns = memory.read_time(0) - start_ns;
+    fill_ns = memory.read_time(MEET_DATA_WORD) - start_ns;
+  endtask
+
+  // target 5 is applied, shown by a line filled again, or still armed
+  task automatic meet_check(input realtime delay_ns, input int refills, input string step, inout string lost);
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] replays;
+    logic [31:0] cause;
+    if (refills > 0)
+      return;
+    read_register(REG_INJECT_CTRL, control);
+    read_status(status);
+    if (control == INJECT_DCACHE_DATA && status[STATUS_INJECT_PENDING])
+      return;
+    read_register(REG_HALT_CAUSE, cause);
+    sample_counters();
+    read_register(REG_REPLAYS, replays);
+    note($sformatf("target 5 written %0.2f ns after the reset is lost", delay_ns));
+    if (lost == "")
+      lost = $sformatf("target 5 in the cycle of a fault: a write of INJECT_CTRL = 5 whose last edge comes %0.2f ns after the soft reset's (%s) is lost: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d, every data line filled once",
+                       delay_ns, step, cause, replays, control, status[STATUS_INJECT_PENDING]);
+  endtask
+
+  task automatic injection_meets_fault();
+    int refills;
+    int steps;
+    realtime code_ns;
+    realtime fill_ns;
+    realtime first_ns;
+    realtime delay_ns;
+    string lost;
+    start_program("meet_loads");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0003);
+    wait_halted(200_000.0);
+    check_program("meet_loads");
+
+    lost = "";
+    meet_attempt(MEET_LATE_NS, refills, code_ns, fill_ns);
+    meet_check(MEET_LATE_NS, refills, "after the first data fill", lost);
+    first_ns = code_ns;
+    steps = int'((fill_ns - code_ns) / period_ns) + 1;
+    for (int step = 0; step < steps; step++) begin
+      delay_ns = first_ns + step * period_ns;
+      meet_attempt(delay_ns, refills, code_ns, fill_ns);
+      meet_check(delay_ns, refills, $sformatf("step %0d of %0d", step + 1, steps), lost);
+    end
+    if (lost != "")
+      fail(lost);
+    $display("INJECT_CTRL written in the cycle of a repeat fault passed: target 5 kept at every one of %0d steps of one core period, from %0.1f to %0.1f ns after the soft reset",
+             steps, first_ns, delay_ns);
+  endtask
+
+  // The collision program with one store below 1 MiB instead of its two, so the next repeat after
+  // the store's is that of its replayed instance. The store's fault replays, so the cycle of the
+  // fault shows in REPLAYS. A write of INJECT_CTRL = 4 is placed by bisection, between the reads of
+  // the store's code line and of its data line, at the earliest time at which the fault is still
+  // applied, and is then moved by one core period either way. Target 4 waits for an instruction
+  // fill, which never comes after the store, so it must stay pending at every step. Target 1 itself
+  // is then written again a cycle before the fault, in its cycle and a cycle after. Before, it arms
+  // the same single fault. In and after, it must be kept and make the replayed instance disagree
+  // too (cause 10), replay another access, or stay pending.
+  localparam int REWRITE_CODE_WORD = 32'h10 >> 2;
+  localparam int REWRITE_STORE = 32'h7F0;
+  localparam int REWRITE_DATA_WORD = REWRITE_STORE >> 2;
+  localparam realtime REWRITE_LATE_NS = 8000.0;
+
+  task automatic rewrite_attempt(input logic [31:0] second, input realtime delay_ns, input bit full,
+                                 output logic [31:0] replays, output logic [31:0] control, output logic [31:0] status,
+                                 output logic [31:0] cause);
+    memory.forget_transfers();
+    soft_reset_then_inject(second, delay_ns, "target 1 written again");
+    wait_halted_status("target 1 written again", status);
+    sample_counters();
+    read_register(REG_REPLAYS, replays);
+    if (full) begin
+      read_register(REG_HALT_CAUSE, cause);
+      read_register(REG_INJECT_CTRL, control);
+    end
+  endtask
+
+  task automatic rewrite_in_fault_cycle();
+    logic [31:0] image [$];
+    logic [31:0] replays;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] cause;
+    realtime start_ns;
+    realtime early_ns;
+    realtime late_ns;
+    realtime middle_ns;
+    realtime fault_ns;
+    realtime delay_ns;
+    string lost;
+    collision_program(image);
+    image[4] = op_store(WIDTH_WORD, ZERO, ZERO, REWRITE_STORE);
+    image[5] = op_addi(ZERO, ZERO, 0);
+    start_words("collision_single", image);
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0040);
+    wait_halted(200_000.0);
+
+    // the reads of the store's lines bound the search
+    memory.forget_transfers();
+    soft_reset_then_inject(INJECT_ICACHE_TAG, REWRITE_LATE_NS, "target 1 written again");
+    start_ns = spi.last_rise_ns - REWRITE_LATE_NS;
+    wait_halted_status("target 1 written again", status);
+    early_ns = memory.read_time(REWRITE_CODE_WORD) - start_ns;
+    late_ns = memory.read_time(REWRITE_DATA_WORD) - start_ns;
+    if (memory.read_time(REWRITE_CODE_WORD) < 0.0 || memory.read_time(REWRITE_DATA_WORD) < 0.0)
+      fail("target 1 written again: the store's code or data line was never read");
+    rewrite_attempt(INJECT_ICACHE_TAG, early_ns, 1'b0, replays, control, status, cause);
+    if (replays != 0)
+      fail($sformatf("target 1 written again: target 4 written as the store's code line is read (%0.1f ns) comes after the fault", early_ns));
+    rewrite_attempt(INJECT_ICACHE_TAG, late_ns, 1'b0, replays, control, status, cause);
+    if (replays != 1)
+      fail($sformatf("target 1 written again: target 4 written as the store's data line is read (%0.1f ns) comes before the fault", late_ns));
+    while (late_ns - early_ns > 1.0) begin
+      middle_ns = (early_ns + late_ns) / 2.0;
+      rewrite_attempt(INJECT_ICACHE_TAG, middle_ns, 1'b0, replays, control, status, cause);
+      if (replays == 0)
+        early_ns = middle_ns;
+      else
+        late_ns = middle_ns;
+    end
+
+    // the step at fault_ns writes in the cycle of the fault
+    fault_ns = late_ns + 0.4 * period_ns;
+    lost = "";
+    for (int step = -2; step <= 2; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      rewrite_attempt(INJECT_ICACHE_TAG, delay_ns, 1'b1, replays, control, status, cause);
+      if (replays != (step >= 0))
+        fail($sformatf("target 1 written again: target 4 written %0d cycles from the fault's cycle gives REPLAYS %0d", step, replays));
+      if ((control != INJECT_ICACHE_TAG || !status[STATUS_INJECT_PENDING]) && lost == "")
+        lost = $sformatf("target 4 written %0d cycles from the cycle of a target 1 fault (last edge %0.2f ns after the soft reset's) is lost: REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                         step, delay_ns, replays, control, status[STATUS_INJECT_PENDING]);
+    end
+    if (lost != "")
+      fail(lost);
+
+    rewrite_attempt(INJECT_REPEAT_ADDRESS, fault_ns - period_ns, 1'b1, replays, control, status, cause);
+    if (replays != 1 || control != 0 || status[STATUS_ALARM])
+      fail($sformatf("target 1 written again a cycle before its fault: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, expected one fault",
+                     cause, replays, control));
+    for (int step = 0; step <= 1; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      rewrite_attempt(INJECT_REPEAT_ADDRESS, delay_ns, 1'b1, replays, control, status, cause);
+      if (!(replays >= 2 || (cause == CAUSE_REPEAT_MISMATCH && status[STATUS_ALARM])
+            || (control == INJECT_REPEAT_ADDRESS && status[STATUS_INJECT_PENDING])))
+        fail($sformatf("target 1 written again %0s the cycle of its fault (last edge %0.2f ns after the soft reset's) is lost: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                       step == 0 ? "in" : "a cycle after", delay_ns, cause, replays, control, status[STATUS_INJECT_PENDING]));
+    end
+    $display("INJECT_CTRL written in the cycle of a target 1 fault passed: target 4 kept one cycle either side of it and in it, and target 1 written again in it applied to the replayed instance");
+  endtask
+
+  // meet_drain fills its line, and after a soft reset target 5 is armed once that fill is done, so
+  // the store's drain takes it and the load after the FENCE halts with cause 11. A write of
+  // INJECT_CTRL = 2 replaces target 5 up to the cycle of the drain's write. The earliest write that
+  // still gives the alarm is found by bisection and moved by one core period either way. No store
+  // follows, so target 2 must stay pending unless it replayed the store. Target 5 itself is then
+  // written again around the cycle of its fault. The data cache stops at the halt, so a target 5
+  // that is kept stays pending.
+  localparam int DRAIN_LINE_WORD = 32'h17000 >> 2;
+  localparam realtime DRAIN_LATE_NS = 16_000.0;
+
+  task automatic drain_attempt(input logic [31:0] second, input realtime delay_ns, input bit full,
+                               output logic [31:0] replays, output logic [31:0] control, output logic [31:0] status,
+                               output logic [31:0] cause, output realtime ready_ns);
+    realtime start_ns;
+    write_register(REG_INJECT_CTRL, 32'h0);
+    memory.forget_transfers();
+    @(posedge mem_clk);
+    #(1.0);
+    spi.begin_write(REG_CONTROL, CONTROL_SOFT_RESET);
+    spi.finish_write();
+    start_ns = spi.last_rise_ns;
+    wait_read(DRAIN_LINE_WORD + 1, 50_000.0, "fill of the drain's line");
+    #(16.0 * period_ns);
+    write_register(REG_INJECT_CTRL, INJECT_DCACHE_DATA);
+    spi.begin_write(REG_INJECT_CTRL, second);
+    ready_ns = $realtime - start_ns;
+    if (ready_ns > delay_ns)
+      fail($sformatf("target 5 written again: the second frame is ready %0.1f ns after the soft reset, too late for %0.1f ns",
+                     ready_ns, delay_ns));
+    #(start_ns + delay_ns - $realtime);
+    spi.finish_write();
+    wait_halted_status("target 5 written again", status);
+    if (full) begin
+      read_register(REG_HALT_CAUSE, cause);
+      read_register(REG_INJECT_CTRL, control);
+      sample_counters();
+      read_register(REG_REPLAYS, replays);
+    end
+  endtask
+
+  task automatic drain_rewrite_in_fault_cycle();
+    logic [31:0] replays;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] cause;
+    realtime ready_ns;
+    realtime early_ns;
+    realtime late_ns;
+    realtime middle_ns;
+    realtime fault_ns;
+    realtime delay_ns;
+    string lost;
+    start_program("meet_drain");
+    write_register(REG_SCRUB_INTERVAL, 32'h0);
+    write_register(REG_INJECT_MASK, 32'h0000_0003);
+    wait_halted(200_000.0);
+    check_program("meet_drain");
+
+    // a write after the halt finds target 5 applied, and the earliest write that the frames allow
+    // must come before the drain
+    drain_attempt(INJECT_REPEAT_DATA, DRAIN_LATE_NS, 1'b1, replays, control, status, cause, ready_ns);
+    if (cause != CAUSE_CACHE_FATAL || control != INJECT_REPEAT_DATA || !status[STATUS_INJECT_PENDING])
+      fail($sformatf("target 5 written again: a late write of target 2 gives HALT_CAUSE %0d and INJECT_CTRL %0d", cause, control));
+    early_ns = ready_ns + 10.0;
+    drain_attempt(INJECT_REPEAT_DATA, early_ns, 1'b0, replays, control, status, cause, ready_ns);
+    if (status[STATUS_ALARM])
+      fail($sformatf("target 5 written again: target 2 written %0.1f ns after the soft reset comes after the drain", early_ns));
+    late_ns = DRAIN_LATE_NS;
+    while (late_ns - early_ns > 1.0) begin
+      middle_ns = (early_ns + late_ns) / 2.0;
+      drain_attempt(INJECT_REPEAT_DATA, middle_ns, 1'b0, replays, control, status, cause, ready_ns);
+      if (status[STATUS_ALARM])
+        late_ns = middle_ns;
+      else
+        early_ns = middle_ns;
+    end
+
+    // the step at fault_ns writes in the cycle of the drain's write
+    fault_ns = late_ns + 0.4 * period_ns;
+    lost = "";
+    for (int step = -2; step <= 2; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      drain_attempt(INJECT_REPEAT_DATA, delay_ns, 1'b1, replays, control, status, cause, ready_ns);
+      if (cause != (step >= 0 ? CAUSE_CACHE_FATAL : CAUSE_ECALL))
+        fail($sformatf("target 5 written again: target 2 written %0d cycles from the drain's write gives HALT_CAUSE %0d", step, cause));
+      if (!(replays >= 1 || (control == INJECT_REPEAT_DATA && status[STATUS_INJECT_PENDING])) && lost == "")
+        lost = $sformatf("target 2 written %0d cycles from the cycle of a target 5 fault (last edge %0.2f ns after the soft reset's) is lost: HALT_CAUSE %0d, REPLAYS %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                         step, delay_ns, cause, replays, control, status[STATUS_INJECT_PENDING]);
+    end
+    if (lost != "")
+      fail(lost);
+
+    drain_attempt(INJECT_DCACHE_DATA, fault_ns - period_ns, 1'b1, replays, control, status, cause, ready_ns);
+    if (cause != CAUSE_CACHE_FATAL || control != 0)
+      fail($sformatf("target 5 written again a cycle before its fault: HALT_CAUSE %0d, INJECT_CTRL %0d, expected one fault",
+                     cause, control));
+    for (int step = 0; step <= 1; step++) begin
+      delay_ns = fault_ns + step * period_ns;
+      drain_attempt(INJECT_DCACHE_DATA, delay_ns, 1'b1, replays, control, status, cause, ready_ns);
+      if (cause != CAUSE_CACHE_FATAL || control != INJECT_DCACHE_DATA || !status[STATUS_INJECT_PENDING])
+        fail($sformatf("target 5 written again %0s the cycle of its fault (last edge %0.2f ns after the soft reset's) is lost: HALT_CAUSE %0d, INJECT_CTRL %0d, INJECT_PENDING %0d",
+                       step == 0 ? "in" : "a cycle after", delay_ns, cause, control, status[STATUS_INJECT_PENDING]));
+    end
+    $display("INJECT_CTRL written in the cycle of a data cache fault passed: target 2 kept one cycle either side of it and in it, and target 5 written again in it stays armed behind the halt");
+  endtask
+
   task automatic run_directed();
     watchdog_ns = 3_000_000.0;
+    wrapped_accesses();
+    injection_meets_fault();
+    rewrite_in_fault_cycle();
+    drain_rewrite_in_fault_cycle();
+    watchdog_ns = $realtime + 3_000_000.0;
     cache_errors();
     cache_fatal_errors();
     run_program("forward_verify", 500_000.0);
