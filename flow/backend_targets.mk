@@ -37,8 +37,12 @@ ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
 # 0.17 ns of setup on flow run 46 and 0.026 ns on flow run 44, so a second setup session
 # follows the pin-limit session; its guard takes it back if the reroute loses more than it
 # gains.
+# The closing hold session at the fast corner repairs what the reroutes after the first hold
+# sessions take back: on flow run 48 the round's extraction ended its sixth session at
+# +0.017 ns of hold at the fast corner, and the read-back of the views at -0.004 ns on a scan
+# path into u_data_cache.fix_shadow[9].
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  pins:slow:flow.sdc setup:slow:flow.sdc
+  pins:slow:flow.sdc setup:slow:flow.sdc hold:fast:flow.sdc
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
@@ -63,7 +67,8 @@ route: cts
 # Each pass extracts the database it starts from and repairs with one corner and one set of
 # constraints loaded: setup by sizing and hold at the slow corner, then hold at the fast one
 # with the functional and with the shift constraints, the design rules at the slow corner
-# with the clock fanout, the pin limits on extracted parasitics, and setup by sizing again.
+# with the clock fanout, the pin limits on extracted parasitics, setup by sizing again, and
+# hold at the fast corner once more.
 # The router reconnects the nets that each pass touched.
 # Antennas are repaired from the design-rule pass on, which checks every net; the passes
 # before it only report them.

@@ -1,11 +1,11 @@
 # One round of repair on the routed database, with one corner loaded in each session: setup by
 # sizing and hold at the slow corner; hold at the fast corner with the functional and with the
 # shift constraints; the design rules on placement estimates, because the hold passes' delay
-# cells drive SRAM inputs and long nets; the pin limits on extracted parasitics; and setup by
-# sizing once more, for what the design-rule session's buffers cost. Cells that a session adds
-# or moves are legalized with every other cell locked, their nets' wires are torn up, and the
-# router reconnects them; the antennas of the rerouted nets are repaired from the design-rule
-# session on.
+# cells drive SRAM inputs and long nets; the pin limits on extracted parasitics; setup by sizing
+# once more, for what the design-rule session's buffers cost; and hold at the fast corner last,
+# for what the reroutes took back. Cells that a session adds or moves are legalized with every
+# other cell locked, their nets' wires are torn up, and the router reconnects them; the
+# antennas of the rerouted nets are repaired from the design-rule session on.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)

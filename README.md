@@ -109,7 +109,9 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 - The margins before routing are short of the targets: +0.339 ns after the tree and +0.092 ns at global route (flow run 47), both set by the instruction cache's output registers into `fetch_instr`, a cone that did not go back to the RTL. The route then cost the tag macro's BIST result path (`u_data_cache.u_tag.bist_fail`) 2.3 ns, from +1.036 ns at global route to -1.281 ns extracted, on long nets whose capacitance the global-route estimate read at about half; the repair round's setup sessions took the design to +0.041 ns, with little margin left.
 - The repair round's design-rule session costs setup (0.17 ns on flow run 47) and leaves one antenna net over its ratio after three rounds by its own count. The sign-off's antenna check passes on the final layout.
-- Two mutants survive, both equivalent: 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test), whose argument is asserted in every bench run. Mutants 91 and 100 are caught since 4cac3be by the directed programs `repair_behind` and `allocation_stream`.
+- Three mutants survive. 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test) are equivalent, and 23's argument is asserted in every bench run. 16 (the repeat unit's `inject_used` held at 0) is argued equivalent, not proved: without the flag a fault can be applied a second time only in the cycle after the first, on a younger access's repeat, which the first fault's replay or retry flushes, so the second application is spent without effect. Mutants 91 and 100 are caught since 4cac3be by the directed programs `repair_behind` and `allocation_stream`.
+- The bench reads a kept or lost INJECT_CTRL write at the pins, by its halt figures: it cannot tell a write one cycle before or after the cycle of the application from one in it, so the sweep writes in each of 69 cycles around the first load's repeat fault, one of which is that cycle. The wrapped macro read that the fetch unit no longer makes at the top of the space is not seen at the pins either.
+- The injection collision program of the SPI run means to store at 0x800, but its `sw` offset 0x800 sign-extends, so the store goes to 0xFFFFF800 and the program halts with cause 9 (store address at or above 1 MiB), seen in a probe of the run. The run checks REPLAYS and INJECT_CTRL after the halt and not its cause.
 - The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run as such; `repair_behind` reaches V5 in some rounds, but no assertion marks it.
 - The cell count (44,842 at floorplan) is above the plan's estimate of 32,000.
 - The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, with the same result on flow runs 44, 46 and 47).
