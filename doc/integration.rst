@@ -10,10 +10,11 @@ Escalante-SVU interface, the place and use of every pad in the Escalante-SVU
 pinout, and the scan chains and test sequences in the Escalante-SVU test pin
 map.
 
-The figures below come from flow run 47, the release 1.1 build: one ``make
-signoff`` on a clean checkout of 49b7289, which built the layout, the views and
-the sign-off. That layout is not signed off, and its open items are listed at
-the end.
+The figures below come from flow run 48, the release 1.2 build: ``make
+signoff`` on a clean checkout of ad01a1f, which built the layout, with the
+repair round's closing hold session of 48bd36c run on its database, and then
+the views and the sign-off. That layout is not signed off, and its open items
+are listed at the end.
 
 Supplies
 --------
@@ -49,15 +50,15 @@ pads. The pads' own current is left out of the drop, so the drop does not depend
 on the board load.
 
 ===============================  =========================
-Figure                           Flow run 47
+Figure                           Flow run 48
 ===============================  =========================
-workload power                   104.9 mW (2 pF board load)
+workload power                   104.2 mW (2 pF board load)
 of which pads                    17.3 mW
-workload drop, VDD               0.94%
-workload drop, VSS               0.80%
-shift power                      30.6 mW (2 pF board load)
-of which pads                    4.9 mW
-shift drop, VDD                  0.29%
+workload drop, VDD               1.00%
+workload drop, VSS               0.81%
+shift power                      30.9 mW (2 pF board load)
+of which pads                    4.8 mW
+shift drop, VDD                  0.30%
 shift drop, VSS                  0.24%
 limit, each rail and variant     1.6%
 ===============================  =========================
@@ -120,12 +121,12 @@ rising edge of ``mem_clk`` at its pad, after the edge of its source clock at
 that clock's pad, with the 5% derates of the constraints:
 
 ====================================  ===============  ===============
-Edge                                  Flow run 47,     Flow run 47,
+Edge                                  Flow run 48,     Flow run 48,
                                       slow             fast
 ====================================  ===============  ===============
-``mem_clk`` after ``clk_core``,       7.41 to 8.25 ns  3.04 to 3.39 ns
+``mem_clk`` after ``clk_core``,       7.35 to 8.18 ns  3.01 to 3.35 ns
 functional and BIST modes
-``mem_clk`` after ``clk_test``,       4.42 to 4.95 ns  1.77 to 1.98 ns
+``mem_clk`` after ``clk_test``,       4.53 to 5.07 ns  1.80 to 2.02 ns
 shift and capture modes
 ====================================  ===============  ===============
 
@@ -169,11 +170,11 @@ Reserved corner and the dose monitor
 
 The corner covers 30% of the core width and 30% of the core height at the
 northeast, with its lower and left edges on the row and site grid. In flow run
-47 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
+48 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
 cell rows, carries a placement blockage, and is closed to signal routing on
 Metal1 to Metal5 and to the grid on TopMetal2. The block instance
 ``u_dose_monitor`` (module ``dose_monitor``) is placed unrotated at the
-northwest of the corner, at (1653.6, 1984.84) um in flow run 47.
+northwest of the corner, at (1653.6, 1984.84) um in flow run 48.
 
 ==========  =========  ============================================================
 Pin         Direction  Use
@@ -231,7 +232,7 @@ Hand-off views
 ``make views`` writes the views from the routed database into ``build/views``,
 after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
 session. ``make signoff`` builds and reads them back before the sign-off runs;
-the files described here are those of flow run 47 (GDS 148 MB, netlist 8.1 MB,
+the files described here are those of flow run 48 (GDS 148 MB, netlist 8.1 MB,
 SPEF 73 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
 
 =======================================  =======================================================
@@ -289,32 +290,37 @@ corner in functional mode:
 The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
 corner. ``make read-back`` runs this for every mode at the slow and fast
 corners and prints worst and total negative slack for each check. On flow run
-47 it gave:
+48 it gave:
 
 ========  ======  ============================  ============================
 Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
 ========  ======  ============================  ============================
-func      slow    0.041, 0.00                   0.131, 0.00
-func      fast    2.588, 0.00                   0.026, 0.00
-bist      slow    0.041, 0.00                   0.131, 0.00
-bist      fast    2.588, 0.00                   0.026, 0.00
-shift     slow    2.995, 0.00                   0.246, 0.00
-shift     fast    6.649, 0.00                   0.044, 0.00
-capture   slow    2.994, 0.00                   0.246, 0.00
-capture   fast    6.649, 0.00                   0.044, 0.00
+func      slow    0.052, 0.00                   0.228, 0.00
+func      fast    2.627, 0.00                   0.040, 0.00
+bist      slow    0.052, 0.00                   0.228, 0.00
+bist      fast    2.627, 0.00                   0.040, 0.00
+shift     slow    1.303, 0.00                   0.228, 0.00
+shift     fast    2.241, 0.00                   0.040, 0.00
+capture   slow    2.971, 0.00                   0.228, 0.00
+capture   fast    6.714, 0.00                   0.040, 0.00
 ========  ======  ============================  ============================
+
+In shift mode the read-back also counts the scan enable pins that ``scan_en``
+reaches, on the scan flops and the clock gates, and fails when one of them is
+untimed. On flow run 48 all 7,942 are timed, with setup +1.303 and hold
++2.206 ns at the slow corner and +2.241 and +3.170 ns at the fast corner from
+the window of 4 to 7 ns after a group 3 edge. ``scan_en`` sets the worst setup
+of shift mode at both corners.
 
 Open items
 ----------
 
-Flow run 47 is not signed off. Its sign-off passed every check but the
-routing check's top-layer item, which stands in the sign-off's pending list
-with its cause, and the record check, which compared the run with the figures
-of an older build. Run again with those figures recorded from flow run 47, the
-sign-off leaves the routing item alone open.
+Flow run 48 is not signed off. Its sign-off, run with the figures recorded,
+passed every check but the routing check's top-layer item, which stands in the
+sign-off's pending list with its cause.
 
 ====================  ==========================================================
-Check                 Flow run 47
+Check                 Flow run 48
 ====================  ==========================================================
 routing top layer     the 73 bond-pad connections on TopMetal2 are counted as
                       nets above Metal5, a fault of the check; the router put

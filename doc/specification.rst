@@ -1214,15 +1214,15 @@ Clock insertion delay
 
 The insertion delay is measured from each clock's pad to the register clock
 pins with extracted parasitics at the slow corner in functional mode. On the
-final database of flow run 47 it is:
+final database of flow run 48 it is:
 
 ===============  ==========  ==========================  ======
 Clock            Registers   Insertion delay (ns)        Spread
 ===============  ==========  ==========================  ======
-``clk_core``     7,674       3.185 to 3.702              0.518
-``mem_clk_div``  103         5.655 to 5.803              0.148
-``spi_sclk``     121         1.053 to 1.074              0.021
-``clk_test``     6           0.619 to 0.620              0.001
+``clk_core``     7,675       3.237 to 3.757              0.521
+``mem_clk_div``  103         5.543 to 5.694              0.152
+``spi_sclk``     121         1.018 to 1.054              0.036
+``clk_test``     6           0.598 to 0.604              0.006
 ===============  ==========  ==========================  ======
 
 ``clk_core`` passes its pad, the root buffers, a group's clock multiplexer and
@@ -1231,7 +1231,7 @@ after it. ``mem_clk_div`` comes after the divider's registers and its own
 multiplexer, which is why it arrives latest. The tree step's window balancing
 delays a whole branch that arrives below the window's floor by one delay cell
 ahead of the branch's first buffer, so delay cells stand on trunks behind the
-group multiplexers (flow run 47: 14 delay cells and 13 buffers from the
+group multiplexers (flow run 48: 12 delay cells and 13 buffers from the
 balancing at global route, flow run 44: 25 delay cells). Placing them at the leaves
 instead would take one cell per leaf buffer for the same delay.
 
@@ -1272,37 +1272,45 @@ Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
-of six sessions, each with one corner and one set of constraints, repairs
+of seven sessions, each with one corner and one set of constraints, repairs
 setup by sizing and hold at the slow corner, then hold at the fast corner with
 the functional constraints and with the shift constraints, then the design
 rules at the slow corner, then the pin limits on extracted parasitics at the
-slow corner, and last setup by sizing once more; the router reconnects what
-each session moved. The second setup session is there because the design-rule
-session's buffers cost setup: 0.026 ns on flow run 44 and 0.17 ns on flow run
-46, where a fanout buffer (``sg13g2_buf_1`` on 143 fF) went into the
-instruction cache's output cone into ``fetch_instr``. A session that repaired
-nothing on its closing run was removed: a second functional hold session (flow
-run 40), a second pin-limit session (flow run 44) and a last shift hold session
-after the second setup session (flow run 46, which found one endpoint at
-+0.044 ns against its 0.05 ns margin, inserted nothing and left the pad net
-``dq_pad_in[9]`` without its wire). What each session repaired on flow run
-47, the closing run, is given in the table below. Flow run 46 repaired the
-same in its first six sessions.
+slow corner, then setup by sizing once more, and last hold at the fast corner
+with the functional constraints again; the router reconnects what each session
+moved. The second setup session is there because the design-rule session's
+buffers cost setup: 0.026 ns on flow run 44 and 0.17 ns on flow run 46, where a
+fanout buffer (``sg13g2_buf_1`` on 143 fF) went into the instruction cache's
+output cone into ``fetch_instr``. The closing hold session is there because the
+reroutes after the first hold sessions take hold back: on flow run 48 the
+round's extraction ended the sixth session at +0.017 ns at the fast corner, and
+the read-back of the views at -0.004 ns on a scan path into
+``u_data_cache.fix_shadow[9]``, in every mode. A session that repaired nothing
+on its closing run was removed: a second functional hold session (flow run 40),
+a second pin-limit session (flow run 44) and a last shift hold session after the
+second setup session (flow run 46, which found one endpoint at +0.044 ns against
+its 0.05 ns margin, inserted nothing and left the pad net ``dq_pad_in[9]``
+without its wire). What each session repaired on flow run 48, the closing run,
+is given in the table below.
 
 =======  ===================  ===================================================
-Session  Corner, constraints  Repaired on flow run 47 (setup at the slow corner
+Session  Corner, constraints  Repaired on flow run 48 (setup at the slow corner
                               on the round's extraction)
 =======  ===================  ===================================================
-setup    slow, flow           32 cells resized and 6 hold buffers at the slow
-                              corner, -1.281 to -0.122 ns
-hold     fast, flow           2 hold buffers
-hold     fast, shift          1 hold buffer
-drv      slow, flow           9 cells resized, 106 buffers on 90 nets, 34
-                              antenna nets repaired (one left after three
-                              rounds), -0.122 to -0.294 ns
-pins     slow, flow           33 SRAM input nets buffered or split beside their
-                              macro, -0.294 to -0.289 ns
-setup    slow, flow           6 cells resized, -0.289 to +0.041 ns
+setup    slow, flow           35 cells resized and 7 hold buffers at the slow
+                              corner, -0.270 to +0.017 ns
+hold     fast, flow           25 hold buffers
+hold     fast, shift          2 hold buffers
+drv      slow, flow           14 cells resized, 86 buffers on 76 nets, 35
+                              antenna nets repaired with 45 diodes in one
+                              round, +0.015 to +0.019 ns
+pins     slow, flow           32 nets added or split: 30 SRAM inputs buffered
+                              beside their macro and one register clock pin
+                              given a buffer of its own; 9 antenna nets
+                              repaired with 16 diodes, +0.019 to +0.019 ns
+setup    slow, flow           5 cells resized, +0.019 to +0.052 ns
+hold     fast, flow           51 hold buffers, 102 nets rerouted, from +0.017
+                              to +0.050 ns of hold on the round's extraction
 (hold)   fast, shift          flow run 46 only: nothing (one endpoint at
                               +0.044 ns, no buffer), but its output database
                               had lost the wire of the pad net
@@ -1310,8 +1318,9 @@ setup    slow, flow           6 cells resized, -0.289 to +0.041 ns
                               found; removed from the round
 =======  ===================  ===================================================
 
-The round's guard writes these figures to ``guard.txt``. The round ended at
-+0.041 ns on its own extraction. In every session only the cells that it adds, resizes or moves
+The round's guard writes these figures to ``guard.txt``. The sixth session
+ended at +0.052 ns on the round's own extraction, and the read-back of the views
+after the seventh gives +0.052 ns. In every session only the cells that it adds, resizes or moves
 are legalized, and every other cell stays locked, so that the session tears up
 only the nets that it changes. Flow runs to 39 locked only the clock tree's
 cells (since a tree cell that moves tears up two clock nets, and one leaf

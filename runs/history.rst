@@ -440,3 +440,56 @@ Open at release 1.1:
 - The cell count (44,842 at floorplan) is above the plan's estimate of 32,000.
 - The other known weaknesses are those listed above for flow run 40 that the RTL change did
   not touch, and the README's list.
+
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of release 1.1 in the RTL and times what two checks left
+untimed or unchecked. A load at or above 1 MiB no longer looks up the data cache, so it can
+no longer fetch and allocate its wrapped line before its cause 8 halt, and the fetch unit no
+longer reads ahead the wrapped row after the last line below 1 MiB. A host write of
+INJECT_CTRL in the cycle in which a unit applies a fault is kept and armed, for every target
+and for a rewrite of the same target. ``scan_en`` is timed in shift mode against the shift
+clocks, with input delays of 4 to 7 ns after the group 3 edge, at every scan flop's enable and
+every clock gate's test enable, and the tester's window in the interface and the test pin map
+is the one the sign-off times. Global routing no longer passes ``-allow_congestion``, so an
+overflow stops the route. The record "Range check before the lookup, INJECT_CTRL in the cycle
+of a fault, and scan_en timed in shift" gives the causes, the tests and the figures.
+
+Its build is flow run 48, ``make signoff`` on a clean checkout of ad01a1f. The read-back of
+its views found -0.004 ns of hold at the fast corner after the repair round, so the round's
+closing hold session (48bd36c) was run on its database, and ``make signoff`` ran finish, the
+views, the read-back, the sign-off and the own checks again on the result. Setup is +0.052 ns
+in func and bist at the slow corner, hold +0.050 ns at the fast corner by the sign-off
+(+0.040 ns by the read-back), and ``scan_en`` is timed at all 7,942 scan enable pins in shift
+mode (setup +1.305 ns at the slow corner). The sign-off, run with ``--record``, ended
+SIGNOFF OPEN with 27 checks passed and the routing check's ``tool:`` row alone open; DRC with
+the kit's extra rules took 96 minutes. ``signoff run --release`` on the same build had not
+ended at this commit.
+
+Open at release 1.2:
+
+- The routing check's top-layer item, a fault of the check, stays in the pending list as a
+  ``tool:`` row. The router's totals of 0 um on TopMetal1 and TopMetal2 stand in for it.
+  While it is open, neither the sign-off nor ``--release`` can pass.
+- The margins before routing are short of the targets: +0.294 ns after the tree and -0.067
+  ns at global route by the cone measure, both set by the instruction cache's output
+  registers into ``fetch_instr`` (17 endpoints, 22 cells), a cone that did not go back to the
+  RTL.
+- Mutant 16, the repeat unit's ``inject_used`` held at 0, survives and is argued equivalent,
+  not proved: without the flag a fault can be applied a second time only in the cycle after
+  the first, on a younger access's repeat, which the first fault's replay or retry flushes.
+- The bench reads a kept or lost INJECT_CTRL write at the pins by its halt figures, and cannot
+  tell a write one cycle before or after the cycle of the application from one in it; its
+  sweep writes in each of 69 cycles around the first load's repeat fault. The wrapped macro
+  read that the fetch unit no longer makes is not seen at the pins.
+- The injection collision program of the SPI run means to store at 0x800, but its ``sw``
+  offset sign-extends, so it stores at 0xFFFFF800 and halts with cause 9; the run checks
+  REPLAYS and INJECT_CTRL after the halt and not its cause.
+- ``flow/repair_reach.tcl`` repeats a design repair whose own legalization stops with
+  DPL-0036, after legalizing at the stage's reach; it stands in for a repair that places its
+  repeaters within reach.
+- The design review's windows V3 and V5 are argued, not run as such.
+- The cell count (44,551 at floorplan) is above the plan's estimate of 32,000.
+- The other known weaknesses are those listed above for release 1.1 and flow run 40 that
+  the change did not touch, and the README's list.

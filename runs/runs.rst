@@ -88,6 +88,7 @@ F44    make signoff, clean checkout 7231115  sign-off        -0.061    -0.061   
 F45p   make place, commit 8219476            placed          +0.163    0          -0.609   --        --         52.0%
 F46    make signoff, clean checkout 70ac2b7  sign-off        +0.041    0          +0.012   0         --         52.0%
 F47    make signoff, clean checkout 49b7289  sign-off        +0.041    0          +0.026   0         0          52.0%
+F48    make signoff, clean checkout ad01a1f  sign-off        +0.052    0          +0.040   0         0          51.8%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -191,7 +192,14 @@ round's last hold session had left without wire. F47 is ``make signoff`` on a cl
 49b7289, the closing run of release 1.1: the round without that session, on a new machine of
 the same kind, in 4 hours 16 minutes. It repeats F46 exactly up to the round's sixth
 session (the same cell count, cone tables and round figures). Its slack and hold are the
-sign-off's, which the read-back gave too, and its DRC column is the sign-off's markers.
+sign-off's, which the read-back gave too, and its DRC column is the sign-off's markers. F48 is
+``make signoff`` on a clean checkout of ad01a1f, the build of release 1.2: the range check
+before the data cache lookup, INJECT_CTRL writes kept in the cycle of a fault, ``scan_en``
+timed in shift mode and global routing that stops on overflow. Its read-back found -0.004 ns
+of hold at the fast corner after the round's sixth session, so the round's closing hold
+session (48bd36c) was run on the same database with the round's own commands, and finish,
+the views and the sign-off were run again by ``make signoff``. Its slack and hold are the
+read-back's after that session, and its area the floorplan's.
 
 Records
 -------
@@ -226,4 +234,5 @@ F35, F36, F37                     Registers on the tree's trunks, the design-rul
 F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
 F40g                              Congestion at the data cache macros' clock chains
 F40r, F41, F43 to F47             Logic cones restructured in the RTL
+F48                               Range check before the lookup, INJECT_CTRL in the cycle of a fault, and scan_en timed in shift
 ================================  ========================================

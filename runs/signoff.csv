@@ -1,16 +1,16 @@
 name,figure,value
 escalante,bench_store_interval,2
-escalante,cell_area_um2,1.05981e+06
+escalante,cell_area_um2,1.05685e+06
 escalante,core_area_um2,3.13163e+06
 escalante,die_area_um2,6.76e+06
 escalante,excepted_endpoints,33732
-escalante,exceptions,30
-escalante,hold_slack_ns,0.025763
+escalante,exceptions,29
+escalante,hold_slack_ns,0.050374
 escalante,max_delays_ns,50.28
 escalante,multicycles,3
 escalante,period_ns,7.14
-escalante,power_mw,104.93
-escalante,setup_slack_ns,0.041368
-escalante,synth_cells,94146
-escalante,timed_endpoints,100306
-escalante,wire_length_um,4.88405e+06
+escalante,power_mw,104.227
+escalante,setup_slack_ns,0.052198
+escalante,synth_cells,93563
+escalante,timed_endpoints,108258
+escalante,wire_length_um,4.79435e+06

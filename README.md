@@ -7,46 +7,48 @@ when both executions agree. Caches, held stores and external memory carry a (39,
 The chip is one flat level: 91 pads, eleven SRAM macros and an L-shaped core whose northeast corner
 holds the analog group's dose monitor and power-on reset.
 
-<img src="runs/routed.png" width="400" alt="routed layout of flow run 47">
+<img src="runs/routed.png" width="400" alt="routed layout of flow run 48">
 
-The picture is the routed database of flow run 47, the release 1.1 build. The instruction cache
+The picture is the routed database of flow run 48, the release 1.2 build. The instruction cache
 stack is on the west edge and the data cache stack on the east edge below the reserved corner.
 
 ## Targets
 
-The design is **not signed off**. The sign-off of flow run 47 passed every check but two: the
-routing check's top-layer item, which stays open as a `tool:` row in `signoff/pending` (the router's
-totals of 0 um on TopMetal1 and TopMetal2 stand in for it), and the record check, which compared the
-run with the figures of flow run 40 that `runs/signoff.csv` still held. The same sign-off, run again
-on the same build with `--record` (87 minutes), wrote `runs/signoff.csv` and ended SIGNOFF OPEN,
-with the `tool:` row alone open. Flow run 47 is `make signoff` on a clean checkout of commit
-49b7289, in one piece. The own checks ran on its final database, and the read-back of its views in
-plain OpenSTA gave the sign-off's worst setup and hold in func (+0.041 ns at the slow corner, +0.026
-ns at the fast corner).
+The design is **not signed off**. The sign-off of flow run 48, run with `--record`, ended
+SIGNOFF OPEN (27 checks passed), with the routing check's top-layer item alone open as a `tool:` row in
+`signoff/pending` (the router's totals of 0 um on TopMetal1 and TopMetal2 stand in for it).
+Flow run 48 is `make signoff` on a clean checkout of ad01a1f; the read-back of its views found
+-0.004 ns of hold at the fast corner, so the repair round's closing hold session (48bd36c) was
+run on its database with the round's own commands, and `make signoff` ran finish, the views,
+their read-back, the sign-off and the own checks again on the result. A clean `make signoff` of
+48bd36c runs the same seven sessions, and was not run in one piece. The read-back of its views
+in plain OpenSTA gives the sign-off's worst setup in func (+0.052 ns at the slow corner) and
++0.040 ns of hold at the fast corner, where the sign-off gives +0.050 ns.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | +0.041 ns in func and bist by the sign-off and the read-back; shift and capture +2.792 ns; func at the typical corner +2.109 ns and at the fast corner +2.578 ns | flow run 47 | 49b7289 |
-| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.339 ns, 17 cones and 75 endpoints under +0.6 ns (not met) | flow run 47 | 49b7289 |
-| setup at global route (cone measure) | +0.2 ns | +0.092 ns (not met) | flow run 47 | 49b7289 |
-| hold, every mode and corner | 0 ns | met, worst +0.026 ns (func and bist, fast), shift and capture +0.044 ns (fast) | flow run 47 | 49b7289 |
-| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 47 | 49b7289 |
-| antennas | none | none (antenna, 1 of 1) | flow run 47 | 49b7289 |
-| DRC, LVS | clean | DRC clean (the kit's main and extra rules with density, 0 markers), LVS 27 of 27 | flow run 47 | 49b7289 |
-| global-route overflow | 0 | 0, no congested GCell | flow run 47 | 49b7289 |
-| clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: clk_core 0.518, 0.352 and 0.277 ns at the slow, typical and fast corners; mem_clk_div 0.148, spi_sclk 0.021, clk_test 0.001; shift groups 0.396, 0.262, 0.191 and 0.518 ns (slow) | flow run 47 | 49b7289 |
-| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | workload 0.94% VDD, 0.80% VSS; shift variant 0.29% VDD, 0.24% VSS | flow run 47 | 49b7289 |
-| power | (no limit) | workload 104.9 mW at the typical corner with 2 pF board load (pads 17.3 mW); shift variant 30.6 mW (pads 4.9 mW) | flow run 47 | 49b7289 |
-| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF OPEN with `--record`, the routing check's `tool:` row alone open (the run of `make signoff` itself also failed the record check against flow run 40's figures) | flow run 47 | 49b7289 |
-| store stream | at most 2.0 cycles per verified store | 2.0 (worst of word, halfword and byte streams) | flow run 47, bench run workload | 49b7289 |
-| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | flow run 47, every bench run | 49b7289 |
-| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 28 of 30 and 20 of 20 (two equivalent survivors, below) | flow run 47 | 49b7289 |
-| cells | about 32,000 (ceiling 64,000) | 44,842 standard cells at floorplan, with 7,906 flip-flops and 41 clock gates | flow run 47 | 49b7289 |
-| utilization of the L | 52% at the start, 68% at most | 52.0% at floorplan, 63.9% final | flow run 47 | 49b7289 |
-| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% | flow run 47 | 49b7289 |
-| shift simulation and memory BIST on the final netlist | pass | passed: 8 of 8 chains flushed; BIST done 18.4 us after `bist_en`, `bist_fail` low | flow run 47 | 49b7289 |
-| four-state reset | no unknown control output | passed on the RTL and the final netlist (0 of 2,802 cycles) | flow run 47 | 49b7289 |
-| hold-fix cell area | under 8% of cell area | 1.14% | flow run 47 | 49b7289 |
+| setup, core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.14 ns | +0.052 ns in func and bist by the sign-off and the read-back; shift +1.305 ns (set by `scan_en`), capture +2.962 ns; func at the typical corner +2.228 ns and at the fast corner +2.627 ns | flow run 48 | ad01a1f, 48bd36c |
+| setup after the tree, placement parasitics (cone measure) | +0.5 ns | +0.294 ns, 19 cones and 82 endpoints under +0.6 ns (not met) | flow run 48 | ad01a1f |
+| setup at global route (cone measure) | +0.2 ns | -0.067 ns (not met) | flow run 48 | ad01a1f |
+| hold, every mode and corner | 0 ns | met, worst +0.050 ns by the sign-off at the fast corner in every mode (+0.040 ns by the read-back), +0.126 ns typical, +0.230 ns slow | flow run 48 | ad01a1f, 48bd36c |
+| `scan_en` in shift mode, 4 to 7 ns after a group 3 edge | timed at every scan enable pin | 7,942 of 7,942 pins timed; setup +1.305 ns, hold +2.206 ns at the slow corner (read-back: setup +2.241, hold +3.170 ns at the fast corner) | flow run 48 | ad01a1f, 48bd36c |
+| slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 48 | ad01a1f, 48bd36c |
+| antennas | none | none (antenna, 1 of 1) | flow run 48 | ad01a1f, 48bd36c |
+| DRC, LVS | clean | DRC clean (the kit's main and extra rules with density, 0 markers), LVS 27 of 27 | flow run 48 | ad01a1f, 48bd36c |
+| global-route overflow | 0, with no `-allow_congestion` | 0, no congested GCell | flow run 48 | ad01a1f |
+| clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: clk_core 0.521, 0.328 and 0.254 ns at the slow, typical and fast corners; mem_clk_div 0.152, spi_sclk 0.037 (fast), clk_test 0.006; shift groups 0.255, 0.260, 0.166 and 0.521 ns (slow) | flow run 48 | ad01a1f, 48bd36c |
+| static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | workload 1.00% VDD, 0.81% VSS; shift variant 0.30% VDD, 0.24% VSS | flow run 48 | ad01a1f, 48bd36c |
+| power | (no limit) | workload 104.2 mW at the typical corner with 2 pF board load (pads 17.3 mW); shift variant 30.9 mW (pads 4.8 mW) | flow run 48 | ad01a1f, 48bd36c |
+| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF OPEN (27 checks passed), the routing check's `tool:` row alone open | flow run 48 | ad01a1f, 48bd36c |
+| store stream | at most 2.0 cycles per verified store | 2.0 (worst of word, halfword and byte streams) | flow run 48, bench run workload | ad01a1f |
+| load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | flow run 48, every bench run | ad01a1f |
+| bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 27 of 30 and 20 of 20 (three survivors, below) | flow run 48 | ad01a1f |
+| cells | about 32,000 (ceiling 64,000) | 44,551 standard cells at floorplan, with 7,907 flip-flops and 41 clock gates | flow run 48 | ad01a1f |
+| utilization of the L | 52% at the start, 68% at most | 51.8% at floorplan, 63.8% final | flow run 48 | ad01a1f, 48bd36c |
+| scan chains | eight, within 5% | 974 to 1,004 flops, 3.1% | flow run 48 | ad01a1f |
+| shift simulation and memory BIST on the final netlist | pass | passed: 8 of 8 chains flushed; BIST done 18.4 us after `bist_en`, `bist_fail` low | flow run 48 | ad01a1f, 48bd36c |
+| four-state reset | no unknown control output | passed on the RTL and the final netlist (0 of 2,802 cycles) | flow run 48 | ad01a1f, 48bd36c |
+| hold-fix cell area | under 8% of cell area | 1.11% | flow run 48 | ad01a1f, 48bd36c |
 
 ## Releases
 
@@ -66,6 +68,18 @@ row is open. Open at release 1.1 are that row, the setup margins before routing 
 ns against +0.5 and +0.2 ns) and the weaknesses below. The release notes, the cone tables and the
 flow runs since release 1.0 are in [Release history](runs/history.rst) and [Logic cones restructured
 in the RTL](runs/backend_17_logic_cones.rst).
+
+Release 1.2 mends two faults of release 1.1: a load at or above 1 MiB looked up the data cache
+and fetched its wrapped line before its halt, and a host write of INJECT_CTRL in the cycle in
+which a unit applied a fault was lost. It also times `scan_en` in shift mode against the shift
+clocks, and global routing stops on overflow. Its sources are ad01a1f, with the repair round's
+closing hold session of 48bd36c, built by flow run 48. `signoff run --release` on that build,
+with the figures recorded, had not ended at this commit. Open at release 1.2 are the routing check's `tool:`
+row, the setup margins before routing (+0.294 and -0.067 ns against +0.5 and +0.2 ns) and the
+weaknesses below. No ECO script or metal-change patch outside the flow was made for it: the
+closing hold session is a session of the round. The causes, the tests and the figures are in
+[Range check before the lookup, INJECT_CTRL in the cycle of a fault, and scan_en timed in
+shift](runs/backend_18_range_inject_scan_en.rst) and [Release history](runs/history.rst).
 
 ## Tools and commands
 
@@ -103,18 +117,19 @@ The sign-off command times the whole layout flat in every mode and corner.
 - [Escalante-SVU design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.rst): one table of all flow and back-end runs, with the records of the runs that decided something.
 - [Release history](runs/history.rst): release 1.0, the flow's changes since, and the known weaknesses in full.
-- [runs/signoff.csv](runs/signoff.csv): the main sign-off figures of flow run 47, recorded by `signoff run --record`, against which later runs are compared.
+- [runs/signoff.csv](runs/signoff.csv): the main sign-off figures of flow run 48, recorded by `signoff run --record`, against which later runs are compared.
 
 ## Known weaknesses
 
-- The margins before routing are short of the targets: +0.339 ns after the tree and +0.092 ns at global route (flow run 47), both set by the instruction cache's output registers into `fetch_instr`, a cone that did not go back to the RTL. The route then cost the tag macro's BIST result path (`u_data_cache.u_tag.bist_fail`) 2.3 ns, from +1.036 ns at global route to -1.281 ns extracted, on long nets whose capacitance the global-route estimate read at about half; the repair round's setup sessions took the design to +0.041 ns, with little margin left.
-- The repair round's design-rule session costs setup (0.17 ns on flow run 47) and leaves one antenna net over its ratio after three rounds by its own count. The sign-off's antenna check passes on the final layout.
+- The margins before routing are short of the targets: +0.294 ns after the tree and -0.067 ns at global route (flow run 48; flow run 47: +0.339 and +0.092 ns), both set by the instruction cache's output registers into `fetch_instr` (17 endpoints, 22 cells), a cone that did not go back to the RTL. The repair round's setup sessions take the routed design from -0.270 to +0.052 ns, with little margin left.
+- The repair round's design-rule session cost setup on flow run 47 (0.17 ns) and left one antenna net over its ratio after three rounds by its own count; on flow run 48 it repaired its 35 antenna nets in one round and gained 0.004 ns. The reroutes after the first hold sessions take hold back (flow run 48: -0.004 ns at the fast corner by the read-back after the sixth session), which the closing hold session repairs; the gap of about 0.02 ns between the round's hold measure and the read-back's was not traced.
+- `flow/repair_reach.tcl` repeats a design repair whose own legalization stops with DPL-0036, after legalizing at the stage's reach (once on flow run 48); the cause in the repair was not traced.
 - Three mutants survive. 1 (tag macro output copy loaded every cycle) and 23 (the M2 ownership test) are equivalent, and 23's argument is asserted in every bench run. 16 (the repeat unit's `inject_used` held at 0) is argued equivalent, not proved: without the flag a fault can be applied a second time only in the cycle after the first, on a younger access's repeat, which the first fault's replay or retry flushes, so the second application is spent without effect. Mutants 91 and 100 are caught since 4cac3be by the directed programs `repair_behind` and `allocation_stream`.
 - The bench reads a kept or lost INJECT_CTRL write at the pins, by its halt figures: it cannot tell a write one cycle before or after the cycle of the application from one in it, so the sweep writes in each of 69 cycles around the first load's repeat fault, one of which is that cycle. The wrapped macro read that the fetch unit no longer makes at the top of the space is not seen at the pins either.
 - The injection collision program of the SPI run means to store at 0x800, but its `sw` offset 0x800 sign-extends, so the store goes to 0xFFFFF800 and the program halts with cause 9 (store address at or above 1 MiB), seen in a probe of the run. The run checks REPLAYS and INJECT_CTRL after the halt and not its cause.
 - The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run as such; `repair_behind` reaches V5 in some rounds, but no assertion marks it.
-- The cell count (44,842 at floorplan) is above the plan's estimate of 32,000.
-- The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, with the same result on flow runs 44, 46 and 47).
+- The cell count (44,551 at floorplan) is above the plan's estimate of 32,000.
+- The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, with the same result on flow runs 44, 46, 47 and 48).
 - `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound is dropped with a warning.
-- A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 4.0 ns, because the test constraints time scan inputs from the shift clock buffers inside the chip.
+- A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 3.9 ns (flow run 48), because the test constraints time scan inputs from the shift clock buffers inside the chip.
 - The full list, with the older items, is in [Release history](runs/history.rst).
