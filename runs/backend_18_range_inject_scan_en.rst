@@ -67,8 +67,8 @@ for the global route stage and the repair round: on DPL-0036 it legalizes with t
 reach (1,500 sites and 300 rows) and runs the repair again, at most five times, with a
 FLW-0156 warning (31e006f). The second start, from the tree's database, reached the repair
 round with no global-route overflow (+0.101 ns at global route by the flow's report); the
-machine was replaced before its sign-off and its databases were lost. Flow run 48 is therefore
-``make signoff`` on a clean checkout of ad01a1f, in one piece.
+machine was replaced before its sign-off and its databases were lost. Flow run 48 was
+therefore started again from a clean checkout of ad01a1f on the new machine, of the same kind.
 
 Flow run 48
 -----------
@@ -98,7 +98,10 @@ the seventh session on flow run 48's database, with the round's own commands: 51
 buffers, 102 nets rerouted with 0 violations and no antenna, hold +0.050 ns on the round's
 extraction. ``make signoff`` then ran finish, the views, the read-back and the sign-off again
 on that database. A clean ``make signoff`` of 48bd36c runs the same seven sessions; it was
-not run in one piece.
+not run in one piece. The first ``make signoff`` took 2 hours 31 minutes up to the read-back
+and was stopped in its sign-off; the seventh session took 8 minutes, and the second ``make
+signoff``, from finish to the generated documents, 1 hour 57 minutes, of which the sign-off
+took 98 minutes.
 
 =========================================  ==============  ==============
 Figure                                     Flow run 47     Flow run 48
