@@ -464,8 +464,10 @@ in func and bist at the slow corner, hold +0.050 ns at the fast corner by the si
 (+0.040 ns by the read-back), and ``scan_en`` is timed at all 7,942 scan enable pins in shift
 mode (setup +1.305 ns at the slow corner). The sign-off, run with ``--record``, ended
 SIGNOFF OPEN with 27 checks passed and the routing check's ``tool:`` row alone open; DRC with
-the kit's extra rules took 96 minutes. ``signoff run --release`` on the same build had not
-ended at this commit.
+the kit's extra rules took 96 minutes. ``signoff run --release`` on the same build, after the
+figures were recorded, ended SIGNOFF FAIL on the routing check alone, with 28 checks passed
+and the record 17 of 17, and cannot pass while the ``tool:`` row is open. Its verdict lines
+are in ``runs/signoff_flow_run_48.txt``.
 
 Open at release 1.2:
 

@@ -74,7 +74,8 @@ and fetched its wrapped line before its halt, and a host write of INJECT_CTRL in
 which a unit applied a fault was lost. It also times `scan_en` in shift mode against the shift
 clocks, and global routing stops on overflow. Its sources are ad01a1f, with the repair round's
 closing hold session of 48bd36c, built by flow run 48. `signoff run --release` on that build,
-with the figures recorded, had not ended at this commit. Open at release 1.2 are the routing check's `tool:`
+with the figures recorded, ended SIGNOFF FAIL on the routing check alone (28 checks passed, the
+record 17 of 17; 41 minutes), and cannot pass while its `tool:` row is open. Open at release 1.2 are the routing check's `tool:`
 row, the setup margins before routing (+0.294 and -0.067 ns against +0.5 and +0.2 ns) and the
 weaknesses below. No ECO script or metal-change patch outside the flow was made for it: the
 closing hold session is a session of the round. The causes, the tests and the figures are in
