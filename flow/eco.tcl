@@ -3,9 +3,10 @@
 # shift constraints; the design rules on placement estimates, because the hold passes' delay
 # cells drive SRAM inputs and long nets; the pin limits on extracted parasitics; setup by sizing
 # once more, for what the design-rule session's buffers cost; and hold at the fast corner last,
-# for what the reroutes took back. Cells that a session adds or moves are legalized with every
-# other cell locked, their nets' wires are torn up, and the router reconnects them; the
-# antennas of the rerouted nets are repaired from the design-rule session on.
+# for what the reroutes took back. Each session adds the block diodes that its buffers leave
+# missing. Cells that a session adds or moves are legalized with every other cell locked,
+# their nets' wires are torn up, and the router reconnects them; the antennas of the rerouted
+# nets are repaired from the design-rule session on.
 source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(ECO_CORNER)
 set pass $::env(ECO_PASS)
@@ -326,6 +327,11 @@ if { $pass == "drv" } {
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+# A buffer that the session put in front of a block pin or a gate that a block drives leaves
+# that pin on a net without its diode: the missing diodes are added and, as new cells,
+# legalized and routed with the session's own (block_diodes.tcl).
+source [file join [file dirname [info script]] block_diodes.tcl]
+place_block_diodes
 # Only the cells that a session adds, resizes or moves are legalized, and every other cell
 # stays where it is, so that a session tears up only the nets that it changes. With the clock
 # tree's cells alone locked, the legalizer pushed neighbours aside: on flow run 37's database
@@ -397,6 +403,7 @@ while { [check_antennas -report_file $reports/eco_${tag}_antenna_$round.rpt] > 0
   detailed_route -output_drc $reports/eco_${tag}_antenna_${round}_drc.rpt -verbose 1 -droute_end_iter 64
 }
 utl::info FLW 142 "antenna rounds: $round"
+report_block_diodes $reports/eco_${tag}_block_diodes.txt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -113,6 +113,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# The block diodes again, for the block pins and gates that the balancing's and the repair's
+# buffers put on nets of their own (block_diodes.tcl).
+global_route -start_incremental
+legalize_only [place_block_diodes]
+global_connect
+global_route -end_incremental
+report_block_diodes $::env(REPORTS_DIR)/grt_block_diodes.txt
 # Antenna repair comes last. Its reroute stops on an overflow, as every global route does.
 # The nets that the flow holds (clock nets around the balancing's cells) are released for the
 # diodes and held again: a diode on one of them stopped a clean-checkout run with ODB-0373.

@@ -10,8 +10,6 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# The SRAM LEFs carry their pins' gate and diffusion areas and the dose monitor's output its
-# diffusion area, so the router's antenna check counts them and no diode is placed by hand.
 
 # Hold repair here would see both corners at once, which gives the divided clocks the slow
 # corner's latency at the fast one, so the stage's repair is setup only, and rebuffer chains
@@ -34,3 +32,9 @@ if { [info commands ::detailed_placement_near] == "" } {
   }
 }
 source $::env(FLOW_DIR)/repair_reach.tcl
+
+# antenna diodes beside the hardened blocks' inputs and the gates that they drive, before the
+# nets are routed (block_diodes.tcl)
+source $::env(FLOW_DIR)/block_diodes.tcl
+legalize_only [place_block_diodes]
+global_connect

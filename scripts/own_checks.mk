@@ -1,14 +1,16 @@
 OWN_CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 OWN_WORK = build/own_checks
 OWN_ODB ?= build/flow/results/ihp-sg13g2/escalante/base/6_final.odb
+OWN_GDS ?= build/flow/results/ihp-sg13g2/escalante/base/6_final_sealed.gds
 OWN_NETLIST ?= $(OWN_WORK)/netlist.v
 OWN_CHAINS ?= $(wildcard build/flow/results/ihp-sg13g2/escalante/base/scan_chains.txt)
 OWN_SPEF ?=
 OWN_PENDING ?= signoff/pending
 OWN_PYTHON ?= python3
-OWN_CHECKS = scan-shift memory-bist chain-lengths four-state-reset l-utilization clock-skew hold-fix-area
+OWN_CHECKS = scan-shift memory-bist chain-lengths four-state-reset l-utilization clock-skew hold-fix-area \
+  antenna-gds
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults antenna-gds-cases $(OWN_CHECKS)
 
 # the netlist is written from the database unless OWN_NETLIST names one
 $(OWN_WORK)/netlist.v: $(OWN_ODB)
@@ -39,6 +41,23 @@ clock-skew:
 
 hold-fix-area:
 	$(OWN_PYTHON) scripts/hold_fix_area.py $(OWN_ODB)
+
+# layout: antenna ratios on the sealed GDS with the blocks' inner metal and gates (about 40
+# minutes on 8 threads)
+antenna-gds:
+	$(OWN_PYTHON) scripts/antenna_gds.py $(OWN_GDS) --work $(OWN_WORK)/antenna_gds --threads 8
+
+# the GDS antenna check on its two written cases, in seconds: a gate on a long Metal1 wire
+# must fail it, and the same gate with a diode joined on Metal1 must pass
+antenna-gds-cases:
+	@mkdir -p $(OWN_WORK)/antenna_cases
+	$(OWN_PYTHON) tests/cases/antenna_long_wire.py $(OWN_WORK)/antenna_cases/long_wire.gds
+	$(OWN_PYTHON) tests/cases/antenna_long_wire.py $(OWN_WORK)/antenna_cases/long_wire_diode.gds --diode
+	@if $(OWN_PYTHON) scripts/antenna_gds.py $(OWN_WORK)/antenna_cases/long_wire.gds \
+	    --work $(OWN_WORK)/antenna_cases/bad --threads 2; then \
+	  echo "antenna-gds-cases: the long wire was not caught"; exit 1; fi
+	$(OWN_PYTHON) scripts/antenna_gds.py $(OWN_WORK)/antenna_cases/long_wire_diode.gds \
+	  --work $(OWN_WORK)/antenna_cases/good --threads 2
 
 # a check that misses fails the run unless signoff/pending has a row under its name (the
 # target's name with underscores). a row whose check passes must go, so that fails too.
@@ -86,7 +105,8 @@ own-checks-faults: $(OWN_PLACED_NETLIST)
 	  "scripts/l_utilization.py $(OWN_WORK)/faults/l_overfilled.odb" \
 	  "scripts/clock_skew.py $(OWN_PLACED_ODB) --work $(OWN_WORK)/faults/skew" \
 	  "scripts/hold_fix_area.py $(OWN_WORK)/faults/hold_heavy.odb" \
-	  "scripts/hold_fix_area.py $(OWN_WORK)/faults/missing.odb"; do \
+	  "scripts/hold_fix_area.py $(OWN_WORK)/faults/missing.odb" \
+	  "scripts/antenna_gds.py $(OWN_WORK)/faults/missing.gds --work $(OWN_WORK)/faults/antenna"; do \
 	  if $(OWN_PYTHON) $$command; then echo "own-checks-faults: not caught: $$command"; missed=$$((missed + 1)); \
 	  else caught=$$((caught + 1)); fi; \
 	done; \

@@ -24,6 +24,7 @@ step "sign-off function checks" make --no-print-directory function
 step "flow through placement" make --no-print-directory place
 step "floorplan check" make --no-print-directory check-floorplan
 step "early sign-off" make --no-print-directory early
+step "GDS antenna check cases" make --no-print-directory antenna-gds-cases
 
 echo "test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
