@@ -41,8 +41,13 @@ ECO_STAMP = $(FLOW_RESULTS)/5_route_eco.done
 # sessions take back: on flow run 48 the round's extraction ended its sixth session at
 # +0.017 ns of hold at the fast corner, and the read-back of the views at -0.004 ns on a scan
 # path into u_data_cache.fix_shadow[9].
+# The diode session closes the round: it puts a diode beside each cell input pin that
+# flow/antenna_pins.txt lists, the pins whose nets the GDS antenna check found over the
+# cumulative ratio of 200 (scripts/antenna_pins.py writes the list from that check's output and
+# the final database), and changes nothing else.
 ECO_PASSES = setup:slow:flow.sdc hold:fast:flow.sdc hold:fast:shift.sdc drv:slow:flow.sdc \
-  pins:slow:flow.sdc setup:slow:flow.sdc hold:fast:flow.sdc
+  pins:slow:flow.sdc setup:slow:flow.sdc hold:fast:flow.sdc diodes:slow:flow.sdc
+ECO_DIODE_PINS = $(abspath flow/antenna_pins.txt)
 # register clock pins over this slew at the slow corner move to a nearby leaf of their tree, or
 # get a buffer of their own where there is none: 80% of the
 # 150 ps clock-pin limit at the typical corner, scaled by the slow corner's 1.39 times the
@@ -79,14 +84,16 @@ $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	step=0; rounds=0; for pass in $(ECO_PASSES); do \
 	  kind=$${pass%%:*}; rest=$${pass#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; next=$$((step + 1)); \
 	  if [ $$kind = drv ]; then rounds=$(ECO_ANTENNA_ROUNDS); fi; \
-	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef \
-	  openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$$step.log 2>&1 || exit 1; \
+	  if [ $$kind != diodes ]; then \
+	    ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef \
+	    openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$$step.log 2>&1 || exit 1; \
+	  fi; \
 	  ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_OUTPUT=$(ECO_WORK)/eco_$$next.odb ECO_PASS=$$kind ECO_STEP=$$step \
 	  ECO_CORNER=$$corner ECO_SPEF=$(ECO_WORK)/eco_$$step.$$corner.spef ECO_SDC=$$sdc \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$$rounds ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/escalante/base \
-	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  CONSTRAINTS_DIR=$(abspath constraints) FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DIODE_PINS=$(ECO_DIODE_PINS) \
 	  openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl > $(ECO_WORK)/eco_$$step.log 2>&1 || exit 1; \
-	  if [ $$kind != hold ]; then \
+	  if [ $$kind != hold ] && [ $$kind != diodes ]; then \
 	    if [ $$corner != slow ]; then \
 	      ECO_INPUT=$(ECO_WORK)/eco_$$step.odb ECO_CORNER=slow ECO_SPEF=$(ECO_WORK)/eco_$$step.slow.spef \
 	      openroad -no_init -no_splash -threads 8 -exit flow/eco_extract.tcl > $(ECO_WORK)/extract_$${step}_slow.log 2>&1 || exit 1; \
@@ -109,7 +116,7 @@ $(ECO_STAMP): $(FLOW_RESULTS)/5_3_fillcell.odb
 	      cp $(ECO_WORK)/eco_$$step.odb $(ECO_WORK)/eco_$$next.odb; \
 	    fi; \
 	  else \
-	    echo "session $$step $$kind: kept (hold)" >> $(ECO_WORK)/guard.txt; \
+	    echo "session $$step $$kind: kept ($$kind)" >> $(ECO_WORK)/guard.txt; \
 	  fi; \
 	  step=$$next; \
 	done; \

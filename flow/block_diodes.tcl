@@ -124,7 +124,31 @@ proc block_diode_pin_centre {iterm} {
 
 # Adds the missing diodes and returns them. A net that the flow holds (dont-touch) is
 # released for the connection and held again.
-proc place_block_diodes {} {
+# {iterm x y} of the cell input pins that a file lists as 'INSTANCE PIN ...' lines (lines
+# from '#' on are comments), for the repair round's diode session; a pin that is not in the
+# database stops it
+proc block_diode_listed {file} {
+  set block [ord::get_db_block]
+  set targets {}
+  set f [open $file]
+  while {[gets $f line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} { continue }
+    if {![regexp {^(\S+) (\S+)} $line -> name pin]} {
+      utl::error FLW 163 "block diodes: unread line in $file: $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || [$inst findITerm $pin] == "NULL" || [[$inst findITerm $pin] getNet] == "NULL"} {
+      utl::error FLW 164 "block diodes: $name/$pin from $file is not a connected pin"
+    }
+    lassign [$inst getLocation] x y
+    lappend targets [list [$inst findITerm $pin] $x $y]
+  }
+  close $f
+  return $targets
+}
+
+# extra: more {iterm x y} targets than the blocks' own
+proc place_block_diodes {{extra {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::block_diode_master]
@@ -138,7 +162,7 @@ proc place_block_diodes {} {
     }
   }
   set added {}
-  set targets [block_diode_targets]
+  set targets [concat [block_diode_targets] $extra]
   set present 0
   foreach target $targets {
     lassign $target iterm x y

@@ -18,7 +18,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # so flow run 26's session left long wires to SRAM inputs behind single buf_1 and buf_2 cells
 # (slews up to 2.2 ns at the slow corner). The estimates follow every net that it changes, and
 # the routed lengths stand within a few percent of them (runs/, the correlation records).
-if { $::env(ECO_PASS) == "drv" } {
+# The diode session times nothing that it repairs, so it reads no extraction either.
+if { $::env(ECO_PASS) == "drv" || $::env(ECO_PASS) == "diodes" } {
   estimate_parasitics -placement
 } else {
   read_spef $::env(ECO_SPEF)
@@ -324,14 +325,22 @@ if { $pass == "drv" } {
 } elseif { $pass == "pins" } {
   set split_nets [repair_pin_limits $reports/eco_${tag}_violators.rpt $::env(ECO_CLOCK_SLEW)]
   utl::info FLW 146 "pin limits: [llength $split_nets] nets added or split"
-} else {
+} elseif { $pass != "diodes" } {
+  # the setup sessions repair hold at their corner too
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 # A buffer that the session put in front of a block pin or a gate that a block drives leaves
 # that pin on a net without its diode: the missing diodes are added and, as new cells,
 # legalized and routed with the session's own (block_diodes.tcl).
+# The diode session repairs nothing else: it gives each cell input pin that
+# ECO_DIODE_PINS lists a diode beside it, as the block diodes are placed (scripts/
+# antenna_pins.py writes the list from the GDS antenna check).
 source [file join [file dirname [info script]] block_diodes.tcl]
-place_block_diodes
+if { $pass == "diodes" } {
+  place_block_diodes [block_diode_listed $::env(ECO_DIODE_PINS)]
+} else {
+  place_block_diodes
+}
 # Only the cells that a session adds, resizes or moves are legalized, and every other cell
 # stays where it is, so that a session tears up only the nets that it changes. With the clock
 # tree's cells alone locked, the legalizer pushed neighbours aside: on flow run 37's database
