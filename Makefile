@@ -7,10 +7,12 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help test cases model-test function clean
 
 help:
-	@echo "make test          model tests, sign-off function checks, flow through placement, floorplan check, early sign-off"
+	@echo "make test          model tests, sign-off function checks, flow through placement, floorplan check, early sign-off,"
+	@echo "                   GDS antenna check cases"
 	@echo "make cases         regenerate test images and expected results from tests/cases/*.S"
 	@echo "make model         Murphi models of the verification protocol and pipeline (outside CI)"
 	@echo "make synth | floorplan | place | check-floorplan | early | cts | route | finish | views"
+	@echo "make own-checks    own checks on the final layout, GDS antenna ratios included"
 	@echo "make signoff       full sign-off from a clean checkout (hours, outside CI)"
 
 include flow/flow.mk

@@ -1272,13 +1272,14 @@ Repair runs on three kinds of parasitics: placement estimates after placement
 and after the clock tree, global-route parasitics after global routing (design
 rules and setup, then the clock branches balanced again and setup repaired once
 more), and extracted parasitics on the routed database. There a scripted round
-of seven sessions, each with one corner and one set of constraints, repairs
+of eight sessions, each with one corner and one set of constraints, repairs
 setup by sizing and hold at the slow corner, then hold at the fast corner with
 the functional constraints and with the shift constraints, then the design
 rules at the slow corner, then the pin limits on extracted parasitics at the
-slow corner, then setup by sizing once more, and last hold at the fast corner
-with the functional constraints again; the router reconnects what each session
-moved. The second setup session is there because the design-rule session's
+slow corner, then setup by sizing once more, then hold at the fast corner with
+the functional constraints again, and last puts a diode beside each cell input
+pin that ``flow/antenna_pins.txt`` lists (see "Antenna diodes at the blocks");
+the router reconnects what each session moved. The second setup session is there because the design-rule session's
 buffers cost setup: 0.026 ns on flow run 44 and 0.17 ns on flow run 46, where a
 fanout buffer (``sg13g2_buf_1`` on 143 fF) went into the instruction cache's
 output cone into ``fetch_instr``. The closing hold session is there because the
@@ -1290,27 +1291,33 @@ on its closing run was removed: a second functional hold session (flow run 40),
 a second pin-limit session (flow run 44) and a last shift hold session after the
 second setup session (flow run 46, which found one endpoint at +0.044 ns against
 its 0.05 ns margin, inserted nothing and left the pad net ``dq_pad_in[9]``
-without its wire). What each session repaired on flow run 48, the closing run,
-is given in the table below.
+without its wire). What each session repaired on flow run 49d, the closing run,
+is given in the table below; each session also adds the block diodes that its
+buffers left missing (8, 1, 0, 123, 50, 0 and 0 in the first seven).
 
 =======  ===================  ===================================================
-Session  Corner, constraints  Repaired on flow run 48 (setup at the slow corner
+Session  Corner, constraints  Repaired on flow run 49d (setup at the slow corner
                               on the round's extraction)
 =======  ===================  ===================================================
-setup    slow, flow           35 cells resized and 7 hold buffers at the slow
-                              corner, -0.270 to +0.017 ns
-hold     fast, flow           25 hold buffers
-hold     fast, shift          2 hold buffers
-drv      slow, flow           14 cells resized, 86 buffers on 76 nets, 35
-                              antenna nets repaired with 45 diodes in one
-                              round, +0.015 to +0.019 ns
-pins     slow, flow           32 nets added or split: 30 SRAM inputs buffered
-                              beside their macro and one register clock pin
-                              given a buffer of its own; 9 antenna nets
-                              repaired with 16 diodes, +0.019 to +0.019 ns
-setup    slow, flow           5 cells resized, +0.019 to +0.052 ns
-hold     fast, flow           51 hold buffers, 102 nets rerouted, from +0.017
-                              to +0.050 ns of hold on the round's extraction
+setup    slow, flow           47 cells resized and 11 hold buffers at the slow
+                              corner, -0.544 to +0.024 ns
+hold     fast, flow           70 hold buffers
+hold     fast, shift          4 hold buffers
+drv      slow, flow           14 cells resized, 160 buffers on 136 nets, 4
+                              clock buffers split; 29 antenna nets repaired
+                              with 40 diodes in one round; +0.024 to -0.350 ns
+                              (fanout buffers on the BIST data nets, whose SRAM
+                              inputs each count a diode as a second load)
+pins     slow, flow           52 nets added or split: 49 SRAM inputs buffered
+                              beside their macro, one SRAM output buffered and
+                              one register clock pin given a buffer of its
+                              own; 1 antenna net repaired with 1 diode, -0.350
+                              to -0.338 ns
+setup    slow, flow           23 cells resized, -0.338 to +0.051 ns
+hold     fast, flow           6 hold buffers, 12 nets rerouted, from +0.041 to
+                              +0.050 ns of hold on the round's extraction
+diodes   slow, flow           2 diodes beside the two listed pins, 2 nets
+                              rerouted
 (hold)   fast, shift          flow run 46 only: nothing (one endpoint at
                               +0.044 ns, no buffer), but its output database
                               had lost the wire of the pad net
@@ -1319,8 +1326,8 @@ hold     fast, flow           51 hold buffers, 102 nets rerouted, from +0.017
 =======  ===================  ===================================================
 
 The round's guard writes these figures to ``guard.txt``. The sixth session
-ended at +0.052 ns on the round's own extraction, and the read-back of the views
-after the seventh gives +0.052 ns. In every session only the cells that it adds, resizes or moves
+ended at +0.051 ns on the round's own extraction, and the read-back of the views
+after the eighth gives +0.051 ns. In every session only the cells that it adds, resizes or moves
 are legalized, and every other cell stays locked, so that the session tears up
 only the nets that it changes. Flow runs to 39 locked only the clock tree's
 cells (since a tree cell that moves tears up two clock nets, and one leaf
@@ -1426,6 +1433,59 @@ On flow run 28c's final database this extraction gives the sign-off's setup and
 hold figures at both corners (setup -0.7139 ns at the slow corner, shift hold
 -0.0028 ns at the fast one), where the extraction of flow runs to 28c, with the
 resistance scaled with the capacitance, read -0.7531 and +0.0449 ns.
+
+Antenna diodes at the blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check (``check_antennas``, and the sign-off's antenna check
+on the same figures) reads an SRAM pin's gate area, diffusion area and partial
+metal only as the macro's LEF states them, and reads nothing inside the dose
+monitor. On the GDS the metal and gates inside the macros count too, and a
+driver or a diode protects a gate only from the metal layer that joins it: an
+SRAM's own wire takes up to 41% of the technology LEF's cumulative ratio of 200,
+and a net that runs up to Metal3 or Metal4 before it reaches its driver can stand
+above the limit while the router's check passes.
+
+So every input pin of a hardened block (the eleven SRAMs and the dose monitor)
+and every cell input on a net that a block output drives gets an
+``sg13g2_antennanp`` of its own, joined to the net on Metal1
+(``flow/block_diodes.tcl``). A block input's diode goes in the first rows
+outside the macro halo across from the pin, inside the macro's interface strip;
+a gate's diode goes beside the gate's cell, in its strip where the cell is in
+one. Each diode carries the name of its pin, so the placement is run again
+without doubling: before global routing, after the global-route stage's
+repairs, and in every session of the repair round, since a buffer that a repair
+puts in front of a block pin or a gate leaves that pin on a net without its
+diode. The pads' core-side pins get none: they lie about 230 um outside the
+nearest row, where a diode protects no more than the driver in the core already
+does. The diodes come on top of the router's own antenna repair, which places
+diodes where its check finds a net over the ratio. A diode is a load: on the
+BIST data nets, each of which reaches eight SRAM inputs, it doubles the count
+against Liberty's fanout limit of 8, and on flow run 49 the design-rule
+session's fanout buffers there cost 0.37 ns of setup, which the second setup
+session took back by sizing.
+
+A net between two cells can stand over the ratio as well, where its route
+climbs to Metal4 before it reaches its driver. ``scripts/antenna_pins.py`` maps
+the GDS check's flagged gates to the one cell input pin whose net has exactly
+the cells that hold them as loads, and writes ``flow/antenna_pins.txt``; the
+repair round's last session puts a diode beside each listed pin. The list holds
+the D inputs of ``u_fetch.data_dout[91]`` (ratio 202.1) and ``load_data[6]``
+(200.7), read from flow run 49. It belongs to the layout that it was read
+from: a change ahead of the round moves the routes, and the list must then be
+made again from the new layout's check.
+
+The own check ``antenna-gds`` (``scripts/antenna_gds.py``) judges the sealed
+GDS with the kit's KLayout antenna deck, changed at run time in a copy outside
+the repository: no net counts as protected because a diode lies somewhere on
+it, and each layer's ratio counts as zero only where a diode or a driver's
+diffusion of more than 0.16 um2 is joined to the gate through the metal up to
+that layer. Every marker of the deck fails the check, against the deck's
+cumulative ratio of 200 (Ant.b), which is the technology LEF's. It runs in
+``make own-checks`` on 8 threads; by hand on 4 threads it took 24 minutes on
+flow run 49's GDS. Its two written cases in ``tests/cases/antenna_long_wire.py`` run in
+CI: a gate of 0.5 um2 on 150 um2 of Metal1 must fail it (ratio 300), and the
+same gate with a contacted diffusion of 0.36 um2 on the wire must pass.
 
 Protocol models
 ---------------

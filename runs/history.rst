@@ -495,3 +495,23 @@ Open at release 1.2:
 - The cell count (44,551 at floorplan) is above the plan's estimate of 32,000.
 - The other known weaknesses are those listed above for release 1.1 and flow run 40 that
   the change did not touch, and the README's list.
+
+Antenna diodes at the hardened blocks
+-------------------------------------
+
+Release 1.2's layout breaks the technology LEF's cumulative antenna ratio of 200 on the GDS,
+where the metal and gates inside the SRAMs count and a driver or a diode protects a gate only
+from the metal layer that joins it: flow run 48r, a clean ``make finish`` of the release 1.2
+sources, shows 16 gates on 8 nets over it: 7 nets into the instruction cache's SRAMs at 201.3 to
+229.7, and one net between two buffers at 200.3. Neither the router's antenna check nor the
+sign-off's reads a macro's inner metal, and both passed it.
+
+Since af76efa every input of the SRAMs and the dose monitor, and every gate that one of them
+drives, gets a diode of its own beside it (``flow/block_diodes.tcl``), and the own check
+``antenna-gds`` judges the sealed GDS with the kit's deck, changed at run time so that a diode
+or a driver protects a gate only from the layer that joins it. Flow run 49, ``make signoff``
+on a clean checkout of af76efa in one piece, clears every net into or out of a block; two
+nets between cells stand at 202.1 and 200.7 and are listed in ``signoff/pending``. Its
+sign-off ended SIGNOFF OPEN with the routing check's ``tool:`` row alone open (27 checks
+passed), setup +0.051 ns and hold +0.050 ns at the slow and fast corners. The record
+"Antenna diodes at the hardened blocks" gives the figures.

@@ -89,6 +89,9 @@ F45p   make place, commit 8219476            placed          +0.163    0        
 F46    make signoff, clean checkout 70ac2b7  sign-off        +0.041    0          +0.012   0         --         52.0%
 F47    make signoff, clean checkout 49b7289  sign-off        +0.041    0          +0.026   0         0          52.0%
 F48    make signoff, clean checkout ad01a1f  sign-off        +0.052    0          +0.040   0         0          51.8%
+F48r   make finish, clean checkout fdf4b26   finished        +0.052    0          --       0         --         51.8%
+F49    make signoff, clean checkout af76efa  sign-off        +0.051    0          +0.021   0         0          51.8%
+F49d   F49, the round's diode session        read-back       +0.051    0          +0.021   0         --         51.8%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -199,7 +202,13 @@ timed in shift mode and global routing that stops on overflow. Its read-back fou
 of hold at the fast corner after the round's sixth session, so the round's closing hold
 session (48bd36c) was run on the same database with the round's own commands, and finish,
 the views and the sign-off were run again by ``make signoff``. Its slack and hold are the
-read-back's after that session, and its area the floorplan's.
+read-back's after that session, and its area the floorplan's. F48r is ``make finish`` on a
+clean checkout of fdf4b26, the release 1.2 sources, to read the release 1.2 layout's GDS with
+the GDS antenna check: it repeats F48 (the round's guard gives the same figures), and its
+slack is the round's extraction. F49 is ``make signoff`` on a clean checkout of af76efa, the
+antenna diodes at the hardened blocks, in one piece; its slack and hold are the read-back's.
+F49d is F49's routed database with the round's closing diode session of bfb9370, run on it
+with the round's own commands, and ``make signoff`` from finish on a checkout of bfb9370.
 
 Records
 -------
@@ -235,4 +244,5 @@ F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
 F40g                              Congestion at the data cache macros' clock chains
 F40r, F41, F43 to F47             Logic cones restructured in the RTL
 F48                               Range check before the lookup, INJECT_CTRL in the cycle of a fault, and scan_en timed in shift
+F48r, F49, F49d                   Antenna diodes at the hardened blocks
 ================================  ========================================

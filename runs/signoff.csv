@@ -1,16 +1,16 @@
 name,figure,value
 escalante,bench_store_interval,2
-escalante,cell_area_um2,1.05685e+06
+escalante,cell_area_um2,1.07784e+06
 escalante,core_area_um2,3.13163e+06
 escalante,die_area_um2,6.76e+06
-escalante,excepted_endpoints,33732
+escalante,excepted_endpoints,33712
 escalante,exceptions,29
-escalante,hold_slack_ns,0.050374
+escalante,hold_slack_ns,0.050459
 escalante,max_delays_ns,50.28
 escalante,multicycles,3
 escalante,period_ns,7.14
-escalante,power_mw,104.227
-escalante,setup_slack_ns,0.052198
+escalante,power_mw,104.301
+escalante,setup_slack_ns,0.051346
 escalante,synth_cells,93563
-escalante,timed_endpoints,108258
-escalante,wire_length_um,4.79435e+06
+escalante,timed_endpoints,108248
+escalante,wire_length_um,4.89096e+06
