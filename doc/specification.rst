@@ -1291,12 +1291,12 @@ on its closing run was removed: a second functional hold session (flow run 40),
 a second pin-limit session (flow run 44) and a last shift hold session after the
 second setup session (flow run 46, which found one endpoint at +0.044 ns against
 its 0.05 ns margin, inserted nothing and left the pad net ``dq_pad_in[9]``
-without its wire). What each session repaired on flow run 49d, the closing run,
+without its wire). What each session repaired on flow run 49e, the closing run,
 is given in the table below; each session also adds the block diodes that its
 buffers left missing (8, 1, 0, 123, 50, 0 and 0 in the first seven).
 
 =======  ===================  ===================================================
-Session  Corner, constraints  Repaired on flow run 49d (setup at the slow corner
+Session  Corner, constraints  Repaired on flow run 49e (setup at the slow corner
                               on the round's extraction)
 =======  ===================  ===================================================
 setup    slow, flow           47 cells resized and 11 hold buffers at the slow
@@ -1316,8 +1316,9 @@ pins     slow, flow           52 nets added or split: 49 SRAM inputs buffered
 setup    slow, flow           23 cells resized, -0.338 to +0.051 ns
 hold     fast, flow           6 hold buffers, 12 nets rerouted, from +0.041 to
                               +0.050 ns of hold on the round's extraction
-diodes   slow, flow           2 diodes beside the two listed pins, 2 nets
-                              rerouted
+diodes   slow, flow           2 diodes beside the two listed pins (SCD of
+                              ``u_fetch.data_dout[91]``, D of ``load_data[6]``),
+                              2 nets rerouted
 (hold)   fast, shift          flow run 46 only: nothing (one endpoint at
                               +0.044 ns, no buffer), but its output database
                               had lost the wire of the pad net
@@ -1466,11 +1467,15 @@ session's fanout buffers there cost 0.37 ns of setup, which the second setup
 session took back by sizing.
 
 A net between two cells can stand over the ratio as well, where its route
-climbs to Metal4 before it reaches its driver. ``scripts/antenna_pins.py`` maps
-the GDS check's flagged gates to the one cell input pin whose net has exactly
-the cells that hold them as loads, and writes ``flow/antenna_pins.txt``; the
-repair round's last session puts a diode beside each listed pin. The list holds
-the D inputs of ``u_fetch.data_dout[91]`` (ratio 202.1) and ``load_data[6]``
+climbs to Metal4 before it reaches its driver. ``scripts/antenna_pins.py`` takes
+each of the GDS check's flagged gates into the coordinates of the cell that
+holds it and reads, from the kit's layout of that cell, the GatPoly there, the
+contacts on it and the Metal1 pin label that they join; it writes the pins to
+``flow/antenna_pins.txt``, and the repair round's last session puts a diode
+beside each listed pin. The deck judges the part of a net that is joined up to
+each layer, so the pin is read from the cell's layout and not from the loads of
+the whole net. The list holds the scan data input SCD of
+``u_fetch.data_dout[91]`` (ratio 202.1) and the D input of ``load_data[6]``
 (200.7), read from flow run 49. It belongs to the layout that it was read
 from: a change ahead of the round moves the routes, and the list must then be
 made again from the new layout's check.

@@ -108,10 +108,34 @@ pin) puts both flagged gates on SCD, whose net has three loads, two of them join
 flop's part of the net only above Metal4. The deck judges the part of a net joined up to each
 layer, not the whole net.
 
-Flow run 49d is flow run 49's routed database with the diode session run on it by the round's
-own commands (2 diodes, 2 nets rerouted, 0 router violations), and ``make signoff
-SIGNOFF_FLAGS=--record`` from finish on a checkout of bfb9370. Its GDS antenna check (1,429 s on
-4 threads) leaves 2 gates on 1 net: ``load_data[6]``'s net is clean, and
-``u_fetch.data_dout[91]``'s SCD stands at 202.1 as before, since its net did not change.
-Its read-back gives flow run 49's figures (setup +0.0513 ns, hold +0.0205 ns); its sign-off
-had not ended when this record was written.
+Flow run 49d is flow run 49's routed database with the diode session of bfb9370 run on it by
+the round's own commands, the list naming D for both flops (2 diodes, 2 nets rerouted, 0
+router violations), and ``make signoff SIGNOFF_FLAGS=--record`` from finish on a checkout of
+bfb9370. Its GDS antenna check (1,429 s on 4 threads, by hand) left 2 gates on 1 net:
+``load_data[6]``'s net was clean, and ``u_fetch.data_dout[91]``'s stood at 202.1 as before,
+since the net of its SCD did not change. Its read-back gave flow run 49's figures. Its
+sign-off was stopped before DRC, once flow run 49e superseded it.
+
+Since cab4353 ``scripts/antenna_pins.py`` takes each flagged point into the cell's
+coordinates and reads the GatPoly, the contacts and the Metal1 pin label from the kit's cell
+layout. On flow run 49's check it names SCD of ``u_fetch.data_dout[91]`` (202.1) and D of
+``load_data[6]`` (200.7); on flow run 48r's it stops ("gate at (626.61, 2109.68) lies in the
+block u_fetch.u_tag_sram.u_macro"), as it must, since a block's pins take the block diodes.
+
+Flow run 49e
+------------
+
+Flow run 49e is flow run 49's routed database with the diode session of cab4353 run on it by
+the round's own commands (2 diodes, beside SCD of ``u_fetch.data_dout[91]`` and D of
+``load_data[6]``; 2 nets rerouted, 0 router violations), and ``make signoff
+SIGNOFF_FLAGS=--record`` from finish on a checkout of cab4353, the repair round's eight
+sessions being those of that commit. A clean ``make signoff`` of cab4353 runs the same eight
+sessions; it was not run in one piece.
+
+- GDS antenna check, by hand on the sealed GDS (1,519 s on 4 threads): **PASS, 0 gates with
+  0 markers over 31 rule steps**. The pending row of the check went with it.
+- Read-back of the views: setup +0.0513 ns (func slow), shift +1.166, capture +3.059; hold
+  +0.0265 ns (func fast), +0.0205 ns (shift and capture fast); ``scan_en`` timed at 7,942 of
+  7,942 pins (setup +1.166, hold +2.526 ns slow; +2.192 and +3.299 ns fast).
+- Sign-off: running when this was written; every check that had ended had passed, and the
+  routing check's ``tool:`` row stood open as on flow run 49.

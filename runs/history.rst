@@ -513,5 +513,9 @@ or a driver protects a gate only from the layer that joins it. Flow run 49, ``ma
 on a clean checkout of af76efa in one piece, clears every net into or out of a block; two
 nets between cells stand at 202.1 and 200.7 and are listed in ``signoff/pending``. Its
 sign-off ended SIGNOFF OPEN with the routing check's ``tool:`` row alone open (27 checks
-passed), setup +0.051 ns and hold +0.050 ns at the slow and fast corners. The record
-"Antenna diodes at the hardened blocks" gives the figures.
+passed), setup +0.051 ns and hold +0.050 ns at the slow and fast corners. Since bfb9370 the
+repair round closes with a diode session for the cell input pins that ``flow/antenna_pins.txt``
+lists, which ``scripts/antenna_pins.py`` writes from the GDS check, reading each gate's pin
+from the cell's layout since cab4353. Flow run 49e, flow run 49's routed database with that
+session of cab4353 and ``make signoff`` from finish, passes the GDS antenna check with 0
+markers. The record "Antenna diodes at the hardened blocks" gives the figures.

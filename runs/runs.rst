@@ -92,6 +92,7 @@ F48    make signoff, clean checkout ad01a1f  sign-off        +0.052    0        
 F48r   make finish, clean checkout fdf4b26   finished        +0.052    0          --       0         --         51.8%
 F49    make signoff, clean checkout af76efa  sign-off        +0.051    0          +0.021   0         0          51.8%
 F49d   F49, the round's diode session        read-back       +0.051    0          +0.021   0         --         51.8%
+F49e   F49, the diode session of cab4353     read-back       +0.051    0          +0.021   0         --         51.8%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route
@@ -208,7 +209,10 @@ the GDS antenna check: it repeats F48 (the round's guard gives the same figures)
 slack is the round's extraction. F49 is ``make signoff`` on a clean checkout of af76efa, the
 antenna diodes at the hardened blocks, in one piece; its slack and hold are the read-back's.
 F49d is F49's routed database with the round's closing diode session of bfb9370, run on it
-with the round's own commands, and ``make signoff`` from finish on a checkout of bfb9370.
+with the round's own commands, and ``make signoff`` from finish on a checkout of bfb9370; its
+sign-off was stopped before DRC once F49e superseded it. F49e is the same with the diode
+session of cab4353, whose pin list reads each gate's pin from the cell's layout; its GDS
+antenna check passes. The slack and hold of F49d and F49e are the read-back's.
 
 Records
 -------
@@ -244,5 +248,5 @@ F37p, F37s, F38, F37l, F39, F40   Setup by sizing and the pin-limit sessions
 F40g                              Congestion at the data cache macros' clock chains
 F40r, F41, F43 to F47             Logic cones restructured in the RTL
 F48                               Range check before the lookup, INJECT_CTRL in the cycle of a fault, and scan_en timed in shift
-F48r, F49, F49d                   Antenna diodes at the hardened blocks
+F48r, F49, F49d, F49e             Antenna diodes at the hardened blocks
 ================================  ========================================

@@ -20,10 +20,13 @@ SIGNOFF OPEN (27 checks passed), with the routing check's top-layer item alone o
 Flow run 49 is `make signoff` on a clean checkout of af76efa, in one piece: antenna diodes beside
 every input of the SRAMs and the dose monitor and beside every gate that they drive. The own GDS
 antenna check, which the sign-off does not make, found two nets between cells still over the
-cumulative ratio of 200 on it (202.1 and 200.7), and misses (`signoff/pending`).
-The read-back of its views in plain OpenSTA gives the sign-off's worst setup in func (+0.051 ns
-at the slow corner) and +0.021 ns of hold at the fast corner in shift and capture, where the
-sign-off gives +0.050 ns.
+cumulative ratio of 200 on it (202.1 and 200.7). Flow run 49e is flow run 49's routed database
+with the repair round's closing diode session of cab4353 (a diode beside each of those two
+pins) and `make signoff` from finish; its GDS antenna check passes with 0 markers, and its
+read-back gives flow run 49's timing. Its sign-off was still running when these figures were
+written, so the table gives flow run 49's sign-off figures. The read-back of the views in plain
+OpenSTA gives the sign-off's worst setup in func (+0.051 ns at the slow corner) and +0.021 ns
+of hold at the fast corner in shift and capture, where the sign-off gives +0.050 ns.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -33,7 +36,7 @@ sign-off gives +0.050 ns.
 | hold, every mode and corner | 0 ns | met, worst +0.050 ns by the sign-off at the fast corner in every mode (+0.021 ns by the read-back in shift and capture, +0.027 ns in func), +0.128 ns typical, +0.256 ns slow | flow run 49 | af76efa |
 | `scan_en` in shift mode, 4 to 7 ns after a group 3 edge | timed at every scan enable pin | 7,942 of 7,942 pins timed; setup +1.179 ns at the slow corner by the sign-off (read-back: setup +1.166, hold +2.526 ns at the slow corner, +2.192 and +3.299 ns at the fast corner) | flow run 49 | af76efa |
 | slew, capacitance, fanout | none over | none (electrical, 37 of 37) | flow run 49 | af76efa |
-| antennas | none | none by the sign-off (antenna, 1 of 1); on the GDS with the blocks' inner metal (own check `antenna-gds`) two nets between cells over 200, 202.1 and 200.7, against 7 nets into the SRAMs up to 229.7 and one between cells on release 1.2 (flow run 48r) | flow run 49 | af76efa |
+| antennas | none | none by the sign-off (antenna, 1 of 1, flow run 49); on the GDS with the blocks' inner metal (own check `antenna-gds`) none on flow run 49e, where flow run 49 had two nets between cells at 202.1 and 200.7 and release 1.2 (flow run 48r) 7 nets into the SRAMs up to 229.7 and one between cells | flow runs 49, 49e | af76efa, cab4353 |
 | DRC, LVS | clean | DRC clean (the kit's main and extra rules with density, 0 markers), LVS 27 of 27 | flow run 49 | af76efa |
 | global-route overflow | 0, with no `-allow_congestion` | 0, no congested GCell | flow run 49 | af76efa |
 | clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: worst spread clk_core 0.350 ns, mem_clk_div 0.151, spi_sclk 0.030, clk_test 0.006; shift groups 0.160, 0.240, 0.164 and 0.350 ns (all at the slow corner) | flow run 49 | af76efa |
@@ -88,7 +91,9 @@ sees, since neither reads a macro's inner metal. Flow run 49 (af76efa) puts a di
 input of the SRAMs and the dose monitor and beside every gate that they drive, and the own check
 `antenna-gds` judges the GDS with the kit's deck, changed so that a diode or a driver protects a
 gate only from the layer that joins it. Every net into a block is clean there; two nets between
-cells stand at 202.1 and 200.7, and are listed in `signoff/pending`. The record is [Antenna
+cells stood at 202.1 and 200.7. The repair round's closing diode session (cab4353) puts a diode
+beside each pin that the check's gates lie on, read from the cell's layout, and flow run 49e,
+flow run 49 with that session, passes the check with 0 markers. The record is [Antenna
 diodes at the hardened blocks](runs/backend_19_block_diodes.rst).
 
 ## Tools and commands
@@ -132,7 +137,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 ## Known weaknesses
 
-- The GDS antenna check (`antenna-gds`) misses on flow run 49: two nets between cells stand over the cumulative ratio of 200, at 202.1 (the gates of `u_fetch.data_dout[91]`'s scan data input SCD) and 200.7 (`load_data[6]`'s D), where the route climbs to Metal4 before it reaches its driver. The block diodes cover only nets into and out of the blocks. The diode session that closes the repair round puts a diode beside each pin that `flow/antenna_pins.txt` lists, and `scripts/antenna_pins.py` writes that list from the check by the loads of each flagged gate's whole net. The deck judges the part of a net joined up to each layer, so for `u_fetch.data_dout[91]` the rule named D, whose net has that flop alone as its load, where the gates are SCD's (found by a probe against the cell's layout). The list therefore names D for both flops, and a rebuild puts the diode there.
+- The diode session's pin list (`flow/antenna_pins.txt`) belongs to the routes of flow run 49 that it was read from. A change ahead of the round moves the routes: the list must then be made again from the new layout's GDS check with `scripts/antenna_pins.py`, which `make` does not do by itself, and a net that the check flags on the new layout stays over the ratio until then. Flow run 49e's database is flow run 49's with the session run on it; a clean `make signoff` of cab4353, which runs the same eight sessions, was not run in one piece.
 - The block diodes: 450 of 3,022 stand farther than 60 um from their pin, up to 224 um, where the interface strip beside an SRAM's data pins is full (flow run 49); the GDS check passes those nets. A diode counts as a load, so the BIST data nets, which reach eight SRAM inputs each, go over Liberty's fanout limit of 8 and get fanout buffers: on flow run 49 the design-rule session lost 0.37 ns of setup there, which the second setup session took back. The pads get no block diodes.
 - The GDS antenna check takes about 24 minutes on 4 threads; `make own-checks` runs it on 8.
 - The margins before routing are short of the targets: +0.294 ns after the tree (flow run 48, the same as flow run 49 up to there) and -0.02 ns at global route (flow run 49; flow run 48: -0.067 ns), set by the instruction cache's output registers into `fetch_instr` (17 endpoints, 22 cells) after the tree and by the BIST data into the data cache at global route; the `fetch_instr` cone did not go back to the RTL. The repair round's setup sessions take the routed design from -0.544 to +0.051 ns (flow run 49), with little margin left.
