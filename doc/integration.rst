@@ -13,8 +13,10 @@ map.
 The figures below come from flow run 48, the release 1.2 build: ``make
 signoff`` on a clean checkout of ad01a1f, which built the layout, with the
 repair round's closing hold session of 48bd36c run on its database, and then
-the views and the sign-off. That layout is not signed off, and its open items
-are listed at the end.
+the views and the sign-off; the views and their read-back are those of flow run
+49e, the build with the antenna diodes (flow run 49's routed database with the
+repair round's closing diode session of cab4353). Neither layout is signed off,
+and the open items are listed at the end.
 
 Supplies
 --------
@@ -232,8 +234,8 @@ Hand-off views
 ``make views`` writes the views from the routed database into ``build/views``,
 after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
 session. ``make signoff`` builds and reads them back before the sign-off runs;
-the files described here are those of flow run 48 (GDS 148 MB, netlist 8.1 MB,
-SPEF 73 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
+the files described here are those of flow run 49e (GDS 149 MB, netlist 8.1 MB,
+SPEF 74 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
 
 =======================================  =======================================================
 File                                     Content
@@ -290,39 +292,43 @@ corner in functional mode:
 The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
 corner. ``make read-back`` runs this for every mode at the slow and fast
 corners and prints worst and total negative slack for each check. On flow run
-48 it gave:
+49e it gave:
 
 ========  ======  ============================  ============================
 Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
 ========  ======  ============================  ============================
-func      slow    0.052, 0.00                   0.228, 0.00
-func      fast    2.627, 0.00                   0.040, 0.00
-bist      slow    0.052, 0.00                   0.228, 0.00
-bist      fast    2.627, 0.00                   0.040, 0.00
-shift     slow    1.303, 0.00                   0.228, 0.00
-shift     fast    2.241, 0.00                   0.040, 0.00
-capture   slow    2.971, 0.00                   0.228, 0.00
-capture   fast    6.714, 0.00                   0.040, 0.00
+func      slow    0.051, 0.00                   0.171, 0.00
+func      fast    2.684, 0.00                   0.027, 0.00
+bist      slow    0.051, 0.00                   0.171, 0.00
+bist      fast    2.684, 0.00                   0.027, 0.00
+shift     slow    1.166, 0.00                   0.183, 0.00
+shift     fast    2.192, 0.00                   0.021, 0.00
+capture   slow    3.059, 0.00                   0.183, 0.00
+capture   fast    6.631, 0.00                   0.021, 0.00
 ========  ======  ============================  ============================
 
 In shift mode the read-back also counts the scan enable pins that ``scan_en``
 reaches, on the scan flops and the clock gates, and fails when one of them is
-untimed. On flow run 48 all 7,942 are timed, with setup +1.303 and hold
-+2.206 ns at the slow corner and +2.241 and +3.170 ns at the fast corner from
+untimed. On flow run 49e all 7,942 are timed, with setup +1.166 and hold
++2.526 ns at the slow corner and +2.192 and +3.299 ns at the fast corner from
 the window of 4 to 7 ns after a group 3 edge. ``scan_en`` sets the worst setup
 of shift mode at both corners.
 
 Open items
 ----------
 
-Flow run 48 is not signed off. Its sign-off, run with the figures recorded,
-passed every check but the routing check's top-layer item, which stands in the
-sign-off's pending list with its cause.
+Flow runs 48 and 49 are not signed off. Their sign-offs, run with the figures
+recorded, passed every check but the routing check's top-layer item, which
+stands in the sign-off's pending list with its cause.
 
 ====================  ==========================================================
-Check                 Flow run 48
+Check                 Flow runs 48 and 49
 ====================  ==========================================================
 routing top layer     the 73 bond-pad connections on TopMetal2 are counted as
                       nets above Metal5, a fault of the check; the router put
                       no wire on TopMetal1 or TopMetal2
+antennas on the GDS   the sign-off's antenna check reads no macro's inner
+                      metal; the own check ``antenna-gds`` does, and found 8
+                      nets over the cumulative ratio of 200 on flow run 48r
+                      (release 1.2), 2 on flow run 49 and none on flow run 49e
 ====================  ==========================================================
