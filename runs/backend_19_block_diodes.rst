@@ -137,5 +137,9 @@ sessions; it was not run in one piece.
 - Read-back of the views: setup +0.0513 ns (func slow), shift +1.166, capture +3.059; hold
   +0.0265 ns (func fast), +0.0205 ns (shift and capture fast); ``scan_en`` timed at 7,942 of
   7,942 pins (setup +1.166, hold +2.526 ns slow; +2.192 and +3.299 ns fast).
-- Sign-off: running when this was written; every check that had ended had passed, and the
-  routing check's ``tool:`` row stood open as on flow run 49.
+- Sign-off with ``--record``: SIGNOFF OPEN, 27 checks passed, the routing check's ``tool:``
+  row alone open. Setup +0.0513 ns in func and bist at the slow corner, +2.349 typical, +2.706
+  fast; shift +1.179 ns, capture +3.060 ns. Hold +0.256 ns slow, +0.128 typical, +0.0505 fast.
+  DRC 0 markers with the extra rules (5,576 s), LVS 27 of 27, antenna 1 of 1, electrical 37 of
+  37. Power 104.3 mW, IR 0.96% VDD and 0.80% VSS. Cell area 1,077,846 um2, wire 4.89 m.
+  ``runs/signoff.csv`` holds its figures.

@@ -92,7 +92,7 @@ F48    make signoff, clean checkout ad01a1f  sign-off        +0.052    0        
 F48r   make finish, clean checkout fdf4b26   finished        +0.052    0          --       0         --         51.8%
 F49    make signoff, clean checkout af76efa  sign-off        +0.051    0          +0.021   0         0          51.8%
 F49d   F49, the round's diode session        read-back       +0.051    0          +0.021   0         --         51.8%
-F49e   F49, the diode session of cab4353     read-back       +0.051    0          +0.021   0         --         51.8%
+F49e   F49, the diode session of cab4353     sign-off        +0.051    0          +0.021   0         0          51.8%
 =====  ====================================  ==============  ========  =========  =======  ========  =========  =============
 
 Flow runs F16 to F23 were the placements of back-end runs B9 to B15 (F19 and F20 were route

@@ -22,9 +22,11 @@ every input of the SRAMs and the dose monitor and beside every gate that they dr
 antenna check, which the sign-off does not make, found two nets between cells still over the
 cumulative ratio of 200 on it (202.1 and 200.7). Flow run 49e is flow run 49's routed database
 with the repair round's closing diode session of cab4353 (a diode beside each of those two
-pins) and `make signoff` from finish; its GDS antenna check passes with 0 markers, and its
-read-back gives flow run 49's timing. Its sign-off was still running when these figures were
-written, so the table gives flow run 49's sign-off figures. The read-back of the views in plain
+pins) and `make signoff` from finish; its GDS antenna check passes with 0 markers. Its
+sign-off, run with `--record`, ended SIGNOFF OPEN on the same routing row alone (27 checks
+passed, DRC 0 markers, LVS 27 of 27), with the same setup, hold, power and IR drop as flow run
+49's to the digits that the table gives (setup +0.0513 ns, hold +0.0505 ns; `runs/signoff.csv`
+holds its figures). The read-back of the views in plain
 OpenSTA gives the sign-off's worst setup in func (+0.051 ns at the slow corner) and +0.021 ns
 of hold at the fast corner in shift and capture, where the sign-off gives +0.050 ns.
 
@@ -42,7 +44,7 @@ of hold at the fast corner in shift and capture, where the sign-off gives +0.050
 | clock skew, own check | 0.6 ns per domain and shift group at every corner | passed: worst spread clk_core 0.350 ns, mem_clk_div 0.151, spi_sclk 0.030, clk_test 0.006; shift groups 0.160, 0.240, 0.164 and 0.350 ns (all at the slow corner) | flow run 49 | af76efa |
 | static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | workload 0.96% VDD, 0.80% VSS; shift variant 0.30% VDD, 0.24% VSS | flow run 49 | af76efa |
 | power | (no limit) | workload 104.3 mW at the typical corner with 2 pF board load; shift variant 31.0 mW | flow run 49 | af76efa |
-| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF OPEN (27 checks passed), the routing check's `tool:` row alone open | flow run 49 | af76efa |
+| sign-off in every mode | SIGNOFF PASS | not passed: SIGNOFF OPEN (27 checks passed), the routing check's `tool:` row alone open | flow runs 49, 49e | af76efa, cab4353 |
 | store stream | at most 2.0 cycles per verified store | 2.0 (worst of word, halfword and byte streams) | flow run 49, bench run workload | af76efa |
 | load latency, cached or forwarded | within 5 cycles of the address register | bound asserted on every load (the pipeline gives 4) | flow run 49, every bench run | af76efa |
 | bench, coverage, mutants | every run passes, 97.6% lines, 97.1% branches, every mutant caught | 17 of 17, 98.26%, 97.72%, 27 of 30 and 20 of 20 (three survivors, below) | flow run 49 | af76efa |
@@ -133,7 +135,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 - [Escalante-SVU design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Runs](runs/runs.rst): one table of all flow and back-end runs, with the records of the runs that decided something.
 - [Release history](runs/history.rst): release 1.0, the flow's changes since, and the known weaknesses in full.
-- [runs/signoff.csv](runs/signoff.csv): the main sign-off figures of flow run 49, recorded by `signoff run --record`, against which later runs are compared.
+- [runs/signoff.csv](runs/signoff.csv): the main sign-off figures of flow run 49e, recorded by `signoff run --record`, against which later runs are compared.
 
 ## Known weaknesses
 
