@@ -1487,8 +1487,8 @@ it, and each layer's ratio counts as zero only where a diode or a driver's
 diffusion of more than 0.16 um2 is joined to the gate through the metal up to
 that layer. Every marker of the deck fails the check, against the deck's
 cumulative ratio of 200 (Ant.b), which is the technology LEF's. It runs in
-``make own-checks`` on 8 threads; by hand on 4 threads it took 24 minutes on
-flow run 49's GDS. Its two written cases in ``tests/cases/antenna_long_wire.py`` run in
+``make own-checks`` on 8 threads, in about 18 minutes on flow run 49e's GDS,
+where it passed with 0 markers. Its two written cases in ``tests/cases/antenna_long_wire.py`` run in
 CI: a gate of 0.5 um2 on 150 um2 of Metal1 must fail it (ratio 300), and the
 same gate with a contacted diffusion of 0.36 um2 on the wire must pass.
 

@@ -143,3 +143,8 @@ sessions; it was not run in one piece.
   DRC 0 markers with the extra rules (5,576 s), LVS 27 of 27, antenna 1 of 1, electrical 37 of
   37. Power 104.3 mW, IR 0.96% VDD and 0.80% VSS. Cell area 1,077,846 um2, wire 4.89 m.
   ``runs/signoff.csv`` holds its figures.
+- Own checks in the same ``make signoff`` (8,447 s from finish, exit 0, 0 steps failed): 8
+  passed, none open. ``antenna-gds`` PASS, 0 gates with 0 markers (about 18 minutes on 8
+  threads); chains 974 to 1,004, shift 8 of 8 chains, BIST 18.4 us, four-state 0 of 2,802, L
+  64.5%, skew clk_core 0.351 ns (slow), hold-fix area 1.05%. Verdict lines in
+  ``runs/signoff_flow_run_49e.txt``.

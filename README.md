@@ -26,7 +26,8 @@ pins) and `make signoff` from finish; its GDS antenna check passes with 0 marker
 sign-off, run with `--record`, ended SIGNOFF OPEN on the same routing row alone (27 checks
 passed, DRC 0 markers, LVS 27 of 27), with the same setup, hold, power and IR drop as flow run
 49's to the digits that the table gives (setup +0.0513 ns, hold +0.0505 ns; `runs/signoff.csv`
-holds its figures). The read-back of the views in plain
+holds its figures), and its own checks, the GDS antenna check among them, passed 8 of 8 in
+the same `make signoff`, which ended with 0 steps failed. The read-back of the views in plain
 OpenSTA gives the sign-off's worst setup in func (+0.051 ns at the slow corner) and +0.021 ns
 of hold at the fast corner in shift and capture, where the sign-off gives +0.050 ns.
 
@@ -141,7 +142,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 
 - The diode session's pin list (`flow/antenna_pins.txt`) belongs to the routes of flow run 49 that it was read from. A change ahead of the round moves the routes: the list must then be made again from the new layout's GDS check with `scripts/antenna_pins.py`, which `make` does not do by itself, and a net that the check flags on the new layout stays over the ratio until then. Flow run 49e's database is flow run 49's with the session run on it; a clean `make signoff` of cab4353, which runs the same eight sessions, was not run in one piece.
 - The block diodes: 450 of 3,022 stand farther than 60 um from their pin, up to 224 um, where the interface strip beside an SRAM's data pins is full (flow run 49); the GDS check passes those nets. A diode counts as a load, so the BIST data nets, which reach eight SRAM inputs each, go over Liberty's fanout limit of 8 and get fanout buffers: on flow run 49 the design-rule session lost 0.37 ns of setup there, which the second setup session took back. The pads get no block diodes.
-- The GDS antenna check takes about 24 minutes on 4 threads; `make own-checks` runs it on 8.
+- The GDS antenna check takes about 24 minutes on 4 threads and 18 on 8 (`make own-checks`, flow run 49e).
 - The margins before routing are short of the targets: +0.294 ns after the tree (flow run 48, the same as flow run 49 up to there) and -0.02 ns at global route (flow run 49; flow run 48: -0.067 ns), set by the instruction cache's output registers into `fetch_instr` (17 endpoints, 22 cells) after the tree and by the BIST data into the data cache at global route; the `fetch_instr` cone did not go back to the RTL. The repair round's setup sessions take the routed design from -0.544 to +0.051 ns (flow run 49), with little margin left.
 - The repair round's design-rule session cost setup on flow run 47 (0.17 ns) and left one antenna net over its ratio after three rounds by its own count; on flow run 48 it repaired its 35 antenna nets in one round and gained 0.004 ns. The reroutes after the first hold sessions take hold back (flow run 48: -0.004 ns at the fast corner by the read-back after the sixth session), which the closing hold session repairs; the gap of about 0.02 ns between the round's hold measure and the read-back's was not traced.
 - `flow/repair_reach.tcl` repeats a design repair whose own legalization stops with DPL-0036, after legalizing at the stage's reach (once on flow run 48); the cause in the repair was not traced.
