@@ -10,13 +10,11 @@ Escalante-SVU interface, the place and use of every pad in the Escalante-SVU
 pinout, and the scan chains and test sequences in the Escalante-SVU test pin
 map.
 
-The figures below come from flow run 48, the release 1.2 build: ``make
-signoff`` on a clean checkout of ad01a1f, which built the layout, with the
-repair round's closing hold session of 48bd36c run on its database, and then
-the views and the sign-off; the views and their read-back are those of flow run
-49e, the build with the antenna diodes (flow run 49's routed database with the
-repair round's closing diode session of cab4353). Neither layout is signed off,
-and the open items are listed at the end.
+The figures below come from flow run 49e, the layout handed over: the routed
+database that ``make signoff`` built on a clean checkout of af76efa, with the
+repair round's closing diode session of cab4353 run on it, and then the views,
+their read-back and the sign-off. The layout is not signed off, and the open
+items are listed at the end.
 
 Supplies
 --------
@@ -52,12 +50,12 @@ pads. The pads' own current is left out of the drop, so the drop does not depend
 on the board load.
 
 ===============================  =========================
-Figure                           Flow run 48
+Figure                           Value
 ===============================  =========================
-workload power                   104.2 mW (2 pF board load)
+workload power                   104.3 mW (2 pF board load)
 of which pads                    17.3 mW
-workload drop, VDD               1.00%
-workload drop, VSS               0.81%
+workload drop, VDD               0.96%
+workload drop, VSS               0.80%
 shift power                      30.9 mW (2 pF board load)
 of which pads                    4.8 mW
 shift drop, VDD                  0.30%
@@ -123,10 +121,9 @@ rising edge of ``mem_clk`` at its pad, after the edge of its source clock at
 that clock's pad, with the 5% derates of the constraints:
 
 ====================================  ===============  ===============
-Edge                                  Flow run 48,     Flow run 48,
-                                      slow             fast
+Edge                                  Slow corner      Fast corner
 ====================================  ===============  ===============
-``mem_clk`` after ``clk_core``,       7.35 to 8.18 ns  3.01 to 3.35 ns
+``mem_clk`` after ``clk_core``,       7.24 to 8.06 ns  2.95 to 3.29 ns
 functional and BIST modes
 ``mem_clk`` after ``clk_test``,       4.53 to 5.07 ns  1.80 to 2.02 ns
 shift and capture modes
@@ -171,12 +168,12 @@ Reserved corner and the dose monitor
 ------------------------------------
 
 The corner covers 30% of the core width and 30% of the core height at the
-northeast, with its lower and left edges on the row and site grid. In flow run
-48 it runs from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
+northeast, with its lower and left edges on the row and site grid. It runs
+from (1653.6, 1651.86) to (2184.96, 2184.84) um. It has no standard
 cell rows, carries a placement blockage, and is closed to signal routing on
 Metal1 to Metal5 and to the grid on TopMetal2. The block instance
 ``u_dose_monitor`` (module ``dose_monitor``) is placed unrotated at the
-northwest of the corner, at (1653.6, 1984.84) um in flow run 48.
+northwest of the corner, at (1653.6, 1984.84) um.
 
 ==========  =========  ============================================================
 Pin         Direction  Use
@@ -233,9 +230,9 @@ Hand-off views
 
 ``make views`` writes the views from the routed database into ``build/views``,
 after ``make finish``, and ``make read-back`` then reads them in a plain OpenSTA
-session. ``make signoff`` builds and reads them back before the sign-off runs;
-the files described here are those of flow run 49e (GDS 149 MB, netlist 8.1 MB,
-SPEF 74 MB a corner, Liberty 17 kB a corner, LEF 26 kB, SDC 29 to 34 kB).
+session. ``make signoff`` builds and reads them back before the sign-off runs.
+The GDS is 149 MB, the netlist 8.1 MB, the SPEF 74 MB a corner, the Liberty
+17 kB a corner, the LEF 26 kB and the SDC 29 to 34 kB.
 
 =======================================  =======================================================
 File                                     Content
@@ -266,10 +263,18 @@ corners loaded a generated clock takes a mix of their latencies.
 
 The timing views use the cell Liberty that the flow and the sign-off used, the
 flow's copy of the kit's standard cells (revision 0.1.3). The kit's own copy in
-``libs.ref`` is revision 0.1.4, whose tables are slower: read back with it,
-flow run 23 lost 0.13 ns of setup slack at the slow corner and 16 ps of hold
-slack at the fast corner. The assembled die must be timed with one revision
-throughout.
+``libs.ref`` is revision 0.1.4, whose tables are slower: read back with it in
+functional mode, the views lose 0.206 ns of setup slack at the slow corner,
+where 24 endpoints then miss by up to 0.155 ns, and 26 ps of hold slack at the
+fast corner, which leaves +0.001 ns. The layout meets timing with revision 0.1.3
+only, and the assembled die must be timed with one revision throughout.
+
+The netlist leaves out the cells that the flow's final step counts as physical
+only, among them the 3,757 antenna diodes (``sg13g2_antennanp``, 1.1 fF of
+input capacitance each at the slow corner). The SPEF still names their pins and
+nets, so a timer that reads both warns for each of them and leaves out their
+capacitance. The sign-off times the routed database with the diodes and finds
+the same worst setup slack at the slow corner as the read-back.
 
 One corner and mode in a plain ``sta`` session reads as follows, at the slow
 corner in functional mode:
@@ -291,8 +296,8 @@ corner in functional mode:
 
 The fast corner takes the SRAM views at -55 C, which are the kit's fast SRAM
 corner. ``make read-back`` runs this for every mode at the slow and fast
-corners and prints worst and total negative slack for each check. On flow run
-49e it gave:
+corners and prints worst and total negative slack for each check. It
+gave:
 
 ========  ======  ============================  ============================
 Mode      Corner  Setup, worst and total (ns)   Hold, worst and total (ns)
@@ -309,7 +314,7 @@ capture   fast    6.631, 0.00                   0.021, 0.00
 
 In shift mode the read-back also counts the scan enable pins that ``scan_en``
 reaches, on the scan flops and the clock gates, and fails when one of them is
-untimed. On flow run 49e all 7,942 are timed, with setup +1.166 and hold
+untimed. All 7,942 are timed, with setup +1.166 and hold
 +2.526 ns at the slow corner and +2.192 and +3.299 ns at the fast corner from
 the window of 4 to 7 ns after a group 3 edge. ``scan_en`` sets the worst setup
 of shift mode at both corners.
@@ -317,18 +322,17 @@ of shift mode at both corners.
 Open items
 ----------
 
-Flow runs 48 and 49 are not signed off. Their sign-offs, run with the figures
-recorded, passed every check but the routing check's top-layer item, which
-stands in the sign-off's pending list with its cause.
+The layout is not signed off. Its sign-off, run with the figures recorded,
+passed every check but the routing check's top-layer item, which stands in the
+sign-off's pending list with its cause.
 
 ====================  ==========================================================
-Check                 Flow runs 48 and 49
+Check                 State
 ====================  ==========================================================
-routing top layer     the 73 bond-pad connections on TopMetal2 are counted as
-                      nets above Metal5, a fault of the check; the router put
-                      no wire on TopMetal1 or TopMetal2
+routing top layer     open: the 73 bond-pad connections on TopMetal2 are
+                      counted as nets above Metal5, a fault of the check; the
+                      router put no wire on TopMetal1 or TopMetal2
 antennas on the GDS   the sign-off's antenna check reads no macro's inner
-                      metal; the own check ``antenna-gds`` does, and found 8
-                      nets over the cumulative ratio of 200 on flow run 48r
-                      (release 1.2), 2 on flow run 49 and none on flow run 49e
+                      metal; the own check ``antenna-gds`` does, and finds no
+                      net over the cumulative ratio of 200
 ====================  ==========================================================

@@ -55,7 +55,7 @@ read-back:
 # VIEWS_RUN names the run in the documents, and must follow the database that they are made
 # from. The test pin map also reads the gate-level BIST log of that run's netlist and the
 # read-back's clock arrivals.
-VIEWS_RUN = flow run 48
+VIEWS_RUN = flow run 49e
 TEST_PIN_MAP_BIST_LOG = build/own_checks/gate/bist.log
 
 pinout:

@@ -161,3 +161,43 @@ shift     fast    hold   -0.0545, -0.055, 1              -0.0535, -0.053, 1
 ========  ======  =====  ==============================  ==============================
 
 The hold figure differs by 1 ps, within the rounding of the scaled capacitances in the SPEF.
+
+Flow run 49e
+------------
+
+``make signoff`` on flow run 49e built its views and read them back with the flow's
+cell Liberty (revision 0.1.3); the figures are in the integration notes. The functional
+mode was then read back again with the kit's own cell Liberty (revision 0.1.4), one
+``sta`` session a corner at 4 threads from the checkout's ``scripts``:
+
+::
+
+   READ_BACK_VIEWS=build/views READ_BACK_MODE=func READ_BACK_CORNER=slow \
+     READ_BACK_CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
+     sta -no_splash -threads 4 -exit scripts/read_back.tcl
+
+and the same with ``READ_BACK_CORNER=fast``. WNS, TNS and failing endpoints:
+
+========  ======  =====  ==============================  ==============================
+Mode      Corner  Check  Kit's Liberty (0.1.4)           Flow's Liberty (0.1.3)
+========  ======  =====  ==============================  ==============================
+func      slow    setup  -0.1550, -1.608, 24             +0.0513, 0.000, 0
+func      slow    hold   +0.1295, 0.000, 0               +0.1706, 0.000, 0
+func      fast    setup  +2.6625, 0.000, 0               +2.6844, 0.000, 0
+func      fast    hold   +0.0007, 0.000, 0               +0.0265, 0.000, 0
+========  ======  =====  ==============================  ==============================
+
+Timed with revision 0.1.4, the layout misses setup at the slow corner by 0.155 ns on 24
+endpoints. The bist, shift and capture modes and the typical corner were not read back
+with revision 0.1.4.
+
+The hand-off netlist leaves out every ``sg13g2_antennanp``: the flow's final step writes
+``6_final.v`` without the masters that it counts as physical only, and the views copy
+that file. The final database holds 3,757 diodes (3,436 block diodes and 321 of the
+flow's antenna repair); the SPEF still names their pins and nets, so every read-back
+session warns 3,757 times that a diode pin is not found (Warning 1648) and 16,711
+times that a diode's net is not found (Warning 1650), and leaves out their input
+capacitance (1.1 fF each at the slow corner). The sign-off times the routed database,
+diodes included, and its worst setup slack at the slow corner (+0.0513 ns) is the
+read-back's. The remaining two warnings of each functional session are the
+``por_n`` bounds of the dose monitor, whose black-box Liberty has no arc for that pin.

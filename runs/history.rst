@@ -519,3 +519,9 @@ lists, which ``scripts/antenna_pins.py`` writes from the GDS check, reading each
 from the cell's layout since cab4353. Flow run 49e, flow run 49's routed database with that
 session of cab4353 and ``make signoff`` from finish, passes the GDS antenna check with 0
 markers. The record "Antenna diodes at the hardened blocks" gives the figures.
+
+Flow run 49e's views are read back in functional mode with the kit's own cell Liberty
+(revision 0.1.4) as well: 24 endpoints then miss setup by up to 0.155 ns at the slow corner,
+where the flow's revision 0.1.3 gives +0.051 ns, and the fast corner keeps +0.001 ns of hold.
+The hand-off netlist leaves out the 3,757 antenna diodes, whose pins and nets the SPEF still
+names. The record "Read-back of the hand-off views" gives both.

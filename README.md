@@ -151,6 +151,7 @@ The sign-off command times the whole layout flat in every mode and corner.
 - The injection collision program of the SPI run means to store at 0x800, but its `sw` offset 0x800 sign-extends, so the store goes to 0xFFFFF800 and the program halts with cause 9 (store address at or above 1 MiB), seen in a probe of the run. The run checks REPLAYS and INJECT_CTRL after the halt and not its cause.
 - The design review's windows V3 (a gapless store stream with a scrub tag write) and V5 (a load in M1 holding the lookup while a repair word is written) are argued, not run as such; `repair_behind` reaches V5 in some rounds, but no assertion marks it.
 - The cell count (44,551 at floorplan) is above the plan's estimate of 32,000.
+- The layout meets setup with the flow's cell Liberty (revision 0.1.3) only: the views of flow run 49e read back in functional mode with the kit's revision 0.1.4 miss setup by up to 0.155 ns on 24 endpoints at the slow corner. The hand-off netlist leaves out the 3,757 antenna diodes, whose pins and nets its SPEF still names, so a timer that reads both warns for each and leaves out their 1.1 fF (runs/handoff_read_back.rst).
 - The routing check counts the pads' 73 bond-pad connections on TopMetal2 as nets above Metal5, a fault of the check (signoff 1.6d, with the same result on flow runs 44, 46, 47, 48 and 49).
 - `por_n` has no timing arc in the dose monitor's black-box Liberty, so its bound is dropped with a warning.
 - A tester timed from `mem_clk` must move its scan input edges back by 1.3 to 3.9 ns (flow run 48), because the test constraints time scan inputs from the shift clock buffers inside the chip.
